@@ -1,0 +1,177 @@
+"""Directed exchange cases of the testbench."""
+
+from fcsa_model import (
+    Chip, Frame, R_CTL_DATA, R_CTL_RSP, R_CTL_XFER_RDY, command_payload, pattern_bytes,
+    rsp_payload,
+)
+
+# Step kinds, as the testbench numbers them
+DATA = 1
+XFER_RDY = 2
+RSP = 3
+WAIT_BURST = 4
+
+# Step modifiers (bits)
+BAD_CRC = 1
+STALE_OX_ID = 2
+NO_WAIT = 4
+OTHER_DATA = 8
+
+# How an exchange ends when its steps are done
+END_NORMAL = 0
+END_TIMEOUT = 1
+END_ABORT = 2
+
+GOOD_RSP = rsp_payload()
+
+
+class Case:
+    def __init__(self, name, rddata, wrdata, fcp_dl, steps, end=END_NORMAL, opcode=None,
+                 timeout_units=0):
+        self.name = name
+        self.rddata = rddata
+        self.wrdata = wrdata
+        self.fcp_dl = fcp_dl
+        self.steps = steps
+        self.end = end
+        self.opcode = opcode
+        self.timeout_units = timeout_units
+
+
+def data(offset, length, modifiers=0):
+    return (DATA, offset, length, modifiers, b"")
+
+
+def xfer(offset, length, modifiers=0):
+    return (XFER_RDY, offset, length, modifiers, b"")
+
+
+def rsp(payload=GOOD_RSP, modifiers=0):
+    return (RSP, 0, len(payload), modifiers, payload)
+
+
+def wait_burst():
+    return (WAIT_BURST, 0, 0, 0, b"")
+
+
+def read_frames(fcp_dl, size, order=None):
+    offsets = list(range(0, fcp_dl, size))
+    if order is not None:
+        offsets = [offsets[index] for index in order]
+    return [data(offset, min(size, fcp_dl - offset)) for offset in offsets]
+
+
+def write_bursts(fcp_dl, size):
+    steps = []
+    for offset in range(0, fcp_dl, size):
+        steps += [xfer(offset, min(size, fcp_dl - offset)), wait_burst()]
+    return steps
+
+
+CASES = [
+    # Normal exchanges
+    Case("read_4k", True, False, 4096, read_frames(4096, 2048) + [rsp()]),
+    Case("read_4k_mixed", True, False, 4096,
+         [data(2048, 1024), data(0, 512), data(3072, 1024), data(512, 1536)] + [rsp()]),
+    Case("read_1k", True, False, 1024, read_frames(1024, 512, [1, 0]) + [rsp()]),
+    Case("write_4k", False, True, 4096, write_bursts(4096, 4096) + [rsp()]),
+    Case("write_2k_split", False, True, 2048, write_bursts(2048, 1024) + [rsp()]),
+    Case("test_unit_ready", False, False, 0, [rsp()]),
+
+    # Reads that return less than FCP_DL
+    Case("read_no_data_check", True, False, 4096,
+         [rsp(rsp_payload(status=0x02, resid_under=4096, sense=18))]),
+    Case("inquiry_short", True, False, 255, [data(0, 36), rsp(rsp_payload(resid_under=219))],
+         opcode=0x12),
+    Case("read_short_resid", True, False, 4096,
+         read_frames(2048, 1024) + [rsp(rsp_payload(resid_under=2048))]),
+    Case("read_resid_below_landed", True, False, 2048,
+         read_frames(2048, 1024) + [rsp(rsp_payload(resid_under=1024))]),
+    Case("read_resid_above_landed", True, False, 2048,
+         [data(0, 512), rsp(rsp_payload(resid_under=1024))], end=END_TIMEOUT, timeout_units=6),
+    Case("read_lost_frame", True, False, 1024, read_frames(768, 256) + [rsp()],
+         end=END_TIMEOUT, timeout_units=6),
+    Case("read_lost_rsp", True, False, 1024, read_frames(1024, 512), end=END_TIMEOUT,
+         timeout_units=6),
+    Case("read_no_answer", True, False, 1024, [], end=END_TIMEOUT, timeout_units=3),
+    Case("read_aborted", True, False, 1024, [data(0, 512)], end=END_ABORT),
+    Case("reject_long_read", True, False, 8192, []),
+    Case("reject_both_directions", True, True, 512, []),
+    Case("reject_long_write", False, True, 5000, []),
+
+    # Frame errors
+    Case("read_crc_error", True, False, 2048,
+         [data(0, 1024), data(1024, 1024, BAD_CRC), data(1024, 1024), rsp()]),
+    Case("read_offset_beyond", True, False, 2048,
+         [data(0, 1024), data(2048, 512), data(1024, 1024), rsp()]),
+    Case("read_offset_bit12", True, False, 1024, [data(4096, 256), data(0, 1024), rsp()]),
+    Case("read_offset_unaligned", True, False, 1024, [data(2, 256), data(0, 1024), rsp()]),
+    Case("read_repeated_frame", True, False, 2048,
+         [data(0, 1024), data(1024, 1024), data(0, 1024), rsp()]),
+    Case("read_stale_ox_id", True, False, 1024,
+         [data(0, 1024, STALE_OX_ID | OTHER_DATA), data(0, 1024), rsp()]),
+    Case("read_rsp_crc_error", True, False, 1024,
+         [data(0, 1024), rsp(GOOD_RSP, BAD_CRC), rsp()]),
+    Case("write_xfer_beyond", False, True, 2048,
+         [xfer(1024, 2048), xfer(0, 2048), wait_burst(), rsp()]),
+    Case("write_xfer_zero", False, True, 1024, [xfer(0, 0), xfer(0, 1024), wait_burst(), rsp()]),
+    Case("write_xfer_unaligned", False, True, 1024,
+         [xfer(2, 512), xfer(0, 1024), wait_burst(), rsp()]),
+    Case("write_xfer_while_pending", False, True, 2048,
+         [xfer(0, 1024, NO_WAIT), xfer(1024, 1024), wait_burst(), xfer(1024, 1024),
+          wait_burst(), rsp()]),
+
+    # Responses with sense data
+    Case("rsp_info_and_sense", False, False, 0,
+         [rsp(rsp_payload(status=0x02, response_info=8, sense=18))]),
+    Case("rsp_longer_than_64", False, False, 0,
+         [rsp(rsp_payload(status=0x02, response_info=8, sense=96))]),
+    Case("read_with_sense", True, False, 512,
+         [data(0, 512), rsp(rsp_payload(status=0x02, response_info=8, sense=18))]),
+    Case("write_long_rsp", False, True, 1024,
+         write_bursts(1024, 1024) + [rsp(rsp_payload(status=0x02, sense=96))]),
+]
+
+
+def find(name):
+    for index, case in enumerate(CASES):
+        if case.name == name:
+            return index, case
+    raise KeyError(name)
+
+
+def run(case, tag=1, granule_bytes=256, chip=None):
+    """Run one case through the model. Returns (output record, write frames sent, chip)."""
+    chip = chip or Chip(granule_bytes)
+    payload = command_payload(case.rddata, case.wrdata, case.fcp_dl, tag, case.opcode)
+    exchange = chip.submit(payload)
+    sent = []
+    if exchange is None:
+        return chip.take_output(), sent, chip
+    chip.command_frame(exchange)
+    rx_id = 0x1000 + exchange.slot
+    for kind, offset, length, modifiers, payload_bytes in case.steps:
+        ox_id = exchange.ox_id
+        if modifiers & STALE_OX_ID:
+            ox_id = (ox_id - 8) & 0xFFFF
+        if kind == DATA:
+            data_tag = tag ^ 0x55 if modifiers & OTHER_DATA else tag
+            frame = Frame(R_CTL_DATA, chip.s_id, chip.d_id, ox_id, rx_id,
+                          payload=pattern_bytes(data_tag, offset, length), parameter=offset,
+                          sof="SOFi3", eof="EOFt")
+        elif kind == XFER_RDY:
+            body = offset.to_bytes(4, "big") + length.to_bytes(4, "big") + bytes(4)
+            frame = Frame(R_CTL_XFER_RDY, chip.s_id, chip.d_id, ox_id, rx_id, payload=body)
+        elif kind == RSP:
+            frame = Frame(R_CTL_RSP, chip.s_id, chip.d_id, ox_id, rx_id, payload=payload_bytes)
+        else:
+            chip.burst_sent(exchange)
+            continue
+        if modifiers & BAD_CRC:
+            frame.crc_good = False
+        sent += chip.receive(frame)
+    if case.end == END_TIMEOUT:
+        chip.timeout(exchange.slot)
+    elif case.end == END_ABORT:
+        chip.abort(exchange.slot)
+    return chip.take_output(), sent, chip
