@@ -1,0 +1,1150 @@
+======================
+fcsa_chip at its pins
+======================
+
+fcsa_chip connects a hardware emulator, which runs a slow host model, to a
+1GFC SerDes. The emulator hands the chip one command record at a time over an
+8-bit bus. The chip sends each command as an FCP exchange at full line rate,
+places the returning FCP_DATA payload in that exchange's 4 KB window at the
+frame's relative offset, and gives the data back to the emulator in offset
+order at the emulator's pace, followed by a fixed-length status record. Write
+data is staged in the window first and sent when the target asks for it with
+FCP_XFER_RDY. A host reaches the registers over SPI.
+
+This document gives what you see at the pins: the ports and their timing, the
+link layer, the emulator records, the SPI protocol and registers, the resets,
+and the outcome wherever two requests meet on one address or resource. It is
+written to be verified against. Internal structure is in the specification.
+
+
+Ports
+=====
+
+Every port has its own pad. Inputs use sg13g2_IOPadIn, outputs
+sg13g2_IOPadOut16mA, except spi_miso, which uses sg13g2_IOPadOut30mA to meet
+its budget into 10 pF. Pad positions count along each side of the die: south
+and north from west to east (S1 is the westmost signal pad of the south row),
+west and east from south to north. Supply pads sit between the groups and do
+not count in these positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 5 10 16 14 34
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Pad cell
+     - Position
+     - Timing at the pins
+   * - rx_data[9:0]
+     - in
+     - 10
+     - rx_clk
+     - IOPadIn
+     - S1 to S10 (bit 0 at S1)
+     - valid from 3.5 ns before to 2.0 ns after each rising edge of rx_clk
+   * - rx_clk
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - S11
+     - 53.125 MHz ± 100 ppm, from the SerDes
+   * - rx_data[19:10]
+     - in
+     - 10
+     - rx_clk
+     - IOPadIn
+     - S12 to S21 (bit 10 at S12)
+     - as rx_data[9:0]
+   * - rx_sigdet
+     - in
+     - 1
+     - rx_clk
+     - IOPadIn
+     - S22
+     - as rx_data, high while the SerDes detects a signal
+   * - ref_clk
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - S23
+     - 106.25 MHz, the core clock
+   * - tx_data[9:0]
+     - out
+     - 10
+     - tx_clk
+     - IOPadOut16mA
+     - S24 to S33 (bit 0 at S24)
+     - valid from 5.0 ns before to 5.0 ns after each rising edge of tx_clk, into 10 pF
+   * - tx_clk
+     - out
+     - 1
+     - own
+     - IOPadOut16mA
+     - S34
+     - 53.125 MHz, ref_clk divided by two, into 10 pF
+   * - tx_data[19:10]
+     - out
+     - 10
+     - tx_clk
+     - IOPadOut16mA
+     - S35 to S44 (bit 10 at S35)
+     - as tx_data[9:0]
+   * - emu_in_data[7:0]
+     - in
+     - 8
+     - emu_clk
+     - IOPadIn
+     - N1 to N8 (bit 0 at N1)
+     - arrive up to 20 ns after a rising edge of emu_clk, held 2 ns after the next
+   * - emu_in_valid
+     - in
+     - 1
+     - emu_clk
+     - IOPadIn
+     - N9
+     - as emu_in_data
+   * - emu_in_ready
+     - out
+     - 1
+     - emu_clk
+     - IOPadOut16mA
+     - N10
+     - valid within 20 ns after a rising edge of emu_clk, held 2 ns after it, into 10 pF
+   * - emu_clk
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - N11
+     - up to 25 MHz, from the emulator
+   * - emu_out_data[7:0]
+     - out
+     - 8
+     - emu_clk
+     - IOPadOut16mA
+     - N12 to N19 (bit 0 at N12)
+     - as emu_in_ready
+   * - emu_out_valid
+     - out
+     - 1
+     - emu_clk
+     - IOPadOut16mA
+     - N20
+     - as emu_in_ready
+   * - emu_out_ready
+     - in
+     - 1
+     - emu_clk
+     - IOPadIn
+     - N21
+     - as emu_in_data
+   * - spi_clk
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - W1
+     - up to 10 MHz, high and low phases of at least 50 ns, low while idle
+   * - spi_cs_n
+     - in
+     - 1
+     - spi_clk
+     - IOPadIn
+     - W2
+     - see SPI timing
+   * - spi_mosi
+     - in
+     - 1
+     - spi_clk
+     - IOPadIn
+     - W3
+     - see SPI timing
+   * - spi_miso
+     - out
+     - 1
+     - spi_clk
+     - IOPadOut30mA
+     - W4
+     - see SPI timing, into 10 pF
+   * - rst_n
+     - in
+     - 1
+     - none
+     - IOPadIn
+     - E1
+     - asynchronous, low for at least 100 ns
+   * - test_mode
+     - in
+     - 1
+     - none
+     - IOPadIn
+     - E2
+     - static, 0 in functional mode
+   * - scan_en
+     - in
+     - 1
+     - none
+     - IOPadIn
+     - E3
+     - static within a mode, 0 in functional mode
+
+The south row holds 44 signal pads and 12 supply pads. The north row holds
+21 signal pads. Each side has a core supply pair (vdd, vss) near its middle,
+and every group of at most eight output pads has an I/O supply pair (iovdd,
+iovss) beside it. The floorplan sets the supply pads' exact places and the
+hand-off pin list records them. They never change the signal order above.
+
+Every output pad drives a 10 pF board load. All timing above is at the pins,
+at both the slow and the fast corner.
+
+Clocks at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ref_clk
+     - 106.25 MHz
+     - 9.412 ns
+     - board oscillator, shared with the SerDes reference
+   * - tx_clk
+     - 53.125 MHz
+     - 18.824 ns
+     - output, ref_clk divided by two, synchronous to ref_clk
+   * - rx_clk
+     - 53.125 MHz ± 100 ppm
+     - 18.821 ns at its fastest
+     - asynchronous to every other clock
+   * - emu_clk
+     - 25 MHz at most
+     - 40 ns or longer
+     - asynchronous
+   * - spi_clk
+     - 10 MHz at most
+     - 100 ns or longer
+     - asynchronous, runs only while spi_cs_n is low
+
+The transmit output registers change on the rising edge of an internal
+divided clock, and tx_clk is that clock inverted. tx_data therefore changes
+near the falling edge of tx_clk, half a period away from the rising edge at
+which the SerDes samples it. Nominally tx_data is valid for about 9.4 ns on
+each side of the rising edge of tx_clk.
+
+tx_clk stops at 1 while rst_n holds the chip in reset, and it keeps running
+through every other reset.
+
+Test mode
+---------
+
+In test mode (test_mode = 1) every clock domain is clocked from ref_clk and
+each internal reset follows rst_n directly. With scan_en = 1 the eight scan
+chains shift at up to 25 MHz. Chain i enters on emu_in_data[i] and leaves on
+emu_out_data[i]. The scan pins keep the emulator bus timing above, taken
+against ref_clk instead of emu_clk. The other pins of the emulator bus have no
+function in test mode.
+
+
+Link layer
+==========
+
+The chip is an N_Port on a point-to-point link. It handles the states that
+credit recovery needs (active, link reset and offline) and leaves login to
+the host, which sets S_ID, D_ID and the peer's BB_Credit through the
+registers.
+
+Characters and bit order
+------------------------
+
+Characters are 8b/10b coded as in FC-FS. A 10-bit character carries bit a at
+its bit 0 and bit j at its bit 9, and bit a is sent first. Each 20-bit bus
+carries two characters per clock. Bits [9:0] hold the earlier character and
+bits [19:10] the later one, so the serial order is bit 0 first and bit 19
+last.
+
+A transmission word is four characters, sent over two bus cycles. Its first
+character is byte 0, which is bits [31:24] of the 32-bit word value used in
+this document. The transmitter always puts the first character of a word in
+tx_data[9:0]. On rx_data the chip finds the word boundary itself: the comma
+may arrive at any of the 20 bit positions.
+
+The transmitter starts every ordered set at negative running disparity. The
+receiver tracks running disparity and counts a disparity error as a code
+violation.
+
+Ordered sets
+------------
+
+Every ordered set begins with K28.5. The word value gives the four bytes in
+order, byte 0 being the K28.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 20
+
+   * - Name
+     - Characters
+     - Word value
+     - Kind
+   * - IDLE
+     - K28.5 D21.4 D21.5 D21.5
+     - BC95_B5B5
+     - primitive signal
+   * - R_RDY
+     - K28.5 D21.4 D10.2 D10.2
+     - BC95_4A4A
+     - primitive signal
+   * - SOFi3
+     - K28.5 D21.5 D22.2 D22.2
+     - BCB5_5656
+     - frame delimiter
+   * - SOFn3
+     - K28.5 D21.5 D22.1 D22.1
+     - BCB5_3636
+     - frame delimiter
+   * - EOFn
+     - K28.5 D21.4 D21.6 D21.6 at negative disparity, K28.5 D21.5 D21.6 D21.6 at positive
+     - BC95_D5D5, BCB5_D5D5
+     - frame delimiter
+   * - EOFt
+     - K28.5 D21.4 D21.3 D21.3 at negative disparity, K28.5 D21.5 D21.3 D21.3 at positive
+     - BC95_7575, BCB5_7575
+     - frame delimiter
+   * - EOFa
+     - K28.5 D21.4 D21.7 D21.7 at negative disparity, K28.5 D21.5 D21.7 D21.7 at positive
+     - BC95_F5F5, BCB5_F5F5
+     - frame delimiter
+   * - NOS
+     - K28.5 D21.2 D31.5 D5.2
+     - BC55_BF45
+     - primitive sequence
+   * - OLS
+     - K28.5 D21.1 D10.4 D21.2
+     - BC35_8A55
+     - primitive sequence
+   * - LR
+     - K28.5 D9.2 D31.5 D9.2
+     - BC49_BF49
+     - primitive sequence
+   * - LRR
+     - K28.5 D21.1 D31.5 D9.2
+     - BC35_BF49
+     - primitive sequence
+
+The disparity named for an EOF is the running disparity at its start, after
+the CRC word. The transmitter picks the variant that leaves the running
+disparity negative. The receiver accepts either variant whatever the running
+disparity.
+
+A primitive signal is recognized each time it arrives. A primitive sequence
+is recognized once three identical copies have arrived with nothing between
+them, and it stays recognized until another word arrives.
+
+Receive synchronization
+-----------------------
+
+While it is out of sync, the receiver searches the last 39 received bits for
+the comma pattern (0011111 or 1100000 in bits a to g) at all 20 positions. It
+acquires sync after three ordered sets at one alignment with no code violation
+in them or in the words between them. It loses sync when four of any 16
+consecutive words hold a code violation, and at once when rx_sigdet is low. It
+realigns only while out of sync. Nothing reaches the core while the receiver
+is out of sync, and a frame in progress when sync is lost is cut.
+
+Frames
+------
+
+A frame is SOF, a six-word header, a payload of 0 to 528 words, a CRC word and
+EOF. Payloads are whole words. Where a payload's last bytes are fill, F_CTL
+bits [1:0] give their number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Fields (byte 0 at bits [31:24])
+   * - 0
+     - R_CTL [31:24], D_ID [23:0]
+   * - 1
+     - CS_CTL [31:24], S_ID [23:0]
+   * - 2
+     - TYPE [31:24], F_CTL [23:0]
+   * - 3
+     - SEQ_ID [31:24], DF_CTL [23:16], SEQ_CNT [15:0]
+   * - 4
+     - OX_ID [31:16], RX_ID [15:0]
+   * - 5
+     - Parameter: the relative offset in bytes for FCP_DATA, else 0
+
+R_CTL values are 0x01 for FCP_DATA, 0x05 for FCP_XFER_RDY, 0x06 for FCP_CMND
+and 0x07 for FCP_RSP. TYPE is 0x08 (FCP).
+
+The CRC covers the header and payload bytes in transmission order. Its value
+is exactly Python's ``zlib.crc32`` of those bytes: polynomial 0x04C11DB7,
+reflected, initial value 0xFFFFFFFF and final XOR 0xFFFFFFFF. The CRC word's
+value is that 32-bit result, sent like any data word with bits [31:24] first.
+This byte and bit ordering of the CRC word is the project's own. The testbench
+and the reference model use it, and a peer must use the same.
+
+The transmitter puts at least six primitive signals (IDLE or R_RDY) between
+an EOF and the next SOF, and exactly six between frames sent back to back. The
+receiver accepts frames separated by two or more primitive signals at full
+line rate.
+
+Frames the chip sends
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 20 13 30
+
+   * - Frame
+     - SOF and EOF
+     - F_CTL
+     - SEQ_CNT
+     - Payload
+   * - FCP_CMND
+     - SOFi3, EOFt
+     - 0x290000
+     - 0
+     - the 32 command bytes of the input record
+   * - FCP_DATA
+     - SOFi3 on the first frame of a burst, SOFn3 on the others. EOFt on the last, EOFn on the others.
+     - 0x000008, and 0x090008 on the last frame, plus the fill count in [1:0]
+     - 0, 1, 2 within the burst
+     - up to 1024 bytes (256 words) from the window
+
+Every frame the chip sends has D_ID and S_ID from their registers, CS_CTL 0,
+TYPE 0x08 and DF_CTL 0. OX_ID is the exchange's (see Exchanges). RX_ID is
+0xFFFF in FCP_CMND, and in FCP_DATA the RX_ID recorded for the exchange, or
+0xFFFF if none has been recorded. The parameter word is 0 in FCP_CMND and the
+frame's byte offset in the window in FCP_DATA.
+
+FCP_CMND is a sequence of one frame. Each burst of write data, answering one
+FCP_XFER_RDY, is one sequence. SEQ_ID is 0 for the first sequence after the
+core datapath leaves reset and increases by one, modulo 256, with each
+sequence.
+
+A burst of BURST_LEN bytes from DATA_RO is sent as frames of 1024 bytes at
+offsets DATA_RO, DATA_RO + 1024 and so on, and a last frame with the rest.
+When BURST_LEN is not a multiple of four, the last frame is padded with zero
+fill bytes to a whole word and its F_CTL carries their count.
+
+Frames the chip accepts
+-----------------------
+
+The chip accepts FCP_DATA, FCP_XFER_RDY and FCP_RSP (TYPE 0x08, R_CTL 0x01,
+0x05 and 0x07) that start with SOFi3 or SOFn3. It does not check D_ID, S_ID,
+CS_CTL, F_CTL, SEQ_ID, SEQ_CNT or DF_CTL, and the payload always starts after
+header word 5. A frame is matched to an exchange when its whole OX_ID equals an
+exchange's OX_ID and that exchange takes this kind of frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Frame
+     - Taken by
+   * - FCP_DATA
+     - an open read exchange whose FCP_CMND has been sent
+   * - FCP_XFER_RDY
+     - an open write exchange whose FCP_CMND has been sent
+   * - FCP_RSP
+     - an open exchange whose FCP_CMND has been sent and which holds no FCP_RSP yet
+
+An exchange is open from the moment it takes its slot until it finishes (see
+Finishing an exchange). FCP_CMND counts as sent once its EOF has left the
+chip.
+
+Any other frame, including one with another SOF or TYPE, an unknown R_CTL or
+an unmatched OX_ID, is dropped before any write and counted in
+FRAMES_DROPPED. It marks no exchange.
+
+A matched frame is checked further, and any of these failures sets
+FRAME_ERROR in its exchange's status:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Failure
+     - Effect
+   * - bad CRC or a code violation inside the frame
+     - counted in CRC_ERRORS. An FCP_DATA frame adds nothing to the scoreboard, an FCP_RSP is not stored as valid and an FCP_XFER_RDY is ignored.
+   * - FCP_DATA word out of range
+     - a word at byte offset RO + 4k is written only if RO is a multiple of four and RO + 4k + 4 is at most FCP_DL rounded up to a multiple of four. Words outside are not written, and the frame adds nothing to the scoreboard.
+   * - FCP_DATA count overflow
+     - a frame that would raise a granule's count above the words that the granule holds adds nothing to the scoreboard
+   * - FCP_XFER_RDY range
+     - DATA_RO (payload bytes 0 to 3) must be a multiple of four, BURST_LEN (bytes 4 to 7) greater than zero, DATA_RO + BURST_LEN at most FCP_DL, and BURST_LEN a multiple of four unless the burst ends at FCP_DL. A payload shorter than two words also fails. A failing FCP_XFER_RDY is ignored.
+   * - second FCP_XFER_RDY
+     - one that arrives while the exchange's previous burst has not yet been sent whole is ignored
+   * - frame cut
+     - a frame cut after its header matched an exchange (see below) adds nothing to the scoreboard and stores nothing as valid. It is counted in FRAMES_CUT.
+
+A frame ending in EOFa, or in any EOF other than EOFn and EOFt, is discarded like a frame with a bad CRC, but it is
+counted in FRAMES_DROPPED and marks nothing. Words it wrote stay in the window
+uncounted, and a later good copy overwrites them.
+
+A frame is cut when sync is lost inside it, when a reset of the receive path
+ends it, when the chip must drop part of it for want of space, or when an
+ordered set other than EOF arrives inside it. Every cut frame is counted once
+in FRAMES_CUT, except one that the core never saw start because it was itself
+in reset.
+
+The RX_ID of an exchange is recorded from the first matched frame whose RX_ID
+is not 0xFFFF. It is not checked afterwards.
+
+An FCP_RSP payload is stored up to its first 64 bytes. A longer one sets
+RSP_TRUNCATED. FCP_RESID_UNDER is bit 3 of payload byte 10, and FCP_RESID is
+payload bytes 12 to 15, big-endian.
+
+The receive path handles frames in every link state. A peer that keeps to
+FC-FS sends none outside the active state.
+
+Link states
+-----------
+
+The transmitter is always in one of six states, which STATUS reports. A
+change of state takes effect at the next word boundary, and a frame in
+progress is finished first. Events are the received ordered sets once
+recognized, and the receiver's sync reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 60
+
+   * - Code
+     - State
+     - Sends
+     - Leaves on
+   * - 0
+     - ACTIVE
+     - IDLE, R_RDY and frames
+     - NOS to OL1. OLS to LR1. LR to LR2. LINK_RESET request to LR1. Sync lost to LF2.
+   * - 1
+     - LR1 (LR transmit)
+     - LR
+     - LRR to LR3. LR to LR2. NOS to OL1. Sync lost to LF2.
+   * - 2
+     - LR2 (LR receive)
+     - LRR
+     - IDLE to ACTIVE. LRR to LR3. NOS to OL1. Sync lost to LF2.
+   * - 3
+     - LR3 (LRR receive)
+     - IDLE
+     - IDLE to ACTIVE. LR to LR2. NOS to OL1. Sync lost to LF2.
+   * - 4
+     - OL1 (offline)
+     - OLS
+     - LR to LR2. OLS to LR1. Sync lost to LF2.
+   * - 5
+     - LF2 (loss of sync)
+     - NOS
+     - Once sync is acquired: OLS to LR1, LR to LR2, NOS to OL1.
+
+Events not listed leave the state unchanged. The transmitter enters LR1 when
+the core datapath leaves reset (including after rst_n), when a receive-link
+reset ends, and on a LINK_RESET request. Frames go out only in ACTIVE. After
+entering ACTIVE, at least six primitive signals precede the first frame.
+
+Entering LR1 or LR2 clears the count of frames awaiting R_RDY from the peer
+and the count of R_RDYs that the chip owes, so both ends restore BB_Credit.
+Every exchange open at that moment gets LINK_RESET in its status.
+
+BB_Credit and R_RDY
+-------------------
+
+The chip advertises four receive buffers. It returns one R_RDY for every frame
+it receives: at each EOF, good or bad, and at each frame cut other than by a
+reset. Frames dropped by the checks above are also answered. A frame cut by a
+reset earns none, and neither does an EOF that arrives before the first SOF
+after a reset emptied the receive FIFO, because the link reset that follows
+the reset restores credit. The count of R_RDYs owed rises to four
+at most. It is kept through every link state except entering LR1 or LR2, and
+R_RDYs are sent only in ACTIVE. Each owed R_RDY replaces the next IDLE, one
+per ordered set, and never goes inside a frame.
+
+The chip counts frames sent (at their SOF) less R_RDYs received, floored at
+zero. No frame starts while this count equals PEER_BB_CREDIT, so with
+PEER_BB_CREDIT = 0 no frame is sent. A new PEER_BB_CREDIT applies to the next
+frame start. An R_RDY is counted in every link state.
+
+The scheduler sends a pending FCP_CMND before the next data frame, including
+between the frames of a burst. FCP_CMNDs go in the order their commands were
+accepted, and bursts in the order their FCP_XFER_RDYs were accepted. Frames of
+a burst follow each other with the minimum gap while credit allows.
+
+Credit return
+-------------
+
+With the transmitter idle (no frame in progress or waiting), the first
+character of an R_RDY must leave within 300 ns of the last character of the
+EOF that earns it.
+
+At the pins, the time runs from the rising edge of rx_clk at which the last
+EOF character is sampled to the edge at which tx_data changes to carry the
+R_RDY's K28.5, which is the falling edge of tx_clk. In RTL simulation the pads
+and clock trees have no delay. At the slow corner they add about 10 ns
+(estimate: about 2 ns of rx_clk tree on the receive side, and up to 3.5 ns of
+tx_clk_div tree and 4.3 ns of IOPadOut16mA into 10 pF on the transmit side),
+so the figure measured in RTL simulation must stay within 290 ns.
+
+Figure 1 shows the stages and their budgets (worst case, with rx_clk at its
+fastest).
+
+::
+
+   rx_data pins   ...| EOF char 3 |
+   rx_clk         __|‾‾|__   sampling edge: t = 0
+                     |
+   receive link      |<-- at most 4 rx_clk (75.3 ns): decode, CRC, EOF entry written
+   receive FIFO                    |<-- at most 3 ref_clk (28.2 ns): pointer synchronized
+   placement                                  |<-- 2 ref_clk (18.8 ns): R_RDY requested
+   transmit scheduler                                    |<-- at most 4 ref_clk (37.6 ns): word boundary
+   encoder, holding register                                        |<-- at most 4 ref_clk (37.6 ns)
+   output register                                                              |<-- at most 2 ref_clk (18.8 ns)
+   tx_data pins                                                                         | K28.5 of R_RDY
+                                                                                        t <= 216.3 ns in RTL
+                                                                                        t <= 226 ns with pads (slow, estimate)
+
+   Figure 1. Credit return, from the sampled EOF character to the R_RDY at the pins.
+
+
+Emulator interface
+==================
+
+Handshake
+---------
+
+A byte moves on each rising edge of emu_clk at which valid and ready are both
+high at the pins, in either direction. emu_in_ready, emu_out_valid and
+emu_out_data come from registers clocked by emu_clk.
+
+Once the chip raises emu_out_valid, it keeps emu_out_valid high and
+emu_out_data stable until the byte is taken, except when the port closes in a
+reset. emu_out_data has no meaning while emu_out_valid is low.
+emu_in_ready may fall at any byte, and you may raise or drop
+emu_in_valid at any edge. While the port is open each direction can move one
+byte per emu_clk cycle.
+
+The port is closed (emu_in_ready and emu_out_valid low) after rst_n, during and
+after a core-datapath or emulator-port reset, until you write 1 to
+CONTROL.EMU_RESTART with EMU_PORT_RESET and CORE_RESET written 0 in the same
+write. The port then opens once its FIFOs have left their reset, within 16
+emu_clk cycles of the write taking effect.
+
+Input records
+-------------
+
+Each command is one input record. Bytes go in the order shown, byte 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bytes
+     - Content
+   * - 0 to 7
+     - FCP_LUN
+   * - 8 to 11
+     - FCP_CNTL. Byte 11 bit 1 is RDDATA and bit 0 is WRDATA.
+   * - 12 to 27
+     - FCP_CDB
+   * - 28 to 31
+     - FCP_DL, big-endian
+   * - 32 onwards
+     - FCP_DL bytes of write data, only for a write with FCP_DL of 1 or more
+
+The chip sends bytes 0 to 31 unchanged as the FCP_CMND payload and interprets
+only RDDATA, WRDATA and FCP_DL. The kind of command follows from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Kind
+     - Condition
+     - Data
+   * - read
+     - RDDATA = 1, WRDATA = 0, FCP_DL at most 4096
+     - FCP_DL bytes to the emulator
+   * - write
+     - RDDATA = 0, WRDATA = 1, FCP_DL at most 4096
+     - FCP_DL bytes from the emulator, sent on FCP_XFER_RDY
+   * - no data
+     - RDDATA = 0, WRDATA = 0, FCP_DL at most 4096
+     - none
+   * - rejected
+     - RDDATA = 1 and WRDATA = 1, or FCP_DL above 4096
+     - none, and no write data follows the command bytes
+
+Exchanges
+---------
+
+The chip holds eight exchanges, one per slot. Each input record takes the
+lowest-numbered free slot when its first byte is read by the core. While no
+slot is free the chip stops taking input at the start of the next record. A
+rejected command takes a slot too, so at most eight records are outstanding.
+
+OX_ID is {use_count[12:0], slot[2:0]}. Each slot's use count is 0 after rst_n,
+an exchange uses the current value, and the count then advances by one,
+wrapping from 8190 to 0, so OX_ID is never 0xFFFF. The use counts survive a
+core-datapath reset. A frame late by 8191 uses of its slot would match again.
+
+For an accepted command the chip writes FCP_CMND to its command memory, stages
+any write data in the exchange's window, and only then queues FCP_CMND for the
+transmitter. A rejected command sends no frame. For a read, FCP_DATA frames land
+in the window in any order. For a write, each accepted FCP_XFER_RDY makes the
+transmitter send the requested range.
+
+Finishing an exchange
+---------------------
+
+A read's expected length starts at FCP_DL. When its FCP_RSP is stored with
+FCP_RESID_UNDER set, the expected length becomes FCP_DL less FCP_RESID, and
+0 if FCP_RESID is larger. FCP_RESID_OVER leaves it at FCP_DL.
+
+The window is divided into granules of 256 bytes (GRANULE_BYTES as built).
+Each granule has a count of landed words, to which a frame adds its words only
+at its EOFn or EOFt, with a good CRC and no other failure, after all its
+writes are in the window. A granule is complete once its count is at least the
+number of words that the expected length puts in it, counting a partial last
+word as a word. A granule wholly beyond the expected length needs none.
+
+An exchange finishes at the first of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cause
+     - Condition
+   * - normal, read
+     - every granule is complete and FCP_RSP is stored
+   * - normal, other
+     - FCP_RSP is stored
+   * - timeout
+     - TIMEOUT is not 0 and TIMEOUT units of 1024 ref_clk cycles (9.64 us) have passed since its FCP_CMND was sent. The units come from a free-running counter, so the timeout falls between TIMEOUT and TIMEOUT + 1 units. A new TIMEOUT value applies at once to every open exchange, on its age so far. An exchange whose FCP_CMND has not been sent does not time out.
+   * - abort
+     - a 1 is written to its bit in ABORT
+
+Once an exchange has finished, its status flags are fixed, it matches no frame,
+and TIMEOUT and ABORT have no effect on it. An abort of an exchange whose
+FCP_CMND the transmitter has not yet taken means that FCP_CMND is never sent,
+and one that the transmitter has taken is sent whole. Near the moment the
+transmitter takes it, either outcome is allowed (order free).
+An abort never changes the input stream: the chip still takes and discards the
+rest of the record's write data.
+
+Output stream
+-------------
+
+The chip sends one output record for every record it accepted, in the order
+the records were accepted. A read's record is exactly FCP_DL data bytes and
+then the status record. Every other record is the status record alone.
+
+A read's data bytes leave as soon as their granules are complete, before the
+exchange finishes. Byte i is window data when i is below the valid length and
+0x00 otherwise. The valid length is the expected length on a normal finish.
+After a timeout or an abort it is the smaller of the expected length and 256
+bytes times the number of complete granules counted from offset 0 (GRANULE_BYTES
+as built). The one exception is a target that sends more data than its
+FCP_RSP reports: bytes that the drain sent before FCP_RSP shortened the
+expected length are window data, and LENGTH_MISMATCH is set.
+
+The status record is 72 bytes, multi-byte fields big-endian:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bytes
+     - Field
+   * - 0
+     - flags (table below)
+   * - 1
+     - exchange slot in [2:0], other bits 0
+   * - 2 to 3
+     - OX_ID
+   * - 4 to 5
+     - valid length in bytes, 0 to 4096, for a read. 0 for every other kind.
+   * - 6 to 7
+     - FCP_RSP payload length in bytes as received (whole words, fill included), 0 if no valid FCP_RSP was stored
+   * - 8 to 71
+     - the first 64 bytes of the FCP_RSP payload, 0x00 beyond its length, and all 0x00 when RSP_VALID is 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - RSP_VALID
+     - an FCP_RSP with a good CRC was stored
+   * - 1
+     - RSP_TRUNCATED
+     - that FCP_RSP was longer than 64 bytes
+   * - 2
+     - LENGTH_MISMATCH
+     - a read finished with its landed words, summed over the granules, different from the words of its expected length
+   * - 3
+     - FRAME_ERROR
+     - a matched frame failed a check (see Frames the chip accepts)
+   * - 4
+     - TIMEOUT
+     - the exchange finished by timeout
+   * - 5
+     - ABORTED
+     - the exchange finished by abort
+   * - 6
+     - LINK_RESET
+     - the link entered LR1 or LR2 while the exchange was open
+   * - 7
+     - REJECTED
+     - the command was rejected. Then only bytes 1 to 3 are set besides.
+
+A slot is freed when its status record has been taken by the emulator, no
+frame of it is being received, and the transmitter holds no FCP_CMND or burst
+of it, taken or in progress. A burst that the transmitter has taken is sent
+whole, even if its exchange finishes meanwhile.
+
+
+SPI port
+========
+
+Transfer format
+---------------
+
+The SPI port is a mode 0 slave. The chip samples spi_mosi on the rising edge
+of spi_clk and changes spi_miso on the falling edge. Every transfer starts
+when spi_cs_n falls and carries one register access:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Access
+     - Clocks
+     - Bits, most significant first
+   * - write
+     - 40
+     - 8 command bits (bit 7 = 0, bits [6:0] the address), then 32 data bits on spi_mosi
+   * - read
+     - 48
+     - 8 command bits (bit 7 = 1, bits [6:0] the address), 8 dummy bits, then 32 data bits on spi_miso
+
+The dummy bits give the chip time to fetch the register from the core clock
+domain and bring it back through the synchronizers, which takes about 50 ns
+plus three spi_clk cycles, against eight. A read returns the register as it
+was in one ref_clk cycle, within 8 ref_clk cycles of the eighth rising edge. spi_mosi is
+ignored after the command bits of a read, and spi_miso is 0 outside a read's
+data phase. Bit 31 of the read data is on spi_miso from the falling edge after
+the sixteenth rising edge.
+
+A write takes effect within 8 ref_clk cycles (75 ns) of the rising edge that
+samples its last bit, even if spi_cs_n rises at once. A transfer that ends
+before its last bit has no effect. Clocks beyond 40 or 48 are ignored.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Requirement at the pins
+   * - spi_mosi, spi_cs_n
+     - change after a falling edge of spi_clk (or, for spi_cs_n falling, while spi_clk is low), and are valid within 40 ns of it
+   * - spi_miso
+     - changes at the earliest at a falling edge of spi_clk and is valid within 40 ns of it, into 10 pF
+   * - spi_cs_n falling to the first rising edge
+     - at least 50 ns
+   * - last falling edge to spi_cs_n rising
+     - at least 0 ns
+   * - spi_cs_n high between transfers
+     - at least 100 ns
+   * - rst_n rising to spi_cs_n falling
+     - at least 100 ns
+
+While spi_cs_n is high the SPI shift logic is held in reset, so every
+transfer, including the first after rst_n, starts from a clean state.
+
+Registers
+---------
+
+Addresses are 7 bits. Other addresses read 0, and writes to them are ignored.
+Unused bits read 0. Every register is reset by rst_n only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x46435341
+     - [31:0] the chip identifier ("FCSA")
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000000
+     - [0] RX_LINK_RESET, [1] EMU_PORT_RESET, [2] CORE_RESET: levels, each holding its domain in reset while 1. [3] LINK_RESET: write 1 to request a link reset, reads 0. [4] EMU_RESTART: write 1 to open the emulator port, reads 0.
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x00000001 in the first cycle after reset
+     - [2:0] link state (codes as in Link states), [3] receiver in sync, [4] emulator port open, [15:8] frames awaiting R_RDY from the peer, [23:16] slots in use, one bit per slot
+   * - 0x03
+     - S_ID
+     - RW
+     - 0x00000001
+     - [23:0] the chip's port address
+   * - 0x04
+     - D_ID
+     - RW
+     - 0x00000002
+     - [23:0] the target's port address
+   * - 0x05
+     - PEER_BB_CREDIT
+     - RW
+     - 0x00000001
+     - [7:0] the peer's BB_Credit
+   * - 0x06
+     - TIMEOUT
+     - RW
+     - 0x00000000
+     - [15:0] exchange timeout in units of 1024 ref_clk cycles, 0 disables
+   * - 0x07
+     - ABORT
+     - WO
+     - reads 0
+     - [7:0] write 1 to a bit to abort that slot's exchange
+   * - 0x08
+     - FRAMES_DROPPED
+     - RC
+     - 0x00000000
+     - [15:0] frames dropped by the header checks or ended by EOFa, saturating
+   * - 0x09
+     - CRC_ERRORS
+     - RC
+     - 0x00000000
+     - [15:0] matched frames with a bad CRC or a code violation, saturating
+   * - 0x0A
+     - FRAMES_CUT
+     - RC
+     - 0x00000000
+     - [15:0] frames cut by a reset, loss of sync, lack of space or an ordered set inside, saturating
+
+RC means read-only, cleared by a write of any value. STATUS bit 3 reads 0 from
+the end of a receive-link reset until the receiver acquires sync again. S_ID,
+D_ID and PEER_BB_CREDIT are taken by the transmitter at each frame start, so a
+frame never mixes an old and a new value.
+
+
+Resets
+======
+
+Every reset is asserted asynchronously and released synchronously in each
+clock domain. The three register bits each reset one domain alone, together
+with both sides of every crossing FIFO that the domain touches. A FIFO's two
+sides hold each other in reset through a four-phase handshake until both have
+seen the reset, so a reset of any length empties both sides. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 33 14 20 20
+
+   * - Source
+     - What it resets, alone
+     - Minimum length
+     - Ports meanwhile
+     - First cycle after
+   * - rst_n low
+     - the whole chip, registers included. The SPI shift logic is reset asynchronously.
+     - 100 ns
+     - tx_data 0, tx_clk 1, emu_in_ready, emu_out_valid and emu_out_data 0, spi_miso 0. rx_data ignored.
+     - tx_clk starts within 4 ref_clk cycles. The transmitter is in LR1 and its first LR begins within 16 ref_clk cycles. The emulator port stays closed until EMU_RESTART. The SPI port takes a transfer 100 ns after rst_n rises.
+   * - CONTROL.RX_LINK_RESET = 1
+     - the receive link and both sides of the receive FIFO. A frame that placement was receiving is cut. Exchanges, the transmitter and the emulator port go on.
+     - none of its own. A write pair makes it at least 4.1 us.
+     - rx_data ignored. The transmitter keeps its state and the frames it has begun.
+     - The receiver starts out of sync and takes its first frame after acquiring sync. The transmitter enters LR1.
+   * - CONTROL.EMU_PORT_RESET = 1
+     - the emulator port and both sides of both emulator FIFOs. The record being read in is discarded. The output record being sent is sent again whole after the port reopens. Exchanges go on.
+     - none of its own. A write pair makes it at least 4.1 us.
+     - emu_in_ready and emu_out_valid 0
+     - The port stays closed until EMU_RESTART.
+   * - CONTROL.CORE_RESET = 1
+     - placement, the exchange table, both memory arbiters, the transmit link, and both sides of the receive FIFO and both emulator FIFOs. Every exchange is lost and produces no output record. Registers, counters and OX_ID use counts are kept.
+     - none of its own. A write pair makes it at least 4.1 us.
+     - tx_data 0 (the peer loses sync), tx_clk running. emu_in_ready and emu_out_valid 0. rx_data ignored.
+     - The transmitter is in LR1. The emulator port stays closed until EMU_RESTART, and both streams start at a record boundary.
+   * - spi_cs_n high
+     - the SPI shift logic
+     - 100 ns
+     - spi_miso 0
+     - The first rising edge of spi_clk samples command bit 7.
+
+A register-bit reset needs no minimum length because its handshake completes
+in every domain however briefly the bit is set. The shortest a host can make
+it is two consecutive writes, 4.1 us at 10 MHz, and the testbench tests it at
+that length. A domain whose clock is stopped stays in reset until its clock
+runs. For rst_n, 100 ns covers the pad, the reset tree and the Liberty pulse
+width of every flip-flop with a wide margin.
+
+
+Where requests meet
+===================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource. Where it says the order is free, the testbench must accept every
+outcome listed.
+
+Banks and the command memory
+----------------------------
+
+The bank arbiter gives placement writes, transmit reads, drain reads and
+staging writes one fixed slot each in every four core cycles, so requests of
+different users never wait for each other and never meet in one cycle. The
+command memory uses the same schedule for its four users. The cases below are
+the ones where two users touch the same words over time.
+
+Placement against the drain on a granule
+----------------------------------------
+
+The drain reads a granule only once it is complete, and a frame's counts are
+added only after all of its writes are in the bank. A drain read therefore
+always returns landed data. A repeated frame may rewrite words of a granule
+that is being drained, and the drain then returns the old or the new word
+(order free). The repeat sets FRAME_ERROR if it pushes a count above the
+granule's size, and is not detected otherwise.
+
+A frame that began before its exchange finished goes on writing the window but
+adds nothing to the scoreboard. Its words may reach the emulator only if they
+lie within the valid length, that is, if they rewrite landed data.
+
+Staging against transmit on a window
+------------------------------------
+
+All write data of a command is staged before its FCP_CMND is queued, and the
+transmitter reads a window only for an accepted FCP_XFER_RDY, which comes after
+FCP_CMND has been sent. The transmitter therefore never reads a word that
+staging has not yet written. Staging for a new exchange in a slot starts only
+after the slot is freed, which waits for the transmitter to finish every burst
+of the slot's previous exchange.
+
+The four users of the command memory
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - User
+     - Words of slot x
+     - Ordering
+   * - staging write
+     - {x, 0 to 3}, FCP_CMND
+     - at intake, before FCP_CMND is queued
+   * - transmit read
+     - {x, 0 to 3}
+     - after queueing, while FCP_CMND is sent
+   * - placement write
+     - {x, 0 to 7}, FCP_RSP
+     - only once FCP_CMND has been sent, so after the transmit read
+   * - drain read
+     - {x, 0 to 7}
+     - only after the exchange has finished with RSP_VALID set. No placement write can follow, because a stored FCP_RSP closes the exchange to further FCP_RSP frames.
+
+An FCP_RSP with a bad CRC may have written words before its EOF. They are
+never read, because RSP_VALID stays 0, and a later good FCP_RSP overwrites
+them. A new exchange's staging writes come only after the slot is freed.
+
+SPI against the core on a register
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - a counter write and an event in the same cycle
+     - the counter is cleared and the event counted, so it reads 1
+   * - a register read while it changes
+     - all 32 bits come from one ref_clk cycle
+   * - ABORT and the exchange finishing in the same cycle
+     - the finish wins and ABORTED is not set. Near that cycle the order is free.
+   * - ABORT of a slot that is free or finished
+     - no effect
+   * - TIMEOUT written while exchanges are open
+     - applies at once to each open exchange on its age so far
+   * - S_ID, D_ID or PEER_BB_CREDIT written during a frame
+     - the frame keeps the old value, the next frame start takes the new one
+   * - LINK_RESET written during a frame
+     - the frame is finished, then LR1 is entered
+   * - EMU_RESTART written while EMU_PORT_RESET or CORE_RESET is 1, or written 1 in the write that sets one of them
+     - no effect
+
+A reset against a transfer in flight
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Crossing
+     - Reset of the sending side
+     - Reset of the receiving side
+   * - receive FIFO, rx_clk to ref_clk
+     - RX_LINK_RESET: entries in the FIFO are lost. The frame in progress is cut and counted.
+     - CORE_RESET: entries are lost. Frames arriving during the reset are dropped uncounted, and a frame in progress when it ends is dropped whole, because the core takes nothing before the next SOF.
+   * - emulator input FIFO, emu_clk to ref_clk
+     - EMU_PORT_RESET: bytes in the FIFO are lost and the record being read in is discarded with its slot. A record counts as accepted only once the core has read its last byte, so a record whose last byte was taken at the pins within the 12 emu_clk cycles before the port closed may or may not be accepted (order free). The output stream tells: one output record comes for each accepted record.
+     - CORE_RESET: bytes and the record being read in are lost, with every exchange.
+   * - emulator output FIFO, ref_clk to emu_clk
+     - CORE_RESET: bytes are lost and no record of an old exchange follows. The output stream restarts at a record boundary.
+     - EMU_PORT_RESET: bytes are lost. The record that was being sent is sent again from its first byte after the port reopens. A record whose last byte was taken within one emu_clk cycle before the port closed may also be sent again whole (order free). No record is lost or cut.
+   * - SPI request and acknowledge, spi_clk and ref_clk
+     - spi_cs_n rising: a write whose last bit was sampled is still performed. A shorter transfer has no effect.
+     - rst_n: an access in flight is lost.
+   * - transmit output register, ref_clk to tx_clk_div
+     - CORE_RESET: a frame in progress is cut at the pins, which show 0.
+     - the divider is reset by rst_n only, so tx_clk keeps running
+
+A late frame against a reused slot
+----------------------------------
+
+A frame matches only on its whole OX_ID. A late frame of an exchange that has
+finished is dropped and counted in FRAMES_DROPPED, whether or not its slot has
+been taken again, because the new exchange has another use count. A slot is
+not freed while a frame of its exchange is being received, so a frame that has
+passed its header check never writes into a new exchange's window.
+
+Credit and frames
+-----------------
+
+An R_RDY received in the cycle in which a frame starts is counted, and the
+frame start is counted, so the count of frames awaiting R_RDY is unchanged. An
+R_RDY request from placement in the cycle in which the link enters LR1 or LR2
+is cleared with the rest.
