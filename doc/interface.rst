@@ -444,9 +444,8 @@ Frames the chip accepts
 -----------------------
 
 The chip accepts FCP_DATA, FCP_XFER_RDY and FCP_RSP (TYPE 0x08, R_CTL 0x01,
-0x05 and 0x07) that start with SOFi3 or SOFn3. It does not check D_ID, S_ID,
-CS_CTL, F_CTL, SEQ_ID, SEQ_CNT or DF_CTL, and the payload always starts after
-header word 5. A frame is matched to an exchange when its whole OX_ID equals an
+0x05 and 0x07). It does not check the SOF, D_ID, S_ID, CS_CTL, F_CTL, SEQ_ID,
+SEQ_CNT or DF_CTL, and the payload always starts after header word 5. A frame is matched to an exchange when its whole OX_ID equals an
 exchange's OX_ID and that exchange takes this kind of frame:
 
 .. list-table::
@@ -466,9 +465,8 @@ An exchange is open from the moment it takes its slot until it finishes (see
 Finishing an exchange). FCP_CMND counts as sent once its EOF has left the
 chip.
 
-Any other frame, including one with another SOF or TYPE, an unknown R_CTL or
-an unmatched OX_ID, is dropped before any write and counted in
-FRAMES_DROPPED. It marks no exchange.
+Any other frame, including one with another TYPE, an unknown R_CTL or an
+unmatched OX_ID, is dropped before any write. It marks no exchange.
 
 A matched frame is checked further, and any of these failures sets
 FRAME_ERROR in its exchange's status:
@@ -480,27 +478,40 @@ FRAME_ERROR in its exchange's status:
    * - Failure
      - Effect
    * - bad CRC or a code violation inside the frame
-     - counted in CRC_ERRORS. An FCP_DATA frame adds nothing to the scoreboard, an FCP_RSP is not stored as valid and an FCP_XFER_RDY is ignored.
+     - An FCP_DATA frame adds nothing to the scoreboard, an FCP_RSP is not stored as valid and an FCP_XFER_RDY is ignored.
    * - FCP_DATA word out of range
-     - a word at byte offset RO + 4k is written only if RO is a multiple of four and RO + 4k + 4 is at most FCP_DL rounded up to a multiple of four. Words outside are not written, and the frame adds nothing to the scoreboard.
+     - A word at byte offset RO + 4k is written only if RO is a multiple of four and RO + 4k + 4 is at most FCP_DL rounded up to a multiple of four. Words outside are not written. The frame's words in range still count at a good EOF.
    * - FCP_DATA count overflow
-     - a frame that would raise a granule's count above the words that the granule holds adds nothing to the scoreboard
+     - A granule whose count the frame would raise above the words that the granule holds keeps its count. The frame's other granules still count.
    * - FCP_XFER_RDY range
      - DATA_RO (payload bytes 0 to 3) must be a multiple of four, BURST_LEN (bytes 4 to 7) greater than zero, DATA_RO + BURST_LEN at most FCP_DL, and BURST_LEN a multiple of four unless the burst ends at FCP_DL. A payload shorter than two words also fails. A failing FCP_XFER_RDY is ignored.
    * - second FCP_XFER_RDY
-     - one that arrives while the exchange's previous burst has not yet been sent whole is ignored
-   * - frame cut
-     - a frame cut after its header matched an exchange (see below) adds nothing to the scoreboard and stores nothing as valid. It is counted in FRAMES_CUT.
+     - One that arrives while the exchange's previous burst has not yet been sent whole is ignored.
 
-A frame ending in EOFa, or in any EOF other than EOFn and EOFt, is discarded like a frame with a bad CRC, but it is
-counted in FRAMES_DROPPED and marks nothing. Words it wrote stay in the window
-uncounted, and a later good copy overwrites them.
+A frame ending in EOFa, or in any EOF other than EOFn and EOFt, is discarded
+like a frame with a bad CRC but marks nothing. Words it wrote stay in the
+window uncounted, and a later good copy overwrites them.
 
 A frame is cut when sync is lost inside it, when a reset of the receive path
-ends it, when the chip must drop part of it for want of space, or when an
-ordered set other than EOF arrives inside it. Every cut frame is counted once
-in FRAMES_CUT, except one that the core never saw start because it was itself
-in reset.
+ends it, when the chip must drop part of it for want of space, or when an ordered set
+other than an EOF (an SOF included) arrives inside it. A cut frame is discarded and marks nothing. Its exchange
+then finishes by timeout or abort unless the target sends the data again.
+
+Each frame that the core sees is counted in at most one of three registers,
+checked in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Frames counted
+   * - FRAMES_CUT
+     - every cut frame, except one that the core never saw start because it was itself in reset
+   * - CRC_ERRORS
+     - every other frame with a bad CRC or a code violation, matched or not
+   * - FRAMES_DROPPED
+     - every other frame that is not matched, that ends in an EOF other than EOFn and EOFt, or that is a failing FCP_XFER_RDY
 
 The RX_ID of an exchange is recorded from the first matched frame whose RX_ID
 is not 0xFFFF. It is not checked afterwards.
@@ -692,15 +703,17 @@ only RDDATA, WRDATA and FCP_DL. The kind of command follows from them:
 Exchanges
 ---------
 
-The chip holds eight exchanges, one per slot. Each input record takes the
-lowest-numbered free slot when its first byte is read by the core. While no
-slot is free the chip stops taking input at the start of the next record. A
-rejected command takes a slot too, so at most eight records are outstanding.
+The chip holds eight exchanges, one per slot. An accepted command takes the
+lowest-numbered free slot once the core has read its 32 command bytes. A
+rejected command takes no slot. At most eight records are outstanding, that is
+accepted or rejected but without their output record sent, and the chip stops
+taking input at the start of a record while eight are.
 
-OX_ID is {use_count[12:0], slot[2:0]}. Each slot's use count is 0 after rst_n,
-an exchange uses the current value, and the count then advances by one,
-wrapping from 8190 to 0, so OX_ID is never 0xFFFF. The use counts survive a
-core-datapath reset. A frame late by 8191 uses of its slot would match again.
+OX_ID is {use_count[12:0], slot[2:0]}. Each slot's use count is 0 after rst_n.
+It advances by one, modulo 8191, when the slot is taken, and the exchange uses
+the new value. The first OX_ID of slot s is therefore 8 + s, and OX_ID is never
+0xFFFF. The use counts survive a core-datapath reset. A frame late by 8191 uses
+of its slot would match again.
 
 For an accepted command the chip writes FCP_CMND to its command memory, stages
 any write data in the exchange's window, and only then queues FCP_CMND for the
@@ -774,9 +787,9 @@ The status record is 72 bytes, multi-byte fields big-endian:
    * - 0
      - flags (table below)
    * - 1
-     - exchange slot in [2:0], other bits 0
+     - exchange slot in [2:0], other bits 0 (0 for a rejected command)
    * - 2 to 3
-     - OX_ID
+     - OX_ID (0 for a rejected command)
    * - 4 to 5
      - valid length in bytes, 0 to 4096, for a read. 0 for every other kind.
    * - 6 to 7
@@ -814,7 +827,7 @@ The status record is 72 bytes, multi-byte fields big-endian:
      - the link entered LR1 or LR2 while the exchange was open
    * - 7
      - REJECTED
-     - the command was rejected. Then only bytes 1 to 3 are set besides.
+     - the command was rejected. Every other byte of its status record is 0.
 
 A slot is freed when its status record has been taken by the emulator, no
 frame of it is being received, and the transmitter holds no FCP_CMND or burst
@@ -942,17 +955,17 @@ Unused bits read 0. Every register is reset by rst_n only.
      - FRAMES_DROPPED
      - RC
      - 0x00000000
-     - [15:0] frames dropped by the header checks or ended by EOFa, saturating
+     - [15:0] frames dropped, saturating (see Frames the chip accepts)
    * - 0x09
      - CRC_ERRORS
      - RC
      - 0x00000000
-     - [15:0] matched frames with a bad CRC or a code violation, saturating
+     - [15:0] frames with a bad CRC or a code violation, saturating
    * - 0x0A
      - FRAMES_CUT
      - RC
      - 0x00000000
-     - [15:0] frames cut by a reset, loss of sync, lack of space or an ordered set inside, saturating
+     - [15:0] frames cut, saturating
 
 RC means read-only, cleared by a write of any value. STATUS bit 3 reads 0 from
 the end of a receive-link reset until the receiver acquires sync again. S_ID,
