@@ -10,6 +10,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
   output logic             write_flushed,
+  output logic [$clog2(DEPTH):0] write_level,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
@@ -29,6 +30,7 @@ module async_fifo #(
   logic [POINTER_BITS-1:0] write_gray_q;
   logic [POINTER_BITS-1:0] write_binary_next;
   logic [POINTER_BITS-1:0] read_gray_seen;
+  logic [POINTER_BITS-1:0] read_binary_seen;
   logic                    write_request_q;
   logic                    write_acknowledge_q;
   logic                    write_cleared_q;
@@ -113,6 +115,16 @@ module async_fifo #(
   assign write_push = write_valid && write_ready;
   assign write_binary_next = write_binary_q + 1'b1;
   assign write_flushed = write_flushed_q;
+
+  // Count the entries that the write side cannot yet know to be read
+  always_comb begin
+    read_binary_seen[POINTER_BITS-1] = read_gray_seen[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      read_binary_seen[bit_index] = read_binary_seen[bit_index+1] ^ read_gray_seen[bit_index];
+    end
+  end
+
+  assign write_level = write_binary_q - read_binary_seen;
 
   // Run the write side handshake
   // The acknowledge resets high: a side in reset is closed, so the other side may clear its pointer.
