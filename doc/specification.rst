@@ -1,0 +1,703 @@
+==========================
+PAALIAQ-FCSA specification
+==========================
+
+PAALIAQ-FCSA is a 1GFC initiator-side speed adapter in IHP SG13G2. It sits
+between a hardware emulator, which runs a slow host model, and a 1GFC SerDes.
+Each emulator command of up to 4 KB goes out as an FCP exchange at full line
+rate. Returning FCP_DATA payloads land in the exchange's 4 KB window at the
+frame's relative offset, in any order, and drain in offset order at the
+emulator's pace. Write data is staged in the window first and sent when the
+target's FCP_XFER_RDY asks for it.
+
+The top level is ``fcsa_chip``: the pad ring, one instance of ``fcsa_core``
+(``u_core``) and nine SRAMs inside it, about 29,000 standard cells (estimate)
+running at 106.25 MHz. What you see at the pins and registers is specified in
+*fcsa_chip at its pins*. This document explains how the chip is built, why its
+main sizes are what they are, and how it is implemented and signed off.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit (instance)
+     - Clock
+     - Function
+   * - clock_reset (u_clock_reset)
+     - all
+     - test-mode clock muxes, the transmit clock divider, one reset synchronizer per domain and source
+   * - rx_link (u_rx_link)
+     - rx_clk
+     - capture registers at the pads, comma alignment over 20 bits, two 8b/10b decoders, CRC-32 check, delimiters, primitives and primitive sequences, entries into the receive FIFO
+   * - async_fifo (u_rx_fifo)
+     - rx_clk to ref_clk
+     - 34-bit entries, depth 8, Gray pointers, four-phase reset handshake
+   * - placement (u_placement)
+     - ref_clk
+     - header checks, exchange lookup by OX_ID, relative offset to window address, bank and command memory writes, per-frame pending counts, link events and R_RDY requests
+   * - exchange_table (u_exchange_table)
+     - ref_clk
+     - eight exchanges with their state, lengths and IDs, the scoreboard, intake, staging, drain, timeouts and aborts
+   * - command_memory (u_command_memory)
+     - ref_clk
+     - four-slot arbiter over the 64x64 SRAM
+   * - bank_arbiter (u_bank_arbiter)
+     - ref_clk
+     - four-slot schedule over the eight 1024x32 banks, each behind its own register stage (bank_stage)
+   * - tx_link (u_tx_link)
+     - ref_clk, tx_clk_div
+     - frame scheduler, headers, CRC-32, 8b/10b encoder, R_RDY insertion, BB_Credit, link states, the 20 output registers
+   * - emu_port (u_emu_port)
+     - emu_clk
+     - byte-wide handshakes at the pins and two 8-entry asynchronous FIFOs to the core
+   * - spi_port (u_spi_port)
+     - spi_clk, ref_clk
+     - SPI mode 0 slave and the request and acknowledge handshake
+   * - register_file (u_register_file)
+     - ref_clk
+     - control and status registers and counters, reset by rst_n only
+
+Figure 1 shows how the data moves. Receive data enters on the west half of the
+south side and transmit data leaves on the east half. The emulator bus comes
+in from the north through the middle channel of the bank row.
+
+::
+
+   rx pads -> rx_link -> rx FIFO -> placement --write--> bank_arbiter --> 8 banks
+                                        |  \--FCP_RSP--> command_memory
+                                        |                     |   ^
+                                   events, R_RDY         FCP_CMND |
+                                        v                     v   |
+   tx pads <------------------------- tx_link <--read-- bank_arbiter, command_memory
+                                        ^
+                                  commands, bursts
+                                        |
+   emu pads <-> emu_port <-> FIFOs <-> exchange_table --stage, drain--> bank_arbiter
+                                                      --FCP_CMND, status--> command_memory
+   spi pads <-> spi_port <-> register_file --> limits, IDs, resets, aborts
+
+   Figure 1. Data flow through the core.
+
+An exchange runs through these steps:
+
+1. The emulator sends a record: 32 bytes of FCP_CMND and, for a write, its
+   data. Intake takes the lowest free slot, writes FCP_CMND to the command
+   memory and stages write data into the window.
+2. The exchange table queues FCP_CMND, and the transmitter sends it from the
+   command memory.
+3. For a read, FCP_DATA frames land in the window. Placement holds each
+   frame's word counts per granule and hands them to the scoreboard at a good
+   EOF, after the last write of the frame has reached its bank.
+4. For a write, each good FCP_XFER_RDY becomes a burst, which the transmitter
+   reads from the window and sends in frames of at most 1 KB.
+5. FCP_RSP is stored in the slot's eight command memory words.
+6. The drain follows the scoreboard, sends the read data to the emulator,
+   then the 72-byte status record, and frees the slot.
+
+Exchanges drain in the order their commands were accepted. The rules on
+expected length, finishing, timeouts and aborts are given in *fcsa_chip at its
+pins*, section Emulator interface.
+
+Three asynchronous crossings carry data: the receive FIFO from rx_clk, and one
+FIFO each way between emu_clk and ref_clk. Each uses Gray pointers through
+two-stage synchronizers (sync_2ff). Register access from SPI crosses with a
+toggle request and acknowledge, each through a two-stage synchronizer. R_RDY
+and the other primitives cross in the receive FIFO as tagged entries, so their
+order against frames is kept.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 12 40
+
+   * - SDC clock
+     - Created on
+     - Period
+     - Clocks
+   * - ref_clk
+     - port ref_clk
+     - 9.412 ns
+     - the core: placement, exchange table, both arbiters and the SRAMs, the transmit link, the register file and the ref_clk side of every crossing
+   * - tx_clk_div
+     - ``u_core/u_clock_reset/u_tx_div_buf/u_cell/X``, ref_clk divided by two
+     - 18.824 ns
+     - the 20 transmit output registers
+   * - tx_clk
+     - port tx_clk, tx_clk_div inverted
+     - 18.824 ns
+     - forwarded with the transmit data
+   * - rx_clk
+     - port rx_clk
+     - 18.821 ns
+     - the receive link (53.125 MHz + 100 ppm)
+   * - emu_clk
+     - port emu_clk
+     - 40 ns
+     - the emulator port
+   * - spi_clk
+     - port spi_clk
+     - 100 ns
+     - the SPI shift logic
+
+rx_clk, emu_clk and spi_clk are asynchronous to ref_clk and to each other.
+tx_clk_div and tx_clk are synchronous to ref_clk. The divided clock is
+created on the clock buffer after the divider register, since the tree builder
+stops at a generated clock on the register's own output. The divider register
+is reset by rst_n alone, so tx_clk keeps running through a core-datapath
+reset and the SerDes keeps its reference.
+
+In test mode a clock mux (clock_mux) at the root of each domain selects
+ref_clk, and the divider is bypassed by the transmit clock mux.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 40 32
+
+   * - Clock
+     - Root
+     - Plan
+     - Target
+   * - ref_clk
+     - south-middle pad
+     - a trunk north through the middle channel, a spine along the bank row and leaves. The SRAM clock pins are balanced with their register stages.
+     - insertion at most 3.5 ns from the pad, skew at most 0.7 ns (planned 2.8 ns and 0.4 ns)
+   * - rx_clk
+     - pad between rx_data[9] and rx_data[10]
+     - a balanced spine along the receive pads to the capture registers, which are never gated, then the receive logic
+     - insertion at most 3.5 ns, and about 2.0 ns at the capture registers at the slow corner (see Receive window). Skew at most 0.5 ns (planned 0.3 ns).
+   * - tx_clk_div
+     - divider on an early tap of ref_clk (about 1.5 ns), its buffer beside the tx_clk pad
+     - a balanced spine to the 20 output registers and the forwarded clock's inverter
+     - sinks at most 3.5 ns from the ref_clk pad, transmit lane spread at most 0.8 ns
+   * - emu_clk, spi_clk
+     - their pads
+     - small trees
+     - the sign-off limits only
+
+In shift mode every register is clocked from the ref_clk pad, so the insertion
+and skew targets hold there too. Each domain's test mux takes ref_clk from a
+tap of the ref_clk tree that is chosen so that the mux and the domain's own
+tree land within the skew limit of the core's leaves. The project's clock
+script reports insertion and skew for each clock, mode and corner.
+
+Setup uncertainty is 3% of each period (282 ps on ref_clk, 565 ps on the
+18.8 ns clocks, 1.2 ns on emu_clk and in shift, 3.0 ns on spi_clk) and hold
+uncertainty 50 ps.
+
+
+Floorplan
+=========
+
+The previous part's pinout stands, so the pad ring is fixed first and the core
+is sized from it.
+
+Width. The south row carries 44 signal pads and 12 supply pads, 56 pads of
+80 um between two 180 um corners: 2 x 180 + 56 x 80 = 4840 um from corner to
+corner. The floorplan script adds 1 um between pads and places bond pads and
+the seal ring outside the ring, and its log gives the resulting die. The core
+spans the south row less the 180 um pad depth and a 60 um band for the core
+ring on each side: 4840 - 2 x (180 + 60) = 4360 um.
+
+Height (provisional until RTL freeze, estimate). The core height is set at RTL
+freeze so that cells and macros fill 52% of the core. From the estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 29,000 cells at about 20 um2, including about 1,000 hold cells at the SRAM inputs
+     - 0.58 mm2
+   * - 8 banks of 416.64 x 336.46 um
+     - 1.121 mm2
+   * - command memory, 784.48 x 64.36 um
+     - 0.050 mm2
+   * - total over 0.52
+     - 3.37 mm2
+   * - height at 4360 um width
+     - 773 um, taken as 780 um (206 rows of 3.78 um)
+
+Bands, south to north:
+
+1. Pad interface. Each rx capture register sits beside its pad, and each tx
+   output register and the divider beside theirs.
+2. Link logic. rx_link lies north of the receive pads in the west half, and
+   tx_link north of the transmit pads in the east half. ref_clk enters in the
+   middle.
+3. Core logic. placement, exchange_table and bank_arbiter sit in the middle,
+   and the command memory in the east, near tx_link, 120 um below the bank row.
+4. Bank row. The eight banks stand in one row along the north edge of the
+   core, four on each side of an 80 um middle channel, with 40 um channels
+   between neighbours. Each is placed R0, which puts its pins on the south
+   edge, and its register stage lies along that edge. The row is
+   8 x 416.64 + 6 x 40 + 80 = 3653 um long and 336.5 um deep, which leaves
+   about 353 um at each end and about 440 um of core below it.
+5. emu_port lies at the south end of the middle channel, which carries the
+   emulator bus from the north pads. spi_port lies at the west end and the
+   test logic at the east end.
+
+Placement writes from the south-west and transmit reads to the south-east
+reach the far banks over up to about 2.2 mm of wire. That is why each bank has
+its own register stage, so that no cycle carries both the long wire and the
+SRAM access.
+
+Supply pads sit between the pad groups: a core pair (vdd, vss) on each side
+and an I/O pair (iovdd, iovss) for every group of at most eight output pads.
+The south row holds five I/O pairs and its core pair, the north row two I/O
+pairs and a core pair.
+
+
+Memories and the bank schedule
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 8 34
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - bank 0 to 7
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist, 416.64 x 336.46 um
+     - 8
+     - eight 4 KB windows, interleaved by word
+   * - command memory
+     - RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36 um
+     - 1
+     - eight 64-bit words per exchange: FCP_CMND, then FCP_RSP over all eight once FCP_CMND has been sent
+
+Word w of exchange x lies in bank w mod 8 at address 128x + w/8, that is bank
+w[2:0] and address {x, w[9:3]}. Consecutive words of a frame therefore visit
+every bank in turn.
+
+The bank arbiter runs a free-running two-bit counter in ref_clk and gives each
+requester one fixed slot of the four: slot 0 placement write, slot 1 transmit
+read, slot 2 drain read, slot 3 staging write. A request is registered at the
+arbiter, registered again beside its bank, and read data is captured in a
+register beside the bank and registered once more on its way back. Nothing
+sits between A_DOUT and its capture register. Read data returns
+BANK_READ_LATENCY = 4 cycles after the acknowledge, and a write reaches the
+SRAM within BANK_WRITE_LATENCY = 3 cycles. The command memory uses the same
+schedule for placement (FCP_RSP halves), transmit (FCP_CMND), drain (FCP_RSP)
+and staging (FCP_CMND), with a read latency of 3 cycles. Its address is
+{slot, word}, its words are 64 bits with byte 0 at [63:56], and placement
+writes 32-bit halves through the byte mask.
+
+An FCP_RSP of up to 64 bytes is stored whole, which holds 24 bytes of fixed
+fields, 8 of response information and 18 of sense data with room to spare. A
+longer one is cut at 64 bytes and flagged, and no write leaves the exchange's
+eight words.
+
+The SRAMs' BIST ports are tied off, A_BM is all ones on the banks, and A_DLY is
+tied to 1. The wrappers (sram_1024x32, sram_64x64) hold the macros as
+``u_macro``.
+
+Scoreboard
+----------
+
+GRANULE_BYTES is the sizing parameter of the core: 256 as built, and 128 or
+512 accepted. Each exchange has 4096 / GRANULE_BYTES granules, each with a
+count of COUNT_BITS = log2(GRANULE_BYTES / 4) + 1 bits. The parameter changes
+the register count and never the throughput, because counts are added once per
+frame and the drain reads a granule in one pass whatever its size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - GRANULE_BYTES
+     - granules per window
+     - count bits
+     - scoreboard bits (8 windows)
+   * - 128
+     - 32
+     - 6
+     - 1536
+   * - 256
+     - 16
+     - 7
+     - 896
+   * - 512
+     - 8
+     - 8
+     - 512
+
+Placement keeps one more set of counts for the frame in progress.
+
+Note that the granule size is visible in one place: after a timeout or an
+abort, a read's valid length stops at a granule boundary.
+
+
+Main sizes and margins
+======================
+
+SRAM read
+---------
+
+A 1024-word read fills most of the ref_clk cycle, which is why A_DOUT goes
+straight into a register beside the bank. From the kit's slow Liberty
+(1.08 V, 125 C), the clock-to-output time is 7.25 to 7.41 ns, depending on the
+edge and the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item (slow corner)
+     - ns
+   * - period
+     - 9.412
+   * - A_CLK to A_DOUT
+     - 7.41
+   * - setup uncertainty
+     - 0.28
+   * - 5% late derate on the access
+     - 0.37
+   * - capture register setup (sg13g2_sdfrbp_1)
+     - 0.35
+   * - wire to the capture register (estimate)
+     - 0.05
+   * - left for clock skew and derate between the macro and its capture register
+     - about 0.95
+
+The macro's clock pin and its capture register are fed from the same branch of
+the ref_clk tree so that little of the 0.95 ns is spent on skew.
+
+Hold into the SRAM inputs is up to about 1.0 ns at the slow corner (0.85 ns on
+A_ADDR in the slow Liberty), against about 0.34 ns from the register beside
+the bank. Moving the macro clock 0.67 ns early would add to the 0.4 ns of
+planned skew and break the 0.7 ns limit, so delay cells are placed instead on
+about 750 input pins, one or two each. They are counted in the cell and area
+estimates.
+
+Line rate
+---------
+
+1GFC runs at 1.0625 Gbaud, or 106.25 MB/s after 8b/10b. One 32-bit word
+therefore takes 37.65 ns on the link, which is exactly four ref_clk cycles,
+because ref_clk and the SerDes share one oscillator. Placement writes and
+transmit reads each need one bank access per word, and each has one slot in
+every four cycles, so both run at line rate at once with no conflict. The
+emulator moves at most one byte per 40 ns, a word per 160 ns, so the drain and
+staging slots have four times the rate they need.
+
+rx_clk may run up to 100 ppm fast of its nominal rate, and the oscillator has
+its own tolerance, so received words can come up to about 200 ppm faster than
+placement's slots. Over a frame of 537 words that is about 0.1 word, which the
+receive FIFO absorbs and the gap between frames clears, because IDLE words do
+not enter the FIFO and placement handles headers and delimiters without a bank
+slot.
+
+Receive buffers and credit
+--------------------------
+
+The chip advertises four receive buffers. They are not memories: placement
+keeps up with line rate, so a frame never waits in the chip longer than the
+8-entry receive FIFO holds it. The credit only paces the peer, and it must be
+returned quickly enough that the peer never stalls.
+
+An R_RDY can only leave between outbound frames. With outbound data frames of
+at most 1 KB, one outbound frame and its gap last (1024 + 36 + 24) bytes at
+106.25 MB/s, about 10.2 us. An inbound frame of 512 bytes of payload, with its
+header, CRC, delimiters and a minimum gap, takes (512 + 60) bytes, about
+5.4 us. While one outbound frame blocks the R_RDYs, the peer can send three
+such frames on its remaining credit (16.1 us), which is more than the
+10.2 us plus 0.3 us of credit return that the next gap needs. Inbound frames of
+512 bytes and more therefore run at full line rate while the transmitter sends.
+With 2 KB outbound frames the blocking time would double and inbound 256-byte
+frames would fall to about 60% of line rate, which is why the transmitter cuts
+bursts at 1 KB.
+
+Credit return
+-------------
+
+The first R_RDY character must leave within 300 ns of the last EOF character
+arriving, with the transmitter idle. The stages and their worst-case budgets
+are shown in *fcsa_chip at its pins*, Figure 1. They are fixed by design:
+
+* the receive link writes the EOF entry at most 4 rx_clk cycles after the
+  capture register takes the last character (75.3 ns),
+* the Gray pointer crosses to ref_clk in at most 3 cycles (28.2 ns),
+* placement turns the EOF entry into an R_RDY request in 2 cycles (18.8 ns),
+* the transmitter waits at most one ordered set for a word boundary
+  (37.6 ns),
+* the encoder and the holding register take at most 4 cycles (37.6 ns),
+* the output register waits at most one tx_clk_div period (18.8 ns).
+
+These add to 216.3 ns in RTL simulation. The pads and clock trees add about
+10 ns at the slow corner (estimate): the rx_clk tree delays the capture by
+about 2.0 ns, and on the transmit side the tx_clk_div tree (up to 3.5 ns) and
+the IOPadOut16mA pad into 10 pF (4.3 ns rising, 4.1 ns falling, slow Liberty)
+delay the character at the pins. The total of about 226 ns leaves about 74 ns
+of the 300 ns. The testbench measures the figure in RTL simulation against
+290 ns (run credit, figure bench_credit_return_ns).
+
+Receive window
+--------------
+
+Data at the pins is valid from 3.5 ns before to 2.0 ns after the rising edge
+of rx_clk. For each lane, let D be its delay from pin to capture register and L
+the rx_clk insertion delay from its pin to that register. The register sees
+the data window move by D - L, and setup and hold bound it:
+
+* setup: D - L must not exceed 3.5 - 0.35 (setup of sg13g2_sdfrbp_1) - 0.565
+  (uncertainty), about +2.5 ns,
+* hold: D - L must not fall below -2.0 + hold (about -0.15 ns) + 0.05
+  (uncertainty), about -2.1 ns.
+
+At the slow corner D is the IOPadIn delay (0.11 ns rising, 0.67 ns falling
+with a 0.2 ns board slew) plus a short wire. The hold side binds, because a
+rising lane reaches the register only about 0.15 ns after its pin. To keep
+D - L above -2.1 ns, L is kept near 2.0 ns at the slow corner, which leaves
+about 0.25 ns of hold margin on a rising lane and about 3.8 ns of setup
+margin on a falling one. The capture registers are never gated, so no gate
+sits in L. If the hold margin at the pins falls below 0.3 ns after routing,
+matched delay cells go on every lane, which setup can afford.
+
+Transmit window
+---------------
+
+The output registers launch on the rising edge of tx_clk_div, and tx_clk is
+its inverse, so each bit changes half a period (9.41 ns) away from the rising
+edge of tx_clk. Data and clock leave through the same pad type and a matched
+path, so at the pins the data is valid for about 9.4 ns on each side of the
+tx_clk edge, less their skew, against the 5.0 ns that the SerDes needs. No
+timing exception is needed.
+
+Lane spread
+-----------
+
+The spread across lanes is D - L measured per transition: rising data against
+rising data and falling against falling, each at the stated board slew
+(sg13g2_buf_4 driving the pad). IOPadIn falls 0.55 to 0.7 ns slower than it
+rises at the slow corner, and that offset is common to every lane, so counting
+both edges together would fill the 0.6 ns receive budget before any layout.
+Per transition, only clock skew among the capture registers and the wire
+differences count, and together they must stay within 0.6 ns on receive and
+0.8 ns on transmit. The per-lane table script reports each lane at both
+corners.
+
+
+Link layer scope
+================
+
+The link layer covers the port states that credit recovery needs: active, link
+reset (LR, LRR) and offline (OLS, NOS), entered on loss of sync. Login is out
+of scope. The host sets S_ID, D_ID and the peer's BB_Credit through SPI and
+must configure the peer for the chip's four credits. The states, ordered sets,
+frame formats and credit rules are given in *fcsa_chip at its pins*, section
+Link layer.
+
+Two transitions in the state table exist so that two ports doing the same
+thing at the same time cannot wait on each other for ever: LR2 goes to LR3 on
+LRR (both ports sent LR at once), and LF2 goes to OL1 on NOS once sync is back
+(both ports lost sync at once).
+
+
+Resets
+======
+
+rst_n resets the whole chip. It is asserted asynchronously and released
+through a reset_sync in each free-running domain (ref_clk for the chip and the
+core datapath, rx_clk and emu_clk). The SPI shift logic is held in reset
+asynchronously while spi_cs_n is high, since spi_clk runs only during a
+transfer and a synchronized release would eat the first two bits. The SPI
+handshake registers are reset by rst_n alone.
+
+Bits of CONTROL hold one domain alone in reset: the receive link
+(RX_LINK_RESET), the emulator port (EMU_PORT_RESET) or the core datapath
+(CORE_RESET). The register file is reset only by rst_n, so it can release
+the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Reset
+     - Resets
+     - Keeps
+   * - rst_n
+     - everything, through chip_rst_n, core_rst_n, rx_rst_n and emu_rst_n, and the SPI logic directly
+     - nothing but the SRAM contents, which no logic reads before writing
+   * - RX_LINK_RESET
+     - rx_link (rx_rst_n) and both sides of the receive FIFO
+     - the core, the transmitter's state, the emulator port, every exchange
+   * - EMU_PORT_RESET
+     - emu_port (emu_rst_n) and both sides of both emulator FIFOs. The exchange table parks its intake and drain while the port is closed.
+     - the core and every exchange, the link
+   * - CORE_RESET
+     - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs
+     - the register file, the OX_ID use counts, the transmit divider, rx_link and emu_port
+
+A domain reset also resets every crossing FIFO that the domain touches, on
+both sides. Each side holds its pointers at zero and its port closed while its
+own reset is asserted, or while the other side's reset request, seen through a
+two-stage synchronizer, is asserted. A side's request is held from its reset
+until it sees the other side's acknowledgement. The handshake therefore
+completes whatever the reset's length, and neither side ever reads a torn Gray
+pointer.
+
+Minimum lengths:
+
+* rst_n needs only to pass the pad and the reset tree and meet the Liberty
+  pulse width of the flip-flops, a few nanoseconds. 100 ns is specified,
+  which every domain's release then follows within two edges of its clock.
+* The register bits need no minimum length of their own, because every
+  flip-flop they reach is reset asynchronously and the FIFO handshakes hold
+  themselves until both sides have seen the reset. The shortest pulse a host
+  can make is two SPI writes, 4.1 us at 10 MHz, and the testbench tests them
+  at that length.
+
+After a receive-link or core reset the transmitter enters LR1, so that both
+ends restore BB_Credit. The outcome of each reset at the pins, and against
+each transfer in flight, is given in *fcsa_chip at its pins*, sections Resets
+and Where requests meet.
+
+
+Design for test
+===============
+
+Every register is a scan flip-flop (sg13g2_sdfrbp and its variants). The
+eight chains enter on emu_in_data[7:0] and leave on emu_out_data[7:0] through
+a scan_out_mux per bit. They are balanced, and stitched by location after the
+first global placement. No chain ends on a synchronizer's first stage
+(``stage1_q`` in sync_2ff), because the scan-out mux and the wire to the pad
+would load a node that must resolve metastability quickly. The stitching
+script keeps these stages away from the chain ends.
+
+Clock gates (clock_gate, sg13g2_slgcp_1) take scan_en as their test enable, so
+every gate is open while shifting. In test mode (test_mode = 1) the clock muxes
+select ref_clk in every domain, the transmit divider is bypassed, and each
+reset_sync passes rst_n straight through. The tester holds rst_n high during
+shift and capture.
+
+
+Power grid
+==========
+
+Supply pads feed a core ring on TopMetal1 and TopMetal2. Core straps run on
+TopMetal1 and TopMetal2, cell rails on Metal1, and Metal5 straps over each
+SRAM join its Metal4 supply pins to TopMetal1. Signals use Metal1 to Metal5
+and TopMetal1, so TopMetal2 carries supply alone.
+
+Where a TopMetal2 line is wider than 5 um and runs beside another for over
+50 um, the two stay at least 5 um apart (the kit's rule TM2.bR). This holds in
+the ring and the straps as well, and a project script measures it on the
+final layout.
+
+Static IR drop must stay within 3% on vdd and on vss, fed from the supply
+pads. fcsa_chip is one level, so the whole 3% is its own.
+
+
+Modes and constraints
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - What its SDC holds
+   * - func
+     - test_mode and scan_en at 0 by case analysis. The six clocks of the table above with 3% setup uncertainty and 50 ps hold uncertainty. Pin timing for every interface as given in *fcsa_chip at its pins*, with the 10 pF board load and sg13g2_buf_4 as the board driver. The crossings from and to rx_clk, emu_clk and spi_clk are bounded by set_max_delay of one ref_clk period with -ignore_clock_latency, so that the bits of a Gray pointer arrive within one period of each other, and their hold checks are removed because the clocks have no fixed phase. rst_n is bounded to the synchronizers in the same way.
+   * - shift
+     - test_mode at 1 by case analysis, scan_en left free. One clock, ref_clk at 40 ns (25 MHz), reaches every register through the test muxes. There are no asynchronous clock groups, so the shift paths and the capture paths between the functional domains are all timed, setup and hold, at 25 MHz. Every pin keeps the emulator bus timing against ref_clk.
+
+Leaving scan_en free in shift mode is deliberate. With scan_en held at 1 the
+capture paths between the functional domains, which func does not time, would
+go unchecked for hold in test mode.
+
+Every exception has its reason beside it in the SDC.
+
+
+One flat level
+==============
+
+fcsa_chip is one flat level: the pad ring, the core logic and the nine SRAMs
+are placed, routed and signed off in one database. There is no hardened
+partition. At about 29,000 cells it lays out in minutes, and the per-lane pin
+timing needs the pads and the capture registers in one database. The sign-off
+timing of fcsa_chip is therefore its flat timing, and no budget is shared
+between levels, for timing or for IR drop.
+
+
+Protocol models
+===============
+
+The exchange protocol and the placement pipeline are model-checked at the
+smallest size at which requests collide (``make model``). The exchange model
+covers intake, the transmitter, placement, the drain, late and repeated
+frames, timeouts and aborts, and checks ownership of slots, data, order and
+deadlock. The pipeline model follows placement and the scoreboard cycle by
+cycle. Their results and what each leaves out are recorded here once they have
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model
+     - Result
+   * - exchange model
+     - not yet run
+   * - pipeline model
+     - not yet run
+
+
+Measured figures
+================
+
+These are filled from runs as they are made. Each figure names its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Measured
+   * - cells, whole chip
+     - about 29,000 (estimate)
+     - not yet measured
+   * - cells by unit
+     - 
+     - not yet measured
+   * - core height at RTL freeze
+     - 52% utilization
+     - not yet measured
+   * - placed setup slack, func, slow
+     - 0 ns or more
+     - not yet measured
+   * - placed hold slack, func and shift, slow and fast
+     - 0 ns or more
+     - not yet measured
+   * - ref_clk insertion and skew
+     - 3.5 ns, 0.7 ns
+     - not yet measured
+   * - rx_clk insertion at the capture registers, slow
+     - about 2.0 ns
+     - not yet measured
+   * - receive and transmit lane spread
+     - 0.6 ns, 0.8 ns
+     - not yet measured
+   * - static IR drop, vdd and vss
+     - 3%
+     - not yet measured
+   * - credit return, RTL simulation
+     - 290 ns (300 ns at the pins)
+     - not yet measured
+   * - line rate, both directions with the drain running
+     - 100%
+     - not yet measured
