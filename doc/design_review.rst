@@ -1,0 +1,111 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+reviewed again once the specification draft added its own decisions. Each
+finding below was shown with a concrete failing case and is fixed in the
+specification. The last column names what shows the fix: a testbench run
+(``+test=NAME``), a protocol model (``make model``) or a script.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A READ of 4096 bytes is answered with CHECK CONDITION and no data. Granule 0 never fills, the status never leaves, and after eight such commands emu_in_ready stays low for good.
+     - high
+     - The expected length becomes FCP_DL less FCP_RESID when FCP_RSP reports an underrun, a mismatch is flagged, and a timeout or abort set over SPI finishes the exchange.
+     - short_reads, exchange model
+   * - R2
+     - A bit error in word 10 of a 2 KB frame lets granule 0 drain long before the CRC fails. A flipped offset bit writes another exchange's window, and a repeated frame pushes a count past its total.
+     - high
+     - Counts are held per frame and added only at a good EOFn or EOFt. OX_ID, offset and length are checked before any write, FCP_XFER_RDY ranges are bounded, and a bad CRC or a count overflow sets FRAME_ERROR.
+     - frame_errors, pipeline model
+   * - R3
+     - An emulator-port reset with the FIFO empty at pointer 5 leaves the core reading 11 stale entries as a command. A receive-link reset loses the R_RDY of the frame it cuts, so four resets use up all credit.
+     - high
+     - Each crossing FIFO is reset on both sides through a four-phase handshake, cut frames are dropped and counted, and a link reset follows every receive-link or core reset.
+     - resets, reset_min, reset_crossing, link
+   * - R4
+     - spi_clk idles low, so an SPI reset released in spi_clk ends only two edges into the first transfer and eats its first bits. A read needs about 200 ns for the handshake and had 50 ns.
+     - medium
+     - The SPI shift logic is reset asynchronously while spi_cs_n is high, and a read has eight dummy bits before its data.
+     - spi
+   * - R5
+     - UNIT ATTENTION with 18 bytes of sense: ASC and ASCQ at bytes 36 and 37 are lost, or overwrite the next exchange's words, with only four status words.
+     - medium
+     - FCP_RSP uses all eight command memory words of its exchange once FCP_CMND has left, and a longer one is cut at 64 bytes and flagged.
+     - rsp_sense
+   * - R6
+     - With 2 KB outbound frames R_RDY leaves only every 19.8 us, and a target sending 256-byte frames waits for credit, reaching 51.7 of 86.1 MB/s.
+     - medium
+     - Outbound data frames carry at most 1 KB, and the specification states that inbound frames of 512 bytes and more run at full line rate.
+     - workload, ppm_fast, ppm_slow
+   * - R7
+     - In shift mode the domain muxes at the other clocks' pads see ref_clk at about 1.5 ns against 2.8 ns at the core's leaves, and a leaf divider puts tx_clk_div sinks near 4.2 ns.
+     - medium
+     - Each test mux takes ref_clk from a tap chosen to land within the skew limit, the divider sits on an early tap, and insertion and skew are reported per mode.
+     - clock script, both modes and corners
+   * - R8
+     - Data that changes 2.0 ns after rx_clk reaches its register through a 0.13 ns rising pad, so a scan flop with about 2.0 ns of clock tree fails hold. The 3.5 ns insertion target cannot be used.
+     - medium
+     - rx_clk insertion at the capture registers is kept near 2.0 ns at the slow corner, the capture registers are never gated, and matched lane delay is added if the margin falls below 0.3 ns.
+     - per-lane table script
+   * - R9
+     - IOPadIn falls 0.55 to 0.72 ns slower than it rises at the slow corner, which nearly fills the 0.6 ns receive spread on its own when both edges are counted.
+     - medium
+     - The spread is taken per transition across lanes, at a stated board slew.
+     - per-lane table script
+   * - R10
+     - A_DIN hold is up to about 1.0 ns at the slow corner and the register gives about 0.34 ns. An earlier macro clock would need 0.67 ns on top of 0.4 ns of skew.
+     - medium
+     - Delay cells on about 750 SRAM input pins, counted in the cell and area estimates.
+     - sign-off hold at both corners
+
+Also noted, not faults of the plan: the credit-return pipeline was counted at
+230 to 280 ns against 300 ns, so it is measured from the first RTL (credit).
+The emulator outputs' 2 ns hold at the fast corner needs hold delay (sign-off
+hold at both corners). An output pad of 4 mA cannot drive spi_miso into 10 pF
+within the SPI budget, so spi_miso uses the 30 mA pad.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A read returns fewer bytes than FCP_DL. The emulator cannot tell where its data ends and the status record begins, so every later record is misread.
+     - high
+     - A read always returns FCP_DL bytes, zero beyond the valid length, even after a timeout or abort. The status record has a fixed 72 bytes and carries the valid length.
+     - short_reads
+   * - C2
+     - An exchange times out and its slot is reused. A late FCP_DATA of the old exchange carries the same slot number and lands in the new exchange's window.
+     - high
+     - OX_ID carries a per-slot use count and is matched whole, and a slot is freed only once placement and the transmitter are done with it.
+     - frame_errors, exchange model
+   * - C3
+     - With scan_en held at 1 in shift mode and the functional domains grouped as asynchronous, the capture paths between domains are never checked for hold.
+     - medium
+     - The shift constraints set only test_mode by case analysis, leave scan_en free and declare no clock groups, so every register runs from ref_clk and both shift and capture paths are timed at 25 MHz.
+     - sign-off hold at both corners
+   * - C4
+     - An emulator-port reset in the middle of a write record lets the core read the rest of the write data as new commands.
+     - high
+     - The emulator port stays closed after any reset that reaches it until the host writes EMU_RESTART, and a partial input record is discarded.
+     - resets, reset_crossing
