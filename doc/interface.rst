@@ -445,8 +445,9 @@ Frames the chip accepts
 
 The chip accepts FCP_DATA, FCP_XFER_RDY and FCP_RSP (TYPE 0x08, R_CTL 0x01,
 0x05 and 0x07). It does not check the SOF, D_ID, S_ID, CS_CTL, F_CTL, SEQ_ID,
-SEQ_CNT or DF_CTL, and the payload always starts after header word 5. A frame is matched to an exchange when its whole OX_ID equals an
-exchange's OX_ID and that exchange takes this kind of frame:
+SEQ_CNT or DF_CTL, and the payload always starts after header word 5. A frame
+is matched to an exchange when its whole OX_ID equals an exchange's OX_ID and
+that exchange takes this kind of frame:
 
 .. list-table::
    :header-rows: 1
@@ -577,12 +578,11 @@ BB_Credit and R_RDY
 -------------------
 
 The chip advertises four receive buffers. It returns one R_RDY for every frame
-it receives: at each EOF, good or bad, and at each frame cut other than by a
-reset. Frames dropped by the checks above are also answered. A frame cut by a
-reset earns none, and neither does an EOF that arrives before the first SOF
-after a reset emptied the receive FIFO, because the link reset that follows
-the reset restores credit. The count of R_RDYs owed rises to four
-at most. It is kept through every link state except entering LR1 or LR2, and
+it receives: at each EOF, good or bad, and at each frame cut other than by a reset. Frames
+dropped by the checks above are also answered. A frame cut by a reset earns
+none, and neither does an EOF that arrives before the first SOF after a reset
+emptied the receive FIFO, because the link reset that follows the reset
+restores credit. The count of R_RDYs owed rises to four at most. It is kept through every link state except entering LR1 or LR2, and
 R_RDYs are sent only in ACTIVE. Each owed R_RDY replaces the next IDLE, one
 per ordered set, and never goes inside a frame.
 
@@ -611,25 +611,23 @@ and clock trees have no delay. At the slow corner they add about 10 ns
 tx_clk_div tree and 4.3 ns of IOPadOut16mA into 10 pF on the transmit side),
 so the figure measured in RTL simulation must stay within 290 ns.
 
-Figure 1 shows the stages and their budgets (worst case, with rx_clk at its
-fastest).
+Figure 1 shows the stages and their worst-case budgets, with rx_clk at its
+fastest. The time axis is cumulative from the sampling edge.
 
 ::
 
-   rx_data pins   ...| EOF char 3 |
-   rx_clk         __|‾‾|__   sampling edge: t = 0
-                     |
-   receive link      |<-- at most 4 rx_clk (75.3 ns): decode, CRC, EOF entry written
-   receive FIFO                    |<-- at most 3 ref_clk (28.2 ns): pointer synchronized
-   placement                                  |<-- 2 ref_clk (18.8 ns): R_RDY requested
-   transmit scheduler                                    |<-- at most 4 ref_clk (37.6 ns): word boundary
-   encoder, holding register                                        |<-- at most 4 ref_clk (37.6 ns)
-   output register                                                              |<-- at most 2 ref_clk (18.8 ns)
-   tx_data pins                                                                         | K28.5 of R_RDY
-                                                                                        t <= 216.3 ns in RTL
-                                                                                        t <= 226 ns with pads (slow, estimate)
+   t (ns)  0         75.3      103.5     122.3     159.9     197.5     216.3
+           |---------|---------|---------|---------|---------|---------|
+            receive   receive   placement word      encoder   output
+            link      FIFO                boundary  and       register
+            4 rx_clk  3 ref_clk 2 ref_clk 4 ref_clk holding   2 ref_clk
+                                                    4 ref_clk
+           ^                                                           ^
+           rx_clk edge sampling                     tx_data changes to the
+           the last EOF character                   R_RDY's K28.5 (RTL)
 
-   Figure 1. Credit return, from the sampled EOF character to the R_RDY at the pins.
+   Figure 1. Credit return budget, about 226 ns at the pins with the pads
+   and clock trees at the slow corner (estimate).
 
 
 Emulator interface
@@ -763,16 +761,17 @@ rest of the record's write data.
 Output stream
 -------------
 
-The chip sends one output record for every record it accepted, in the order
-the records were accepted. A read's record is exactly FCP_DL data bytes and
-then the status record. Every other record is the status record alone.
+The chip sends one output record for every input record that the core has read
+whole, rejected ones included, in the order it read them. A read's output
+record is exactly FCP_DL data bytes and then the status record. Every other
+output record is the status record alone.
 
-A read's data bytes leave as soon as their granules are complete, before the
-exchange finishes. Byte i is window data when i is below the valid length and
+Once a read is at the head of the output order, its data bytes leave as their
+granules complete, before the exchange finishes. Byte i is window data when i is below the valid length and
 0x00 otherwise. The valid length is the expected length on a normal finish.
 After a timeout or an abort it is the smaller of the expected length and 256
-bytes times the number of complete granules counted from offset 0 (GRANULE_BYTES
-as built). The one exception is a target that sends more data than its
+bytes (GRANULE_BYTES as built) times the number of consecutive complete
+granules from granule 0, as they stood when the exchange finished. The one exception is a target that sends more data than its
 FCP_RSP reports: bytes that the drain sent before FCP_RSP shortened the
 expected length are window data, and LENGTH_MISMATCH is set.
 
@@ -862,9 +861,9 @@ when spi_cs_n falls and carries one register access:
 The dummy bits give the chip time to fetch the register from the core clock
 domain and bring it back through the synchronizers, which takes about 50 ns
 plus three spi_clk cycles, against eight. A read returns the register as it
-was in one ref_clk cycle, within 8 ref_clk cycles of the eighth rising edge. spi_mosi is
-ignored after the command bits of a read, and spi_miso is 0 outside a read's
-data phase. Bit 31 of the read data is on spi_miso from the falling edge after
+was in one ref_clk cycle, within 8 ref_clk cycles of the eighth rising edge.
+spi_mosi is ignored after the command bits of a read, and spi_miso is 0
+outside a read's data phase. Bit 31 of the read data is on spi_miso from the falling edge after
 the sixteenth rising edge.
 
 A write takes effect within 8 ref_clk cycles (75 ns) of the rising edge that
@@ -996,7 +995,7 @@ transfer while the logic behind it is in reset.
      - the whole chip, registers included. The SPI shift logic is reset asynchronously.
      - 100 ns
      - tx_data 0, tx_clk 1, emu_in_ready, emu_out_valid and emu_out_data 0, spi_miso 0. rx_data ignored.
-     - tx_clk starts within 4 ref_clk cycles. The transmitter is in LR1 and its first LR begins within 16 ref_clk cycles. The emulator port stays closed until EMU_RESTART. The SPI port takes a transfer 100 ns after rst_n rises.
+     - tx_clk starts within 4 ref_clk cycles of rst_n rising. The transmitter is in LR1 and its first LR begins within 16 ref_clk cycles. The emulator port stays closed until EMU_RESTART. The SPI port takes a transfer 100 ns after rst_n rises.
    * - CONTROL.RX_LINK_RESET = 1
      - the receive link and both sides of the receive FIFO. A frame that placement was receiving is cut. Exchanges, the transmitter and the emulator port go on.
      - none of its own. A write pair makes it at least 4.1 us.
