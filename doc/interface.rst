@@ -572,7 +572,10 @@ entering ACTIVE, at least six primitive signals precede the first frame.
 
 Entering LR1 or LR2 clears the count of frames awaiting R_RDY from the peer
 and the count of R_RDYs that the chip owes, so both ends restore BB_Credit.
-Every exchange open at that moment gets LINK_RESET in its status.
+Every exchange open at that moment gets LINK_RESET in its status. A link reset
+finishes no exchange: a frame lost in it shows later as a timeout. A burst
+that it interrupts goes on with its next frame once the link is ACTIVE again,
+and a queued FCP_CMND waits likewise.
 
 BB_Credit and R_RDY
 -------------------
@@ -880,9 +883,9 @@ Timing
    * - Item
      - Requirement at the pins
    * - spi_mosi, spi_cs_n
-     - change after a falling edge of spi_clk (or, for spi_cs_n falling, while spi_clk is low), and are valid within 40 ns of it
+     - change after a falling edge of spi_clk (or, for spi_cs_n falling, while spi_clk is low) and are valid at the pins within 40 ns of it
    * - spi_miso
-     - changes at the earliest at a falling edge of spi_clk and is valid within 40 ns of it, into 10 pF
+     - changes after a falling edge of spi_clk and is valid at the pin 40 ns before the next rising edge, into 10 pF. At 10 MHz that is within 10 ns of the falling edge.
    * - spi_cs_n falling to the first rising edge
      - at least 50 ns
    * - last falling edge to spi_cs_n rising
