@@ -476,6 +476,19 @@ path, so at the pins the data is valid for about 9.4 ns on each side of the
 tx_clk edge, less their skew, against the 5.0 ns that the SerDes needs. No
 timing exception is needed.
 
+Emulator and SPI pins
+---------------------
+
+The emulator outputs must hold 2 ns after emu_clk at the pins. At the fast
+corner the emu_clk pad, a small tree, the register and IOPadOut16mA into
+10 pF (1.5 ns falling, fast Liberty) give only about 2 ns, so these outputs
+are expected to need hold delay, which the router's repair inserts.
+
+spi_miso is launched on the falling edge of spi_clk and must be valid 40 ns
+before the next rising edge, which leaves 10 ns at 10 MHz for the spi_clk pad
+and tree, the register and the output pad. IOPadOut30mA takes 4.2 ns into
+10 pF at the slow corner and fits. IOPadOut4mA would take 8.7 ns and does not.
+
 Lane spread
 -----------
 
