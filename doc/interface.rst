@@ -11,10 +11,10 @@ order at the emulator's pace, followed by a fixed-length status record. Write
 data is staged in the window first and sent when the target asks for it with
 FCP_XFER_RDY. A host reaches the registers over SPI.
 
-This document gives what you see at the pins: the ports and their timing, the
-link layer, the emulator records, the SPI protocol and registers, the resets,
-and the outcome wherever two requests meet on one address or resource. It is
-written to be verified against. Internal structure is in the specification.
+Everything below can be seen at the pins, and the testbench checks the chip
+against it. Where two requests can meet on one address or resource, the
+outcome is given, or the order is stated to be free. The internal structure
+is described in the specification.
 
 
 Ports

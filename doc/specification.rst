@@ -13,8 +13,7 @@ target's FCP_XFER_RDY asks for it.
 The top level is ``fcsa_chip``: the pad ring, one instance of ``fcsa_core``
 (``u_core``) and nine SRAMs inside it, about 29,000 standard cells (estimate)
 running at 106.25 MHz. What you see at the pins and registers is specified in
-*fcsa_chip at its pins*. This document explains how the chip is built, why its
-main sizes are what they are, and how it is implemented and signed off.
+*fcsa_chip at its pins*, which you verify against.
 
 
 Units and data flow
@@ -482,7 +481,7 @@ Emulator and SPI pins
 The emulator outputs must hold 2 ns after emu_clk at the pins. At the fast
 corner the emu_clk pad, a small tree, the register and IOPadOut16mA into
 10 pF (1.5 ns falling, fast Liberty) give only about 2 ns, so these outputs
-are expected to need hold delay, which the router's repair inserts.
+are expected to need hold delay, which the flow's hold repair inserts.
 
 spi_miso is launched on the falling edge of spi_clk and must be valid 40 ns
 before the next rising edge, which leaves 10 ns at 10 MHz for the spi_clk pad
