@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-reviewed again once the specification draft added its own decisions. Each
+reviewed again once the specification had added its own decisions. Each
 finding below was shown with a concrete failing case and is fixed in the
 specification. The last column names what shows the fix: a testbench run
 (``+test=NAME``), a protocol model (``make model``) or a script.

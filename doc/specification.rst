@@ -225,7 +225,7 @@ freeze so that cells and macros fill 52% of the core. From the estimate:
    * - total over 0.52
      - 3.37 mm2
    * - height at 4360 um width
-     - 773 um, taken as 780 um (206 rows of 3.78 um)
+     - 773 um, rounded to about 780 um (206 rows of 3.78 um make 778.7 um)
 
 Bands, south to north:
 
@@ -292,7 +292,7 @@ SRAM within BANK_WRITE_LATENCY = 3 cycles. The command memory uses the same
 schedule for placement (FCP_RSP halves), transmit (FCP_CMND), drain (FCP_RSP)
 and staging (FCP_CMND), with a read latency of 3 cycles. Its address is
 {slot, word}, its words are 64 bits with byte 0 at [63:56], and placement
-writes 32-bit halves through the byte mask.
+writes 32-bit halves through the write mask.
 
 An FCP_RSP of up to 64 bytes is stored whole, which holds 24 bytes of fixed
 fields, 8 of response information and 18 of sense data with room to spare. A
@@ -411,9 +411,10 @@ An R_RDY can only leave between outbound frames. With outbound data frames of
 at most 1 KB, one outbound frame and its gap last (1024 + 36 + 24) bytes at
 106.25 MB/s, about 10.2 us. An inbound frame of 512 bytes of payload, with its
 header, CRC, delimiters and a minimum gap, takes (512 + 60) bytes, about
-5.4 us. While one outbound frame blocks the R_RDYs, the peer can send three
-such frames on its remaining credit (16.1 us), which is more than the
-10.2 us plus 0.3 us of credit return that the next gap needs. Inbound frames of
+5.4 us. Even if one of its four credits is still held by a frame that ended
+too late for the last gap, the peer can send three such frames (16.1 us) while
+one outbound frame blocks the R_RDYs. That is longer than the 10.2 us of
+blocking plus 0.3 us of credit return. Inbound frames of
 512 bytes and more therefore run at full line rate while the transmitter sends.
 With 2 KB outbound frames the blocking time would double and inbound 256-byte
 frames would fall to about 60% of line rate, which is why the transmitter cuts
@@ -424,7 +425,8 @@ Credit return
 
 The first R_RDY character must leave within 300 ns of the last EOF character
 arriving, with the transmitter idle. The stages and their worst-case budgets
-are shown in *fcsa_chip at its pins*, Figure 1. They are fixed by design:
+are shown in *fcsa_chip at its pins*, Figure 1. Each stage has a fixed
+budget that the RTL keeps:
 
 * the receive link writes the EOF entry at most 4 rx_clk cycles after the
   capture register takes the last character (75.3 ns),
@@ -457,7 +459,7 @@ the data window move by D - L, and setup and hold bound it:
   (uncertainty), about -2.1 ns.
 
 At the slow corner D is the IOPadIn delay (0.11 ns rising, 0.67 ns falling
-with a 0.2 ns board slew) plus a short wire. The hold side binds, because a
+with a 0.2 ns board slew, slow Liberty) plus a short wire. The hold side binds, because a
 rising lane reaches the register only about 0.15 ns after its pin. To keep
 D - L above -2.1 ns, L is kept near 2.0 ns at the slow corner, which leaves
 about 0.25 ns of hold margin on a rising lane and about 3.8 ns of setup
