@@ -1135,7 +1135,7 @@ A reset against a transfer in flight
      - RX_LINK_RESET: entries in the FIFO are lost. The frame in progress is cut and counted.
      - CORE_RESET: entries are lost. Frames arriving during the reset are dropped uncounted, and a frame in progress when it ends is dropped whole, because the core takes nothing before the next SOF.
    * - emulator input FIFO, emu_clk to ref_clk
-     - EMU_PORT_RESET: bytes in the FIFO are lost and the record being read in is discarded with its slot. A record counts as accepted only once the core has read its last byte, so a record whose last byte was taken at the pins within the 12 emu_clk cycles before the port closed may or may not be accepted (order free). The output stream tells: one output record comes for each accepted record.
+     - EMU_PORT_RESET: bytes in the FIFO are lost and the record being read in is discarded with its slot. A record counts as accepted only once the core has read its last byte, so a record whose last byte was taken at the pins within the 12 emu_clk cycles before the port closed may or may not be accepted (order free). The output stream tells, because one output record comes for each record that the core read whole.
      - CORE_RESET: bytes and the record being read in are lost, with every exchange.
    * - emulator output FIFO, ref_clk to emu_clk
      - CORE_RESET: bytes are lost and no record of an old exchange follows. The output stream restarts at a record boundary.
@@ -1151,8 +1151,8 @@ A late frame against a reused slot
 ----------------------------------
 
 A frame matches only on its whole OX_ID. A late frame of an exchange that has
-finished is dropped and counted in FRAMES_DROPPED, whether or not its slot has
-been taken again, because the new exchange has another use count. A slot is
+finished is dropped and counted as in Frames the chip accepts, whether or not
+its slot has been taken again, because the new exchange has another use count. A slot is
 not freed while a frame of its exchange is being received, so a frame that has
 passed its header check never writes into a new exchange's window.
 
