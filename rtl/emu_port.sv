@@ -25,6 +25,8 @@ module emu_port (
   localparam int DEPTH = 8;
 
   logic       open_seen;
+  logic       pin_rst_n;
+  logic       out_fifo_ready;
   logic       in_ready_q;
   logic       in_valid_q;
   logic [7:0] in_data_q;
@@ -44,6 +46,12 @@ module emu_port (
     .d     (emu_open),
     .q     (open_seen)
   );
+
+  // Close the pins at once on either reset
+  // The core reset reaches these two registers asynchronously so that no byte moves at the
+  // pins while the core is in reset. Its release is safe in emu_clk because open_seen, their
+  // only way back to 1, stays low until EMU_RESTART is written.
+  assign pin_rst_n = emu_rst_n && core_rst_n;
 
   // Capture input bytes at the pins
   assign in_take = emu_in_valid_pad && in_ready_q;
@@ -65,8 +73,8 @@ module emu_port (
   // Offer ready only with room for every byte that can still arrive
   // Bytes reach the FIFO one edge after the pins, so the level does not yet hold the byte in
   // in_data_q, the byte taken at this edge or the one that the next edge may take.
-  always_ff @(posedge emu_clk or negedge emu_rst_n) begin
-    if (!emu_rst_n) begin
+  always_ff @(posedge emu_clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
       in_ready_q <= open_seen && in_fifo_ready
@@ -98,8 +106,8 @@ module emu_port (
   // Send output bytes from a register at the pins
   assign out_load = open_seen && (!out_valid_q || emu_out_ready_pad);
 
-  always_ff @(posedge emu_clk or negedge emu_rst_n) begin
-    if (!emu_rst_n) begin
+  always_ff @(posedge emu_clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       out_valid_q <= 1'b0;
       out_data_q <= 8'h00;
     end else if (!open_seen) begin
@@ -110,6 +118,11 @@ module emu_port (
     end
   end
 
+  // Take output bytes only while the port is open
+  // A byte offered while the port is closed would otherwise reach the emulator ahead of the
+  // record that is sent again after EMU_RESTART.
+  assign emu_out_ready = out_fifo_ready && emu_open;
+
   assign emu_out_valid_pad = out_valid_q;
   assign emu_out_data_func = out_data_q;
 
@@ -119,9 +132,9 @@ module emu_port (
   ) u_out_fifo (
     .write_clk     (ref_clk),
     .write_rst_n   (core_rst_n),
-    .write_valid   (emu_out_valid),
+    .write_valid   (emu_out_valid && emu_open),
     .write_data    (emu_out_data),
-    .write_ready   (emu_out_ready),
+    .write_ready   (out_fifo_ready),
     .write_flushed (),
     .write_level   (),
     .read_clk      (emu_clk),

@@ -8,9 +8,9 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 ASYNC_FIFO_RTL := $(ROOT)/rtl/async_fifo.sv $(ROOT)/rtl/sync_2ff.sv
 
-.PHONY: all async_fifo async_fifo_bad
+.PHONY: all async_fifo async_fifo_bad emu_port
 
-all: async_fifo async_fifo_bad
+all: async_fifo async_fifo_bad emu_port
 
 # Build a bench, run it, and pass only on a last line that reports no failure
 define run_bench
@@ -37,3 +37,8 @@ async_fifo_bad:
 	else \
 	  echo "the bench caught the pointer reset fault"; \
 	fi
+
+EMU_PORT_RTL := $(ROOT)/rtl/emu_port.sv $(ASYNC_FIFO_RTL)
+
+emu_port:
+	$(call run_bench,emu_port,emu_port_tb,emu_port/emu_port_tb.sv $(EMU_PORT_RTL))
