@@ -1,0 +1,93 @@
+# fcsa_chip build
+
+DESIGN := fcsa_chip
+BUILD := build/$(DESIGN)
+THREADS := 8
+SDC := constraints/func.sdc
+
+export FCSA_BUILD := $(BUILD)
+export FCSA_SDC := $(SDC)
+
+# RTL files in the order of design.json, or the package first
+RTL_FILES := $(shell if [ -f design.json ]; then \
+	python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+	else echo rtl/fcsa_pkg.sv $$(ls rtl/*.sv | grep -v '^rtl/fcsa_pkg.sv$$'); fi)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY)
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+PICTURE := doc/images/placed.png
+
+.PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault FORCE
+all: place
+
+# Content stamps
+# A stage's stamp holds the sha256 of its inputs and is rewritten only when
+# that changes, so a stage reruns when an input's content changes and never
+# for a newer date alone.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(patsubst %/,%,$(dir $@))): inputs changed"; fi
+endef
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call write_stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/fcsa_chip/setup.tcl)
+
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(SDC) $(SETUP) flow/fcsa_chip/floorplan.tcl \
+		flow/fcsa_chip/settings/floorplan.tcl flow/fcsa_chip/settings/scan.tcl)
+
+$(BUILD)/grid/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl flow/fcsa_chip/settings/grid.tcl)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/grid/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/place.tcl \
+		flow/fcsa_chip/settings/scan.tcl flow/fcsa_chip/settings/place.tcl)
+
+include tools/tools.mk
+
+# Layout stages
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	@echo "floorplan: pads, macros and scan flops"
+	@$(call run_layout,flow/fcsa_chip/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+$(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha256 $(BUILD)/floorplan/$(DESIGN).odb
+	@echo "grid: rings, straps and SRAM grids"
+	@$(call run_layout,flow/fcsa_chip/pdn.tcl,$(BUILD)/grid/grid.log)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/grid/$(DESIGN).odb
+	@echo "place: global placement, scan chains, detailed placement"
+	@$(call run_layout,flow/fcsa_chip/place.tcl,$(BUILD)/place/place.log)
+	@cat $(BUILD)/place/scan_chains.rpt $(BUILD)/place/clock_slack.rpt
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD)/grid/$(DESIGN).odb
+grid: $(BUILD)/grid/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+# Picture of the placed layout
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(dir $@)
+	FCSA_PICTURE_STAGE=place FCSA_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads $(THREADS) flow/fcsa_chip/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+# Floorplan and scan checks
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --settings flow/fcsa_chip/settings
+
+check-floorplan-fault:
+	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan/bad.def --settings tests/cases/floorplan/settings \
+		> $(BUILD)/check_floorplan_fault.log 2>&1; then \
+		cat $(BUILD)/check_floorplan_fault.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@cat $(BUILD)/check_floorplan_fault.log
+	@while read -r expected; do grep -qF "$$expected" $(BUILD)/check_floorplan_fault.log \
+		|| { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/floorplan/expected_failures.txt
+	@echo "check_floorplan failed the bad floorplan as expected"
+
+FORCE:

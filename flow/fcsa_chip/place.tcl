@@ -1,0 +1,48 @@
+# fcsa_chip placement and scan stitching
+
+source flow/fcsa_chip/setup.tcl
+source flow/fcsa_chip/settings/scan.tcl
+source flow/fcsa_chip/settings/place.tcl
+foreach library_file [glob flow/lib/*.tcl] {
+    source $library_file
+}
+set stage_dir $build_dir/place
+file mkdir $stage_dir
+set_thread_count $thread_count
+
+read_views
+read_db $build_dir/grid/$design_name.odb
+read_checked_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Place for the scan order
+global_placement -density $place_density
+
+# Stitch the chains by location
+set scan_outputs [find_scan_outputs $scan_output_pattern $scan_output_pin $scan_chain_count]
+stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $stage_dir/scan_chains.rpt
+
+# Place again with the chains and timing
+global_placement -density $place_density -timing_driven -incremental
+
+# Buffer high fanout nets
+# This also builds the scan enable tree, which fans out to every flop.
+estimate_parasitics -placement
+repair_design
+report_scan_enable_tree [pad_core_net $scan_enable_port] $stage_dir/scan_enable.rpt
+
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+check_constraints $stage_dir/check_setup.rpt
+
+# Report placed timing
+estimate_parasitics -placement
+report_clock_slack $stage_dir/clock_slack.rpt
+report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.rpt
+report_design_area > $stage_dir/area.rpt
+
+write_stage $stage_dir

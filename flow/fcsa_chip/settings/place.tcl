@@ -1,0 +1,3 @@
+# Placement settings
+
+set place_density 0.60

@@ -1,0 +1,17 @@
+# Scan settings
+
+set scan_flop_map {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_input_ports {
+    emu_in_data[0] emu_in_data[1] emu_in_data[2] emu_in_data[3]
+    emu_in_data[4] emu_in_data[5] emu_in_data[6] emu_in_data[7]
+}
+set scan_output_pattern {g_scan_out\[(\d+)\]}
+set scan_output_pin A1

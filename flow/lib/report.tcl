@@ -1,0 +1,59 @@
+# Flow library: reports
+
+# Report setup slack by clock
+# Each clock is its own path group, so the endpoint list of each group gives
+# the worst and the total negative slack of that clock. Scan data pins (SCD)
+# are counted apart, since their setup check holds only while scan is enabled.
+proc report_clock_slack {report_file} {
+    set scratch $report_file.endpoints
+    set lines [list [format "%-12s %10s %12s %8s   %10s %12s %8s" \
+        clock wns_ns tns_ns failing scan_wns scan_tns failing]]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        report_checks -path_delay max -path_group $name -format end \
+            -group_path_count 100000 -endpoint_path_count 1 > $scratch
+        set channel [open $scratch]
+        set text [read $channel]
+        close $channel
+        set figures [dict create function {"" 0.0 0} scan {"" 0.0 0}]
+        foreach line [split $text \n] {
+            if {![regexp {^\s*(\S+).*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> endpoint slack]} {
+                continue
+            }
+            set kind [expr {[string match */SCD $endpoint] ? "scan" : "function"}]
+            lassign [dict get $figures $kind] worst total failing
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            dict set figures $kind [list $worst $total $failing]
+        }
+        set row [list $name]
+        foreach kind {function scan} {
+            lassign [dict get $figures $kind] worst total failing
+            lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}] [format %.3f $total] $failing
+        }
+        lappend lines [format "%-12s %10s %12s %8s   %10s %12s %8s" {*}$row]
+    }
+    file delete $scratch
+    set report [open $report_file w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
+
+# Add a text chunk to a PNG file, after its header chunk
+proc add_png_note {png_file text} {
+    set channel [open $png_file rb]
+    set data [read $channel]
+    close $channel
+    set header_end [expr {8 + 25}]
+    set body "tEXt[encoding convertto iso8859-1 "Comment\0$text"]"
+    set chunk [binary format I [expr {[string length $body] - 4}]]$body[binary format I [zlib crc32 $body]]
+    set channel [open $png_file wb]
+    puts -nonewline $channel [string range $data 0 [expr {$header_end - 1}]]$chunk[string range $data $header_end end]
+    close $channel
+}
