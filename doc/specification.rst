@@ -254,7 +254,7 @@ SRAM access.
 Supply pads sit between the pad groups: a core pair (vdd, vss) on each side
 and an I/O pair (iovdd, iovss) for every group of at most eight output pads.
 The south row holds five I/O pairs and its core pair, the north row two I/O
-pairs and a core pair.
+pairs and a core pair. *Pad ring* lists every pad in its place.
 
 
 Memories and the bank schedule
