@@ -8,9 +8,9 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 ASYNC_FIFO_RTL := $(ROOT)/rtl/async_fifo.sv $(ROOT)/rtl/sync_2ff.sv
 
-.PHONY: all async_fifo async_fifo_bad emu_port
+.PHONY: all async_fifo async_fifo_bad emu_port spi_register
 
-all: async_fifo async_fifo_bad emu_port
+all: async_fifo async_fifo_bad emu_port spi_register
 
 # Build a bench, run it, and pass only on a last line that reports no failure
 define run_bench
@@ -42,3 +42,8 @@ EMU_PORT_RTL := $(ROOT)/rtl/emu_port.sv $(ASYNC_FIFO_RTL)
 
 emu_port:
 	$(call run_bench,emu_port,emu_port_tb,emu_port/emu_port_tb.sv $(EMU_PORT_RTL))
+
+SPI_REGISTER_RTL := $(ROOT)/rtl/fcsa_pkg.sv $(ROOT)/rtl/spi_port.sv $(ROOT)/rtl/register_file.sv $(ROOT)/rtl/sync_2ff.sv
+
+spi_register:
+	$(call run_bench,spi_register,spi_register_tb,$(SPI_REGISTER_RTL) spi_register/spi_register_tb.sv)
