@@ -831,9 +831,9 @@ The status record is 72 bytes, multi-byte fields big-endian:
      - REJECTED
      - the command was rejected. Every other byte of its status record is 0.
 
-A slot is freed when its status record has been taken by the emulator, no
-frame of it is being received, and the transmitter holds no FCP_CMND or burst
-of it, taken or in progress. A burst that the transmitter has taken is sent
+A slot is freed when the last byte of its status record has entered the
+emulator port's output FIFO, no frame of it is being received, and the
+transmitter holds no FCP_CMND or burst of it, taken or in progress. A burst that the transmitter has taken is sent
 whole, even if its exchange finishes meanwhile.
 
 
