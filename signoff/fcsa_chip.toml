@@ -1,0 +1,30 @@
+# fcsa_chip sign-off configuration
+
+include = "signoff/fcsa_chip.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/fcsa_chip/synth/fcsa_chip.v"
+def = "build/fcsa_chip/final/fcsa_chip.def"
+gds = "build/fcsa_chip/final/fcsa_chip.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan chains and scan enables are added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the layout flow swaps every register for its scan twin and stitches the chains between the emulator pins"
