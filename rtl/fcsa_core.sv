@@ -290,8 +290,8 @@ module fcsa_core #(
   exchange_table #(
     .GRANULE_BYTES (GRANULE_BYTES)
   ) u_exchange_table (
-    .clk                  (ref_clk),
-    .rst_n                (core_rst_n),
+    .ref_clk              (ref_clk),
+    .core_rst_n           (core_rst_n),
     .chip_rst_n           (chip_rst_n),
     .scan_en              (scan_en),
     .emu_in_valid         (host_in_valid),
