@@ -82,10 +82,11 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --settings flow/fcsa_chip/settings
 
 check-floorplan-fault:
+	@mkdir -p $(BUILD)
 	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan/bad.def --settings tests/cases/floorplan/settings \
 		> $(BUILD)/check_floorplan_fault.log 2>&1; then \
-		cat $(BUILD)/check_floorplan_fault.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@cat $(BUILD)/check_floorplan_fault.log
+		sed 's/^/    /' $(BUILD)/check_floorplan_fault.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@sed 's/^/    /' $(BUILD)/check_floorplan_fault.log
 	@while read -r expected; do grep -qF "$$expected" $(BUILD)/check_floorplan_fault.log \
 		|| { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan failed the bad floorplan as expected"

@@ -123,7 +123,9 @@ if {[llength $banks] != 8 || $command_memory eq ""} {
 }
 
 # Place the bank row along the north edge
-# Four banks lie each side of the middle channel, pins facing south to the core.
+# Four banks lie each side of the middle channel, pins facing south to the
+# core. place_macro may shift a bank by part of a track to line its pins up,
+# so each bank is placed from the actual edge of the one before it.
 set bank_master_width [ord::dbu_to_microns [[[lindex $banks 0 1] getMaster] getWidth]]
 set bank_master_height [ord::dbu_to_microns [[[lindex $banks 0 1] getMaster] getHeight]]
 set row_width [expr {8 * $bank_master_width + 6 * $bank_channel + $bank_middle_channel}]
@@ -131,10 +133,11 @@ set bank_x [expr {($core_x0 + $core_x1 - $row_width) / 2.0}]
 set bank_y [expr {$core_y1 - $bank_master_height}]
 foreach entry $banks {
     lassign $entry bank inst
-    set x [expr {round($bank_x / $site_width) * $site_width}]
+    set x [expr {ceil($bank_x / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $bank_orientation
     $inst setPlacementStatus FIRM
-    set bank_x [expr {$bank_x + $bank_master_width + ($bank == 3 ? $bank_middle_channel : $bank_channel)}]
+    set channel [expr {$bank == 3 ? $bank_middle_channel : $bank_channel}]
+    set bank_x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $channel + $site_width}]
 }
 
 # Place the command memory east, beside the transmit link
