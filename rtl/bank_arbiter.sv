@@ -40,6 +40,7 @@ module bank_arbiter (
   // Number of read tracking stages from ack to the capture register
   localparam int TRACK_STAGES = 4;
 
+  logic        active_q;
   logic [1:0]  slot_q;
   logic        slot_req;
   logic        slot_write;
@@ -69,41 +70,43 @@ module bank_arbiter (
   // Advance the slot every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q <= SLOT_PLACE;
+      active_q <= 1'b0;
+      slot_q   <= SLOT_PLACE;
     end else begin
-      slot_q <= slot_q + 2'd1;
+      active_q <= 1'b1;
+      slot_q   <= slot_q + 2'd1;
     end
   end
 
-  // Grant the owner of the slot
-  assign place_ack    = place_req & (slot_q == SLOT_PLACE);
-  assign transmit_ack = transmit_req & (slot_q == SLOT_TRANSMIT);
-  assign drain_ack    = drain_req & (slot_q == SLOT_DRAIN);
-  assign stage_ack    = stage_req & (slot_q == SLOT_STAGE);
+  // Grant the owner of the slot, and nobody while in reset
+  assign place_ack    = slot_req & (slot_q == SLOT_PLACE);
+  assign transmit_ack = slot_req & (slot_q == SLOT_TRANSMIT);
+  assign drain_ack    = slot_req & (slot_q == SLOT_DRAIN);
+  assign stage_ack    = slot_req & (slot_q == SLOT_STAGE);
 
   // Select the slot owner's request
   always_comb begin
     case (slot_q)
       SLOT_PLACE: begin
-        slot_req      = place_req;
+        slot_req      = active_q & place_req;
         slot_write    = 1'b1;
         slot_exchange = place_exchange;
         slot_word     = place_word;
       end
       SLOT_TRANSMIT: begin
-        slot_req      = transmit_req;
+        slot_req      = active_q & transmit_req;
         slot_write    = 1'b0;
         slot_exchange = transmit_exchange;
         slot_word     = transmit_word;
       end
       SLOT_DRAIN: begin
-        slot_req      = drain_req;
+        slot_req      = active_q & drain_req;
         slot_write    = 1'b0;
         slot_exchange = drain_exchange;
         slot_word     = drain_word;
       end
       default: begin
-        slot_req      = stage_req;
+        slot_req      = active_q & stage_req;
         slot_write    = 1'b1;
         slot_exchange = stage_exchange;
         slot_word     = stage_word;

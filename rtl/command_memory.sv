@@ -35,6 +35,7 @@ module command_memory (
   localparam logic [1:0] SLOT_DRAIN    = 2'd2;
   localparam logic [1:0] SLOT_STAGE    = 2'd3;
 
+  logic        active_q;
   logic [1:0]  slot_q;
   logic        slot_req;
   logic        slot_write;
@@ -62,41 +63,43 @@ module command_memory (
   // Advance the slot every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q <= SLOT_PLACE;
+      active_q <= 1'b0;
+      slot_q   <= SLOT_PLACE;
     end else begin
-      slot_q <= slot_q + 2'd1;
+      active_q <= 1'b1;
+      slot_q   <= slot_q + 2'd1;
     end
   end
 
-  // Grant the owner of the slot
-  assign place_ack    = place_req & (slot_q == SLOT_PLACE);
-  assign transmit_ack = transmit_req & (slot_q == SLOT_TRANSMIT);
-  assign drain_ack    = drain_req & (slot_q == SLOT_DRAIN);
-  assign stage_ack    = stage_req & (slot_q == SLOT_STAGE);
+  // Grant the owner of the slot, and nobody while in reset
+  assign place_ack    = slot_req & (slot_q == SLOT_PLACE);
+  assign transmit_ack = slot_req & (slot_q == SLOT_TRANSMIT);
+  assign drain_ack    = slot_req & (slot_q == SLOT_DRAIN);
+  assign stage_ack    = slot_req & (slot_q == SLOT_STAGE);
 
   // Select the slot owner's request
   always_comb begin
     case (slot_q)
       SLOT_PLACE: begin
-        slot_req     = place_req;
+        slot_req     = active_q & place_req;
         slot_write   = 1'b1;
         slot_address = place_address;
         slot_mask    = place_half ? 2'b10 : 2'b01;
       end
       SLOT_TRANSMIT: begin
-        slot_req     = transmit_req;
+        slot_req     = active_q & transmit_req;
         slot_write   = 1'b0;
         slot_address = transmit_address;
         slot_mask    = 2'b00;
       end
       SLOT_DRAIN: begin
-        slot_req     = drain_req;
+        slot_req     = active_q & drain_req;
         slot_write   = 1'b0;
         slot_address = drain_address;
         slot_mask    = 2'b00;
       end
       default: begin
-        slot_req     = stage_req;
+        slot_req     = active_q & stage_req;
         slot_write   = 1'b1;
         slot_address = stage_address;
         slot_mask    = stage_mask;

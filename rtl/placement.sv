@@ -490,9 +490,11 @@ module placement
     end
   end
 
-  // Capture response fields
+  // Capture response fields, cleared per frame so that a short response reports no residual
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rsp_flags_q <= '0;
+    end else if (start_frame) begin
       rsp_flags_q <= '0;
     end else if (payload_word & frame_rsp_q & (payload_count_q == 11'd2)) begin
       rsp_flags_q <= entry_data_q[15:8];
@@ -501,13 +503,15 @@ module placement
 
   clock_gate u_resid_gate (
     .clk         (clk),
-    .enable      (payload_word & frame_rsp_q & (payload_count_q == 11'd3)),
+    .enable      (start_frame | (payload_word & frame_rsp_q & (payload_count_q == 11'd3))),
     .test_enable (scan_en),
     .gated_clk   (resid_clk)
   );
 
   always_ff @(posedge resid_clk or negedge rst_n) begin
     if (!rst_n) begin
+      rsp_resid_q <= '0;
+    end else if (start_frame) begin
       rsp_resid_q <= '0;
     end else begin
       rsp_resid_q <= entry_data_q;
