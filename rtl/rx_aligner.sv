@@ -22,7 +22,7 @@ module rx_aligner (
 
   logic [19:0] previous_q;
   logic [39:0] window;
-  logic [19:0] comma_at;
+  logic [20:1] comma_at;
   logic        comma_found;
   logic [4:0]  comma_offset;
 
@@ -34,18 +34,19 @@ module rx_aligner (
   logic        lose;
 
   // Search the last 39 bits for a comma, earliest bit first
+  // Offset 20 takes a comma at bit 0 of the newest word at once, so no alignment waits a cycle.
   assign window = {capture_data, previous_q};
 
   always_comb begin
-    for (int offset = 0; offset < 20; offset++) begin
+    for (int offset = 1; offset <= 20; offset++) begin
       comma_at[offset] = (window[offset +: 7] == COMMA_NEGATIVE) || (window[offset +: 7] == COMMA_POSITIVE);
     end
   end
 
   always_comb begin
     comma_found  = 1'b0;
-    comma_offset = 5'd0;
-    for (int offset = 19; offset >= 0; offset--) begin
+    comma_offset = 5'd20;
+    for (int offset = 20; offset >= 1; offset--) begin
       if (comma_at[offset]) begin
         comma_found  = 1'b1;
         comma_offset = 5'(offset);
@@ -71,7 +72,7 @@ module rx_aligner (
   // Acquire on three clean ordered sets at one offset, realign only out of sync
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      offset_q      <= '0;
+      offset_q      <= 5'd20;
       good_sets_q   <= '0;
       history_q     <= '0;
       bad_words_q   <= '0;
