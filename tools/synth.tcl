@@ -52,7 +52,7 @@ set unit_registers [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     if {![regexp {^u_core/u_[^/]+} $name unit]} {
-        set unit "pads and top"
+        set unit [expr {[string match u_core/* $name] ? "u_core glue" : "pads"}]
     }
     dict incr unit_counts $unit
     if {[dict exists $register_names $name]} {
