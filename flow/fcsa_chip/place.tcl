@@ -22,12 +22,12 @@ global_placement -density $place_density
 # Stitch the chains by location
 set scan_outputs [find_scan_outputs $scan_output_pattern $scan_output_pin $scan_chain_count]
 stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $stage_dir/scan_chains.rpt
+build_scan_enable_tree [pad_core_net $scan_enable_port] $scan_enable_buffer $scan_enable_fanout
 
 # Place again with the chains and timing
 global_placement -density $place_density -timing_driven -incremental
 
-# Buffer high fanout nets
-# This also builds the scan enable tree, which fans out to every flop.
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
 report_scan_enable_tree [pad_core_net $scan_enable_port] $stage_dir/scan_enable.rpt

@@ -127,6 +127,24 @@ proc first_output {inst} {
     return "NULL"
 }
 
+# Remove a tie cell whose net has lost its last load
+proc remove_unloaded_tie {net} {
+    if {$net eq "NULL"} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        set driver [$iterm getInst]
+    }
+    if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
 # Stitch balanced chains by location
 proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
     set block [ord::get_db_block]
@@ -174,8 +192,10 @@ proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
             set net [$output getNet]
         }
         set mux_input [lindex $output_muxes $chain]
+        set tie_net [$mux_input getNet]
         $mux_input disconnect
         $mux_input connect $net
+        remove_unloaded_tie $tie_net
 
         puts $report [format "%-6d %7d  %-60s %s" $chain [llength $order] \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
@@ -242,10 +262,78 @@ proc report_scan_enable_tree {net report_file} {
     }
     set report [open $report_file w]
     puts $report "scan enable net: [$net getName]"
-    puts $report "levels:          $level"
+    puts $report "buffer levels:   [expr {$level - 1}]"
     puts $report "buffers:         $buffers"
     puts $report "sinks:           $sinks"
     puts $report "largest fanout:  $deepest_fanout"
     close $report
-    puts "scan: enable tree of $buffers buffers in $level levels to $sinks pins, largest fanout $deepest_fanout"
+    puts "scan: enable tree of $buffers buffers in [expr {$level - 1}] levels to $sinks pins, largest fanout $deepest_fanout"
+}
+
+# Split a list of {item x y} into groups of nearly equal size by location
+proc split_by_location {sinks count} {
+    if {$count <= 1 || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set first_count [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first_count / $count}]
+    return [concat \
+        [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+        [split_by_location [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+# Build a balanced buffer tree on the scan enable
+# Fanout repair would build a ladder of some twenty levels on a net that
+# reaches every flop. The tree is built here from the leaves up: each level
+# groups the pins below it by location, at most fanout to a buffer.
+proc build_scan_enable_tree {net buffer_name fanout} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
+        }
+    }
+    foreach item $items {
+        [lindex $item 0] disconnect
+    }
+    set sinks [llength $items]
+    set made {}
+    set levels 0
+    while {[llength $items] > $fanout} {
+        set groups [split_by_location $items [expr {([llength $items] + $fanout - 1) / $fanout}]]
+        set items {}
+        foreach group $groups {
+            set xs [lmap item $group {lindex $item 1}]
+            set ys [lmap item $group {lindex $item 2}]
+            set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+            set index [expr {[llength $made] / 2}]
+            set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block scan_enable_$index]
+            [$buffer findITerm X] connect $output
+            foreach item $group {
+                [lindex $item 0] connect $output
+            }
+            lappend items [list [$buffer findITerm A] $x $y]
+            lappend made $buffer $output
+        }
+        incr levels
+    }
+    foreach item $items {
+        [lindex $item 0] connect $net
+    }
+    foreach object $made {
+        $object setDoNotTouch 1
+    }
+    puts "scan: enable tree of [expr {[llength $made] / 2}] buffers in $levels levels to $sinks pins"
 }

@@ -15,3 +15,5 @@ set scan_input_ports {
 }
 set scan_output_pattern {g_scan_out\[(\d+)\]}
 set scan_output_pin A1
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
