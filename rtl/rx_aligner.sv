@@ -22,6 +22,7 @@ module rx_aligner (
 
   logic [19:0] previous_q;
   logic [39:0] window;
+  logic [19:0] aligned_next;
   logic [20:1] comma_at;
   logic        comma_found;
   logic [4:0]  comma_offset;
@@ -55,13 +56,22 @@ module rx_aligner (
   end
 
   // Shift the window so that a comma character lands in bits 9:0
+  always_comb begin
+    aligned_next = window[20 +: 20];
+    for (int offset = 1; offset < 20; offset++) begin
+      if (offset_q == 5'(offset)) begin
+        aligned_next = window[offset +: 20];
+      end
+    end
+  end
+
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       previous_q <= '0;
       aligned    <= '0;
     end else begin
       previous_q <= capture_data;
-      aligned    <= window[{1'b0, offset_q} +: 20];
+      aligned    <= aligned_next;
     end
   end
 

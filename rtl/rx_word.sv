@@ -49,9 +49,9 @@ module rx_word
   logic        lane0_disparity;
   logic        lane1_disparity;
   logic        disparity_q;
-  logic [15:0] pair_data_q;
-  logic [1:0]  pair_control_q;
-  logic [1:0]  pair_violation_q;
+  logic [15:0] pair_data;
+  logic [1:0]  pair_control;
+  logic [1:0]  pair_violation;
 
   // Word assembly
   logic        half_q;
@@ -149,22 +149,21 @@ module rx_word
     .disparity_out (lane1_disparity)
   );
 
+  // Decode and word logic share one rx_clk cycle, which saves a cycle of credit return
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      disparity_q      <= 1'b0;
-      pair_data_q      <= '0;
-      pair_control_q   <= '0;
-      pair_violation_q <= '0;
+      disparity_q <= 1'b0;
     end else begin
-      disparity_q      <= lane1_disparity;
-      pair_data_q      <= {lane1_data, lane0_data};
-      pair_control_q   <= {lane1_control, lane0_control};
-      pair_violation_q <= {lane1_violation, lane0_violation};
+      disparity_q <= lane1_disparity;
     end
   end
 
+  assign pair_data      = {lane1_data, lane0_data};
+  assign pair_control   = {lane1_control, lane0_control};
+  assign pair_violation = {lane1_violation, lane0_violation};
+
   // Pair up characters; a K28.5 in lane 0 always starts a word
-  assign starts_word = pair_control_q[0] && (pair_data_q[7:0] == K28_5);
+  assign starts_word = pair_control[0] && (pair_data[7:0] == K28_5);
   assign strobe      = half_q && !starts_word;
   assign orphan      = half_q && starts_word;
 
@@ -178,21 +177,21 @@ module rx_word
       half_q <= 1'b0;
     end else begin
       half_q            <= 1'b1;
-      first_data_q      <= pair_data_q;
-      first_control_q   <= pair_control_q;
-      first_violation_q <= pair_violation_q;
+      first_data_q      <= pair_data;
+      first_control_q   <= pair_control;
+      first_violation_q <= pair_violation;
     end
   end
 
   assign byte0 = first_data_q[7:0];
   assign byte1 = first_data_q[15:8];
-  assign byte2 = pair_data_q[7:0];
-  assign byte3 = pair_data_q[15:8];
+  assign byte2 = pair_data[7:0];
+  assign byte3 = pair_data[15:8];
   assign word  = {byte0, byte1, byte2, byte3};
 
   // Classify the word
-  assign violation = (|first_violation_q) || (|pair_violation_q) || first_control_q[1]
-                  || (|pair_control_q) || (first_control_q[0] && byte0 != K28_5);
+  assign violation = (|first_violation_q) || (|pair_violation) || first_control_q[1]
+                  || (|pair_control) || (first_control_q[0] && byte0 != K28_5);
   assign ordered   = !violation && first_control_q[0];
 
   assign word_strobe      = strobe || orphan;

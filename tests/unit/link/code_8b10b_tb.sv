@@ -79,10 +79,13 @@ module code_8b10b_tb;
     logic       control;
     logic       start_disparity;
     logic [9:0] expected;
+    string      vector_file;
 
     passed = 0;
     failed = 0;
-    $readmemh("tests/unit/link/code_8b10b.vec", vectors);
+    if (!$value$plusargs("vectors=%s", vector_file)) vector_file = "tests/unit/link/code_8b10b.vec";
+    $display("vectors from %s", vector_file);
+    $readmemh(vector_file, vectors);
     foreach (vectors[i]) begin
       start_disparity = vectors[i][11];
       valid[start_disparity][vectors[i][10:1]]       = 1'b1;

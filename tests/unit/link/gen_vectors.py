@@ -43,10 +43,26 @@ def crc_vectors():
     return lines
 
 
+def bad_code_vectors():
+    # D21.5 at negative disparity given the code of D10.2, which the bench must refuse
+    lines = code_vectors()
+    target = (21 | 5 << 5) << 12
+    for index, line in enumerate(lines):
+        value = int(line, 16)
+        if value & 0x1FF800 == target:
+            code, _ = line_code.encode(0x4A, False, line_code.NEGATIVE)
+            lines[index] = "%06x\n" % ((value & ~0x7FE) | (code << 1))
+            break
+    return lines
+
+
 def main():
     (HERE / "code_8b10b.vec").write_text(HEADER + "".join(code_vectors()))
     (HERE / "crc32.vec").write_text(HEADER + "".join(crc_vectors()))
-    print("wrote code_8b10b.vec and crc32.vec")
+    cases = HERE.parents[1] / "cases"
+    cases.mkdir(exist_ok=True)
+    (cases / "link_code_8b10b_bad.vec").write_text(HEADER + "".join(bad_code_vectors()))
+    print("wrote code_8b10b.vec, crc32.vec and the bad case link_code_8b10b_bad.vec")
 
 
 if __name__ == "__main__":

@@ -250,6 +250,7 @@ module link_tb #(
   int          rx_latency_cycles;
   int          rx_latency_worst;
   realtime     credit_return_worst;
+  realtime     credit_return_best;
   int          tx_latency_best;
   int          tx_latency_worst;
 
@@ -260,14 +261,14 @@ module link_tb #(
   int          eof_capture_cycle;
   realtime     eof_capture_time;
 
+  // With a slip, the pair's last bit reaches B one rx_clk edge later
   always @(posedge tx_clk_a) begin
     rx_cycle++;
-    if (rx_data_b == eof_last_pair_t || rx_data_b == eof_last_pair_n) begin
-      eof_capture_cycle = rx_cycle;
-      eof_capture_time  = $realtime;
+    if (tx_data_a == eof_last_pair_t || tx_data_a == eof_last_pair_n) begin
+      eof_capture_cycle = rx_cycle + ((slip_ab != 0) ? 1 : 0);
+      eof_capture_time  = $realtime + ((slip_ab != 0) ? RX_PERIOD : 0.0);
     end
-    if (u_b.fifo_write && u_b.fifo_ready && u_b.fifo_write_data[33:32] == 2'b10 && !u_b.fifo_write_data[10]
-        && slip_ab == 0) begin
+    if (u_b.fifo_write && u_b.fifo_ready && u_b.fifo_write_data[33:32] == 2'b10 && !u_b.fifo_write_data[10]) begin
       rx_latency_cycles = rx_cycle - eof_capture_cycle;
       if (rx_latency_cycles > rx_latency_worst) rx_latency_worst = rx_latency_cycles;
     end
@@ -318,11 +319,13 @@ module link_tb #(
     realtime     elapsed;
     realtime     request_time;
     int          latency;
+    logic [1:0]  index_at_request;
 
     passed = 0;
     failed = 0;
     rx_latency_worst    = 0;
     credit_return_worst = 0.0;
+    credit_return_best  = 1000.0;
     tx_latency_best     = 1000;
     tx_latency_worst    = 0;
     rx_cycle            = 0;
@@ -378,6 +381,7 @@ module link_tb #(
     measure_credit_return(eof_capture_time, elapsed);
     check(elapsed > 0.0, "B returns an R_RDY for the command frame");
     if (elapsed > credit_return_worst) credit_return_worst = elapsed;
+    if (elapsed < credit_return_best) credit_return_best = elapsed;
 
     // Data burst of three frames, the last with two fill bytes
     $display("data burst of 2502 bytes at offset 0x104");
@@ -516,6 +520,7 @@ module link_tb #(
       u_a.pairs.delete();
       u_a.pair_times.delete();
       u_a.extra_rrdy = 1'b1;
+      index_at_request = u_a.u_tx.u_framer.char_index;
       @(posedge ref_clk);
       request_time = $realtime;
       @(negedge ref_clk);
@@ -524,11 +529,11 @@ module link_tb #(
       latency = -1;
       for (int i = 1; i < u_a.pairs.size(); i++) begin
         if (latency < 0 && u_a.pairs[i-1] == rrdy_first_pair && u_a.pairs[i] == rrdy_second_pair) begin
-          latency = int'((u_a.pair_times[i-1] - request_time) / REF_PERIOD + 0.5);
+          latency = int'((u_a.pair_times[i-1] - request_time) / REF_PERIOD);
         end
       end
       check(latency > 0, $sformatf("R_RDY sent at phase %0d", phase));
-      $display("  phase %0d: %0d ref_clk cycles", phase, latency);
+      $display("  phase %0d: %0d ref_clk cycles, requested at character %0d of a word", phase, latency, index_at_request);
       if (latency > 0 && latency < tx_latency_best) tx_latency_best = latency;
       if (latency > tx_latency_worst) tx_latency_worst = latency;
     end
@@ -546,12 +551,19 @@ module link_tb #(
       wait_cycles(100);
       u_b.entries.delete();
       u_a.crc_words.delete();
+      u_b.pairs.delete();
+      u_b.pair_times.delete();
       u_a.send_command(3'(offset), 16'h0200 + 16'(offset));
       wait_frames(1, 3000);
       command_frame(3'(offset), 16'h0200 + 16'(offset), next_sequence_id, want);
       expect_frame($sformatf("command at offset %0d", offset % 20), 2'd1, want, 2'd2,
                    u_a.crc_words.size() > 0 ? u_a.crc_words[0] : 32'h0);
       next_sequence_id++;
+      wait_cycles(60);
+      measure_credit_return(eof_capture_time, elapsed);
+      check(elapsed > 0.0, $sformatf("B returns an R_RDY at offset %0d", offset % 20));
+      if (elapsed > credit_return_worst) credit_return_worst = elapsed;
+      if (elapsed < credit_return_best) credit_return_best = elapsed;
     end
     check(u_b.states.size() > 0, "B logged its states");
 
@@ -590,8 +602,10 @@ module link_tb #(
     $display("rx latency: EOF entry written %0d rx_clk cycles after its last character is captured", rx_latency_worst);
     $display("tx latency: R_RDY K28.5 in the output register %0d to %0d ref_clk cycles after the request",
              tx_latency_best, tx_latency_worst);
-    $display("credit return in the bench: %0.1f ns from the EOF capture edge to the R_RDY output edge", credit_return_worst);
-    check(rx_latency_worst <= 4 && rx_latency_worst > 0, "rx latency at most 4 rx_clk cycles");
+    $display("credit return in the bench: %0.1f to %0.1f ns from the EOF capture edge to the R_RDY output edge",
+             credit_return_best, credit_return_worst);
+    check(credit_return_worst < 290.0, "credit return within 290 ns in simulation");
+    check(rx_latency_worst <= 3 && rx_latency_worst > 0, "rx latency at most 3 rx_clk cycles");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
