@@ -263,7 +263,7 @@ module exchange_drain #(
   assign hand_off     = out_valid && emu_open && emu_out_ready;
   assign out_space    = !out_valid || hand_off;
   assign lane         = out_index[1:0];
-  assign word_fetched = out_index[12:2] != fetch_count;
+  assign word_fetched = out_index[12:2] < fetch_count;
   assign part_stop    = fetch_stop && ((out_part == PART_DATA) ? !fetch_rsp : fetch_rsp);
   assign limit        = (out_part == PART_DATA) ? valid_length : {6'd0, rsp_effective};
   assign buffer_word  = buffer[read_pointer];

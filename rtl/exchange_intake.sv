@@ -171,7 +171,7 @@ module exchange_intake (
     end else begin
       case (state)
         IDLE: begin
-          if (emu_open && (slot_free != '0) && !order_full) begin
+          if (reserve) begin
             state      <= COMMAND;
             slot       <= free_slot;
             remaining  <= 13'd32;
@@ -250,7 +250,7 @@ module exchange_intake (
   end
 
   // Report to the slots and the order queue
-  assign reserve        = (state == IDLE) && emu_open && (slot_free != '0) && !order_full;
+  assign reserve        = (state == IDLE) && emu_open && emu_in_valid && (slot_free != '0) && !order_full;
   assign reserve_slot   = free_slot;
   assign unreserve      = decide && rejected;
   assign take           = decide && !rejected;

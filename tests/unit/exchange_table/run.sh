@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Lint the exchange table and run its unit bench at each granule size
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/rtl_exchange}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$build"
+cd "$root"
+
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+)
+
+rtl=(
+  rtl/clock_gate.sv
+  rtl/exchange_slot.sv
+  rtl/exchange_scoreboard.sv
+  rtl/exchange_timer.sv
+  rtl/exchange_intake.sv
+  rtl/exchange_order.sv
+  rtl/exchange_drain.sv
+  rtl/exchange_table.sv
+)
+
+status=0
+
+# Lint at each granule size
+for granule in 256 128 512; do
+  echo "lint exchange_table GRANULE_BYTES=$granule"
+  if ! verilator --lint-only -Wall -DFUNCTIONAL -GGRANULE_BYTES=$granule --top-module exchange_table \
+      tests/unit/lint.vlt "${rtl[@]}" "${models[@]}"; then
+    status=1
+  fi
+done
+
+# Read the RTL as synthesis does
+echo "read exchange_table in Yosys"
+if ! yosys -q -l "$build/yosys_read.log" -p "read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; read_slang ${rtl[*]} --top exchange_table; hierarchy -top exchange_table; proc; check -assert" > /dev/null; then
+  echo "  Yosys check failed, see $build/yosys_read.log"
+  status=1
+fi
+
+# Build and run the bench, keeping its last line
+run_bench() {
+  local name=$1
+  shift
+  echo "build $name"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+      --top-module exchange_table_tb "$@" -Mdir "$build/$name" -o "$name" \
+      tests/unit/lint.vlt "${rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_table_tb.sv \
+      > "$build/$name.build.log" 2>&1; then
+    echo "  build failed, see $build/$name.build.log"
+    status=1
+    return
+  fi
+  echo "run $name"
+  "$build/$name/$name" +verilator+quiet +verilator+seed+1 | grep -v '^- ' | tee "$build/$name.log"
+  if ! tail -n 1 "$build/$name.log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
+    status=1
+  fi
+}
+
+run_bench granule_256 -GGRANULE_BYTES=256
+run_bench granule_128 -GGRANULE_BYTES=128
+run_bench granule_512 -GGRANULE_BYTES=512
+run_bench latency_7_5 -GBANK_READ_LATENCY=7 -GCMDMEM_READ_LATENCY=5
+
+if [ "$status" -ne 0 ]; then
+  echo "exchange table unit tests FAILED"
+else
+  echo "exchange table unit tests passed"
+fi
+exit "$status"
