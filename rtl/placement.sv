@@ -176,6 +176,7 @@ module placement
   logic [12:0] check_fcp_dl;
   logic        check_match;
   logic        data_in_range;
+  logic        in_range_q;
   logic        rsp_in_buffer;
 
   // Frame end decision
@@ -191,7 +192,7 @@ module placement
   assign cmdmem_free    = ~cmdmem_req_q | cmdmem_place_ack;
   assign writes_drained = ~place_req_q & ~cmdmem_req_q & (write_wait_q == '0);
 
-  assign data_in_range = ro_ok_q & (word_index_q < limit_words_q);
+  assign data_in_range = in_range_q;
   assign rsp_in_buffer = payload_count_q < 11'(RSP_WORDS);
 
   // Pop only when the entry register frees up, and never in the cycle of a flush
@@ -429,6 +430,17 @@ module placement
         limit_words_q <= check_fcp_dl[12:2];
         fcp_dl_q      <= check_fcp_dl;
       end
+    end
+  end
+
+  // Decide the range of the next payload word a cycle ahead, to keep the compare off the FIFO ready path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_range_q <= 1'b0;
+    end else if (check) begin
+      in_range_q <= ro_ok_q & (word_index_q < check_fcp_dl[12:2]);
+    end else if (payload_word & frame_data_q) begin
+      in_range_q <= ro_ok_q & ((word_index_q + 11'd1) < limit_words_q);
     end
   end
 

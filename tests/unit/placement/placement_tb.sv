@@ -287,6 +287,7 @@ module placement_tb #(
   bit    check_race;
   int    race_slot;
   int    race_free_cycle;
+  int    race_commits;
 
   task automatic fail(string message);
     errors++;
@@ -333,6 +334,9 @@ module placement_tb #(
         end
         if (check_race && (race_free_cycle >= 0) && (commit_slot == race_slot)) begin
           fail($sformatf("commit to slot %0d after it was freed", race_slot));
+        end
+        if (check_race && (commit_slot == race_slot)) begin
+          race_commits++;
         end
       end
       if (error_valid) begin
@@ -982,6 +986,7 @@ module placement_tb #(
     start_test("slot_reuse_race");
     check_race = 1'b1;
     race_slot = 5;
+    race_commits = 0;
     for (int delay = 0; delay < 48; delay++) begin
       open_read(race_slot, 300 + delay, 4096);
       race_free_cycle = -1;
@@ -1000,6 +1005,10 @@ module placement_tb #(
       free_request_cycle = cycle + delay;
       wait_idle();
       free_request_cycle = -1;
+    end
+    $display("  %0d of 48 frames landed before their slot was freed", race_commits);
+    if ((race_commits == 0) || (race_commits == 48)) begin
+      fail("the sweep never reached both outcomes");
     end
     clear_logs();
     check_race = 1'b0;
