@@ -129,6 +129,15 @@ module rx_word
   logic [2:0]  sequence_next;
   logic [1:0]  repeats_next;
   logic        cut_owed_next;
+  logic        cut_now;
+  logic        lost_now;
+  logic        acquired_now;
+  logic        lost_next;
+  logic        acquired_next;
+  logic        out_valid_next;
+  logic [33:0] out_entry_next;
+  logic        out_frame_next;
+  logic        out_retry_next;
 
   // Decode both lanes, lane 0 first
   decoder_8b10b u_decoder_lane0 (
@@ -275,16 +284,12 @@ module rx_word
     idle_reported_next   = idle_reported_q;
     sequence_next        = sequence_q;
     repeats_next         = repeats_q;
-    cut_owed_next        = cut_owed_q;
 
     if (sync_lost) begin
       in_frame_next      = 1'b0;
       mode_next          = MODE_NORMAL;
       idle_reported_next = 1'b0;
       repeats_next       = '0;
-      if (in_frame_q && mode_now != MODE_DISCARD) begin
-        cut_owed_next = 1'b1;
-      end
     end else if (in_sync && orphan && in_frame_q) begin
       frame_violation_next = 1'b1;
     end else if (in_sync && strobe) begin
@@ -384,7 +389,6 @@ module rx_word
       idle_reported_q   <= 1'b0;
       sequence_q        <= SEQUENCE_NONE;
       repeats_q         <= '0;
-      cut_owed_q        <= 1'b0;
     end else begin
       in_frame_q        <= in_frame_next;
       mode_q            <= mode_next;
@@ -401,15 +405,46 @@ module rx_word
       end else if (push_held) begin
         crc_q <= crc_next;
       end
-      if (!primary_valid && !second_valid_q && cut_owed_q) begin
-        cut_owed_q <= 1'b0;
-      end else begin
-        cut_owed_q <= cut_owed_next;
-      end
     end
   end
 
-  // Fill the output register: this word's entry, the one it left over, then any owed entry
+  // Fill the output register: this word's entry, the one it left over, then owed entries in order
+  // A sync report takes the free cycle after it, ahead of the next word, and a cut EOF goes before sync lost.
+  assign cut_now      = cut_owed_q || (sync_lost && in_frame_q && mode_now != MODE_DISCARD);
+  assign lost_now     = lost_pending_q || sync_lost;
+  assign acquired_now = acquired_pending_q || sync_acquired;
+
+  always_comb begin
+    out_valid_next    = 1'b1;
+    out_entry_next    = '0;
+    out_frame_next    = 1'b0;
+    out_retry_next    = 1'b0;
+    cut_owed_next     = cut_now;
+    lost_next         = lost_now;
+    acquired_next     = acquired_now;
+    if (primary_valid) begin
+      out_entry_next = primary_entry;
+      out_frame_next = primary_frame;
+    end else if (second_valid_q) begin
+      out_entry_next = second_entry_q;
+      out_frame_next = second_frame_q;
+    end else if (cut_now) begin
+      out_entry_next = cut_entry;
+      cut_owed_next  = 1'b0;
+    end else if (mode_now == MODE_DROPPING && in_frame_q) begin
+      out_entry_next = cut_entry;
+      out_retry_next = 1'b1;
+    end else if (lost_now) begin
+      out_entry_next = {TAG_EVENT, 28'd0, EVENT_SYNC_LOST};
+      lost_next      = 1'b0;
+    end else if (acquired_now) begin
+      out_entry_next = {TAG_EVENT, 28'd0, EVENT_SYNC_ACQUIRED};
+      acquired_next  = 1'b0;
+    end else begin
+      out_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       out_valid_q        <= 1'b0;
@@ -419,46 +454,20 @@ module rx_word
       second_valid_q     <= 1'b0;
       second_entry_q     <= '0;
       second_frame_q     <= 1'b0;
+      cut_owed_q         <= 1'b0;
       lost_pending_q     <= 1'b0;
       acquired_pending_q <= 1'b0;
     end else begin
-      out_valid_q    <= 1'b0;
-      out_frame_q    <= 1'b0;
-      out_retry_q    <= 1'b0;
-      second_valid_q <= second_valid;
-      second_entry_q <= second_entry;
-      second_frame_q <= second_frame;
-      if (sync_lost) begin
-        lost_pending_q <= 1'b1;
-      end
-      if (sync_acquired) begin
-        acquired_pending_q <= 1'b1;
-      end
-
-      if (primary_valid) begin
-        out_valid_q <= 1'b1;
-        out_entry_q <= primary_entry;
-        out_frame_q <= primary_frame;
-      end else if (second_valid_q) begin
-        out_valid_q <= 1'b1;
-        out_entry_q <= second_entry_q;
-        out_frame_q <= second_frame_q;
-      end else if (cut_owed_q) begin
-        out_valid_q <= 1'b1;
-        out_entry_q <= cut_entry;
-      end else if (mode_now == MODE_DROPPING && in_frame_q) begin
-        out_valid_q <= 1'b1;
-        out_entry_q <= cut_entry;
-        out_retry_q <= 1'b1;
-      end else if (lost_pending_q) begin
-        out_valid_q    <= 1'b1;
-        out_entry_q    <= {TAG_EVENT, 28'd0, EVENT_SYNC_LOST};
-        lost_pending_q <= sync_lost;
-      end else if (acquired_pending_q) begin
-        out_valid_q        <= 1'b1;
-        out_entry_q        <= {TAG_EVENT, 28'd0, EVENT_SYNC_ACQUIRED};
-        acquired_pending_q <= sync_acquired;
-      end
+      out_valid_q        <= out_valid_next;
+      out_entry_q        <= out_entry_next;
+      out_frame_q        <= out_frame_next;
+      out_retry_q        <= out_retry_next;
+      second_valid_q     <= second_valid;
+      second_entry_q     <= second_entry;
+      second_frame_q     <= second_frame;
+      cut_owed_q         <= cut_owed_next;
+      lost_pending_q     <= lost_next;
+      acquired_pending_q <= acquired_next;
     end
   end
 

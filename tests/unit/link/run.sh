@@ -83,6 +83,9 @@ run code_8b10b fail +vectors=tests/cases/link_code_8b10b_bad.vec
 build_bench crc32_word crc32_word_tb "" tests/unit/link/crc32_word_tb.sv
 run crc32_word pass
 
+build_bench rx_link rx_link_tb "" tests/unit/link/rx_link_tb.sv
+run rx_link pass
+
 for latencies in "4 3" "9 11" "17 6"; do
   set -- $latencies
   build_bench "link_$1_$2" link_tb "-GBANK_LATENCY=$1 -GCMDMEM_LATENCY=$2" \
