@@ -98,7 +98,9 @@ module placement
   state_t      state_q;
   state_t      state_next;
   logic [2:0]  header_count_q;
-  logic [7:0]  r_ctl_q;
+  logic        rctl_data_q;
+  logic        rctl_xfer_q;
+  logic        rctl_rsp_q;
   logic        type_ok_q;
   logic        id_clk;
   logic [15:0] oxid_q;
@@ -159,6 +161,7 @@ module placement
 
   // Step controls
   logic        consume;
+  logic        take;
   logic        start_frame;
   logic        header_word;
   logic        check;
@@ -199,10 +202,12 @@ module placement
   assign rx_fifo_ready = active_q & ~rx_fifo_flushed & ~flush_pending_q & (~entry_valid_q | consume);
   assign pop           = rx_fifo_valid & rx_fifo_ready;
 
-  // Sequence the frame
+  // Sequence the frame, while events leave from any state
+  assign consume = entry_event | take;
+
   always_comb begin
     state_next   = state_q;
-    consume      = 1'b0;
+    take         = 1'b0;
     start_frame  = 1'b0;
     header_word  = 1'b0;
     check        = 1'b0;
@@ -214,90 +219,85 @@ module placement
     flush_clear  = 1'b0;
     finish       = 1'b0;
 
-    // Forward events in every state
-    if (entry_event) begin
-      consume = 1'b1;
-    end else begin
-      case (state_q)
-        STATE_IDLE: begin
-          if (entry_sof) begin
-            consume     = 1'b1;
-            start_frame = 1'b1;
-            state_next  = STATE_HEADER;
-          end else if (entry_eof) begin
-            consume    = 1'b1;
-            end_entry  = 1'b1;
-            state_next = STATE_DRAIN;
-          end else if (entry_word) begin
-            consume = 1'b1;
-          end else if (flush_pending_q) begin
-            flush_clear = 1'b1;
-          end
+    case (state_q)
+      STATE_IDLE: begin
+        if (entry_sof) begin
+          take        = 1'b1;
+          start_frame = 1'b1;
+          state_next  = STATE_HEADER;
+        end else if (entry_eof) begin
+          take       = 1'b1;
+          end_entry  = 1'b1;
+          state_next = STATE_DRAIN;
+        end else if (entry_word) begin
+          take = 1'b1;
+        end else if (flush_pending_q & ~entry_valid_q) begin
+          flush_clear = 1'b1;
         end
+      end
 
-        STATE_HEADER: begin
-          if (entry_sof) begin
-            cut        = 1'b1;
-            state_next = STATE_DRAIN;
-          end else if (entry_eof) begin
-            consume    = 1'b1;
-            end_entry  = 1'b1;
-            state_next = STATE_DRAIN;
-          end else if (entry_word) begin
-            consume     = 1'b1;
-            header_word = 1'b1;
-            if (header_count_q == 3'd5) begin
-              state_next = STATE_CHECK;
-            end
-          end else if (flush_pending_q) begin
-            cut         = 1'b1;
-            flush_clear = 1'b1;
-            state_next  = STATE_DRAIN;
+      STATE_HEADER: begin
+        if (entry_sof) begin
+          cut        = 1'b1;
+          state_next = STATE_DRAIN;
+        end else if (entry_eof) begin
+          take       = 1'b1;
+          end_entry  = 1'b1;
+          state_next = STATE_DRAIN;
+        end else if (entry_word) begin
+          take        = 1'b1;
+          header_word = 1'b1;
+          if (header_count_q == 3'd5) begin
+            state_next = STATE_CHECK;
           end
+        end else if (flush_pending_q & ~entry_valid_q) begin
+          cut         = 1'b1;
+          flush_clear = 1'b1;
+          state_next  = STATE_DRAIN;
         end
+      end
 
-        STATE_CHECK: begin
-          check      = 1'b1;
-          state_next = STATE_PAYLOAD;
-        end
+      STATE_CHECK: begin
+        check      = 1'b1;
+        state_next = STATE_PAYLOAD;
+      end
 
-        STATE_PAYLOAD: begin
-          if (entry_sof) begin
-            cut        = 1'b1;
-            state_next = STATE_DRAIN;
-          end else if (entry_eof) begin
-            consume    = 1'b1;
-            end_entry  = 1'b1;
-            state_next = STATE_DRAIN;
-          end else if (entry_word) begin
-            if (frame_data_q & data_in_range) begin
-              load_place = place_free;
-              consume    = place_free;
-            end else if (frame_rsp_q & rsp_in_buffer) begin
-              load_cmdmem = cmdmem_free;
-              consume     = cmdmem_free;
-            end else begin
-              consume = 1'b1;
-            end
-            payload_word = consume;
-          end else if (flush_pending_q) begin
-            cut         = 1'b1;
-            flush_clear = 1'b1;
-            state_next  = STATE_DRAIN;
+      STATE_PAYLOAD: begin
+        if (entry_sof) begin
+          cut        = 1'b1;
+          state_next = STATE_DRAIN;
+        end else if (entry_eof) begin
+          take       = 1'b1;
+          end_entry  = 1'b1;
+          state_next = STATE_DRAIN;
+        end else if (entry_word) begin
+          if (frame_data_q & data_in_range) begin
+            take       = place_free;
+            load_place = place_free;
+          end else if (frame_rsp_q & rsp_in_buffer) begin
+            take        = cmdmem_free;
+            load_cmdmem = cmdmem_free;
+          end else begin
+            take = 1'b1;
           end
+          payload_word = take;
+        end else if (flush_pending_q & ~entry_valid_q) begin
+          cut         = 1'b1;
+          flush_clear = 1'b1;
+          state_next  = STATE_DRAIN;
         end
+      end
 
-        default: begin
-          if (writes_drained) begin
-            finish     = 1'b1;
-            state_next = STATE_IDLE;
-          end
-          if (flush_pending_q & ~entry_valid_q) begin
-            flush_clear = 1'b1;
-          end
+      default: begin
+        if (writes_drained) begin
+          finish     = 1'b1;
+          state_next = STATE_IDLE;
         end
-      endcase
-    end
+        if (flush_pending_q & ~entry_valid_q) begin
+          flush_clear = 1'b1;
+        end
+      end
+    endcase
   end
 
   // Hold the entry register and the flush
@@ -348,7 +348,9 @@ module placement
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_count_q <= '0;
-      r_ctl_q        <= '0;
+      rctl_data_q    <= 1'b0;
+      rctl_xfer_q    <= 1'b0;
+      rctl_rsp_q     <= 1'b0;
       type_ok_q      <= 1'b0;
       ro_ok_q        <= 1'b0;
       word_index_q   <= '0;
@@ -361,7 +363,9 @@ module placement
       end
 
       if (header_word & (header_count_q == 3'd0)) begin
-        r_ctl_q <= entry_data_q[31:24];
+        rctl_data_q <= entry_data_q[31:24] == RCTL_FCP_DATA;
+        rctl_xfer_q <= entry_data_q[31:24] == RCTL_FCP_XFER_RDY;
+        rctl_rsp_q  <= entry_data_q[31:24] == RCTL_FCP_RSP;
       end
 
       if (header_word & (header_count_q == 3'd2)) begin
@@ -421,9 +425,9 @@ module placement
         frame_xfer_q <= 1'b0;
         frame_rsp_q  <= 1'b0;
       end else if (check) begin
-        frame_data_q <= check_match & (r_ctl_q == RCTL_FCP_DATA) & slot_read_open[check_slot];
-        frame_xfer_q <= check_match & (r_ctl_q == RCTL_FCP_XFER_RDY) & slot_write_open[check_slot];
-        frame_rsp_q  <= check_match & (r_ctl_q == RCTL_FCP_RSP) & slot_rsp_open[check_slot];
+        frame_data_q <= check_match & rctl_data_q & slot_read_open[check_slot];
+        frame_xfer_q <= check_match & rctl_xfer_q & slot_write_open[check_slot];
+        frame_rsp_q  <= check_match & rctl_rsp_q & slot_rsp_open[check_slot];
       end
 
       if (check) begin
