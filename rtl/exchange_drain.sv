@@ -118,6 +118,7 @@ module exchange_drain #(
   logic [1:0]              lane;
   logic                    word_fetched;
   logic                    part_stop;
+  logic [12:0]             valid_bytes;
   logic [12:0]             limit;
   logic [31:0]             buffer_word;
   logic [7:0]              buffer_byte;
@@ -260,17 +261,28 @@ module exchange_drain #(
   end
 
   // Choose the next output byte
+  // Data bytes end at the expected length once FCP_RSP shortens it, even after the fetch
+  // has stopped at the longer one.
   assign hand_off     = out_valid && emu_open && emu_out_ready;
   assign out_space    = !out_valid || hand_off;
   assign lane         = out_index[1:0];
   assign word_fetched = out_index[12:2] < fetch_count;
   assign part_stop    = fetch_stop && ((out_part == PART_DATA) ? !fetch_rsp : fetch_rsp);
-  assign limit        = (out_part == PART_DATA) ? valid_length : {6'd0, rsp_effective};
-  assign buffer_word  = buffer[read_pointer];
+  assign valid_bytes  = (expected < valid_length) ? expected : valid_length;
+  assign limit        = (out_part == PART_DATA) ? valid_bytes : {6'd0, rsp_effective};
   assign buffer_byte  = buffer_word[{~lane, 3'b000} +: 8];
   assign data_last    = (out_index + 13'd1) == fcp_dl;
   assign word_last    = (lane == 2'd3) || ((out_part == PART_DATA) && data_last);
   assign status_ready = finished && settled && (fetch_stop || fetch_rsp);
+
+  always_comb begin
+    buffer_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        buffer_word = buffer[i];
+      end
+    end
+  end
 
   always_comb begin
     case (out_index[2:0])
@@ -279,8 +291,8 @@ module exchange_drain #(
       3'd1:    header_byte = head_rejected ? 8'h00 : {5'd0, head_slot};
       3'd2:    header_byte = oxid[15:8];
       3'd3:    header_byte = oxid[7:0];
-      3'd4:    header_byte = {3'd0, valid_length[12:8]};
-      3'd5:    header_byte = valid_length[7:0];
+      3'd4:    header_byte = {3'd0, valid_bytes[12:8]};
+      3'd5:    header_byte = valid_bytes[7:0];
       3'd6:    header_byte = rsp_valid ? {4'd0, rsp_bytes[11:8]} : 8'h00;
       default: header_byte = rsp_valid ? rsp_bytes[7:0] : 8'h00;
     endcase

@@ -132,7 +132,15 @@ module exchange_scoreboard #(
     assign prefix[s*PREFIX_BITS +: PREFIX_BITS] = prefixes[s];
     assign data_complete[s] = prefixes[s][PREFIX_BITS-1];
     assign settled[s]       = !pending[s] && !(walking && (walk_slot == 3'(s)));
-    assign overflow[s]      = add && (commit_slot == 3'(s)) && (|granule_over);
+  end
+
+  // Report a granule that would overflow in the next cycle, off the adder's path
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow <= '0;
+    end else begin
+      overflow <= (add && (granule_over != '0)) ? (8'd1 << commit_slot) : 8'd0;
+    end
   end
 
   assign mismatch = mismatches;

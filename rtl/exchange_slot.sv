@@ -11,6 +11,7 @@ module exchange_slot #(
   input  logic        reserve,
   input  logic        unreserve,
   input  logic        take,
+  input  logic [12:0] next_use,
   input  logic        command_read,
   input  logic        command_write,
   input  logic [12:0] command_length,
@@ -254,14 +255,12 @@ module exchange_slot #(
   end
 
   // Count uses of the slot
-  // The count skips 8191 so that slot 7 never gives OX_ID 0xFFFF, and it survives a core reset.
+  // The count survives a core reset, so it is cleared by the chip reset alone.
   always_ff @(posedge use_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       use_count <= '0;
-    end else if (use_count == 13'd8190) begin
-      use_count <= '0;
     end else begin
-      use_count <= use_count + 13'd1;
+      use_count <= next_use;
     end
   end
 

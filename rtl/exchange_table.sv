@@ -128,6 +128,8 @@ module exchange_table #(
   logic                     intake_reject;
   logic                     intake_discard;
   logic                     take_allowed;
+  logic [12:0]              use_count;
+  logic [12:0]              next_use;
 
   logic                     order_full;
   logic                     cmd_take;
@@ -197,6 +199,11 @@ module exchange_table #(
     .cmdmem_stage_mask    (cmdmem_stage_mask),
     .cmdmem_stage_ack     (cmdmem_stage_ack)
   );
+
+  // Advance the use count of the slot being taken
+  // The count skips 8191 so that slot 7 never gives OX_ID 0xFFFF.
+  assign use_count = slot_oxid[intake_slot*16+3 +: 13];
+  assign next_use  = (use_count == 13'd8190) ? 13'd0 : use_count + 13'd1;
 
   // Keep the acceptance order
   exchange_order u_order (
@@ -278,6 +285,7 @@ module exchange_table #(
       .reserve             (intake_reserve && (reserve_slot == 3'(s))),
       .unreserve           (intake_unreserve && is_slot_intake),
       .take                (intake_take && is_slot_intake),
+      .next_use            (next_use),
       .command_read        (command_read),
       .command_write       (command_write),
       .command_length      (command_length),

@@ -14,6 +14,8 @@ module exchange_table_tb #(
 
   localparam logic [7:0] RSP_VALID       = 8'h01;
   localparam logic [7:0] LENGTH_MISMATCH = 8'h04;
+  localparam logic [7:0] FRAME_ERROR     = 8'h08;
+  localparam logic [7:0] LINK_RESET      = 8'h40;
   localparam logic [7:0] TIMEOUT         = 8'h10;
   localparam logic [7:0] ABORTED         = 8'h20;
   localparam logic [7:0] REJECTED        = 8'h80;
@@ -768,6 +770,201 @@ module exchange_table_tb #(
     take_output(72, got);
   endtask
 
+  task automatic frame_errors();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    byte unsigned want[$];
+    command_t command;
+    $display("frame errors, a repeated frame and a link reset");
+    command_bytes(record, 1, 0, 512, 8'hE0);
+    send(record);
+    next_command(command);
+    land(command.slot, 0, 64);
+    land(command.slot, 0, 64);
+    land(command.slot, 256, 64);
+    @(negedge ref_clk);
+    link_reset_seen = 1'b1;
+    @(negedge ref_clk);
+    link_reset_seen = 1'b0;
+    respond(command.slot, 24, 1'b0, 0);
+    take_output(512 + 72, got);
+    read_data(want, command.slot, 512, 512);
+    check(same(part(got, 0, 511), want, "repeated frame data"), "data of a repeated frame");
+    status_bytes(want, RSP_VALID | FRAME_ERROR | LINK_RESET, command.slot, command.oxid, 512, command.slot, 1'b1);
+    check(same(part(got, 512, got.size() - 1), want, "repeated frame status"), "count kept at the granule size, FRAME_ERROR and LINK_RESET set");
+
+    command_bytes(record, 0, 0, 0, 8'hE8);
+    send(record);
+    next_command(command);
+    @(negedge ref_clk);
+    error_valid = 1'b1;
+    error_slot  = 3'(command.slot);
+    @(negedge ref_clk);
+    error_valid = 1'b0;
+    respond(command.slot, 24, 1'b0, 0);
+    take_output(72, got);
+    status_bytes(want, RSP_VALID | FRAME_ERROR, command.slot, command.oxid, 0, command.slot, 1'b1);
+    check(same(got, want, "placement error status"), "FRAME_ERROR reported by placement");
+  endtask
+
+  task automatic read_longer_than_response();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    byte unsigned want[$];
+    command_t command;
+    $display("target sends more data than its FCP_RSP reports");
+    command_bytes(record, 1, 0, 1024, 8'hF0);
+    send(record);
+    next_command(command);
+    land(command.slot, 0, 256);
+    while (out_queue.size() < 1024) begin
+      @(negedge ref_clk);
+    end
+    respond(command.slot, 24, 1'b1, 512);
+    take_output(1024 + 72, got);
+    read_data(want, command.slot, 1024, 1024);
+    check(same(part(got, 0, 1023), want, "early data"), "bytes sent before FCP_RSP stay window data");
+    status_bytes(want, RSP_VALID | LENGTH_MISMATCH, command.slot, command.oxid, 512, command.slot, 1'b1);
+    check(same(part(got, 1024, got.size() - 1), want, "shortened status"), "valid length 512 with LENGTH_MISMATCH");
+  endtask
+
+  task automatic timeout_written_late();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    byte unsigned want[$];
+    command_t command;
+    longint   written;
+    $display("TIMEOUT written while an exchange is open");
+    command_bytes(record, 0, 0, 0, 8'h11);
+    send(record);
+    next_command(command);
+    idle(5000);
+    timeout_limit = 16'd3;
+    written = cycle;
+    take_output(72, got);
+    check(cycle - written < 1024 + 200, $sformatf("applies at once on the age so far (%0d cycles)", cycle - written));
+    status_bytes(want, TIMEOUT, command.slot, command.oxid, 0, command.slot, 1'b0);
+    check(same(got, want, "late timeout status"), "late timeout status record");
+    timeout_limit = 16'd0;
+  endtask
+
+  task automatic abort_cases();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    byte unsigned want[$];
+    command_t command;
+    int slot;
+    int oxid;
+    $display("abort in the finishing cycle");
+    command_bytes(record, 0, 0, 0, 8'h21);
+    send(record);
+    next_command(command);
+    fork
+      respond(command.slot, 24, 1'b0, 0);
+      begin
+        repeat (3) @(negedge ref_clk);
+        abort_pulse = 8'd1 << command.slot;
+        @(negedge ref_clk);
+        abort_pulse = '0;
+      end
+    join
+    take_output(72, got);
+    status_bytes(want, RSP_VALID, command.slot, command.oxid, 0, command.slot, 1'b1);
+    check(same(got, want, "finish against abort"), "the finish wins and ABORTED stays 0");
+
+    $display("abort while write data is staged");
+    source_gap = 80;
+    command_bytes(record, 0, 1, 600, 8'h31);
+    for (int i = 0; i < 600; i++) begin
+      record.push_back(8'(i));
+    end
+    send(record);
+    while (in_queue.size() > 300) begin
+      @(negedge ref_clk);
+    end
+    slot = dut.intake_slot;
+    oxid = slot_oxid[slot*16 +: 16];
+    abort_pulse = 8'd1 << slot;
+    @(negedge ref_clk);
+    abort_pulse = '0;
+    source_gap = 30;
+    take_output(72, got);
+    check(in_queue.size() == 0, "rest of the write data taken and dropped");
+    status_bytes(want, ABORTED, slot, oxid, 0, 0, 1'b0);
+    check(same(got, want, "staging abort status"), "aborted during staging");
+    idle(100);
+    check(sent_commands.size() == 0, "no FCP_CMND for an exchange aborted during staging");
+  endtask
+
+  task automatic release_waits();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    command_t command;
+    $display("slot release waits for placement and the transmitter");
+    command_bytes(record, 0, 0, 0, 8'h41);
+    send(record);
+    next_command(command);
+    respond(command.slot, 24, 1'b0, 0);
+    busy_valid = 1'b1;
+    busy_slot  = 3'(command.slot);
+    take_output(72, got);
+    idle(20);
+    check(open_slots[command.slot], "slot held while placement is inside a frame of it");
+    busy_valid = 1'b0;
+    idle(3);
+    check(!open_slots[command.slot], "slot freed once placement is done");
+  endtask
+
+  task automatic eight_outstanding();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    byte unsigned want[$];
+    command_t command;
+    $display("eight outstanding records hold the ninth");
+    tx_pause = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      command_bytes(record, 0, 0, 0, 8'h50 + i);
+      send(record);
+    end
+    idle(3000);
+    check(open_slots == 8'hFF, "eight slots in use");
+    check(in_queue.size() == 32, "ninth record waits at its first byte");
+    tx_pause = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      next_command(command);
+      check(command.payload[0] == 8'(8'h50 + i), $sformatf("FCP_CMND %0d in acceptance order", i));
+      respond(command.slot, 24, 1'b0, 0);
+      take_output(72, got);
+      status_bytes(want, RSP_VALID, command.slot, command.oxid, 0, command.slot, 1'b1);
+      check(same(got, want, "queued status"), $sformatf("status %0d in acceptance order", i));
+    end
+  endtask
+
+  task automatic core_reset();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    command_t earlier;
+    command_t later;
+    logic [8*16-1:0] oxids;
+    $display("core reset drops exchanges and keeps use counts");
+    command_bytes(record, 0, 0, 0, 8'h61);
+    send(record);
+    next_command(earlier);
+    idle(10);
+    oxids = slot_oxid;
+    core_rst_n = 1'b0;
+    idle(5);
+    core_rst_n = 1'b1;
+    idle(5);
+    check(open_slots == 8'h00 && !emu_out_valid, "no exchange and no output after the reset");
+    send(record);
+    next_command(later);
+    check(later.oxid == oxids[later.slot*16 +: 16] + 8, "use count kept through the reset");
+    respond(later.slot, 24, 1'b0, 0);
+    take_output(72, got);
+    check(got[2] == 8'(later.oxid >> 8) && got[3] == 8'(later.oxid), "only the new exchange reports");
+  endtask
+
   // Watchdog
   initial begin
     #50ms;
@@ -827,6 +1024,13 @@ module exchange_table_tb #(
     aborts();
     port_closing();
     slot_reuse();
+    frame_errors();
+    read_longer_than_response();
+    timeout_written_late();
+    abort_cases();
+    release_waits();
+    eight_outstanding();
+    core_reset();
 
     idle(50);
     check(open_slots == 8'h00, "every slot free at the end");
