@@ -67,6 +67,29 @@ run_bench granule_128 -GGRANULE_BYTES=128
 run_bench granule_512 -GGRANULE_BYTES=512
 run_bench latency_7_5 -GBANK_READ_LATENCY=7 -GCMDMEM_READ_LATENCY=5
 
+# Show that the bench fails on a drain that reads a granule before it is complete
+echo "build granule_early (must fail)"
+mkdir -p "$build/granule_early/rtl"
+cp rtl/exchange_drain.sv "$build/granule_early/rtl/"
+patch -s -d "$build/granule_early" -p1 < tests/cases/exchange_drain_granule_early.patch
+bad_rtl=("${rtl[@]/rtl\/exchange_drain.sv/$build/granule_early/rtl/exchange_drain.sv}")
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+    --top-module exchange_table_tb -Mdir "$build/granule_early/obj" -o sim \
+    tests/unit/lint.vlt "${bad_rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_table_tb.sv \
+    > "$build/granule_early.build.log" 2>&1; then
+  "$build/granule_early/obj/sim" +verilator+quiet +verilator+seed+1 | grep -v '^- ' > "$build/granule_early.log" || true
+  tail -n 1 "$build/granule_early.log"
+  if tail -n 1 "$build/granule_early.log" | grep -Eq ' 0 failed$'; then
+    echo "  the bench missed the early granule read"
+    status=1
+  else
+    echo "  the bench caught the early granule read"
+  fi
+else
+  echo "  build failed, see $build/granule_early.build.log"
+  status=1
+fi
+
 if [ "$status" -ne 0 ]; then
   echo "exchange table unit tests FAILED"
 else
