@@ -20,6 +20,7 @@
     "rtl/exchange_order.sv",
     "rtl/exchange_scoreboard.sv",
     "rtl/exchange_slot.sv",
+    "rtl/exchange_table.sv",
     "rtl/exchange_timer.sv",
     "rtl/fcsa_chip.sv",
     "rtl/fcsa_core.sv",

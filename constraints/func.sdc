@@ -16,6 +16,9 @@ create_generated_clock -name tx_clk_div -source [get_ports ref_clk] -divide_by 2
     [get_pins u_core/u_clock_reset/u_tx_div_buf/u_cell/X]
 create_generated_clock -name tx_clk -source [get_pins u_core/u_clock_reset/u_tx_div_buf/u_cell/X] \
     -master_clock tx_clk_div -divide_by 1 -invert [get_ports tx_clk]
+# The forwarded clock has no tree, only the inverter and its pad, so it is
+# propagated from the start to match the pad delay of the data lanes.
+set_propagated_clock [get_clocks tx_clk]
 set_clock_uncertainty -setup 0.565 [get_clocks {tx_clk_div tx_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {tx_clk_div tx_clk}]
 
