@@ -166,6 +166,10 @@ module bank_arbiter_tb;
   task automatic check_cycle();
     int slot;
 
+    if (rst_n && $isunknown({place_ack, transmit_ack, drain_ack, stage_ack, transmit_rvalid, drain_rvalid})) begin
+      fail("control output unknown after reset");
+    end
+
     // Check returned data against what was due
     for (int reader = 0; reader < 2; reader++) begin
       bit          rvalid;

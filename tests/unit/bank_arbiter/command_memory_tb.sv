@@ -146,6 +146,10 @@ module command_memory_tb;
   end
 
   task automatic check_cycle();
+    if (rst_n && $isunknown({place_ack, transmit_ack, drain_ack, stage_ack, transmit_rvalid, drain_rvalid})) begin
+      fail("control output unknown after reset");
+    end
+
     for (int reader = 0; reader < 2; reader++) begin
       bit          rvalid;
       logic [63:0] rdata;

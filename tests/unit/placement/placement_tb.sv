@@ -313,6 +313,11 @@ module placement_tb #(
         fail("output active in reset");
       end
     end else begin
+      if ($isunknown({rx_fifo_ready, commit_valid, error_valid, xfer_valid, rsp_valid, rxid_valid, busy_valid,
+                      place_req, cmdmem_place_req, link_event_valid, rrdy_request,
+                      count_dropped, count_crc_error, count_cut})) begin
+        fail("control output unknown after reset");
+      end
       if (place_ack) begin
         observed_writes.push_back($sformatf("write %0d %0d %h", place_exchange, place_word, place_data));
         last_place_ack = cycle;
