@@ -65,15 +65,18 @@ module tx_link_state
           if (event_lr)  state_next = LINK_LR2;
           if (event_nos) state_next = LINK_OL1;
         end
+        // OLS in LR2 or LR3 restarts the link reset, or a peer left in OL1 would wait forever
         LINK_LR2: begin
           if (event_idle) state_next = LINK_ACTIVE;
           if (event_lrr)  state_next = LINK_LR3;
           if (event_nos)  state_next = LINK_OL1;
+          if (event_ols)  state_next = LINK_LR1;
         end
         LINK_LR3: begin
           if (event_idle) state_next = LINK_ACTIVE;
           if (event_lr)   state_next = LINK_LR2;
           if (event_nos)  state_next = LINK_OL1;
+          if (event_ols)  state_next = LINK_LR1;
         end
         LINK_OL1: begin
           if (event_lr)  state_next = LINK_LR2;

@@ -200,11 +200,14 @@ module link_node #(
   assign cmdmem_transmit_rdata  = command_pipe_data[CMDMEM_LATENCY-1];
 
   // Receive FIFO: keep every accepted entry with its write time
+  // A core reset empties the FIFO and closes its write side
   always @(posedge rx_clk) begin
-    if (fifo_write && fifo_ready) begin
+    if (fifo_write && fifo_ready && core_rst_n) begin
       rx_queue.push_back('{fifo_write_data, $realtime});
     end
   end
+
+  always @(negedge core_rst_n) rx_queue.delete();
 
   // Placement stand-in: an entry is seen three ref_clk edges after its write, acted on two later
   logic [33:0] seen_q [2];

@@ -320,6 +320,10 @@ module link_tb #(
     realtime     request_time;
     int          latency;
     logic [1:0]  index_at_request;
+    int          rrdy_words;
+    int          frames_received;
+    realtime     release_time;
+    int          first_lr;
 
     passed = 0;
     failed = 0;
@@ -548,6 +552,12 @@ module link_tb #(
       wait_cycles(10);
       wait_active(6000, reached);
       check(reached, $sformatf("link recovers at offset %0d", offset % 20));
+      if (offset == 1) begin
+        check(u_b.states.size() >= 4 && u_b.states[$-3] == 3'd5 && u_b.states[$-2] == 3'd1 && u_b.states[$-1] == 3'd3
+              && u_b.states[$] == 3'd0, $sformatf("B goes LF2, LR1, LR3, ACTIVE (%p)", u_b.states));
+        check(u_a.states.size() >= 3 && u_a.states[$-2] == 3'd4 && u_a.states[$-1] == 3'd2 && u_a.states[$] == 3'd0,
+              $sformatf("A goes OL1, LR2, ACTIVE (%p)", u_a.states));
+      end
       wait_cycles(100);
       u_b.entries.delete();
       u_a.crc_words.delete();
@@ -594,6 +604,98 @@ module link_tb #(
     wait_active(6000, reached);
     wait_cycles(100);
     check(next_frame(sof, got, eof) && eof[8] && !eof[10] && got.size() == 262, "the frame in progress finishes whole");
+
+    // Traffic both ways: every frame received is answered by one R_RDY, sent only between frames
+    $display("bursts both ways");
+    wait_cycles(200);
+    u_a.words_sent.delete();
+    u_a.entries.delete();
+    u_b.entries.delete();
+    fork
+      u_a.send_burst(3'd1, 16'h8881, 16'h9999, 13'h0, 13'd4096);
+      begin
+        u_b.send_burst(3'd2, 16'h8882, 16'h9999, 13'h0, 13'd4096);
+        u_b.send_burst(3'd3, 16'h8883, 16'h9999, 13'h0, 13'd2048);
+      end
+    join
+    wait_cycles(12000);
+    rrdy_words = 0;
+    foreach (u_a.words_sent[i]) begin
+      if (u_a.words_sent[i][31:0] == 32'hBC95_4A4A) rrdy_words++;
+    end
+    frames_received = 0;
+    foreach (u_a.entries[i]) if (u_a.entries[i][33:32] == 2'b10 && u_a.entries[i][8]) frames_received++;
+    check(frames_received == 6, $sformatf("A receives B's six frames with good CRCs (%0d)", frames_received));
+    check(rrdy_words == 6, $sformatf("A sends one R_RDY per frame received (%0d)", rrdy_words));
+    check(u_a.credit_in_use == 8'd0 && u_b.credit_in_use == 8'd0, "both ends get all their credit back");
+    gaps_between_frames(gaps);
+    check(gaps.size() == 3 && gaps[0] == 6 && gaps[1] == 6 && gaps[2] == 6,
+          $sformatf("R_RDYs fill the six-word gaps without widening them (%p)", gaps));
+    next_sequence_id++;
+
+    // Core reset of A in mid-frame: the pins show 0, B cuts the frame, the link resets and recovers
+    $display("core reset of A in mid-frame");
+    u_b.entries.delete();
+    u_a.pairs.delete();
+    u_a.pair_times.delete();
+    fork
+      u_a.send_burst(3'd3, 16'hAAA3, 16'h9999, 13'h0, 13'd1024);
+      begin
+        wait (u_a.u_tx.u_framer.step_q == 4'd8);
+        wait_cycles(30);
+        @(negedge ref_clk);
+        core_rst_n_a = 1'b0;
+        wait_cycles(10);
+        @(negedge ref_clk);
+        core_rst_n_a = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    wait_cycles(20);
+    wait_active(8000, reached);
+    check(reached, "both ends return to ACTIVE after A's core reset");
+    first_lr = -1;
+    for (int i = 1; i < u_a.pairs.size(); i++) begin
+      if (first_lr < 0 && u_a.pair_times[i] > release_time
+          && u_a.pairs[i] == {code_of(8'h49, 1'b0, 1'b1), code_of(8'hBC, 1'b1, 1'b0)}) begin
+        first_lr = int'((u_a.pair_times[i] - release_time) / REF_PERIOD);
+      end
+    end
+    $display("  first LR at the output register %0d ref_clk cycles after the core reset ends", first_lr);
+    check(first_lr > 0 && first_lr <= 14, "first LR within 14 ref_clk cycles of the core reset's end");
+    check(next_frame(sof, got, eof) && eof[10] == 1'b1, $sformatf("B cuts the frame (EOF %03x)", eof[10:0]));
+    frames_received = 0;
+    foreach (u_b.entries[i]) if (u_b.entries[i] == {2'b11, 32'd7}) frames_received++;
+    check(frames_received == 1, "B reports sync lost once");
+    wait_cycles(100);
+    next_sequence_id = 8'd0;
+    u_b.entries.delete();
+    u_a.crc_words.delete();
+    u_a.send_command(3'd2, 16'h0B02);
+    wait_frames(1, 3000);
+    command_frame(3'd2, 16'h0B02, next_sequence_id, want);
+    expect_frame("command after the core reset", 2'd1, want, 2'd2, u_a.crc_words.size() > 0 ? u_a.crc_words[0] : 32'h0);
+    next_sequence_id++;
+
+    // Receive-link reset at B: B's transmitter enters LR1 when it ends
+    $display("receive-link reset at B");
+    u_b.states.delete();
+    @(negedge tx_clk_a);
+    rx_rst_n_b = 1'b0;
+    repeat (8) @(negedge tx_clk_a);
+    rx_rst_n_b = 1'b1;
+    u_b.report_rx_reset_done();
+    wait_cycles(20);
+    wait_active(8000, reached);
+    check(reached && u_b.states.size() >= 2 && u_b.states[1] == 3'd1, $sformatf("B goes through LR1 back to ACTIVE (%p)", u_b.states));
+    wait_cycles(100);
+    u_b.entries.delete();
+    u_a.crc_words.delete();
+    u_a.send_command(3'd4, 16'h0C04);
+    wait_frames(1, 3000);
+    command_frame(3'd4, 16'h0C04, next_sequence_id, want);
+    expect_frame("command after B's receive reset", 2'd1, want, 2'd2, u_a.crc_words.size() > 0 ? u_a.crc_words[0] : 32'h0);
+    next_sequence_id++;
 
     $display("holding register changed on a rising tx_clk_div edge %0d times", u_a.holding_faults + u_b.holding_faults);
     check(u_a.holding_faults == 0 && u_b.holding_faults == 0, "holding register stable across tx_clk_div rising edges");

@@ -86,6 +86,9 @@ run crc32_word pass
 build_bench rx_link rx_link_tb "" tests/unit/link/rx_link_tb.sv
 run rx_link pass
 
+build_bench tx_link_state tx_link_state_tb "" tests/unit/link/tx_link_state_tb.sv
+run tx_link_state pass
+
 for latencies in "4 3" "9 11" "17 6"; do
   set -- $latencies
   build_bench "link_$1_$2" link_tb "-GBANK_LATENCY=$1 -GCMDMEM_LATENCY=$2" \
