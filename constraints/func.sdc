@@ -1,7 +1,9 @@
 # fcsa_chip functional mode
 
 # Mode settings
+# The test clock muxes pass the functional clocks and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
+# Scan shifting is off, so every scan flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # Core clock

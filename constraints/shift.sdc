@@ -25,7 +25,7 @@ set_input_delay -clock ref_clk -max 20.0 $test_inputs
 set_input_delay -clock ref_clk -min 2.0 $test_inputs
 
 # Scan and data outputs
-set test_outputs [get_ports {tx_data[*] emu_in_ready emu_out_data[*] emu_out_valid spi_miso}]
+set test_outputs [get_ports {tx_data[*] tx_clk emu_in_ready emu_out_data[*] emu_out_valid spi_miso}]
 set_output_delay -clock ref_clk -max 20.0 $test_outputs
 set_output_delay -clock ref_clk -min -2.0 $test_outputs
 
