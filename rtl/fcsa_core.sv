@@ -1,7 +1,7 @@
 // FCSA core
 
 module fcsa_core #(
-  parameter int GRANULE_BYTES = 256
+  parameter int GRANULE_BYTES = 128
 ) (
   input  logic        ref_clk,
   input  logic        rx_clk,
