@@ -130,6 +130,9 @@ module rx_word
   logic [1:0]  repeats_next;
   logic        cut_owed_next;
   logic        cut_now;
+  logic        event_lost;
+  logic [1:0]  repeats_kept;
+  logic        idle_reported_kept;
   logic        lost_now;
   logic        acquired_now;
   logic        lost_next;
@@ -377,6 +380,20 @@ module rx_word
     end
   end
 
+  // Recognize a refused event again rather than lose it; a sequence is otherwise reported only once
+  assign event_lost = entry_lost && (out_entry_q[33:32] == TAG_EVENT);
+
+  always_comb begin
+    repeats_kept       = repeats_next;
+    idle_reported_kept = idle_reported_next;
+    if (event_lost && out_entry_q[3:0] >= EVENT_LR && out_entry_q[3:0] <= EVENT_OLS) begin
+      repeats_kept = '0;
+    end
+    if (event_lost && out_entry_q[3:0] == EVENT_IDLE) begin
+      idle_reported_kept = 1'b0;
+    end
+  end
+
   // Hold back one word so that the CRC word never reaches the FIFO
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -394,9 +411,9 @@ module rx_word
       mode_q            <= mode_next;
       frame_violation_q <= frame_violation_next;
       held_valid_q      <= held_valid_next;
-      idle_reported_q   <= idle_reported_next;
+      idle_reported_q   <= idle_reported_kept;
       sequence_q        <= sequence_next;
-      repeats_q         <= repeats_next;
+      repeats_q         <= repeats_kept;
       if (in_sync && strobe && !ordered && in_frame_q) begin
         held_q <= word;
       end
@@ -411,8 +428,8 @@ module rx_word
   // Fill the output register: this word's entry, the one it left over, then owed entries in order
   // A sync report takes the free cycle after it, ahead of the next word, and a cut EOF goes before sync lost.
   assign cut_now      = cut_owed_q || (sync_lost && in_frame_q && mode_now != MODE_DISCARD);
-  assign lost_now     = lost_pending_q || sync_lost;
-  assign acquired_now = acquired_pending_q || sync_acquired;
+  assign lost_now     = lost_pending_q || sync_lost || (event_lost && out_entry_q[3:0] == EVENT_SYNC_LOST);
+  assign acquired_now = acquired_pending_q || sync_acquired || (event_lost && out_entry_q[3:0] == EVENT_SYNC_ACQUIRED);
 
   always_comb begin
     out_valid_next    = 1'b1;

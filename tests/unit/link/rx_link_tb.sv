@@ -370,6 +370,22 @@ module rx_link_tb;
     check(entries.size() == 2 && entries[1] == event_entry(2), $sformatf("then only the IDLE event (%0d entries)", entries.size()));
     entries.delete();
 
+    // A refused sequence is reported after three more, a refused IDLE at the next IDLE
+    $display("sequence event refused by a full FIFO");
+    repeat (3) send_word(LRR, 1'b1);
+    send_idles(2);
+    drain();
+    entries.delete();
+    fifo_write_ready = 1'b0;
+    repeat (4) send_word(LR, 1'b1);
+    drain();
+    fifo_write_ready = 1'b1;
+    repeat (4) send_word(LR, 1'b1);
+    send_idles(2);
+    drain();
+    want = '{event_entry(2), event_entry(3), event_entry(2)};
+    expect_entries("refused IDLE and LR reported again once the FIFO takes entries", want);
+
     // sigdet low loses sync at once
     $display("sigdet low");
     rx_sigdet = 1'b0;
