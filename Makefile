@@ -4,9 +4,11 @@ DESIGN := fcsa_chip
 BUILD := build/$(DESIGN)
 THREADS := 8
 SDC := constraints/func.sdc
+SETTINGS := flow/fcsa_chip/settings
 
 export FCSA_BUILD := $(BUILD)
 export FCSA_SDC := $(SDC)
+export FCSA_SETTINGS := $(SETTINGS)
 
 # RTL files in the order of design.json, or the package first
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -19,7 +21,7 @@ SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PICTURE := doc/images/placed.png
 
-.PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault check-flow-faults FORCE
 all: place
 
 # Content stamps
@@ -37,14 +39,14 @@ $(BUILD)/synth/inputs.sha256: FORCE
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(SDC) $(SETUP) flow/fcsa_chip/floorplan.tcl \
-		flow/fcsa_chip/settings/floorplan.tcl flow/fcsa_chip/settings/scan.tcl)
+		$(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl)
 
 $(BUILD)/grid/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
-	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl flow/fcsa_chip/settings/grid.tcl)
+	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl $(SETTINGS)/grid.tcl)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/grid/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/place.tcl \
-		flow/fcsa_chip/settings/scan.tcl flow/fcsa_chip/settings/place.tcl)
+		$(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl)
 
 include tools/tools.mk
 
@@ -79,7 +81,7 @@ $(PICTURE): $(BUILD)/place/$(DESIGN).odb
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --settings flow/fcsa_chip/settings
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --settings $(SETTINGS)
 
 check-floorplan-fault:
 	@mkdir -p $(BUILD)
@@ -90,5 +92,19 @@ check-floorplan-fault:
 	@while read -r expected; do grep -qF "$$expected" $(BUILD)/check_floorplan_fault.log \
 		|| { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan failed the bad floorplan as expected"
+
+# Flow stops on bad constraints, macros and supplies
+# Each case runs the floorplan stage on the current netlist with a bad
+# constraint file or settings, and must stop with its own message.
+check-flow-faults: $(SYNTH_NETLIST)
+	@while read -r name sdc settings expected; do \
+		folder=$(BUILD)/faults/$$name; mkdir -p $$folder; ln -sfn $(abspath $(BUILD)/synth) $$folder/synth; \
+		if FCSA_BUILD=$$folder FCSA_SDC=$$sdc FCSA_SETTINGS=$$settings \
+			$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/fcsa_chip/floorplan.tcl > $$folder/floorplan.log 2>&1; then \
+			echo "$$name: the floorplan stage passed a bad input"; exit 1; fi; \
+		grep -qF "$$expected" $$folder/floorplan.log || { tail -5 $$folder/floorplan.log; \
+			echo "$$name: the floorplan stage stopped without '$$expected'"; exit 1; }; \
+		echo "$$name: stopped as expected: $$(grep -m1 'FLOW ERROR' $$folder/floorplan.log)"; \
+	done < tests/cases/floorplan/flow_faults.txt
 
 FORCE:

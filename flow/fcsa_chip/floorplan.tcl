@@ -1,8 +1,8 @@
 # fcsa_chip floorplan
 
 source flow/fcsa_chip/setup.tcl
-source flow/fcsa_chip/settings/floorplan.tcl
-source flow/fcsa_chip/settings/scan.tcl
+source $settings_dir/floorplan.tcl
+source $settings_dir/scan.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
@@ -56,15 +56,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Connect supplies
 # The pads join the ring nets by abutment, so the nets must exist first.
-add_global_connection -net $power_net -pin_pattern {^VDD$} -power
-add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
-add_global_connection -net $power_net -pin_pattern {^VDD!$} -power
-add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net $ground_net -pin_pattern {^VSS!$} -ground
-add_global_connection -net $power_net -pin_pattern {^vdd$} -power
-add_global_connection -net $ground_net -pin_pattern {^vss$} -ground
-add_global_connection -net $io_power_net -pin_pattern {^iovdd$} -power
-add_global_connection -net $io_ground_net -pin_pattern {^iovss$} -ground
+foreach {pin net kind} $supply_connections {
+    add_global_connection -net $net -pin_pattern "^$pin\$" -$kind
+}
 global_connect
 
 # Make the pad rows
@@ -124,8 +118,7 @@ if {[llength $banks] != 8 || $command_memory eq ""} {
 
 # Place the bank row along the north edge
 # Four banks lie each side of the middle channel, pins facing south to the
-# core. place_macro may shift a bank by part of a track to line its pins up,
-# so each bank is placed from the actual edge of the one before it.
+# core, on the site grid so that the rows beside them stay whole.
 set bank_master_width [ord::dbu_to_microns [[[lindex $banks 0 1] getMaster] getWidth]]
 set bank_master_height [ord::dbu_to_microns [[[lindex $banks 0 1] getMaster] getHeight]]
 set row_width [expr {8 * $bank_master_width + 6 * $bank_channel + $bank_middle_channel}]
@@ -133,21 +126,19 @@ set bank_x [expr {($core_x0 + $core_x1 - $row_width) / 2.0}]
 set bank_y [expr {$core_y1 - $bank_master_height}]
 foreach entry $banks {
     lassign $entry bank inst
-    set x [expr {ceil($bank_x / $site_width) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $bank_orientation
-    $inst setPlacementStatus FIRM
+    set x [expr {$core_x0 + ceil(($bank_x - $core_x0) / $site_width) * $site_width}]
+    place_fixed_macro $inst $x $bank_y $bank_orientation
     set channel [expr {$bank == 3 ? $bank_middle_channel : $bank_channel}]
-    set bank_x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $channel + $site_width}]
+    set bank_x [expr {$x + $bank_master_width + $channel}]
 }
 
 # Place the command memory east, beside the transmit link
 set command_width [ord::dbu_to_microns [[$command_memory getMaster] getWidth]]
 set command_height [ord::dbu_to_microns [[$command_memory getMaster] getHeight]]
-set command_x [expr {round(($core_x1 - $command_east_margin - $command_width) / $site_width) * $site_width}]
+set command_x [expr {$core_x0 + floor(($core_x1 - $command_east_margin - $command_width - $core_x0) / $site_width) * $site_width}]
 set command_y [expr {$bank_y - $command_gap_below_banks - $command_height}]
 set command_y [expr {$core_y0 + round(($command_y - $core_y0) / $row_height) * $row_height}]
-place_macro -macro_name [$command_memory getName] -location [list $command_x $command_y] -orientation $command_orientation
-$command_memory setPlacementStatus FIRM
+place_fixed_macro $command_memory $command_x $command_y $command_orientation
 check_macros
 
 # Keep cells clear of the macros

@@ -1,7 +1,7 @@
 # fcsa_chip power grid
 
 source flow/fcsa_chip/setup.tcl
-source flow/fcsa_chip/settings/grid.tcl
+source $settings_dir/grid.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }

@@ -1,8 +1,8 @@
 # fcsa_chip placement and scan stitching
 
 source flow/fcsa_chip/setup.tcl
-source flow/fcsa_chip/settings/scan.tcl
-source flow/fcsa_chip/settings/place.tcl
+source $settings_dir/scan.tcl
+source $settings_dir/place.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }

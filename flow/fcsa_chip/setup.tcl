@@ -10,6 +10,11 @@ if {[info exists ::env(FCSA_BUILD)]} {
     set build_dir build/fcsa_chip
 }
 set synth_dir $build_dir/synth
+if {[info exists ::env(FCSA_SETTINGS)]} {
+    set settings_dir $::env(FCSA_SETTINGS)
+} else {
+    set settings_dir flow/fcsa_chip/settings
+}
 
 # Constraints of the functional mode
 if {[info exists ::env(FCSA_SDC)]} {
@@ -69,5 +74,3 @@ set synth_dont_use_cells [concat $dont_use_cells {sg13g2_sdf* sg13g2_dlygate*}]
 # Supply nets
 set power_net VDD
 set ground_net VSS
-set io_power_net IOVDD
-set io_ground_net IOVSS

@@ -57,6 +57,19 @@ set pad_order(east) {
     u_pad_vdd_e0 u_pad_vss_e0
 }
 
+# Supply pins, their nets and kinds
+set supply_connections {
+    VDD       VDD   power
+    VSS       VSS   ground
+    VDD!      VDD   power
+    VDDARRAY! VDD   power
+    VSS!      VSS   ground
+    vdd       VDD   power
+    vss       VSS   ground
+    iovdd     IOVDD power
+    iovss     IOVSS ground
+}
+
 # Core
 # The core height is provisional until the RTL is frozen, when it is set for
 # 52% utilization of cells and macros.

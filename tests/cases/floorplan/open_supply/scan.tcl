@@ -1,0 +1,3 @@
+# Scan settings
+
+source flow/fcsa_chip/settings/scan.tcl
