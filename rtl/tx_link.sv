@@ -58,6 +58,7 @@ module tx_link #(
   output logic        link_reset_seen
 );
 
+  logic        phase_q;
   logic        credit_available;
   logic        rrdy_owed;
   logic        frame_started;
@@ -89,6 +90,16 @@ module tx_link #(
   logic        char_control;
   logic        char_eof_select;
   logic [9:0]  code;
+
+  // Keep a local copy of the divider phase; it toggles every cycle, so the inverse of tx_phase
+  // is next cycle's tx_phase, and the framer and holding register see a register, not a port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !tx_phase;
+    end
+  end
 
   tx_link_state u_link_state (
     .clk                (clk),
@@ -164,7 +175,7 @@ module tx_link #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .tx_phase            (tx_phase),
+    .tx_phase            (phase_q),
     .s_id                (s_id),
     .d_id                (d_id),
     .link_state          (link_state),
@@ -217,7 +228,7 @@ module tx_link #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .tx_phase    (tx_phase),
+    .tx_phase    (phase_q),
     .tx_clk_div  (tx_clk_div),
     .code        (code),
     .tx_data_pad (tx_data_pad)
