@@ -675,11 +675,11 @@ module placement_tb #(
   endtask
 
   // Pulse the flushed signal after the FIFO has dropped its entries
-  task automatic flush();
+  task automatic flush(int delay = 3);
     @(negedge clk);
     stream.delete();
     fifo.delete();
-    wait_cycles(3);
+    wait_cycles(delay);
     @(negedge clk);
     rx_fifo_flushed = 1'b1;
     @(negedge clk);
@@ -867,6 +867,39 @@ module placement_tb #(
     send_frame(new_frame(RCTL_FCP_DATA, oxid_table[3], 3072), payload);
     send_gap();
     end_test("cut_frames");
+
+    // Count stray entries outside a frame, and cut a frame by a flush in its header or after its EOF
+    start_test("stray_and_flush");
+    open_read(3, 32, 4096);
+    stream.push_back(entry(TAG_DATA, 32'h1111_1111));
+    stream.push_back(entry(TAG_DATA, 32'h2222_2222));
+    stream.push_back(entry(TAG_EOF, {21'd0, 1'b1, 1'b0, 1'b0, 6'd0, EOF_N}));
+    expected_rrdy++;
+    expected_cut++;
+    send_gap();
+    stream.push_back(entry(TAG_EOF, {21'd0, 1'b0, 1'b0, 1'b1, 6'd0, EOF_T}));
+    expected_rrdy++;
+    expected_dropped++;
+    send_gap();
+    wait_idle();
+    frame = new_frame(RCTL_FCP_DATA, oxid_table[3], 0);
+    frame.header_words = 3;
+    frame.ending = END_TRUNCATED;
+    make_payload(payload, 4);
+    send_frame(frame, payload);
+    wait_stream();
+    flush();
+    wait_idle();
+    burst_mode = 1'b1;
+    make_payload(payload, 16);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[3], 256), payload);
+    while ((stream.size() != 0) || (fifo.size() != 0)) begin
+      @(posedge clk);
+    end
+    flush(0);
+    burst_mode = 1'b0;
+    send_gap();
+    end_test("stray_and_flush");
 
     // Check transfer ready ranges against FCP_DL
     start_test("xfer_rdy");
