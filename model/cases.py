@@ -16,6 +16,9 @@ BAD_CRC = 1
 STALE_OX_ID = 2
 NO_WAIT = 4
 OTHER_DATA = 8
+END_ABORTED = 16
+CUT_BY_IDLE = 32
+CUT_BY_SYNC_LOSS = 64
 
 # How an exchange ends when its steps are done
 END_NORMAL = 0
@@ -27,7 +30,7 @@ GOOD_RSP = rsp_payload()
 
 class Case:
     def __init__(self, name, rddata, wrdata, fcp_dl, steps, end=END_NORMAL, opcode=None,
-                 timeout_units=0):
+                 timeout_units=0, link_reset=False):
         self.name = name
         self.rddata = rddata
         self.wrdata = wrdata
@@ -36,6 +39,7 @@ class Case:
         self.end = end
         self.opcode = opcode
         self.timeout_units = timeout_units
+        self.link_reset = link_reset
 
 
 def data(offset, length, modifiers=0):
@@ -74,9 +78,12 @@ CASES = [
     Case("read_4k_mixed", True, False, 4096,
          [data(2048, 1024), data(0, 512), data(3072, 1024), data(512, 1536)] + [rsp()]),
     Case("read_1k", True, False, 1024, read_frames(1024, 512, [1, 0]) + [rsp()]),
+    Case("read_512", True, False, 512, read_frames(512, 128) + [rsp()]),
     Case("write_4k", False, True, 4096, write_bursts(4096, 4096) + [rsp()]),
     Case("write_2k_split", False, True, 2048, write_bursts(2048, 1024) + [rsp()]),
     Case("test_unit_ready", False, False, 0, [rsp()]),
+    Case("read_odd_length", True, False, 1022, [data(0, 1024), rsp()]),
+    Case("write_odd_length", False, True, 1027, [xfer(0, 1027), wait_burst(), rsp()]),
 
     # Reads that return less than FCP_DL
     Case("read_no_data_check", True, False, 4096,
@@ -100,14 +107,18 @@ CASES = [
     Case("reject_long_write", False, True, 5000, []),
 
     # Frame errors
-    Case("read_crc_error", True, False, 2048,
-         [data(0, 1024), data(1024, 1024, BAD_CRC), data(1024, 1024), rsp()]),
-    Case("read_offset_beyond", True, False, 2048,
-         [data(0, 1024), data(2048, 512), data(1024, 1024), rsp()]),
+    Case("read_crc_error", True, False, 1024,
+         [data(0, 512), data(512, 512, BAD_CRC), data(512, 512), rsp()]),
+    Case("read_offset_beyond", True, False, 1024,
+         [data(0, 512), data(1024, 256), data(512, 512), rsp()]),
+    Case("read_offset_straddles", True, False, 1024,
+         [data(0, 512), data(768, 512), data(512, 256), rsp()]),
     Case("read_offset_bit12", True, False, 1024, [data(4096, 256), data(0, 1024), rsp()]),
     Case("read_offset_unaligned", True, False, 1024, [data(2, 256), data(0, 1024), rsp()]),
-    Case("read_repeated_frame", True, False, 2048,
-         [data(0, 1024), data(1024, 1024), data(0, 1024), rsp()]),
+    Case("read_repeated_frame", True, False, 1024,
+         [data(0, 512), data(512, 512), data(0, 512), rsp()]),
+    Case("read_eofa_resent", True, False, 1024,
+         [data(0, 1024, END_ABORTED), data(0, 1024), rsp()]),
     Case("read_stale_ox_id", True, False, 1024,
          [data(0, 1024, STALE_OX_ID | OTHER_DATA), data(0, 1024), rsp()]),
     Case("read_rsp_crc_error", True, False, 1024,
@@ -120,6 +131,14 @@ CASES = [
     Case("write_xfer_while_pending", False, True, 2048,
          [xfer(0, 1024, NO_WAIT), xfer(1024, 1024), wait_burst(), xfer(1024, 1024),
           wait_burst(), rsp()]),
+
+    # Link events
+    Case("tur_link_reset", False, False, 0, [rsp()], link_reset=True),
+    Case("read_cut_by_idle", True, False, 1024,
+         [data(0, 512), data(512, 512, CUT_BY_IDLE), data(512, 512), rsp()]),
+    Case("read_cut_by_sync_loss", True, False, 1024,
+         [data(0, 1024, CUT_BY_SYNC_LOSS), data(0, 1024), rsp()]),
+    Case("read_gap_of_two", True, False, 1024, read_frames(1024, 128) + [rsp()]),
 
     # Responses with sense data
     Case("rsp_info_and_sense", False, False, 0,
@@ -149,6 +168,8 @@ def run(case, tag=1, granule_bytes=256, chip=None):
     if exchange is None:
         return chip.take_output(), sent, chip
     chip.command_frame(exchange)
+    if case.link_reset:
+        chip.link_reset()
     rx_id = 0x1000 + exchange.slot
     for kind, offset, length, modifiers, payload_bytes in case.steps:
         ox_id = exchange.ox_id
@@ -169,7 +190,12 @@ def run(case, tag=1, granule_bytes=256, chip=None):
             continue
         if modifiers & BAD_CRC:
             frame.crc_good = False
-        sent += chip.receive(frame)
+        if modifiers & END_ABORTED:
+            frame.eof = "EOFa"
+        cut = bool(modifiers & (CUT_BY_IDLE | CUT_BY_SYNC_LOSS))
+        sent += chip.receive(frame, cut=cut)
+        if modifiers & CUT_BY_SYNC_LOSS:
+            chip.link_reset()
     if case.end == END_TIMEOUT:
         chip.timeout(exchange.slot)
     elif case.end == END_ABORT:

@@ -15,7 +15,7 @@ SLOTS = 8
 COMMAND_BYTES = 32
 STATUS_BYTES = 72
 RSP_STORED_BYTES = 64
-USE_COUNT_MODULUS = 1 << 13
+USE_COUNT_MODULUS = (1 << 13) - 1
 TIMEOUT_UNIT_CYCLES = 1024
 
 RDDATA = 0x02
@@ -138,27 +138,31 @@ class Exchange:
         self.valid_length = 0
 
     def required_words(self, granule):
+        # A partial last word counts as a word.
         start = granule * self.granule_bytes
         end = min(self.expected, start + self.granule_bytes)
-        return max(0, end - start) // 4
+        return (max(0, end - start) + 3) // 4
+
+    def complete(self, granule):
+        return self.counts[granule] >= self.required_words(granule)
 
     def leading_complete_bytes(self):
         total = 0
         for granule in range(len(self.counts)):
             if granule * self.granule_bytes >= self.expected:
                 break
-            if self.counts[granule] != self.required_words(granule):
+            if not self.complete(granule):
                 break
             total = min(self.expected, (granule + 1) * self.granule_bytes)
         return total
 
-    def landed_bytes(self):
-        return 4 * sum(self.counts)
+    def landed_words(self):
+        return sum(self.counts)
 
     def status_record(self):
         record = bytearray(STATUS_BYTES)
         record[0] = self.flags
-        record[1] = self.slot
+        record[1] = self.slot or 0
         record[2:4] = self.ox_id.to_bytes(2, "big")
         record[4:6] = (self.valid_length if self.is_read else 0).to_bytes(2, "big")
         record[6:8] = self.rsp_length.to_bytes(2, "big")
@@ -197,10 +201,18 @@ class Chip:
         return [slot for slot in range(SLOTS) if self.slots[slot] is None]
 
     def submit(self, payload):
-        """Accept one command's FCP_CMND payload. Returns the exchange, or None if rejected."""
-        command = parse_command(payload)
-        if is_rejected(command):
-            self.order.append(("rejected", None))
+        """Take one command's FCP_CMND payload into the lowest free slot.
+
+        Returns the exchange, or None if the command is rejected. A rejected command takes
+        no slot, and its status record carries only the REJECTED flag.
+        """
+        if is_rejected(parse_command(payload)):
+            rejected = Exchange(0, 0, payload, self.granule_bytes)
+            rejected.flags = FLAG_REJECTED
+            rejected.is_read = rejected.is_write = False
+            rejected.closed = True
+            rejected.slot = None
+            self.order.append(rejected)
             self._drain()
             return None
         free = self.free_slots()
@@ -211,7 +223,7 @@ class Chip:
         ox_id = (self.use_counts[slot] << 3) | slot
         exchange = Exchange(slot, ox_id, payload, self.granule_bytes)
         self.slots[slot] = exchange
-        self.order.append(("exchange", exchange))
+        self.order.append(exchange)
         return exchange
 
     def command_frame(self, exchange):
@@ -225,27 +237,41 @@ class Chip:
 
     # Placement
 
-    def _open_exchange(self, ox_id):
+    def _matching_exchange(self, frame):
         for exchange in self.slots:
-            if exchange is not None and not exchange.closed and exchange.ox_id == ox_id:
+            if (exchange is None or exchange.closed or exchange.ox_id != frame.ox_id
+                    or not exchange.command_sent):
+                continue
+            if frame.r_ctl == R_CTL_DATA and exchange.is_read:
+                return exchange
+            if frame.r_ctl == R_CTL_XFER_RDY and exchange.is_write:
+                return exchange
+            if frame.r_ctl == R_CTL_RSP and not exchange.flags & FLAG_RSP_VALID:
                 return exchange
         return None
 
     def receive(self, frame, cut=False):
-        """Apply one received frame. Returns the FCP_DATA frames sent in answer, if any."""
-        good_end = frame.crc_good and frame.eof in ("EOFn", "EOFt") and not cut
-        if not frame.crc_good and not cut:
-            self.crc_errors += 1
+        """Apply one received frame. Returns the FCP_DATA frames sent in answer, if any.
+
+        A frame with a code violation inside is given here as crc_good False.
+        """
+        exchange = None
+        if frame.type == TYPE_FCP:
+            exchange = self._matching_exchange(frame)
+        # Each frame is counted once: cut, else CRC error, else dropped.
         if cut:
             self.frames_cut += 1
-        exchange = self._open_exchange(frame.ox_id)
-        if (frame.type != TYPE_FCP or exchange is None or not exchange.command_sent
-                or frame.r_ctl not in (R_CTL_DATA, R_CTL_XFER_RDY, R_CTL_RSP)
-                or (frame.r_ctl == R_CTL_DATA and not exchange.is_read)
-                or (frame.r_ctl == R_CTL_XFER_RDY and not exchange.is_write)):
-            self.frames_dropped += 1
             return []
-        if exchange.rx_id is None:
+        if not frame.crc_good:
+            self.crc_errors += 1
+        elif exchange is None or frame.eof not in ("EOFn", "EOFt"):
+            self.frames_dropped += 1
+        if exchange is None:
+            return []
+        if not frame.crc_good:
+            exchange.flags |= FLAG_FRAME_ERROR
+        good_end = frame.crc_good and frame.eof in ("EOFn", "EOFt") and not cut
+        if exchange.rx_id is None and frame.rx_id != RX_ID_UNASSIGNED:
             exchange.rx_id = frame.rx_id
         answer = []
         if frame.r_ctl == R_CTL_DATA:
@@ -253,37 +279,28 @@ class Chip:
         elif frame.r_ctl == R_CTL_XFER_RDY:
             if good_end:
                 answer = self._transfer_ready(exchange, frame)
-            elif not frame.crc_good:
-                exchange.flags |= FLAG_FRAME_ERROR
-        else:
-            if good_end:
-                self._store_rsp(exchange, frame)
-            elif not frame.crc_good:
-                exchange.flags |= FLAG_FRAME_ERROR
+        elif good_end:
+            self._store_rsp(exchange, frame)
         self._check_close(exchange)
         self._drain()
         return answer
 
     def _place_data(self, exchange, frame, good_end):
         offset = frame.parameter
+        limit = (exchange.fcp_dl + 3) & ~3
         pending = [0] * len(exchange.counts)
-        out_of_range = False
         for index in range(0, len(frame.payload), 4):
             position = offset + index
-            if offset % 4 or position + 4 > exchange.fcp_dl:
-                out_of_range = True
+            if offset % 4 or position + 4 > limit:
+                exchange.flags |= FLAG_FRAME_ERROR
                 continue
             exchange.window[position:position + 4] = frame.payload[index:index + 4]
             pending[position // self.granule_bytes] += 1
-        if out_of_range or not frame.crc_good:
-            exchange.flags |= FLAG_FRAME_ERROR
         if not good_end:
             return
-        limit = self.granule_bytes // 4
+        words_per_granule = self.granule_bytes // 4
         for granule, words in enumerate(pending):
-            if not words:
-                continue
-            if exchange.counts[granule] + words > limit:
+            if exchange.counts[granule] + words > words_per_granule:
                 exchange.flags |= FLAG_FRAME_ERROR
             else:
                 exchange.counts[granule] += words
@@ -291,12 +308,15 @@ class Chip:
     def _transfer_ready(self, exchange, frame):
         if len(frame.payload) < 8:
             exchange.flags |= FLAG_FRAME_ERROR
+            self.frames_dropped += 1
             return []
         offset = int.from_bytes(frame.payload[0:4], "big")
         length = int.from_bytes(frame.payload[4:8], "big")
-        if (offset % 4 or length % 4 or length == 0 or offset + length > exchange.fcp_dl
-                or exchange.xfer_pending is not None):
+        ends_at_dl = offset + length == exchange.fcp_dl
+        if (offset % 4 or (length % 4 and not ends_at_dl) or length == 0
+                or offset + length > exchange.fcp_dl or exchange.xfer_pending is not None):
             exchange.flags |= FLAG_FRAME_ERROR
+            self.frames_dropped += 1
             return []
         exchange.xfer_pending = (offset, length)
         frames = []
@@ -305,10 +325,12 @@ class Chip:
         while position < offset + length:
             size = min(MAX_WRITE_PAYLOAD, offset + length - position)
             last = position + size == offset + length
+            fill = -size % 4
+            rx_id = RX_ID_UNASSIGNED if exchange.rx_id is None else exchange.rx_id
             frames.append(Frame(
-                R_CTL_DATA, self.d_id, self.s_id, exchange.ox_id, exchange.rx_id,
-                payload=pattern_bytes(exchange.command["tag"], position, size),
-                f_ctl=F_CTL_DATA_LAST if last else F_CTL_DATA, seq_id=self.seq_id,
+                R_CTL_DATA, self.d_id, self.s_id, exchange.ox_id, rx_id,
+                payload=pattern_bytes(exchange.command["tag"], position, size) + bytes(fill),
+                f_ctl=(F_CTL_DATA_LAST if last else F_CTL_DATA) | fill, seq_id=self.seq_id,
                 seq_cnt=sequence, parameter=position,
                 sof="SOFi3" if sequence == 0 else "SOFn3", eof="EOFt" if last else "EOFn"))
             sequence += 1
@@ -339,13 +361,13 @@ class Chip:
         if exchange.is_read:
             granules = -(-exchange.expected // self.granule_bytes)
             for granule in range(granules):
-                if exchange.counts[granule] != exchange.required_words(granule):
+                if not exchange.complete(granule):
                     return
             exchange.valid_length = exchange.expected
         self._close(exchange)
 
     def _close(self, exchange):
-        if exchange.is_read and exchange.landed_bytes() != exchange.expected:
+        if exchange.is_read and exchange.landed_words() != (exchange.expected + 3) // 4:
             exchange.flags |= FLAG_LENGTH_MISMATCH
         exchange.closed = True
 
@@ -371,18 +393,11 @@ class Chip:
                 exchange.flags |= FLAG_LINK_RESET
 
     def _drain(self):
-        while self.order:
-            kind, exchange = self.order[0]
-            if kind == "rejected":
-                record = bytearray(STATUS_BYTES)
-                record[0] = FLAG_REJECTED
-                self.output += record
-            else:
-                if not exchange.closed:
-                    return
-                self.output += exchange.output_record()
+        while self.order and self.order[0].closed:
+            exchange = self.order.pop(0)
+            self.output += exchange.output_record()
+            if exchange.slot is not None:
                 self.slots[exchange.slot] = None
-            self.order.pop(0)
 
     def take_output(self):
         data = bytes(self.output)

@@ -112,6 +112,9 @@ def expected_include(granule_bytes):
     text += "localparam int MOD_STALE_OX_ID = %d;\n" % cases.STALE_OX_ID
     text += "localparam int MOD_NO_WAIT = %d;\n" % cases.NO_WAIT
     text += "localparam int MOD_OTHER_DATA = %d;\n" % cases.OTHER_DATA
+    text += "localparam int MOD_EOFA = %d;\n" % cases.END_ABORTED
+    text += "localparam int MOD_CUT_BY_IDLE = %d;\n" % cases.CUT_BY_IDLE
+    text += "localparam int MOD_CUT_BY_SYNC_LOSS = %d;\n" % cases.CUT_BY_SYNC_LOSS
     text += "localparam int END_NORMAL = %d;\n" % cases.END_NORMAL
     text += "localparam int END_TIMEOUT = %d;\n" % cases.END_TIMEOUT
     text += "localparam int END_ABORT = %d;\n\n" % cases.END_ABORT

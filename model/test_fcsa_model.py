@@ -202,7 +202,7 @@ class ExchangeTest(unittest.TestCase):
         self.assertEqual(len(command_record(False, True, 100, 7)), 132)
         chip = Chip()
         self.assertIsNone(chip.submit(record))
-        self.assertEqual(chip.take_output()[0], FLAG_REJECTED)
+        self.assertEqual(chip.take_output(), bytes([FLAG_REJECTED]) + bytes(71))
 
     def test_long_rsp_is_cut(self):
         chip = Chip()
@@ -232,6 +232,40 @@ class ExchangeTest(unittest.TestCase):
         self.assertEqual([frame.sof for frame in sent], ["SOFi3", "SOFn3", "SOFn3"])
         self.assertEqual([frame.eof for frame in sent], ["EOFn", "EOFn", "EOFt"])
         self.assertEqual(b"".join(frame.payload for frame in sent), pattern_bytes(1, 0, 2600))
+
+
+    def test_fill_bytes_on_a_short_last_frame(self):
+        chip = Chip()
+        exchange = self.start(chip, False, True, 1027)
+        xfer = Frame(0x05, 1, 2, exchange.ox_id, 0x2000,
+                     payload=(1024).to_bytes(4, "big") + (3).to_bytes(4, "big") + bytes(4))
+        sent = chip.receive(xfer)
+        self.assertEqual(len(sent), 1)
+        self.assertEqual(sent[0].f_ctl, 0x090008 | 1)
+        self.assertEqual(sent[0].rx_id, 0x2000)
+        self.assertEqual(sent[0].payload, pattern_bytes(1, 1024, 3) + bytes(1))
+
+    def test_out_of_range_words_and_overflow(self):
+        chip = Chip()
+        exchange = self.start(chip, True, False, 1024)
+        read_frame(chip, exchange, 768, 512)
+        self.assertEqual(exchange.counts[:5], [0, 0, 0, 64, 0])
+        self.assertTrue(exchange.flags & FLAG_FRAME_ERROR)
+        read_frame(chip, exchange, 0, 512)
+        read_frame(chip, exchange, 256, 512)
+        self.assertEqual(exchange.counts[:4], [64, 64, 64, 64])
+
+    def test_use_count_wraps_before_ffff(self):
+        chip = Chip()
+        first = self.start(chip, False, False, 0)
+        self.assertEqual(first.ox_id, 8)
+        chip.use_counts[0] = 8189
+        good_rsp(chip, first)
+        second = self.start(chip, False, False, 0)
+        self.assertEqual(second.ox_id, 0xFFF0)
+        good_rsp(chip, second)
+        third = self.start(chip, False, False, 0)
+        self.assertEqual(third.ox_id, 0x0000)
 
 
 class CaseTest(unittest.TestCase):
