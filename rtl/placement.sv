@@ -372,7 +372,8 @@ module placement
         type_ok_q <= entry_data_q[31:24] == TYPE_FCP;
       end
 
-      // Mark the slot busy two cycles before the open check reads the slot vectors
+      // Raise busy at OX_ID, two cycles before the open check reads the slot vectors, so that a
+      // slot freed on a once-registered busy is already closed when the check sees it
       if (header_word & (header_count_q == 3'd4)) begin
         busy_q <= 1'b1;
       end else if (finish) begin
