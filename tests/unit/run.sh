@@ -101,6 +101,11 @@ run_bad_case() {
   local target
   local sources=()
   target=$(sed -n 's/^--- //p' "$patch_file" | head -n 1)
+  if [ -z "$target" ]; then
+    echo "  $patch_file names no file"
+    status=1
+    return
+  fi
   mkdir -p "$build/$name"
   if ! patch -s -o "$build/$name/$(basename "$target")" "$target" "$patch_file"; then
     echo "  $patch_file does not apply"
