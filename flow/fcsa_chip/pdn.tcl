@@ -40,6 +40,21 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Link the north and south pads to the core ring
+set ring_pads {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [$inst getOrient] in {R0 MX}} {
+        lappend ring_pads $inst
+    }
+}
+link_pads_to_ring $ring_pads $pad_links $pad_link_width
+pdngen -reset
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+define_pdn_grid -name pad_links -existing
+add_pdn_connect -grid pad_links -layers {Metal3 TopMetal2}
+add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
+pdngen
+
 # Check every supply
 check_supply_pins
 foreach net [list $power_net $ground_net] {

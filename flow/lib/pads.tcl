@@ -33,3 +33,112 @@ proc place_pad_row {row names start pitch} {
         set location [expr {$location + $pitch}]
     }
 }
+
+# Boxes of a pad's supply pin on one layer, in the die's coordinates
+# South pads stand in R0 and north pads in MX, so only y is mirrored.
+proc pad_pin_boxes {inst pin_name layer_name} {
+    set mterm [[$inst getMaster] findMTerm $pin_name]
+    set origin [$inst getLocation]
+    set height [[$inst getMaster] getHeight]
+    set mirrored [expr {[$inst getOrient] eq "MX"}]
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            set x0 [expr {[lindex $origin 0] + [$box xMin]}]
+            set x1 [expr {[lindex $origin 0] + [$box xMax]}]
+            if {$mirrored} {
+                set y0 [expr {[lindex $origin 1] + $height - [$box yMax]}]
+                set y1 [expr {[lindex $origin 1] + $height - [$box yMin]}]
+            } else {
+                set y0 [expr {[lindex $origin 1] + [$box yMin]}]
+                set y1 [expr {[lindex $origin 1] + [$box yMax]}]
+            }
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $boxes
+}
+
+# Supply wires of other nets on a layer, as boxes
+proc foreign_supply_boxes {net layer_name} {
+    set boxes {}
+    foreach other [[ord::get_db_block] getNets] {
+        if {![$other isSpecial] || $other eq $net} {
+            continue
+        }
+        foreach wire [$other getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc boxes_meet {first second margin} {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 + $margin && $bx0 < $ax1 + $margin && $ay0 < $by1 + $margin && $by0 < $ay1 + $margin}]
+}
+
+# Link the pad ring's core supply buses to the core ring
+# The kit's pads keep their core supply pins back from the cell edge, behind
+# each other, so the grid generator joins none of them on the north and south
+# sides. Each pad there gets a strap per net, on the layer where that net's
+# pin lies nearest the core, from the pin to the net's ring. The straps are
+# joined to the ring afterwards by vias of an existing-wire grid.
+proc link_pads_to_ring {pads links width} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set half [ord::microns_to_dbu [expr {$width / 2.0}]]
+    set made 0
+    set skipped 0
+    foreach {net_name pin_name layer_name offset} $links {
+        set net [$block findNet $net_name]
+        set layer [$tech findLayer $layer_name]
+        set rings {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getDX] > [$box getDY]} {
+                    lappend rings [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+        set rings [lsort -integer -index 0 $rings]
+        set foreign [foreign_supply_boxes $net $layer_name]
+        set wire [odb::dbSWire_create $net ROUTED]
+        foreach inst $pads {
+            set north [expr {[$inst getOrient] eq "MX"}]
+            set ring [lindex $rings [expr {$north ? "end" : 0}]]
+            set pins [lsort -integer -index [expr {$north ? 1 : 3}] [pad_pin_boxes $inst $pin_name $layer_name]]
+            foreach pin [lrange $pins [expr {$north ? 0 : "end"}] [expr {$north ? 0 : "end"}]] {
+                lassign $pin x0 y0 x1 y1
+                set centre [expr {$x0 + [ord::microns_to_dbu $offset]}]
+                if {$north} {
+                    set strap [list [expr {$centre - $half}] [lindex $ring 0] [expr {$centre + $half}] $y1]
+                } else {
+                    set strap [list [expr {$centre - $half}] $y0 [expr {$centre + $half}] [lindex $ring 1]]
+                }
+                set clear 1
+                foreach box $foreign {
+                    if {[boxes_meet $strap $box [ord::microns_to_dbu 2.0]]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    incr skipped
+                    continue
+                }
+                odb::dbSBox_create $wire $layer {*}$strap STRIPE
+                incr made
+            }
+        }
+    }
+    puts "grid: $made pad links to the core ring, $skipped left out beside other supply wires"
+}

@@ -117,6 +117,9 @@ proc is_sync_first_stage {inst} {
     return [regexp {stage1_q} [$inst getName]]
 }
 
+# Find the flop output that carries the chain on
+# A register that nothing reads is kept with its output open, so it gets a
+# net of its own for the chain.
 proc first_output {inst} {
     foreach name {Q Q_N} {
         set iterm [$inst findITerm $name]
@@ -124,7 +127,10 @@ proc first_output {inst} {
             return $iterm
         }
     }
-    return "NULL"
+    set iterm [$inst findITerm Q]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_out_[incr ::scan_open_outputs]"]
+    $iterm connect $net
+    return $iterm
 }
 
 # Remove a tie cell whose net has lost its last load
@@ -173,7 +179,7 @@ proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
         set last [expr {[llength $order] - 1}]
         for {set index $last} {$index >= 0} {incr index -1} {
             set inst [lindex $order $index]
-            if {![is_sync_first_stage $inst] && [first_output $inst] ne "NULL"} {
+            if {![is_sync_first_stage $inst]} {
                 break
             }
         }
@@ -185,11 +191,7 @@ proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
         set net [pad_core_net [lindex $input_ports $chain]]
         foreach inst $order {
             [$inst findITerm SCD] connect $net
-            set output [first_output $inst]
-            if {$output eq "NULL"} {
-                flow_error "scan flop [$inst getName] drives nothing"
-            }
-            set net [$output getNet]
+            set net [[first_output $inst] getNet]
         }
         set mux_input [lindex $output_muxes $chain]
         set tie_net [$mux_input getNet]

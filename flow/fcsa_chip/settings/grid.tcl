@@ -9,3 +9,10 @@ set strap_pitch 120.0
 set macro_strap_width 3.0
 set macro_strap_pitch 20.0
 set rail_width 0.44
+
+# Pad links: net, pad pin, layer and centre from the pad's west edge
+set pad_links {
+    VDD vdd Metal3    20.0
+    VSS vss TopMetal1 60.0
+}
+set pad_link_width 30.0
