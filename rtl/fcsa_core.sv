@@ -288,7 +288,9 @@ module fcsa_core #(
   );
 
   exchange_table #(
-    .GRANULE_BYTES (GRANULE_BYTES)
+    .GRANULE_BYTES       (GRANULE_BYTES),
+    .BANK_READ_LATENCY   (fcsa_pkg::BANK_READ_LATENCY),
+    .CMDMEM_READ_LATENCY (fcsa_pkg::CMDMEM_READ_LATENCY)
   ) u_exchange_table (
     .ref_clk              (ref_clk),
     .core_rst_n           (core_rst_n),

@@ -55,7 +55,7 @@ package fcsa_pkg;
   localparam logic [2:0] LINK_LF2    = 3'd5;
 
   // Memory latencies in ref_clk cycles after ack
-  localparam int BANK_READ_LATENCY   = 4;
+  localparam int BANK_READ_LATENCY   = 5;
   localparam int BANK_WRITE_LATENCY  = 3;
   localparam int CMDMEM_READ_LATENCY = 3;
 
