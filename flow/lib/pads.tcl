@@ -105,7 +105,7 @@ proc link_pads_to_ring {pads links width} {
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getDX] > [$box getDY]} {
-                    lappend rings [list [$box yMin] [$box yMax]]
+                    lappend rings [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
                 }
             }
         }
@@ -124,7 +124,7 @@ proc link_pads_to_ring {pads links width} {
                 } else {
                     set strap [list [expr {$centre - $half}] $y0 [expr {$centre + $half}] [lindex $ring 1]]
                 }
-                set clear 1
+                set clear [expr {[lindex $strap 0] >= [lindex $ring 2] && [lindex $strap 2] <= [lindex $ring 3]}]
                 foreach box $foreign {
                     if {[boxes_meet $strap $box [ord::microns_to_dbu 2.0]]} {
                         set clear 0
