@@ -18,9 +18,10 @@ create_generated_clock -name tx_clk_div -source [get_ports ref_clk] -divide_by 2
     [get_pins u_core/u_clock_reset/u_tx_div_buf/u_cell/X]
 create_generated_clock -name tx_clk -source [get_pins u_core/u_clock_reset/u_tx_div_buf/u_cell/X] \
     -master_clock tx_clk_div -divide_by 1 -invert [get_ports tx_clk]
-# The forwarded clock has no tree, only the inverter and its pad, so it is
-# propagated from the start to match the pad delay of the data lanes.
-set_propagated_clock [get_clocks tx_clk]
+# The divided clock reaches only the output registers and the forwarded clock's
+# inverter and pad, so both are propagated from the start. The forwarded clock
+# then carries its pad delay, as the data lanes do.
+set_propagated_clock [get_clocks {tx_clk_div tx_clk}]
 set_clock_uncertainty -setup 0.565 [get_clocks {tx_clk_div tx_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {tx_clk_div tx_clk}]
 
