@@ -134,7 +134,9 @@ module exchange_scoreboard #(
     assign settled[s]       = !pending[s] && !(walking && (walk_slot == 3'(s)));
   end
 
-  // Report a granule that would overflow in the next cycle, off the adder's path
+  // Register the overflow mark
+  // The mark reaches the slot one cycle late, which keeps the adder off the path into the
+  // slot's clock gate enable.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       overflow <= '0;
