@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Continuous integration steps"""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+# Each step is a name and a shell command run from the repository root. A step
+# passes only on exit status 0; a missing tool or a time-out fails it.
+STEPS = [
+    ("unit", "tests/unit/all.sh"),
+    ("model", "python3 -m unittest discover -s model -p 'test_*.py'"),
+    ("signoff-function", "signoff run signoff/fcsa_chip.toml --only lock,design,bench,mutants --out build/signoff/function"),
+    ("place", "make place"),
+    ("check-floorplan", "make check-floorplan"),
+    ("check-floorplan-fault", "make check-floorplan-fault"),
+    ("eqcheck", "make eqcheck"),
+    ("signoff-early", "signoff run signoff/fcsa_chip.toml --early build/fcsa_chip/place/fcsa_chip.def --out build/signoff/early"),
+]
+
+
+def run_step(name, command, timeout):
+    print(f"== {name}: {command}", flush=True)
+    started = time.time()
+    log_path = os.path.join("build", "ci", f"{name}.log")
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    elapsed = time.time() - started
+    with open(log_path) as log:
+        tail = log.readlines()[-15:]
+    sys.stdout.write("".join("   " + line for line in tail))
+    passed = status == 0
+    print(f"== {name}: {'passed' if passed else 'FAILED (' + str(status) + ')'} in {elapsed:.0f} s", flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", help="comma-separated step names")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for one step")
+    args = parser.parse_args()
+
+    os.makedirs(os.path.join("build", "ci"), exist_ok=True)
+    chosen = args.only.split(",") if args.only else [name for name, _ in STEPS]
+    unknown = set(chosen) - {name for name, _ in STEPS}
+    if unknown:
+        print(f"unknown steps: {', '.join(sorted(unknown))}")
+        return 2
+
+    results = []
+    for name, command in STEPS:
+        if name in chosen:
+            results.append((name, run_step(name, command, args.timeout)))
+
+    failed = [name for name, passed in results if not passed]
+    for name, passed in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}")
+    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
