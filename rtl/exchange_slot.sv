@@ -211,7 +211,7 @@ module exchange_slot #(
           rsp_valid_flag <= 1'b1;
         end
 
-        if (frame_error && ((state == OPEN) || (state == CLOSED))) begin
+        if (frame_error && (state == OPEN)) begin
           frame_error_flag <= 1'b1;
         end
 

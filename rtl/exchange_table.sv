@@ -161,7 +161,10 @@ module exchange_table #(
   logic [8*PREFIX_BITS-1:0] prefix;
 
   logic [7:0]               timeout;
-  logic [2:0]               scan_slot;
+  logic [2:0]               burst_queue [8];
+  logic [3:0]               burst_head;
+  logic [3:0]               burst_tail;
+  logic [2:0]               burst_slot;
 
   // Take commands from the emulator
   assign take_allowed = scoreboard_idle && !commit_valid && !rsp_stage_valid;
@@ -376,22 +379,37 @@ module exchange_table #(
     .timeout       (timeout)
   );
 
-  // Offer waiting bursts to the transmitter, one slot per cycle in turn
+  // Offer bursts to the transmitter in the order their FCP_XFER_RDYs came
+  // Each slot has one burst pending at most, so eight entries never overflow. An entry whose
+  // burst is no longer waiting (its exchange finished, or a reused slot's burst already went
+  // out) is dropped here.
   always_ff @(posedge ref_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      scan_slot     <= '0;
+      for (int i = 0; i < 8; i++) begin
+        burst_queue[i] <= '0;
+      end
+      burst_tail <= '0;
+    end else if (xfer_valid && slot_is_open[xfer_slot]) begin
+      burst_queue[burst_tail[2:0]] <= xfer_slot;
+      burst_tail                   <= burst_tail + 4'd1;
+    end
+  end
+
+  assign burst_slot = burst_queue[burst_head[2:0]];
+
+  always_ff @(posedge ref_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      burst_head    <= '0;
       tx_data_valid <= 1'b0;
       tx_data_slot  <= '0;
     end else if (tx_data_valid) begin
       if (tx_data_ready) begin
         tx_data_valid <= 1'b0;
       end
-    end else begin
-      scan_slot <= scan_slot + 3'd1;
-      if (slot_xfer_waiting[scan_slot]) begin
-        tx_data_valid <= 1'b1;
-        tx_data_slot  <= scan_slot;
-      end
+    end else if (burst_head != burst_tail) begin
+      burst_head    <= burst_head + 4'd1;
+      tx_data_valid <= slot_xfer_waiting[burst_slot];
+      tx_data_slot  <= burst_slot;
     end
   end
 

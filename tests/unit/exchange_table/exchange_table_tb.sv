@@ -638,14 +638,14 @@ module exchange_table_tb #(
     while (out_queue.size() < 1024 + 1) begin
       @(negedge ref_clk);
     end
-    status_at = out_time[1024];
+    status_at = out_time[512];
     take_output(1024 + 72, got);
     read_data(want, command.slot, 1024, 512);
     check(same(part(got, 0, 1023), want, "timeout data"), "landed granules then zeros");
     status_bytes(want, TIMEOUT | LENGTH_MISMATCH, command.slot, command.oxid, 512, command.slot, 1'b0);
     check(same(part(got, 1024, got.size() - 1), want, "timeout status"), "timeout status record");
-    check(status_at - command.sent_at > 2048 && status_at - command.sent_at < 3072 + 300,
-          $sformatf("finished between 2 and 3 units after FCP_CMND (%0d cycles)", status_at - command.sent_at));
+    check(status_at - command.sent_at > 2048 && status_at - command.sent_at < 3072 + 100,
+          $sformatf("zero fill starts between 2 and 3 units after FCP_CMND (%0d cycles)", status_at - command.sent_at));
     timeout_limit = 16'd0;
   endtask
 
@@ -859,15 +859,11 @@ module exchange_table_tb #(
     command_bytes(record, 0, 0, 0, 8'h21);
     send(record);
     next_command(command);
-    fork
-      respond(command.slot, 24, 1'b0, 0);
-      begin
-        repeat (3) @(negedge ref_clk);
-        abort_pulse = 8'd1 << command.slot;
-        @(negedge ref_clk);
-        abort_pulse = '0;
-      end
-    join
+    respond(command.slot, 24, 1'b0, 0);
+    @(negedge ref_clk);
+    abort_pulse = 8'd1 << command.slot;
+    @(negedge ref_clk);
+    abort_pulse = '0;
     take_output(72, got);
     status_bytes(want, RSP_VALID, command.slot, command.oxid, 0, command.slot, 1'b1);
     check(same(got, want, "finish against abort"), "the finish wins and ABORTED stays 0");
@@ -965,6 +961,40 @@ module exchange_table_tb #(
     check(got[2] == 8'(later.oxid >> 8) && got[3] == 8'(later.oxid), "only the new exchange reports");
   endtask
 
+  task automatic burst_order();
+    byte unsigned record[$];
+    byte unsigned got[$];
+    command_t first;
+    command_t second;
+    burst_t   burst;
+    $display("bursts leave in the order of their FCP_XFER_RDYs");
+    for (int i = 0; i < 2; i++) begin
+      command_bytes(record, 0, 1, 64, 8'h70 + 8*i);
+      for (int j = 0; j < 64; j++) begin
+        record.push_back(8'(j + i));
+      end
+      send(record);
+    end
+    next_command(first);
+    next_command(second);
+    idle(2);
+    tx_pause = 1'b1;
+    transfer_ready(second.slot, 0, 64, 16'h2222);
+    transfer_ready(first.slot, 0, 64, 16'h1111);
+    idle(50);
+    tx_pause = 1'b0;
+    while (bursts.size() < 2) begin
+      @(negedge ref_clk);
+    end
+    burst = bursts.pop_front();
+    check(burst.slot == second.slot && burst.rxid == 16'h2222, "the earlier FCP_XFER_RDY goes first");
+    burst = bursts.pop_front();
+    check(burst.slot == first.slot && burst.rxid == 16'h1111, "the later one follows");
+    respond(first.slot, 24, 1'b0, 0);
+    respond(second.slot, 24, 1'b0, 0);
+    take_output(144, got);
+  endtask
+
   // Watchdog
   initial begin
     #50ms;
@@ -1019,6 +1049,7 @@ module exchange_table_tb #(
     read_short();
     read_empty();
     write_with_transfer();
+    burst_order();
     rejected_commands();
     read_timeout();
     aborts();
