@@ -76,6 +76,10 @@
   "bench": {
     "top": "fcsa_tb",
     "files": [
+      "tb/fcsa_tb_pkg.sv",
+      "tb/fcsa_target.sv",
+      "tb/fcsa_emulator.sv",
+      "tb/fcsa_spi_host.sv",
       "tb/fcsa_tb.sv"
     ],
     "inc": [
