@@ -32,3 +32,9 @@ check-synth-equivalence: $(SYNTH_NETLIST)
 	@cd $(EQUIVALENCE_FOLDER) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
 		|| { tail -5 run.log; echo "eqcheck: the synthesized netlist is not proven equal to the RTL"; exit 1; }
 	@grep -m1 'Verdict' $(EQUIVALENCE_FOLDER)/run.log
+
+# Layout tool hooks
+# The layout scripts source tools/hooks/STEP.tcl, where one exists, for the
+# layout tool's own commands; any other tool runs them without.
+export FCSA_HOOKS := tools/hooks
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
