@@ -1,25 +1,32 @@
 # Flow library: reports
 
 # Report setup slack by clock
-# Each clock is its own path group, so the endpoint list of each group gives
-# the worst and the total negative slack of that clock. Scan data pins (SCD)
-# are counted apart, since their setup check holds only while scan is enabled.
+# Endpoints are taken by their capturing clock, not by path group, because a
+# path under set_max_delay falls in a group of its own and would be left out.
+# An endpoint counts once, at its worst slack. Scan data pins (SCD) are counted
+# apart, since their setup check holds only while scan is enabled.
 proc report_clock_slack {report_file} {
     set scratch $report_file.endpoints
     set lines [list [format "%-12s %10s %12s %8s   %10s %12s %8s" \
         clock wns_ns tns_ns failing scan_wns scan_tns failing]]
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        report_checks -path_delay max -path_group $name -format end \
+        report_checks -path_delay max -to $clock -format end \
             -group_path_count 100000 -endpoint_path_count 1 > $scratch
         set channel [open $scratch]
         set text [read $channel]
         close $channel
         set figures [dict create function {"" 0.0 0} scan {"" 0.0 0}]
+        set endpoints [dict create]
         foreach line [split $text \n] {
             if {![regexp {^\s*(\S+).*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> endpoint slack]} {
                 continue
             }
+            if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+                dict set endpoints $endpoint $slack
+            }
+        }
+        dict for {endpoint slack} $endpoints {
             set kind [expr {[string match */SCD $endpoint] ? "scan" : "function"}]
             lassign [dict get $figures $kind] worst total failing
             if {$worst eq "" || $slack < $worst} {
