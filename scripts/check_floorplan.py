@@ -10,6 +10,8 @@ import sys
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                 "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 BUFFER_MASTERS = re.compile(r"sg13g2_(buf|dlygate|inv)")
+# Output pins met on the way back from a clock pin, with the input that leads on
+CLOCK_OUTPUTS = {"X": "A", "Y": "A", "GCLK": "CLK", "Q": None, "Q_N": None, "p2c": None}
 
 
 class Checks:
@@ -437,6 +439,7 @@ def check_chains(checks, design, settings):
             outputs[int(match.group(1))] = name
     faults = []
     lengths = []
+    orders = []
     seen = set()
     for chain in range(count):
         if chain >= len(inputs) or chain not in outputs:
@@ -468,6 +471,7 @@ def check_chains(checks, design, settings):
             faults.append(f"chain {chain} repeats {len(twice)} registers")
         seen.update(order)
         lengths.append(len(order))
+        orders.append(order)
     if len(outputs) != count:
         faults.append(f"{len(outputs)} scan output muxes for {count} chains")
     if lengths and max(lengths) - min(lengths) > 1:
@@ -478,6 +482,69 @@ def check_chains(checks, design, settings):
     if unscanned:
         faults.append(f"{len(unscanned)} flops are not scan flops, such as {unscanned[0]}")
     checks.result("scan chains", faults, f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} registers")
+    return orders
+
+
+def clock_domains(design, flops):
+    """Trace each flop's clock back to a clock pad or a divider register.
+
+    Buffers, inverters and clock gates are passed, and a clock mux is followed
+    through A0, which it selects in functional mode.
+    """
+    components = design["components"]
+    pin_net = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+            if pin in CLOCK_OUTPUTS:
+                drivers[net] = (component, pin)
+    port_of_net = {net: port for port, net in design["pins"].items()}
+    roots = {}
+
+    def root(net):
+        if net in roots:
+            return roots[net]
+        roots[net] = None
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        component, pin = driver
+        master = components[component]["master"]
+        if pin == "p2c":
+            found = port_of_net.get(pin_net.get((component, "pad")))
+        elif pin in ("Q", "Q_N"):
+            found = f"{component} divided"
+        else:
+            source = "A0" if master.startswith("sg13g2_mux2") else CLOCK_OUTPUTS[pin]
+            found = root(pin_net.get((component, source)))
+        roots[net] = found
+        return found
+
+    return {flop: root(pin_net.get((flop, "CLK"))) for flop in flops}
+
+
+def check_crossings(checks, design, settings, orders):
+    flops = [flop for order in orders for flop in order]
+    domains = clock_domains(design, flops)
+    reference = settings["scan_reference_clock"]
+    limit = int(settings["scan_crossing_limit"])
+    faults = [f"the clock of {flop} leads to no clock pad" for flop in flops if domains[flop] is None]
+    counts = []
+    for chain, order in enumerate(orders):
+        crossings = 0
+        for previous, flop in zip(order, order[1:]):
+            before, after = domains[previous], domains[flop]
+            if before == after or before is None or after is None:
+                continue
+            crossings += 1
+            if reference not in (before, after):
+                faults.append(f"chain {chain} steps from {before} to {after} at {flop}")
+        if crossings > limit:
+            faults.append(f"chain {chain} crosses clock domains {crossings} times, over the limit of {limit}")
+        counts.append(crossings)
+    checks.result("scan domain crossings", faults,
+                  f"{min(counts, default=0)} to {max(counts, default=0)} crossings a chain, limit {limit}")
 
 
 def check_layers(checks, settings):
@@ -534,7 +601,8 @@ def main():
     check_keepouts(checks, design, macros, settings)
     check_pads(checks, design, macros, settings)
     check_macros(checks, design, macros, settings, core)
-    check_chains(checks, design, settings)
+    orders = check_chains(checks, design, settings)
+    check_crossings(checks, design, settings, orders)
     check_layers(checks, settings)
     check_top_metal_spacing(checks, design)
     print(f"{checks.passed} passed, {checks.failed} failed")

@@ -8,7 +8,6 @@ foreach library_file [glob flow/lib/*.tcl] {
 }
 set stage_dir $build_dir/place
 file mkdir $stage_dir
-set_thread_count $thread_count
 
 read_views
 read_db $build_dir/grid/$design_name.odb
@@ -19,17 +18,21 @@ set_dont_use $dont_use_cells
 # Place for the scan order
 global_placement -density $place_density
 
-# Stitch the chains by location
+# Stitch the chains by clock domain and location
 set scan_outputs [find_scan_outputs $scan_output_pattern $scan_output_pin $scan_chain_count]
-stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $stage_dir/scan_chains.rpt
+stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $scan_reference_clock \
+    $scan_entry_clock $scan_lane_pattern $stage_dir/scan_chains.rpt
 build_scan_enable_tree [pad_core_net $scan_enable_port] $scan_enable_buffer $scan_enable_fanout
 
 # Place again with the chains and timing
 global_placement -density $place_density -timing_driven -incremental
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout, then setup
+# Setup is repaired here, with ideal clocks, so that the clock tree starts
+# from a placement that meets every clock.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 report_scan_enable_tree [pad_core_net $scan_enable_port] $stage_dir/scan_enable.rpt
 
 detailed_placement

@@ -80,37 +80,168 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one slice of the core as a loop
-# The chain runs down the west half of its slice in bands and back up the east
-# half, so that both ends lie near the emulator pads on the north side.
-proc order_slice {flops band} {
-    set xs {}
-    foreach entry $flops {
-        lappend xs [lindex $entry 1]
+# Find the clock domain of a register
+# The domain is the set of clocks that the constraints bring to the clock pin,
+# so the chains follow the same domains as the timing reports.
+proc register_domain {inst} {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+        flow_error "no clock pin found for [$inst getName]"
     }
-    set xs [lsort -integer $xs]
-    set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set down {}
-    set up {}
-    foreach entry $flops {
-        lassign $entry inst x y
-        set row [expr {$y / $band}]
-        if {$x < $middle} {
-            set key_x [expr {$row % 2 ? $x : -$x}]
-            lappend down [list [expr {-$row}] $key_x $inst]
-        } else {
-            set key_x [expr {$row % 2 ? -$x : $x}]
-            lappend up [list $row $key_x $inst]
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    if {$clocks eq ""} {
+        return unclocked
+    }
+    return [join $clocks +]
+}
+
+proc distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc nearest_register {registers point} {
+    set best ""
+    foreach register $registers {
+        set gap [distance [lrange $register 1 2] $point]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $register
+            set best_gap $gap
         }
     }
-    set ordered {}
-    foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $down]] {
-        lappend ordered [lindex $entry 2]
+    return $best
+}
+
+proc centre_of {registers} {
+    set xs [lmap register $registers {lindex $register 1}]
+    set ys [lmap register $registers {lindex $register 2}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Least distance between two sets of registers, on a sample of the first
+proc set_distance {first second} {
+    set step [expr {max(1, [llength $first] / 100)}]
+    set best inf
+    for {set index 0} {$index < [llength $first]} {incr index $step} {
+        set point [lrange [lindex $first $index] 1 2]
+        set best [expr {min($best, [distance [lrange [nearest_register $second $point] 1 2] $point])}]
     }
-    foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $up]] {
-        lappend ordered [lindex $entry 2]
+    return $best
+}
+
+# Cut registers into bands, one for each size
+# The core is a wide strip with the scan inputs' registers in its middle, so
+# each half is cut into flat bands that run from the middle to its own end.
+proc cut_bands {registers sizes} {
+    set half [expr {[llength $sizes] / 2}]
+    set west_count [tcl::mathop::+ 0 {*}[lrange $sizes 0 [expr {$half - 1}]]]
+    set by_x [lsort -integer -index 1 $registers]
+    set bands {}
+    foreach side [list [lrange $by_x 0 [expr {$west_count - 1}]] [lrange $by_x $west_count end]] \
+        side_sizes [list [lrange $sizes 0 [expr {$half - 1}]] [lrange $sizes $half end]] {
+        set side [lsort -integer -index 2 $side]
+        set start 0
+        foreach size $side_sizes {
+            lappend bands [lrange $side $start [expr {$start + $size - 1}]]
+            incr start $size
+        }
     }
-    return $ordered
+    return $bands
+}
+
+# Order a band in columns from the end nearer a point
+proc order_columns {registers point width} {
+    set xs [lmap register $registers {lindex $register 1}]
+    set from_west [expr {abs([lindex $point 0] - [tcl::mathfunc::min {*}$xs]) <=
+        abs([lindex $point 0] - [tcl::mathfunc::max {*}$xs])}]
+    set keyed {}
+    foreach register $registers {
+        lassign $register inst x y
+        set column [expr {$from_west ? $x / $width : -($x / $width)}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $register]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Move one register of a run to its start or its end
+proc move_register {run register place} {
+    set index [lsearch -exact $run $register]
+    set run [lreplace $run $index $index]
+    if {$place eq "start"} {
+        return [linsert $run 0 $register]
+    }
+    return [linsert $run end $register]
+}
+
+# Order registers by nearest neighbour from a point
+proc nearest_tour {registers x y} {
+    set tour {}
+    set here [list $x $y]
+    while {[llength $registers] > 0} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach register $registers {
+            set gap [distance [lrange $register 1 2] $here]
+            if {$gap < $best_distance} {
+                set best $index
+                set best_distance $gap
+            }
+            incr index
+        }
+        set register [lindex $registers $best]
+        lappend tour $register
+        set here [lrange $register 1 2]
+        set registers [lreplace $registers $best $best]
+    }
+    return $tour
+}
+
+# Find the pad beside a register, through its data input or output
+proc facing_pad {inst} {
+    foreach pin {D Q} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[string match sg13g2_IOPad* [[[$other getInst] getMaster] getName]]} {
+                return [$other getInst]
+            }
+        }
+    }
+    return ""
+}
+
+# Order the last run of a chain from the point where it is entered
+# Registers in a row beside their pads go last, in the order of their pads,
+# starting from the end of the row nearer the rest of the run.
+proc order_tail {registers x y lane_pattern} {
+    set lanes {}
+    set others {}
+    foreach register $registers {
+        set inst [lindex $register 0]
+        if {[regexp $lane_pattern [string map {\\ {}} [$inst getName]]]} {
+            set pad [facing_pad $inst]
+            if {$pad eq ""} {
+                flow_error "no pad found beside [$inst getName]"
+            }
+            lappend lanes [list [lindex [inst_centre $pad] 0] $register]
+        } else {
+            lappend others $register
+        }
+    }
+    set ordered [nearest_tour $others $x $y]
+    if {[llength $ordered] > 0} {
+        lassign [lrange [lindex $ordered end] 1 2] x y
+    }
+    set lanes [lmap lane [lsort -integer -index 0 $lanes] {lindex $lane 1}]
+    if {[llength $lanes] > 1 && [distance [lrange [lindex $lanes end] 1 2] [list $x $y]] <
+        [distance [lrange [lindex $lanes 0] 1 2] [list $x $y]]} {
+        set lanes [lreverse $lanes]
+    }
+    return [concat $ordered $lanes]
 }
 
 proc is_sync_first_stage {inst} {
@@ -151,35 +282,124 @@ proc remove_unloaded_tie {net} {
     }
 }
 
-# Stitch balanced chains by location
-proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
+# Stitch balanced chains by clock domain
+# Every chain starts with a run of entry clock registers, since the scan inputs
+# are timed on that clock, then runs through a band of reference clock
+# registers, and may end with one run of another domain. A chain steps between
+# two domains only where one of them is the reference clock, because the
+# constraints bound only those crossings. A hop between two other clocks is
+# timed against their nearest pair of edges and cannot be met.
+proc stitch_scan_chains {chain_count input_ports output_muxes reference_clock entry_clock lane_pattern report_file} {
     set block [ord::get_db_block]
-    set flops {}
+
+    # Sort the registers by domain
+    set domains [dict create]
+    set total 0
     foreach inst [$block getInsts] {
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            lappend flops [list $inst {*}[inst_centre $inst]]
+            set domain [register_domain $inst]
+            dict lappend domains $domain [list $inst {*}[inst_centre $inst] $domain]
+            incr total
         }
     }
-    set total [llength $flops]
     if {$total < $chain_count} {
         flow_error "only $total scan flops for $chain_count chains"
     }
-    set flops [lsort -integer -index 1 $flops]
-    set band [expr {[ord::microns_to_dbu 20.0]}]
-    set report [open $report_file w]
-    puts $report [format "%-6s %7s  %-60s %s" chain length first last]
+    foreach clock [list $reference_clock $entry_clock] {
+        if {![dict exists $domains $clock]} {
+            flow_error "no scan flops on $clock"
+        }
+    }
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    }
+
+    # Split the entry registers from west to east, one group a chain
+    set entry [lsort -integer -index 1 [dict get $domains $entry_clock]]
     set start 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-        set slice [lrange $flops $start [expr {$start + $length - 1}]]
-        incr start $length
-        set order [order_slice $slice $band]
+        set size [expr {[llength $entry] / $chain_count + ($chain < [llength $entry] % $chain_count ? 1 : 0)}]
+        dict set heads $chain [lrange $entry $start [expr {$start + $size - 1}]]
+        dict set tails $chain {}
+        incr start $size
+    }
+
+    # Give each other domain the free chain whose band lies nearest to it
+    # The bands are cut at equal size here. A domain larger than a chain can
+    # hold is split by location over several chains.
+    set reference [dict get $domains $reference_clock]
+    set sizes [lmap length $lengths chain [dict keys $heads] {
+        expr {$length - [llength [dict get $heads $chain]]}
+    }]
+    set bands [cut_bands $reference $sizes]
+    set others [lsort -decreasing -command {apply {{first second} {
+        expr {[llength [lindex $first 1]] - [llength [lindex $second 1]]}}}} \
+        [lmap clock [dict keys $domains] {
+            if {$clock in [list $reference_clock $entry_clock]} continue
+            list $clock [dict get $domains $clock]
+        }]]
+    set free [lsort -integer [dict keys $heads]]
+    foreach other $others {
+        lassign $other clock registers
+        set capacity [expr {[tcl::mathfunc::min {*}[lmap chain $free {lindex $sizes $chain}]] - 1}]
+        set parts [expr {([llength $registers] + $capacity - 1) / $capacity}]
+        if {$parts > [llength $free]} {
+            flow_error "no free chain left for the $clock registers"
+        }
+        foreach part [split_by_location $registers $parts] {
+            set best ""
+            foreach chain $free {
+                set gap [set_distance $part [lindex $bands $chain]]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $chain
+                    set best_gap $gap
+                }
+            }
+            dict set tails $best $part
+            set free [lsearch -all -inline -not -exact $free $best]
+        }
+    }
+
+    # Cut the bands again for the room that the tails leave
+    set bands [cut_bands $reference [lmap size $sizes chain [dict keys $tails] {
+        expr {$size - [llength [dict get $tails $chain]]}
+    }]]
+
+    set width [ord::microns_to_dbu 20.0]
+    set report [open $report_file w]
+    puts $report [format "%-6s %7s %10s  %-30s %-16s  %s" chain length crossings domains crossings_um last]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set head [dict get $heads $chain]
+        set tail [dict get $tails $chain]
+        set band [lindex $bands $chain]
+        if {[llength $band] < 1} {
+            flow_error "chain $chain has no reference clock registers between its domains"
+        }
+
+        # Enter the band at the register nearest the head
+        # The band is walked in columns, and its registers nearest the head and
+        # the tail are moved to its ends, so that both crossings stay short.
+        set first [nearest_register $band [centre_of $head]]
+        set run [move_register [order_columns $band [lrange $first 1 2] $width] $first start]
+        if {[llength $tail] > 0} {
+            set run [move_register $run [nearest_register $band [centre_of $tail]] end]
+            if {[lindex $run 0] ne $first} {
+                set run [move_register $run $first start]
+            }
+        }
+        set head [lreverse [nearest_tour $head {*}[lrange $first 1 2]]]
+        set order [concat $head $run [order_tail $tail {*}[lrange [lindex $run end] 1 2] $lane_pattern]]
 
         # Keep a synchronizer's first stage off the end of the chain
-        set last [expr {[llength $order] - 1}]
-        for {set index $last} {$index >= 0} {incr index -1} {
-            set inst [lindex $order $index]
-            if {![is_sync_first_stage $inst]} {
+        set last_domain [lindex $order end 3]
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            set register [lindex $order $index]
+            if {[lindex $register 3] ne $last_domain} {
+                set index -1
+                break
+            }
+            if {![is_sync_first_stage [lindex $register 0]]} {
                 break
             }
         }
@@ -188,8 +408,27 @@ proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
         }
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
+        # Count the crossings and check each one
+        set crossings 0
+        set hops {}
+        set runs [list [lindex $order 0 3]]
+        foreach previous [lrange $order 0 end-1] register [lrange $order 1 end] {
+            set from [lindex $previous 3]
+            set to [lindex $register 3]
+            if {$from eq $to} {
+                continue
+            }
+            if {$reference_clock ni [list $from $to]} {
+                flow_error "chain $chain steps from $from to $to at [[lindex $register 0] getName]"
+            }
+            incr crossings
+            lappend runs $to
+            lappend hops [format %.1f [ord::dbu_to_microns [distance [lrange $previous 1 2] [lrange $register 1 2]]]]
+        }
+
         set net [pad_core_net [lindex $input_ports $chain]]
-        foreach inst $order {
+        foreach register $order {
+            set inst [lindex $register 0]
             [$inst findITerm SCD] connect $net
             set net [[first_output $inst] getNet]
         }
@@ -199,8 +438,9 @@ proc stitch_scan_chains {chain_count input_ports output_muxes report_file} {
         $mux_input connect $net
         remove_unloaded_tie $tie_net
 
-        puts $report [format "%-6d %7d  %-60s %s" $chain [llength $order] \
-            [[lindex $order 0] getName] [[lindex $order end] getName]]
+        puts $report [format "%-6d %7d %10d  %-30s %-16s  %s" $chain [llength $order] $crossings \
+            [join $runs >] [join $hops /] [[lindex $order end 0] getName]]
+        puts "scan: chain $chain of [llength $order] registers, runs [join $runs >], crossings of [join $hops { and }] um"
     }
     close $report
     puts "scan: $total flops in $chain_count chains"

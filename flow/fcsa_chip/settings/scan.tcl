@@ -17,3 +17,12 @@ set scan_output_pattern {g_scan_out\[(\d+)\]}
 set scan_output_pin A1
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
+
+# Chain order
+# The scan inputs share the emulator pins, so every chain starts on emu_clk
+# registers. Domains meet only at ref_clk registers, the one clock that the
+# constraints bound against every other.
+set scan_reference_clock ref_clk
+set scan_entry_clock emu_clk
+set scan_lane_pattern {u_rx_link/u_capture/|u_tx_link/u_output/data_q}
+set scan_crossing_limit 2

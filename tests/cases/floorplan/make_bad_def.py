@@ -9,6 +9,8 @@
 #   chain 3 ending on a synchronizer's first stage
 #   chain 7 two registers longer than the others
 #   one flop left without its scan twin
+#   chain 5 crossing clock domains twice, over its limit of one
+#   chain 6 stepping from rx_clk straight to spi_clk
 #   two wide TopMetal2 straps 3 um apart
 #   signals allowed only up to Metal5
 #   a core far larger than the cells need
@@ -66,6 +68,22 @@ def main(path):
         nets[port].insert(0, f"( PIN {port} )")
         connect(f"scan_in_{index}", pad, "p2c")
 
+    # Clock pads
+    # Every chain flop is clocked from ref_clk, except in chains 5 and 6. The
+    # rx_clk flops of chain 5 hang behind a buffer, as after repair.
+    for index, port in enumerate(("ref_clk", "rx_clk", "spi_clk")):
+        pad = f"u_pad_{port}"
+        place(pad, "sg13g2_IOPadIn", 140, 1000 + 81 * index, "W", "FIXED")
+        pins.append(port)
+        connect(port, pad, "pad")
+        nets[port].insert(0, f"( PIN {port} )")
+        connect(f"{port}_core", pad, "p2c")
+    place("u_core/u_clock_reset/rx_buffer", "sg13g2_buf_4", 700, CORE[1] + ROW_HEIGHT * 8)
+    connect("rx_clk_core", "u_core/u_clock_reset/rx_buffer", "A")
+    connect("rx_clk_buffered", "u_core/u_clock_reset/rx_buffer", "X")
+    clocks = {5: ["rx_clk_buffered", "ref_clk_core", "rx_clk_buffered"],
+              6: ["ref_clk_core", "rx_clk_core", "spi_clk_core"]}
+
     # Banks and command memory
     row_width = 8 * BANK[0] + 6 * 40 + 80
     x = round((CORE[0] + CORE[2] - row_width) / 2 / SITE) * SITE
@@ -90,6 +108,7 @@ def main(path):
             else:
                 name = f"u_core/u_placement/chain{chain}_q[{position}]"
             place(name, "sg13g2_sdfrbp_1", 600 + 300 * chain + 30 * position, flop_y)
+            connect(clocks.get(chain, ["ref_clk_core"] * length)[position], name, "CLK")
             connect(net, name, "SCD")
             net = f"chain{chain}_{position}"
             connect(net, name, "Q")

@@ -5,7 +5,7 @@ set pad_order(south) {p[0] p[1] p[2] p[3]}
 set pad_order(north) {
     si[0] si[1] si[2] si[3] si[4] si[5] si[6] si[7]
 }
-set pad_order(west) {}
+set pad_order(west) {ref_clk rx_clk spi_clk}
 set pad_order(east) {}
 set signal_layers Metal1-Metal5
 set utilization_range {0.45 0.60}
