@@ -19,7 +19,8 @@ module emu_port (
   input  logic       emu_in_ready,
   input  logic       emu_out_valid,
   input  logic [7:0] emu_out_data,
-  output logic       emu_out_ready
+  output logic       emu_out_ready,
+  output logic       emu_out_idle
 );
 
   localparam int DEPTH = 8;
@@ -38,6 +39,10 @@ module emu_port (
   logic       out_load;
   logic       out_fifo_valid;
   logic [7:0] out_fifo_data;
+  logic [3:0] out_fifo_level;
+  logic       out_fifo_empty;
+  logic       out_fifo_empty_q;
+  logic       out_held_seen;
 
   // Bring the open flag into emu_clk
   sync_2ff u_open_sync (
@@ -84,6 +89,7 @@ module emu_port (
 
   assign emu_in_ready_pad = in_ready_q;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
     .WIDTH (8),
     .DEPTH (DEPTH)
@@ -136,7 +142,7 @@ module emu_port (
     .write_data    (emu_out_data),
     .write_ready   (out_fifo_ready),
     .write_flushed (),
-    .write_level   (),
+    .write_level   (out_fifo_level),
     .read_clk      (emu_clk),
     .read_rst_n    (emu_rst_n),
     .read_valid    (out_fifo_valid),
@@ -144,5 +150,31 @@ module emu_port (
     .read_ready    (out_load),
     .read_flushed  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Tell the core when every output byte has been taken at the pins
+  // This is a qualified crossing. The FIFO level counts pushes against the synchronized read
+  // pointer, and the output register's valid flag comes through its own synchronizer. A pop and
+  // the valid flag rising happen at one emu_clk edge, but either may appear one ref_clk cycle
+  // before the other, so the level must read empty in two consecutive cycles before the flag
+  // is trusted.
+  sync_2ff u_out_held_sync (
+    .clk   (ref_clk),
+    .rst_n (core_rst_n),
+    .d     (out_valid_q),
+    .q     (out_held_seen)
+  );
+
+  assign out_fifo_empty = out_fifo_level == '0;
+
+  always_ff @(posedge ref_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_fifo_empty_q <= 1'b1;
+    end else begin
+      out_fifo_empty_q <= out_fifo_empty;
+    end
+  end
+
+  assign emu_out_idle = out_fifo_empty && out_fifo_empty_q && !out_held_seen;
 
 endmodule

@@ -5,6 +5,7 @@
 module emu_port_tb;
 
   localparam int REF_HALF_PS = 4706;
+  localparam int IDLE_BOUND  = 4;
 
   logic       emu_clk = 1'b0;
   logic       ref_clk = 1'b0;
@@ -23,6 +24,7 @@ module emu_port_tb;
   logic       emu_out_valid = 1'b0;
   logic [7:0] emu_out_data = 8'h00;
   logic       emu_out_ready;
+  logic       emu_out_idle;
 
   int emu_half_ps = 20000;
   int pin_valid_chance = 100;
@@ -39,6 +41,10 @@ module emu_port_tb;
   int in_moved = 0;
   int out_moved = 0;
   int emu_cycles = 0;
+  int quiet_cycles = 0;
+  int idle_rises = 0;
+  int idle_lag_max = 0;
+  bit idle_before = 1'b1;
 
   int errors = 0;
   int passed = 0;
@@ -61,7 +67,8 @@ module emu_port_tb;
     .emu_in_ready      (emu_in_ready),
     .emu_out_valid     (emu_out_valid),
     .emu_out_data      (emu_out_data),
-    .emu_out_ready     (emu_out_ready)
+    .emu_out_ready     (emu_out_ready),
+    .emu_out_idle      (emu_out_idle)
   );
 
   // Generate the clocks
@@ -126,6 +133,69 @@ module emu_port_tb;
     if (!(emu_out_valid && !emu_out_ready)) begin
       emu_out_valid <= traffic_on && emu_open && core_rst_n && ($urandom_range(99) < host_valid_chance);
       emu_out_data <= (emu_out_valid && emu_out_ready) ? out_counter + 8'd1 : out_counter;
+    end
+  end
+
+  // Let the ref_clk synchronizers behind the idle flag resolve late
+  // A first stage that has just taken a new value is put back to its old one at random, which
+  // is the extra cycle that metastability can add. Each bit is held back once at most, and the
+  // pointer bits and the register flag are held back independently.
+  logic       held_stage_before;
+  logic [3:0] pointer_stage_before;
+  bit         held_stage_delayed = 1'b0;
+  logic [3:0] pointer_stage_delayed = '0;
+  int         late_resolutions = 0;
+
+  always @(negedge ref_clk) begin
+    logic [3:0] pointer_stage;
+    pointer_stage = dut.u_out_fifo.u_read_pointer_sync.stage1_q;
+    if (dut.u_out_held_sync.stage1_q !== held_stage_before && !held_stage_delayed && $urandom_range(1) == 1) begin
+      dut.u_out_held_sync.stage1_q = held_stage_before;
+      held_stage_delayed = 1'b1;
+      late_resolutions++;
+    end else begin
+      held_stage_delayed = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (pointer_stage[i] !== pointer_stage_before[i] && !pointer_stage_delayed[i] && $urandom_range(1) == 1) begin
+        pointer_stage[i] = pointer_stage_before[i];
+        pointer_stage_delayed[i] = 1'b1;
+        late_resolutions++;
+      end else begin
+        pointer_stage_delayed[i] = 1'b0;
+      end
+    end
+    dut.u_out_fifo.u_read_pointer_sync.stage1_q = pointer_stage;
+    held_stage_before = dut.u_out_held_sync.stage1_q;
+    pointer_stage_before = pointer_stage;
+  end
+
+  // Check the idle flag against the bytes still in flight
+  // out_sent holds every byte pushed and not yet taken at the pins. The flag may never be 1
+  // while it holds one, and must be 1 within IDLE_BOUND ref_clk cycles of it emptying.
+  always @(negedge ref_clk) begin
+    if (port_closed_expected || !emu_open || !emu_rst_n || !core_rst_n) begin
+      quiet_cycles = 0;
+      idle_before = emu_out_idle;
+    end else begin
+      if (out_sent.size() != 0) begin
+        quiet_cycles = 0;
+        if (emu_out_idle) begin
+          report_error($sformatf("idle with %0d bytes not yet taken at the pins", out_sent.size()));
+        end
+      end else begin
+        quiet_cycles++;
+        if (quiet_cycles > IDLE_BOUND && !emu_out_idle) begin
+          report_error($sformatf("not idle %0d cycles after the last byte was taken", quiet_cycles));
+        end
+      end
+      if (emu_out_idle && !idle_before) begin
+        idle_rises++;
+        if (quiet_cycles > idle_lag_max) begin
+          idle_lag_max = quiet_cycles;
+        end
+      end
+      idle_before = emu_out_idle;
     end
   end
 
@@ -225,6 +295,18 @@ module emu_port_tb;
       drain_and_check($sformatf("traffic %0d", trial));
     end
 
+    // Send single bytes at many clock ratios so that the idle flag falls and rises at every phase
+    for (int trial = 0; trial < 24; trial++) begin
+      emu_half_ps = 20000 + trial * 1733;
+      pin_valid_chance = 0;
+      pin_ready_chance = (trial % 2 == 0) ? 100 : 40;
+      host_ready_chance = 100;
+      host_valid_chance = 3;
+      traffic_on = 1'b1;
+      repeat (400) @(posedge emu_clk);
+      drain_and_check($sformatf("single bytes %0d", trial));
+    end
+
     // Reset one side or both in mid-traffic at swept offsets
     for (int trial = 0; trial < 36; trial++) begin
       kind = trial % 3;
@@ -243,6 +325,16 @@ module emu_port_tb;
       drain_and_check($sformatf("%s reset %0d", reset_names[kind], trial));
       traffic_on = 1'b1;
     end
+
+    // Report the idle flag
+    if (idle_rises < 500) begin
+      $display("  ERROR: the idle flag rose only %0d times", idle_rises);
+      failed++;
+    end else begin
+      passed++;
+    end
+    $display("synchronizers resolved late %0d times", late_resolutions);
+    $display("idle flag: %0d rises, at most %0d ref_clk cycles after the last take (bound %0d)", idle_rises, idle_lag_max, IDLE_BOUND);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
