@@ -1,0 +1,216 @@
+# fcsa_chip clock trees and timing repair
+
+source flow/fcsa_chip/setup.tcl
+source $settings_dir/floorplan.tcl
+source $settings_dir/clock.tcl
+foreach library_file [glob flow/lib/*.tcl] {
+    source $library_file
+}
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+set_thread_count $thread_count
+
+read_views
+read_db $build_dir/place/$design_name.odb
+read_checked_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+run_hook clock
+set clock_structure_cells {}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+
+# Find the bank row
+set bank_y1 0
+set bank_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    regexp $bank_pattern [plain_name [$inst getName]] -> bank
+    dict set bank_centres $bank [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set bank_y0 [ord::dbu_to_microns [$box yMin]]
+}
+set spine_y [expr {$bank_y0 - 30.0}]
+
+# Sort the ref_clk pad's loads
+set ref_net [pad_core_net ref_clk]
+lassign [centroid [list [lindex [[find_pad ref_clk] getITerms] 0]]] trunk_x
+set bank_loads [dict create]
+set early_loads {}
+set core_loads {}
+foreach iterm [net_loads $ref_net] {
+    set name [plain_name [[$iterm getInst] getName]]
+    if {[regexp $bank_pattern $name -> bank]} {
+        dict lappend bank_loads $bank $iterm
+    } elseif {$name eq $divider_flop || $name in [dict values $test_muxes]} {
+        lappend early_loads $iterm
+    } else {
+        lappend core_loads $iterm
+    }
+}
+puts "ref_clk: [llength $core_loads] core loads, [llength [concat {*}[dict values $bank_loads]]] bank loads, [llength $early_loads] early loads"
+
+# Build the ref_clk trunk
+# The trunk runs north from the pad through the middle channel. The first
+# stop carries the early taps, the second the core, the last the bank spine.
+set trunk_heights [lmap stop $trunk_stops {expr {$core_y0 + $stop * ($spine_y - $core_y0)}}]
+set trunk_nets {}
+set trunk_net [drive_pins [net_loads $ref_net] $trunk_cell clock_trunk_0 [list $trunk_x [lindex $trunk_heights 0]]]
+lappend trunk_nets $trunk_net
+set late_loads [concat $core_loads {*}[dict values $bank_loads]]
+set trunk_net [drive_pins $late_loads $trunk_cell clock_trunk_1 [list $trunk_x [lindex $trunk_heights 1]]]
+lappend trunk_nets $trunk_net
+set bank_all [concat {*}[dict values $bank_loads]]
+set trunk_net [drive_pins $bank_all $trunk_cell clock_trunk_2 [list $trunk_x [lindex $trunk_heights 2]]]
+lappend trunk_nets $trunk_net
+
+# Build the bank spine
+# Each half of the bank row gets a spine buffer, and each bank a tap beside
+# its pin edge that clocks the macro and its register stage together.
+set bank_tap_nets {}
+foreach {side banks} {west {0 1 2 3} east {4 5 6 7}} {
+    set loads [concat {*}[lmap bank $banks {dict get $bank_loads $bank}]]
+    set side_x [expr {([dict get $bank_centres [lindex $banks 0]] + [dict get $bank_centres [lindex $banks end]]) / 2.0}]
+    lappend trunk_nets [drive_pins $loads $spine_cell clock_spine_$side [list $side_x $spine_y]]
+    foreach bank $banks {
+        lappend bank_tap_nets [drive_pins [dict get $bank_loads $bank] $tap_cell clock_bank_$bank \
+            [list [dict get $bank_centres $bank] $spine_y]]
+    }
+}
+
+# Give the core its own branch off the middle of the trunk
+set core_net [drive_pins $core_loads $tap_cell clock_core [list $trunk_x [lindex $trunk_heights 1]]]
+
+puts "ref_clk: trunk of [llength $trunk_heights] stops at x [format %.1f $trunk_x], bank spine at y [format %.1f $spine_y]"
+
+# Build the receive capture spine
+# The capture registers beside the receive pads hang on a spine of their own
+# that starts at the mux, so their clock stays short. The rest of the
+# receive logic gets a tree on a separate branch.
+set rx_mux [dict get $test_muxes rx_clk]
+set rx_net [driver_net $rx_mux X]
+set capture_clocks {}
+foreach port [concat [lmap bit [lsort -integer [lmap port [get_ports rx_data*] {regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {string cat rx_data\[$bit\]}] rx_sigdet] {
+    foreach iterm [net_loads [pad_core_net $port]] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend capture_clocks [clock_pin_of [$iterm getInst]]
+        }
+    }
+}
+set rx_logic {}
+foreach iterm [net_loads $rx_net] {
+    if {$iterm ni $capture_clocks} {
+        lappend rx_logic $iterm
+    }
+}
+lassign [centroid [list [[sta::sta_to_db_inst [get_cells $rx_mux]] findITerm X]]] rx_x rx_y
+set capture_taps [build_spine $capture_clocks $spine_group $tap_cell clock_rx_capture]
+set capture_tap_inputs {}
+foreach net $capture_taps {
+    set driver [$net getFirstOutput]
+    lappend capture_tap_inputs [[$driver getInst] findITerm A]
+}
+drive_pins $capture_tap_inputs $spine_cell clock_rx_spine [list $rx_x $rx_y]
+set rx_logic_net [drive_pins $rx_logic $tap_cell clock_rx_logic [centroid $rx_logic]]
+puts "rx_clk: [llength $capture_clocks] capture registers on [llength $capture_taps] taps, [llength $rx_logic] other loads"
+
+# Build the transmit spine
+# The divided clock runs from its mux beside the tx_clk pad along the
+# transmit pads to the output registers and the forwarded clock's inverter.
+set tx_net [driver_net [dict get $test_muxes tx_clk] X]
+set tx_taps [build_spine [net_loads $tx_net] $spine_group $tap_cell clock_tx]
+puts "tx_clk_div: [llength [concat {*}[lmap net $tx_taps {net_loads $net}]]] loads on [llength $tx_taps] taps"
+
+# Legalize the new cells before the tree is built around them
+detailed_placement
+
+# Build the leaf trees
+# Only the nets below the planned structure are given to the tree builder, so
+# the trunk, the spines and the taps stay as they are.
+set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net]]
+set start_nets [list $core_net {*}$bank_tap_nets $rx_logic_net {*}$capture_taps \
+    [driver_net [dict get $test_muxes emu_clk] X] [driver_net [dict get $test_muxes spi_clk] X]]
+set tree_nets {}
+foreach net [clock_network_nets $start_nets] {
+    if {$net ni $fixed_nets} {
+        lappend tree_nets [$net getName]
+    }
+}
+puts "clock trees: [llength $tree_nets] nets given to the tree builder"
+set_cts_config -sink_clustering_size $clock_fanout -apply_ndr none -buf_list $clock_cells
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_fanout \
+    -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Choose the early taps
+# The divider takes the trunk stop whose arrival is nearest its aim. Each test
+# mux takes the stop at which its domain's tree, timed in the functional mode
+# from the mux onwards, lands nearest the mean of the core's leaves.
+proc nearest_trunk {aim} {
+    global trunk_nets
+    set best ""
+    foreach net $trunk_nets {
+        set driver [$net getFirstOutput]
+        set arrival [get_property [iterm_pin $driver] arrival_max_rise]
+        if {$best eq "" || abs($arrival - $aim) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $aim)}]
+        }
+    }
+    return $best
+}
+set taps [open $stage_dir/clock_taps.rpt w]
+set core_mean [mean_arrival [all_registers -clock ref_clk -clock_pins]]
+puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
+set divider_net [nearest_trunk $divider_tap_ns]
+move_pin $divider_flop CLK $divider_net
+puts $taps "divider [plain_name $divider_flop] on [$divider_net getName] (aim $divider_tap_ns ns)"
+foreach {clock mux} $test_muxes {
+    set domain [expr {$clock eq "tx_clk" ? "tx_clk_div" : $clock}]
+    set mux_delay [expr {[pin_arrival $mux/X] - [pin_arrival $mux/A0]}]
+    set tree_delay [expr {[mean_arrival [all_registers -clock $domain -clock_pins]] - [pin_arrival $mux/X]}]
+    set aim [expr {$core_mean - $tree_delay - $mux_delay}]
+    set tap_net [nearest_trunk $aim]
+    move_pin $mux A1 $tap_net
+    puts $taps [format "%-8s mux %s on %s: tree %.3f ns, mux %.3f ns, aim %.3f ns" \
+        $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim]
+}
+close $taps
+detailed_placement
+
+# Time with the tree
+# The constraints are read again with the tree built. Every port here is
+# timed against its pin, so the delays stay as written.
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop]
+report_clock_slack $stage_dir/cts_slack.rpt
+
+# Repair timing
+run_hook repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Report repaired timing
+estimate_parasitics -placement
+report_clock_trees $stage_dir/clock_trees_repaired.rpt $clock_report_groups [list $divider_flop]
+report_clock_slack $stage_dir/clock_slack.rpt
+report_worst_slack -min > $stage_dir/hold.rpt
+report_checks -path_delay min -group_path_count 5 >> $stage_dir/hold.rpt
+report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.rpt
+report_design_area > $stage_dir/area.rpt
+
+write_stage $stage_dir

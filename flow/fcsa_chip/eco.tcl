@@ -1,0 +1,71 @@
+# fcsa_chip routed ECO
+
+source flow/fcsa_chip/setup.tcl
+source $settings_dir/clock.tcl
+source $settings_dir/route.tcl
+foreach library_file [glob flow/lib/*.tcl] {
+    source $library_file
+}
+set stage_dir $build_dir/eco
+file mkdir $stage_dir
+set_thread_count $layout_threads
+
+read_views
+read_db $build_dir/route/$design_name.odb
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+run_hook repair
+
+# Time the routed design
+extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_clock_slack $stage_dir/before_slack.rpt
+report_worst_slack -min > $stage_dir/before_hold.rpt
+
+# Repair on the extracted wires
+# Fillers make way for new cells and come back after. Nets whose pins moved
+# are routed again from their global routes.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Route the changes
+detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts "eco: antenna round $round, $violations violations"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+check_supply_pins
+
+# Report the result
+extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop]
+report_clock_slack $stage_dir/clock_slack.rpt
+report_worst_slack -min > $stage_dir/hold.rpt
+report_checks -path_delay min -group_path_count 5 >> $stage_dir/hold.rpt
+report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+report_route_figures $stage_dir/route_drc.rpt $stage_dir/antenna.rpt
+report_design_area > $stage_dir/area.rpt
+
+write_stage $stage_dir

@@ -1,0 +1,53 @@
+# Clock tree settings
+
+# Tree cells
+set trunk_cell sg13g2_buf_16
+set spine_cell sg13g2_buf_8
+set tap_cell sg13g2_buf_8
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The kit's Liberty allows a fanout of 8, on clock nets too
+set clock_fanout 8
+
+# Tree limits
+# The skew limit given to the tree builder leaves room below the
+# specification's 0.5 ns (rx_clk) and 0.7 ns (ref_clk) for what routing adds.
+set tree_skew_limit 0.35
+set tree_slew_limit 0.25
+
+# ref_clk trunk
+# Heights are fractions of the way from the core's south edge to the bank row.
+set trunk_stops {0.02 0.45 0.97}
+
+# Early tap for the transmit clock divider, ns from the ref_clk pad
+set divider_tap_ns 1.5
+
+# Receive and transmit spines: registers per tap
+set spine_group 6
+
+# Clock pins of each bank's own tap, by instance name
+set bank_pattern {u_core/u_bank_arbiter/g_bank\[(\d+)\]\.u_stage/}
+
+# Test clock muxes, each with its domain's functional clock
+set test_muxes {
+    rx_clk  u_core/u_clock_reset/u_rx_clk_mux/u_cell
+    emu_clk u_core/u_clock_reset/u_emu_clk_mux/u_cell
+    spi_clk u_core/u_clock_reset/u_spi_clk_mux/u_cell
+    tx_clk  u_core/u_clock_reset/u_tx_clk_mux/u_cell
+}
+set divider_flop {u_core/u_clock_reset/tx_div_q$_DFF_PP0_}
+set forwarded_clock_inverter u_core/u_tx_link/u_tx_clk_inv/u_cell
+
+# Timing repair after the tree
+# The SRAM inputs need about 1.0 ns of hold at the slow corner, and a hold
+# margin of 0.1 ns was needed for repair to reach all of them.
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Reported groups of clock pins: label, clock, pin pattern
+set clock_report_groups {
+    "ref_clk SRAM clock pins"     ref_clk    */u_macro/A_CLK
+    "ref_clk bank stages"         ref_clk    u_core/u_bank_arbiter/g_bank*
+    "rx_clk capture registers"    rx_clk     u_core/u_rx_link/u_capture/*
+    "tx_clk_div output registers" tx_clk_div u_core/u_tx_link/u_output/*
+}
