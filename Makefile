@@ -108,3 +108,66 @@ check-flow-faults: $(SYNTH_NETLIST)
 	done < tests/cases/floorplan/flow_faults.txt
 
 FORCE:
+
+# Clock trees, routing and final layout
+# These stages run on at most six threads. Each stage reads the database of
+# the one before and reruns when its own scripts or settings change.
+LAYOUT_THREADS := 6
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+ROUTED_PICTURE := doc/images/routed.png
+
+.PHONY: cts route eco final picture-routed
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/clock.tcl \
+		$(SETTINGS)/clock.tcl $(SETTINGS)/floorplan.tcl $(LAYOUT_HOOKS))
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/route.tcl $(SETTINGS)/route.tcl)
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/eco.tcl \
+		$(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
+	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py \
+		$(SETTINGS)/route.tcl $(SETTINGS)/finish.tcl)
+
+$(BUILD)/cts/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).odb \
+	$(FINAL_GDS): THREADS := $(LAYOUT_THREADS)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(DESIGN).odb
+	@echo "cts: planned clock trees, then setup and hold repair"
+	@$(call run_layout,flow/fcsa_chip/clock.tcl,$(BUILD)/cts/cts.log)
+	@cat $(BUILD)/cts/clock_taps.rpt $(BUILD)/cts/clock_trees_repaired.rpt $(BUILD)/cts/clock_slack.rpt
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN).odb
+	@echo "route: global routing, fillers, detailed routing and antennas"
+	@$(call run_layout,flow/fcsa_chip/route.tcl,$(BUILD)/route/route.log)
+	@grep '^route:' $(BUILD)/route/route.log
+	@cat $(BUILD)/route/clock_slack.rpt
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).odb
+	@echo "eco: repair on extracted wires and incremental routing"
+	@$(call run_layout,flow/fcsa_chip/eco.tcl,$(BUILD)/eco/eco.log)
+	@grep '^eco:\|^route:' $(BUILD)/eco/eco.log
+	@cat $(BUILD)/eco/clock_trees.rpt $(BUILD)/eco/clock_slack.rpt
+
+$(FINAL_GDS): $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
+	@echo "final: DEF, netlist, GDS with seal ring and fill"
+	@$(call run_layout,flow/fcsa_chip/finish.tcl,$(BUILD)/final/final.log)
+	@grep '^finish:\|^route:' $(BUILD)/final/final.log
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(FINAL_GDS)
+
+# Picture of the routed layout
+picture-routed: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/fcsa_chip/routed_picture.tcl
+	@mkdir -p $(dir $@)
+	FCSA_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(LAYOUT_THREADS) \
+		flow/fcsa_chip/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/picture.log; exit 1; }
