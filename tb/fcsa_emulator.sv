@@ -114,7 +114,8 @@ module fcsa_emulator
     return in_bytes.size() == 0;
   endfunction
 
-  // Outputs are sampled half a cycle before the edge at which they are taken
+  // The chip's outputs are sampled, and the emulator's driven, half a cycle before the
+  // rising edge at which a byte moves
   always @(negedge emu_clk) begin
     in_ready_seen = emu_in_ready;
     out_valid_seen = emu_out_valid;
@@ -125,6 +126,9 @@ module fcsa_emulator
     if (out_held && !port_closed && (emu_out_valid !== 1'b1 || emu_out_data !== out_held_data))
       fail($sformatf("emu_out_valid or emu_out_data changed before the byte 'h%02x was taken",
                      out_held_data));
+    emu_in_valid <= in_bytes.size() > 0 && gap_left == 0;
+    emu_in_data <= in_bytes.size() > 0 ? in_bytes[0] : 8'h00;
+    emu_out_ready <= out_stall_percent == 0 || $urandom_range(99, 0) >= out_stall_percent;
   end
 
   always @(posedge emu_clk) begin
@@ -155,12 +159,6 @@ module fcsa_emulator
       out_held = 1;
       out_held_data = out_data_seen;
     end
-
-    // Drive the next values in the middle of the input window
-    #10;
-    emu_in_valid <= in_bytes.size() > 0 && gap_left == 0;
-    emu_in_data <= in_bytes.size() > 0 ? in_bytes[0] : 8'h00;
-    emu_out_ready <= out_stall_percent == 0 || $urandom_range(99, 0) >= out_stall_percent;
   end
 
   // Scoreboard

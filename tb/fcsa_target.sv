@@ -69,6 +69,8 @@ module fcsa_target
   realtime     sync_loss_ns = 1000.0;
   int          frames_sent = 0;
   int          words_active = 0;
+  int          credit_waits = 0;
+  bit          reads_wait_full_credit = 0;
 
   // Receive side (chip to target, tx_clk)
   logic        rx_disparity = 1'b0;
@@ -179,7 +181,13 @@ module fcsa_target
   endfunction
 
   function automatic bit frame_may_start();
-    if (link_state != LINK_ACTIVE || frames_out.size() == 0 || credit == 0)
+    if (link_state != LINK_ACTIVE || frames_out.size() == 0)
+      return 0;
+    if (credit == 0) begin
+      credit_waits++;
+      return 0;
+    end
+    if (reads_wait_full_credit && frames_out[0].read_data && credit < chip_buffers)
       return 0;
     if (gap_count < gap_min + gap_extra)
       return 0;
@@ -235,8 +243,10 @@ module fcsa_target
       sending = 1;
       credit--;
       frames_sent++;
-      if (current.read_data)
+      if (current.read_data) begin
         read_frames_left--;
+        reads_wait_full_credit = 0;
+      end
       return {1'b1, current.sof};
     end
 
@@ -244,6 +254,7 @@ module fcsa_target
       gap_count++;
       if (rrdy_owed > 0 && !withhold_rrdy) begin
         rrdy_owed--;
+        outstanding--;
         return {1'b1, OS_R_RDY};
       end
       return {1'b1, OS_IDLE};
@@ -339,16 +350,19 @@ module fcsa_target
           OS_NOS: enter_state(LINK_OL1);
           default: ;
         endcase
+      // OLS in LR2 and LR3 restarts the link reset, as in FC-FS
       LINK_LR2:
         case (word)
           OS_LRR: enter_state(LINK_LR3);
           OS_NOS: enter_state(LINK_OL1);
+          OS_OLS: enter_state(LINK_LR1);
           default: ;
         endcase
       LINK_LR3:
         case (word)
           OS_LR: enter_state(LINK_LR2);
           OS_NOS: enter_state(LINK_OL1);
+          OS_OLS: enter_state(LINK_LR1);
           default: ;
         endcase
       LINK_OL1:
@@ -596,6 +610,7 @@ module fcsa_target
 
     control = frame_in[6 + 2];
     tag = {frame_in[6 + 3][15:0], frame_in[6 + 4][31:16]};
+    ox_id = frame_in[4][31:16];
     if (expected_command.exists(tag)) begin
       for (int index = 0; index < 8; index++)
         if (frame_in[6 + index] != expected_command[tag][255 - 32*index -: 32])
@@ -605,7 +620,9 @@ module fcsa_target
     ox_id = frame_in[4][31:16];
     slot = ox_id & 7;
     if (!plan_first.exists(tag)) begin
-      fail($sformatf("FCP_CMND with tag %0d that no command carried", tag));
+      fail($sformatf("FCP_CMND OX_ID 'h%04x with tag %0d that no command carried: %08x %08x %08x %08x %08x %08x %08x %08x",
+                     ox_id, tag, frame_in[6], frame_in[7], frame_in[8], frame_in[9], frame_in[10],
+                     frame_in[11], frame_in[12], frame_in[13]));
       return;
     end
     if (tag_exchange.exists(tag)) begin
@@ -711,7 +728,6 @@ module fcsa_target
   // Frames toward the chip
   task automatic queue_frame(int exchange, logic [7:0] r_ctl, int ox_id, int offset,
                              logic [31:0] payload[$], int modifiers, bit read_data);
-                               /*verilator no_inline_task*/
     frame_t frame;
     frame.count = 6 + payload.size();
     frame.sof = r_ctl == R_CTL_DATA ? OS_SOFN3 : OS_SOFI3;
@@ -738,7 +754,6 @@ module fcsa_target
   endtask
 
   task automatic send_data(int exchange, int offset, int length, int modifiers);
-    /*verilator no_inline_task*/
     logic [31:0] payload[$];
     int tag;
     int ox_id;
@@ -765,7 +780,6 @@ module fcsa_target
   endfunction
 
   task automatic send_transfer_ready(int exchange, int offset, int length, int modifiers);
-    /*verilator no_inline_task*/
     logic [31:0] payload[$];
     payload.push_back(offset);
     payload.push_back(length);
@@ -782,7 +796,6 @@ module fcsa_target
 
   task automatic send_response(int exchange, int byte_first, int length, int modifiers,
                                bit from_extra);
-                                 /*verilator no_inline_task*/
     logic [31:0] payload[$];
     for (int index = 0; index < length; index += 4) begin
       logic [31:0] word;
@@ -904,14 +917,12 @@ module fcsa_target
   end
 
   task automatic start_exchange(int exchange);
-    /*verilator no_inline_task*/
     fork
       run_exchange(exchange);
     join_none
   endtask
 
   task automatic run_exchange(int exchange);
-    /*verilator no_inline_task*/
     int tag;
     tag = ex_tag[exchange];
     for (int index = 0; index < plan_count[tag]; index++) begin

@@ -87,6 +87,7 @@ module fcsa_tb;
   int      errors = 0;
   int      next_tag = 100;
   bit      verbose = 0;
+  real     reset_offset_ns = 5.0;
 
   // Clocks. rx_clk starts at an odd phase to ref_clk and, with +ppm=N, runs N ppm faster
   // than twice the ref_clk period, so that the offset between the two is exact.
@@ -100,6 +101,7 @@ module fcsa_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_offset_ns=%f", reset_offset_ns));
     verbose = $test$plusargs("verbose");
     forever #(ref_period / 2.0) ref_clk = ~ref_clk;
   end
@@ -189,12 +191,10 @@ module fcsa_tb;
 
   // Helpers
   task automatic wait_ns(realtime delay);
-    /*verilator no_inline_task*/
     #(delay);
   endtask
 
   task automatic power_on(realtime low_ns = 200.0);
-    /*verilator no_inline_task*/
     rst_n = 1'b0;
     emulator.port_closed = 1;
     target.allow_violations = 1;
@@ -204,7 +204,6 @@ module fcsa_tb;
   endtask
 
   task automatic wait_link_active(realtime limit_ns = 40_000.0);
-    /*verilator no_inline_task*/
     realtime start;
     start = $realtime;
     while (target.link_state != LINK_ACTIVE || target.words_active < 16) begin
@@ -221,7 +220,6 @@ module fcsa_tb;
 
   task automatic expect_register(logic [6:0] address, logic [31:0] value, logic [31:0] mask,
                                  string what);
-                                   /*verilator no_inline_task*/
     logic [31:0] seen;
     spi.read(address, seen);
     if ((seen & mask) !== (value & mask))
@@ -230,16 +228,20 @@ module fcsa_tb;
   endtask
 
   task automatic check_link_status(string what);
-    /*verilator no_inline_task*/
     expect_register(REG_STATUS, 32'h0000_0008, 32'h0000_000F, what);
   endtask
 
+  // The port may open from the rising edge that samples the write's last bit
   task automatic open_port();
-    /*verilator no_inline_task*/
     realtime written;
-    spi.write(REG_CONTROL, CONTROL_EMU_RESTART);
+    fork
+      spi.write(REG_CONTROL, CONTROL_EMU_RESTART);
+      begin
+        wait_ns(3990.0);
+        emulator.port_closed = 0;
+      end
+    join
     written = $realtime;
-    emulator.port_closed = 0;
     if (!emulator.input_idle()) begin
       while (!emu_in_ready && $realtime - written < 2000.0)
         @(posedge emu_clk);
@@ -251,7 +253,6 @@ module fcsa_tb;
   endtask
 
   task automatic bring_up(int peer_credit);
-    /*verilator no_inline_task*/
     power_on();
     wait_ns(100.0);
     expect_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "first transfer after rst_n");
@@ -262,21 +263,45 @@ module fcsa_tb;
     open_port();
   endtask
 
+  // Commands from the runs are carried out by one process, so that their code stands
+  // once in the simulation model
+  string issue_names[$];
+  int    issue_tags[$];
+  int    issue_requested = 0;
+  int    issue_done = 0;
+  event  issue_event;
+
   function automatic int issue(string name);
-    int number;
     int tag;
-    number = case_index(name);
-    if (number < 0) begin
-      fail($sformatf("no case named %s", name));
-      return -1;
-    end
     tag = next_tag++;
-    target.plan_case(tag, number);
-    send(tag, number, CASE_RDDATA[number], CASE_WRDATA[number], CASE_FCP_DL[number],
-         CASE_OPCODE[number]);
-    emulator.expect_case(tag, number);
+    issue_names.push_back(name);
+    issue_tags.push_back(tag);
+    issue_requested++;
+    -> issue_event;
     return tag;
   endfunction
+
+  initial begin
+    forever begin
+      string name;
+      int tag;
+      int number;
+      while (issue_requested == issue_done)
+        @(issue_event);
+      name = issue_names.pop_front();
+      tag = issue_tags.pop_front();
+      number = case_index(name);
+      if (number < 0) begin
+        fail($sformatf("no case named %s", name));
+      end else begin
+        target.plan_case(tag, number);
+        send(tag, number, CASE_RDDATA[number], CASE_WRDATA[number], CASE_FCP_DL[number],
+             CASE_OPCODE[number]);
+        emulator.expect_case(tag, number);
+      end
+      issue_done++;
+    end
+  end
 
   function automatic void send(int tag, int number, bit rddata, bit wrdata, int fcp_dl,
                                int opcode);
@@ -309,8 +334,7 @@ module fcsa_tb;
     return tag;
   endfunction
 
-  task automatic wait_records(int count, realtime limit_ns = 1_000_000.0);
-    /*verilator no_inline_task*/
+  task automatic wait_records(int count, realtime limit_ns = 600_000.0);
     realtime start;
     start = $realtime;
     while (emulator.records_received < count) begin
@@ -324,11 +348,11 @@ module fcsa_tb;
     end
   endtask
 
-  task automatic wait_quiet(realtime limit_ns = 1_000_000.0);
-    /*verilator no_inline_task*/
+  task automatic wait_quiet(realtime limit_ns = 600_000.0);
     realtime start;
     start = $realtime;
-    while (emulator.expected.size() > 0 || !emulator.input_idle()) begin
+    while (issue_done != issue_requested || emulator.expected.size() > 0
+           || !emulator.input_idle()) begin
       @(posedge emu_clk);
       if ($realtime - start > limit_ns) begin
         fail($sformatf("%0d records still expected after %0.0f us", emulator.expected.size(),
@@ -340,19 +364,16 @@ module fcsa_tb;
   endtask
 
   task automatic wait_steps_done(int tag);
-    /*verilator no_inline_task*/
     while (!target.tag_exchange.exists(tag) || !target.ex_steps_done[target.tag_exchange[tag]]
            || target.frames_out.size() > 0 || target.sending)
       @(posedge rx_clk);
   endtask
 
   task automatic set_timeout(int units);
-    /*verilator no_inline_task*/
     spi.write(REG_TIMEOUT, units);
   endtask
 
   task automatic read_counters(output int dropped, output int crc_errors, output int cut);
-    /*verilator no_inline_task*/
     logic [31:0] value;
     spi.read(REG_FRAMES_DROPPED, value);
     dropped = value;
@@ -363,7 +384,6 @@ module fcsa_tb;
   endtask
 
   task automatic expect_counters(int dropped, int crc_errors, int cut, string what);
-    /*verilator no_inline_task*/
     int seen_dropped;
     int seen_crc;
     int seen_cut;
@@ -378,7 +398,7 @@ module fcsa_tb;
 
   `include "fcsa_tb_tests.svh"
 
-  // Run one test
+  // Each run has its own process, so that the simulation model keeps them apart
   initial begin
     #0;
     $timeformat(-9, 1, "", 1);
@@ -388,24 +408,52 @@ module fcsa_tb;
     $display("bench: test %s, ref_clk %0.3f ns, rx_clk %0.4f ns, seed %0d", test_name,
              ref_period, rx_period, seed);
     case (test_name)
-      "workload": test_workload();
-      "credit": test_credit();
-      "resets": test_resets();
-      "reset_min": test_reset_min();
-      "reset_crossing": test_reset_crossing();
-      "short_reads": test_short_reads();
-      "frame_errors": test_frame_errors();
-      "rsp_sense": test_rsp_sense();
-      "spi": test_spi();
-      "ppm_fast", "ppm_slow": test_ppm();
-      "link": test_link();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "credit", "resets", "reset_min", "reset_crossing", "short_reads",
+      "frame_errors", "rsp_sense", "spi", "ppm_fast", "ppm_slow", "link": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_test();
+      end
     endcase
-    finish_test();
   end
 
+  initial begin #1; if (test_name == "workload") begin test_workload(); finish_test(); end end
+  initial begin #1; if (test_name == "credit") begin test_credit(); finish_test(); end end
+  initial begin #1; if (test_name == "resets") begin test_resets(); finish_test(); end end
+  initial begin #1; if (test_name == "reset_min") begin test_reset_min(); finish_test(); end end
+  initial begin
+    #1;
+    if (test_name == "reset_crossing") begin
+      test_reset_crossing();
+      finish_test();
+    end
+  end
+  initial begin
+    #1;
+    if (test_name == "short_reads") begin
+      test_short_reads();
+      finish_test();
+    end
+  end
+  initial begin
+    #1;
+    if (test_name == "frame_errors") begin
+      test_frame_errors();
+      finish_test();
+    end
+  end
+  initial begin #1; if (test_name == "rsp_sense") begin test_rsp_sense(); finish_test(); end end
+  initial begin #1; if (test_name == "spi") begin test_spi(); finish_test(); end end
+  initial begin
+    #1;
+    if (test_name == "ppm_fast" || test_name == "ppm_slow") begin
+      test_ppm();
+      finish_test();
+    end
+  end
+  initial begin #1; if (test_name == "link") begin test_link(); finish_test(); end end
+
   task automatic finish_test();
-    /*verilator no_inline_task*/
     if (emulator.expected.size() > 0)
       fail($sformatf("%0d output records never came", emulator.expected.size()));
     $display("bench: %0d records checked, %0d frames received from the chip, %0d sent to it",

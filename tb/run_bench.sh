@@ -87,7 +87,9 @@ for entry in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$build/obj/fcsa_tb" $plusargs "+period_ns=$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  # Judge the last line before the simulator's own report, as sign-off does
+  verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
     result=pass
   else
