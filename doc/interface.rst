@@ -251,7 +251,8 @@ each internal reset follows rst_n directly. With scan_en = 1 the eight scan
 chains shift at up to 25 MHz. Chain i enters on emu_in_data[i] and leaves on
 emu_out_data[i]. The scan pins keep the emulator bus timing above, taken
 against ref_clk instead of emu_clk. The other pins of the emulator bus have no
-function in test mode.
+function in test mode, and writes to RX_LINK_RESET, EMU_PORT_RESET and
+CORE_RESET have no effect.
 
 
 Link layer
@@ -277,9 +278,10 @@ this document. The transmitter always puts the first character of a word in
 tx_data[9:0]. On rx_data the chip finds the word boundary itself: the comma
 may arrive at any of the 20 bit positions.
 
-The transmitter starts every ordered set at negative running disparity. The
-receiver tracks running disparity and counts a disparity error as a code
-violation.
+The transmitter starts every ordered set at negative running disparity. From
+the end of a core-datapath reset until its first ordered set it sends D21.5,
+which is balanced, so the first ordered set also starts at negative disparity.
+The receiver tracks running disparity across both lanes.
 
 Ordered sets
 ------------
@@ -345,20 +347,55 @@ the CRC word. The transmitter picks the variant that leaves the running
 disparity negative. The receiver accepts either variant whatever the running
 disparity.
 
-A primitive signal is recognized each time it arrives. A primitive sequence
-is recognized once three identical copies have arrived with nothing between
-them, and it stays recognized until another word arrives.
+The receiver decodes a word that starts with K28.5 and has no violation (see
+Receive synchronization) by its bytes 1 to 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Received as
+     - Bytes 1 to 3
+   * - SOF
+     - byte 1 D21.5, bytes 2 and 3 equal and none of D21.3 to D21.7. Any SOF other than SOFi3 and SOFn3 is taken as well, since the chip does not check the SOF.
+   * - EOFn, EOFt
+     - byte 1 D21.4 or D21.5, bytes 2 and 3 both D21.6 (EOFn) or both D21.3 (EOFt)
+   * - other EOF
+     - byte 1 D21.4 or D21.5, bytes 2 and 3 both D21.7 (EOFa) or both D21.4
+   * - IDLE, R_RDY, NOS, OLS, LR, LRR
+     - as in the table above
+   * - unknown ordered set
+     - anything else
+
+R_RDY is recognized each time it arrives. IDLE is recognized on the first
+IDLE after any other ordered set, which is all that the link states need. A
+primitive sequence is recognized on its third consecutive copy, once. Any other
+word in between, data or a violation included, starts the count again. An
+unknown ordered set is ignored outside a frame, except that the next IDLE is
+recognized again. An EOF outside a frame is ignored.
 
 Receive synchronization
 -----------------------
 
-While it is out of sync, the receiver searches the last 39 received bits for
-the comma pattern (0011111 or 1100000 in bits a to g) at all 20 positions. It
-acquires sync after three ordered sets at one alignment with no code violation
-in them or in the words between them. It loses sync when four of any 16
-consecutive words hold a code violation, and at once when rx_sigdet is low. It
-realigns only while out of sync. Nothing reaches the core while the receiver
-is out of sync, and a frame in progress when sync is lost is cut.
+While it is out of sync, the receiver looks for the comma pattern (0011111 or
+1100000 in bits a to g) at each of the 20 bit positions of the newest bus word,
+using the bits of the word before it where the pattern spans both. If two
+positions match, the earlier one in the serial stream wins. A K28.5 in the
+earlier character of a bus word always starts a new word, and a word cut short
+by it is a violation word.
+
+A violation word holds a code or disparity error, a K character other than in
+byte 0, or a K character other than K28.5 in byte 0. Inside a frame it is
+passed on as data and the frame ends with a code violation (see Frames the
+chip accepts).
+
+The receiver acquires sync after three ordered sets at the locked position.
+A violation word, or a comma at another position, starts the count again, and
+so does rx_sigdet low. In sync, it loses sync when 4 of the last 16 words were
+violation words, and at once when rx_sigdet is low. It realigns only while out
+of sync. Nothing reaches the core while the receiver is out of sync, and a
+frame in progress when sync is lost is cut. rx_sigdet is sampled with rx_data
+and has the same timing.
 
 Frames
 ------
@@ -397,9 +434,11 @@ This byte and bit ordering of the CRC word is the project's own. The testbench
 and the reference model use it, and a peer must use the same.
 
 The transmitter puts at least six primitive signals (IDLE or R_RDY) between
-an EOF and the next SOF, and exactly six between frames sent back to back. The
-receiver accepts frames separated by two or more primitive signals at full
-line rate.
+an EOF and the next SOF, and exactly six between frames sent back to back.
+Only IDLE and R_RDY words sent in ACTIVE count towards the gap, so at least
+six also precede the first frame after the link enters ACTIVE. The receiver
+accepts frames separated by two or more primitive signals at full line rate.
+
 
 Frames the chip sends
 ---------------------
@@ -424,21 +463,29 @@ Frames the chip sends
      - 0, 1, 2 within the burst
      - up to 1024 bytes (256 words) from the window
 
-Every frame the chip sends has D_ID and S_ID from their registers, CS_CTL 0,
-TYPE 0x08 and DF_CTL 0. OX_ID is the exchange's (see Exchanges). RX_ID is
+Every frame the chip sends has D_ID and S_ID from their registers, taken at
+its SOF, CS_CTL 0, TYPE 0x08 and DF_CTL 0. OX_ID is the exchange's (see
+Exchanges). RX_ID is
 0xFFFF in FCP_CMND, and in FCP_DATA the RX_ID recorded for the exchange, or
 0xFFFF if none has been recorded. The parameter word is 0 in FCP_CMND and the
 frame's byte offset in the window in FCP_DATA.
 
 FCP_CMND is a sequence of one frame. Each burst of write data, answering one
-FCP_XFER_RDY, is one sequence. SEQ_ID is 0 for the first sequence after the
-core datapath leaves reset and increases by one, modulo 256, with each
-sequence.
+FCP_XFER_RDY, is one sequence. A sequence takes its SEQ_ID when its first
+frame starts, and every frame of it carries that value. SEQ_ID is 0 for the
+first sequence after the core datapath leaves reset and increases by one,
+modulo 256, with each sequence. An FCP_CMND sent between two frames of a burst
+therefore takes the next SEQ_ID, and the burst's later frames keep theirs.
 
 A burst of BURST_LEN bytes from DATA_RO is sent as frames of 1024 bytes at
 offsets DATA_RO, DATA_RO + 1024 and so on, and a last frame with the rest.
 When BURST_LEN is not a multiple of four, the last frame is padded with zero
-fill bytes to a whole word and its F_CTL carries their count.
+fill bytes to a whole word and F_CTL bits [1:0] carry their count.
+
+FCP_CMND counts as sent, and a burst as done, once the EOF word has entered
+the transmitter's character stream, about 5 ref_clk cycles before the EOF
+reaches tx_data.
+
 
 Frames the chip accepts
 -----------------------
@@ -463,8 +510,7 @@ that exchange takes this kind of frame:
      - an open exchange whose FCP_CMND has been sent and which holds no FCP_RSP yet
 
 An exchange is open from the moment it takes its slot until it finishes (see
-Finishing an exchange). FCP_CMND counts as sent once its EOF has left the
-chip.
+Finishing an exchange).
 
 Any other frame, including one with another TYPE, an unknown R_CTL or an
 unmatched OX_ID, is dropped before any write. It marks no exchange.
@@ -494,9 +540,17 @@ like a frame with a bad CRC but marks nothing. Words it wrote stay in the
 window uncounted, and a later good copy overwrites them.
 
 A frame is cut when sync is lost inside it, when a reset of the receive path
-ends it, when the chip must drop part of it for want of space, or when an ordered set
-other than an EOF (an SOF included) arrives inside it. A cut frame is discarded and marks nothing. Its exchange
-then finishes by timeout or abort unless the target sends the data again.
+ends it, or when an ordered set other than an EOF (an SOF included) arrives
+inside it. It is also cut when the receive FIFO, full or closed by a reset,
+refuses one of its entries. The frame's data then stops at once and the
+receiver ends it as cut in the next cycle that the FIFO has room. If the
+refused entry was the EOF itself, the frame is ended by the next SOF instead.
+
+A cut frame is counted in FRAMES_CUT alone. It adds nothing to the scoreboard
+and never sets FRAME_ERROR, even if some of its words were out of range. The
+words that it wrote stay in the window uncounted, except the last word
+received before the cut, which is never written. Its exchange then finishes
+by timeout or abort unless the target sends the data again.
 
 Each frame that the core sees is counted in at most one of three registers,
 checked in this order:
@@ -512,14 +566,18 @@ checked in this order:
    * - CRC_ERRORS
      - every other frame with a bad CRC or a code violation, matched or not
    * - FRAMES_DROPPED
-     - every other frame that is not matched, that ends in an EOF other than EOFn and EOFt, or that is a failing FCP_XFER_RDY
+     - every other frame that is not matched, that ends in an EOF other than EOFn and EOFt, or that is a failing or second FCP_XFER_RDY
 
-The RX_ID of an exchange is recorded from the first matched frame whose RX_ID
-is not 0xFFFF. It is not checked afterwards.
+The RX_ID of an exchange is recorded at the good EOF of the first matched
+frame whose RX_ID is not 0xFFFF, unless that frame is a failing FCP_XFER_RDY.
+It is not checked afterwards.
 
 An FCP_RSP payload is stored up to its first 64 bytes. A longer one sets
 RSP_TRUNCATED. FCP_RESID_UNDER is bit 3 of payload byte 10, and FCP_RESID is
-payload bytes 12 to 15, big-endian.
+payload bytes 12 to 15, big-endian. Both are taken from the stored FCP_RSP
+alone, so one shorter than 16 bytes reports no underrun. The length reported in
+the status record is four times the number of payload words.
+
 
 The receive path handles frames in every link state. A peer that keeps to
 FC-FS sends none outside the active state.
@@ -543,32 +601,41 @@ recognized, and the receiver's sync reports.
    * - 0
      - ACTIVE
      - IDLE, R_RDY and frames
-     - NOS to OL1. OLS to LR1. LR to LR2. LINK_RESET request to LR1. Sync lost to LF2.
+     - NOS to OL1. OLS to LR1. LR to LR2.
    * - 1
      - LR1 (LR transmit)
      - LR
-     - LRR to LR3. LR to LR2. NOS to OL1. Sync lost to LF2.
+     - LRR to LR3. LR to LR2. NOS to OL1.
    * - 2
      - LR2 (LR receive)
      - LRR
-     - IDLE to ACTIVE. LRR to LR3. NOS to OL1. Sync lost to LF2.
+     - IDLE to ACTIVE. LRR to LR3. NOS to OL1. OLS to LR1.
    * - 3
      - LR3 (LRR receive)
      - IDLE
-     - IDLE to ACTIVE. LR to LR2. NOS to OL1. Sync lost to LF2.
+     - IDLE to ACTIVE. LR to LR2. NOS to OL1. OLS to LR1.
    * - 4
      - OL1 (offline)
      - OLS
-     - LR to LR2. OLS to LR1. Sync lost to LF2.
+     - LR to LR2. OLS to LR1.
    * - 5
      - LF2 (loss of sync)
      - NOS
      - Once sync is acquired: OLS to LR1, LR to LR2, NOS to OL1.
 
-Events not listed leave the state unchanged. The transmitter enters LR1 when
-the core datapath leaves reset (including after rst_n), when a receive-link
-reset ends, and on a LINK_RESET request. Frames go out only in ACTIVE. After
-entering ACTIVE, at least six primitive signals precede the first frame.
+Events not listed leave the state unchanged. Two causes apply in every state
+and take priority over the table, in this order:
+
+1. Sync lost takes the port to LF2.
+2. A LINK_RESET request or the end of a receive-link reset takes the port to
+   LR1, from LF2 as well.
+
+The transmitter also starts in LR1 when the core datapath leaves reset,
+including after rst_n. Frames go out only in ACTIVE.
+
+OLS in LR2 and LR3 matters when one end has been reset on its own. That end
+sits in OL1 sending OLS while the other sits in LR2 sending LRR, and without
+this transition neither would leave its state.
 
 Entering LR1 or LR2 clears the count of frames awaiting R_RDY from the peer
 and the count of R_RDYs that the chip owes, so both ends restore BB_Credit.
@@ -581,18 +648,27 @@ BB_Credit and R_RDY
 -------------------
 
 The chip advertises four receive buffers. It returns one R_RDY for every frame
-it receives: at each EOF, good or bad, and at each frame cut other than by a reset. Frames
-dropped by the checks above are also answered. A frame cut by a reset earns
-none, and neither does an EOF that arrives before the first SOF after a reset
-emptied the receive FIFO, because the link reset that follows the reset
-restores credit. The count of R_RDYs owed rises to four at most. It is kept through every link state except entering LR1 or LR2, and
-R_RDYs are sent only in ACTIVE. Each owed R_RDY replaces the next IDLE, one
-per ordered set, and never goes inside a frame.
+it receives: at each EOF, good or bad, and at each frame cut other than by a
+reset. Frames dropped by the checks above are also answered. A frame cut by a
+reset earns none, and neither does an EOF that arrives before the first SOF
+after a reset emptied the receive FIFO, because the link reset that follows
+the reset restores credit. The count of R_RDYs owed stops at four. It is kept
+through every link state except on entering LR1 or LR2, and R_RDYs are sent
+only in ACTIVE. Each owed R_RDY replaces the next IDLE, one per ordered set,
+and never goes inside a frame.
 
 The chip counts frames sent (at their SOF) less R_RDYs received, floored at
 zero. No frame starts while this count equals PEER_BB_CREDIT, so with
 PEER_BB_CREDIT = 0 no frame is sent. A new PEER_BB_CREDIT applies to the next
-frame start. An R_RDY is counted in every link state.
+frame start. An R_RDY is counted in every link state. An R_RDY that arrives
+while the receive FIFO cannot take it (full, or closed by a reset) is lost, and
+the count stays one too high until the next link reset.
+
+A primitive sequence, IDLE or sync report that the receive FIFO cannot take is
+not lost. The receiver recognizes the sequence again from its next three
+copies, and reports IDLE or the change of sync once the FIFO has room. The
+sync acquired report always reaches the core before anything received after
+it, and sync lost after the cut of the frame in progress.
 
 The scheduler sends a pending FCP_CMND before the next data frame, including
 between the frames of a burst. FCP_CMNDs go in the order their commands were
@@ -614,23 +690,42 @@ and clock trees have no delay. At the slow corner they add about 10 ns
 tx_clk_div tree and 4.3 ns of IOPadOut16mA into 10 pF on the transmit side),
 so the figure measured in RTL simulation must stay within 290 ns.
 
-Figure 1 shows the stages and their worst-case budgets, with rx_clk at its
-fastest. The time axis is cumulative from the sampling edge.
+The stages and their worst-case latencies in RTL, with rx_clk at its fastest,
+are given below, cumulative from the sampling edge. With the pads and clock
+trees at the slow corner the total is about 189 ns at the pins (estimate).
 
-::
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 17 17
 
-   t (ns)  0         75.3      103.5     122.3     159.9     197.5     216.3
-           |---------|---------|---------|---------|---------|---------|
-            receive   receive   placement word      encoder   output
-            link      FIFO                boundary  and       register
-            4 rx_clk  3 ref_clk 2 ref_clk 4 ref_clk holding   2 ref_clk
-                                                    4 ref_clk
-           ^                                                           ^
-           rx_clk edge sampling                     tx_data changes to the
-           the last EOF character                   R_RDY's K28.5 (RTL)
+   * - Stage
+     - Ends when
+     - Cycles
+     - Up to (ns)
+   * - receive link
+     - the EOF entry is written to the receive FIFO
+     - 3 rx_clk
+     - 56.5
+   * - receive FIFO
+     - the entry is valid on the ref_clk side
+     - at most 3 ref_clk
+     - 84.7
+   * - placement
+     - the R_RDY request is raised
+     - 2 ref_clk
+     - 103.5
+   * - transmitter
+     - the output register takes the R_RDY's K28.5
+     - 1 + 4 to 7 ref_clk
+     - 178.8
 
-   Figure 1. Credit return budget, about 226 ns at the pins with the pads
-   and clock trees at the slow corner (estimate).
+The transmitter takes the request at the first ref_clk edge after it is
+raised. It then needs 4 + (3 - p) cycles, where p is the position (0 to 3) of
+the character that it is encoding in the current word when it takes the
+request. The receive link and transmitter cycle counts are measured in the
+link unit bench, and the others follow from the RTL.
+
+
 
 
 Emulator interface
@@ -649,6 +744,10 @@ reset. emu_out_data has no meaning while emu_out_valid is low.
 emu_in_ready may fall at any byte, and you may raise or drop
 emu_in_valid at any edge. While the port is open each direction can move one
 byte per emu_clk cycle.
+
+The chip starts an output record only once every byte of the record before it
+has been taken at the pins, so emu_out_valid is low for a few emu_clk cycles
+between records.
 
 The port is closed (emu_in_ready and emu_out_valid low) after rst_n, during and
 after a core-datapath or emulator-port reset, until you write 1 to
@@ -704,17 +803,49 @@ only RDDATA, WRDATA and FCP_DL. The kind of command follows from them:
 Exchanges
 ---------
 
-The chip holds eight exchanges, one per slot. An accepted command takes the
-lowest-numbered free slot once the core has read its 32 command bytes. A
-rejected command takes no slot. At most eight records are outstanding, that is
-accepted or rejected but without their output record sent, and the chip stops
-taking input at the start of a record while eight are.
+The chip holds eight exchanges, one per slot. The slot is chosen when the core
+reads the first byte of a record: it is the lowest-numbered slot that is free
+at that moment. It is chosen that early because the FCP_CMND bytes are written
+to that slot's command memory words as they arrive. The core reads the first
+byte of a record only while a slot is free and fewer than eight records are
+outstanding, that is accepted or rejected but without their output record
+sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Slot state
+     - Entered when
+     - STATUS bit [16 + slot]
+   * - free
+     - rst_n, a core-datapath reset, or the slot is released (see Output stream)
+     - 0
+   * - reserved
+     - the core reads the first byte of a record
+     - 0
+   * - staging
+     - the core reads byte 32 of an accepted command. The use count advances.
+     - 1
+   * - open
+     - the record has been read whole and FCP_CMND is queued for the transmitter
+     - 1
+   * - finished
+     - the exchange finishes (see Finishing an exchange)
+     - 1
+   * - drained
+     - the last byte of its output record has been taken at the pins
+     - 1
+
+A rejected command returns its reserved slot to free at byte 32. It takes no
+slot and does not advance the use count.
 
 OX_ID is {use_count[12:0], slot[2:0]}. Each slot's use count is 0 after rst_n.
-It advances by one, modulo 8191, when the slot is taken, and the exchange uses
-the new value. The first OX_ID of slot s is therefore 8 + s, and OX_ID is never
-0xFFFF. The use counts survive a core-datapath reset. A frame late by 8191 uses
-of its slot would match again.
+It advances by one, modulo 8191, when the slot enters staging, and the
+exchange uses the new value. The first OX_ID of slot s is therefore 8 + s, and
+OX_ID is never 0xFFFF. The use counts survive a core-datapath reset. A frame
+late by 8191 uses of its slot would match again.
+
 
 For an accepted command the chip writes FCP_CMND to its command memory, stages
 any write data in the exchange's window, and only then queues FCP_CMND for the
@@ -729,12 +860,14 @@ A read's expected length starts at FCP_DL. When its FCP_RSP is stored with
 FCP_RESID_UNDER set, the expected length becomes FCP_DL less FCP_RESID, and
 0 if FCP_RESID is larger. FCP_RESID_OVER leaves it at FCP_DL.
 
-The window is divided into granules of 256 bytes (GRANULE_BYTES as built).
-Each granule has a count of landed words, to which a frame adds its words only
-at its EOFn or EOFt, with a good CRC and no other failure, after all its
-writes are in the window. A granule is complete once its count is at least the
-number of words that the expected length puts in it, counting a partial last
-word as a word. A granule wholly beyond the expected length needs none.
+The window is divided into granules of 128 bytes (GRANULE_BYTES as built).
+Each granule has a count of landed words, to which a frame adds its in-range
+words at its EOFn or EOFt with a good CRC, after all its writes are in the
+window. A granule that the frame would raise above 32 words keeps its count
+instead. Counts for an exchange that is no longer open are ignored. A granule
+is complete once its count is at least the number of words that the expected
+length puts in it, counting a partial last word as a word. A granule wholly
+beyond the expected length needs none.
 
 An exchange finishes at the first of these:
 
@@ -749,17 +882,22 @@ An exchange finishes at the first of these:
    * - normal, other
      - FCP_RSP is stored
    * - timeout
-     - TIMEOUT is not 0 and TIMEOUT units of 1024 ref_clk cycles (9.64 us) have passed since its FCP_CMND was sent. The units come from a free-running counter, so the timeout falls between TIMEOUT and TIMEOUT + 1 units. A new TIMEOUT value applies at once to every open exchange, on its age so far. An exchange whose FCP_CMND has not been sent does not time out.
+     - TIMEOUT is not 0 and the exchange's age is above TIMEOUT. The age counts units of 1024 ref_clk cycles (9.64 us) on a free-running counter from the unit in which FCP_CMND was sent, so the exchange finishes more than TIMEOUT and less than TIMEOUT + 1 units after FCP_CMND was sent. The current TIMEOUT value is used at every check, so a new value applies at once to every open exchange on its age so far. An exchange whose FCP_CMND has not been sent does not time out.
    * - abort
      - a 1 is written to its bit in ABORT
 
 Once an exchange has finished, its status flags are fixed, it matches no frame,
-and TIMEOUT and ABORT have no effect on it. An abort of an exchange whose
-FCP_CMND the transmitter has not yet taken means that FCP_CMND is never sent,
-and one that the transmitter has taken is sent whole. Near the moment the
-transmitter takes it, either outcome is allowed (order free).
-An abort never changes the input stream: the chip still takes and discards the
-rest of the record's write data.
+and TIMEOUT and ABORT have no effect on it.
+
+An abort that takes effect while the slot is in staging finishes the exchange
+there. The chip still takes and discards the rest of the record, and FCP_CMND
+is never sent. Once the record has been read whole, FCP_CMNDs are offered to
+the transmitter in acceptance order. An FCP_CMND whose exchange has finished
+before its offer is never sent, and one that has been offered is sent whole
+even if the abort comes before the transmitter takes it. The offer cannot be
+seen at the pins, so for an abort between the record's last byte and the
+FCP_CMND's SOF either outcome is allowed (order free). An abort never changes
+the input stream.
 
 Output stream
 -------------
@@ -770,13 +908,18 @@ record is exactly FCP_DL data bytes and then the status record. Every other
 output record is the status record alone.
 
 Once a read is at the head of the output order, its data bytes leave as their
-granules complete, before the exchange finishes. Byte i is window data when i is below the valid length and
-0x00 otherwise. The valid length is the expected length on a normal finish.
-After a timeout or an abort it is the smaller of the expected length and 256
-bytes (GRANULE_BYTES as built) times the number of consecutive complete
-granules from granule 0, as they stood when the exchange finished. The one exception is a target that sends more data than its
-FCP_RSP reports: bytes that the drain sent before FCP_RSP shortened the
-expected length are window data, and LENGTH_MISMATCH is set.
+granules complete, before the exchange finishes. Byte i is window data when i
+is below the valid length and 0x00 otherwise. The valid length is the smaller
+of the expected length and the point where the drain stops. On a normal finish
+the drain stops at 4096, so the valid length is the expected length. After a
+timeout or an abort it stops at the first granule that was incomplete when the
+exchange finished, that is at 128 bytes (GRANULE_BYTES as built) times the
+number of consecutive complete granules from granule 0.
+
+The one exception is a target that sends more data than its FCP_RSP reports.
+Bytes that the drain sent before FCP_RSP shortened the expected length are
+window data, the status record reports the shortened length, and
+LENGTH_MISMATCH is set.
 
 The status record is 72 bytes, multi-byte fields big-endian:
 
@@ -814,7 +957,7 @@ The status record is 72 bytes, multi-byte fields big-endian:
      - that FCP_RSP was longer than 64 bytes
    * - 2
      - LENGTH_MISMATCH
-     - a read finished with its landed words, summed over the granules, different from the words of its expected length
+     - a read finished with its landed words, summed over the granules, different from its expected length divided by four and rounded up
    * - 3
      - FRAME_ERROR
      - a matched frame failed a check (see Frames the chip accepts)
@@ -829,12 +972,15 @@ The status record is 72 bytes, multi-byte fields big-endian:
      - the link entered LR1 or LR2 while the exchange was open
    * - 7
      - REJECTED
-     - the command was rejected. Every other byte of its status record is 0.
+     - the command was rejected. The status record is 0x80 followed by 71 zero bytes (slot 0, OX_ID 0).
 
-A slot is freed when the last byte of its status record has entered the
-emulator port's output FIFO, no frame of it is being received, and the
-transmitter holds no FCP_CMND or burst of it, taken or in progress. A burst that the transmitter has taken is sent
-whole, even if its exchange finishes meanwhile.
+An output record counts as delivered once its last byte has been taken at the
+pins and the emulator port's output is empty. The slot then becomes drained,
+and it is released to free once no frame of it is being received and the
+transmitter holds no FCP_CMND or burst of it, taken or in progress. A burst
+that the transmitter has taken is sent whole, even if its exchange finishes
+meanwhile.
+
 
 
 SPI port
@@ -865,6 +1011,8 @@ The dummy bits give the chip time to fetch the register from the core clock
 domain and bring it back through the synchronizers, which takes about 50 ns
 plus three spi_clk cycles, against eight. A read returns the register as it
 was in one ref_clk cycle, within 8 ref_clk cycles of the eighth rising edge.
+A read whose value has not come back by the end of the dummy bits returns 0,
+which can happen only with spi_clk well above 10 MHz.
 spi_mosi is ignored after the command bits of a read, and spi_miso is 0
 outside a read's data phase. Bit 31 of the read data is on spi_miso from the falling edge after
 the sixteenth rising edge.
@@ -1005,7 +1153,7 @@ transfer while the logic behind it is in reset.
      - rx_data ignored. The transmitter keeps its state and the frames it has begun.
      - The receiver starts out of sync and takes its first frame after acquiring sync. The transmitter enters LR1.
    * - CONTROL.EMU_PORT_RESET = 1
-     - the emulator port and both sides of both emulator FIFOs. The record being read in is discarded. The output record being sent is sent again whole after the port reopens. Exchanges go on.
+     - the emulator port and both sides of both emulator FIFOs. The record being read in is discarded. Every output record not yet taken whole at the pins is sent again from its first byte after the port reopens. Exchanges go on.
      - none of its own. A write pair makes it at least 4.1 us.
      - emu_in_ready and emu_out_valid 0
      - The port stays closed until EMU_RESTART.
@@ -1021,11 +1169,17 @@ transfer while the logic behind it is in reset.
      - The first rising edge of spi_clk samples command bit 7.
 
 A register-bit reset needs no minimum length because its handshake completes
-in every domain however briefly the bit is set. The shortest a host can make
-it is two consecutive writes, 4.1 us at 10 MHz, and the testbench tests it at
+in every domain however briefly the bit is set. The one exception is a FIFO
+side that is reset again before the handshake of its previous reset has
+finished. It must then stay in reset for at least three cycles of the other
+side's clock, or it can take the old acknowledge for a new one. The shortest
+register-bit pulse that a host can make is two consecutive writes, 4.1 us at
+10 MHz, which meets this in every domain, and the testbench tests the bits at
 that length. A domain whose clock is stopped stays in reset until its clock
 runs. For rst_n, 100 ns covers the pad, the reset tree and the Liberty pulse
-width of every flip-flop with a wide margin.
+width of every flip-flop with a wide margin. It resets both sides of every
+FIFO and their synchronizers at once, so the three-cycle rule does not apply
+to it.
 
 
 Where requests meet
@@ -1110,7 +1264,7 @@ SPI against the core on a register
      - all 32 bits come from one ref_clk cycle
    * - ABORT and the exchange finishing in the same cycle
      - the finish wins and ABORTED is not set. Near that cycle the order is free.
-   * - ABORT of a slot that is free or finished
+   * - ABORT of a slot that is free, reserved or finished
      - no effect
    * - TIMEOUT written while exchanges are open
      - applies at once to each open exchange on its age so far
@@ -1139,7 +1293,8 @@ A reset against a transfer in flight
      - CORE_RESET: bytes and the record being read in are lost, with every exchange.
    * - emulator output FIFO, ref_clk to emu_clk
      - CORE_RESET: bytes are lost and no record of an old exchange follows. The output stream restarts at a record boundary.
-     - EMU_PORT_RESET: bytes are lost. The record that was being sent is sent again from its first byte after the port reopens. A record whose last byte was taken within one emu_clk cycle before the port closed may also be sent again whole (order free). No record is lost or cut.
+     - EMU_PORT_RESET: bytes are lost. The record that was being sent is sent again from its first byte after the port reopens. A record whose last byte was taken within 4 emu_clk cycles before the port closed may also be sent again whole (order free). No record is lost or cut.
+
    * - SPI request and acknowledge, spi_clk and ref_clk
      - spi_cs_n rising: a write whose last bit was sampled is still performed. A shorter transfer has no effect.
      - rst_n: an access in flight is lost.
