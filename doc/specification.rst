@@ -11,7 +11,8 @@ emulator's pace. Write data is staged in the window first and sent when the
 target's FCP_XFER_RDY asks for it.
 
 The top level is ``fcsa_chip``: the pad ring, one instance of ``fcsa_core``
-(``u_core``) and nine SRAMs inside it, about 29,000 standard cells (estimate)
+(``u_core``) and nine SRAMs inside it, about 29,000 standard cells (estimate,
+22,095 at the first synthesis)
 running at 106.25 MHz. What you see at the pins and registers is specified in
 *fcsa_chip at its pins*, which you verify against.
 
@@ -84,8 +85,9 @@ in from the north through the middle channel of the bank row.
 An exchange runs through these steps:
 
 1. The emulator sends a record: 32 bytes of FCP_CMND and, for a write, its
-   data. Intake takes the lowest free slot, writes FCP_CMND to the command
-   memory and stages write data into the window.
+   data. Intake reserves the lowest free slot at the record's first byte,
+   writes FCP_CMND to the command memory as it arrives and stages write data
+   into the window.
 2. The exchange table queues FCP_CMND, and the transmitter sends it from the
    command memory.
 3. For a read, FCP_DATA frames land in the window. Placement holds each
@@ -202,10 +204,28 @@ is sized from it.
 
 Width. The south row carries 44 signal pads and 12 supply pads, 56 pads of
 80 um between two 180 um corners: 2 x 180 + 56 x 80 = 4840 um from corner to
-corner. The floorplan script adds 1 um between pads and places bond pads and
-the seal ring outside the ring, and its log gives the resulting die. The core
-spans the south row less the 180 um pad depth and a 60 um band for the core
-ring on each side: 4840 - 2 x (180 + 60) = 4360 um.
+corner. A 1 um I/O filler goes between every two pads and at each end of the
+row, 57 in all, and each side of the die keeps 70 um for the bond pads and
+70 um for the seal ring outside the pad ring:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - um
+   * - pads and corners of the south row
+     - 4840.00
+   * - 57 fillers of 1 um
+     - 57.00
+   * - bond pads and seal ring, 2 x (70 + 70)
+     - 280.00
+   * - die width
+     - 5177.00
+
+The core starts 70 + 70 + 180 (pad depth) + 60 (core ring band) = 380 um in
+from each edge of the die, rounded up to the site grid. That leaves 9201
+sites of 0.48 um, a core width of 4416.48 um from x = 380.16 um.
 
 Height (provisional until RTL freeze, estimate). The core height is set at RTL
 freeze so that cells and macros fill 52% of the core. From the estimate:
@@ -224,8 +244,15 @@ freeze so that cells and macros fill 52% of the core. From the estimate:
      - 0.050 mm2
    * - total over 0.52
      - 3.37 mm2
-   * - height at 4360 um width
-     - 773 um, rounded to about 780 um (206 rows of 3.78 um make 778.7 um)
+   * - height at 4416.48 um width
+     - 763 um, held at 206 rows of 3.78 um (778.68 um) until RTL freeze
+
+The core therefore spans 4416.48 x 778.68 um (3.439 mm2), 101 rows (381.78 um)
+above the south edge of the die, and the die is
+2 x 381.78 + 778.68 = 1542.24 um high. The die is 5177.00 x 1542.24 um. At the
+first placement (see Placed timing) the cells and macros cover 1.760 mm2, a
+utilization of 51.2%, close enough to 52% that the height stays until the RTL
+is frozen.
 
 Bands, south to north:
 
@@ -241,7 +268,8 @@ Bands, south to north:
    between neighbours. Each is placed R0, which puts its pins on the south
    edge, and its register stage lies along that edge. The row is
    8 x 416.64 + 6 x 40 + 80 = 3653 um long and 336.5 um deep, which leaves
-   about 353 um at each end and about 440 um of core below it.
+   about 382 um at each end and about 442 um of core below it.
+
 5. emu_port lies at the south end of the middle channel, which carries the
    emulator bus from the north pads. spi_port lies at the west end and the
    test logic at the east end.
@@ -286,11 +314,34 @@ requester one fixed slot of the four: slot 0 placement write, slot 1 transmit
 read, slot 2 drain read, slot 3 staging write. A request is registered at the
 arbiter, registered again beside its bank, and read data is captured in a
 register beside the bank and registered once more on its way back. Nothing
-sits between A_DOUT and its capture register. Read data returns
-BANK_READ_LATENCY = 4 cycles after the acknowledge, and a write reaches the
-SRAM within BANK_WRITE_LATENCY = 3 cycles. The command memory uses the same
+sits between A_DOUT and its capture register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Latency, ref_clk cycles after the acknowledge
+     - Cycles
+     - Stages
+   * - bank read (BANK_READ_LATENCY)
+     - 5
+     - request register, register beside the bank, SRAM access, capture register on A_DOUT, return register
+   * - bank write (BANK_WRITE_LATENCY)
+     - 3
+     - the write reaches the array at the third rising edge after the acknowledge
+   * - command memory read (CMDMEM_READ_LATENCY)
+     - 3
+     -
+   * - command memory write
+     - 2
+     -
+
+Placement adds a frame's counts to the scoreboard only after the write
+latency has passed for its last word, so that a drain read never overtakes a
+write. The command memory uses the same
 schedule for placement (FCP_RSP halves), transmit (FCP_CMND), drain (FCP_RSP)
-and staging (FCP_CMND), with a read latency of 3 cycles. Its address is
+and staging (FCP_CMND). Its address is
+
 {slot, word}, its words are 64 bits with byte 0 at [63:56], and placement
 writes 32-bit halves through the write mask.
 
@@ -306,7 +357,7 @@ tied to 1. The wrappers (sram_1024x32, sram_64x64) hold the macros as
 Scoreboard
 ----------
 
-GRANULE_BYTES is the sizing parameter of the core: 256 as built, and 128 or
+GRANULE_BYTES is the sizing parameter of the core: 128 as built, and 256 or
 512 accepted. Each exchange has 4096 / GRANULE_BYTES granules, each with a
 count of COUNT_BITS = log2(GRANULE_BYTES / 4) + 1 bits. The parameter changes
 the register count and never the throughput, because counts are added once per
@@ -314,26 +365,40 @@ frame and the drain reads a granule in one pass whatever its size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 15 20 25
 
    * - GRANULE_BYTES
      - granules per window
      - count bits
      - scoreboard bits (8 windows)
+     - synthesized cells, whole chip (run 001)
    * - 128
      - 32
      - 6
      - 1536
+     - 22,095
    * - 256
      - 16
      - 7
      - 896
+     - 19,940
    * - 512
      - 8
      - 8
      - 512
+     - 18,694
 
 Placement keeps one more set of counts for the frame in progress.
+
+The chip was first sized at about 29,000 cells with 256-byte granules, and
+the setting was fixed by the first synthesis (run 001, first synthesis and the
+granule size). All three settings came in below the estimate, so 128 bytes
+was chosen as the one nearest it. Only the exchange table moves, by about
+1,770 cells per halving. The estimate also counts about 1,000 hold cells at
+the SRAM inputs and the clock tree, which only the layout adds. The finer
+granule lets a read drain sooner after its first data lands and stops a read
+that times out closer to its last landed word.
+
 
 Note that the granule size is visible in one place: after a timeout or an
 abort, a read's valid length stops at a granule boundary.
@@ -342,8 +407,53 @@ abort, a read's valid length stops at a granule boundary.
 Main sizes and margins
 ======================
 
+Cell count
+----------
+
+At GRANULE_BYTES = 128 the first synthesis gives 22,095 cells (run 001, slow
+corner, functional constraints). Pads and SRAM macros count as one cell each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - pads
+     - 96
+   * - u_core glue
+     - 383
+   * - u_bank_arbiter
+     - 1,251
+   * - u_clock_reset
+     - 14
+   * - u_command_memory
+     - 279
+   * - u_emu_port
+     - 843
+   * - u_exchange_table
+     - 9,462
+   * - u_placement
+     - 2,118
+   * - u_register_file
+     - 760
+   * - u_rx_fifo
+     - 1,038
+   * - u_rx_link
+     - 2,136
+   * - u_spi_port
+     - 407
+   * - u_tx_link
+     - 3,308
+   * - total
+     - 22,095
+
+The exchange table holds the scoreboard and the eight slots, and is the only
+unit that moves with the granule size.
+
 SRAM read
 ---------
+
 
 A 1024-word read fills most of the ref_clk cycle, which is why A_DOUT goes
 straight into a register beside the bank. From the kit's slow Liberty
@@ -424,26 +534,27 @@ Credit return
 -------------
 
 The first R_RDY character must leave within 300 ns of the last EOF character
-arriving, with the transmitter idle. The stages and their worst-case budgets
-are shown in *fcsa_chip at its pins*, Figure 1. Each stage has a fixed
-budget that the RTL keeps:
+arriving, with the transmitter idle. The stages and their cycle counts are
+given in *fcsa_chip at its pins*, section Credit return. The receive link
+decodes and assembles a word in the same rx_clk cycle, so it writes the EOF
+entry 3 rx_clk cycles after the capture register takes the last character.
+The Gray pointer needs up to one ref_clk cycle of phase and two synchronizer
+stages to cross. Placement raises the request 2 cycles after the entry is
+valid at the FIFO output. The transmitter takes the request on the next edge
+and lets the word it is encoding finish, since the R_RDY replaces the next
+IDLE. It then needs 4 cycles to encode the K28.5 and load it through the
+holding register into the output register, 4 to 7 cycles in all, as the link
+unit bench measures at every request phase.
 
-* the receive link writes the EOF entry at most 4 rx_clk cycles after the
-  capture register takes the last character (75.3 ns),
-* the Gray pointer crosses to ref_clk in at most 3 cycles (28.2 ns),
-* placement turns the EOF entry into an R_RDY request in 2 cycles (18.8 ns),
-* the transmitter waits at most one ordered set for a word boundary
-  (37.6 ns),
-* the encoder and the holding register take at most 4 cycles (37.6 ns),
-* the output register waits at most one tx_clk_div period (18.8 ns).
+With rx_clk at its fastest these add to 178.8 ns in RTL simulation. The pads
+and clock trees add about 10 ns at the slow corner (estimate): the rx_clk tree
+delays the capture by about 2.0 ns, and on the transmit side the tx_clk_div
+tree (up to 3.5 ns) and the IOPadOut16mA pad into 10 pF (4.3 ns rising,
+4.1 ns falling, slow Liberty) delay the character at the pins. The total of
+about 189 ns leaves about 111 ns of the 300 ns. The testbench measures the
+figure in RTL simulation against 290 ns (run credit, figure
+bench_credit_return_ns).
 
-These add to 216.3 ns in RTL simulation. The pads and clock trees add about
-10 ns at the slow corner (estimate): the rx_clk tree delays the capture by
-about 2.0 ns, and on the transmit side the tx_clk_div tree (up to 3.5 ns) and
-the IOPadOut16mA pad into 10 pF (4.3 ns rising, 4.1 ns falling, slow Liberty)
-delay the character at the pins. The total of about 226 ns leaves about 74 ns
-of the 300 ns. The testbench measures the figure in RTL simulation against
-290 ns (run credit, figure bench_credit_return_ns).
 
 Receive window
 --------------
@@ -476,6 +587,13 @@ edge of tx_clk. Data and clock leave through the same pad type and a matched
 path, so at the pins the data is valid for about 9.4 ns on each side of the
 tx_clk edge, less their skew, against the 5.0 ns that the SerDes needs. No
 timing exception is needed.
+
+Inside the chip, the 20-bit holding register in ref_clk changes only on the
+ref_clk edges at which tx_clk_div falls, and the output registers sample it
+half a divided period later. The setup check from the holding register to the
+output registers therefore has a full ref_clk period. The hold check on the
+same edge is met with delay cells rather than with a timing exception.
+
 
 Emulator and SPI pins
 ---------------------
@@ -514,10 +632,17 @@ must configure the peer for the chip's four credits. The states, ordered sets,
 frame formats and credit rules are given in *fcsa_chip at its pins*, section
 Link layer.
 
-Two transitions in the state table exist so that two ports doing the same
-thing at the same time cannot wait on each other for ever: LR2 goes to LR3 on
-LRR (both ports sent LR at once), and LF2 goes to OL1 on NOS once sync is back
-(both ports lost sync at once).
+Three transitions in the state table exist so that two ports cannot wait on
+each other for ever. LR2 goes to LR3 on LRR (both ports sent LR at once), LF2
+goes to OL1 on NOS once sync is back (both ports lost sync at once), and LR2
+and LR3 go to LR1 on OLS. The last was found in the link unit bench: after a
+core reset at one end, that end sat in OL1 sending OLS while the other sat in
+LR2 sending LRR, and neither state left on what the other sent.
+
+Sync lost overrides every other cause, because the received events are no
+longer trustworthy. A LINK_RESET request and the end of a receive-link reset
+come next and force LR1 from any state, so that the host can always restart
+the link.
 
 
 Resets
@@ -549,7 +674,8 @@ the others.
      - rx_link (rx_rst_n) and both sides of the receive FIFO
      - the core, the transmitter's state, the emulator port, every exchange
    * - EMU_PORT_RESET
-     - emu_port (emu_rst_n) and both sides of both emulator FIFOs. The exchange table parks its intake and drain while the port is closed.
+     - emu_port (emu_rst_n) and both sides of both emulator FIFOs. The exchange table parks its intake and drain while the port is closed. The drain counts a record as delivered only once the port's output is empty, so it still holds every record that the reset lost and sends it again.
+
      - the core and every exchange, the link
    * - CORE_RESET
      - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs
@@ -572,7 +698,9 @@ Minimum lengths:
   flip-flop they reach is reset asynchronously and the FIFO handshakes hold
   themselves until both sides have seen the reset. The shortest pulse a host
   can make is two SPI writes, 4.1 us at 10 MHz, and the testbench tests them
-  at that length.
+  at that length. The one case with a minimum, a FIFO side reset again before
+  its previous handshake has finished, is given in *fcsa_chip at its pins*,
+  section Resets, and the register bits always meet it.
 
 After a receive-link or core reset the transmitter enters LR1, so that both
 ends restore BB_Credit. The outcome of each reset at the pins, and against
@@ -585,8 +713,12 @@ Design for test
 
 Every register is a scan flip-flop (sg13g2_sdfrbp and its variants). The
 eight chains enter on emu_in_data[7:0] and leave on emu_out_data[7:0] through
-a scan_out_mux per bit. They are balanced, and stitched by location after the
-first global placement. No chain ends on a synchronizer's first stage
+a scan_out_mux per bit. They are balanced to about 790 registers each, within
+one register of each other, and stitched by location after the first global
+placement. scan_en reaches its sinks through a buffer tree built by location
+and balanced in depth (four levels at the first placement). No chain ends on
+a synchronizer's first stage
+
 (``stage1_q`` in sync_2ff), because the scan-out mux and the wire to the pad
 would load a node that must resolve metastability quickly. The stitching
 script keeps these stages away from the chain ends.
@@ -670,6 +802,46 @@ run.
      - not yet run
 
 
+Placed timing
+=============
+
+The first placement of the whole chip (make place, after commit 5fee406) was
+timed at the slow corner in func mode with ideal clocks and wires estimated
+from the placement. These are placement-stage figures. They change once the
+clock trees are built and the wires are routed and extracted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Clock
+     - Period (ns)
+     - Worst setup slack, functional endpoints (ns)
+   * - ref_clk
+     - 9.412
+     - +0.75
+   * - tx_clk_div
+     - 18.824
+     - +8.61
+   * - tx_clk
+     - 18.824
+     - +1.81
+   * - rx_clk
+     - 18.821
+     - +1.02
+   * - emu_clk
+     - 40
+     - +11.98
+   * - spi_clk
+     - 100
+     - +0.65
+
+No functional endpoint fails. The scan data inputs at four hops where a chain
+passes from one clock domain to another do fail in this run, by 0.70 ns
+(tx_clk_div), 1.20 ns (rx_clk), 1.83 ns (emu_clk) and 3.60 ns (spi_clk), one
+endpoint each. They carry no functional data but are timed in func mode, and
+they are not yet fixed. Hold was not checked at this stage.
+
 Measured figures
 ================
 
@@ -684,16 +856,17 @@ These are filled from runs as they are made. Each figure names its run.
      - Measured
    * - cells, whole chip
      - about 29,000 (estimate)
-     - not yet measured
+     - 22,095 after synthesis (run 001)
    * - cells by unit
      - 
-     - not yet measured
+     - see Cell count (run 001)
    * - core height at RTL freeze
      - 52% utilization
-     - not yet measured
+     - not yet frozen. 778.68 um gives 51.2% at the first placement (after commit 5fee406).
    * - placed setup slack, func, slow
      - 0 ns or more
-     - not yet measured
+     - +0.65 ns on functional endpoints, placement stage with ideal clocks (see Placed timing). Scan data hops between domains fail by up to 3.60 ns.
+
    * - placed hold slack, func and shift, slow and fast
      - 0 ns or more
      - not yet measured
