@@ -33,8 +33,8 @@ First review
    * - R3
      - An emulator-port reset with the FIFO empty at pointer 5 leaves the core reading 11 stale entries as a command. A receive-link reset loses the R_RDY of the frame it cuts, so four resets use up all credit.
      - high
-     - Each crossing FIFO is reset on both sides through a four-phase handshake, cut frames are dropped and counted, and a link reset follows every receive-link or core reset.
-     - resets, reset_min, reset_crossing, link
+     - Each crossing FIFO is reset on both sides through a four-phase handshake, cut frames are dropped and counted, and a link reset follows every receive-link or core reset. The write pointer is not reset with its side but cleared only once the other side has stopped sampling it, and a side reset again before its handshake has finished stays in reset for three cycles of the other clock.
+     - resets, reset_min, reset_crossing, link, async FIFO unit bench with its pointer-reset bad case
    * - R4
      - spi_clk idles low, so an SPI reset released in spi_clk ends only two edges into the first transfer and eats its first bits. A read needs about 200 ns for the handshake and had 50 ns.
      - medium
@@ -49,7 +49,8 @@ First review
      - With 2 KB outbound frames R_RDY leaves only every 19.8 us, and a target sending 256-byte frames waits for credit, reaching 51.7 of 86.1 MB/s.
      - medium
      - Outbound data frames carry at most 1 KB, and the specification states that inbound frames of 512 bytes and more run at full line rate.
-     - workload, ppm_fast, ppm_slow
+     - workload (three 4 KB reads arriving in frames of 512, 1024 and 2048 bytes while three 4 KB writes leave in 1 KB frames), ppm_fast, ppm_slow
+
    * - R7
      - In shift mode the domain muxes at the other clocks' pads see ref_clk at about 1.5 ns against 2.8 ns at the core's leaves, and a leaf divider puts tx_clk_div sinks near 4.2 ns.
      - medium
@@ -109,3 +110,43 @@ Second review
      - high
      - The emulator port stays closed after any reset that reaches it until the host writes EMU_RESTART, and a partial input record is discarded.
      - resets, reset_crossing
+
+Faults found while building
+===========================
+
+These faults were found while the RTL was built, most of them by its unit
+testbenches. Each changed the specification or the interface description, so each
+gets the same treatment as a review finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A core reset at one end leaves that end in OL1 sending OLS while the other end sits in LR2 sending LRR. Neither state leaves on what the other sends, so the link never comes back and no frame moves either way.
+     - high
+     - LR2 and LR3 go to LR1 on OLS, as ACTIVE does.
+     - link state unit bench (every state against every event), link loopback bench with a core reset in mid-frame
+   * - B2
+     - The bank arbiter has five stages from acknowledge to read data, but its users were built for four. Every word that the transmitter and the drain read from a bank is taken one cycle early, so write data and drained read data are wrong.
+     - high
+     - BANK_READ_LATENCY is 5 and is passed from one package to the arbiter and the exchange table, with the other memory latencies.
+     - bank arbiter unit bench with its early return-select bad case, workload
+   * - B3
+     - An LR arrives while the receive FIFO is closed by a reset handshake. A primitive sequence is reported only once, so the refused event is lost and the port waits in its state for an LR that has already come.
+     - high
+     - A refused sequence event is recognized again from the next three copies, a refused IDLE event re-arms the IDLE report, and a refused sync report is sent again. A refused R_RDY stays lost until the next link reset, which restores credit.
+     - receive link unit bench
+   * - B4
+     - EMU_PORT_RESET is written while the last 8 bytes of a status record wait in the emulator output FIFO. The slot was freed when those bytes entered the FIFO, so the record cannot be sent again, and the emulator receives a cut record and misreads every record after it.
+     - high
+     - The drain counts a record as delivered only once the port's output is empty, starts the next record only then, and sends every record not yet taken whole at the pins again after the port reopens.
+     - reset_crossing (output crossing sweep)
+
+The fix of B4 is specified in *fcsa_chip at its pins* and is not yet in the
+RTL, so reset_crossing is expected to fail on it until it is.
