@@ -140,12 +140,30 @@ foreach net [clock_network_nets $start_nets] {
         lappend tree_nets [$net getName]
     }
 }
-puts "clock trees: [llength $tree_nets] nets given to the tree builder"
+set gated_nets {}
+foreach net $tree_nets {
+    set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+    if {$driver ne "NULL" && [string match *gcp* [[[$driver getInst] getMaster] getName]]} {
+        lappend gated_nets $net
+    }
+}
+set upper_nets [lmap net $tree_nets {expr {$net in $gated_nets ? [continue] : $net}}]
+puts "clock trees: [llength $gated_nets] gated nets, then [llength $upper_nets] nets above them"
 set_cts_config -sink_clustering_size $clock_fanout -apply_ndr none -buf_list $clock_cells
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_fanout \
+
+# Build behind the clock gates first
+# The tree builder balances a net's loads by the delay already standing behind
+# them, so the trees below the gates are built first and the nets above them
+# second, which clocks each gate early by its own tree.
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout \
+    -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
+clock_tree_synthesis -clk_nets $upper_nets -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $stage_dir/clock_trees_built.rpt $clock_report_groups [list $divider_flop]
+run_hook clock_tree
 estimate_parasitics -placement
 
 # Choose the early taps
@@ -168,8 +186,19 @@ proc nearest_trunk {aim} {
 set taps [open $stage_dir/clock_taps.rpt w]
 set core_mean [mean_arrival [all_registers -clock ref_clk -clock_pins]]
 puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
+# Give each early tap a buffer beside the trunk, so the long wire to the
+# divider or mux does not slow the trunk's own branches.
+proc tap_trunk {net inst_name pin name} {
+    global tap_cell
+    move_pin $inst_name $pin $net
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    set iterm [[sta::sta_to_db_inst [get_cells $inst_name]] findITerm $pin]
+    drive_pins [list $iterm] $tap_cell $name $location
+}
 set divider_net [nearest_trunk $divider_tap_ns]
-move_pin $divider_flop CLK $divider_net
+tap_trunk $divider_net $divider_flop CLK clock_tap_divider
 puts $taps "divider [plain_name $divider_flop] on [$divider_net getName] (aim $divider_tap_ns ns)"
 foreach {clock mux} $test_muxes {
     set domain [expr {$clock eq "tx_clk" ? "tx_clk_div" : $clock}]
@@ -177,7 +206,7 @@ foreach {clock mux} $test_muxes {
     set tree_delay [expr {[mean_arrival [all_registers -clock $domain -clock_pins]] - [pin_arrival $mux/X]}]
     set aim [expr {$core_mean - $tree_delay - $mux_delay}]
     set tap_net [nearest_trunk $aim]
-    move_pin $mux A1 $tap_net
+    tap_trunk $tap_net $mux A1 clock_tap_$clock
     puts $taps [format "%-8s mux %s on %s: tree %.3f ns, mux %.3f ns, aim %.3f ns" \
         $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim]
 }
@@ -193,6 +222,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop]
 report_clock_slack $stage_dir/cts_slack.rpt
+
+# Hold the clock trees as built
+# Timing repair would otherwise resize and move tree cells to borrow skew,
+# which undoes the balance between the trunk's branches.
+set clock_nets [clock_network_nets [lmap port {ref_clk rx_clk emu_clk spi_clk} {pad_core_net $port}]]
+set_dont_touch [lmap net $clock_nets {sta::db_net_to_sta $net}]
+puts "clock trees: [llength $clock_nets] clock nets held"
 
 # Repair timing
 run_hook repair

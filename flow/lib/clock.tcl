@@ -143,6 +143,10 @@ proc move_pin {inst_name pin net} {
     $iterm connect $net
 }
 
+proc compare_clock_size {first second} {
+    return [expr {[llength [all_registers -clock $first]] - [llength [all_registers -clock $second]]}]
+}
+
 # Report insertion and spread of each clock at its leaves
 # A leaf's latency is its rising arrival less any half periods, so a register
 # behind an inverter counts with its own edge. Groups name a clock and a
@@ -151,9 +155,25 @@ proc move_pin {inst_name pin net} {
 proc report_clock_trees {report_file {groups {}} {excluded {}}} {
     set lines [list [format "%-34s %6s %9s %9s %9s" clock pins min_ns max_ns spread_ns]]
     set rows {}
+    # A leaf that several clocks reach through a test mux counts only for the
+    # clock that reaches the fewest leaves, which is its own domain's.
+    set owners [dict create]
+    foreach clock [lsort -command compare_clock_size [all_clocks]] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set pin_name [get_full_name $pin]
+            if {![dict exists $owners $pin_name]} {
+                dict set owners $pin_name [get_name $clock]
+            }
+        }
+    }
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        set pins [all_registers -clock $clock -clock_pins]
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[dict get $owners [get_full_name $pin]] eq $name} {
+                lappend pins $pin
+            }
+        }
         if {[llength $pins] == 0} {
             continue
         }
