@@ -15,7 +15,7 @@ module fcsa_emulator
   // Settings the tests change
   int  in_gap_max = 0;
   int  out_stall_percent = 0;
-  bit  port_closed = 1;
+  bit  port_closed = 0;
   int  errors = 0;
   bit  verbose = 0;
 

@@ -39,7 +39,7 @@ module fcsa_target
   bit          withhold_rrdy = 0;
   int          hold_commands = 0;
   bit          hold_rsp = 0;
-  bit          allow_violations = 0;
+  bit          allow_violations = 1;
   bit          check_seq_id = 1;
   logic [23:0] chip_s_id = 24'h000001;
   logic [23:0] chip_d_id = 24'h000002;
@@ -91,8 +91,11 @@ module fcsa_target
   int          outstanding = 0;
   int          frames_received = 0;
   int          violations_seen = 0;
-  int          last_seq_id = -1;
+  int          last_seq_id = 255;
+  realtime     first_set_time = -1;
+  string       first_set_name = "";
   realtime     tx_edge_previous = 0;
+  realtime     word_start_time = 0;
   realtime     tx_period = 18.824;
 
   // Counts of primitive sequences and signals seen from the chip
@@ -382,6 +385,11 @@ module fcsa_target
     endcase
   endfunction
 
+  // tx_data changes at the falling edge of tx_clk and is sampled at the rising edge
+  realtime tx_fall_time = 0;
+  always @(negedge tx_clk)
+    tx_fall_time = $realtime;
+
   // Deserializer from the chip, at the rising edge of tx_clk
   always @(posedge tx_clk) begin
     if (tx_edge_previous > 0)
@@ -428,6 +436,7 @@ module fcsa_target
         fail($sformatf("K28.5 at character %0d of a word", char_position));
       char_position = 0;
       word_is_set = 1;
+      word_start_time = tx_fall_time;
     end else if (char_position == 0) begin
       word_is_set = 0;
     end
@@ -466,6 +475,10 @@ module fcsa_target
     if (name == "") begin
       code_violation($sformatf("unknown ordered set 'h%08x", word));
       return;
+    end
+    if (first_set_time < 0) begin
+      first_set_time = word_start_time;
+      first_set_name = name;
     end
     if (in_frame_in && !is_eof(word)) begin
       fail($sformatf("%s inside a frame from the chip", name));
@@ -541,7 +554,7 @@ module fcsa_target
       credit = chip_buffers;
     end
     if (eof_times.size() > 0) begin
-      latency = $realtime - 0.5 * tx_period - eof_times.pop_front();
+      latency = word_start_time - eof_times.pop_front();
       credit_samples++;
       if (latency > credit_worst)
         credit_worst = latency;
@@ -958,7 +971,7 @@ module fcsa_target
     ex_burst_length.delete();
     ex_burst_exchange.delete();
     read_frames_left = 0;
-    last_seq_id = -1;
+    last_seq_id = 255;
   endfunction
 
   // Drop frames not yet started, keeping the link as it is

@@ -9,7 +9,7 @@ module fcsa_tb;
   logic        ref_clk = 1'b0;
   logic        rx_clk = 1'b0;
   logic        emu_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   wire  [19:0] rx_data;
@@ -194,13 +194,32 @@ module fcsa_tb;
     #(delay);
   endtask
 
+  // The port is judged from the end of the reset, since a netlist may start anywhere
   task automatic power_on(realtime low_ns = 200.0);
     rst_n = 1'b0;
-    emulator.port_closed = 1;
     target.allow_violations = 1;
+    target.forget_exchanges();
     reset_use_counts();
-    #(low_ns);
+    #50;
+    emulator.port_closed = 1;
+    #(low_ns - 50.0);
     rst_n = 1'b1;
+    released_at = $realtime;
+    target.first_set_time = -1;
+  endtask
+
+  realtime released_at = 0;
+
+  // After rst_n or a core reset the transmitter starts in LR1. rst_n rises between ref_clk
+  // edges, so the count of 16 cycles starts at the next edge.
+  task automatic check_first_lr(string what, realtime limit_ns);
+    while (target.first_set_time < 0 && $realtime - released_at < 2000.0)
+      @(posedge ref_clk);
+    if (target.first_set_name != "LR")
+      fail($sformatf("%s: the first ordered set is %s, not LR", what, target.first_set_name));
+    else if (target.first_set_time - released_at > limit_ns)
+      fail($sformatf("%s: the first LR began %0.1f ns after the reset ended", what,
+                     target.first_set_time - released_at));
   endtask
 
   task automatic wait_link_active(realtime limit_ns = 40_000.0);
@@ -254,8 +273,13 @@ module fcsa_tb;
 
   task automatic bring_up(int peer_credit);
     power_on();
-    wait_ns(100.0);
-    expect_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "first transfer after rst_n");
+    fork
+      check_first_lr("rst_n", 17 * ref_period);
+      begin
+        wait_ns(100.0);
+        expect_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "first transfer after rst_n");
+      end
+    join
     wait_link_active();
     check_link_status("after power-on");
     spi.write(REG_PEER_BB_CREDIT, peer_credit);
@@ -456,6 +480,10 @@ module fcsa_tb;
   task automatic finish_test();
     if (emulator.expected.size() > 0)
       fail($sformatf("%0d output records never came", emulator.expected.size()));
+    if (total_errors() == 0 && rst_n && target.link_state == LINK_ACTIVE) begin
+      wait_ns(2000.0);
+      expect_register(REG_STATUS, 32'h0, 32'h00FF_FF00, "no slot in use and no frame awaiting R_RDY at the end");
+    end
     $display("bench: %0d records checked, %0d frames received from the chip, %0d sent to it",
              records_checked, target.frames_received, target.frames_sent);
     if (total_errors() == 0) begin

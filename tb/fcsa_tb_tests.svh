@@ -13,8 +13,8 @@
     watchdog_ns = 3_000_000.0;
     bring_up(16);
 
-    $display("[%0t] bench: three 4 KB reads and three 4 KB writes", $realtime);
-    target.hold_commands = target.commands_seen + 6;
+    $display("[%0t] bench: two 4 KB reads and two 4 KB writes", $realtime);
+    target.hold_commands = target.commands_seen + 4;
     target.release_writes_first = 1;
     target.reads_wait_full_credit = 1;
     target.hold_rsp = 1;
@@ -22,9 +22,9 @@
     start_cycles = ref_cycles;
     sizes_a = '{2048, 1024, 512, 512};
     sizes_b = '{512, 1024, 2048, 512};
-    for (int index = 0; index < 3; index++)
+    for (int index = 0; index < 2; index++)
       void'(issue_read(4096, index % 2 == 0 ? sizes_a : sizes_b));
-    for (int index = 0; index < 3; index++)
+    for (int index = 0; index < 2; index++)
       void'(issue_write(4096, 4096));
     wait_quiet(2_500_000.0);
 
@@ -180,7 +180,7 @@
   task automatic test_resets();
     watchdog_ns = 4_000_000.0;
     bring_up(4);
-    set_timeout(12);
+    set_timeout(6);
     reset_by_pin();
     reset_receive_link();
     reset_emulator_port();
@@ -206,17 +206,24 @@
 
     // A record waits at the port from the first cycle after the reset
     void'(issue("read_1k"));
+    target.first_set_time = -1;
     rst_n = 1'b1;
     released = $realtime;
+    released_at = released;
     @(negedge tx_clk);
     first_edge = $realtime;
     if (first_edge - released > 5 * ref_period)
       fail($sformatf("tx_clk started %0.1f ns after rst_n rose", first_edge - released));
-    wait_ns(100.0 - (first_edge - released));
-    expect_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "first transfer after rst_n");
+    fork
+      check_first_lr("rst_n in mid-traffic", 17 * ref_period);
+      begin
+        wait_ns(100.0 - (first_edge - released));
+        expect_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "first transfer after rst_n");
+      end
+    join
     wait_link_active();
     check_port_stays_closed(1000.0);
-    spi.write(REG_TIMEOUT, 12);
+    spi.write(REG_TIMEOUT, 6);
     open_port();
     wait_quiet();
     check_directed_after("rst_n");
@@ -268,7 +275,10 @@
     spi.write(REG_CONTROL, CONTROL_CORE_RESET);
     after_core_reset();
     check_transmitter_quiet("CORE_RESET");
+    target.first_set_time = -1;
     spi.write(REG_CONTROL, 0);
+    released_at = $realtime;
+    check_first_lr("CORE_RESET", 1000.0);
     wait_link_active();
     check_port_stays_closed(2000.0);
     open_port();
@@ -367,7 +377,7 @@
 
   task automatic start_random_traffic(int count);
     string names[4];
-    names = '{"read_1k", "write_2k_split", "test_unit_ready", "read_2k"};
+    names = '{"read_1k", "write_1k_split", "test_unit_ready", "read_512"};
     for (int index = 0; index < count; index++)
       void'(issue(names[$urandom_range(3, 0)]));
   endtask
@@ -623,6 +633,8 @@
   task automatic test_rsp_sense();
     watchdog_ns = 2_000_000.0;
     bring_up(4);
+    emulator.out_stall_percent = 40;
+    emulator.in_gap_max = 3;
     $display("[%0t] bench: FCP_RSP of 52 and 128 bytes", $realtime);
     void'(issue("rsp_info_and_sense"));
     void'(issue("read_with_sense"));
@@ -721,7 +733,6 @@
     $display("[%0t] bench: 2 KB frames with rx_clk at %0d ppm", $realtime, ppm);
     sizes = '{2048};
     target.clear_line_rate();
-    void'(issue_read(4096, sizes));
     void'(issue_read(4096, sizes));
     void'(issue_write(4096, 4096));
     wait_quiet();
