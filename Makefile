@@ -164,6 +164,21 @@ route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(FINAL_GDS)
 
+# Clock trees in both modes at both corners
+# Reads the latest routed stage, or the tree stage with estimated wires when
+# REPORT_STAGE=cts is given.
+REPORT_STAGE := final
+.PHONY: clock-report
+clock-report:
+	@for mode in func shift; do for corner in slow fast; do \
+		FCSA_REPORT_STAGE=$(REPORT_STAGE) FCSA_CORNER=$$corner FCSA_SDC=constraints/$$mode.sdc \
+			$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/fcsa_chip/clock_report.tcl \
+			> $(BUILD)/$(REPORT_STAGE)/clock_report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/$(REPORT_STAGE)/clock_report_$${mode}_$$corner.log; exit 1; }; \
+		echo "clocks: $$mode mode, $$corner corner"; \
+		cat $(BUILD)/$(REPORT_STAGE)/clocks/$${mode}_$$corner.rpt $(BUILD)/$(REPORT_STAGE)/clocks/$${mode}_$${corner}_pads.rpt; \
+	done; done
+
 # Picture of the routed layout
 picture-routed: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_GDS) flow/fcsa_chip/routed_picture.tcl

@@ -169,25 +169,9 @@ estimate_parasitics -placement
 # Choose the early taps
 # The divider takes the trunk stop whose arrival is nearest its aim. Each test
 # mux takes the stop at which its domain's tree, timed in the functional mode
-# from the mux onwards, lands nearest the mean of the core's leaves.
-proc nearest_trunk {aim} {
-    global trunk_nets
-    set best ""
-    foreach net $trunk_nets {
-        set driver [$net getFirstOutput]
-        set arrival [get_property [iterm_pin $driver] arrival_max_rise]
-        if {$best eq "" || abs($arrival - $aim) < $best_error} {
-            set best $net
-            set best_error [expr {abs($arrival - $aim)}]
-        }
-    }
-    return $best
-}
-set taps [open $stage_dir/clock_taps.rpt w]
-set core_mean [mean_arrival [all_registers -clock ref_clk -clock_pins]]
-puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
-# Give each early tap a buffer beside the trunk, so the long wire to the
-# divider or mux does not slow the trunk's own branches.
+# from the mux onwards, lands nearest the mean of the core's leaves. Every
+# stop is tried with its tap buffer in place, since the long wire to a mux
+# adds as much as the stops differ.
 proc tap_trunk {net inst_name pin name} {
     global tap_cell
     move_pin $inst_name $pin $net
@@ -196,19 +180,39 @@ proc tap_trunk {net inst_name pin name} {
     set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
     set iterm [[sta::sta_to_db_inst [get_cells $inst_name]] findITerm $pin]
     drive_pins [list $iterm] $tap_cell $name $location
+    return [[$iterm getNet] getFirstOutput]
 }
-set divider_net [nearest_trunk $divider_tap_ns]
-tap_trunk $divider_net $divider_flop CLK clock_tap_divider
-puts $taps "divider [plain_name $divider_flop] on [$divider_net getName] (aim $divider_tap_ns ns)"
+proc choose_tap {inst_name pin name aim} {
+    global trunk_nets ref_net
+    set best ""
+    foreach net [concat [list $ref_net] $trunk_nets] {
+        set buffer [[tap_trunk $net $inst_name $pin $name] getInst]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $inst_name/$pin]
+        remove_buffers [list [sta::db_inst_to_sta $buffer]]
+        if {$best eq "" || abs($arrival - $aim) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $aim)}]
+        }
+    }
+    tap_trunk $best $inst_name $pin $name
+    estimate_parasitics -placement
+    return $best
+}
+set taps [open $stage_dir/clock_taps.rpt w]
+set core_mean [mean_arrival [all_registers -clock ref_clk -clock_pins]]
+puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
+set divider_net [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns]
+puts $taps [format "divider %s on %s: aim %.3f ns, arrival %.3f ns" [plain_name $divider_flop] \
+    [$divider_net getName] $divider_tap_ns [pin_arrival $divider_flop/CLK]]
 foreach {clock mux} $test_muxes {
     set domain [expr {$clock eq "tx_clk" ? "tx_clk_div" : $clock}]
     set mux_delay [expr {[pin_arrival $mux/X] - [pin_arrival $mux/A0]}]
     set tree_delay [expr {[mean_arrival [all_registers -clock $domain -clock_pins]] - [pin_arrival $mux/X]}]
     set aim [expr {$core_mean - $tree_delay - $mux_delay}]
-    set tap_net [nearest_trunk $aim]
-    tap_trunk $tap_net $mux A1 clock_tap_$clock
-    puts $taps [format "%-8s mux %s on %s: tree %.3f ns, mux %.3f ns, aim %.3f ns" \
-        $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim]
+    set tap_net [choose_tap $mux A1 clock_tap_$clock $aim]
+    puts $taps [format "%-8s mux %s on %s: tree %.3f ns, mux %.3f ns, aim %.3f ns, arrival %.3f ns" \
+        $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim [pin_arrival $mux/A1]]
 }
 close $taps
 detailed_placement
@@ -226,9 +230,7 @@ report_clock_slack $stage_dir/cts_slack.rpt
 # Hold the clock trees as built
 # Timing repair would otherwise resize and move tree cells to borrow skew,
 # which undoes the balance between the trunk's branches.
-set clock_nets [clock_network_nets [lmap port {ref_clk rx_clk emu_clk spi_clk} {pad_core_net $port}]]
-set_dont_touch [lmap net $clock_nets {sta::db_net_to_sta $net}]
-puts "clock trees: [llength $clock_nets] clock nets held"
+hold_clock_nets
 
 # Repair timing
 run_hook repair
@@ -236,6 +238,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+release_clock_nets
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -33,10 +33,12 @@ report_worst_slack -min > $stage_dir/before_hold.rpt
 # are routed again from their global routes.
 remove_fillers
 global_route -start_incremental
+hold_clock_nets
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+release_clock_nets
 global_route -end_incremental
 filler_placement $filler_cells
 global_connect

@@ -218,3 +218,38 @@ proc report_clock_trees {report_file {groups {}} {excluded {}}} {
     close $report
     puts [join $lines \n]
 }
+
+# Report the arrival at the core side of each clock pad
+# The arrival there holds the board driver's delay into the bond pad, which
+# the tree does not cause. Subtract it from a leaf's latency for the tree's
+# own insertion from its pad.
+proc report_pad_arrivals {report_file ports} {
+    set lines [list [format "%-10s %9s" pad p2c_ns]]
+    foreach port $ports {
+        set pin [sta::db_to_sta_pin [[pad_core_net $port] getFirstOutput]]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend lines [format "%-10s %9.3f" $port $arrival]
+    }
+    set report [open $report_file w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
+
+# Hold the clock nets against timing repair, or release them
+# They are released before routing, since the router repairs no antenna on a
+# net that is held.
+proc clock_nets_of_pads {} {
+    return [lmap net [clock_network_nets [lmap port {ref_clk rx_clk emu_clk spi_clk} {pad_core_net $port}]] \
+        {sta::db_net_to_sta $net}]
+}
+
+proc hold_clock_nets {} {
+    set nets [clock_nets_of_pads]
+    set_dont_touch $nets
+    puts "clock trees: [llength $nets] clock nets held"
+}
+
+proc release_clock_nets {} {
+    unset_dont_touch [clock_nets_of_pads]
+}
