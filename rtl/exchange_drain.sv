@@ -14,6 +14,7 @@ module exchange_drain #(
   output logic                     emu_out_valid,
   output logic [7:0]               emu_out_data,
   input  logic                     emu_out_ready,
+  input  logic                     emu_out_idle,
 
   input  logic                     head_valid,
   input  logic                     head_rejected,
@@ -91,6 +92,7 @@ module exchange_drain #(
   part_t                   out_part;
   logic [12:0]             out_index;
   logic                    emitted_all;
+  logic                    emptying;
   logic [31:0]             buffer [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -129,6 +131,7 @@ module exchange_drain #(
   logic                    emit;
   logic                    pop;
   logic [7:0]              emit_byte;
+  logic                    delivered;
 
   // Select the head exchange
   assign read          = !head_rejected && slot_read[head_slot];
@@ -316,6 +319,12 @@ module exchange_drain #(
     end
   end
 
+  // Count the record as delivered once the port is empty
+  // Its last byte may still sit in the port's output FIFO or pin register after hand-off, and
+  // an emulator-port reset would lose it there. The head therefore stays, with its slot, until
+  // the port reports idle in a cycle after that hand-off.
+  assign delivered = emptying && emu_out_idle;
+
   // Step through the record
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -323,6 +332,7 @@ module exchange_drain #(
       out_part      <= PART_DATA;
       out_index     <= '0;
       emitted_all   <= 1'b0;
+      emptying      <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       level         <= '0;
@@ -335,12 +345,18 @@ module exchange_drain #(
       out_part      <= (read && (fcp_dl != '0)) ? PART_DATA : PART_HEADER;
       out_index     <= '0;
       emitted_all   <= 1'b0;
+      emptying      <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       level         <= '0;
       reserved      <= '0;
-    end else if (!emu_open || (hand_off && out_last)) begin
+    end else if (!emu_open || delivered) begin
       active    <= 1'b0;
+      emptying  <= 1'b0;
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (hand_off && out_last) begin
+      emptying  <= 1'b1;
       out_valid <= 1'b0;
       out_last  <= 1'b0;
     end else begin
@@ -391,6 +407,6 @@ module exchange_drain #(
 
   assign emu_out_valid = out_valid && emu_open;
   assign emu_out_data  = out_data;
-  assign drain_done    = hand_off && out_last;
+  assign drain_done    = delivered && emu_open;
 
 endmodule

@@ -18,6 +18,7 @@ module exchange_table #(
   output logic                           emu_out_valid,
   output logic [7:0]                     emu_out_data,
   input  logic                           emu_out_ready,
+  input  logic                           emu_out_idle,
   input  logic                           emu_open,
 
   output logic [8*16-1:0]                slot_oxid,
@@ -431,6 +432,7 @@ module exchange_table #(
     .emu_out_valid        (emu_out_valid),
     .emu_out_data         (emu_out_data),
     .emu_out_ready        (emu_out_ready),
+    .emu_out_idle         (emu_out_idle),
     .head_valid           (head_valid),
     .head_rejected        (head_rejected),
     .head_slot            (head_slot),

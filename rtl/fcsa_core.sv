@@ -163,6 +163,7 @@ module fcsa_core #(
   logic       host_out_valid;
   logic [7:0] host_out_data;
   logic       host_out_ready;
+  logic       host_out_idle;
   logic [7:0] emu_out_data_func;
 
   // Registers
@@ -302,6 +303,7 @@ module fcsa_core #(
     .emu_out_valid        (host_out_valid),
     .emu_out_data         (host_out_data),
     .emu_out_ready        (host_out_ready),
+    .emu_out_idle         (host_out_idle),
     .emu_open             (emu_open),
     .slot_oxid            (slot_oxid),
     .slot_read_open       (slot_read_open),
@@ -493,7 +495,8 @@ module fcsa_core #(
     .emu_in_ready      (host_in_ready),
     .emu_out_valid     (host_out_valid),
     .emu_out_data      (host_out_data),
-    .emu_out_ready     (host_out_ready)
+    .emu_out_ready     (host_out_ready),
+    .emu_out_idle      (host_out_idle)
   );
 
   // Share the emulator output pins with the scan chain outputs

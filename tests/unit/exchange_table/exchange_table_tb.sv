@@ -32,6 +32,7 @@ module exchange_table_tb #(
   logic                           emu_out_valid;
   logic [7:0]                     emu_out_data;
   logic                           emu_out_ready;
+  logic                           emu_out_idle;
   logic                           emu_open;
   logic [8*16-1:0]                slot_oxid;
   logic [7:0]                     slot_read_open;
@@ -178,27 +179,54 @@ module exchange_table_tb #(
   assign cmdmem_drain_rdata  = cmd_data_pipe[CMDMEM_READ_LATENCY-1];
 
   // Emulator input and output
+  // Output bytes wait in port_queue, which stands for the port's output FIFO and pin register,
+  // until the pins take them into out_queue. The pins take a byte every pin_pace / 100 cycles,
+  // and the idle flag rises IDLE_LAG cycles after the queue empties, as the port's own does.
+  localparam int PORT_BYTES = 9;
+  localparam int IDLE_LAG   = 4;
+
   typedef byte unsigned bytes_t[$];
 
   byte unsigned in_queue[$];
+  byte unsigned port_queue[$];
   byte unsigned out_queue[$];
   longint       out_time[$];
   int           source_gap = 0;
   int           sink_gap = 0;
+  int           pin_pace = 100;
+  int           pin_credit = 0;
+  int           port_quiet = IDLE_LAG;
 
   always @(negedge ref_clk) begin
     emu_in_valid  <= (in_queue.size() != 0) && ($urandom_range(0, 99) >= source_gap);
     emu_in_data   <= (in_queue.size() != 0) ? in_queue[0] : 8'h00;
-    emu_out_ready <= $urandom_range(0, 99) >= sink_gap;
+    emu_out_ready <= (port_queue.size() < PORT_BYTES) && ($urandom_range(0, 99) >= sink_gap);
+    emu_out_idle  <= (port_queue.size() == 0) && (port_quiet >= IDLE_LAG);
   end
 
   always @(posedge ref_clk) begin
     if (emu_in_valid && emu_in_ready) begin
       void'(in_queue.pop_front());
     end
-    if (emu_out_valid && emu_out_ready) begin
-      out_queue.push_back(emu_out_data);
-      out_time.push_back(cycle);
+    if (!emu_open || !core_rst_n) begin
+      port_queue.delete();
+    end else begin
+      pin_credit += 100;
+      if (pin_credit >= pin_pace) begin
+        pin_credit -= pin_pace;
+        if (port_queue.size() != 0) begin
+          out_queue.push_back(port_queue.pop_front());
+          out_time.push_back(cycle);
+        end
+      end
+      if (emu_out_valid && emu_out_ready) begin
+        port_queue.push_back(emu_out_data);
+      end
+    end
+    if (port_queue.size() != 0) begin
+      port_quiet <= 0;
+    end else if (port_quiet < IDLE_LAG) begin
+      port_quiet <= port_quiet + 1;
     end
   end
 
@@ -995,6 +1023,136 @@ module exchange_table_tb #(
     take_output(144, got);
   endtask
 
+  localparam int SWEEP_OFFSETS = 100;
+
+  task automatic port_reset_sweep();
+    byte unsigned record[$];
+    byte unsigned data[$];
+    byte unsigned status[$];
+    byte unsigned first_record[$];
+    byte unsigned second_record[$];
+    byte unsigned before_reset[$];
+    byte unsigned stream[$];
+    byte unsigned want[$];
+    longint       taken_at[$];
+    command_t     first;
+    command_t     second;
+    longint       reset_at;
+    longint       first_end;
+    int           kept;
+    int           waited;
+    int           repeats = 0;
+    int           lost = 0;
+    int           step_max = 0;
+    int           gap_max = 0;
+    int           boundary;
+    int           second_length;
+    bit           whole;
+    bit           repeated;
+    $display("emulator-port reset swept over the end of one record and the start of the next");
+    pin_pace = 425;
+    sink_gap = 0;
+    source_gap = 0;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      // Queue a finished 64-byte read and behind it a finished no-data command or 32-byte read
+      second_length = (offset % 2 == 0) ? 0 : 32;
+      command_bytes(record, 1, 0, 64, 8'(offset));
+      send(record);
+      command_bytes(record, second_length != 0, 0, second_length, 8'(offset + 128));
+      send(record);
+      next_command(first);
+      next_command(second);
+      if (second_length != 0) begin
+        land(second.slot, 0, second_length / 4);
+      end
+      respond(second.slot, 24, 1'b0, 0);
+      land(first.slot, 0, 16);
+      respond(first.slot, 24, 1'b0, 0);
+      read_data(data, first.slot, 64, 64);
+      status_bytes(status, RSP_VALID, first.slot, first.oxid, 64, first.slot, 1'b1);
+      first_record = {data, status};
+      read_data(data, second.slot, second_length, second_length);
+      status_bytes(status, RSP_VALID, second.slot, second.oxid, second_length, second.slot, 1'b1);
+      second_record = {data, status};
+
+      // Reset the port a swept time after the pins reach the last eight bytes of the read
+      waited = 0;
+      while (out_queue.size() < first_record.size() - 8 && waited < 20000) begin
+        @(negedge ref_clk);
+        waited++;
+      end
+      idle(offset);
+      emu_open = 1'b0;
+      reset_at = cycle;
+      before_reset = out_queue;
+      taken_at = out_time;
+      out_queue.delete();
+      out_time.delete();
+      idle(20);
+      emu_open = 1'b1;
+
+      // Keep the whole records that the emulator had before the reset
+      if (before_reset.size() >= first_record.size() + second_record.size()) begin
+        kept = first_record.size() + second_record.size();
+      end else if (before_reset.size() >= first_record.size()) begin
+        kept = first_record.size();
+      end else begin
+        kept = 0;
+      end
+      first_end = (before_reset.size() >= first_record.size()) ? taken_at[first_record.size() - 1] : 0;
+
+      // Collect the rest once both slots are free again
+      waited = 0;
+      while ((open_slots != 8'h00 || port_queue.size() != 0) && waited < 20000) begin
+        @(negedge ref_clk);
+        waited++;
+      end
+      idle(2 * IDLE_LAG);
+      stream = part(before_reset, 0, kept - 1);
+      foreach (out_queue[i]) begin
+        stream.push_back(out_queue[i]);
+      end
+
+      // Accept the read twice only when its last byte left just before the reset
+      want = {first_record, second_record};
+      whole = stream == want;
+      repeated = 1'b0;
+      if (!whole && kept == first_record.size() && reset_at - first_end <= IDLE_LAG + 2) begin
+        want = {first_record, first_record, second_record};
+        repeated = stream == want;
+      end
+      if (repeated) begin
+        repeats++;
+      end
+      if (!(whole || repeated)) begin
+        lost++;
+        want = {first_record, second_record};
+        void'(same(stream, want, $sformatf("stream at offset %0d", offset)));
+        $display("  offset %0d: %0d bytes before the reset, %0d kept, %0d after, reset %0d cycles after the read's last byte",
+                 offset, before_reset.size(), kept, out_queue.size(), (kept != 0) ? reset_at - first_end : -1);
+      end
+
+      // Check the pace inside each record after the port reopened
+      boundary = (kept == 0 || repeated) ? first_record.size() : -1;
+      for (int i = 1; i < out_time.size(); i++) begin
+        int step = int'(out_time[i] - out_time[i-1]);
+        if (i == boundary) begin
+          gap_max = (step > gap_max) ? step : gap_max;
+        end else begin
+          step_max = (step > step_max) ? step : step_max;
+        end
+      end
+      out_queue.delete();
+      out_time.delete();
+    end
+    check(lost == 0, $sformatf("every record whole after a port reset at %0d offsets (%0d failed)", SWEEP_OFFSETS, lost));
+    check(step_max <= 5, $sformatf("a byte at every emulator cycle inside a record (longest step %0d cycles)", step_max));
+    $display("  gap between records at the pins: at most %0d cycles, read sent twice %0d times", gap_max, repeats);
+    pin_pace = 100;
+    sink_gap = 20;
+    source_gap = 30;
+  endtask
+
   // Watchdog
   initial begin
     #50ms;
@@ -1061,6 +1219,7 @@ module exchange_table_tb #(
     abort_cases();
     release_waits();
     eight_outstanding();
+    port_reset_sweep();
     core_reset();
 
     idle(50);

@@ -67,28 +67,43 @@ run_bench granule_128 -GGRANULE_BYTES=128
 run_bench granule_512 -GGRANULE_BYTES=512
 run_bench latency_7_5 -GBANK_READ_LATENCY=7 -GCMDMEM_READ_LATENCY=5
 
-# Show that the bench fails on a drain that reads a granule before it is complete
-echo "build granule_early (must fail)"
-mkdir -p "$build/granule_early/rtl"
-cp rtl/exchange_drain.sv "$build/granule_early/rtl/"
-patch -s -d "$build/granule_early" -p1 < tests/cases/exchange_drain_granule_early.patch
-bad_rtl=("${rtl[@]/rtl\/exchange_drain.sv/$build/granule_early/rtl/exchange_drain.sv}")
-if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
-    --top-module exchange_table_tb -Mdir "$build/granule_early/obj" -o sim \
-    tests/unit/lint.vlt "${bad_rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_table_tb.sv \
-    > "$build/granule_early.build.log" 2>&1; then
-  "$build/granule_early/obj/sim" +verilator+quiet +verilator+seed+1 | grep -v '^- ' > "$build/granule_early.log" || true
-  tail -n 1 "$build/granule_early.log"
-  if tail -n 1 "$build/granule_early.log" | grep -Eq ' 0 failed$'; then
-    echo "  the bench missed the early granule read"
+# Build the bench on a patched drain and check that it fails
+run_bad_case() {
+  local name=$1
+  local patch_file=$2
+  local fault=$3
+  echo "build $name (must fail)"
+  mkdir -p "$build/$name/rtl"
+  cp rtl/exchange_drain.sv "$build/$name/rtl/"
+  if ! patch -s -d "$build/$name" -p1 < "$patch_file"; then
+    echo "  $patch_file does not apply"
+    status=1
+    return
+  fi
+  local bad_rtl=("${rtl[@]/rtl\/exchange_drain.sv/$build/$name/rtl/exchange_drain.sv}")
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+      --top-module exchange_table_tb -Mdir "$build/$name/obj" -o sim \
+      tests/unit/lint.vlt "${bad_rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_table_tb.sv \
+      > "$build/$name.build.log" 2>&1; then
+    echo "  build failed, see $build/$name.build.log"
+    status=1
+    return
+  fi
+  "$build/$name/obj/sim" +verilator+quiet +verilator+seed+1 | grep -v '^- ' > "$build/$name.log" || true
+  tail -n 1 "$build/$name.log"
+  if tail -n 1 "$build/$name.log" | grep -Eq ' 0 failed$'; then
+    echo "  the bench missed $fault"
     status=1
   else
-    echo "  the bench caught the early granule read"
+    echo "  the bench caught $fault"
   fi
-else
-  echo "  build failed, see $build/granule_early.build.log"
-  status=1
-fi
+}
+
+# Show that the bench fails on a drain that reads a granule before it is complete
+run_bad_case granule_early tests/cases/exchange_drain_granule_early.patch "the early granule read"
+
+# Show that the bench fails on a drain that counts a record delivered before the port is idle
+run_bad_case early_delivery tests/cases/exchange_drain_early_delivery.patch "the delivery before the port was idle"
 
 if [ "$status" -ne 0 ]; then
   echo "exchange table unit tests FAILED"
