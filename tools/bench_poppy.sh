@@ -45,7 +45,9 @@ for entry in "${runs[@]}"; do
   poppy sim -f "$files" --top fcsa_tb --timescale 1ns/1ps --seed "$seed" --threads 4 \
     $plusargs "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+  # Judge the bench's last line, leaving out Poppy's own summary lines
+  verdict=$(grep -v -e '^poppy: ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     result=pass
   else
