@@ -69,6 +69,8 @@ module fcsa_target
   realtime     sync_loss_ns = 1000.0;
   int          frames_sent = 0;
   int          words_active = 0;
+  realtime     rx_period = 18.821;
+  realtime     rx_edge_previous = 0;
   int          credit_waits = 0;
   bit          reads_wait_full_credit = 0;
 
@@ -309,8 +311,6 @@ module fcsa_target
       eof_times.push_back($realtime + rx_period + half + (align_offset > 0 ? rx_period : 0));
   endfunction
 
-  realtime rx_period = 18.821;
-  realtime rx_edge_previous = 0;
   always @(posedge rx_clk) begin
     if (rx_edge_previous > 0)
       rx_period = $realtime - rx_edge_previous;
