@@ -276,6 +276,17 @@ class CaseTest(unittest.TestCase):
             expected = 72 if rejected or not case.rddata else case.fcp_dl + 72
             self.assertEqual(len(output), expected, case.name)
 
+    def test_stale_tables_are_caught(self):
+        # A copy whose first status record says FRAME_ERROR where the model says none
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+        script = os.path.join(root, "model", "gen_vectors.py")
+        stale = os.path.join(root, "tests", "cases", "bench_tables_stale")
+        result = subprocess.run([sys.executable, script, "--check", "--out", stale],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("fcsa_expected.svh", result.stdout)
+        self.assertNotIn("fcsa_8b10b.svh", result.stdout)
+
     def test_tables_are_current(self):
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "gen_vectors.py")
         result = subprocess.run([sys.executable, script, "--check"], capture_output=True,
