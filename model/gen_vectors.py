@@ -166,7 +166,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "tb"))
-    parser.add_argument("--granule", type=int, default=256)
+    parser.add_argument("--granule", type=int, default=128,
+                        help="GRANULE_BYTES as the chip is built")
     parser.add_argument("--check", action="store_true",
                         help="fail if the committed files differ from what the model gives")
     args = parser.parse_args()

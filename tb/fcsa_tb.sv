@@ -90,16 +90,25 @@ module fcsa_tb;
   real     reset_offset_ns = 5.0;
 
   // Clocks. rx_clk starts at an odd phase to ref_clk and, with +ppm=N, runs N ppm faster
-  // than twice the ref_clk period, so that the offset between the two is exact.
+  // than twice the ref_clk period, so that the offset between the two is exact. The runs
+  // ppm_fast and ppm_slow take +100 and -100 unless +ppm says otherwise.
   initial begin
     real value;
+    void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", value))
       ref_period = value;
-    if ($value$plusargs("ppm=%d", ppm)) begin
+    if (test_name == "ppm_fast") begin
+      ppm = 100;
       ppm_given = 1;
-      rx_period = 2.0 * ref_period / (1.0 + ppm * 1.0e-6);
     end
-    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "ppm_slow") begin
+      ppm = -100;
+      ppm_given = 1;
+    end
+    if ($value$plusargs("ppm=%d", ppm))
+      ppm_given = 1;
+    if (ppm_given)
+      rx_period = 2.0 * ref_period / (1.0 + ppm * 1.0e-6);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_offset_ns=%f", reset_offset_ns));
     verbose = $test$plusargs("verbose");
