@@ -25,8 +25,8 @@ runs=(
   "frame_errors|+test=frame_errors"
   "rsp_sense|+test=rsp_sense"
   "spi|+test=spi"
-  "ppm_fast|+test=ppm_fast +ppm=100"
-  "ppm_slow|+test=ppm_slow +ppm=-100"
+  "ppm_fast|+test=ppm_fast"
+  "ppm_slow|+test=ppm_slow"
   "link|+test=link"
 )
 
