@@ -131,9 +131,11 @@ module fcsa_emulator
     emu_out_ready <= out_stall_percent == 0 || $urandom_range(99, 0) >= out_stall_percent;
   end
 
+  // A reset can drop emu_in_ready or emu_out_valid between the sampling point and the edge,
+  // so a byte moves only if the pin is still high at the edge.
   always @(posedge emu_clk) begin
     // Take the input byte
-    if (emu_in_valid && in_ready_seen) begin
+    if (emu_in_valid && in_ready_seen && emu_in_ready === 1'b1 && in_bytes.size() > 0) begin
       sent_bytes.push_back(in_bytes.pop_front());
       in_sent++;
       bytes_sent++;
@@ -153,9 +155,9 @@ module fcsa_emulator
 
     // Take the output byte
     out_held = 0;
-    if (out_valid_seen && emu_out_ready) begin
+    if (out_valid_seen && emu_out_valid === 1'b1 && emu_out_ready) begin
       receive_byte(out_data_seen);
-    end else if (out_valid_seen) begin
+    end else if (out_valid_seen && emu_out_valid === 1'b1) begin
       out_held = 1;
       out_held_data = out_data_seen;
     end

@@ -267,6 +267,12 @@ module fcsa_target
     return {1'b1, state_word()};
   endfunction
 
+  // A primitive sequence can be acted on some words after it is recognized, as a slower
+  // port would
+  int          response_delay_words = 0;
+  int          delay_left = 0;
+  logic [31:0] delayed_word;
+
   // Serializer toward the chip, driven at the falling edge of rx_clk
   always @(negedge rx_clk) begin
     logic [32:0] choice;
@@ -274,6 +280,11 @@ module fcsa_target
     logic [39:0] stream;
     if (!second_half) begin
       words_active++;
+      if (delay_left > 0) begin
+        delay_left--;
+        if (delay_left == 0)
+          sequence_event(delayed_word);
+      end
       choice = next_word();
       word_codes = encode_word(choice[31:0], choice[32]);
       if (choice[32] && sending && current_index == 0)
@@ -536,7 +547,12 @@ module fcsa_target
             "OLS": seen_ols++;
             default: ;
           endcase
-          sequence_event(word);
+          if (response_delay_words == 0) begin
+            sequence_event(word);
+          end else begin
+            delayed_word = word;
+            delay_left = response_delay_words;
+          end
         end
         gap_counting = 0;
       end

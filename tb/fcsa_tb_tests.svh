@@ -111,6 +111,7 @@
   endtask
 
   task automatic after_core_reset();
+    report_input("core reset");
     emulator.port_closed = 1;
     emulator.drop_expected();
     emulator.restart_partial_input();
@@ -119,12 +120,16 @@
     relax_use_counts();
   endtask
 
-  task automatic after_port_reset();
+  function automatic void report_input(string what);
     if (verbose)
-      $display("[%0t] bench: port reset with %0d of %0d bytes of a record sent, %0d records sent, %0d bytes waiting",
-               $realtime, emulator.in_sent,
+      $display("[%0t] bench: %s with %0d of %0d bytes of a record sent, %0d records sent, %0d bytes waiting",
+               $realtime, what, emulator.in_sent,
                emulator.in_record_length.size() > 0 ? emulator.in_record_length[0] : 0,
                emulator.records_sent, emulator.in_bytes.size());
+  endfunction
+
+  task automatic after_port_reset();
+    report_input("port reset");
     emulator.port_closed = 1;
     emulator.restart_partial_input();
     emulator.rewind_output();
@@ -391,6 +396,26 @@
     sweep_output_crossing();
     sweep_receive_crossing();
     sweep_pin_reset();
+    sweep_link_answer();
+  endtask
+
+  // CORE_RESET with the target answering the chip's first LR at different delays, so that
+  // its LRR meets each cycle of the receive FIFO's reset handshake
+  task automatic sweep_link_answer();
+    for (int step = 0; step < 8; step++) begin
+      $display("[%0t] bench: CORE_RESET with the LRR %0d words after the LR", $realtime,
+               2 * step);
+      target.response_delay_words = 2 * step;
+      target.allow_violations = 1;
+      spi.write(REG_CONTROL, CONTROL_CORE_RESET);
+      after_core_reset();
+      spi.write(REG_CONTROL, 0);
+      wait_link_active();
+      target.response_delay_words = 0;
+      open_port();
+      void'(issue("test_unit_ready"));
+      wait_quiet();
+    end
   endtask
 
   // EMU_PORT_RESET against byte 16 of a record crossing from emu_clk to ref_clk
