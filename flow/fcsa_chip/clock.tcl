@@ -125,15 +125,40 @@ set tx_net [driver_net [dict get $test_muxes tx_clk] X]
 set tx_taps [build_spine [net_loads $tx_net] $spine_group $tap_cell clock_tx]
 puts "tx_clk_div: [llength [concat {*}[lmap net $tx_taps {net_loads $net}]]] loads on [llength $tx_taps] taps"
 
+# Give the SPI output register its own branch
+# The mux moves beside the spi_clk pad, where the output register stands by
+# its pad. That register hangs on the mux directly, because spi_miso leaves on
+# the falling edge into 10 pF and the pad alone takes over 4 ns of the 40 ns
+# budget. The rest of the SPI logic gets a tree on a separate branch, driven
+# from beside the mux by a strong buffer, since placement may put that logic
+# far from the pad.
+set spi_mux [dict get $test_muxes spi_clk]
+set spi_pad_box [[find_pad spi_clk] getBBox]
+set spi_mux_location [list [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}] \
+    [ord::dbu_to_microns [expr {([$spi_pad_box yMin] + [$spi_pad_box yMax]) / 2}]]]
+set spi_mux_inst [sta::sta_to_db_inst [get_cells $spi_mux]]
+$spi_mux_inst setLocation {*}[lmap value $spi_mux_location {ord::microns_to_dbu $value}]
+set spi_net [driver_net $spi_mux X]
+set output_clock_net [[[sta::sta_to_db_inst [get_cells $spi_output_register]] findITerm CLK] getNet]
+set output_clock_driver [[$output_clock_net getFirstOutput] getInst]
+set spi_logic {}
+foreach iterm [net_loads $spi_net] {
+    if {[$iterm getInst] ne $output_clock_driver} {
+        lappend spi_logic $iterm
+    }
+}
+set spi_logic_net [drive_pins $spi_logic $trunk_cell clock_spi_logic $spi_mux_location]
+puts "spi_clk: mux beside the pad, [llength $spi_logic] loads on the logic branch"
+
 # Legalize the new cells before the tree is built around them
 detailed_placement
 
 # Build the leaf trees
 # Only the nets below the planned structure are given to the tree builder, so
 # the trunk, the spines and the taps stay as they are.
-set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net]]
+set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net $spi_net $output_clock_net]]
 set start_nets [list $core_net {*}$bank_tap_nets $rx_logic_net {*}$capture_taps \
-    [driver_net [dict get $test_muxes emu_clk] X] [driver_net [dict get $test_muxes spi_clk] X]]
+    [driver_net [dict get $test_muxes emu_clk] X] $spi_logic_net]
 set tree_nets {}
 foreach net [clock_network_nets $start_nets] {
     if {$net ni $fixed_nets} {
@@ -169,9 +194,10 @@ estimate_parasitics -placement
 # Choose the early taps
 # The divider takes the trunk stop whose arrival is nearest its aim. Each test
 # mux takes the stop at which its domain's tree, timed in the functional mode
-# from the mux onwards, lands nearest the mean of the core's leaves. Every
-# stop is tried with its tap buffer in place, since the long wire to a mux
-# adds as much as the stops differ.
+# from the mux onwards, lands nearest the mean of the core's leaves. The
+# pad's own net serves as the earliest stop. Every stop is tried with its
+# tap buffer in place, since the long wire to a mux adds as much as the stops
+# differ.
 proc tap_trunk {net inst_name pin name} {
     global tap_cell
     move_pin $inst_name $pin $net
@@ -205,6 +231,19 @@ puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
 set divider_net [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns]
 puts $taps [format "divider %s on %s: aim %.3f ns, arrival %.3f ns" [plain_name $divider_flop] \
     [$divider_net getName] $divider_tap_ns [pin_arrival $divider_flop/CLK]]
+
+# Move the divider's data loads off its clock net
+# The transmit link registers the divider's phase in ref_clk, about a
+# nanosecond after the divider's early clock, which needs hold delay. Repair
+# adds none on a net that carries a clock, so those loads get their own net.
+set divider_output [driver_net $divider_flop Q]
+set divider_data_loads {}
+foreach iterm [net_loads $divider_output] {
+    if {[plain_name [[$iterm getInst] getName]] ne $divider_buffer} {
+        lappend divider_data_loads $iterm
+    }
+}
+drive_pins $divider_data_loads $hold_cell clock_divider_data [centroid $divider_data_loads]
 foreach {clock mux} $test_muxes {
     set domain [expr {$clock eq "tx_clk" ? "tx_clk_div" : $clock}]
     set mux_delay [expr {[pin_arrival $mux/X] - [pin_arrival $mux/A0]}]

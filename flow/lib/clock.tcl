@@ -178,9 +178,13 @@ proc report_clock_trees {report_file {groups {}} {excluded {}}} {
             continue
         }
         lappend rows $name $name $pins
-        foreach {group group_clock pattern} $groups {
-            if {$group_clock eq $name} {
-                lappend rows $group $name [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] $pattern]
+        foreach {group group_clocks pattern} $groups {
+            if {$name ni $group_clocks} {
+                continue
+            }
+            set members [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] $pattern]
+            if {[llength $members] > 0} {
+                lappend rows $group $name $members
             }
         }
     }

@@ -36,7 +36,10 @@ set test_muxes {
     tx_clk  u_core/u_clock_reset/u_tx_clk_mux/u_cell
 }
 set divider_flop {u_core/u_clock_reset/tx_div_q$_DFF_PP0_}
+set divider_buffer u_core/u_clock_reset/u_tx_div_buf/u_cell
+set hold_cell sg13g2_dlygate4sd3_1
 set forwarded_clock_inverter u_core/u_tx_link/u_tx_clk_inv/u_cell
+set spi_output_register {u_core/u_spi_port/miso_q$_DFF_NN0_}
 
 # Timing repair after the tree
 # The SRAM inputs need about 1.0 ns of hold at the slow corner, and a hold
@@ -44,10 +47,15 @@ set forwarded_clock_inverter u_core/u_tx_link/u_tx_clk_inv/u_cell
 set hold_margin 0.1
 set setup_margin 0.0
 
-# Reported groups of clock pins: label, clock, pin pattern
+# Reported groups of clock pins: label, clocks, pin pattern
+# In the shift mode ref_clk reaches every domain, so each domain is also
+# reported as a group of ref_clk.
 set clock_report_groups {
-    "ref_clk SRAM clock pins"     ref_clk    */u_macro/A_CLK
-    "ref_clk bank stages"         ref_clk    u_core/u_bank_arbiter/g_bank*
-    "rx_clk capture registers"    rx_clk     u_core/u_rx_link/u_capture/*
-    "tx_clk_div output registers" tx_clk_div u_core/u_tx_link/u_output/*
+    "ref_clk SRAM clock pins"     ref_clk              */u_macro/A_CLK
+    "ref_clk bank stages"         ref_clk              u_core/u_bank_arbiter/g_bank*
+    "rx_clk capture registers"    {rx_clk ref_clk}     u_core/u_rx_link/u_capture/*
+    "rx_clk domain"               ref_clk              u_core/u_rx_link/*
+    "tx_clk_div output registers" {tx_clk_div ref_clk} u_core/u_tx_link/u_output/data_q*
+    "emu_clk domain"              ref_clk              u_core/u_emu_port/*
+    "spi_clk domain"              ref_clk              u_core/u_spi_port/*
 }
