@@ -19,6 +19,7 @@ OTHER_DATA = 8
 END_ABORTED = 16
 CUT_BY_IDLE = 32
 CUT_BY_SYNC_LOSS = 64
+CUT_BY_SOF = 128
 
 # How an exchange ends when its steps are done
 END_NORMAL = 0
@@ -96,6 +97,8 @@ CASES = [
          read_frames(1024, 512) + [rsp(rsp_payload(resid_under=1024))]),
     Case("read_resid_below_landed", True, False, 2048,
          read_frames(2048, 1024) + [rsp(rsp_payload(resid_under=1024))]),
+    Case("read_resid_beyond_dl", True, False, 512,
+         [rsp(rsp_payload(status=0x02, resid_under=1000))]),
     Case("read_resid_above_landed", True, False, 2048,
          [data(0, 512), rsp(rsp_payload(resid_under=1024))], end=END_TIMEOUT, timeout_units=6),
     Case("read_lost_frame", True, False, 1024, read_frames(768, 256) + [rsp()],
@@ -138,6 +141,8 @@ CASES = [
     Case("tur_link_reset", False, False, 0, [rsp()], link_reset=True),
     Case("read_cut_by_idle", True, False, 1024,
          [data(0, 512), data(512, 512, CUT_BY_IDLE), data(512, 512), rsp()]),
+    Case("read_cut_by_sof", True, False, 1024,
+         [data(0, 512), data(512, 512, CUT_BY_SOF), data(512, 512), rsp()]),
     Case("read_cut_by_sync_loss", True, False, 1024,
          [data(0, 1024, CUT_BY_SYNC_LOSS), data(0, 1024), rsp()]),
     Case("read_gap_of_two", True, False, 1024, read_frames(1024, 128) + [rsp()]),
@@ -194,7 +199,7 @@ def run(case, tag=1, granule_bytes=256, chip=None):
             frame.crc_good = False
         if modifiers & END_ABORTED:
             frame.eof = "EOFa"
-        cut = bool(modifiers & (CUT_BY_IDLE | CUT_BY_SYNC_LOSS))
+        cut = bool(modifiers & (CUT_BY_IDLE | CUT_BY_SYNC_LOSS | CUT_BY_SOF))
         sent += chip.receive(frame, cut=cut)
         if modifiers & CUT_BY_SYNC_LOSS:
             chip.link_reset()

@@ -18,6 +18,7 @@ module fcsa_target
     bit          read_data;
     bit          cut_by_idle;
     bit          cut_by_sync_loss;
+    bit          cut_by_sof;
     int          exchange;
   } frame_t;
 
@@ -201,17 +202,37 @@ module fcsa_target
     return 1;
   endfunction
 
+  // Take the next frame from the queue; returns its SOF
+  function automatic logic [31:0] start_frame();
+    current = frames_out.pop_front();
+    current_index = 0;
+    current_crc = 32'hFFFF_FFFF;
+    sending = 1;
+    credit--;
+    frames_sent++;
+    if (current.read_data) begin
+      read_frames_left--;
+      reads_wait_full_credit = 0;
+    end
+    return current.sof;
+  endfunction
+
   // Pick the next word to send; returns {ordered set flag, word}
   function automatic logic [32:0] next_word();
     logic [31:0] word;
     if (sending) begin
       if (current_index < current.count) begin
-        // An IDLE cuts the frame, and the rest of it is never sent
-        if (current_index == 7 && current.cut_by_idle) begin
+        // An IDLE, or the next frame's SOF with no gap, cuts the frame, and the rest of it
+        // is never sent
+        if (current_index == 7 && (current.cut_by_idle || current.cut_by_sof)) begin
+          bit by_sof;
+          by_sof = current.cut_by_sof;
           for (int index = current_index; index < current.count; index++)
             void'(words_out.pop_front());
           sending = 0;
           gap_count = 1;
+          if (by_sof && frames_out.size() > 0 && credit > 0)
+            return {1'b1, start_frame()};
           return {1'b1, OS_IDLE};
         end
         word = words_out.pop_front();
@@ -241,19 +262,8 @@ module fcsa_target
       enter_state(LINK_LR1);
     end
 
-    if (frame_may_start()) begin
-      current = frames_out.pop_front();
-      current_index = 0;
-      current_crc = 32'hFFFF_FFFF;
-      sending = 1;
-      credit--;
-      frames_sent++;
-      if (current.read_data) begin
-        read_frames_left--;
-        reads_wait_full_credit = 0;
-      end
-      return {1'b1, current.sof};
-    end
+    if (frame_may_start())
+      return {1'b1, start_frame()};
 
     if (link_state == LINK_ACTIVE) begin
       gap_count++;
@@ -765,6 +775,7 @@ module fcsa_target
     frame.corrupt_crc = (modifiers & MOD_BAD_CRC) != 0;
     frame.cut_by_idle = (modifiers & MOD_CUT_BY_IDLE) != 0;
     frame.cut_by_sync_loss = (modifiers & MOD_CUT_BY_SYNC_LOSS) != 0;
+    frame.cut_by_sof = (modifiers & MOD_CUT_BY_SOF) != 0;
     frame.read_data = read_data;
     frame.exchange = exchange;
     words_out.push_back({r_ctl, chip_s_id});
@@ -795,7 +806,7 @@ module fcsa_target
                          data_pattern(tag, offset + index + 3)});
     queue_frame(exchange, R_CTL_DATA, ox_id, offset, payload, modifiers,
                 (modifiers & (MOD_STALE_OX_ID | MOD_BAD_CRC | MOD_EOFA | MOD_CUT_BY_IDLE
-                              | MOD_CUT_BY_SYNC_LOSS)) == 0);
+                              | MOD_CUT_BY_SYNC_LOSS | MOD_CUT_BY_SOF)) == 0);
   endtask
 
   function automatic bit transfer_valid(int exchange, int offset, int length);

@@ -552,6 +552,7 @@
     void'(issue("inquiry_short"));
     void'(issue("read_short_resid"));
     void'(issue("read_resid_below_landed"));
+    void'(issue("read_resid_beyond_dl"));
     void'(issue("read_odd_length"));
     void'(issue("write_odd_length"));
     void'(issue("test_unit_ready"));
@@ -833,12 +834,13 @@
       fail("no NOS after code violations");
     check_link_status("after code violations");
 
-    $display("[%0t] bench: frames cut by an IDLE and by loss of sync", $realtime);
+    $display("[%0t] bench: frames cut by an IDLE, an SOF and loss of sync", $realtime);
     void'(issue("read_cut_by_idle"));
+    void'(issue("read_cut_by_sof"));
     wait_quiet();
     void'(issue("read_cut_by_sync_loss"));
     wait_quiet();
-    expect_counters(0, 0, 2, "after the cut frames");
+    expect_counters(0, 0, 3, "after the cut frames");
 
     $display("[%0t] bench: frames two IDLEs apart", $realtime);
     target.gap_min = 2;
