@@ -186,3 +186,17 @@ $(ROUTED_PICTURE): $(FINAL_GDS) flow/fcsa_chip/routed_picture.tcl
 	FCSA_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(LAYOUT_THREADS) \
 		flow/fcsa_chip/routed_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
+# Verification
+include model/murphi/model.mk
+
+.PHONY: unit bench ci
+unit:
+	tests/unit/all.sh
+
+bench:
+	tb/run_bench.sh all
+
+# Continuous integration: the steps of scripts/ci.py, with a summary line
+ci:
+	python3 scripts/ci.py
