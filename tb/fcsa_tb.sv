@@ -237,9 +237,12 @@ module fcsa_tb;
     while (target.link_state != LINK_ACTIVE || target.words_active < 16) begin
       @(posedge rx_clk);
       if ($realtime - start > limit_ns) begin
-        fail($sformatf("link not active after %0.0f ns: target in %s, LR %0d LRR %0d NOS %0d OLS %0d",
-                       limit_ns, link_state_name(target.link_state), target.seen_lr,
-                       target.seen_lrr, target.seen_nos, target.seen_ols));
+        logic [31:0] status;
+        spi.read(REG_STATUS, status);
+        fail($sformatf("link not active after %0.0f ns: target in %s, chip in %s with sync %b, LR %0d LRR %0d NOS %0d OLS %0d seen",
+                       limit_ns, link_state_name(target.link_state), link_state_name(status[2:0]),
+                       status[3], target.seen_lr, target.seen_lrr, target.seen_nos,
+                       target.seen_ols));
         return;
       end
     end

@@ -284,6 +284,7 @@
     spi.write(REG_CONTROL, 0);
     released_at = $realtime;
     check_first_lr("CORE_RESET", 1000.0);
+    expect_register(REG_STATUS, 32'h8, 32'h8, "receiver still in sync after CORE_RESET");
     wait_link_active();
     check_port_stays_closed(2000.0);
     open_port();
