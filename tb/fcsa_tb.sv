@@ -370,20 +370,6 @@ module fcsa_tb;
     return tag;
   endfunction
 
-  task automatic wait_records(int count, realtime limit_ns = 600_000.0);
-    realtime start;
-    start = $realtime;
-    while (emulator.records_received < count) begin
-      @(posedge emu_clk);
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("%0d of %0d records after %0.0f us; %0d expected records open",
-                       emulator.records_received, count, limit_ns / 1000.0,
-                       emulator.expected.size()));
-        return;
-      end
-    end
-  endtask
-
   task automatic wait_quiet(realtime limit_ns = 600_000.0);
     realtime start;
     start = $realtime;

@@ -28,8 +28,6 @@ package fcsa_tb_pkg;
   localparam logic [23:0] F_CTL_CMND = 24'h290000;
   localparam logic [23:0] F_CTL_DATA = 24'h000008;
   localparam logic [23:0] F_CTL_DATA_LAST = 24'h090008;
-  localparam logic [23:0] F_CTL_TARGET_DATA = 24'h000008;
-  localparam logic [23:0] F_CTL_TARGET_LAST = 24'h890000;
 
   // Link states, as STATUS reports them
   localparam int LINK_ACTIVE = 0;

@@ -174,7 +174,6 @@
   endtask
 
   task automatic check_directed_after(string what);
-    int count;
     $display("[%0t] bench: exchanges after %s", $realtime, what);
     void'(issue("read_512"));
     void'(issue("write_1k_split"));
