@@ -31,6 +31,7 @@ global_placement -density $place_density -timing_driven -incremental
 # Setup is repaired here, with ideal clocks, so that the clock tree starts
 # from a placement that meets every clock.
 estimate_parasitics -placement
+run_hook repair
 repair_design
 repair_timing -setup -skip_pin_swap
 report_scan_enable_tree [pad_core_net $scan_enable_port] $stage_dir/scan_enable.rpt
@@ -49,3 +50,16 @@ report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.rpt
 report_design_area > $stage_dir/area.rpt
 
 write_stage $stage_dir
+
+# Write the logic netlist for the equivalence check
+# Bond pads, corners and pad fillers are left out, because they have no
+# function and a bond pad stands on the port net of every signal pad.
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[get_lib_cells -quiet [$master getName]] eq ""} {
+            lappend physical_masters [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_masters $stage_dir/${design_name}_logic.v
