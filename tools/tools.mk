@@ -33,6 +33,38 @@ check-synth-equivalence: $(SYNTH_NETLIST)
 		|| { tail -5 run.log; echo "eqcheck: the synthesized netlist is not proven equal to the RTL"; exit 1; }
 	@grep -m1 'Verdict' $(EQUIVALENCE_FOLDER)/run.log
 
+# Equivalence of the placed netlist
+# The pads are given their Liberty function as Verilog modules in both designs,
+# so that scan_en and test_mode, held at 0, reach the core through their pads.
+# The emulator outputs, which carry the chain ends only in test mode, are then
+# compared as functional outputs.
+PLACED_LOGIC := $(BUILD)/place/$(DESIGN)_logic.v
+PLACED_EQUIVALENCE_FOLDER = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence/place
+FAULT_EQUIVALENCE_FOLDER = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence/fault
+PAD_LIB = $(filter %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+PLACED_JOB = python3 tools/eqcheck_job.py --reference $(BUILD)/synth/reference.v --stages $(BUILD)/synth/stages \
+	--threads $(THREADS) --wall 1200 --pad-lib $(PAD_LIB) --constant scan_en=0 --constant test_mode=0 \
+	$(foreach lib,$(SLOW_LIBS),--lib $(lib))
+
+.PHONY: eqcheck eqcheck-fault
+eqcheck: $(BUILD)/place/$(DESIGN).odb
+	@$(PLACED_JOB) --folder $(PLACED_EQUIVALENCE_FOLDER) --netlist $(PLACED_LOGIC)
+	@cd $(PLACED_EQUIVALENCE_FOLDER) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+		|| { tail -5 run.log; echo "eqcheck: the placed netlist is not proven equal to the RTL"; exit 1; }
+	@grep -m1 'Verdict' $(PLACED_EQUIVALENCE_FOLDER)/run.log
+
+# Bad case of the placed netlist
+# One gate swapped must end in exit 1, a difference found. Any other exit
+# means that the check did not run to an answer, and fails this target too.
+eqcheck-fault: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/equivalence
+	@python3 tests/cases/equivalence/swap_gate.py $(PLACED_LOGIC) $(BUILD)/equivalence/swapped_gate.v
+	@$(PLACED_JOB) --folder $(FAULT_EQUIVALENCE_FOLDER) --netlist $(BUILD)/equivalence/swapped_gate.v
+	@cd $(FAULT_EQUIVALENCE_FOLDER) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -m1 'Verdict' run.log; \
+		if [ $$status -ne 1 ]; then echo "eqcheck: exit $$status on the swapped gate, not 1"; exit 1; fi; }
+	@echo "eqcheck found the swapped gate as expected"
+
 # Layout tool hooks
 # The layout scripts source tools/hooks/STEP.tcl, where one exists, for the
 # layout tool's own commands; any other tool runs them without.
