@@ -74,8 +74,8 @@ spi_clk     0.20              6.59              2.01              8.60
 
 The total negative slack fell from -98.57 ns (8 scan inputs at -97.87 ns and
 one tx_clk_div hop) to 0, with no failing endpoint in either column. Cell
-area fell from 1,761,535 to 1,756,969 um2, and the floorplan check reads a
-utilization of 51.2% of the 3.439 mm2 core for both runs.
+area fell from 1,761,535 to 1,756,969 um2, and the utilization that the
+floorplan check reads from 51.2% to 51.1% of the 3.439 mm2 core.
 
 Chains of run 002b, with the distance of each crossing at the time of
 stitching:
