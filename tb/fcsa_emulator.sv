@@ -1,5 +1,7 @@
 // Emulator bus model and output scoreboard
 
+`timescale 1ns/1ps
+
 module fcsa_emulator
   import fcsa_tb_pkg::*;
 (

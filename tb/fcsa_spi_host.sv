@@ -1,5 +1,7 @@
 // SPI host, mode 0
 
+`timescale 1ns/1ps
+
 module fcsa_spi_host (
   output logic spi_clk,
   output logic spi_cs_n,

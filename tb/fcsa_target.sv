@@ -1,5 +1,7 @@
 // Storage target on the SerDes side
 
+`timescale 1ns/1ps
+
 module fcsa_target
   import fcsa_tb_pkg::*;
 (

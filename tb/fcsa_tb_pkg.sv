@@ -1,5 +1,7 @@
 // Testbench constants and helpers
 
+`timescale 1ns/1ps
+
 package fcsa_tb_pkg;
 
   `include "fcsa_8b10b.svh"
