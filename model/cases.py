@@ -166,7 +166,7 @@ def find(name):
     raise KeyError(name)
 
 
-def run(case, tag=1, granule_bytes=256, chip=None):
+def run(case, tag=1, granule_bytes=128, chip=None):
     """Run one case through the model. Returns (output record, write frames sent, chip)."""
     chip = chip or Chip(granule_bytes)
     payload = command_payload(case.rddata, case.wrdata, case.fcp_dl, tag, case.opcode)

@@ -180,7 +180,7 @@ class Exchange:
 class Chip:
     """The chip's exchange behaviour, stepped by records, frames and SPI events."""
 
-    def __init__(self, granule_bytes=256, s_id=0x000001, d_id=0x000002):
+    def __init__(self, granule_bytes=128, s_id=0x000001, d_id=0x000002):
         if granule_bytes not in (128, 256, 512):
             raise ValueError("granule of %d bytes" % granule_bytes)
         self.granule_bytes = granule_bytes
