@@ -246,7 +246,7 @@ class ExchangeTest(unittest.TestCase):
         self.assertEqual(sent[0].payload, pattern_bytes(1, 1024, 3) + bytes(1))
 
     def test_out_of_range_words_and_overflow(self):
-        chip = Chip()
+        chip = Chip(256)
         exchange = self.start(chip, True, False, 1024)
         read_frame(chip, exchange, 768, 512)
         self.assertEqual(exchange.counts[:5], [0, 0, 0, 64, 0])
