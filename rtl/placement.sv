@@ -107,7 +107,6 @@ module placement
   logic [15:0] rxid_q;
   logic        ro_ok_q;
   logic [10:0] word_index_q;
-  logic [10:0] limit_words_q;
   logic [12:0] fcp_dl_q;
   logic [10:0] payload_count_q;
   logic        frame_data_q;
@@ -115,6 +114,8 @@ module placement
   logic        frame_rsp_q;
   logic        range_error_q;
   logic        busy_q;
+  logic        reset_orphan_q;
+  logic        flush_orphan_q;
 
   // Frame end
   logic        end_cut_q;
@@ -127,6 +128,7 @@ module placement
   logic        xfer_offset_ok_q;
   logic        xfer_length_ok_q;
   logic        xfer_range_ok_q;
+  logic [13:0] xfer_end;
   logic [7:0]  rsp_flags_q;
   logic        resid_clk;
   logic [31:0] rsp_resid_q;
@@ -418,7 +420,6 @@ module placement
       frame_data_q  <= 1'b0;
       frame_xfer_q  <= 1'b0;
       frame_rsp_q   <= 1'b0;
-      limit_words_q <= '0;
       fcp_dl_q      <= '0;
     end else begin
       if (start_frame | finish) begin
@@ -432,20 +433,20 @@ module placement
       end
 
       if (check) begin
-        limit_words_q <= check_fcp_dl[12:2];
-        fcp_dl_q      <= check_fcp_dl;
+        fcp_dl_q <= check_fcp_dl;
       end
     end
   end
 
   // Decide the range of the next payload word a cycle ahead, to keep the compare off the FIFO ready path
+  // A word is in range when it starts below FCP_DL, so a partial last word is written with its fill.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_range_q <= 1'b0;
     end else if (check) begin
-      in_range_q <= ro_ok_q & (word_index_q < check_fcp_dl[12:2]);
+      in_range_q <= ro_ok_q & ({word_index_q, 2'b00} < check_fcp_dl);
     end else if (payload_word & frame_data_q) begin
-      in_range_q <= ro_ok_q & ((word_index_q + 11'd1) < limit_words_q);
+      in_range_q <= ro_ok_q & ({word_index_q + 11'd1, 2'b00} < fcp_dl_q);
     end
   end
 
@@ -499,13 +500,17 @@ module placement
 
       if (payload_word & frame_xfer_q & (payload_count_q == 11'd1)) begin
         xfer_length_q    <= entry_data_q[12:0];
-        xfer_length_ok_q <= (entry_data_q[31:13] == '0) & (entry_data_q[1:0] == 2'd0) & (entry_data_q[12:0] != '0);
+        xfer_length_ok_q <= (entry_data_q[31:13] == '0) & (entry_data_q[12:0] != '0);
       end
 
       // Check the range a cycle after capture to keep the sum off the frame end path
-      xfer_range_ok_q <= xfer_offset_ok_q & xfer_length_ok_q & ({1'b0, xfer_offset_q} + {1'b0, xfer_length_q} <= {1'b0, fcp_dl_q});
+      // Only a burst that ends exactly at FCP_DL may have a length that is not whole words.
+      xfer_range_ok_q <= xfer_offset_ok_q & xfer_length_ok_q & (xfer_end <= {1'b0, fcp_dl_q})
+                         & ((xfer_length_q[1:0] == 2'd0) | (xfer_end == {1'b0, fcp_dl_q}));
     end
   end
+
+  assign xfer_end = {1'b0, xfer_offset_q} + {1'b0, xfer_length_q};
 
   // Capture response fields, cleared per frame so that a short response reports no residual
   always_ff @(posedge clk or negedge rst_n) begin
@@ -634,13 +639,33 @@ module placement
       xfer_valid_q      <= finish & end_good_q & frame_xfer_q & ~xfer_bad;
       rsp_valid_q       <= finish & end_good_q & frame_rsp_q;
       rxid_valid_q      <= finish & end_good_q & accepted & ~xfer_bad & (rxid_q != 16'hFFFF);
-      count_cut_q       <= finish & end_cut_q;
+      count_cut_q       <= finish & end_cut_q & ~reset_orphan_q;
       count_crc_error_q <= finish & ~end_cut_q & end_crc_bad_q;
       count_dropped_q   <= finish & ~end_cut_q & ~end_crc_bad_q & (~accepted | ~end_good_q | xfer_bad);
     end
   end
 
-  // Forward events and request credit
+  // Mark frame ends that follow a reset before any SOF
+  // The receive link retries the cut EOF of a frame whose entries a core reset refused, and the
+  // link reset that follows every reset already restores credit, so these ends earn no R_RDY.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_orphan_q <= 1'b1;
+      flush_orphan_q <= 1'b1;
+    end else begin
+      if (start_frame) begin
+        reset_orphan_q <= 1'b0;
+      end
+
+      if (start_frame) begin
+        flush_orphan_q <= 1'b0;
+      end else if (flush_clear) begin
+        flush_orphan_q <= 1'b1;
+      end
+    end
+  end
+
+  // Forward events and request credit, but none for a frame cut by a flush
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_event_valid_q <= 1'b0;
@@ -651,7 +676,7 @@ module placement
       if (entry_event) begin
         link_event_code_q <= entry_data_q[3:0];
       end
-      rrdy_request_q <= end_entry | cut;
+      rrdy_request_q <= (end_entry & ~flush_orphan_q) | (cut & ~flush_clear);
     end
   end
 

@@ -371,6 +371,7 @@ module placement_tb #(
 
   localparam int END_EOF       = 0;
   localparam int END_TRUNCATED = 1;
+  localparam int END_FLUSHED   = 2;
 
   typedef struct {
     logic [7:0]  r_ctl;
@@ -444,6 +445,7 @@ module placement_tb #(
     int          counts [];
     logic [GRANULES*COUNT_BITS-1:0] packed_counts;
     longint      limit;
+    longint      burst_end;
 
     header[0] = {frame.r_ctl, 24'h000001};
     header[1] = {8'h00, 24'h000002};
@@ -481,7 +483,7 @@ module placement_tb #(
       foreach (payload[index]) begin
         longint byte_offset;
         byte_offset = longint'(frame.offset) + 4 * index;
-        if ((frame.offset[1:0] == 2'd0) && (byte_offset + 4 <= longint'(fcp_dl_table[slot]))) begin
+        if ((frame.offset[1:0] == 2'd0) && (byte_offset < longint'(fcp_dl_table[slot]))) begin
           expected_writes.push_back($sformatf("write %0d %0d %h", slot, byte_offset / 4, payload[index]));
           counts[(byte_offset / 4) / GRANULE_WORDS]++;
         end else begin
@@ -497,17 +499,20 @@ module placement_tb #(
       end
     end
 
-    // Predict the frame end
-    expected_rrdy++;
-    if ((frame.ending == END_TRUNCATED) || frame.cut) begin
+    // Predict the frame end, with no credit for a frame cut by a flush
+    if (frame.ending != END_FLUSHED) begin
+      expected_rrdy++;
+    end
+    if ((frame.ending != END_EOF) || frame.cut) begin
       expected_cut++;
       return;
     end
     crc_bad = !frame.crc_good || frame.violation;
     good    = !crc_bad && ((frame.eof_code == EOF_N) || (frame.eof_code == EOF_T));
     limit   = longint'(fcp_dl_table[slot]);
-    xfer_bad = is_xfer && ((payload.size() < 2) || (payload[0][1:0] != 0) || (payload[1][1:0] != 0) ||
-                           (payload[1] == 0) || (longint'(payload[0]) + longint'(payload[1]) > limit));
+    burst_end = (payload.size() < 2) ? 0 : longint'(payload[0]) + longint'(payload[1]);
+    xfer_bad = is_xfer && ((payload.size() < 2) || (payload[0][1:0] != 0) || (payload[1] == 0) ||
+                           (burst_end > limit) || ((payload[1][1:0] != 0) && (burst_end != limit)));
     xfer_bad = xfer_bad || (is_xfer && xfer_pending[slot]);
     if (crc_bad) begin
       expected_crc++;
@@ -809,6 +814,29 @@ module placement_tb #(
     send_gap();
     end_test("offset_range");
 
+    // Write a partial last word, and nothing from the word after it
+    start_test("partial_last_word");
+    open_read(6, 13, 1022);
+    make_payload(payload, 128);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[6], 512), payload);
+    send_gap();
+    make_payload(payload, 2);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[6], 1020), payload);
+    send_gap();
+    open_read(5, 14, 1021);
+    make_payload(payload, 4);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[5], 1012), payload);
+    send_gap();
+    open_read(4, 15, 4095);
+    make_payload(payload, 528);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[4], 2048), payload);
+    send_gap();
+    open_read(3, 16, 3);
+    make_payload(payload, 2);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[3], 0), payload);
+    send_gap();
+    end_test("partial_last_word");
+
     // Hold counts back on bad CRC, code violations and aborted frames
     start_test("frame_errors");
     open_read(0, 21, 4096);
@@ -858,7 +886,7 @@ module placement_tb #(
     send_gap();
     wait_idle();
     frame = new_frame(RCTL_FCP_DATA, oxid_table[3], 2560);
-    frame.ending = END_TRUNCATED;
+    frame.ending = END_FLUSHED;
     send_frame(frame, payload);
     wait_stream();
     flush();
@@ -884,7 +912,7 @@ module placement_tb #(
     wait_idle();
     frame = new_frame(RCTL_FCP_DATA, oxid_table[3], 0);
     frame.header_words = 3;
-    frame.ending = END_TRUNCATED;
+    frame.ending = END_FLUSHED;
     make_payload(payload, 4);
     send_frame(frame, payload);
     wait_stream();
@@ -936,6 +964,39 @@ module placement_tb #(
     wait_idle();
     xfer_pending[4] = 1'b0;
     end_test("xfer_rdy");
+
+    // Take a burst that is not whole words only when it ends at FCP_DL
+    start_test("xfer_rdy_odd_tail");
+    open_write(4, 42, 4095);
+    payload = '{32'd4092, 32'd3, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd0, 32'd4095, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd2048, 32'd2047, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd4092, 32'd4, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd4088, 32'd3, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd4092, 32'd2, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    payload = '{32'd4094, 32'd1, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[4], 0), payload);
+    send_gap();
+    open_write(2, 43, 2048);
+    payload = '{32'd2044, 32'd4, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[2], 0), payload);
+    send_gap();
+    payload = '{32'd2044, 32'd3, 32'd0};
+    send_frame(new_frame(RCTL_FCP_XFER_RDY, oxid_table[2], 0), payload);
+    send_gap();
+    end_test("xfer_rdy_odd_tail");
 
     // Store responses as halves, cut at 64 bytes, report at a good EOF
     start_test("fcp_rsp");
@@ -1065,6 +1126,44 @@ module placement_tb #(
     send_frame(new_frame(RCTL_FCP_DATA, oxid_table[1], 400), payload);
     send_gap();
     end_test("reset_mid_frame");
+
+    // Give no credit for the retried cut EOF of a frame that a core reset began, nor count it
+    start_test("core_reset_orphan");
+    open_read(1, 83, 4096);
+    make_payload(payload, 200);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[1], 0), payload);
+    wait_cycles(300);
+    apply_reset();
+    clear_logs();
+    flush();
+    stream.push_back(entry(TAG_EOF, {21'd0, 1'b1, 1'b0, 1'b0, 6'd0, EOF_OTHER}));
+    send_gap();
+    make_payload(payload, 40);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[1], 800), payload);
+    send_gap();
+    end_test("core_reset_orphan");
+
+    // Give no credit for a frame cut by a flush in its payload, nor for an EOF before the next SOF
+    start_test("link_reset_flush");
+    open_read(2, 84, 4096);
+    make_payload(payload, 60);
+    frame = new_frame(RCTL_FCP_DATA, oxid_table[2], 0);
+    frame.ending = END_FLUSHED;
+    send_frame(frame, payload);
+    wait_stream();
+    flush();
+    stream.push_back(entry(TAG_DATA, 32'h3333_3333));
+    stream.push_back(entry(TAG_EOF, {21'd0, 1'b1, 1'b0, 1'b0, 6'd0, EOF_OTHER}));
+    expected_cut++;
+    send_gap();
+    make_payload(payload, 20);
+    send_frame(new_frame(RCTL_FCP_DATA, oxid_table[2], 1024), payload);
+    send_gap();
+    stream.push_back(entry(TAG_EOF, {21'd0, 1'b1, 1'b0, 1'b0, 6'd0, EOF_OTHER}));
+    expected_rrdy++;
+    expected_cut++;
+    send_gap();
+    end_test("link_reset_flush");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
