@@ -442,6 +442,12 @@ module fcsa_target
     logic control;
     entry = DECODE_TABLE[code];
     chars_received++;
+
+    // Out of sync, a character legal only at the other disparity sets the running
+    // disparity, as a SerDes does on its comma. Flipping on every error can otherwise lock
+    // onto the wrong disparity for good.
+    if (!in_sync && !entry[9 + rx_disparity] && entry[9 + !rx_disparity])
+      rx_disparity = !rx_disparity;
     if (!entry[9 + rx_disparity]) begin
       code_violation($sformatf("code 'h%03x at RD%s", code, rx_disparity ? "+" : "-"));
       rx_disparity = !rx_disparity;
