@@ -430,6 +430,8 @@ module fcsa_target
       $display("[%0t] target: sync lost (%s)", $realtime, text);
     in_sync = 0;
     good_sets = 0;
+    last_set = '0;
+    set_repeats = 0;
     char_position = 0;
     in_frame_in = 0;
     gap_counting = 0;
