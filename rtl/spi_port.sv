@@ -25,8 +25,8 @@ module spi_port (
   logic [5:0]  bit_count_q;
   logic [37:0] shift_in_q;
   logic        read_command_q;
-  logic [31:0] read_shift_q;
   logic        miso_q;
+  logic [30:0] read_shift_q;
   logic        request_toggle_q;
   logic        held_write_q;
   logic [6:0]  held_address_q;
@@ -93,23 +93,17 @@ module spi_port (
     .q     (acknowledge_seen)
   );
 
+  // Shift read data out on the rising edge
+  // Each bit leaves on the edge at which the host samples the bit before, which gives it a
+  // whole period less the host's 40 ns to reach the pin. Zeros follow the last bit.
   always_ff @(posedge spi_clk or negedge shift_rst_n) begin
     if (!shift_rst_n) begin
-      read_shift_q <= 32'd0;
-    end else if (bit_count_q == 6'(READ_START - 1)) begin
-      read_shift_q <= (read_command_q && acknowledge_seen == request_toggle_q) ? read_data_q : 32'd0;
-    end else begin
-      read_shift_q <= {read_shift_q[30:0], 1'b0};
-    end
-  end
-
-  // Drive MISO on the falling edge
-  always_ff @(negedge spi_clk or negedge shift_rst_n) begin
-    if (!shift_rst_n) begin
       miso_q <= 1'b0;
+      read_shift_q <= 31'd0;
+    end else if (bit_count_q == 6'(READ_START - 1)) begin
+      {miso_q, read_shift_q} <= (read_command_q && acknowledge_seen == request_toggle_q) ? read_data_q : 32'd0;
     end else begin
-      miso_q <= read_command_q && bit_count_q >= 6'(READ_START) && bit_count_q < 6'(TRANSFER_BITS)
-                && read_shift_q[31];
+      {miso_q, read_shift_q} <= {read_shift_q, 1'b0};
     end
   end
 
