@@ -43,6 +43,8 @@ module spi_register_tb;
   int passed = 0;
   int failed = 0;
   int miso_errors = 0;
+  int miso_off_edge = 0;
+  time last_rise = 0;
   int link_reset_pulses = 0;
   int rx_done_pulses = 0;
   logic [7:0] abort_seen = 8'd0;
@@ -104,6 +106,20 @@ module spi_register_tb;
     end
   end
 
+  // Watch spi_miso between rising edges
+  // The chip launches each bit on the rising edge at which the host samples the bit before,
+  // so spi_miso may change only in the time step of a rising edge while spi_cs_n is low.
+  always @(posedge spi_clk) last_rise = $time;
+
+  always @(spi_miso) begin
+    if (!spi_cs_n && chip_rst_n && $time != last_rise) begin
+      miso_off_edge++;
+      if (miso_off_edge <= 4)
+        $display("  spi_miso changed to %b at %0t ps, %0t ps after the last rising edge", spi_miso,
+                 $time, $time - last_rise);
+    end
+  end
+
   task automatic check(input string name, input logic [31:0] seen, input logic [31:0] expected);
     if (seen === expected) begin
       passed++;
@@ -114,7 +130,10 @@ module spi_register_tb;
     end
   endtask
 
-  // Shift one transfer as a mode 0 master; MISO must be 0 outside a read's data bits
+  // Shift one transfer as a mode 0 master
+  // spi_miso is read in the same time step as the rising edge, before the chip's registers
+  // update, so each edge sees the bit launched one edge earlier. It must be 0 outside a
+  // read's data bits.
   task automatic transfer(input logic [7:0] command, input logic [31:0] data, input int bits,
                           output logic [31:0] read_data);
     logic [47:0] frame;
@@ -134,6 +153,9 @@ module spi_register_tb;
       spi_clk = 1'b0;
     end
     #(spi_half_ps);
+    if (spi_miso !== 1'b0) begin
+      miso_errors++;
+    end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(4 * spi_half_ps);
@@ -319,6 +341,7 @@ module spi_register_tb;
     check("ID after chip reset", value, CHIP_ID);
 
     check("MISO high outside read data", 32'(miso_errors), 32'h0);
+    check("MISO changes away from a rising edge", 32'(miso_off_edge), 32'h0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
