@@ -47,6 +47,7 @@ module fcsa_core #(
   logic        rx_write_valid;
   logic [33:0] rx_write_data;
   logic        rx_write_ready;
+  logic        rx_write_flushed;
   logic        rx_fifo_valid;
   logic [33:0] rx_fifo_data;
   logic        rx_fifo_ready;
@@ -207,13 +208,14 @@ module fcsa_core #(
   );
 
   rx_link u_rx_link (
-    .rx_clk           (rx_clk_int),
-    .rx_rst_n         (rx_rst_n),
-    .rx_data_pad      (rx_data),
-    .rx_sigdet_pad    (rx_sigdet),
-    .fifo_write       (rx_write_valid),
-    .fifo_write_data  (rx_write_data),
-    .fifo_write_ready (rx_write_ready)
+    .rx_clk             (rx_clk_int),
+    .rx_rst_n           (rx_rst_n),
+    .rx_data_pad        (rx_data),
+    .rx_sigdet_pad      (rx_sigdet),
+    .fifo_write         (rx_write_valid),
+    .fifo_write_data    (rx_write_data),
+    .fifo_write_ready   (rx_write_ready),
+    .fifo_write_flushed (rx_write_flushed)
   );
 
   async_fifo #(
@@ -225,7 +227,7 @@ module fcsa_core #(
     .write_valid   (rx_write_valid),
     .write_data    (rx_write_data),
     .write_ready   (rx_write_ready),
-    .write_flushed (),
+    .write_flushed (rx_write_flushed),
     .write_level   (),
     .read_clk      (ref_clk),
     .read_rst_n    (core_rst_n),

@@ -7,7 +7,8 @@ module rx_link (
   input  logic        rx_sigdet_pad,
   output logic        fifo_write,
   output logic [33:0] fifo_write_data,
-  input  logic        fifo_write_ready
+  input  logic        fifo_write_ready,
+  input  logic        fifo_write_flushed
 );
 
   logic [19:0] capture_data;
@@ -44,18 +45,19 @@ module rx_link (
   );
 
   rx_word u_word (
-    .rx_clk           (rx_clk),
-    .rx_rst_n         (rx_rst_n),
-    .aligned          (aligned),
-    .in_sync          (in_sync),
-    .sync_lost        (sync_lost),
-    .sync_acquired    (sync_acquired),
-    .word_strobe      (word_strobe),
-    .word_violation   (word_violation),
-    .word_ordered_set (word_ordered_set),
-    .fifo_write       (fifo_write),
-    .fifo_write_data  (fifo_write_data),
-    .fifo_write_ready (fifo_write_ready)
+    .rx_clk             (rx_clk),
+    .rx_rst_n           (rx_rst_n),
+    .aligned            (aligned),
+    .in_sync            (in_sync),
+    .sync_lost          (sync_lost),
+    .sync_acquired      (sync_acquired),
+    .word_strobe        (word_strobe),
+    .word_violation     (word_violation),
+    .word_ordered_set   (word_ordered_set),
+    .fifo_write         (fifo_write),
+    .fifo_write_data    (fifo_write_data),
+    .fifo_write_ready   (fifo_write_ready),
+    .fifo_write_flushed (fifo_write_flushed)
   );
 
 endmodule

@@ -14,7 +14,8 @@ module rx_word
   output logic        word_ordered_set,
   output logic        fifo_write,
   output logic [33:0] fifo_write_data,
-  input  logic        fifo_write_ready
+  input  logic        fifo_write_ready,
+  input  logic        fifo_write_flushed
 );
 
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -427,9 +428,13 @@ module rx_word
 
   // Fill the output register: this word's entry, the one it left over, then owed entries in order
   // A sync report takes the free cycle after it, ahead of the next word, and a cut EOF goes before sync lost.
+  // Sync is reported again each time the FIFO reopens after a reset of either side, because a core
+  // reset clears the core's copy while this side stays in sync. Being out of sync needs no report,
+  // since every reset leaves the core out of sync and a sync lost event would take the port to LF2.
   assign cut_now      = cut_owed_q || (sync_lost && in_frame_q && mode_now != MODE_DISCARD);
   assign lost_now     = lost_pending_q || sync_lost || (event_lost && out_entry_q[3:0] == EVENT_SYNC_LOST);
-  assign acquired_now = acquired_pending_q || sync_acquired || (event_lost && out_entry_q[3:0] == EVENT_SYNC_ACQUIRED);
+  assign acquired_now = acquired_pending_q || sync_acquired || (event_lost && out_entry_q[3:0] == EVENT_SYNC_ACQUIRED)
+                     || (fifo_write_flushed && in_sync);
 
   always_comb begin
     out_valid_next    = 1'b1;

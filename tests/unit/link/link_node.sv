@@ -83,6 +83,9 @@ module link_node #(
   // Receive link ports
   logic        fifo_write;
   logic [33:0] fifo_write_data;
+  logic [1:0]  core_reset_seen_q = 2'b00;
+  logic        write_open_q = 1'b0;
+  logic        write_flushed_q = 1'b0;
 
   tx_link #(
     .BANK_READ_LATENCY   (BANK_LATENCY),
@@ -138,13 +141,14 @@ module link_node #(
   );
 
   rx_link u_rx (
-    .rx_clk           (rx_clk),
-    .rx_rst_n         (rx_rst_n),
-    .rx_data_pad      (rx_data),
-    .rx_sigdet_pad    (rx_sigdet),
-    .fifo_write       (fifo_write),
-    .fifo_write_data  (fifo_write_data),
-    .fifo_write_ready (fifo_ready)
+    .rx_clk             (rx_clk),
+    .rx_rst_n           (rx_rst_n),
+    .rx_data_pad        (rx_data),
+    .rx_sigdet_pad      (rx_sigdet),
+    .fifo_write         (fifo_write),
+    .fifo_write_data    (fifo_write_data),
+    .fifo_write_ready   (fifo_ready && write_open_q),
+    .fifo_write_flushed (write_flushed_q)
   );
 
   // Window and command memory contents
@@ -199,10 +203,19 @@ module link_node #(
   assign cmdmem_transmit_rvalid = command_pipe_valid[CMDMEM_LATENCY-1];
   assign cmdmem_transmit_rdata  = command_pipe_data[CMDMEM_LATENCY-1];
 
+  // Close the write side while either end is in reset
+  // As in the chip, the write side reopens a few rx_clk cycles after the reset ends, with a flush
+  // pulse in its first open cycle.
+  always @(posedge rx_clk) begin
+    core_reset_seen_q <= {core_reset_seen_q[0], core_rst_n};
+    write_open_q      <= rx_rst_n && core_reset_seen_q[1];
+    write_flushed_q   <= rx_rst_n && core_reset_seen_q[1] && !write_open_q;
+  end
+
   // Receive FIFO: keep every accepted entry with its write time
   // A core reset empties the FIFO and closes its write side
   always @(posedge rx_clk) begin
-    if (fifo_write && fifo_ready && core_rst_n) begin
+    if (fifo_write && fifo_ready && write_open_q && core_rst_n) begin
       rx_queue.push_back('{fifo_write_data, $realtime});
     end
   end

@@ -324,6 +324,7 @@ module link_tb #(
     int          frames_received;
     realtime     release_time;
     int          first_lr;
+    int          sync_reports[2];
 
     passed = 0;
     failed = 0;
@@ -649,11 +650,20 @@ module link_tb #(
         @(negedge ref_clk);
         core_rst_n_a = 1'b1;
         release_time = $realtime;
+        u_a.entries.delete();
       end
     join
     wait_cycles(20);
     wait_active(8000, reached);
     check(reached, "both ends return to ACTIVE after A's core reset");
+    sync_reports = '{0, 0};
+    foreach (u_a.entries[i]) begin
+      if (u_a.entries[i] == {2'b11, 32'd7}) sync_reports[0]++;
+      if (u_a.entries[i] == {2'b11, 32'd8}) sync_reports[1]++;
+    end
+    check(sync_reports[0] == 0 && sync_reports[1] == 1,
+          $sformatf("A's receiver, still in sync, reports sync acquired once after the flush (lost %0d, acquired %0d)",
+                    sync_reports[0], sync_reports[1]));
     first_lr = -1;
     for (int i = 1; i < u_a.pairs.size(); i++) begin
       if (first_lr < 0 && u_a.pair_times[i] > release_time
@@ -683,11 +693,20 @@ module link_tb #(
     @(negedge tx_clk_a);
     rx_rst_n_b = 1'b0;
     repeat (8) @(negedge tx_clk_a);
+    u_b.entries.delete();
     rx_rst_n_b = 1'b1;
     u_b.report_rx_reset_done();
     wait_cycles(20);
     wait_active(8000, reached);
     check(reached && u_b.states.size() >= 2 && u_b.states[1] == 3'd1, $sformatf("B goes through LR1 back to ACTIVE (%p)", u_b.states));
+    sync_reports = '{0, 0};
+    foreach (u_b.entries[i]) begin
+      if (u_b.entries[i] == {2'b11, 32'd7}) sync_reports[0]++;
+      if (u_b.entries[i] == {2'b11, 32'd8}) sync_reports[1]++;
+    end
+    check(sync_reports[0] == 0 && sync_reports[1] == 1,
+          $sformatf("B's receiver, out of sync at the flush, reports only its new sync (lost %0d, acquired %0d)",
+                    sync_reports[0], sync_reports[1]));
     wait_cycles(100);
     u_b.entries.delete();
     u_a.crc_words.delete();

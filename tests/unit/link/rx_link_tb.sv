@@ -27,6 +27,7 @@ module rx_link_tb;
   logic        fifo_write;
   logic [33:0] fifo_write_data;
   logic        fifo_write_ready;
+  logic        fifo_write_flushed;
 
   int          slip;
   logic [19:0] pair_q;
@@ -42,13 +43,14 @@ module rx_link_tb;
   int failed;
 
   rx_link u_dut (
-    .rx_clk           (rx_clk),
-    .rx_rst_n         (rx_rst_n),
-    .rx_data_pad      (rx_data),
-    .rx_sigdet_pad    (rx_sigdet),
-    .fifo_write       (fifo_write),
-    .fifo_write_data  (fifo_write_data),
-    .fifo_write_ready (fifo_write_ready)
+    .rx_clk             (rx_clk),
+    .rx_rst_n           (rx_rst_n),
+    .rx_data_pad        (rx_data),
+    .rx_sigdet_pad      (rx_sigdet),
+    .fifo_write         (fifo_write),
+    .fifo_write_data    (fifo_write_data),
+    .fifo_write_ready   (fifo_write_ready),
+    .fifo_write_flushed (fifo_write_flushed)
   );
 
   initial rx_clk = 1'b0;
@@ -121,6 +123,15 @@ module rx_link_tb;
 
   task automatic send_idles(input int count);
     repeat (count) send_word(IDLE, 1'b1);
+  endtask
+
+  // Open the FIFO with a flush pulse in its first open cycle, as its write side does after a reset
+  task automatic reopen_fifo();
+    @(negedge rx_clk);
+    fifo_write_ready   = 1'b1;
+    fifo_write_flushed = 1'b1;
+    @(negedge rx_clk);
+    fifo_write_flushed = 1'b0;
   endtask
 
   task automatic drain();
@@ -196,8 +207,9 @@ module rx_link_tb;
     slip   = 0;
     flip   = '0;
     disparity        = 1'b0;
-    fifo_write_ready = 1'b1;
-    rx_sigdet        = 1'b1;
+    fifo_write_ready   = 1'b1;
+    fifo_write_flushed = 1'b0;
+    rx_sigdet          = 1'b1;
     $readmemh("tests/unit/link/code_8b10b.vec", code_vectors);
     eof_pair[0] = {encode(10'h075), encode(10'h075)};
     eof_pair[1] = {encode(10'h0D5), encode(10'h0D5)};
@@ -395,6 +407,46 @@ module rx_link_tb;
     drain();
     want = '{event_entry(7), event_entry(8), event_entry(2)};
     expect_entries("sigdet", want);
+
+    // A core reset closes the FIFO while the receiver stays in sync
+    $display("FIFO flushed from the core side while in sync");
+    fifo_write_ready = 1'b0;
+    send_idles(6);
+    drain();
+    reopen_fifo();
+    send_idles(4);
+    drain();
+    want = '{event_entry(8)};
+    expect_entries("sync acquired reported again after the flush", want);
+
+    // Sync lost behind a closed FIFO is reported once it opens, and sync acquired is not
+    $display("FIFO flushed from the core side after sync was lost");
+    fifo_write_ready = 1'b0;
+    rx_sigdet        = 1'b0;
+    repeat (4) @(posedge rx_clk);
+    reopen_fifo();
+    repeat (8) @(posedge rx_clk);
+    want = '{event_entry(7)};
+    expect_entries("only sync lost after the flush", want);
+    rx_sigdet = 1'b1;
+    send_idles(8);
+    drain();
+    want = '{event_entry(8), event_entry(2)};
+    expect_entries("sync acquired once the signal returns", want);
+
+    // A receive-side reset leaves the receiver out of sync at the flush, so only the new sync is reported
+    $display("FIFO flushed from the receive side");
+    fifo_write_ready = 1'b0;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (4) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (3) @(posedge rx_clk);
+    reopen_fifo();
+    send_idles(8);
+    drain();
+    want = '{event_entry(8), event_entry(2)};
+    expect_entries("sync acquired once after the receive-side reset", want);
 
     // Every bit offset: lose sync on the slip, acquire again, and take a good frame
     $display("comma alignment at every bit offset");
