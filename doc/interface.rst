@@ -990,8 +990,9 @@ Transfer format
 ---------------
 
 The SPI port is a mode 0 slave. The chip samples spi_mosi on the rising edge
-of spi_clk and changes spi_miso on the falling edge. Every transfer starts
-when spi_cs_n falls and carries one register access:
+of spi_clk. It changes spi_miso just after a rising edge too, once the host
+has sampled the previous bit at that edge. Every transfer starts when
+spi_cs_n falls and carries one register access:
 
 .. list-table::
    :header-rows: 1
@@ -1014,8 +1015,9 @@ was in one ref_clk cycle, within 8 ref_clk cycles of the eighth rising edge.
 A read whose value has not come back by the end of the dummy bits returns 0,
 which can happen only with spi_clk well above 10 MHz.
 spi_mosi is ignored after the command bits of a read, and spi_miso is 0
-outside a read's data phase. Bit 31 of the read data is on spi_miso from the falling edge after
-the sixteenth rising edge.
+outside a read's data phase. Bit 31 of the read data is launched at the
+sixteenth rising edge, the last dummy bit's, and the host samples it at the
+seventeenth. spi_miso returns to 0 after the 48th rising edge.
 
 A write takes effect within 8 ref_clk cycles (75 ns) of the rising edge that
 samples its last bit, even if spi_cs_n rises at once. A transfer that ends
@@ -1032,8 +1034,10 @@ Timing
      - Requirement at the pins
    * - spi_mosi, spi_cs_n
      - change after a falling edge of spi_clk (or, for spi_cs_n falling, while spi_clk is low) and are valid at the pins within 40 ns of it
-   * - spi_miso
-     - changes after a falling edge of spi_clk and is valid at the pin 40 ns before the next rising edge, into 10 pF. At 10 MHz that is within 10 ns of the falling edge.
+   * - spi_miso, setup
+     - changes after the rising edge of spi_clk that samples the previous bit and is valid at the pin 40 ns before the next rising edge, into 10 pF. The chip's budget is therefore one period less 40 ns (60 ns at 10 MHz).
+   * - spi_miso, hold
+     - held at the pin for at least 0 ns after the rising edge that samples it. The chip's clock-to-pin delay provides this margin (see below).
    * - spi_cs_n falling to the first rising edge
      - at least 50 ns
    * - last falling edge to spi_cs_n rising
@@ -1045,6 +1049,22 @@ Timing
 
 While spi_cs_n is high the SPI shift logic is held in reset, so every
 transfer, including the first after rst_n, starts from a clean state.
+
+Because spi_miso changes after the same edge at which the host samples it,
+the host relies on the chip's minimum delay from spi_clk to spi_miso at the
+pins for its hold time. This delay is estimated at 1.7 ns at the fast corner
+(1.32 V, -40 C). The estimate is a static timing run on that path alone,
+built from the fast-corner Liberty of the pads and cells: the board driver
+modelled as sg13g2_buf_4, the spi_clk input pad, the test clock mux, the scan
+flop and the 30 mA output pad into 10 pF, with the 0.95 early derate and no
+wire delay. Wires can only add to it. Your host must need less hold than this
+at the chip's pins, after its own clock and board skew are taken off. Most
+mode 0 hosts need none, because they sample at the rising edge and accept
+data that changes a few nanoseconds after it.
+
+Note that in a zero-delay RTL simulation the host must read spi_miso in the
+same time step as it raises spi_clk, before the chip's registers update, to
+see the bit that was launched one edge earlier.
 
 Registers
 ---------
