@@ -21,6 +21,13 @@ module reset_sync (
   );
 
   // Bypass in test mode so that the tester controls every reset from rst_n
-  assign rst_n_out = test_mode ? rst_n : released;
+  // The bypass is a kit mux, so that synthesis cannot merge rst_n into the
+  // released level and let the raw reset reach the domain's registers directly.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
