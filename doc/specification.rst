@@ -603,10 +603,14 @@ corner the emu_clk pad, a small tree, the register and IOPadOut16mA into
 10 pF (1.5 ns falling, fast Liberty) give only about 2 ns, so these outputs
 are expected to need hold delay, which the flow's hold repair inserts.
 
-spi_miso is launched on the falling edge of spi_clk and must be valid 40 ns
-before the next rising edge, which leaves 10 ns at 10 MHz for the spi_clk pad
-and tree, the register and the output pad. IOPadOut30mA takes 4.2 ns into
-10 pF at the slow corner and fits. IOPadOut4mA would take 8.7 ns and does not.
+spi_miso is launched on the rising edge of spi_clk that samples the previous
+bit and must be valid 40 ns before the next rising edge, which leaves one
+period less 40 ns (57 ns after the 3 ns setup uncertainty) for the spi_clk pad
+and tree, the register and the output pad. A launch on the falling edge would
+leave 7 ns, and the first routed layout missed that by 2.8 ns (run 003).
+IOPadOut30mA takes 4.2 ns into 10 pF at the slow corner, and IOPadOut4mA would
+take 8.7 ns. The host's hold rests on the chip's clock-to-pin delay, about
+1.7 ns at the fast corner (estimate).
 
 Lane spread
 -----------

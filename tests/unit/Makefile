@@ -8,9 +8,9 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 ASYNC_FIFO_RTL := $(ROOT)/rtl/async_fifo.sv $(ROOT)/rtl/sync_2ff.sv
 
-.PHONY: all async_fifo async_fifo_bad emu_port spi_register
+.PHONY: all async_fifo async_fifo_bad emu_port spi_register spi_register_bad
 
-all: async_fifo async_fifo_bad emu_port spi_register
+all: async_fifo async_fifo_bad emu_port spi_register spi_register_bad
 
 # Build a bench, run it, and pass only on a last line that reports no failure
 define run_bench
@@ -47,3 +47,7 @@ SPI_REGISTER_RTL := $(ROOT)/rtl/fcsa_pkg.sv $(ROOT)/rtl/spi_port.sv $(ROOT)/rtl/
 
 spi_register:
 	$(call run_bench,spi_register,spi_register_tb,$(SPI_REGISTER_RTL) spi_register/spi_register_tb.sv)
+
+# Show that the SPI bench fails on a falling-edge launch of spi_miso
+spi_register_bad:
+	$(MAKE) -C spi_register spi_register_bad BUILD=$(BUILD)
