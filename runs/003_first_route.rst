@@ -120,8 +120,21 @@ Open
   early on purpose.
 - The one router violation is a TopMetal1 spacing marker on VSS at
   (3555.0, 357.8) um, on a pad link of the power grid stage.
-- The GDS has metal fill only. The kit's Activ and GatPoly fill was left out
-  for its run time, so the density rules for Activ and GatPoly are expected to
-  fail.
+- The GDS has metal fill only, since the kit's Activ and GatPoly fill was left
+  out for its run time. The kit's density rules (``run_drc.py
+  --density_only``, 6 minutes) fail on the 003b GDS:
+
+  .. code-block:: text
+
+     Activ      Density % = 30.12%  [Min = 35.00%,  Max = 55.00%]
+     GatPoly    Density % = 10.92%  [Min = 15.00%]
+     Violated rules are : {'GFil.g', 'AFil.g', 'M2Fil.h', 'M1Fil.h'}
+
+  Every metal meets its global density (Metal1 42.6%, TopMetal2 51.5%), and
+  the window rules M1Fil.h and M2Fil.h fail locally. The rows are filled with
+  cells that hold no Activ, so Activ and GatPoly fill can only go into the
+  ring between core and pads and the macro halos, which alone will not reach
+  the GatPoly minimum with the kit's fill pattern.
 - Scan data pins across domains (SCD) are reported apart and were not judged.
-- Not run: sign-off, the kit's DRC and LVS decks, and the stricter antenna deck.
+- Not run: sign-off, the kit's DRC and LVS decks beyond the density rules,
+  and the stricter antenna deck.
