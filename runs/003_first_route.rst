@@ -130,8 +130,9 @@ Open
      GatPoly    Density % = 10.92%  [Min = 15.00%]
      Violated rules are : {'GFil.g', 'AFil.g', 'M2Fil.h', 'M1Fil.h'}
 
-  Every metal meets its global density (Metal1 42.6%, TopMetal2 51.5%), and
-  the window rules M1Fil.h and M2Fil.h fail locally. The rows are filled with
+  Every metal meets its global density (Metal1 42.6%, TopMetal2 51.5%), but
+  Metal1 and Metal2 stay under 25% in some windows of 800 x 800 um (M1Fil.h,
+  M2Fil.h). The rows are filled with
   cells that hold no Activ, so Activ and GatPoly fill can only go into the
   ring between core and pads and the macro halos, which alone will not reach
   the GatPoly minimum with the kit's fill pattern.
