@@ -139,16 +139,18 @@ set spi_mux_location [list [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}] \
 set spi_mux_inst [sta::sta_to_db_inst [get_cells $spi_mux]]
 $spi_mux_inst setLocation {*}[lmap value $spi_mux_location {ord::microns_to_dbu $value}]
 set spi_net [driver_net $spi_mux X]
-set output_clock_net [[[sta::sta_to_db_inst [get_cells $spi_output_register]] findITerm CLK] getNet]
+set spi_output_register [register_behind_port spi_miso]
+set output_register [sta::sta_to_db_inst [get_cells $spi_output_register]]
+set output_clock_net [[$output_register findITerm CLK] getNet]
 set output_clock_driver [[$output_clock_net getFirstOutput] getInst]
 set spi_logic {}
 foreach iterm [net_loads $spi_net] {
-    if {[$iterm getInst] ne $output_clock_driver} {
+    if {[$iterm getInst] ni [list $output_clock_driver $output_register]} {
         lappend spi_logic $iterm
     }
 }
 set spi_logic_net [drive_pins $spi_logic $trunk_cell clock_spi_logic $spi_mux_location]
-puts "spi_clk: mux beside the pad, [llength $spi_logic] loads on the logic branch"
+puts "spi_clk: mux beside the pad, $spi_output_register on its own branch, [llength $spi_logic] loads on the logic branch"
 
 # Legalize the new cells before the tree is built around them
 detailed_placement

@@ -257,3 +257,21 @@ proc hold_clock_nets {} {
 proc release_clock_nets {} {
     unset_dont_touch [clock_nets_of_pads]
 }
+
+# Find the register that drives an output pad, through buffers and inverters
+proc register_behind_port {port} {
+    set pad [find_pad $port]
+    set net [[$pad findITerm c2p] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            return [plain_name [$inst getName]]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    flow_error "no register drives $port through buffers alone"
+}
