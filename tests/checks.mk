@@ -1,0 +1,50 @@
+# Scan flush and unknown-output checks
+
+# Scan shift simulation
+# Flushes patterns through every chain of a stitched netlist in shift mode.
+# The placed netlist is the default. For the routed one give
+# SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v and, if the design was placed again
+# since, SCAN_CHAIN_REPORT of the placement that it was routed from.
+SCAN_NETLIST := $(BUILD)/place/$(DESIGN)_logic.v
+SCAN_CHAIN_REPORT := $(BUILD)/place/scan_chains.rpt
+SCAN_NAME = $(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+SCAN_FAULT_NETLIST := build/scan/crossed_inputs.v
+
+.PHONY: scan-flush scan-flush-fault xcheck xcheck-synth xcheck-fault
+scan-flush:
+	@tests/scan/run_flush.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_NAME)
+
+# Bad case with two scan inputs crossed
+scan-flush-fault:
+	@mkdir -p build/scan
+	@python3 tests/cases/scan/swap_scan_inputs.py $(SCAN_NETLIST) $(SCAN_FAULT_NETLIST)
+	@if tests/scan/run_flush.sh $(SCAN_FAULT_NETLIST) $(SCAN_CHAIN_REPORT) fault > build/scan/fault.log 2>&1; then \
+		sed 's/^/    /' build/scan/fault.log; echo "scan flush passed crossed scan inputs"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep -E '^chain |passed, ' build/scan/fault.log | sed 's/^/    /'
+	@while read -r expected; do grep -qF "$$expected" build/scan/fault.log \
+		|| { echo "missing failure: $$expected"; echo "0 passed, 1 failed"; exit 1; }; done < tests/cases/scan/expected_failures.txt
+	@echo "scan flush failed the crossed scan inputs as expected"
+	@echo "1 passed, 0 failed"
+
+# Unknown outputs after reset
+# Four-state runs of the RTL, the synthesized netlist, and the RTL with one
+# register's reset removed, which must fail.
+XCHECK_SIM := tools/xcheck.sh
+
+xcheck:
+	@tests/xcheck/file_list.sh rtl
+	@$(XCHECK_SIM) build/xcheck/rtl/files.f rtl
+
+xcheck-synth:
+	@tests/xcheck/file_list.sh synth --netlist $(SYNTH_NETLIST)
+	@$(XCHECK_SIM) build/xcheck/synth/files.f synth
+
+xcheck-fault:
+	@tests/xcheck/file_list.sh fault --patch tests/cases/xcheck/register_file_open_without_reset.patch
+	@if $(XCHECK_SIM) build/xcheck/fault/files.f fault > build/xcheck/fault.log 2>&1; then \
+		sed 's/^/    /' build/xcheck/fault.log; echo "xcheck passed a register without reset"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep -E ': pass|: FAIL|passed, ' build/xcheck/fault.log | sed 's/^/    /'
+	@while read -r expected; do grep -qF "$$expected" build/xcheck/fault.log \
+		|| { echo "missing failure: $$expected"; echo "0 passed, 1 failed"; exit 1; }; done < tests/cases/xcheck/expected_failures.txt
+	@echo "xcheck found the register without reset as expected"
+	@echo "1 passed, 0 failed"
