@@ -66,6 +66,7 @@ if [ -z "$summary" ]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
+echo "$summary"
 if [ "$status" -ne 0 ] || [ "${summary#* passed, }" != "0 failed" ]; then
   exit 1
 fi
