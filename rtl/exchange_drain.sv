@@ -62,6 +62,13 @@ module exchange_drain #(
     PART_RSP
   } part_t;
 
+  logic                    head_read;
+  logic                    head_finished;
+  logic                    head_settled;
+  logic [5:0]              head_flags;
+  logic                    record_valid;
+  logic                    record_rejected;
+  logic [2:0]              record_slot;
   logic                    read;
   logic                    finished;
   logic                    settled;
@@ -134,22 +141,54 @@ module exchange_drain #(
   logic                    delivered;
 
   // Select the head exchange
-  assign read          = !head_rejected && slot_read[head_slot];
-  assign finished      = head_rejected || slot_finished[head_slot];
-  assign settled       = head_rejected || slot_settled[head_slot];
-  assign mismatch      = slot_mismatch[head_slot];
-  assign fcp_dl        = slot_fcp_dl[head_slot*13 +: 13];
-  assign expected      = slot_expected[head_slot*13 +: 13];
-  assign prefix        = slot_prefix[head_slot*PREFIX_BITS +: PREFIX_BITS];
-  assign oxid          = head_rejected ? 16'h0000 : slot_oxid[head_slot*16 +: 16];
-  assign rsp_bytes     = slot_rsp_bytes[head_slot*12 +: 12];
-  assign flags         = slot_flags[head_slot*6 +: 6];
-  assign rsp_valid     = !head_rejected && flags[0];
+  assign head_read     = !head_rejected && slot_read[head_slot];
+  assign head_finished = head_rejected || slot_finished[head_slot];
+  assign head_settled  = head_rejected || slot_settled[head_slot];
+  assign head_flags    = slot_flags[head_slot*6 +: 6];
+
+  // Copy the head exchange's fields every cycle
+  // The drain works from this copy, one cycle old, because the order queue and the slot fields
+  // are too many gate levels from the output byte. A copy taken in the cycle of a pop still
+  // shows the old head, so it is not valid for a start.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      record_valid    <= 1'b0;
+      record_rejected <= 1'b0;
+      record_slot     <= '0;
+      read            <= 1'b0;
+      finished        <= 1'b0;
+      settled         <= 1'b0;
+      mismatch        <= 1'b0;
+      fcp_dl          <= '0;
+      expected        <= '0;
+      prefix          <= '0;
+      oxid            <= '0;
+      rsp_bytes       <= '0;
+      flags           <= '0;
+      rsp_valid       <= 1'b0;
+    end else begin
+      record_valid    <= head_valid && !drain_done;
+      record_rejected <= head_rejected;
+      record_slot     <= head_slot;
+      read            <= head_read;
+      finished        <= head_finished;
+      settled         <= head_settled;
+      mismatch        <= slot_mismatch[head_slot];
+      fcp_dl          <= slot_fcp_dl[head_slot*13 +: 13];
+      expected        <= slot_expected[head_slot*13 +: 13];
+      prefix          <= slot_prefix[head_slot*PREFIX_BITS +: PREFIX_BITS];
+      oxid            <= head_rejected ? 16'h0000 : slot_oxid[head_slot*16 +: 16];
+      rsp_bytes       <= slot_rsp_bytes[head_slot*12 +: 12];
+      flags           <= head_flags;
+      rsp_valid       <= !head_rejected && head_flags[0];
+    end
+  end
+
   assign rsp_effective = !rsp_valid ? 7'd0 : ((rsp_bytes > 12'd64) ? 7'd64 : rsp_bytes[6:0]);
   assign rsp_words     = 5'((rsp_effective + 7'd3) >> 2);
 
   // Start a record once the previous one has left and its reads are back
-  assign start = !active && head_valid && emu_open && !bank_req && !cmd_req && (outstanding == '0);
+  assign start = !active && record_valid && emu_open && !bank_req && !cmd_req && (outstanding == '0);
 
   // Fetch data words while their granules are complete
   // Once the exchange has finished and the scoreboard has settled, the first incomplete
@@ -234,10 +273,10 @@ module exchange_drain #(
   end
 
   assign drain_req            = bank_req;
-  assign drain_exchange       = head_slot;
+  assign drain_exchange       = record_slot;
   assign drain_word           = fetch_count[9:0];
   assign cmdmem_drain_req     = cmd_req;
-  assign cmdmem_drain_address = {head_slot, fetch_count[3:1]};
+  assign cmdmem_drain_address = {record_slot, fetch_count[3:1]};
 
   // Buffer returned words in request order
   // Returns that arrive while no record is active belong to a record that was rewound.
@@ -274,7 +313,6 @@ module exchange_drain #(
   assign valid_bytes  = (expected < valid_length) ? expected : valid_length;
   assign limit        = (out_part == PART_DATA) ? valid_bytes : {6'd0, rsp_effective};
   assign buffer_byte  = buffer_word[{~lane, 3'b000} +: 8];
-  assign data_last    = (out_index + 13'd1) == fcp_dl;
   assign word_last    = (lane == 2'd3) || ((out_part == PART_DATA) && data_last);
   assign status_ready = finished && settled && (fetch_stop || fetch_rsp);
 
@@ -289,9 +327,9 @@ module exchange_drain #(
 
   always_comb begin
     case (out_index[2:0])
-      3'd0:    header_byte = head_rejected ? 8'h80
+      3'd0:    header_byte = record_rejected ? 8'h80
                              : {1'b0, flags[5:2], mismatch && read, flags[1:0]};
-      3'd1:    header_byte = head_rejected ? 8'h00 : {5'd0, head_slot};
+      3'd1:    header_byte = record_rejected ? 8'h00 : {5'd0, record_slot};
       3'd2:    header_byte = oxid[15:8];
       3'd3:    header_byte = oxid[7:0];
       3'd4:    header_byte = {3'd0, valid_bytes[12:8]};
@@ -326,6 +364,8 @@ module exchange_drain #(
   assign delivered = emptying && emu_out_idle;
 
   // Step through the record
+  // data_last is worked out one byte ahead, because an increment and compare of out_index in
+  // front of the buffer pop would not fit in the cycle.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       active        <= 1'b0;
@@ -340,10 +380,12 @@ module exchange_drain #(
       out_valid     <= 1'b0;
       out_data      <= '0;
       out_last      <= 1'b0;
+      data_last     <= 1'b0;
     end else if (start) begin
       active        <= 1'b1;
       out_part      <= (read && (fcp_dl != '0)) ? PART_DATA : PART_HEADER;
       out_index     <= '0;
+      data_last     <= fcp_dl == 13'd1;
       emitted_all   <= 1'b0;
       emptying      <= 1'b0;
       write_pointer <= '0;
@@ -382,6 +424,7 @@ module exchange_drain #(
               out_index <= '0;
             end else begin
               out_index <= out_index + 13'd1;
+              data_last <= (out_index + 13'd2) == fcp_dl;
             end
           end
           PART_HEADER: begin

@@ -105,6 +105,9 @@ run_bad_case granule_early tests/cases/exchange_drain_granule_early.patch "the e
 # Show that the bench fails on a drain that counts a record delivered before the port is idle
 run_bad_case early_delivery tests/cases/exchange_drain_early_delivery.patch "the delivery before the port was idle"
 
+# Show that the bench fails on a drain that starts from its copy of the head taken in the cycle of a pop
+run_bad_case stale_head tests/cases/exchange_drain_stale_head.patch "the start from the popped head"
+
 if [ "$status" -ne 0 ]; then
   echo "exchange table unit tests FAILED"
 else
