@@ -1226,7 +1226,10 @@ added only after all of its writes are in the bank. A drain read therefore
 always returns landed data. A repeated frame may rewrite words of a granule
 that is being drained, and the drain then returns the old or the new word
 (order free). The repeat sets FRAME_ERROR if it pushes a count above the
-granule's size, and is not detected otherwise.
+granule's size, and is not detected otherwise. A repeated partial frame whose
+granule is never completed by the rest of its words therefore lets the count
+reach the granule's size with words missing, and the drain sends those words'
+old contents as data with no flag.
 
 A frame that began before its exchange finished goes on writing the window but
 adds nothing to the scoreboard. Its words may reach the emulator only if they

@@ -791,19 +791,43 @@ smallest size at which requests collide (``make model``). The exchange model
 covers intake, the transmitter, placement, the drain, late and repeated
 frames, timeouts and aborts, and checks ownership of slots, data, order and
 deadlock. The pipeline model follows placement and the scoreboard cycle by
-cycle. Their results and what each leaves out are recorded here once they have
-run.
+cycle. The models, their sizes and what each leaves out are described in the
+protocol models document. Results of make model at commit d30716b, on four
+threads:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 20 15 35
 
    * - Model
+     - States
+     - Time
      - Result
-   * - exchange model
-     - not yet run
+   * - exchange model, slot reuse (3 commands, no network fault)
+     - 1,141,429
+     - 26 s
+     - no error, no deadlock
+   * - exchange model, faults (2 commands, 1 fault)
+     - 1,382,800
+     - 34 s
+     - no error, no deadlock
    * - pipeline model
-     - not yet run
+     - 8,673
+     - under 1 s
+     - no error, no deadlock
+
+The exchange model at its full size (three commands and one fault) did not
+finish within five minutes, so repeated frames together with slot reuse, and
+two faults in one run, are not checked.
+
+The models showed that a count per granule cannot tell a repeated partial
+frame from the rest of the granule. If a target sends part of a granule twice
+and never sends the rest, the count reaches the granule's size, the drain
+sends the words that never landed as data, and no flag is set. If the rest
+arrives later, the count passes the granule's size and FRAME_ERROR is set.
+The chip keeps the count, because a landed bit for every word would take
+8,192 more registers, and a target that repeats a frame breaks FC-FS anyway.
+This is a known weakness of the design.
 
 
 Placed timing
