@@ -15,6 +15,7 @@ read_db $build_dir/place/$design_name.odb
 read_checked_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
+set divider_flop [register_driving $divider_buffer A]
 run_hook clock
 set clock_structure_cells {}
 

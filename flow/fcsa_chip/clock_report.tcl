@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $rc_script
+set divider_flop [register_driving $divider_buffer A]
 
 # Extract routed wires, estimate the others
 if {$stage in {route eco final}} {

@@ -17,6 +17,7 @@ read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
+set divider_flop [register_driving $divider_buffer A]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

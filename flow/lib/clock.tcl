@@ -275,3 +275,13 @@ proc register_behind_port {port} {
     }
     flow_error "no register drives $port through buffers alone"
 }
+
+# Find the register that drives a pin, through nothing
+proc register_driving {inst_name pin} {
+    set net [[[sta::sta_to_db_inst [get_cells $inst_name]] findITerm $pin] getNet]
+    set inst [[$net getFirstOutput] getInst]
+    if {![[$inst getMaster] isSequential]} {
+        flow_error "$inst_name/$pin is not driven by a register"
+    }
+    return [plain_name [$inst getName]]
+}

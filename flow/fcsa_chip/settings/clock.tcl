@@ -35,10 +35,8 @@ set test_muxes {
     spi_clk u_core/u_clock_reset/u_spi_clk_mux/u_cell
     tx_clk  u_core/u_clock_reset/u_tx_clk_mux/u_cell
 }
-set divider_flop {u_core/u_clock_reset/tx_div_q$_DFF_PP0_}
 set divider_buffer u_core/u_clock_reset/u_tx_div_buf/u_cell
 set hold_cell sg13g2_dlygate4sd3_1
-set forwarded_clock_inverter u_core/u_tx_link/u_tx_clk_inv/u_cell
 
 # Timing repair after the tree
 # The SRAM inputs need about 1.0 ns of hold at the slow corner, and a hold
