@@ -189,6 +189,7 @@ $(ROUTED_PICTURE): $(FINAL_GDS) flow/fcsa_chip/routed_picture.tcl
 
 # Verification
 include model/murphi/model.mk
+include tests/checks.mk
 
 .PHONY: unit bench ci
 unit:

@@ -17,6 +17,10 @@ STEPS = [
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
     ("eqcheck", "make eqcheck"),
+    ("scan-flush", "make scan-flush"),
+    ("scan-flush-fault", "make scan-flush-fault"),
+    ("xcheck", "make xcheck"),
+    ("xcheck-fault", "make xcheck-fault"),
     ("signoff-early", "signoff run signoff/fcsa_chip.toml --early build/fcsa_chip/place/fcsa_chip.def --out build/signoff/early"),
 ]
 
