@@ -105,13 +105,45 @@ core's leaves at slow. The SPI logic lands up to 1.23 ns after the latest of
 them, because its tree runs 1.9 ns to the east end, and even the ref_clk pad's
 own net reaches its mux 1.7 ns later than the tap would need.
 
+Run 003c
+--------
+
+The RTL then moved the spi_miso launch to the rising edge of spi_clk, which
+gives the output a whole period less the host's 40 ns, and the flop names
+changed with the reset synchronizers' bypass. The flow now finds the divider
+and the SPI output register by query, and ran again at commit 1f6b97b from
+synthesis to GDS. Every functional clock meets setup after the ECO:
+
+============================================ ============
+Figure                                       003c
+============================================ ============
+Setup WNS after the ECO, ref_clk (ns)        1.32
+Setup WNS after the ECO, rx_clk (ns)         1.33
+Setup WNS after the ECO, tx_clk (ns)         2.48
+Setup WNS after the ECO, spi_clk (ns)        4.61
+Hold WNS after detailed routing (ns)         -0.48
+Hold WNS after the ECO (ns)                  0.16
+Overflow at global route (tracks)            2
+Router violations, antenna violations        1, 0
+ref_clk spread, func slow and fast (ns)      0.65, 0.26
+rx_clk spread, func slow and fast (ns)       0.37, 0.17
+ref_clk spread, shift slow and fast (ns)     1.51, 0.62
+ref_clk tree from the pad, func slow (ns)    1.22 to 1.87
+rx_clk capture from the pad, func slow (ns)  0.97 to 0.99
+Design area with macros (um2)                1,811,924
+============================================ ============
+
+The shift mode still misses through the SPI domain (3.77 to 5.04 ns against
+3.53 to 4.07 ns for the rest). The routed picture in doc/images was drawn from
+run 003b.
+
 Open
 ----
 
-- spi_miso misses its 40 ns budget by 2.84 ns. The clock reaches the output
-  register 4.7 ns after the falling edge at the port, 4.1 ns of it in the
-  board driver and the input pad, and the output pad then takes 4.5 ns into
-  10 pF. No tree change closes this.
+- In run 003b spi_miso missed its 40 ns budget by 2.84 ns with the falling
+  edge launch. The clock reached the output register 4.7 ns after the edge at
+  the port, 4.1 ns of it in the board driver and the input pad, and the output
+  pad took 4.5 ns into 10 pF. The rising-edge launch of run 003c meets it.
 - The shift mode misses the ref_clk skew target through the SPI domain, as
   above. Placing the SPI logic at the west end, as the floorplan plans, should
   shorten its tree by over a nanosecond.
