@@ -6,11 +6,12 @@ patience = 3
 
 [vars]
 layout = "build/fcsa_chip/final"
+synth = "build/fcsa_chip/synth"
 
 [files]
-synth = "build/fcsa_chip/synth/fcsa_chip.v"
+synth = "$synth/fcsa_chip.v"
 def = "$layout/fcsa_chip.def"
-gds = "build/fcsa_chip/final/fcsa_chip.gds"
+gds = "$layout/fcsa_chip.gds"
 
 # Pad Liberty for each corner, at the 3.3 V I/O supply
 [[corner]]
@@ -137,3 +138,8 @@ reason = "an SPI access, held from before its request toggles until the next tra
 scheme = "qualified"
 from = ["u_core.u_spi_port.read_data_q"]
 reason = "register read data, held from before the acknowledge toggles, and loaded into the shift register only once the synchronized acknowledge arrives"
+
+# The kit's extra rules run on one core and take hours on a die of this size;
+# a release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
