@@ -668,7 +668,10 @@ A primitive sequence, IDLE or sync report that the receive FIFO cannot take is
 not lost. The receiver recognizes the sequence again from its next three
 copies, and reports IDLE or the change of sync once the FIFO has room. The
 sync acquired report always reaches the core before anything received after
-it, and sync lost after the cut of the frame in progress.
+it, and sync lost after the cut of the frame in progress. Each time the
+receive FIFO reopens after a reset of either side, a receiver that is in sync
+reports sync acquired again, so STATUS shows the receiver's state after a core
+reset without waiting for the peer.
 
 The scheduler sends a pending FCP_CMND before the next data frame, including
 between the frames of a burst. FCP_CMNDs go in the order their commands were
