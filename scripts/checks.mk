@@ -1,0 +1,84 @@
+# Project checks of the layout
+
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 4
+TIMER := openroad -exit -no_init -threads $(CHECKS_THREADS)
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+CHECK_LAYOUT_DEF := $(or $(FINAL_DEF),build/fcsa_chip/final/fcsa_chip.def)
+CHECK_LAYOUT_GDS := $(or $(FINAL_GDS),build/fcsa_chip/final/fcsa_chip.gds)
+CHECK_PLACED_DEF := $(or $(PLACED_DEF),build/fcsa_chip/place/fcsa_chip.def)
+LANE_RUN :=
+UTILIZATION_LIMIT := 0.60
+CHECK_LEFS = $(shell echo 'source flow/fcsa_chip/setup.tcl; puts [join [concat $$tech_lef $$cell_lefs]]' | tclsh)
+
+.PHONY: lane-table check-topmetal2 check-utilization checks-fault
+
+# Per-lane table at both corners
+# Both corners always run and the document is always written, so that a miss
+# shows in the table before the target fails.
+lane-table:
+	@test -f $(CHECK_LAYOUT_DEF) || { echo "lane-table: no layout at $(CHECK_LAYOUT_DEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/lane_table
+	@status=0; for corner in slow fast; do \
+		echo "lane-table: $$corner corner on $(CHECK_LAYOUT_DEF)"; \
+		LANE_CORNER=$$corner LANE_DEF=$(CHECK_LAYOUT_DEF) LANE_OUT=$(CHECKS_DIR)/lane_table \
+			$(TIMER) scripts/lane_table.tcl > $(CHECKS_DIR)/lane_table/$$corner.log 2>&1 || status=1; \
+		grep '^lane_table: ' $(CHECKS_DIR)/lane_table/$$corner.log | grep -v ': pass: ' || true; \
+	done; \
+	tclsh scripts/lane_table_doc.tcl $(CHECKS_DIR)/lane_table doc/lane_table.rst "$(LANE_RUN)" || status=1; \
+	exit $$status
+
+# TopMetal2 spacing on the final GDS
+check-topmetal2:
+	@test -f $(CHECK_LAYOUT_GDS) || { echo "check-topmetal2: no layout at $(CHECK_LAYOUT_GDS)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECK_LAYOUT_GDS) --report $(CHECKS_DIR)/topmetal2.rpt
+
+# Utilization of the placed core
+check-utilization:
+	python3 scripts/check_utilization.py $(CHECK_PLACED_DEF) --limit $(UTILIZATION_LIMIT) \
+		$(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# Bad cases
+# Each case must fail and print its expected lines. The loaded lanes run at
+# the slow corner alone, on the final layout.
+FAULT_DIR := $(CHECKS_DIR)/faults
+comma := ,
+
+define expect_failure
+	@echo "checks-fault: $(1)"
+	@if $(2) > $(FAULT_DIR)/$(1).log 2>&1; then \
+		sed 's/^/    /' $(FAULT_DIR)/$(1).log; echo "checks-fault: $(1) passed a bad input"; exit 1; fi
+	@for expected in $(3); do grep -qF -- "$$expected" $(FAULT_DIR)/$(1).log \
+		|| { sed 's/^/    /' $(FAULT_DIR)/$(1).log | tail -20; echo "checks-fault: $(1) failed without '$$expected'"; exit 1; }; done
+	@grep -h 'FAIL: \|cannot run: \| passed, .* failed' $(FAULT_DIR)/$(1).log | sed 's/^/    /'
+endef
+
+checks-fault:
+	@mkdir -p $(FAULT_DIR)/lane_loaded $(FAULT_DIR)/lane_no_pads
+	$(call expect_failure,lane_loaded,\
+		LANE_CORNER=slow LANE_DEF=$(CHECK_LAYOUT_DEF) LANE_SDC=tests/cases/lane_table/loaded_lanes.sdc \
+		LANE_OUT=$(FAULT_DIR)/lane_loaded $(TIMER) scripts/lane_table.tcl,\
+		"FAIL: rx_data[7] inside the receive window" "FAIL: receive spread$(comma) fall" \
+		"pass: tx_data[12] inside the transmit window" "FAIL: transmit spread$(comma) rise")
+	$(call expect_failure,lane_no_pads,\
+		LANE_CORNER=slow LANE_DEF=tests/cases/utilization/crowded.def \
+		LANE_OUT=$(FAULT_DIR)/lane_no_pads $(TIMER) scripts/lane_table.tcl,\
+		"lane_table: cannot run")
+	$(call expect_failure,lane_doc_missing_corner,\
+		tclsh scripts/lane_table_doc.tcl $(FAULT_DIR)/lane_no_pads $(FAULT_DIR)/lane_table.rst "",\
+		"no figures for the slow corner")
+	@$(KLAYOUT_PYTHON) tests/cases/topmetal2/close_lines.py $(FAULT_DIR)/close_lines.gds
+	$(call expect_failure,topmetal2_close_lines,\
+		$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FAULT_DIR)/close_lines.gds,\
+		"FAIL: 2 places" "at (10.00, 0.00)" "at (110.00, 0.00)")
+	$(call expect_failure,topmetal2_unreadable,\
+		$(KLAYOUT_PYTHON) scripts/check_topmetal2.py tests/cases/lane_table/loaded_lanes.sdc,\
+		"check_topmetal2: cannot read")
+	$(call expect_failure,utilization_crowded,\
+		python3 scripts/check_utilization.py tests/cases/utilization/crowded.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)),\
+		"FAIL: utilization 80.0% against a limit of 60.0%")
+	$(call expect_failure,utilization_no_rows,\
+		python3 scripts/check_utilization.py tests/cases/utilization/no_rows.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)),\
+		"cannot run: tests/cases/utilization/no_rows.def: no ROW statements")
+	@echo "checks-fault: every bad case failed as expected"
