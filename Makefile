@@ -110,8 +110,9 @@ check-flow-faults: $(SYNTH_NETLIST)
 FORCE:
 
 # Clock trees, routing and final layout
-# These stages run on at most six threads. Each stage reads the database of
-# the one before and reruns when its own scripts or settings change.
+# Every layout stage runs on at most six threads, given on the tool's command
+# line. Each stage reads the database of the one before and reruns when its
+# own scripts or settings change.
 LAYOUT_THREADS := 6
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
@@ -134,7 +135,8 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py \
 		$(SETTINGS)/route.tcl $(SETTINGS)/finish.tcl)
 
-$(BUILD)/cts/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).odb \
+$(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/grid/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb \
+	$(BUILD)/cts/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).odb \
 	$(FINAL_GDS): THREADS := $(LAYOUT_THREADS)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(DESIGN).odb
@@ -201,3 +203,4 @@ bench:
 # Continuous integration: the steps of scripts/ci.py, with a summary line
 ci:
 	python3 scripts/ci.py
+include scripts/checks.mk
