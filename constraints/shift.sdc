@@ -25,9 +25,15 @@ set_input_delay -clock ref_clk -max 20.0 $test_inputs
 set_input_delay -clock ref_clk -min 2.0 $test_inputs
 
 # Scan and data outputs
-set test_outputs [get_ports {tx_data[*] tx_clk emu_in_ready emu_out_data[*] emu_out_valid spi_miso}]
+set test_outputs [get_ports {tx_data[*] emu_in_ready emu_out_data[*] emu_out_valid spi_miso}]
 set_output_delay -clock ref_clk -max 20.0 $test_outputs
 set_output_delay -clock ref_clk -min -2.0 $test_outputs
+
+# Forwarded clock output
+# In test mode tx_clk is the inverted test clock, so its rising edge follows the
+# falling edge of ref_clk and its budget counts from that edge.
+set_output_delay -clock ref_clk -clock_fall -max 20.0 [get_ports tx_clk]
+set_output_delay -clock ref_clk -clock_fall -min -2.0 [get_ports tx_clk]
 
 # Asynchronous reset
 # In test mode rst_n reaches every register directly, bypassing the synchronizers,
