@@ -20,6 +20,9 @@ END_ABORTED = 16
 CUT_BY_IDLE = 32
 CUT_BY_SYNC_LOSS = 64
 CUT_BY_SOF = 128
+OTHER_RX_ID = 256
+NO_RX_ID = 512
+END_OTHER = 1024
 
 # How an exchange ends when its steps are done
 END_NORMAL = 0
@@ -136,6 +139,24 @@ CASES = [
     Case("write_xfer_while_pending", False, True, 1024,
          [xfer(0, 512, NO_WAIT), xfer(512, 512), wait_burst(), xfer(512, 512),
           wait_burst(), rsp()]),
+    Case("read_eof_d21_4_resent", True, False, 1024,
+         [data(0, 1024, END_OTHER), data(0, 1024), rsp()]),
+    Case("read_repeated_partial", True, False, 1024,
+         [data(0, 64), data(0, 64), data(64, 64), data(128, 896), rsp()]),
+    Case("read_stale_rsp", True, False, 1024,
+         [rsp(rsp_payload(status=0x02, sense=18), STALE_OX_ID), data(0, 1024), rsp()]),
+    Case("write_rx_id_rule", False, True, 768,
+         [xfer(0, 256, NO_RX_ID), wait_burst(), xfer(256, 256), wait_burst(),
+          xfer(512, 256, OTHER_RX_ID), wait_burst(), rsp(GOOD_RSP, OTHER_RX_ID)]),
+
+    # Finishing against frames in flight
+    Case("read_rsp_first", True, False, 512, [rsp(), data(256, 256), data(0, 256)]),
+    Case("read_timeout_in_frame", True, False, 4, [], end=END_TIMEOUT, timeout_units=1),
+    Case("write_aborted_in_burst", False, True, 4096, [xfer(0, 4096), wait_burst()],
+         end=END_ABORT),
+    Case("read_last_words_alone", True, False, 512,
+         [data(0, 124), data(124, 4), data(128, 124), data(252, 4), data(256, 124),
+          data(380, 4), data(384, 124), data(508, 4), rsp()]),
 
     # Link events
     Case("tur_link_reset", False, False, 0, [rsp()], link_reset=True),
@@ -156,6 +177,11 @@ CASES = [
          [data(0, 512), rsp(rsp_payload(status=0x02, response_info=8, sense=18))]),
     Case("write_long_rsp", False, True, 1024,
          write_bursts(1024, 1024) + [rsp(rsp_payload(status=0x02, sense=96))]),
+    Case("rsp_longer_than_256", False, False, 0,
+         [rsp(rsp_payload(status=0x02, response_info=8, sense=300))]),
+    Case("read_rsp_bad_repeat", True, False, 1024,
+         [rsp(rsp_payload(status=0x02, resid_under=1024, sense=18)),
+          rsp(rsp_payload(status=0x02, resid_under=1024, sense=18), BAD_CRC)]),
 ]
 
 
@@ -177,8 +203,12 @@ def run(case, tag=1, granule_bytes=128, chip=None):
     chip.command_frame(exchange)
     if case.link_reset:
         chip.link_reset()
-    rx_id = 0x1000 + exchange.slot
     for kind, offset, length, modifiers, payload_bytes in case.steps:
+        rx_id = 0x1000 + exchange.slot
+        if modifiers & OTHER_RX_ID:
+            rx_id ^= 0x0A0A
+        if modifiers & NO_RX_ID:
+            rx_id = 0xFFFF
         ox_id = exchange.ox_id
         if modifiers & STALE_OX_ID:
             ox_id = (ox_id - 8) & 0xFFFF
@@ -199,6 +229,8 @@ def run(case, tag=1, granule_bytes=128, chip=None):
             frame.crc_good = False
         if modifiers & END_ABORTED:
             frame.eof = "EOFa"
+        if modifiers & END_OTHER:
+            frame.eof = "EOF D21.4"
         cut = bool(modifiers & (CUT_BY_IDLE | CUT_BY_SYNC_LOSS | CUT_BY_SOF))
         sent += chip.receive(frame, cut=cut)
         if modifiers & CUT_BY_SYNC_LOSS:

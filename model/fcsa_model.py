@@ -84,7 +84,7 @@ def rsp_payload(status=0x00, resid_under=None, resid_over=None, response_info=0,
     body[16:20] = sense.to_bytes(4, "big")
     body[20:24] = response_info.to_bytes(4, "big")
     body += bytes(0xA0 + index for index in range(response_info))
-    sense_data = bytearray(0x30 + index for index in range(sense))
+    sense_data = bytearray((0x30 + index) & 0xFF for index in range(sense))
     if sense:
         sense_data[0] = 0x70
     if sense > 13:
@@ -271,8 +271,9 @@ class Chip:
         if not frame.crc_good:
             exchange.flags |= FLAG_FRAME_ERROR
         good_end = frame.crc_good and frame.eof in ("EOFn", "EOFt") and not cut
-        if exchange.rx_id is None and frame.rx_id != RX_ID_UNASSIGNED:
-            exchange.rx_id = frame.rx_id
+        # A failing FCP_XFER_RDY records no RX_ID, so that one is taken in _transfer_ready
+        if good_end and frame.r_ctl != R_CTL_XFER_RDY:
+            self._record_rx_id(exchange, frame)
         answer = []
         if frame.r_ctl == R_CTL_DATA:
             self._place_data(exchange, frame, good_end)
@@ -319,6 +320,7 @@ class Chip:
             self.frames_dropped += 1
             return []
         exchange.xfer_pending = (offset, length)
+        self._record_rx_id(exchange, frame)
         frames = []
         sequence = 0
         position = offset
@@ -337,6 +339,10 @@ class Chip:
             position += size
         self.seq_id = (self.seq_id + 1) & 0xFF
         return frames
+
+    def _record_rx_id(self, exchange, frame):
+        if exchange.rx_id is None and frame.rx_id != RX_ID_UNASSIGNED:
+            exchange.rx_id = frame.rx_id
 
     def burst_sent(self, exchange):
         """The last frame of a write burst has left, so another FCP_XFER_RDY is accepted."""

@@ -116,6 +116,9 @@ def expected_include(granule_bytes):
     text += "localparam int MOD_CUT_BY_IDLE = %d;\n" % cases.CUT_BY_IDLE
     text += "localparam int MOD_CUT_BY_SYNC_LOSS = %d;\n" % cases.CUT_BY_SYNC_LOSS
     text += "localparam int MOD_CUT_BY_SOF = %d;\n" % cases.CUT_BY_SOF
+    text += "localparam int MOD_OTHER_RX_ID = %d;\n" % cases.OTHER_RX_ID
+    text += "localparam int MOD_NO_RX_ID = %d;\n" % cases.NO_RX_ID
+    text += "localparam int MOD_EOF_D21_4 = %d;\n" % cases.END_OTHER
     text += "localparam int END_NORMAL = %d;\n" % cases.END_NORMAL
     text += "localparam int END_TIMEOUT = %d;\n" % cases.END_TIMEOUT
     text += "localparam int END_ABORT = %d;\n\n" % cases.END_ABORT

@@ -255,6 +255,32 @@ class ExchangeTest(unittest.TestCase):
         read_frame(chip, exchange, 256, 512)
         self.assertEqual(exchange.counts[:4], [64, 64, 64, 64])
 
+    def test_rx_id_is_the_first_good_one(self):
+        chip = Chip()
+        exchange = self.start(chip, False, True, 768)
+
+        def transfer_ready(offset, rx_id):
+            body = offset.to_bytes(4, "big") + (256).to_bytes(4, "big") + bytes(4)
+            return chip.receive(Frame(0x05, 1, 2, exchange.ox_id, rx_id, payload=body))
+
+        self.assertEqual(transfer_ready(0, 0xFFFF)[0].rx_id, 0xFFFF)
+        chip.burst_sent(exchange)
+        self.assertEqual(transfer_ready(2, 0x3000), [])
+        self.assertEqual(transfer_ready(256, 0x2000)[0].rx_id, 0x2000)
+        chip.burst_sent(exchange)
+        self.assertEqual(transfer_ready(512, 0x2A2A)[0].rx_id, 0x2000)
+
+    def test_repeated_partial_frame_then_the_rest(self):
+        chip = Chip()
+        exchange = self.start(chip, True, False, 1024)
+        read_frame(chip, exchange, 0, 64)
+        read_frame(chip, exchange, 0, 64)
+        self.assertEqual(exchange.counts[0], 32)
+        self.assertFalse(exchange.flags & FLAG_FRAME_ERROR)
+        read_frame(chip, exchange, 64, 64)
+        self.assertEqual(exchange.counts[0], 32)
+        self.assertTrue(exchange.flags & FLAG_FRAME_ERROR)
+
     def test_use_count_wraps_before_ffff(self):
         chip = Chip()
         first = self.start(chip, False, False, 0)
