@@ -17,6 +17,8 @@ module fcsa_emulator
   // Settings the tests change
   int  in_gap_max = 0;
   int  out_stall_percent = 0;
+  bit  out_hold = 0;
+  bit  hold_last_byte = 0;
   bit  port_closed = 0;
   int  errors = 0;
   bit  verbose = 0;
@@ -130,7 +132,8 @@ module fcsa_emulator
                      out_held_data));
     emu_in_valid <= in_bytes.size() > 0 && gap_left == 0;
     emu_in_data <= in_bytes.size() > 0 ? in_bytes[0] : 8'h00;
-    emu_out_ready <= out_stall_percent == 0 || $urandom_range(99, 0) >= out_stall_percent;
+    emu_out_ready <= (out_stall_percent == 0 || $urandom_range(99, 0) >= out_stall_percent)
+                     && !out_hold && !(hold_last_byte && last_byte_next());
   end
 
   // A reset can drop emu_in_ready or emu_out_valid between the sampling point and the edge,
@@ -164,6 +167,10 @@ module fcsa_emulator
       out_held_data = out_data_seen;
     end
   end
+
+  function automatic bit last_byte_next();
+    return expected.size() > 0 && record.size() == record_length(expected[0]) - 1;
+  endfunction
 
   // Scoreboard
   function automatic void expect_case(int tag, int case_number);

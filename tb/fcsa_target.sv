@@ -22,6 +22,7 @@ module fcsa_target
     bit          cut_by_sync_loss;
     bit          cut_by_sof;
     int          exchange;
+    int          ox_id;
   } frame_t;
 
   typedef struct {
@@ -130,6 +131,7 @@ module fcsa_target
   int          commands_seen = 0;
   int          ex_ox_id[int];
   int          ex_rx_id[int];
+  int          ex_rx_id_recorded[int];
   int          ex_tag[int];
   int          ex_fcp_dl[int];
   bit          ex_read[int];
@@ -149,6 +151,9 @@ module fcsa_target
   int          tag_exchange[int];
   int          read_frames_queued = 0;
   int          read_frames_left = 0;
+
+  // An FCP_CMND may not take the slot of this OX_ID while one of its frames is being sent
+  int          reuse_watch_ox_id = -1;
 
   // Plans of the exchanges, by tag
   step_t       step_pool[$];
@@ -668,6 +673,9 @@ module fcsa_target
     end
     ox_id = frame_in[4][31:16];
     slot = ox_id & 7;
+    if (sending && current.ox_id == reuse_watch_ox_id && (reuse_watch_ox_id & 7) == slot)
+      fail($sformatf("FCP_CMND OX_ID 'h%04x takes slot %0d while a frame of OX_ID 'h%04x is still arriving",
+                     ox_id, slot, reuse_watch_ox_id));
     if (!plan_first.exists(tag)) begin
       fail($sformatf("FCP_CMND OX_ID 'h%04x with tag %0d that no command carried: %08x %08x %08x %08x %08x %08x %08x %08x",
                      ox_id, tag, frame_in[6], frame_in[7], frame_in[8], frame_in[9], frame_in[10],
@@ -686,6 +694,7 @@ module fcsa_target
     commands_seen++;
     ex_ox_id[exchange] = ox_id;
     ex_rx_id[exchange] = 16'h1000 + (exchange & 16'h0FFF);
+    ex_rx_id_recorded[exchange] = 16'hFFFF;
     ex_tag[exchange] = tag;
     ex_fcp_dl[exchange] = frame_in[6 + 7];
     ex_read[exchange] = control[1] && !control[0];
@@ -743,9 +752,9 @@ module fcsa_target
     if (offset != ex_burst_next[exchange] || frame_in[3][15:0] != ex_burst_sequence[exchange])
       fail($sformatf("FCP_DATA at offset %0d SEQ_CNT %0d, expected %0d and %0d", offset,
                      frame_in[3][15:0], ex_burst_next[exchange], ex_burst_sequence[exchange]));
-    if (frame_in[4][15:0] != ex_rx_id[exchange])
+    if (frame_in[4][15:0] != ex_rx_id_recorded[exchange])
       fail($sformatf("FCP_DATA RX_ID 'h%04x, expected 'h%04x", frame_in[4][15:0],
-                     ex_rx_id[exchange]));
+                     ex_rx_id_recorded[exchange]));
     if (length > 1024 || length <= 0)
       fail($sformatf("FCP_DATA of %0d bytes", length));
     for (int index = 0; index < length + fill; index++) begin
@@ -776,11 +785,14 @@ module fcsa_target
 
   // Frames toward the chip
   task automatic queue_frame(int exchange, logic [7:0] r_ctl, int ox_id, int offset,
-                             logic [31:0] payload[$], int modifiers, bit read_data);
+                             logic [31:0] payload[$], int modifiers, bit read_data,
+                             bit accepted = 1);
     frame_t frame;
+    logic [15:0] rx_id;
     frame.count = 6 + payload.size();
     frame.sof = r_ctl == R_CTL_DATA ? OS_SOFN3 : OS_SOFI3;
     frame.eof_kind = (modifiers & MOD_EOFA) != 0 ? 16'hF5F5
+                   : (modifiers & MOD_EOF_D21_4) != 0 ? 16'h9595
                    : (r_ctl == R_CTL_DATA ? 16'hD5D5 : 16'h7575);
     frame.corrupt_crc = (modifiers & MOD_BAD_CRC) != 0;
     frame.cut_by_idle = (modifiers & MOD_CUT_BY_IDLE) != 0;
@@ -788,11 +800,24 @@ module fcsa_target
     frame.cut_by_sof = (modifiers & MOD_CUT_BY_SOF) != 0;
     frame.read_data = read_data;
     frame.exchange = exchange;
+    frame.ox_id = ox_id;
+
+    // Record the RX_ID as the chip does, from the first matched frame with a good end
+    rx_id = ex_rx_id[exchange];
+    if ((modifiers & MOD_OTHER_RX_ID) != 0)
+      rx_id ^= 16'h0A0A;
+    if ((modifiers & MOD_NO_RX_ID) != 0)
+      rx_id = 16'hFFFF;
+    if (accepted && rx_id != 16'hFFFF && ex_rx_id_recorded[exchange] == 16'hFFFF
+        && (modifiers & (MOD_BAD_CRC | MOD_STALE_OX_ID | MOD_EOFA | MOD_EOF_D21_4
+                         | MOD_CUT_BY_IDLE | MOD_CUT_BY_SYNC_LOSS | MOD_CUT_BY_SOF)) == 0)
+      ex_rx_id_recorded[exchange] = rx_id;
+
     words_out.push_back({r_ctl, chip_s_id});
     words_out.push_back({8'h00, chip_d_id});
     words_out.push_back({TYPE_FCP, r_ctl == R_CTL_DATA ? 24'h800008 : 24'h990000});
     words_out.push_back({8'h01, 8'h00, 16'h0000});
-    words_out.push_back({16'(ox_id), 16'(ex_rx_id[exchange])});
+    words_out.push_back({16'(ox_id), rx_id});
     words_out.push_back(r_ctl == R_CTL_DATA ? 32'(offset) : 32'h0);
     foreach (payload[index])
       words_out.push_back(payload[index]);
@@ -815,8 +840,8 @@ module fcsa_target
                          data_pattern(tag, offset + index + 2),
                          data_pattern(tag, offset + index + 3)});
     queue_frame(exchange, R_CTL_DATA, ox_id, offset, payload, modifiers,
-                (modifiers & (MOD_STALE_OX_ID | MOD_BAD_CRC | MOD_EOFA | MOD_CUT_BY_IDLE
-                              | MOD_CUT_BY_SYNC_LOSS | MOD_CUT_BY_SOF)) == 0);
+                (modifiers & (MOD_STALE_OX_ID | MOD_BAD_CRC | MOD_EOFA | MOD_EOF_D21_4
+                              | MOD_CUT_BY_IDLE | MOD_CUT_BY_SYNC_LOSS | MOD_CUT_BY_SOF)) == 0);
   endtask
 
   function automatic bit transfer_valid(int exchange, int offset, int length);
@@ -831,17 +856,20 @@ module fcsa_target
 
   task automatic send_transfer_ready(int exchange, int offset, int length, int modifiers);
     logic [31:0] payload[$];
+    bit accepted;
     payload.push_back(offset);
     payload.push_back(length);
     payload.push_back(0);
-    if (transfer_valid(exchange, offset, length) && (modifiers & (MOD_BAD_CRC | MOD_EOFA)) == 0)
-    begin
+    accepted = transfer_valid(exchange, offset, length)
+               && (modifiers & (MOD_BAD_CRC | MOD_EOFA | MOD_EOF_D21_4)) == 0;
+    if (accepted) begin
       ex_bursts_valid[exchange]++;
       ex_burst_start.push_back(offset);
       ex_burst_length.push_back(length);
       ex_burst_exchange.push_back(exchange);
     end
-    queue_frame(exchange, R_CTL_XFER_RDY, ex_ox_id[exchange], 0, payload, modifiers, 0);
+    queue_frame(exchange, R_CTL_XFER_RDY, ex_ox_id[exchange], 0, payload, modifiers, 0,
+                accepted);
   endtask
 
   task automatic send_response(int exchange, int byte_first, int length, int modifiers,
@@ -854,7 +882,10 @@ module fcsa_target
                                             : BYTE_POOL[byte_first + index + part];
       payload.push_back(word);
     end
-    queue_frame(exchange, R_CTL_RSP, ex_ox_id[exchange], 0, payload, modifiers, 0);
+    queue_frame(exchange, R_CTL_RSP,
+                (modifiers & MOD_STALE_OX_ID) != 0 ? ((ex_ox_id[exchange] - 8) & 16'hFFFF)
+                                                   : ex_ox_id[exchange],
+                0, payload, modifiers, 0);
   endtask
 
   // Plans

@@ -142,7 +142,8 @@ package fcsa_tb_pkg;
 
   function automatic logic is_eof(logic [31:0] word);
     return word[31:24] == K28_5 && (word[23:16] == 8'h95 || word[23:16] == 8'hB5)
-      && (word[15:0] == 16'hD5D5 || word[15:0] == 16'h7575 || word[15:0] == 16'hF5F5);
+      && (word[15:0] == 16'hD5D5 || word[15:0] == 16'h7575 || word[15:0] == 16'hF5F5
+          || word[15:0] == 16'h9595);
   endfunction
 
   // EOF word for the running disparity at its start

@@ -557,6 +557,13 @@
     void'(issue("write_odd_length"));
     void'(issue("test_unit_ready"));
     wait_quiet();
+    reuse_slot_zero_beside_read();
+
+    $display("[%0t] bench: FCP_RSP ahead of the data, in every slot", $realtime);
+    target.hold_commands = target.commands_seen + 8;
+    for (int slot = 0; slot < 8; slot++)
+      void'(issue("read_rsp_first"));
+    wait_quiet();
 
     $display("[%0t] bench: exchanges ended by timeout, and one behind them", $realtime);
     set_timeout(6);
@@ -575,6 +582,8 @@
     wait_ns(5000.0);
     spi.write(REG_ABORT, 32'(1) << (target.tag_ox_id[tag] & 7));
     wait_quiet();
+    abort_during_burst();
+    timeout_during_frame();
 
     $display("[%0t] bench: rejected commands", $realtime);
     void'(issue("reject_long_read"));
@@ -583,6 +592,112 @@
     void'(issue("read_1k"));
     wait_quiet();
     expect_register(REG_STATUS, 32'h0, 32'h00FF_0000, "no slot in use at the end");
+  endtask
+
+  // Slot 0 is taken again while the read in slot 1 has landed part of its data. The read
+  // must still complete from its own counts.
+  task automatic reuse_slot_zero_beside_read();
+    int first;
+    int read;
+    int again;
+    int frames;
+    $display("[%0t] bench: slot 0 taken again while slot 1 holds landed data", $realtime);
+    frames = target.frames_sent;
+    first = issue("test_unit_ready");
+    read = issue("read_4k");
+    while (target.frames_sent < frames + 3)
+      @(posedge rx_clk);
+    wait_ns(1000.0);
+    again = issue("test_unit_ready");
+    wait_quiet();
+    if ((target.tag_ox_id[first] & 7) != 0 || (target.tag_ox_id[read] & 7) != 1
+        || (target.tag_ox_id[again] & 7) != 0)
+      fail($sformatf("slots %0d, %0d and %0d, expected 0, 1 and 0", target.tag_ox_id[first] & 7,
+                     target.tag_ox_id[read] & 7, target.tag_ox_id[again] & 7));
+  endtask
+
+  // A write aborted while its burst is on the link. Its record waits behind a read that is
+  // answered only after the burst, so the flags must hold through the end of the burst.
+  task automatic abort_during_burst();
+    int read;
+    int write;
+    int number;
+    int exchange;
+    $display("[%0t] bench: a write aborted during its burst, behind an open read", $realtime);
+    number = case_index("read_1k");
+    read = next_tag++;
+    target.plan_begin(read);
+    send(read, number, 1, 0, 1024, 8'h28);
+    emulator.expect_case(read, number);
+    write = issue("write_aborted_in_burst");
+    while (!target.tag_exchange.exists(write))
+      @(posedge rx_clk);
+    exchange = target.tag_exchange[write];
+    while (!target.ex_burst_active[exchange])
+      @(posedge rx_clk);
+    spi.write(REG_ABORT, 32'(1) << (target.tag_ox_id[write] & 7));
+    while (target.ex_bursts_done[exchange] == 0)
+      @(posedge rx_clk);
+    wait_ns(2000.0);
+    target.plan_case(read, number);
+    target.start_exchange(target.tag_exchange[read]);
+    wait_quiet();
+  endtask
+
+  // The read in slot 0 times out inside a long FCP_DATA frame while the seven other slots
+  // are open. Its status leaves before the frame's EOF, and the next command must wait for
+  // that EOF. The others are issued 60 us later, so TIMEOUT 10 ends only the first.
+  task automatic timeout_during_frame();
+    int first;
+    int next;
+    int exchange;
+    int records;
+    realtime sent;
+    $display("[%0t] bench: a read timing out inside a frame, the other slots busy", $realtime);
+    set_timeout(0);
+    first = next_tag++;
+    target.plan_begin(first);
+    send(first, case_index("read_timeout_in_frame"), 1, 0, 4, 8'h28);
+    emulator.expect_case(first, case_index("read_timeout_in_frame"));
+    while (!target.tag_exchange.exists(first))
+      @(posedge rx_clk);
+    sent = $realtime;
+    exchange = target.tag_exchange[first];
+    records = emulator.records_received;
+
+    wait_ns(60_000.0);
+    for (int slot = 1; slot < 8; slot++) begin
+      int tag;
+      tag = next_tag++;
+      target.plan_begin(tag);
+      send(tag, case_index("test_unit_ready"), 0, 0, 0, 8'h00);
+      emulator.expect_flexible(tag, 0, 0, FLAG_TIMEOUT);
+    end
+    next = issue("read_512");
+
+    // Start the frame 1 us before the TIMEOUT write takes effect
+    wait_ns(104_000.0 - ($realtime - sent));
+    target.reuse_watch_ox_id = target.tag_ox_id[first];
+    fork
+      set_timeout(10);
+      begin
+        wait_ns(3000.0);
+        target.send_data(exchange, 0, 2112, 0);
+      end
+    join
+    while (emulator.records_received == records)
+      @(posedge emu_clk);
+    if (!(target.sending && target.current.ox_id == target.tag_ox_id[first]))
+      fail("the timed-out record left after the end of its frame");
+    wait_quiet();
+    target.reuse_watch_ox_id = -1;
+    if ((target.tag_ox_id[next] & 7) != (target.tag_ox_id[first] & 7))
+      fail($sformatf("the next command took slot %0d, not the freed slot %0d",
+                     target.tag_ox_id[next] & 7, target.tag_ox_id[first] & 7));
+    set_timeout(0);
+    spi.write(REG_FRAMES_DROPPED, 0);
+    spi.write(REG_CRC_ERRORS, 0);
+    spi.write(REG_FRAMES_CUT, 0);
   endtask
 
   // The record of a timed-out exchange ends within TIMEOUT to TIMEOUT + 1 units of its
@@ -626,9 +741,10 @@
     void'(issue("read_offset_straddles"));
     void'(issue("read_repeated_frame"));
     void'(issue("read_eofa_resent"));
+    void'(issue("read_eof_d21_4_resent"));
     void'(issue("read_stale_ox_id"));
     wait_quiet();
-    expect_counters(2, 1, 0, "after the read frame errors");
+    expect_counters(3, 1, 0, "after the read frame errors");
     void'(issue("read_rsp_crc_error"));
     wait_quiet();
     expect_counters(0, 1, 0, "after an FCP_RSP with a bad CRC");
@@ -653,10 +769,42 @@
       fail($sformatf("reused slot: OX_ID 'h%04x after 'h%04x", target.tag_ox_id[second],
                      target.tag_ox_id[first]));
     expect_counters(1, 0, 0, "after the late frame");
+
+    $display("[%0t] bench: a late FCP_RSP of a timed-out exchange after its slot is reused",
+             $realtime);
+    set_timeout(3);
+    first = issue("read_no_answer");
+    wait_quiet();
+    set_timeout(20);
+    second = issue("read_stale_rsp");
+    wait_quiet();
+    if (target.tag_ox_id[second] != ((target.tag_ox_id[first] + 8) & 16'hFFFF))
+      fail($sformatf("reused slot: OX_ID 'h%04x after 'h%04x", target.tag_ox_id[second],
+                     target.tag_ox_id[first]));
+    expect_counters(1, 0, 0, "after the late FCP_RSP");
+
+    // Hold the output so that the drain reads the granule only after the rest has landed
+    $display("[%0t] bench: a partial frame sent twice, then the rest of its granule",
+             $realtime);
+    emulator.out_hold = 1;
+    first = issue("read_repeated_partial");
+    wait_steps_done(first);
+    wait_ns(3000.0);
+    emulator.out_hold = 0;
+    wait_quiet();
+    expect_counters(0, 0, 0, "after the repeated partial frame");
+
+    $display("[%0t] bench: RX_ID taken from the first good frame, in every slot", $realtime);
+    set_timeout(0);
+    target.hold_commands = target.commands_seen + 8;
+    for (int slot = 0; slot < 8; slot++)
+      void'(issue("write_rx_id_rule"));
+    wait_quiet();
   endtask
 
   // Responses with response information and sense data
   task automatic test_rsp_sense();
+    int tag;
     watchdog_ns = 2_000_000.0;
     bring_up(4);
     emulator.out_stall_percent = 40;
@@ -671,6 +819,34 @@
     void'(issue("rsp_longer_than_64"));
     void'(issue("write_4k"));
     void'(issue("write_long_rsp"));
+    void'(issue("rsp_longer_than_256"));
+    wait_quiet();
+    emulator.out_stall_percent = 0;
+
+    // Hold the output so that the bad copy arrives while the status still waits to leave
+    $display("[%0t] bench: a copy of a stored FCP_RSP with a bad CRC", $realtime);
+    emulator.out_hold = 1;
+    tag = issue("read_rsp_bad_repeat");
+    wait_steps_done(tag);
+    wait_ns(2000.0);
+    emulator.out_hold = 0;
+    wait_quiet();
+    expect_counters(0, 1, 0, "after the bad copy of an FCP_RSP");
+
+    $display("[%0t] bench: the slot stays in use until the last byte is taken", $realtime);
+    emulator.hold_last_byte = 1;
+    tag = issue("test_unit_ready");
+    while (!emulator.last_byte_next())
+      @(posedge emu_clk);
+    wait_ns(2000.0);
+    expect_register(REG_STATUS, 32'h0001_0000 << (target.tag_ox_id[tag] & 7), 32'h00FF_0000,
+                    "slot of a record whose last byte waits");
+    emulator.hold_last_byte = 0;
+    wait_quiet();
+    expect_register(REG_STATUS, 32'h0, 32'h00FF_0000, "slot after its last byte");
+
+    $display("[%0t] bench: last words of granules in frames of their own", $realtime);
+    void'(issue("read_last_words_alone"));
     wait_quiet();
   endtask
 

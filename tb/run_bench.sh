@@ -3,14 +3,15 @@
 #
 # Usage: tb/run_bench.sh [RUN|all] [SIMULATOR]
 # RUN is a run name such as workload or ppm_fast. The simulator is verilator unless
-# another is named, whose script is tools/bench_SIMULATOR.sh.
+# another is named, whose script is tools/bench_SIMULATOR.sh. BENCH_BUILD moves the build
+# folder from build/bench, so that runs side by side don't share one.
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 run="${1:-all}"
 simulator="${2:-verilator}"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=9.412
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 
