@@ -51,6 +51,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70_slow_1p08V_125C.lib", typical = "views/bondpad_70x70_typ_1p20V_25C.lib", fast = "views/bondpad_70x70_fast_1p32V_m40C.lib" }
+model = ["views/bondpad_70x70.v"]
 
 # Scan chains and scan enables are added by the layout flow
 [[inserted]]
