@@ -941,7 +941,7 @@ The status record is 72 bytes, multi-byte fields big-endian:
    * - 4 to 5
      - valid length in bytes, 0 to 4096, for a read. 0 for every other kind.
    * - 6 to 7
-     - FCP_RSP payload length in bytes as received (whole words, fill included), 0 if no valid FCP_RSP was stored
+     - FCP_RSP payload length in bytes as received (whole words, fill included, up to 2112 for 528 words), 0 if no valid FCP_RSP was stored
    * - 8 to 71
      - the first 64 bytes of the FCP_RSP payload, 0x00 beyond its length, and all 0x00 when RSP_VALID is 0
 
@@ -1292,6 +1292,10 @@ SPI against the core on a register
      - the finish wins and ABORTED is not set. Near that cycle the order is free.
    * - ABORT of a slot that is free, reserved or finished
      - no effect
+   * - the timeout and a normal finish in the same cycle
+     - the normal finish wins and TIMEOUT is not set. Each slot's age is checked in a cycle of its own that the pins do not show, so near that cycle the order is free.
+   * - an exchange that finishes between a frame's header and its EOF
+     - the frame adds nothing to the scoreboard. Whether it counts in FRAMES_DROPPED is free.
    * - TIMEOUT written while exchanges are open
      - applies at once to each open exchange on its age so far
    * - S_ID, D_ID or PEER_BB_CREDIT written during a frame
