@@ -4,4 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003a,a969920,final,-3.61,-3.61,0.16,12,1,1804915,first route and GDS; spi_miso misses its output budget; gated ref_clk branches 1.3 ns late
 003b,ea2639b,final,-2.84,-2.84,0.18,9,1,1809622,gates built before the nets above; tap buffers; SPI mux at its pad; metal fill only
 003c,1f6b97b,final,1.32,0.00,0.16,2,1,1811924,SPI output launched on the rising edge; divider and SPI output register found by query; shift mode misses through the SPI domain
-005,1f6b97b,signoff,-8.594,,-0.776,,8,3439025,first whole sign-off on run 003c; func mode met at every corner; shift pin budget, SPI placement, port layer and density open
+005,1f6b97b,signoff,-8.594,,-0.776,,8,1811924,first whole sign-off on run 003c; func mode met at every corner; shift pin budget, SPI placement, port layer and density open
