@@ -14,11 +14,18 @@ module exchange_timer (
 );
 
   logic [9:0]  prescaler;
+  logic        unit_end;
+  logic        unit_ending;
   logic [15:0] now;
+  logic [15:0] now_plus_one;
+  logic [15:0] next_now;
   logic [15:0] stamps [8];
   logic [7:0]  aged;
   logic [15:0] stamp_value;
   logic [2:0]  scan_slot;
+  logic [2:0]  fetch_slot;
+  logic [2:0]  next_slot;
+  logic [15:0] stamp_ahead;
   logic        scan;
   logic [15:0] age;
   logic        expired;
@@ -33,9 +40,12 @@ module exchange_timer (
     end
   end
 
+  assign unit_end     = prescaler == 10'd1023;
+  assign now_plus_one = now + 16'd1;
+
   clock_gate u_now_gate (
     .clk         (clk),
-    .enable      (prescaler == 10'd1023),
+    .enable      (unit_end),
     .test_enable (scan_en),
     .gated_clk   (now_clk)
   );
@@ -44,7 +54,7 @@ module exchange_timer (
     if (!core_rst_n) begin
       now <= '0;
     end else begin
-      now <= now + 16'd1;
+      now <= now_plus_one;
     end
   end
 
@@ -73,9 +83,44 @@ module exchange_timer (
     assign stamps[s] = stamp;
   end
 
+  // Fetch the stamp two cycles ahead of its check
+  // The stamp and the age are registered in turn to keep the slot mux and the
+  // subtraction off the compare. A slot stamped in the cycle just before its check is
+  // given an age of 1, which is what its new stamp yields at every check.
+  assign fetch_slot = scan_slot + 3'd2;
+  assign next_slot  = scan_slot + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (cmd_sent && (cmd_sent_slot == fetch_slot)) begin
+      stamp_ahead <= stamp_value;
+    end else begin
+      stamp_ahead <= stamps[fetch_slot];
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      unit_ending <= 1'b0;
+    end else begin
+      unit_ending <= prescaler == 10'd1022;
+    end
+  end
+
+  // Take the age against the next cycle's unit
+  assign next_now = unit_ending ? now_plus_one : now;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      age <= '0;
+    end else if (cmd_sent && (cmd_sent_slot == next_slot)) begin
+      age <= 16'd1;
+    end else begin
+      age <= next_now - stamp_ahead;
+    end
+  end
+
   // Check one slot per cycle at the start of each unit
   // An age of 65535 marks the slot aged, so that a later limit still sees it as over.
-  assign age     = now - stamps[scan_slot];
   assign expired = aged[scan_slot] || (age > timeout_limit);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
