@@ -24,6 +24,11 @@ rtl=(
   rtl/exchange_table.sv
 )
 
+timer_rtl=(
+  rtl/clock_gate.sv
+  rtl/exchange_timer.sv
+)
+
 status=0
 
 # Lint at each granule size
@@ -67,24 +72,45 @@ run_bench granule_128 -GGRANULE_BYTES=128
 run_bench granule_512 -GGRANULE_BYTES=512
 run_bench latency_7_5 -GBANK_READ_LATENCY=7 -GCMDMEM_READ_LATENCY=5
 
-# Build the bench on a patched drain and check that it fails
+# Build and run the timer bench against its model
+echo "build timer"
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+    --top-module exchange_timer_tb -Mdir "$build/timer" -o timer \
+    tests/unit/lint.vlt "${timer_rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_timer_tb.sv \
+    > "$build/timer.build.log" 2>&1; then
+  echo "run timer"
+  "$build/timer/timer" +verilator+quiet +verilator+seed+1 | grep -v '^- ' | tee "$build/timer.log"
+  if ! tail -n 1 "$build/timer.log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
+    status=1
+  fi
+else
+  echo "  build failed, see $build/timer.build.log"
+  status=1
+fi
+
+# Build a bench on a patched copy of one source and check that it fails
 run_bad_case() {
   local name=$1
-  local patch_file=$2
-  local fault=$3
+  local top=$2
+  local source=$3
+  local patch_file=$4
+  local fault=$5
   echo "build $name (must fail)"
   mkdir -p "$build/$name/rtl"
-  cp rtl/exchange_drain.sv "$build/$name/rtl/"
+  cp "$source" "$build/$name/rtl/"
   if ! patch -s -d "$build/$name" -p1 < "$patch_file"; then
     echo "  $patch_file does not apply"
     status=1
     return
   fi
-  local bad_rtl=("${rtl[@]/rtl\/exchange_drain.sv/$build/$name/rtl/exchange_drain.sv}")
+  local sources=("${rtl[@]}" tests/unit/exchange_table/exchange_table_tb.sv)
+  if [ "$top" = exchange_timer_tb ]; then
+    sources=("${timer_rtl[@]}" tests/unit/exchange_table/exchange_timer_tb.sv)
+  fi
+  local bad_sources=("${sources[@]/$source/$build/$name/$source}")
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
-      --top-module exchange_table_tb -Mdir "$build/$name/obj" -o sim \
-      tests/unit/lint.vlt "${bad_rtl[@]}" "${models[@]}" tests/unit/exchange_table/exchange_table_tb.sv \
-      > "$build/$name.build.log" 2>&1; then
+      --top-module "$top" -Mdir "$build/$name/obj" -o sim \
+      tests/unit/lint.vlt "${bad_sources[@]}" "${models[@]}" > "$build/$name.build.log" 2>&1; then
     echo "  build failed, see $build/$name.build.log"
     status=1
     return
@@ -100,13 +126,19 @@ run_bad_case() {
 }
 
 # Show that the bench fails on a drain that reads a granule before it is complete
-run_bad_case granule_early tests/cases/exchange_drain_granule_early.patch "the early granule read"
+run_bad_case granule_early exchange_table_tb rtl/exchange_drain.sv tests/cases/exchange_drain_granule_early.patch "the early granule read"
 
 # Show that the bench fails on a drain that counts a record delivered before the port is idle
-run_bad_case early_delivery tests/cases/exchange_drain_early_delivery.patch "the delivery before the port was idle"
+run_bad_case early_delivery exchange_table_tb rtl/exchange_drain.sv tests/cases/exchange_drain_early_delivery.patch "the delivery before the port was idle"
 
 # Show that the bench fails on a drain that starts from its copy of the head taken in the cycle of a pop
-run_bad_case stale_head tests/cases/exchange_drain_stale_head.patch "the start from the popped head"
+run_bad_case stale_head exchange_table_tb rtl/exchange_drain.sv tests/cases/exchange_drain_stale_head.patch "the start from the popped head"
+
+# Show that the timer bench fails on an age taken from the stamp that a send in the cycle before the check replaces
+run_bad_case timer_stale_age exchange_timer_tb rtl/exchange_timer.sv tests/cases/exchange_timer_stale_age.patch "the age from the replaced stamp"
+
+# Show that the timer bench fails on a stamp fetched in the cycle that a send replaces it
+run_bad_case timer_stale_stamp exchange_timer_tb rtl/exchange_timer.sv tests/cases/exchange_timer_stale_stamp.patch "the stamp fetched as it was replaced"
 
 if [ "$status" -ne 0 ]; then
   echo "exchange table unit tests FAILED"
