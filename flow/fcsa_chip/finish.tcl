@@ -49,9 +49,18 @@ puts "finish: seal ring for a die of $die_width x $die_height um"
 exec klayout -n sg13g2 -zz -r $kit_scripts/sealring.py -rd width=$die_height -rd height=$die_width \
     -rd input=$merged -rd output=$sealed >@ stdout 2>@ stderr
 
-# Fill for density
-puts "finish: density fill"
+# Fill the top metals
+set ::env(PDK) ihp-sg13g2
+set ::env(KLAYOUT_PATH) $kit_klayout
+set top_filled $stage_dir/$design_name.top_filled.gds
+puts "finish: TopMetal1 and TopMetal2 fill"
 set started [clock seconds]
-exec klayout -n sg13g2 -zz -r $kit_scripts/filler.py -rd output_file=$stage_dir/$design_name.gds \
-    {*}$fill_options $sealed >@ stdout 2>@ stderr
+exec klayout -n sg13g2 -zz -r $kit_scripts/filler.py -rd output_file=$top_filled \
+    {*}$kit_fill_options $sealed >@ stdout 2>@ stderr
+puts "finish: top metal fill took [expr {[clock seconds] - $started}] s"
+
+# Fill Activ, GatPoly and Metal1 to Metal5 in tiles
+set started [clock seconds]
+exec klayout -zz -r flow/fcsa_chip/fill.py -rd input=$top_filled \
+    -rd output=$stage_dir/$design_name.gds -rd threads=$layout_threads >@ stdout 2>@ stderr
 puts "finish: fill took [expr {[clock seconds] - $started}] s, wrote $stage_dir/$design_name.gds"

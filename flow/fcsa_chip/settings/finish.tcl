@@ -14,5 +14,7 @@ set kit_scripts $kit_klayout/tech/scripts
 
 # Density fill
 # The kit's Activ and GatPoly fill takes far too long on a die of this size,
-# so only its metal fill runs here.
-set fill_options {-rd no_activ}
+# and its metal fill leaves Metal1 and Metal2 under 25% in some 800 um windows
+# of the core. The kit fills only the top metals, and the flow's own tiled
+# fill does the rest.
+set kit_fill_options {-rd no_activ -rd no_metal}
