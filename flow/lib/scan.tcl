@@ -95,6 +95,78 @@ proc register_domain {inst} {
     return [join $clocks +]
 }
 
+# Sense of a cell's output to one of its inputs, from its Liberty function
+# Returns 1 for a positive, -1 for a negative and 0 for a binate or unknown
+# path. An output without a function (a clock gate) passes its clock as is.
+proc pin_sense {inst input output} {
+    set master [[$inst getMaster] getName]
+    set function [get_property [lindex [get_lib_pins */$master/$output] 0] function]
+    if {$function eq ""} {
+        return 1
+    }
+    set function [string map {" " ""} $function]
+    if {[string first "^" $function] >= 0} {
+        return 0
+    }
+    set sense 1
+    if {[regexp {^!\((.*)\)$} $function -> inner] || [regexp {^!([A-Za-z_0-9]+)$} $function -> inner]} {
+        set sense -1
+        set function $inner
+    }
+    set negative [regexp -all "!${input}(\$|\[^A-Za-z_0-9\])" $function]
+    set positive [regexp -all "(^|\[^A-Za-z_0-9\])${input}(\$|\[^A-Za-z_0-9\])" $function]
+    if {$positive == 0 || ($negative > 0 && $positive > $negative)} {
+        return 0
+    }
+    return [expr {$negative ? -$sense : $sense}]
+}
+
+# Tell whether a register takes the falling edge of its clock
+# The clock pin is traced back through buffers, inverters, muxes and clock
+# gates to a port, a pad, a register or the pin where a generated clock
+# starts, and the inversions are counted. Returns 1 for the rising edge, -1
+# for the falling edge and 0 where the sense cannot be told.
+proc register_clock_sense {inst} {
+    set iterm [$inst findITerm CLK]
+    set sense 1
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $sense
+        }
+        set cell [$driver getInst]
+        set output [[$driver getMTerm] getName]
+        if {[[$cell getMaster] getType] ne "CORE" || [[$cell getMaster] isSequential]} {
+            return $sense
+        }
+        set next ""
+        foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$cell getName]/[[$input getMTerm] getName]"]
+            if {$pin ne "" && [get_property $pin clocks] ne ""} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            # A generated clock that starts on this output
+            return $sense
+        }
+        set sense [expr {$sense * [pin_sense $cell [[$next getMTerm] getName] $output]}]
+        if {$sense == 0} {
+            return 0
+        }
+        set iterm $next
+    }
+    return 0
+}
+
 proc distance {first second} {
     lassign $first x1 y1
     lassign $second x2 y2
@@ -293,14 +365,26 @@ proc stitch_scan_chains {chain_count input_ports output_muxes reference_clock en
     set block [ord::get_db_block]
 
     # Sort the registers by domain
+    # The kit has no falling-edge scan flop, so such a register is a rising one
+    # behind an inverted clock. In a chain of rising-edge flops it would take
+    # its scan data half a cycle early, and the stitcher stops on it.
     set domains [dict create]
     set total 0
+    set falling {}
     foreach inst [$block getInsts] {
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set sense [register_clock_sense $inst]
+            if {$sense != 1} {
+                lappend falling "[plain_name [$inst getName]] ([expr {$sense < 0 ? "falling edge" : "clock sense unknown"}])"
+                continue
+            }
             set domain [register_domain $inst]
             dict lappend domains $domain [list $inst {*}[inst_centre $inst] $domain]
             incr total
         }
+    }
+    if {[llength $falling] > 0} {
+        flow_error "[llength $falling] scan flops are not clocked on a rising edge: [join [lrange $falling 0 9] {, }]"
     }
     if {$total < $chain_count} {
         flow_error "only $total scan flops for $chain_count chains"
