@@ -1,25 +1,32 @@
 # Flow library: timing corners
 
-# Libraries of the fast corner, named after those of the slow corner
-proc fast_libraries {} {
+# Libraries of another corner, named after those of the slow corner
+proc corner_libraries {corner} {
     global slow_libs
-    set corner_map {
-        stdcell_slow_1p08V_125C    stdcell_fast_1p32V_m40C
-        io_slow_1p08V_3p0V_125C    io_fast_1p32V_3p6V_m40C
-        bm_bist_slow_1p08V_125C    bm_bist_fast_1p32V_m55C
+    set corner_maps {
+        fast {
+            stdcell_slow_1p08V_125C    stdcell_fast_1p32V_m40C
+            io_slow_1p08V_3p0V_125C    io_fast_1p32V_3p6V_m40C
+            bm_bist_slow_1p08V_125C    bm_bist_fast_1p32V_m55C
+        }
+        typical {
+            stdcell_slow_1p08V_125C    stdcell_typ_1p20V_25C
+            io_slow_1p08V_3p0V_125C    io_typ_1p2V_3p3V_25C
+            bm_bist_slow_1p08V_125C    bm_bist_typ_1p20V_25C
+        }
     }
     set libs {}
     foreach lib $slow_libs {
-        set fast [string map $corner_map $lib]
-        if {$fast eq $lib || ![file exists $fast]} {
-            flow_error "no fast corner library for $lib"
+        set other [string map [dict get $corner_maps $corner] $lib]
+        if {$other eq $lib || ![file exists $other]} {
+            flow_error "no $corner corner library for $lib"
         }
-        lappend libs $fast
+        lappend libs $other
     }
     return $libs
 }
 
-# Read the views of one corner, slow or fast
+# Read the views of one corner: slow, typical or fast
 proc read_corner_views {corner} {
     global tech_lef cell_lefs slow_libs
     read_lef $tech_lef
@@ -28,7 +35,8 @@ proc read_corner_views {corner} {
     }
     switch $corner {
         slow {set libs $slow_libs}
-        fast {set libs [fast_libraries]}
+        fast {set libs [corner_libraries fast]}
+        typical {set libs [corner_libraries typical]}
         default {flow_error "unknown corner $corner"}
     }
     foreach lib $libs {
