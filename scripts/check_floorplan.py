@@ -2,6 +2,7 @@
 """Floorplan and scan checks of the placed design"""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -296,6 +297,29 @@ def check_keepouts(checks, design, macros, settings):
             if overlaps(row_box, keepout):
                 faults.append(f"a row at y {row[1] / units} enters the keep-out of {name}")
     checks.result("keep-outs", faults, f"{len(blocks)} macros with {settings['macro_halo']} um halos")
+
+
+def check_spi_region(checks, design, macros, settings, core):
+    units = design["units"]
+    pattern = settings["spi_region_pattern"]
+    width = float(settings["spi_region_size"].split()[0])
+    east = core[0] + round(width * units)
+    faults = []
+    count = 0
+    for name, component in design["components"].items():
+        if not fnmatch.fnmatchcase(name, pattern):
+            continue
+        macro = macros.get(component["master"])
+        if macro is None:
+            continue
+        count += 1
+        box = instance_box(component, macro, units)
+        if box[2] > east:
+            faults.append(f"{name} lies {(box[2] - east) / units:.1f} um east of the SPI region")
+    if count == 0:
+        faults.append(f"no cell matches {pattern}")
+    checks.result("SPI region", faults[:5] + ([f"and {len(faults) - 5} more"] if len(faults) > 5 else []),
+                  f"{count} cells within {width} um of the core's west edge")
 
 
 def pad_of(design, name):
@@ -600,6 +624,7 @@ def main():
     core = check_utilization(checks, design, macros, settings)
     check_keepouts(checks, design, macros, settings)
     check_pads(checks, design, macros, settings)
+    check_spi_region(checks, design, macros, settings, core)
     check_macros(checks, design, macros, settings, core)
     orders = check_chains(checks, design, settings)
     check_crossings(checks, design, settings, orders)

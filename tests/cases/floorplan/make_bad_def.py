@@ -8,7 +8,7 @@
 #   a cell placed against the south edge of bank 2
 #   chain 3 ending on a synchronizer's first stage
 #   chain 7 two registers longer than the others
-#   one flop left without its scan twin
+#   one flop left without its scan twin, far east of the SPI region
 #   chain 5 crossing clock domains twice, over its limit of one
 #   chain 6 stepping from rx_clk straight to spi_clk
 #   two wide TopMetal2 straps 3 um apart

@@ -13,3 +13,5 @@ set bank_channel 40.0
 set bank_middle_channel 80.0
 set bank_orientation R0
 set macro_halo 20.0
+set spi_region_pattern u_core/u_spi_port/*
+set spi_region_size {160.0 240.0}
