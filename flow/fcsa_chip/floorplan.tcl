@@ -8,7 +8,6 @@ foreach library_file [glob flow/lib/*.tcl] {
 }
 set stage_dir $build_dir/floorplan
 file mkdir $stage_dir
-set_thread_count $thread_count
 
 # Read the netlist and constraints
 read_views
@@ -95,6 +94,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 place_bondpad -bond $bond_pad_master $pad_names -offset [list 5.0 [expr {-$bond_pad_depth}]]
+
+# Move the signal ports down to the top signal layer
+# The bond pad's pin spans Metal2 to TopMetal2, and the ports are made on its
+# highest layer, where sign-off counts them as signals above the routing
+# layers.
+set port_layer [[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]]
+set moved_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set new_pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $new_pin $port_layer {*}$box
+        }
+        $new_pin setPlacementStatus $status
+        incr moved_ports
+    }
+}
+puts "ports: $moved_ports signal pins on [$port_layer getName]"
 remove_io_rows
 
 # Find the macros
@@ -148,6 +174,38 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # This comes before the power grid, since the swap fails on a database that
 # already holds one.
 swap_scan_flops $scan_flop_map $scan_enable_port
+
+# Hold the SPI port beside its pads
+# Left free, the placer pulls the SPI logic toward the core logic at the east
+# end, and its clock branch from the west pads then spans the die. Other cells
+# may still use the region. The region is made after the scan swap, which
+# replaces the flops.
+set spi_centres [lmap port $spi_region_ports {
+    set box [[find_pad $port] getBBox]
+    ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set spi_y [expr {([tcl::mathfunc::min {*}$spi_centres] + [tcl::mathfunc::max {*}$spi_centres]) / 2.0}]
+lassign $spi_region_size spi_width spi_height
+set spi_y0 [expr {$core_y0 + round(($spi_y - $spi_height / 2.0 - $core_y0) / $row_height) * $row_height}]
+set spi_y1 [expr {$spi_y0 + round($spi_height / $row_height) * $row_height}]
+set spi_x1 [expr {$core_x0 + round($spi_width / $site_width) * $site_width}]
+set block [ord::get_db_block]
+set spi_region [odb::dbRegion_create $block spi_port]
+$spi_region setRegionType INCLUSIVE
+odb::dbBox_create $spi_region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $spi_y0] \
+    [ord::microns_to_dbu $spi_x1] [ord::microns_to_dbu $spi_y1]
+set spi_cells 0
+foreach inst [$block getInsts] {
+    if {[string match $spi_region_pattern [plain_name [$inst getName]]]} {
+        $spi_region addInst $inst
+        incr spi_cells
+    }
+}
+if {$spi_cells == 0} {
+    flow_error "no cell matches the SPI region pattern $spi_region_pattern"
+}
+puts [format "spi_port: %d cells in a region of %.1f x %.1f um at (%.1f, %.1f)" \
+    $spi_cells [expr {$spi_x1 - $core_x0}] [expr {$spi_y1 - $spi_y0}] $core_x0 $spi_y0]
 
 check_supply_pins
 write_stage $stage_dir

@@ -80,6 +80,44 @@ proc foreign_supply_boxes {net layer_name} {
     return $boxes
 }
 
+# Supply wires of one net on a layer, as boxes
+proc own_supply_boxes {net layer_name} {
+    set boxes {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Stretch a box to meet each box of its own net that lies closer than spacing
+proc close_same_net_gaps {strap boxes spacing} {
+    lassign $strap x0 y0 x1 y1
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {![boxes_meet [list $x0 $y0 $x1 $y1] $box $spacing] || [boxes_meet [list $x0 $y0 $x1 $y1] $box 1]} {
+            continue
+        }
+        if {$by0 < $y1 && $y0 < $by1} {
+            if {$bx0 >= $x1} {
+                set x1 $bx0
+            } elseif {$bx1 <= $x0} {
+                set x0 $bx1
+            }
+        } elseif {$bx0 < $x1 && $x0 < $bx1} {
+            if {$by0 >= $y1} {
+                set y1 $by0
+            } elseif {$by1 <= $y0} {
+                set y0 $by1
+            }
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
 proc boxes_meet {first second margin} {
     lassign $first ax0 ay0 ax1 ay1
     lassign $second bx0 by0 bx1 by1
@@ -111,6 +149,8 @@ proc link_pads_to_ring {pads links width} {
         }
         set rings [lsort -integer -index 0 $rings]
         set foreign [foreign_supply_boxes $net $layer_name]
+        set own [own_supply_boxes $net $layer_name]
+        set spacing [$layer getSpacing]
         set wire [odb::dbSWire_create $net ROUTED]
         foreach inst $pads {
             set north [expr {[$inst getOrient] eq "MX"}]
@@ -135,6 +175,11 @@ proc link_pads_to_ring {pads links width} {
                     incr skipped
                     continue
                 }
+
+                # Join a strap of the same net that stops short of the link
+                # A core strap that ends in the ring band can stand a little
+                # beside the link, which leaves a notch under the spacing rule.
+                set strap [close_same_net_gaps $strap $own $spacing]
                 odb::dbSBox_create $wire $layer {*}$strap STRIPE
                 incr made
             }

@@ -87,3 +87,10 @@ set command_orientation R0
 set command_east_margin 20.0
 set command_gap_below_banks 120.0
 set macro_halo 20.0
+
+# SPI port region
+# The region starts at the core's west edge and is centred on the SPI pads.
+# Its 38,000 um2 hold the port's 11,500 um2 of cells at about 30%.
+set spi_region_pattern u_core/u_spi_port/*
+set spi_region_ports {spi_clk spi_cs_n spi_mosi spi_miso}
+set spi_region_size {160.0 240.0}
