@@ -8,7 +8,6 @@ foreach library_file [glob flow/lib/*.tcl] {
 }
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
-set_thread_count $thread_count
 
 read_views
 read_db $build_dir/place/$design_name.odb
@@ -126,13 +125,12 @@ set tx_net [driver_net [dict get $test_muxes tx_clk] X]
 set tx_taps [build_spine [net_loads $tx_net] $spine_group $tap_cell clock_tx]
 puts "tx_clk_div: [llength [concat {*}[lmap net $tx_taps {net_loads $net}]]] loads on [llength $tx_taps] taps"
 
-# Give the SPI output register its own branch
-# The mux moves beside the spi_clk pad, where the output register stands by
-# its pad. That register hangs on the mux directly, because spi_miso leaves on
-# the falling edge into 10 pF and the pad alone takes over 4 ns of the 40 ns
-# budget. The rest of the SPI logic gets a tree on a separate branch, driven
-# from beside the mux by a strong buffer, since placement may put that logic
-# far from the pad.
+# Move the SPI mux beside its pad
+# The SPI logic lies in its region beside the west pads, so the tree builder
+# takes the whole SPI domain from the mux, the output register included. In
+# the shift mode the SPI tree then lands with the core's leaves, and the
+# rising-edge launch leaves spi_miso enough of its budget for the register to
+# sit on the tree.
 set spi_mux [dict get $test_muxes spi_clk]
 set spi_pad_box [[find_pad spi_clk] getBBox]
 set spi_mux_location [list [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}] \
@@ -140,18 +138,7 @@ set spi_mux_location [list [expr {[ord::dbu_to_microns [$core xMin]] + 5.0}] \
 set spi_mux_inst [sta::sta_to_db_inst [get_cells $spi_mux]]
 $spi_mux_inst setLocation {*}[lmap value $spi_mux_location {ord::microns_to_dbu $value}]
 set spi_net [driver_net $spi_mux X]
-set spi_output_register [register_behind_port spi_miso]
-set output_register [sta::sta_to_db_inst [get_cells $spi_output_register]]
-set output_clock_net [[$output_register findITerm CLK] getNet]
-set output_clock_driver [[$output_clock_net getFirstOutput] getInst]
-set spi_logic {}
-foreach iterm [net_loads $spi_net] {
-    if {[$iterm getInst] ni [list $output_clock_driver $output_register]} {
-        lappend spi_logic $iterm
-    }
-}
-set spi_logic_net [drive_pins $spi_logic $trunk_cell clock_spi_logic $spi_mux_location]
-puts "spi_clk: mux beside the pad, $spi_output_register on its own branch, [llength $spi_logic] loads on the logic branch"
+puts "spi_clk: mux beside the pad, [llength [net_loads $spi_net]] loads"
 
 # Legalize the new cells before the tree is built around them
 detailed_placement
@@ -159,9 +146,9 @@ detailed_placement
 # Build the leaf trees
 # Only the nets below the planned structure are given to the tree builder, so
 # the trunk, the spines and the taps stay as they are.
-set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net $spi_net $output_clock_net]]
+set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net]]
 set start_nets [list $core_net {*}$bank_tap_nets $rx_logic_net {*}$capture_taps \
-    [driver_net [dict get $test_muxes emu_clk] X] $spi_logic_net]
+    [driver_net [dict get $test_muxes emu_clk] X] $spi_net]
 set tree_nets {}
 foreach net [clock_network_nets $start_nets] {
     if {$net ni $fixed_nets} {
@@ -190,7 +177,7 @@ clock_tree_synthesis -clk_nets $upper_nets -sink_clustering_size $clock_fanout \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_trees $stage_dir/clock_trees_built.rpt $clock_report_groups [list $divider_flop]
+report_clock_trees $stage_dir/clock_trees_built.rpt $clock_report_groups [list $divider_flop] $clock_roots
 run_hook clock_tree
 estimate_parasitics -placement
 
@@ -266,7 +253,7 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop]
+report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_clock_slack $stage_dir/cts_slack.rpt
 
 # Hold the clock trees as built
@@ -287,7 +274,7 @@ check_supply_pins
 
 # Report repaired timing
 estimate_parasitics -placement
-report_clock_trees $stage_dir/clock_trees_repaired.rpt $clock_report_groups [list $divider_flop]
+report_clock_trees $stage_dir/clock_trees_repaired.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_clock_slack $stage_dir/clock_slack.rpt
 report_worst_slack -min > $stage_dir/hold.rpt
 report_checks -path_delay min -group_path_count 5 >> $stage_dir/hold.rpt

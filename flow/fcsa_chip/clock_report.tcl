@@ -27,6 +27,6 @@ if {$stage in {route eco final}} {
 }
 
 puts "clocks: $stage, mode $mode, $corner corner"
-report_clock_trees $report_dir/${mode}_$corner.rpt $clock_report_groups [list $divider_flop]
+report_clock_trees $report_dir/${mode}_$corner.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_pad_arrivals $report_dir/${mode}_${corner}_pads.rpt {ref_clk rx_clk emu_clk spi_clk}
 report_clock_skew > $report_dir/${mode}_${corner}_skew.rpt

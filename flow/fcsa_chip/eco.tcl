@@ -62,7 +62,7 @@ check_supply_pins
 
 # Report the result
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop]
+report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_clock_slack $stage_dir/clock_slack.rpt
 report_worst_slack -min > $stage_dir/hold.rpt
 report_checks -path_delay min -group_path_count 5 >> $stage_dir/hold.rpt

@@ -151,9 +151,13 @@ proc compare_clock_size {first second} {
 # A leaf's latency is its rising arrival less any half periods, so a register
 # behind an inverter counts with its own edge. Groups name a clock and a
 # pattern of clock pins. The divider stands apart from ref_clk's leaves,
-# since it is clocked early on purpose.
-proc report_clock_trees {report_file {groups {}} {excluded {}}} {
-    set lines [list [format "%-34s %6s %9s %9s %9s" clock pins min_ns max_ns spread_ns]]
+# since it is clocked early on purpose. Roots name each clock's pad by its
+# port. Insertion is then given from the pad cell's pad pin as well as from
+# the port, because the constraints put a board driver and the bond pad in
+# front of the pad cell, which delay clock and data alike.
+proc report_clock_trees {report_file {groups {}} {excluded {}} {roots {}}} {
+    set lines [list [format "%-34s %6s %9s %9s %9s %9s %9s" \
+        clock pins port_min port_max pad_min pad_max spread_ns]]
     set rows {}
     # A leaf that several clocks reach through a test mux counts only for the
     # clock that reaches the fewest leaves, which is its own domain's.
@@ -190,6 +194,11 @@ proc report_clock_trees {report_file {groups {}} {excluded {}}} {
     }
     foreach {label name pins} $rows {
         set half [expr {[get_property [get_clocks $name] period] / 2.0}]
+        set pad_arrival ""
+        if {[dict exists $roots $name]} {
+            set pad [plain_name [[find_pad [dict get $roots $name]] getName]]
+            set pad_arrival [expr {fmod([pin_arrival $pad/pad], $half)}]
+        }
         set low ""
         set high ""
         set count 0
@@ -212,10 +221,18 @@ proc report_clock_trees {report_file {groups {}} {excluded {}}} {
             incr count
         }
         if {$count == 0} {
-            lappend lines [format "%-34s %6d %9s %9s %9s" $label 0 - - -]
+            lappend lines [format "%-34s %6d %9s %9s %9s %9s %9s" $label 0 - - - - -]
             continue
         }
-        lappend lines [format "%-34s %6d %9.3f %9.3f %9.3f" $label $count $low $high [expr {$high - $low}]]
+        if {$pad_arrival eq ""} {
+            set pad_low -
+            set pad_high -
+        } else {
+            set pad_low [format %.3f [expr {$low - $pad_arrival}]]
+            set pad_high [format %.3f [expr {$high - $pad_arrival}]]
+        }
+        lappend lines [format "%-34s %6d %9.3f %9.3f %9s %9s %9.3f" \
+            $label $count $low $high $pad_low $pad_high [expr {$high - $low}]]
     }
     set report [open $report_file w]
     puts $report [join $lines \n]
@@ -223,16 +240,16 @@ proc report_clock_trees {report_file {groups {}} {excluded {}}} {
     puts [join $lines \n]
 }
 
-# Report the arrival at the core side of each clock pad
-# The arrival there holds the board driver's delay into the bond pad, which
-# the tree does not cause. Subtract it from a leaf's latency for the tree's
-# own insertion from its pad.
+# Report the arrival at each clock pad
+# The pad pin sees the board driver and the bond pad that the constraints put
+# in front of the pad cell, and the core side adds the pad cell itself.
 proc report_pad_arrivals {report_file ports} {
-    set lines [list [format "%-10s %9s" pad p2c_ns]]
+    set lines [list [format "%-10s %9s %9s" pad pad_ns p2c_ns]]
     foreach port $ports {
         set pin [sta::db_to_sta_pin [[pad_core_net $port] getFirstOutput]]
-        set arrival [get_property $pin arrival_max_rise]
-        lappend lines [format "%-10s %9.3f" $port $arrival]
+        set pad [plain_name [[find_pad $port] getName]]
+        lappend lines [format "%-10s %9.3f %9.3f" $port [pin_arrival $pad/pad] \
+            [get_property $pin arrival_max_rise]]
     }
     set report [open $report_file w]
     puts $report [join $lines \n]
@@ -256,24 +273,6 @@ proc hold_clock_nets {} {
 
 proc release_clock_nets {} {
     unset_dont_touch [clock_nets_of_pads]
-}
-
-# Find the register that drives an output pad, through buffers and inverters
-proc register_behind_port {port} {
-    set pad [find_pad $port]
-    set net [[$pad findITerm c2p] getNet]
-    for {set depth 0} {$depth < 20} {incr depth} {
-        set inst [[$net getFirstOutput] getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-            return [plain_name [$inst getName]]
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-            break
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    flow_error "no register drives $port through buffers alone"
 }
 
 # Find the register that drives a pin, through nothing

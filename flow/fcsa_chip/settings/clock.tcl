@@ -12,8 +12,11 @@ set clock_fanout 8
 # Tree limits
 # The skew limit given to the tree builder leaves room below the
 # specification's 0.5 ns (rx_clk) and 0.7 ns (ref_clk) for what routing adds.
+# The slew limit at the slow corner keeps every clock pin under the
+# 150 ps limit at the typical corner, where sign-off judges clock slew. A limit
+# of 0.25 ns left five pins at 152 ps.
 set tree_skew_limit 0.35
-set tree_slew_limit 0.25
+set tree_slew_limit 0.22
 
 # ref_clk trunk
 # Heights are fractions of the way from the core's south edge to the bank row.
@@ -55,4 +58,14 @@ set clock_report_groups {
     "tx_clk_div output registers" {tx_clk_div ref_clk} u_core/u_tx_link/u_output/data_q*
     "emu_clk domain"              ref_clk              u_core/u_emu_port/*
     "spi_clk domain"              ref_clk              u_core/u_spi_port/*
+}
+
+# Clock pads by clock, from which insertion is reported
+# The divided clocks start at the ref_clk pad.
+set clock_roots {
+    ref_clk    ref_clk
+    tx_clk_div ref_clk
+    rx_clk     rx_clk
+    emu_clk    emu_clk
+    spi_clk    spi_clk
 }
