@@ -24,6 +24,17 @@ stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $scan_refer
     $scan_entry_clock $scan_lane_pattern $stage_dir/scan_chains.rpt
 build_scan_enable_tree [pad_core_net $scan_enable_port] $scan_enable_buffer $scan_enable_fanout
 
+# Buffer the held test inputs at their pads
+# Repair leaves a net under case analysis alone, and test_mode runs from its
+# pad at the east end to muxes across the die, which the pad cell cannot
+# drive within the slew limit.
+foreach port $held_input_ports {
+    set net [pad_core_net $port]
+    set pad_pin [$net getFirstOutput]
+    insert_buffer -net [sta::db_net_to_sta $net] -buffer_cell $held_input_buffer \
+        -buffer_name held_${port}_buffer -net_name held_${port} -location [iterm_location $pad_pin]
+}
+
 # Place again with the chains and timing
 global_placement -density $place_density -timing_driven -incremental
 
