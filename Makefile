@@ -107,6 +107,21 @@ check-flow-faults: $(SYNTH_NETLIST)
 		echo "$$name: stopped as expected: $$(grep -m1 'FLOW ERROR' $$folder/floorplan.log)"; \
 	done < tests/cases/floorplan/flow_faults.txt
 
+# Scan stitching stops on a falling-edge flop
+# The case places the grid database, clocks one register through an inverter
+# and stitches, which must stop with its own message.
+SCAN_FAULT_LOG := $(BUILD)/faults/falling_edge/stitch.log
+.PHONY: check-scan-faults
+check-scan-faults: $(BUILD)/grid/$(DESIGN).odb
+	@mkdir -p $(dir $(SCAN_FAULT_LOG))
+	@if $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit tests/cases/scan/falling_edge_flop.tcl \
+		> $(SCAN_FAULT_LOG) 2>&1; then \
+		tail -5 $(SCAN_FAULT_LOG); echo "scan stitching passed a falling-edge flop"; exit 1; fi
+	@grep -F 'scan fault:' $(SCAN_FAULT_LOG)
+	@grep -qF 'not clocked on a rising edge' $(SCAN_FAULT_LOG) || { tail -5 $(SCAN_FAULT_LOG); \
+		echo "scan stitching stopped without naming the falling-edge flop"; exit 1; }
+	@echo "stopped as expected: $$(grep -m1 'FLOW ERROR' $(SCAN_FAULT_LOG))"
+
 FORCE:
 
 # Clock trees, routing and final layout
@@ -132,7 +147,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
 		$(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl)
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
-	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py \
+	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py flow/fcsa_chip/fill.py \
 		$(SETTINGS)/route.tcl $(SETTINGS)/finish.tcl)
 
 $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/grid/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb \
@@ -180,6 +195,23 @@ clock-report:
 		echo "clocks: $$mode mode, $$corner corner"; \
 		cat $(BUILD)/$(REPORT_STAGE)/clocks/$${mode}_$$corner.rpt $(BUILD)/$(REPORT_STAGE)/clocks/$${mode}_$${corner}_pads.rpt; \
 	done; done
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because a
+# session with several corners gives the fast model slow output delays.
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	@for corner in slow typical fast; do \
+		FCSA_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/fcsa_chip/views.tcl \
+			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		grep '^views:' $(VIEWS)/views_$$corner.log; \
+	done
+	@cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
+	@cp $(BUILD)/final/$(DESIGN).v $(VIEWS)/$(DESIGN).v
+	@for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/$(DESIGN)_$$mode.sdc; done
+	@ls $(VIEWS)
 
 # Picture of the routed layout
 picture-routed: $(ROUTED_PICTURE)

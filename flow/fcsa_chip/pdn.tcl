@@ -7,7 +7,6 @@ foreach library_file [glob flow/lib/*.tcl] {
 }
 set stage_dir $build_dir/grid
 file mkdir $stage_dir
-set_thread_count $thread_count
 
 read_views
 read_db $build_dir/floorplan/$design_name.odb
