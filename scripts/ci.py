@@ -12,7 +12,7 @@ import time
 STEPS = [
     ("unit", "tests/unit/all.sh"),
     ("model", "python3 -m unittest discover -s model -p 'test_*.py'"),
-    ("signoff-function", "signoff run signoff/fcsa_chip.toml --only lock,design,bench,mutants --out build/signoff/function"),
+    ("signoff-function", "signoff run signoff/fcsa_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/function"),
     ("place", "make place"),
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
