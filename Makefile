@@ -236,3 +236,4 @@ bench:
 ci:
 	python3 scripts/ci.py
 include scripts/checks.mk
+include scripts/signoff.mk

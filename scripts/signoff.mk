@@ -1,0 +1,33 @@
+# Whole sign-off
+
+SIGNOFF_CORES := 8
+
+.PHONY: check-clocks check-clocks-fault signoff
+
+# Clock tree targets from the clock report of the final layout
+check-clocks: clock-report
+	python3 scripts/check_clocks.py $(BUILD)/$(REPORT_STAGE)/clocks
+
+check-clocks-fault:
+	@if python3 scripts/check_clocks.py tests/cases/clocks > $(BUILD)/check_clocks_fault.log 2>&1; then \
+		cat $(BUILD)/check_clocks_fault.log; echo "check_clocks passed a bad clock report"; exit 1; fi
+	@grep -q "FAIL ref_clk: insertion 3.691 ns over 3.5 ns; spread 0.909 ns over 0.7 ns" $(BUILD)/check_clocks_fault.log \
+		|| { cat $(BUILD)/check_clocks_fault.log; echo "check_clocks failed without the expected lines"; exit 1; }
+	@echo "check_clocks failed the bad clock report as expected"
+
+# Everything from the RTL to the GDS and views, then the sign-off command and
+# the project's own checks; every step runs, and the target fails if any fails
+signoff: final views
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES)" \
+		"$(MAKE) --no-print-directory check-clocks" \
+		"$(MAKE) --no-print-directory lane-table" \
+		"$(MAKE) --no-print-directory check-topmetal2" \
+		"$(MAKE) --no-print-directory check-utilization CHECK_PLACED_DEF=$(FINAL_DEF)" \
+		"$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v" \
+		"$(MAKE) --no-print-directory xcheck"; do \
+		echo "signoff: $$step"; \
+		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
+	done; \
+	exit $$status
