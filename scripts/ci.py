@@ -16,6 +16,7 @@ STEPS = [
     ("place", "make place"),
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
+    ("check-clocks-fault", "make check-clocks-fault"),
     ("eqcheck", "make eqcheck"),
     ("scan-flush", "make scan-flush"),
     ("scan-flush-fault", "make scan-flush-fault"),
