@@ -175,6 +175,25 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout \
 clock_tree_synthesis -clk_nets $upper_nets -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
 
+# Split the roots that drive more than the fanout limit
+# The tree builder hangs every cluster buffer on the net that it is given, so
+# a root with more than eight clusters (the SPI mux had 14) gets a level of
+# buffers by location.
+foreach net_name $tree_nets {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads [net_loads $net]
+    if {[llength $loads] <= $clock_fanout} {
+        continue
+    }
+    set items [lmap iterm $loads {list $iterm {*}[inst_centre [$iterm getInst]]}]
+    set parts [expr {([llength $loads] + $clock_fanout - 1) / $clock_fanout}]
+    foreach group [split_by_location $items $parts] {
+        set iterms [lmap item $group {lindex $item 0}]
+        drive_pins $iterms $spine_cell clock_split [centroid $iterms]
+    }
+    puts "clock trees: $net_name split over $parts buffers"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $stage_dir/clock_trees_built.rpt $clock_report_groups [list $divider_flop] $clock_roots
