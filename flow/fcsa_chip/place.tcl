@@ -25,9 +25,9 @@ stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $scan_refer
 build_scan_enable_tree [pad_core_net $scan_enable_port] $scan_enable_buffer $scan_enable_fanout
 
 # Buffer the held test inputs at their pads
-# Repair leaves a net under case analysis alone, and test_mode runs from its
-# pad at the east end to muxes across the die, which the pad cell cannot
-# drive within the slew limit.
+# Repair leaves a net under case analysis alone, and test_mode and the scan
+# enable tree run from their pads at the east end across the die, which the
+# pad cell cannot drive within the slew limit.
 foreach port $held_input_ports {
     set net [pad_core_net $port]
     set pad_pin [$net getFirstOutput]
