@@ -30,10 +30,13 @@ set_output_delay -clock ref_clk -max 20.0 $test_outputs
 set_output_delay -clock ref_clk -min -2.0 $test_outputs
 
 # Forwarded clock output
-# In test mode tx_clk is the inverted test clock, so its rising edge follows the
-# falling edge of ref_clk and its budget counts from that edge.
-set_output_delay -clock ref_clk -clock_fall -max 20.0 [get_ports tx_clk]
-set_output_delay -clock ref_clk -clock_fall -min -2.0 [get_ports tx_clk]
+# In test mode tx_clk is the inverted test clock: it rises after a falling edge
+# of ref_clk and falls after a rising one, so each transition takes its budget
+# from the edge that launches it.
+set_output_delay -clock ref_clk -clock_fall -rise -max 20.0 [get_ports tx_clk]
+set_output_delay -clock ref_clk -clock_fall -rise -min -2.0 [get_ports tx_clk]
+set_output_delay -clock ref_clk -fall -max 20.0 -add_delay [get_ports tx_clk]
+set_output_delay -clock ref_clk -fall -min -2.0 -add_delay [get_ports tx_clk]
 
 # Asynchronous reset
 # In test mode rst_n reaches every register directly, bypassing the synchronizers,
