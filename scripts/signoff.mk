@@ -1,6 +1,7 @@
 # Whole sign-off
 
 SIGNOFF_CORES := 8
+SIGNOFF_FLAGS :=
 
 .PHONY: check-clocks check-clocks-fault signoff
 
@@ -20,7 +21,7 @@ check-clocks-fault:
 signoff: final views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES)" \
+	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory check-clocks" \
 		"$(MAKE) --no-print-directory lane-table" \
 		"$(MAKE) --no-print-directory check-topmetal2" \
