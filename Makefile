@@ -143,7 +143,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/route.tcl $(SETTINGS)/route.tcl)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
-	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/eco.tcl \
+	$(call write_stamp,$< $(SDC) constraints/shift.sdc $(SETUP) flow/fcsa_chip/eco.tcl \
 		$(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl)
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
@@ -166,10 +166,10 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN
 	@cat $(BUILD)/route/clock_slack.rpt
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).odb
-	@echo "eco: repair on extracted wires and incremental routing"
+	@echo "eco: repair in both modes on extracted wires, incremental routing"
 	@$(call run_layout,flow/fcsa_chip/eco.tcl,$(BUILD)/eco/eco.log)
 	@grep '^eco:\|^route:' $(BUILD)/eco/eco.log
-	@cat $(BUILD)/eco/clock_trees.rpt $(BUILD)/eco/clock_slack.rpt
+	@cat $(BUILD)/eco/clock_trees.rpt $(BUILD)/eco/clock_slack.rpt $(BUILD)/eco/scenes.rpt
 
 $(FINAL_GDS): $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
 	@echo "final: DEF, netlist, GDS with seal ring and fill"

@@ -11,10 +11,31 @@ file mkdir $stage_dir
 set_thread_count $layout_threads
 
 read_views
+set fast_libs [corner_libraries fast]
+foreach lib $fast_libs {
+    read_liberty $lib
+}
 read_db $build_dir/route/$design_name.odb
 set ::clock_tree_built 1
-read_checked_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# Time both modes at both corners
+# Hold is repaired in the shift mode too, where the capture paths between the
+# functional domains run from one test clock and have a hold check.
+set mode_files [list func $sdc_file shift constraints/shift.sdc]
+foreach {mode file} $mode_files {
+    read_checked_sdc $file $mode
+    # Reading into a mode leaves the command mode as it was, so select the
+    # mode before its clocks are propagated.
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set scenes {}
+foreach {mode file} $mode_files {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    lappend scenes ${mode}_slow ${mode}_fast
+}
+set_scene func_slow
 source $rc_script
 set_dont_use $dont_use_cells
 set divider_flop [register_driving $divider_buffer A]
@@ -28,6 +49,7 @@ run_hook repair
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 report_clock_slack $stage_dir/before_slack.rpt
 report_worst_slack -min > $stage_dir/before_hold.rpt
+report_scene_slack $stage_dir/before_scenes.rpt $scenes
 
 # Repair on the extracted wires
 # Fillers make way for new cells and come back after. Nets whose pins moved
@@ -64,6 +86,7 @@ check_supply_pins
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_clock_slack $stage_dir/clock_slack.rpt
+report_scene_slack $stage_dir/scenes.rpt $scenes
 report_worst_slack -min > $stage_dir/hold.rpt
 report_checks -path_delay min -group_path_count 5 >> $stage_dir/hold.rpt
 report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.rpt

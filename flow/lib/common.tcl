@@ -16,10 +16,10 @@ proc read_views {} {
     }
 }
 
-# Read constraints strictly
+# Read constraints strictly, into a mode if one is named
 # Every object query in the file must match, so a constraint that names
 # nothing stops the flow instead of leaving a warning in the log.
-proc read_checked_sdc {sdc_file} {
+proc read_checked_sdc {sdc_file {mode ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks}
     foreach query $queries {
         rename ::$query ::flow_unchecked_$query
@@ -49,7 +49,11 @@ proc read_checked_sdc {sdc_file} {
         }]
     }
     set ::flow_unmatched {}
-    set failed [catch {read_sdc $sdc_file} message]
+    if {$mode eq ""} {
+        set failed [catch {read_sdc $sdc_file} message]
+    } else {
+        set failed [catch {read_sdc -mode $mode $sdc_file} message]
+    }
     foreach query $queries {
         rename ::$query {}
         rename ::flow_unchecked_$query ::$query

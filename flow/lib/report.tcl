@@ -64,3 +64,53 @@ proc add_png_note {png_file text} {
     puts -nonewline $channel [string range $data 0 [expr {$header_end - 1}]]$chunk[string range $data $header_end end]
     close $channel
 }
+
+# Report setup and hold by scene
+# Each scene is searched on its own, because the worst slack commands take the
+# worst over every scene of the session.
+proc report_scene_slack {report_file scenes} {
+    set scratch $report_file.endpoints
+    set lines [list [format "%-12s %10s %12s %8s   %10s %12s %8s" \
+        scene setup_wns setup_tns failing hold_wns hold_tns failing]]
+    foreach scene $scenes {
+        set row [list $scene]
+        foreach side {max min} {
+            report_checks -path_delay $side -scenes $scene -format end \
+                -group_path_count 100000 -endpoint_path_count 1 > $scratch
+            set channel [open $scratch]
+            set text [read $channel]
+            close $channel
+            set endpoints [dict create]
+            foreach line [split $text \n] {
+                if {![regexp {^\s*(\S+).*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> endpoint slack]} {
+                    continue
+                }
+                if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+                    dict set endpoints $endpoint $slack
+                }
+            }
+            if {[dict size $endpoints] == 0} {
+                flow_error "no $side paths found in scene $scene"
+            }
+            set worst ""
+            set total 0.0
+            set failing 0
+            dict for {endpoint slack} $endpoints {
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            lappend row $worst [format %.3f $total] $failing
+        }
+        lappend lines [format "%-12s %10s %12s %8d   %10s %12s %8d" {*}$row]
+    }
+    file delete $scratch
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
