@@ -71,9 +71,10 @@ set supply_connections {
 }
 
 # Core
-# The core height is provisional until the RTL is frozen, when it is set for
-# 52% utilization of cells and macros.
-set core_height 780.0
+# Frozen outline. Run 004 placed 1,819,318 um2 of cells and macros, which at
+# 52% utilization needs a core of 3,498,688 um2. At the core width of
+# 4416.48 um that is 792.2 um high, rounded up to 210 rows of 3.78 um.
+set core_height 793.8
 set core_ring_margin 60.0
 set site CoreSite
 set signal_layers Metal1-TopMetal1
