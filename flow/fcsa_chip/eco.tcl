@@ -58,6 +58,35 @@ remove_fillers
 global_route -start_incremental
 hold_clock_nets
 repair_design
+
+# Buffer long held nets
+# Repair skips a net under case analysis in both modes, such as the inverted
+# test_mode into the reset synchronizers, which spans 2.8 mm from a drive-1
+# inverter. Sign-off reads 2.80 ns of slew there against 2.51, so every such
+# net over the length limit gets a strong buffer beside its driver.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_1 [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$span > $held_net_length} {
+        lappend held_nets $net
+    }
+}
+set index 0
+foreach net $held_nets {
+    set driver [$net getFirstOutput]
+    puts "eco: buffering [$net getName] after [[$driver getInst] getName]"
+    insert_buffer -net [sta::db_net_to_sta $net] -buffer_cell $held_net_buffer \
+        -buffer_name held_net_buffer_$index -net_name held_net_$index -location [iterm_location $driver]
+    incr index
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

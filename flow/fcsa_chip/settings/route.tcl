@@ -32,6 +32,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
 
+# Long nets that repair skips
+set held_net_length 1000.0
+set held_net_buffer sg13g2_buf_8
+
 # Row fillers, without decap cells, which break the kit's rule M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
