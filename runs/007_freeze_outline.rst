@@ -2,7 +2,7 @@ Run 007: frozen outline, hold repair in both modes
 ==================================================
 
 Run 007 rebuilt the chip from the floorplan to the GDS and the hand-off
-views at commit 15ae3fe on 6 threads, with the RTL frozen. Two things changed
+views at commit 1e2134f on 6 threads, with the RTL frozen. Two things changed
 in the flow: the core outline is now fixed for the freeze, and the routed ECO
 repairs setup and hold in the shift mode as well as in the functional one. Unless a figure says
 otherwise, it is taken on the layout's own extracted wires.
@@ -22,7 +22,7 @@ Figure                    Run 004                  Run 007
 Core (um)                 4416.48 x 778.68         4416.48 x 793.80
 Rows                      206                      210
 Die (um)                  5177.00 x 1542.24        5177.00 x 1557.36
-Cells and macros (um2)    1,819,318                1,834,007
+Cells and macros (um2)    1,819,318                1,834,031
 Utilization, final        52.9%                    52.3%
 ========================= ======================== ========================
 
@@ -101,44 +101,47 @@ the SPI port (1.34 ns). The late ones reach 2.07 ns. The clock nets are held
 during the hold repair, so the spread comes from the tree built on the new
 placement.
 
+Slew on a held net
+------------------
+
+The first build of this run failed the electrical check on five pins at the
+slow corner, up to 2.80 ns against 2.51 ns. They are the loads of one net,
+the inverted test_mode into the reset synchronizers and the SPI port, which
+a drive-1 inverter drove over 2.8 mm. The net is under case analysis in both
+modes, so repair left it alone, and the flow's own extraction read 2.50 ns
+there. The ECO now puts an ``sg13g2_buf_8`` beside the driver of every net on
+a drive-1 cell that still spans more than 1,000 um after repair. Only that
+net was found, and its slew is now 0.55 ns. Setup and hold did not move.
+
 Sign-off checks
 ---------------
 
-The sign-off command's routed checks ran on the final layout. Six of the
-eight pass, and the slack check now passes in both modes at every corner
-(39 of 39 items, worst setup 1.31 ns, worst hold 0.087 ns). Two checks fail:
+The sign-off command's routed checks ran on the final layout. Seven of the
+eight pass, and the slack check passes in both modes at every corner (39 of
+39 items, worst setup 1.31 ns, worst hold 0.087 ns):
 
 .. code-block:: text
 
-   FAIL  electrical   17 of 19 items passed
-         fail slew/func/slow_1p08V_125C: 5 pins over; worst u_core/u_spi_port/_320_/A2 2.804 ns (at most 2.507),
-              u_core/u_clock_reset/u_rx_reset_sync/_03_/A2 2.735 ns (at most 2.507)
-         fail slew/shift/slow_1p08V_125C: 5 pins over; (the same pins)
+   PASS  electrical   19 of 19 items passed
    PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
    FAIL  clocks       17 of 19 items passed
-         fail slew/func/typ_1p20V_25C: 174.8 ps (at most 150),
-              u_core/u_placement/u_pending/g_granule[17].count_q[1]$_DFF_PN0_/CLK; 9 of 6419 pins over
-         fail slew/shift/typ_1p20V_25C: (the same pins)
+         fail slew/func/typ_1p20V_25C: 174.8 ps (at most 150), u_core/u_placement/u_pending/g_granule[17].count_q[1]$_DFF_PN0_/CLK; 9 of 6419 pins over
 
-Placement, routing, antenna, macros and grid pass. Run 004 passed the
-electrical check. With two modes loaded, the repair of slew and load skips
-nets that are a clock in one mode and data in the other (9 pins, among them
-emu_clk), so the five slow pins above are likely among them. This was not
-confirmed in the time of the run.
+The nine pins are granule counters of ``u_core/u_placement/u_pending``.
+Their clock gate (an ``sg13g2_slgcp_1``) drives five flops and the tree's
+``sg13g2_buf_16`` directly, and the large buffer input slows the gate's edge.
 
 Open
 ----
 
-- Data slew on five pins (up to 2.80 ns against 2.51 ns) in the SPI port and
-  the rx_clk reset synchronizer. The ECO's slew repair should run with the
-  functional mode alone, before the shift mode is read.
-- Clock slew of 174.8 ps at nine granule counter pins of
-  ``u_core/u_placement/u_pending`` at the typical corner, against 150 ps, on
-  the tree built for the new outline.
 - ref_clk spread is 0.701 ns (func) and 0.730 ns (shift) at the slow corner,
   against 0.7 ns. Run 004 noted that the spread moves between builds by about
   0.05 ns. Balancing the gated branches against the SRAM clock pins is still
   the fix.
+- Clock slew of 174.8 ps at nine gated granule counter pins at the typical
+  corner, against 150 ps. The flops behind each gate should hang on the
+  tree's buffer, or the buffer should be smaller.
 - The ECO adds 1,835 hold buffers, most of them for the fast scenes at the
   0.1 ns margin. A margin of its own for the fast corner was not tried.
 - The SPEF of the slow and fast corners carry the same wires, because the

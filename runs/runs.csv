@@ -6,4 +6,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003c,1f6b97b,final,1.32,0.00,0.16,2,1,1811924,SPI output launched on the rising edge; divider and SPI output register found by query; shift mode misses through the SPI domain
 005,1f6b97b,signoff,-8.594,,-0.776,,8,1811924,first whole sign-off on run 003c; func mode met at every corner; shift pin budget, SPI placement, port layer and density open
 004,05477f4,final,1.33,0.00,0.21,11,0,1819318,SPI port in a region at the west end; own tiled fill passes density; ports on TopMetal1; test inputs buffered at their pads; shift mode misses on tx_clk output timing and one SPI hold endpoint
-007,15ae3fe,final,1.30,0.00,0.13,16,0,1834007,frozen outline of 210 rows; hold repaired in both modes at both corners and slack signs off; ref_clk spread 0.701 and 0.730 ns at slow; data slew on 5 pins and clock slew on 9 pins open
+007,1e2134f,final,1.30,0.00,0.13,16,0,1834031,frozen outline of 210 rows; hold repaired in both modes at both corners and the slack check passes; held test net buffered; ref_clk spread 0.701 and 0.730 ns at slow and clock slew on 9 gated pins open
