@@ -140,8 +140,10 @@ Open
   0.05 ns. Balancing the gated branches against the SRAM clock pins is still
   the fix.
 - Clock slew of 174.8 ps at nine gated granule counter pins at the typical
-  corner, against 150 ps. The flops behind each gate should hang on the
-  tree's buffer, or the buffer should be smaller.
+  corner, against 150 ps. The kit has no stronger clock gate, so the flops
+  behind each gate should hang on the tree's buffer. A tree built below the
+  gates from buffers up to ``sg13g2_buf_8`` was tried on this placement and
+  raised the ref_clk spread to 0.96 ns, so it was not kept.
 - The ECO adds 1,835 hold buffers, most of them for the fast scenes at the
   0.1 ns margin. A margin of its own for the fast corner was not tried.
 - The SPEF of the slow and fast corners carry the same wires, because the
