@@ -227,32 +227,31 @@ The core starts 70 + 70 + 180 (pad depth) + 60 (core ring band) = 380 um in
 from each edge of the die, rounded up to the site grid. That leaves 9201
 sites of 0.48 um, a core width of 4416.48 um from x = 380.16 um.
 
-Height (provisional until RTL freeze, estimate). The core height is set at RTL
-freeze so that cells and macros fill 52% of the core. From the estimate:
+Height. The core height is set at RTL freeze so that cells and macros fill 52%
+of the core. Before the freeze it was held at 206 rows (778.68 um), from the
+estimate of 29,000 cells at about 20 um2 plus 1.17 mm2 of macros over 0.52
+(3.37 mm2, 763 um). At the freeze it was taken from the layout itself: the
+cells and macros of run 004's final layout cover 1,819,318 um2, so
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
-     - Area
-   * - 29,000 cells at about 20 um2, including about 1,000 hold cells at the SRAM inputs
-     - 0.58 mm2
-   * - 8 banks of 416.64 x 336.46 um
-     - 1.121 mm2
-   * - command memory, 784.48 x 64.36 um
-     - 0.050 mm2
-   * - total over 0.52
-     - 3.37 mm2
-   * - height at 4416.48 um width
-     - 763 um, held at 206 rows of 3.78 um (778.68 um) until RTL freeze
+     - Value
+   * - core area for 52%, 1,819,318 / 0.52
+     - 3,498,688 um2
+   * - height at the core width of 4416.48 um
+     - 792.2 um
+   * - rounded up to whole rows of 3.78 um
+     - 210 rows, 793.80 um
+   * - die height, 2 x 381.78 + 793.80
+     - 1557.36 um
 
-The core therefore spans 4416.48 x 778.68 um (3.439 mm2), 101 rows (381.78 um)
-above the south edge of the die, and the die is
-2 x 381.78 + 778.68 = 1542.24 um high. The die is 5177.00 x 1542.24 um. At the
-first placement (see Placed timing) the cells and macros cover 1.760 mm2, a
-utilization of 51.2%, close enough to 52% that the height stays until the RTL
-is frozen.
+The frozen core spans 4416.48 x 793.80 um (3.506 mm2) and the die
+5177.00 x 1557.36 um (8.062 mm2). On the frozen outline the cells and macros
+cover 50.4% of the core after placement and 52.3% on the final layout, where
+the clock trees and the hold buffers of both modes have been added (run 007).
 
 Bands, south to north:
 
@@ -781,6 +780,16 @@ partition. At about 29,000 cells it lays out in minutes, and the per-lane pin
 timing needs the pads and the capture registers in one database. The sign-off
 timing of fcsa_chip is therefore its flat timing, and no budget is shared
 between levels, for timing or for IR drop.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e5e7d7f (the last RTL change, to the exchange
+timer), and the core outline with it. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with that
+reason. The changes made before the freeze, each with its cause, are listed in
+run 006.
 
 
 Protocol models
