@@ -82,6 +82,16 @@ foreach {side banks} {west {0 1 2 3} east {4 5 6 7}} {
     }
 }
 
+# Delay the bank taps by one stage
+# The placement estimate times the long trunk to the bank row slower than its
+# routed wires, so the SRAM clock pins came out as the earliest leaves, up to
+# 0.3 ns ahead of the core's. The extra buffer moves them toward the core.
+set bank_leaf_nets {}
+foreach net $bank_tap_nets bank {0 1 2 3 4 5 6 7} {
+    set tap_location [centroid [list [$net getFirstOutput]]]
+    lappend bank_leaf_nets [drive_pins [net_loads $net] $bank_delay_cell clock_bank_delay_$bank $tap_location]
+}
+
 # Give the core its own branch off the middle of the trunk
 set core_net [drive_pins $core_loads $tap_cell clock_core [list $trunk_x [lindex $trunk_heights 1]]]
 
@@ -147,7 +157,7 @@ detailed_placement
 # Only the nets below the planned structure are given to the tree builder, so
 # the trunk, the spines and the taps stay as they are.
 set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net]]
-set start_nets [list $core_net {*}$bank_tap_nets $rx_logic_net {*}$capture_taps \
+set start_nets [list $core_net {*}$bank_leaf_nets $rx_logic_net {*}$capture_taps \
     [driver_net [dict get $test_muxes emu_clk] X] $spi_net]
 set tree_nets {}
 foreach net [clock_network_nets $start_nets] {
@@ -172,6 +182,21 @@ set_cts_config -sink_clustering_size $clock_fanout -apply_ndr none -buf_list $cl
 # second, which clocks each gate early by its own tree.
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
+
+# Put each clock gate behind one buffer
+# The kit's only gate with a test enable has drive 1, and on its own it drove
+# five flops and a tree buffer with a 175 ps edge at the typical corner. Each
+# gate now drives one buffer beside it, which takes over all of its loads.
+# This is done before the nets above are built, so they see its delay.
+foreach net_name $gated_nets {
+    set net [[ord::get_db_block] findNet $net_name]
+    set output [$net getFirstOutput]
+    set buffer_net [drive_pins [net_loads $net] $gate_buffer_cell clock_gate_buffer [centroid [list $output]]]
+    lappend tree_nets [$buffer_net getName]
+}
+puts "clock trees: [llength $gated_nets] clock gates buffered with $gate_buffer_cell"
+detailed_placement
+
 clock_tree_synthesis -clk_nets $upper_nets -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
 
@@ -263,6 +288,14 @@ foreach {clock mux} $test_muxes {
         $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim [pin_arrival $mux/A1]]
 }
 close $taps
+
+# Delay the SPI test clock by one stage
+# In the shift mode the SPI branch behind its mux was the earliest ref_clk
+# leaf after routing, 0.1 ns or more ahead of the placement estimate. The
+# extra buffer sits on the mux's test input only, so the functional clock
+# keeps its timing.
+set spi_test_pin [[sta::sta_to_db_inst [get_cells $spi_mux]] findITerm A1]
+drive_pins [list $spi_test_pin] $test_delay_cell clock_spi_test_delay [centroid [list $spi_test_pin]]
 detailed_placement
 
 # Time with the tree
