@@ -291,9 +291,8 @@ close $taps
 
 # Delay the SPI test clock by one stage
 # In the shift mode the SPI branch behind its mux was the earliest ref_clk
-# leaf after routing, 0.1 ns or more ahead of the placement estimate. The
-# extra buffer sits on the mux's test input only, so the functional clock
-# keeps its timing.
+# leaf after routing. The extra buffer sits on the mux's test input only, so
+# the functional clock keeps its timing.
 set spi_test_pin [[sta::sta_to_db_inst [get_cells $spi_mux]] findITerm A1]
 drive_pins [list $spi_test_pin] $test_delay_cell clock_spi_test_delay [centroid [list $spi_test_pin]]
 detailed_placement
