@@ -43,6 +43,7 @@ SLIT_DATATYPE = 24
 FEOL_CLEARANCE = 1.5
 METAL_CLEARANCE = 0.45
 MACRO_CLEARANCE = 1.0
+FRAME_MARGIN = 5.0
 
 layout = db.Layout()
 layout.read(input_file)
@@ -65,6 +66,9 @@ frame = seal.merged().holes()
 if frame.is_empty():
     print("fill: no seal ring (39/0) found, so there is no fill frame")
     sys.exit(1)
+# Keep the fill clear of the seal ring's device layers, which reach inside the
+# edge seal's opening at the chamfered corners
+frame = frame.sized(-um(FRAME_MARGIN))
 print(f"fill: frame of {frame.area() * dbu * dbu / 1e6:.3f} mm2 inside the seal ring")
 
 # Collect the cell outlines
@@ -132,10 +136,12 @@ def fill_cell(name, pitch, boxes):
 
 
 # Fill a region with cells of falling size, each pass in what the last left
+# Every pass is aligned to the die origin, so each fill cell lands on the
+# 5 nm drawing grid; a fill aligned to each free polygon lands off it.
 def fill_passes(region, passes):
     for cell, footprint in passes:
         remaining = db.Region()
-        top.fill_region(region, cell.cell_index(), footprint, None, remaining, db.Vector(), None)
+        top.fill_region(region, cell.cell_index(), footprint, db.Point(0, 0), remaining, db.Vector(), None)
         region = remaining
 
 
