@@ -8,3 +8,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004,05477f4,final,1.33,0.00,0.21,11,0,1819318,SPI port in a region at the west end; own tiled fill passes density; ports on TopMetal1; test inputs buffered at their pads; shift mode misses on tx_clk output timing and one SPI hold endpoint
 007,1e2134f,final,1.30,0.00,0.13,16,0,1834031,frozen outline of 210 rows; hold repaired in both modes at both corners and the slack check passes; held test net buffered; ref_clk spread 0.701 and 0.730 ns at slow and clock slew on 9 gated pins open
 008,704acaf,final,1.30,0.00,0.13,15,0,1834698,every clock gate behind one tree buffer; bank taps and SPI test clock delayed one stage; ref_clk spread 0.396 and 0.505 ns at slow; clock slew 115.3 ps; routed sign-off checks pass
+009,adfc79b,signoff,1.303,0.00,0.081,,0,1834698,SIGNOFF PASS on the frozen design with the fill aligned to the die origin; every own check passes
