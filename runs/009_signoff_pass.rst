@@ -12,8 +12,8 @@ own check. The sign-off command took 16 minutes, DRC being the longest check
 Verdict: SIGNOFF PASS, 29 checks passed; frozen, rebuilt, levels and faults
 have nothing to judge, and record was written by this run.
 
-Before it, run 005's successor on the layout of run 007 (16 minutes, frozen
-copy of the layout) had failed only DRC, on the tiled fill: 908,276 metal fill
+The whole sign-off before it, on a frozen copy of run 007's layout, had
+failed the clock slew that run 008 fixed, and DRC on the tiled fill: 908,276 metal fill
 shapes off the 5 nm drawing grid, because each fill pass was aligned to its
 own free polygon, and 28 GatPoly fill shapes within 1.1 um of the seal ring's
 device layers at its chamfered corners. Aligning every pass to the die origin
