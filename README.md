@@ -6,10 +6,10 @@ emulator command of up to 4 KB leaves as an FCP exchange at full line rate,
 returning FCP_DATA lands in the exchange's 4 KB window at its relative offset in
 any order, and the window drains to the emulator in order at the emulator's
 pace. Write data is staged first and sent on FCP_XFER_RDY. The chip (level
-`fcsa_chip`) holds about 22,000 standard cells, eight 1024x32 window banks, a
-64x64 command memory and a pad ring, and runs its core at 106.25 MHz.
+`fcsa_chip`) holds about 22,400 standard cells after
+synthesis, eight 1024x32 window banks, a 64x64 command memory and a pad ring, and runs its core at 106.25 MHz.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout, run 008](doc/images/routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 pins and registers in [the interface description](doc/interface.rst), the
@@ -18,11 +18,51 @@ protocol models in [the protocol models document](doc/models.rst).
 
 ## Status
 
-**Not signed off.** STATUS_PLACEHOLDER
+**Signed off.** Run 009 (`make signoff` at commit adfc79b) gives SIGNOFF PASS
+from the installed sign-off command in both modes (func, shift) at the slow,
+typical and fast corners, and every own check of the project passes. The RTL
+and the core outline are frozen: the RTL at commit e5e7d7f, the core at
+4416.48 x 793.80 um for 52% utilization, which makes the die
+5177.00 x 1557.36 um (8.06 mm2). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test. Nothing stands in
+`signoff/pending`.
+
+What was not run: the kit's extra DRC rules (the sign-off command leaves them
+out at a release of over 10,000 cells, and this configuration does so in every
+run) and the stricter antenna deck. Credit return is measured in RTL
+simulation; the pads add about 10 ns (estimate from their Liberty). The
+scoreboard counts words per granule, so a target that repeats part of a
+granule and never sends the rest is not detected (see the specification,
+Protocol models). The exchange model runs in two reduced configurations, so
+repeated frames together with slot reuse, and two network faults in one run,
+are not model-checked (the protocol models document says what is left out).
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+Each figure is from run 009 (commit adfc79b) unless it names another run.
+The records are in `runs/`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.303 ns |
+| Setup, shift (25 MHz), slow | 0 ns or more | +8.133 ns |
+| Hold at slow and fast, func / shift | 0 ns or more | +0.109 / +0.081 ns (worst, fast) |
+| Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 1.971 ns, 0.396 / 0.505 ns |
+| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.503 ns, 0.344 ns (capture registers 1.177 ns, 0.019 ns) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.023 / 0.024 ns, setup and hold margins 2.825 and 1.009 ns ([lane table](doc/lane_table.rst)) |
+| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.210 / 0.147 ns, window margins 2.651 and 4.041 ns |
+| Static IR drop, each rail | 3% | 0.114% (1.37 mV) |
+| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns |
+| Line rate, both directions with the drain running | 100 | 100 |
+| DRC, LVS | clean | 0 markers, 26 of 26 |
+| Antennas, router violations | 0 | 0, 0 |
+| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,847 placed with the clock trees and hold buffers |
+| Utilization at freeze | 52% | 52.3% (cells and macros over the core) |
+| Power on the workload | | 37.75 mW, 24.7 mW of it in the pads |
+| Coverage, lines / branches | 90% | 98.0% / 97.2% |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% |
+| Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock |
 
 ## Tools
 
