@@ -46,8 +46,8 @@ PLACED_JOB = python3 tools/eqcheck_job.py --reference $(BUILD)/synth/reference.v
 	--threads $(THREADS) --wall 1200 --pad-lib $(PAD_LIB) --constant scan_en=0 --constant test_mode=0 \
 	$(foreach lib,$(SLOW_LIBS),--lib $(lib))
 
-.PHONY: eqcheck eqcheck-fault
-eqcheck: $(BUILD)/place/$(DESIGN).odb
+.PHONY: equivalence equivalence-fault
+equivalence: $(BUILD)/place/$(DESIGN).odb
 	@$(PLACED_JOB) --folder $(PLACED_EQUIVALENCE_FOLDER) --netlist $(PLACED_LOGIC)
 	@cd $(PLACED_EQUIVALENCE_FOLDER) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
 		|| { tail -5 run.log; echo "eqcheck: the placed netlist is not proven equal to the RTL"; exit 1; }
@@ -56,7 +56,7 @@ eqcheck: $(BUILD)/place/$(DESIGN).odb
 # Bad case of the placed netlist
 # One gate swapped must end in exit 1, a difference found. Any other exit
 # means that the check did not run to an answer, and fails this target too.
-eqcheck-fault: $(BUILD)/place/$(DESIGN).odb
+equivalence-fault: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/equivalence
 	@python3 tests/cases/equivalence/swap_gate.py $(PLACED_LOGIC) $(BUILD)/equivalence/swapped_gate.v
 	@$(PLACED_JOB) --folder $(FAULT_EQUIVALENCE_FOLDER) --netlist $(BUILD)/equivalence/swapped_gate.v
