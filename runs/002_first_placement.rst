@@ -97,9 +97,9 @@ The stitch of run 002a crossed domains up to 50 times in one chain, and
 ``make check-floorplan`` now fails it on the limit of two crossings. The scan
 enable tree has 926 buffers in 4 levels to 6,469 pins.
 
-``make eqcheck`` proved the placed netlist of run 002b equal to the RTL, with
+``make equivalence`` proved the placed netlist of run 002b equal to the RTL, with
 ``scan_en`` and ``test_mode`` held at 0, in about 6 seconds, and
-``make eqcheck-fault`` found the swapped gate of its bad case at ``tx_data[16]``
+``make equivalence-fault`` found the swapped gate of its bad case at ``tx_data[16]``
 in about 30 seconds.
 
 Not checked

@@ -17,7 +17,7 @@ STEPS = [
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
     ("check-clocks-fault", "make check-clocks-fault"),
-    ("eqcheck", "make eqcheck"),
+    ("equivalence", "make equivalence"),
     ("scan-flush", "make scan-flush"),
     ("scan-flush-fault", "make scan-flush-fault"),
     ("xcheck", "make xcheck"),
