@@ -882,46 +882,49 @@ they are not yet fixed. Hold was not checked at this stage.
 Measured figures
 ================
 
-These are filled from runs as they are made. Each figure names its run.
+These come from the whole sign-off of the frozen design (run 009, commit
+adfc79b) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 25 35
 
    * - Figure
      - Target
      - Measured
    * - cells, whole chip
      - about 29,000 (estimate)
-     - 22,095 after synthesis (run 001)
-   * - cells by unit
-     - 
-     - see Cell count (run 001)
+     - 22,409 after synthesis at GRANULE_BYTES = 128 (run 001 gives each setting); 29,847 placed, with the clock trees and the hold buffers
    * - core height at RTL freeze
      - 52% utilization
-     - not yet frozen. 778.68 um gives 51.2% at the first placement (after commit 5fee406).
-   * - placed setup slack, func, slow
+     - 793.80 um (210 rows); 52.3% on the final layout
+   * - placed setup slack, func, slow (before the trees)
+     - -0.47 ns or better
+     - +1.15 ns on the worst clock (run 002b)
+   * - setup slack, func and shift, slow
      - 0 ns or more
-     - +0.65 ns on functional endpoints, placement stage with ideal clocks (see Placed timing). Scan data hops between domains fail by up to 3.60 ns.
-
-   * - placed hold slack, func and shift, slow and fast
+     - +1.303 ns and +8.133 ns
+   * - hold slack, func and shift, slow and fast
      - 0 ns or more
-     - not yet measured
-   * - ref_clk insertion and skew
+     - +0.109 ns and +0.081 ns at the fast corner, the worst
+   * - ref_clk insertion from its pad and spread, slow, func and shift
      - 3.5 ns, 0.7 ns
-     - not yet measured
-   * - rx_clk insertion at the capture registers, slow
-     - about 2.0 ns
-     - not yet measured
-   * - receive and transmit lane spread
+     - 1.971 ns, 0.396 ns and 0.505 ns
+   * - rx_clk insertion at the capture registers and spread, slow
+     - about 2.0 ns, 0.5 ns
+     - 1.177 ns, 0.344 ns over the receive domain
+   * - receive and transmit lane spread, slow
      - 0.6 ns, 0.8 ns
-     - not yet measured
+     - 0.024 ns and 0.210 ns (the per-lane table)
    * - static IR drop, vdd and vss
      - 3%
-     - not yet measured
+     - 0.114% (1.37 mV)
+   * - power on the workload
+     - none
+     - 37.75 mW, 24.7 mW of it in the pads
    * - credit return, RTL simulation
      - 290 ns (300 ns at the pins)
-     - not yet measured
+     - 159.5 ns
    * - line rate, both directions with the drain running
      - 100%
-     - not yet measured
+     - 100%
