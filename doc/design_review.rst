@@ -148,5 +148,6 @@ gets the same treatment as a review finding.
      - The drain counts a record as delivered only once the port's output is empty, starts the next record only then, and sends every record not yet taken whole at the pins again after the port reopens.
      - reset_crossing (output crossing sweep)
 
-The fix of B4 is specified in *fcsa_chip at its pins* and is not yet in the
-RTL, so reset_crossing is expected to fail on it until it is.
+The fix of B4 is in the RTL (commits 3a427e3 and d83c5fb), and the exchange
+table's unit testbench sweeps an emulator-port reset over the end of one
+record and the start of the next.

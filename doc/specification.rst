@@ -877,7 +877,9 @@ No functional endpoint fails. The scan data inputs at four hops where a chain
 passes from one clock domain to another do fail in this run, by 0.70 ns
 (tx_clk_div), 1.20 ns (rx_clk), 1.83 ns (emu_clk) and 3.60 ns (spi_clk), one
 endpoint each. They carry no functional data but are timed in func mode, and
-they are not yet fixed. Hold was not checked at this stage.
+they were fixed by stitching the chains one clock domain at a time (run 002b,
+every clock then met setup at placement with +1.15 ns on the worst). Hold was
+not checked at this stage.
 
 Measured figures
 ================
