@@ -18,12 +18,20 @@ def pad_net(text, index):
     return match.group(1).strip()
 
 
+# Follow the pad's net through any buffers that timing repair put after it
 def scan_pin(text, net):
-    pattern = re.compile(r"\.SCD\(" + re.escape(net) + r"\)")
-    found = list(pattern.finditer(text))
-    if len(found) != 1:
-        sys.exit(f"{len(found)} scan data pins on {net}, expected one")
-    return found[0]
+    for _ in range(16):
+        pattern = re.compile(r"\.SCD\(" + re.escape(net) + r"\)")
+        found = list(pattern.finditer(text))
+        if len(found) == 1:
+            return found[0], net
+        if found:
+            sys.exit(f"{len(found)} scan data pins on {net}, expected one")
+        buffer = re.search(r"sg13g2_buf_\d+\s+\S+\s*\(\.A\(" + re.escape(net) + r"\),\s*\.X\(([^)]+)\)", text)
+        if buffer is None:
+            sys.exit(f"no scan data pin and no buffer on {net}")
+        net = buffer.group(1).strip()
+    sys.exit(f"no scan data pin within 16 buffers of {net}")
 
 
 def main():
@@ -37,7 +45,7 @@ def main():
     with open(args.netlist) as netlist:
         text = netlist.read()
     first_net, second_net = (pad_net(text, chain) for chain in args.chains)
-    first_pin, second_pin = scan_pin(text, first_net), scan_pin(text, second_net)
+    (first_pin, first_net), (second_pin, second_net) = scan_pin(text, first_net), scan_pin(text, second_net)
 
     # Swap the two pins, the later one first so the earlier offset holds
     edits = sorted([(first_pin, second_net), (second_pin, first_net)], key=lambda edit: edit[0].start(),
