@@ -74,3 +74,43 @@ Not run: the kit's extra DRC rules (left out, as a release of over 10,000
 cells does) and the stricter antenna deck of the closing notes. The credit
 return is measured in RTL simulation; the pads add about 10 ns (estimate from
 their Liberty).
+
+Excerpt of the sign-off command's output in run 009:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    6 of 6 items passed, 14 s
+   PASS  antenna      1 of 1 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  placement    3 of 3 items passed, 71 s
+   PASS  bench        18 of 18 items passed, 71 s
+   PASS  crossings    16 of 16 items passed, 83 s
+   PASS  grid         11 of 11 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 94 s
+   PASS  electrical   19 of 19 items passed, 95 s
+   PASS  slack        39 of 39 items passed, 96 s
+   PASS  corners      12 of 12 items passed, 96 s
+   PASS  constrained  19 of 19 items passed, 139 s
+   PASS  exceptions   3 of 3 items passed, 139 s
+   PASS  clocks       19 of 19 items passed, 139 s
+   PASS  sdc          23 of 23 items passed, 140 s
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  gatesim      24 of 24 items passed, 282 s
+   PASS  power        6 of 6 items passed, 319 s
+   PASS  macros       15 of 15 items passed, 376 s
+   PASS  rtl          6 of 6 items passed, 395 s
+   PASS  routing      6 of 6 items passed, 441 s
+   PASS  ir           2 of 2 items passed, 461 s
+   PASS  mutants      2 of 2 items passed, 703 s
+   PASS  lvs          26 of 26 items passed, 761 s
+   PASS  drc          3 of 3 items passed, 985 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fcsa_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
