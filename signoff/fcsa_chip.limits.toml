@@ -114,3 +114,8 @@ min = 100.0
 [[goal]]
 figure = "bench_credit_return_ns"
 max = 300.0
+
+# Outline frozen with the RTL: core 4416.48 x 793.80 um for 52% utilization, die 5177.00 x 1557.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 8062500.0
