@@ -1,0 +1,462 @@
+=================
+Integration notes
+=================
+
+fcsa_chip is a whole die: the pad ring, the core and nine SRAMs on
+5177.00 x 1557.36 um (8.062 mm2), with the core running at 106.25 MHz. It was
+signed off in run 009 at commit adfc79b, where the sign-off command gave
+SIGNOFF PASS in the functional and the scan shift mode at the slow, typical
+and fast corners. What the chip does at its pins is specified in *fcsa_chip
+at its pins*, and how it is built in the *PAALIAQ-FCSA specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - vdd
+     - iovdd
+     - Temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final layout into
+``build/fcsa_chip/views/``, and first reruns every layout stage whose inputs
+have changed. ``make signoff`` builds them as well, before it runs the
+sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - View
+     - File
+     - Made by
+   * - layout with seal ring and metal fill
+     - ``fcsa_chip.gds``
+     - ``make views`` (copy of the final GDS)
+   * - final netlist, with the pads, scan chains, clock trees and repair cells
+     - ``fcsa_chip.v``
+     - ``make views``
+   * - constraints of the functional mode
+     - ``fcsa_chip_func.sdc``
+     - ``make views``
+   * - constraints of the scan shift mode
+     - ``fcsa_chip_shift.sdc``
+     - ``make views``
+   * - abstract
+     - ``fcsa_chip.lef``
+     - ``make views``
+   * - timing models of the functional mode
+     - ``fcsa_chip_slow.lib``, ``fcsa_chip_typical.lib``, ``fcsa_chip_fast.lib``
+     - ``make views``
+   * - parasitics
+     - ``fcsa_chip_slow.spef``, ``fcsa_chip_fast.spef``
+     - ``make views``
+   * - pin list, every pad with its place and net
+     - the pin list document
+     - its generator, named in its first lines
+   * - receive and transmit timing of every lane at the pins
+     - *Per-lane pin timing*
+     - ``make lane-table``
+
+Parasitics are written for the slow and the fast corner, none for the typical
+one. The kit's extraction rules are nominal only, so the slow SPEF carries the
+capacitance scaled by +12% and the fast SPEF by -12%, as sign-off extracts
+them.
+
+Timing models
+-------------
+
+Each model is written in a session of its own from the functional
+constraints, without their set_driving_cell, because a model would otherwise
+count the board driver into every arc from a port. Give your own board driver
+in your constraints. No model is written for the shift mode. For test timing,
+use the netlist and the SPEF with the shift constraints.
+
+In the models of run 009, tx_data is timed from the rising edge of ref_clk and
+tx_clk carries no arc. Take the transmit window at the pins from *Per-lane pin
+timing*.
+
+A model leaves out every path exception that uses -through or -to. All such
+exceptions are in the functional constraints. The shift constraints have none,
+and neither mode uses set_multicycle_path or -through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Exceptions (functional constraints)
+     - Paths covered
+     - Ports affected
+   * - set_max_delay 9.412 -ignore_clock_latency and set_false_path -hold, from rx_clk to ref_clk and from ref_clk to rx_clk (four exceptions)
+     - the receive FIFO's Gray pointers and reset handshake, and RX_LINK_RESET into the receive reset synchronizer
+     - none
+   * - the same four, between emu_clk and ref_clk
+     - both emulator FIFOs' pointers and handshakes, the port's open flag and output flag, EMU_PORT_RESET, and the core reset into the registers at the emulator pins
+     - none
+   * - the same four, between spi_clk and ref_clk
+     - the SPI request and acknowledge toggles, the held address, write data and read data, and the chip reset into the SPI registers
+     - none
+
+Every one of these paths runs between two registers inside the chip. In the
+functional mode each input other than rst_n reaches registers of the clock
+that it is timed against, and each output comes from a register of its own
+clock. The sign-off port check of run 009 counts 21 port registers on rx_clk,
+33 on emu_clk, 79 on spi_clk and 20 on tx_clk_div, and none on ref_clk. No port's
+timing in the models therefore depends on these exceptions, and leaving them
+out makes no port more pessimistic or optimistic. What the models lose is the
+bound on the internal crossings, which they cannot show in any case. Those
+bounds were met in the flat sign-off of run 009.
+
+The two exceptions on rst_n use -from alone and stay in the models. In the
+models of run 009, rst_n has setup arcs to ref_clk, rx_clk and emu_clk and no
+hold arc. Whether those arcs keep the 9.412 ns bound that ignores clock
+latency, as sign-off times it, was not determined, so treat rst_n as
+asynchronous in your own constraints.
+
+
+Supplies and power
+==================
+
+The core runs from vdd and vss and the pad drivers from iovdd and iovss. Each
+side of the die has one core pair near its middle, and every group of at most
+eight output pads has an I/O pair beside it. *Pad ring* gives every pad in its
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Supply
+     - Pad cell
+     - Pads
+     - Nominal
+   * - vdd
+     - sg13g2_IOPadVdd
+     - 4, one on each side
+     - 1.2 V
+   * - vss
+     - sg13g2_IOPadVss
+     - 4, one on each side
+     - 0 V
+   * - iovdd
+     - sg13g2_IOPadIOVdd
+     - 8: south 5, north 2, west 1
+     - 3.3 V
+   * - iovss
+     - sg13g2_IOPadIOVss
+     - 8: south 5, north 2, west 1
+     - 0 V
+
+Power was taken on the testbench's workload run, in which three 4 KB reads
+arrive in frames of 512, 1024 and 2048 bytes while three 4 KB writes leave in
+1 KB frames and the drain runs (741.3 us of simulated time). It is the
+functional mode at the typical corner (1.20 V, 25 C). The switching activity
+comes from a simulation without cell delays, which annotated all 111,545 pins,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Run 009 (mW)
+   * - pads
+     - 24.65
+   * - sequential cells
+     - 7.07
+   * - clock trees
+     - 4.27
+   * - combinational cells
+     - 1.02
+   * - SRAMs
+     - 0.74
+   * - total, leakage of 0.012 mW included
+     - 37.75
+
+The core's 13.10 mW is about 10.9 mA from vdd at 1.2 V. At that current the
+static IR drop is 1.37 mV (0.114%) on vdd and 1.05 mV (0.088%) on vss, against
+a limit of 3% (run 009). The analysis does not split the pads' 24.65 mW by
+supply. Budget it on iovdd, which feeds the output drivers that switch the
+10 pF board loads.
+
+
+Clocks
+======
+
+ref_clk (pad S23) must come from the board oscillator that also gives the
+SerDes its reference. Placement takes one received word every four ref_clk
+cycles and the transmitter sends one word every four, which matches the link
+only because both ends share that oscillator. Its frequency must stay within
+the link's ±100 ppm, since the receive FIFO absorbs no more than about
+200 ppm between the peer's rate and placement's (*PAALIAQ-FCSA
+specification*, section Line rate).
+
+The constraints give ref_clk a setup uncertainty of 282 ps, 3% of its period,
+and a hold uncertainty of 50 ps. Sign-off builds the clock trees and derates
+every delay by 5%, so none of the 282 ps is spent on the chip's own skew or
+variation. It is left for what comes with the clock and what sign-off does
+not analyse:
+
+* the oscillator's period jitter at the ref_clk pin,
+* jitter added by the board's clock distribution,
+* jitter that supply noise adds in the clock trees,
+* the oscillator's frequency error, since the constraints use the nominal
+  9.412 ns (100 ppm shortens the period by 0.9 ps).
+
+Their peak sum must stay below 282 ps. The other clocks carry the same 3%:
+565 ps on rx_clk, whose 18.821 ns period already includes +100 ppm, 1.2 ns on
+emu_clk and 3.0 ns on spi_clk.
+
+
+Reset and bring-up
+==================
+
+Hold rst_n low for at least 100 ns once the supplies are stable. Its release
+reaches each clock domain within two edges of that domain's clock, so a
+domain whose clock does not run yet stays in reset until it does.
+
+Keep spi_cs_n high and spi_clk low for at least 100 ns after rst_n rises. The
+chip reset clears the SPI registers, which spi_clk clocks, and its release is
+synchronized to ref_clk only. The sign-off configuration accepts that crossing
+without a synchronizer on the condition that spi_clk does not run while the
+release arrives, and these 100 ns give that condition. A transfer started
+sooner can lose or corrupt its access.
+
+Bring the chip up in this order:
+
+1. Start ref_clk, keep test_mode and scan_en at 0, and release rst_n. tx_clk
+   starts within 4 ref_clk cycles, and the transmitter starts sending LR
+   within 16. The emulator port stays closed.
+2. After 100 ns, read ID over SPI (0x46435341), then write S_ID, D_ID,
+   PEER_BB_CREDIT and, if you want exchange timeouts, TIMEOUT. Configure the
+   peer for the chip's four receive buffers.
+3. Let the link come up. Once rx_clk and rx_data carry the peer's ordered
+   sets, the receiver acquires sync and the link states answer the peer's LR
+   or LRR and reach ACTIVE. Poll STATUS until bits [2:0] read 0 (ACTIVE) and
+   bit 3 reads 1 (in sync). If the link stays in another state, write
+   CONTROL.LINK_RESET.
+4. With emu_clk running, write 0x10 to CONTROL: EMU_RESTART, with every reset
+   bit 0 in the same write. The port opens within 16 emu_clk cycles, which
+   STATUS bit 4 shows. You can now send commands.
+
+Commands accepted before the link is ACTIVE are not lost, because frames wait
+for ACTIVE. Each frame takes S_ID, D_ID and PEER_BB_CREDIT at its start,
+though, so the registers must be written before the port opens.
+
+After CORE_RESET or EMU_PORT_RESET, the port stays closed until you write 0x10
+to CONTROL again. EMU_RESTART has no effect in a write that sets one of the
+reset bits. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
+the link comes up again as in step 3.
+
+
+Board driver and load
+=====================
+
+The constraints take sg13g2_buf_4 as the board driver of every input, clocks
+included, and 10 pF as the load on every output. The driver sets the slew at
+the input pins, and together with the bond pad it adds about 2.15 ns at the
+slow corner and 0.88 ns at the fast corner, to clock and data alike (run 009).
+The 10 pF covers the trace, the package and the receiver. If your board
+drives an input with slower edges or loads an output with more than 10 pF,
+time the chip again with your own set_driving_cell and set_load, on the
+netlist and the SPEF.
+
+The output pads' Liberty limits their load to less than 10 pF, while their
+delay tables reach beyond it. Sign-off accepts the 10 pF on that ground. The
+models inherit the limit (2.1 pF on every output but spi_miso, which has
+2.6 pF, at the slow corner in run 009), so expect your timer to report it at
+every output.
+
+
+SPI timing at the pins
+======================
+
+The SPI port is a mode 0 slave. spi_miso is launched on the rising edge of
+spi_clk at which your host samples the previous bit, so it has a whole period
+less the host's 40 ns to reach the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Constraints
+   * - spi_clk
+     - 100 ns period (10 MHz), setup uncertainty 3.0 ns, hold uncertainty 0.05 ns
+   * - spi_mosi, spi_cs_n
+     - change between 0 and 40 ns after the falling edge of spi_clk
+   * - spi_miso, setup
+     - valid at the pin 40 ns before the next rising edge, which leaves the chip 100 - 40 - 3.0 = 57 ns from the rising edge at the spi_clk pin, through the 30 mA output pad into 10 pF
+   * - spi_miso, hold
+     - held at the pin 0 ns after the rising edge
+
+In run 009 every output met setup and hold at every corner. The worst output
+setup slack was 2.651 ns (tx_data[15], slow corner) and the worst output hold
+slack 0.434 ns (emu_out_data[7], fast corner), so spi_miso has at least these,
+but its own slacks were not reported.
+
+Because spi_miso changes just after the edge at which your host samples it,
+the host's hold time rests on the chip's minimum delay from spi_clk to
+spi_miso at the pins. It is about 1.7 ns at the fast corner (estimate,
+*fcsa_chip at its pins*, section SPI port). Run 009 gives no measured figure
+for it. Your host must need less hold than this after its own clock and board
+skew are taken off.
+
+
+Scan test
+=========
+
+test_mode and scan_en are static inputs on the east side. Set test_mode to 1
+for the whole test: every clock domain then runs from ref_clk through its test
+clock mux, the transmit divider is bypassed, and each reset synchronizer
+passes rst_n straight through. scan_en at 1 shifts and at 0 captures, and
+every clock gate is open while it is 1. Hold rst_n high through every shift
+and capture sequence, because in test mode it reaches every register directly.
+
+The shift constraints time shift and capture on ref_clk at 25 MHz (40 ns).
+Scan inputs change up to 20 ns after the rising edge of ref_clk and are held
+2 ns after it, and scan outputs are valid within 20 ns and held 2 ns. In test
+mode tx_clk is the inverted test clock. Run 009 met the shift mode with
++8.133 ns of setup slack at the slow corner and +0.081 ns of hold slack at the
+fast corner.
+
+The eight chains share the emulator pins. Lengths are those of the layout of
+run 009, 6,419 registers in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 12 34
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Registers
+     - Clock domains, in order
+   * - 0
+     - emu_in_data[0]
+     - emu_out_data[0]
+     - 803
+     - emu_clk, ref_clk, rx_clk
+   * - 1
+     - emu_in_data[1]
+     - emu_out_data[1]
+     - 803
+     - emu_clk, ref_clk, spi_clk
+   * - 2
+     - emu_in_data[2]
+     - emu_out_data[2]
+     - 803
+     - emu_clk, ref_clk
+   * - 3
+     - emu_in_data[3]
+     - emu_out_data[3]
+     - 802
+     - emu_clk, ref_clk
+   * - 4
+     - emu_in_data[4]
+     - emu_out_data[4]
+     - 802
+     - emu_clk, ref_clk, tx_clk_div
+   * - 5
+     - emu_in_data[5]
+     - emu_out_data[5]
+     - 802
+     - emu_clk, ref_clk
+   * - 6
+     - emu_in_data[6]
+     - emu_out_data[6]
+     - 802
+     - emu_clk, ref_clk
+   * - 7
+     - emu_in_data[7]
+     - emu_out_data[7]
+     - 802
+     - emu_clk, ref_clk
+
+The project's own test shifts through all eight chains of the routed netlist
+(run 009). No test patterns come with the hand-off. The equivalence checks
+prove the layout equal to the RTL with scan_en and test_mode at 0 only, so
+the test mode rests on that shift simulation and on the shift-mode timing.
+
+
+Testing the SRAMs
+=================
+
+The eight banks and the command memory have BIST ports, which are tied idle:
+the BIST enables and clock at 0, A_DLY at 1, and the bit mask of the banks at
+all ones. The SRAMs are in no scan chain, and scan does not reach their
+contents. Scan tests the registers beside each macro, but not the arrays,
+their decoders, sense amplifiers and write drivers, the command memory's
+write mask, or the wires between the macro pins and those registers.
+
+You can test them functionally through the ports at full speed, with a model
+of the target on the SerDes pins:
+
+* Banks. Word w of exchange slot x lies in bank w mod 8 at address
+  128x + w/8, so the eight 4 KB windows cover every bank word. Intake takes
+  the lowest free slot, so send eight commands before the target answers any
+  of them to reach all eight slots. A 4 KB write stages its data into the
+  window, and the target's FCP_XFER_RDY for all 4 KB sends it back out on
+  tx_data. A 4 KB read, answered with FCP_DATA, writes the window through
+  placement, and the drain returns it at the emulator pins. Use data that
+  carries its own address, and then its inverse, so that address faults show.
+* Command memory. Each FCP_CMND passes through words 0 to 3 of its slot. An
+  FCP_RSP of 64 bytes fills all eight words through the write mask, and the
+  status record returns it in bytes 8 to 71.
+
+Such a test still leaves retention and the SRAMs' timing margins unmeasured.
+
+
+Estimated and not analysed
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - What was run
+   * - crosstalk
+     - not analysed by sign-off (see Crosstalk)
+   * - the kit's extra DRC rules
+     - not run. The sign-off configuration leaves them out, as a release of over 10,000 cells does.
+   * - the stricter antenna deck
+     - not run. The standard antenna check found no violation (run 009).
+   * - inside the kit's cells
+     - DRC and LVS treat the SRAMs, the pad cells, fillers, corners and bond pads as black boxes. 1,167 markers where a bond pad meets its I/O cell (rules Pad.fR) are not counted (run 009).
+   * - antennas at the output pads and bond pads
+     - not checked, because their LEF gives no gate area
+   * - credit return
+     - measured in RTL simulation only: 159.5 ns against 290 ns (run 009). The pads and clock trees add about 10 ns (estimate from their Liberty), about 170 ns at the pins against 300 ns.
+   * - IR drop and power
+     - static drop at the workload's average current only. Dynamic drop and electromigration are not analysed, the pads' own current and the I/O supplies are left out of the drop, and glitch power is left out of the power.
+   * - equivalence
+     - functional mode only, with scan_en and test_mode at 0
+   * - scoreboard
+     - counts landed words per granule, so a target that sends part of a granule twice and never sends the rest lets the drain return the missing words' old contents with no flag (*PAALIAQ-FCSA specification*, section Protocol models)
+   * - protocol models
+     - repeated frames together with slot reuse, and two network faults in one run, are not model-checked
+
+Crosstalk
+---------
+
+Sign-off does not analyse crosstalk, neither the delay that switching
+neighbours add nor the glitches they cause. The layout tool's crosstalk-aware
+timing is run on the final layout as a report outside sign-off, and its
+figures are given in the run record of the closing run.
