@@ -65,28 +65,27 @@ sign-off command.
      - ``fcsa_chip_slow.lib``, ``fcsa_chip_typical.lib``, ``fcsa_chip_fast.lib``
      - ``make views``
    * - parasitics
-     - ``fcsa_chip_slow.spef``, ``fcsa_chip_fast.spef``
+     - ``fcsa_chip_slow.spef``, ``fcsa_chip_typical.spef``, ``fcsa_chip_fast.spef``
      - ``make views``
    * - pin list, every pad with its place and net
      - the pin list document
-     - its generator, named in its first lines
+     - ``make pin-list``
    * - receive and transmit timing of every lane at the pins
      - *Per-lane pin timing*
      - ``make lane-table``
 
-Parasitics are written for the slow and the fast corner, none for the typical
-one. The kit's extraction rules are nominal only, so the slow SPEF carries the
+The kit's extraction rules are nominal only, so the slow SPEF carries the
 capacitance scaled by +12% and the fast SPEF by -12%, as sign-off extracts
-them.
+them, and the typical SPEF the nominal values.
 
 Timing models
 -------------
 
-Each model is written in a session of its own from the functional
-constraints, without their set_driving_cell, because a model would otherwise
-count the board driver into every arc from a port. Give your own board driver
-in your constraints. No model is written for the shift mode. For test timing,
-use the netlist and the SPEF with the shift constraints.
+Each model is written in a session of its own from its corner's SPEF and
+the functional constraints without their set_driving_cell, because a model
+would otherwise count the board driver into every arc from a port. Give your
+own board driver in your constraints. No model is written for the shift mode.
+For test timing, use the netlist and the SPEF with the shift constraints.
 
 In the models of run 009, tx_data is timed from the rising edge of ref_clk and
 tx_clk carries no arc. Take the transmit window at the pins from *Per-lane pin
