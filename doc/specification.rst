@@ -11,10 +11,10 @@ emulator's pace. Write data is staged in the window first and sent when the
 target's FCP_XFER_RDY asks for it.
 
 The top level is ``fcsa_chip``: the pad ring, one instance of ``fcsa_core``
-(``u_core``) and nine SRAMs inside it, about 29,000 standard cells (estimate,
-22,095 at the first synthesis)
-running at 106.25 MHz. What you see at the pins and registers is specified in
-*fcsa_chip at its pins*, which you verify against.
+(``u_core``) and nine SRAMs inside it, running at 106.25 MHz. It was planned
+at about 29,000 standard cells (estimate). Run 009 synthesized 22,409 cells
+and placed 29,847 (see Cell count). What you see at the pins and registers is
+specified in *fcsa_chip at its pins*, which you verify against.
 
 
 Units and data flow
@@ -450,6 +450,44 @@ corner, functional constraints). Pads and SRAM macros count as one cell each.
 The exchange table holds the scoreboard and the eight slots, and is the only
 unit that moves with the granule size.
 
+The plan sized the chip at about 29,000 cells (estimate). Synthesis lands
+below that figure and the placed layout just above it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Netlist
+     - Cells
+     - Run
+   * - first synthesis, GRANULE_BYTES = 128
+     - 22,095
+     - 001
+   * - first synthesis, GRANULE_BYTES = 256
+     - 19,940
+     - 001
+   * - first synthesis, GRANULE_BYTES = 512
+     - 18,694
+     - 001
+   * - synthesis of the frozen RTL, GRANULE_BYTES = 128
+     - 22,409
+     - 009
+   * - placed and routed layout, fillers aside
+     - 29,847
+     - 009
+
+128 bytes is the legal setting with the most cells. Run 009's synthesis count
+is the sign-off command's, on the RTL after the changes of run 006. The
+placed count is 7,438 cells higher, because it holds what the layout adds to
+the synthesized netlist: tie cells, the scan-enable tree, buffers from timing
+repair, hold delay cells, the clock trees and antenna diodes. The kit's cell
+library has no tap cell. Run 009 does not split the added cells by kind.
+Earlier runs give the size of some of them: 926 buffers in the scan-enable
+tree at the first placement (run 002), and one buffer behind each of the 160
+clock gates and 1,645 hold buffers from the routed repair (run 008). The
+estimate of 29,000 already counted the hold cells at the SRAM inputs and the
+clock trees (run 001).
+
 SRAM read
 ---------
 
@@ -576,6 +614,45 @@ about 0.25 ns of hold margin on a rising lane and about 3.8 ns of setup
 margin on a falling one. The capture registers are never gated, so no gate
 sits in L. If the hold margin at the pins falls below 0.3 ns after routing,
 matched delay cells go on every lane, which setup can afford.
+
+The routed layout has a shorter L, about 1.18 ns at the slow corner. The
+clock script hangs the capture registers on a short spine of their own behind
+the test mux and sets no target for its delay. The bounds above limit L only
+from above for hold, and a shorter L moves the window toward setup, which the
+falling lanes can spare. *Per-lane pin timing* gives these figures for
+run 009, with L from the clock report, taken from the rx_clk pad's pin (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Plan, slow
+     - Run 009, slow
+     - Run 009, fast
+   * - L at the capture registers
+     - about 2.0
+     - 1.159 to 1.177
+     - 0.459 to 0.472
+   * - D - L, rising data
+     - about -1.85
+     - -1.092 to -1.069
+     - -0.397 to -0.382
+   * - D - L, falling data
+     - about -1.3
+     - -0.420 to -0.396
+     - -0.117 to -0.102
+   * - hold margin, worst lane
+     - about 0.25
+     - 1.009
+     - 1.618
+   * - setup margin, worst lane
+     - about 3.8
+     - 2.825
+     - 2.849
+
+The worst hold margin, 1.009 ns on rx_data[15], stays well above 0.3 ns, so
+the matched lane delay was not needed.
 
 Transmit window
 ---------------
@@ -749,6 +826,133 @@ final layout.
 Static IR drop must stay within 3% on vdd and on vss, fed from the supply
 pads. fcsa_chip is one level, so the whole 3% is its own.
 
+The grid settings give these widths and pitches. The pitch is that of a pair,
+one vdd and one vss line 5 um apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 12 14 14
+
+   * - Layer
+     - Use
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Sheet resistance (ohm/sq)
+   * - TopMetal2
+     - ring, north and south sides
+     - horizontal
+     - 20
+     -
+     - 0.0145
+   * - TopMetal1
+     - ring, west and east sides
+     - vertical
+     - 20
+     -
+     - 0.021
+   * - TopMetal2
+     - core straps
+     - horizontal
+     - 8
+     - 120
+     - 0.0145
+   * - TopMetal1
+     - core straps
+     - vertical
+     - 8
+     - 120
+     - 0.021
+   * - Metal5
+     - straps over the SRAMs
+     - horizontal
+     - 3
+     - 20
+     - 0.103
+   * - Metal3
+     - vdd link from each north and south pad to the ring
+     - vertical
+     - 30
+     -
+     - 0.103
+   * - Metal1
+     - cell rails
+     - horizontal
+     - 0.44
+     - one row, 3.78
+     - 0.135
+
+The sheet resistances are the RESISTANCE RPERSQ values of the flow
+platform's technology LEF (``sg13g2_tech.lef``). They are higher than the
+typical values of the kit's interconnect description (``sg13g2_typ.itf``), so
+the estimate below errs high.
+
+Current. In the workload of run 009 the chip draws 37.75 mW at the typical
+corner, 24.65 mW of it in the pads, which are counted on the I/O supply. The
+core's 13.10 mW at 1.2 V is I = 10.9 mA on vdd, and the same returns on vss.
+Over the core's 3.506 mm2 that is a mean density J of 3.11 nA/um2. The limit
+is 3% of 1.2 V, 36 mV on each rail.
+
+Straps. Each TopMetal1 strap spans the core height H = 793.8 um and is fed by
+the ring at both ends. A strap of width w collects the current of a band one
+pitch p wide, so its drop is largest in the middle:
+
+   drop = J x p x (Rs / w) x H^2 / 8 = 5.15 uV x p / w
+
+with Rs = 0.021 ohm/sq. The TopMetal2 straps, which share the current, are
+left out. The other parts of the path are estimated the same way, with the
+supply fed at the south and north vdd pads alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Part
+     - Model
+     - Drop (mV)
+   * - pad link
+     - Metal3, 30 um wide and 53 um long, carrying I / 2
+     - 0.99
+   * - ring
+     - north and south sides, each fed at its middle only, I / 4 spread along each half of 2208 um
+     - 2.19
+   * - TopMetal1 straps
+     - w = 8 um, p = 120 um, as above
+     - 0.08
+   * - cell rails
+     - Metal1 of 0.44 um, each feeding one row height, fed every 120 um
+     - 0.01
+   * - total
+     -
+     - 3.3 (0.27%)
+
+With the west and east pads feeding the ring's corners as well, each pad
+link carries about I / 4 and drops 0.49 mV, and the ring drops 0.55 mV, which
+gives 1.1 mV in all.
+
+Strap width and pitch needed. With 3.3 mV spent outside the straps, the straps
+may drop 32.7 mV, so w / p must be at least 5.15 uV / 32.7 mV = 0.016%. At
+the minimum TopMetal1 width of 1.64 um that is one strap per net every
+10.4 mm, which is more than the core is wide. At the workload's current the
+static limit therefore does not size the grid. The straps as built have a
+w / p of 6.7% per net, about 420 times what the limit asks. The spare is left
+for what a static analysis does not see, dynamic drop at the clock edges and
+electromigration, neither of which sign-off analyses.
+
+Measured. Run 009 gives 1.37 mV (0.114%) on vdd and 1.05 mV (0.088%) on vss,
+between the two cases above (1.1 and 3.3 mV). The analysis feeds the grid at
+all four pads and includes the vias and the local current density, which the
+estimate leaves out. The 1.37 mV leaves 34.6 mV (96%) of the limit, so
+static drop would reach 3% only at about 26 times the workload's core
+current.
+
+Share of the signal layers. The TopMetal1 straps take 2 x 8 / 120 = 13.3% of
+the layer across the core, all in its vertical direction, or 17.5% if the
+5 um gap in each pair is counted as lost. TopMetal1 carries no horizontal
+strap, since the horizontal straps are on TopMetal2, which carries no
+signals. Over each SRAM the Metal5 straps take 2 x 3 / 20 = 30% of Metal5.
+Signals used only 4,146 um of TopMetal1 in run 009.
+
 
 Modes and constraints
 =====================
@@ -776,8 +980,8 @@ One flat level
 
 fcsa_chip is one flat level: the pad ring, the core logic and the nine SRAMs
 are placed, routed and signed off in one database. There is no hardened
-partition. At about 29,000 cells it lays out in minutes, and the per-lane pin
-timing needs the pads and the capture registers in one database. The sign-off
+partition. At 29,847 placed cells (run 009) it lays out in minutes, and the
+per-lane pin timing needs the pads and the capture registers in one database. The sign-off
 timing of fcsa_chip is therefore its flat timing, and no budget is shared
 between levels, for timing or for IR drop.
 
