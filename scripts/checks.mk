@@ -82,3 +82,24 @@ checks-fault:
 		python3 scripts/check_utilization.py tests/cases/utilization/no_rows.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)),\
 		"cannot run: tests/cases/utilization/no_rows.def: no ROW statements")
 	@echo "checks-fault: every bad case failed as expected"
+
+# Pin list for hand-off
+PIN_LIST_DIR := build/pin_list
+PIN_LIST_THREADS := 4
+PIN_LIST_DEF ?= $(BUILD)/final/$(DESIGN).def
+PIN_LIST_GDS ?= $(BUILD)/final/$(DESIGN).gds
+PIN_LIST_COMMIT ?=
+PIN_LIST_RUN ?=
+
+.PHONY: pin-list
+
+# Pin list from the final layout
+# PIN_LIST_COMMIT names the commit that the layout was built from, when that
+# is not the checkout's.
+pin-list:
+	@mkdir -p $(PIN_LIST_DIR)
+	@PIN_LIST_DEF=$(PIN_LIST_DEF) PIN_LIST_GDS=$(PIN_LIST_GDS) PIN_LIST_DOC=doc/pin_list \
+		PIN_LIST_COMMIT="$(PIN_LIST_COMMIT)" PIN_LIST_RUN="$(PIN_LIST_RUN)" PIN_LIST_PYTHON=$(KLAYOUT_PYTHON) \
+		openroad -exit -no_init -threads $(PIN_LIST_THREADS) scripts/pin_list.tcl > $(PIN_LIST_DIR)/pin_list.log 2>&1 \
+		|| { tail -20 $(PIN_LIST_DIR)/pin_list.log; exit 1; }
+	@grep '^pin_list:' $(PIN_LIST_DIR)/pin_list.log
