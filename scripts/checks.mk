@@ -88,10 +88,15 @@ PIN_LIST_DIR := build/pin_list
 PIN_LIST_THREADS := 4
 PIN_LIST_DEF ?= $(BUILD)/final/$(DESIGN).def
 PIN_LIST_GDS ?= $(BUILD)/final/$(DESIGN).gds
+PIN_LIST_PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+PIN_LIST_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PIN_LIST_COMMIT ?=
 PIN_LIST_RUN ?=
+PIN_LIST_FAULTS := swapped_pads moved_row wrong_ports short_row
+CHECK_PIN_LIST = python3 scripts/check_pin_list.py --pads doc/pads.rst --netlist $(PIN_LIST_NETLIST) \
+	--top $(DESIGN) --def $(PIN_LIST_PLACED_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 
-.PHONY: pin-list
+.PHONY: pin-list check-pin-list check-pin-list-fault
 
 # Pin list from the final layout
 # PIN_LIST_COMMIT names the commit that the layout was built from, when that
@@ -103,3 +108,26 @@ pin-list:
 		openroad -exit -no_init -threads $(PIN_LIST_THREADS) scripts/pin_list.tcl > $(PIN_LIST_DIR)/pin_list.log 2>&1 \
 		|| { tail -20 $(PIN_LIST_DIR)/pin_list.log; exit 1; }
 	@grep '^pin_list:' $(PIN_LIST_DIR)/pin_list.log
+
+# Committed pin list against the pad ring, the netlist and the placed pads
+check-pin-list:
+	$(CHECK_PIN_LIST) --list doc/pin_list.csv --document doc/pin_list.rst
+
+# Bad pin lists
+# Each list must fail and print its expected lines.
+check-pin-list-fault:
+	@mkdir -p $(PIN_LIST_DIR)/faults
+	@for case in $(PIN_LIST_FAULTS); do \
+		log=$(PIN_LIST_DIR)/faults/$$case.log; \
+		echo "check-pin-list-fault: $$case"; \
+		if $(CHECK_PIN_LIST) --list tests/cases/pin_list/$$case.csv > $$log 2>&1; then \
+			sed 's/^/    /' $$log; echo "check-pin-list-fault: $$case passed a bad list"; exit 1; fi; \
+		grep -h '^FAIL \|^cannot run: \| passed, .* failed' $$log | sed 's/^/    /'; \
+		grep "^$$case	" tests/cases/pin_list/expected_failures.txt | cut -f2- > $$log.expected; \
+		test -s $$log.expected || { echo "check-pin-list-fault: no expected lines for $$case"; exit 1; }; \
+		while IFS= read -r expected; do \
+			grep -qF -- "$$expected" $$log || { echo "check-pin-list-fault: $$case failed without '$$expected'"; exit 1; }; \
+			echo "    found: $$expected"; \
+		done < $$log.expected; \
+	done
+	@echo "check-pin-list-fault: every bad list failed as expected"
