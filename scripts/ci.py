@@ -16,6 +16,8 @@ STEPS = [
     ("place", "make place"),
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
+    ("check-pin-list", "make check-pin-list"),
+    ("check-pin-list-fault", "make check-pin-list-fault"),
     ("check-clocks-fault", "make check-clocks-fault"),
     ("equivalence", "make equivalence"),
     ("scan-flush", "make scan-flush"),
