@@ -3,7 +3,7 @@
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS :=
 
-.PHONY: check-clocks check-clocks-fault signoff
+.PHONY: check-clocks check-clocks-fault check-crosstalk-fault signoff
 
 # Clock tree targets from the clock report of the final layout
 check-clocks: clock-report
@@ -16,6 +16,16 @@ check-clocks-fault:
 		|| { cat $(BUILD)/check_clocks_fault.log; echo "check_clocks failed without the expected lines"; exit 1; }
 	@echo "check_clocks failed the bad clock report as expected"
 
+# Bad case of the crosstalk summary, from the layout of run 009
+check-crosstalk-fault:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/crosstalk_summary.py --folder tests/cases/crosstalk --scenes run009_slow \
+		--output $(BUILD)/check_crosstalk_fault.rpt > $(BUILD)/check_crosstalk_fault.log 2>&1; then \
+		cat $(BUILD)/check_crosstalk_fault.log; echo "the crosstalk summary passed a bad report"; exit 1; fi
+	@grep -q "crosstalk: FAILED, 6 endpoints below zero with coupling" $(BUILD)/check_crosstalk_fault.log \
+		|| { cat $(BUILD)/check_crosstalk_fault.log; echo "the crosstalk summary failed without the expected line"; exit 1; }
+	@echo "the crosstalk summary failed the bad report as expected"
+
 # Everything from the RTL to the GDS and views, then the sign-off command and
 # the project's own checks; every step runs, and the target fails if any fails
 signoff: final views
@@ -23,6 +33,7 @@ signoff: final views
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory check-clocks" \
+		"$(MAKE) --no-print-directory check-crosstalk" \
 		"$(MAKE) --no-print-directory lane-table" \
 		"$(MAKE) --no-print-directory check-topmetal2" \
 		"$(MAKE) --no-print-directory check-utilization CHECK_PLACED_DEF=$(FINAL_DEF)" \

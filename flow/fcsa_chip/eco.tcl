@@ -6,6 +6,7 @@ source $settings_dir/route.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
+source flow/fcsa_chip/parasitics.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 set_thread_count $layout_threads
@@ -30,10 +31,12 @@ foreach {mode file} $mode_files {
     set_propagated_clock [all_clocks]
 }
 set scenes {}
+set scene_corners {}
 foreach {mode file} $mode_files {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     lappend scenes ${mode}_slow ${mode}_fast
+    lappend scene_corners ${mode}_slow slow ${mode}_fast fast
 }
 set_scene func_slow
 source $rc_script
@@ -46,12 +49,16 @@ foreach {layer adjustment} $layer_adjustments {
 run_hook repair
 
 # Time the routed design
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_scaled_parasitics $stage_dir $scene_corners
 report_clock_slack $stage_dir/before_slack.rpt
 report_worst_slack -min > $stage_dir/before_hold.rpt
 report_scene_slack $stage_dir/before_scenes.rpt $scenes
 
 # Repair on the extracted wires
+# Repair times crosstalk here, so that nets whose edges neighbours can push
+# past a limit get buffers or larger drivers. The tool's own settings for it
+# are in its hook.
+run_hook eco_crosstalk
 # Fillers make way for new cells and come back after. Nets whose pins moved
 # are routed again from their global routes.
 remove_fillers
@@ -87,7 +94,7 @@ foreach net $held_nets {
         -buffer_name held_net_buffer_$index -net_name held_net_$index -location [iterm_location $driver]
     incr index
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 release_clock_nets
@@ -111,8 +118,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 check_supply_pins
 
-# Report the result
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# Report the result without crosstalk, as sign-off times it
+run_hook eco_quiet
+extract_scaled_parasitics $stage_dir $scene_corners
 report_clock_trees $stage_dir/clock_trees.rpt $clock_report_groups [list $divider_flop] $clock_roots
 report_clock_slack $stage_dir/clock_slack.rpt
 report_scene_slack $stage_dir/scenes.rpt $scenes

@@ -5,6 +5,7 @@ source $settings_dir/route.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
+source flow/fcsa_chip/parasitics.tcl
 set corner $::env(FCSA_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
@@ -35,17 +36,21 @@ set_propagated_clock [all_clocks]
 source $rc_script
 
 # Extract the routed wires
-# The platform's extraction rules have one corner, so the slow and fast SPEF
-# carry the same resistances and capacitances.
+# Each corner's SPEF carries the capacitance scaled as sign-off scales it,
+# and the timing model is written from the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-if {$corner ne "typical"} {
-    write_spef $view_dir/${design_name}_$corner.spef
-}
+set raw_spef $view_dir/${design_name}_$corner.raw.spef
+set spef $view_dir/${design_name}_$corner.spef
+write_spef $raw_spef
+write_scaled_spef $raw_spef $spef $corner
+file delete $raw_spef
+read_spef $spef
+puts "views: $corner parasitics written, capacitance scaled by [capacitance_scale $corner]"
 
 # Write the timing model of this corner
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $view_dir/${design_name}_$corner.lib
-puts "views: $corner timing model and parasitics written"
+puts "views: $corner timing model written"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {

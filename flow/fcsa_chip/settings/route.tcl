@@ -32,6 +32,12 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
 
+# Routed ECO
+# Repair there times crosstalk on the wires that it has before routing its
+# changes. Routing the new cells moved the worst coupled setup slack by up to
+# 0.07 ns, so the repair keeps 0.2 ns in hand.
+set eco_setup_margin 0.2
+
 # Long nets that repair skips
 set held_net_length 1000.0
 set held_net_buffer sg13g2_buf_8
