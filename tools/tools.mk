@@ -70,3 +70,21 @@ equivalence-fault: $(BUILD)/place/$(DESIGN).odb
 # layout tool's own commands; any other tool runs them without.
 export FCSA_HOOKS := tools/hooks
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+
+# Crosstalk report of the final layout
+# laypnr times every endpoint twice, with neighbours still and with their
+# coupling (tools/crosstalk.tcl), in both modes at both corners. The summary
+# fails on any endpoint that coupling takes below zero.
+CROSSTALK_SCENES := func_slow func_fast shift_slow shift_fast
+.PHONY: check-crosstalk
+check-crosstalk: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/crosstalk
+	@for scene in $(CROSSTALK_SCENES); do \
+		mode=$${scene%_*}; corner=$${scene#*_}; \
+		FCSA_CORNER=$$corner FCSA_SDC=constraints/$$mode.sdc $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
+			-exit tools/crosstalk.tcl > $(BUILD)/crosstalk/$$scene.log 2>&1 \
+			|| { tail -20 $(BUILD)/crosstalk/$$scene.log; exit 1; }; \
+		grep '^crosstalk:\|^worst' $(BUILD)/crosstalk/$$scene.log; \
+	done
+	@python3 scripts/crosstalk_summary.py --folder $(BUILD)/crosstalk --scenes $(CROSSTALK_SCENES) \
+		--output $(BUILD)/crosstalk/summary.rpt
