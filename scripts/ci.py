@@ -19,6 +19,7 @@ STEPS = [
     ("check-pin-list", "make check-pin-list"),
     ("check-pin-list-fault", "make check-pin-list-fault"),
     ("check-clocks-fault", "make check-clocks-fault"),
+    ("check-crosstalk-fault", "make check-crosstalk-fault"),
     ("equivalence", "make equivalence"),
     ("scan-flush", "make scan-flush"),
     ("scan-flush-fault", "make scan-flush-fault"),
