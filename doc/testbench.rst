@@ -309,7 +309,7 @@ NOS until the peer answers with OLS, while the chip with the change goes to
 LR2 and sends LRR, as the table under Link states requires. A check written
 from the specification would fail the chip in that case, not the mutant.
 ``tests/unit/link/tx_link_state_tb.sv`` checks that LF2 ignores OLS before the
-sync report (line 86), but not LR.
+sync report (the guard on line 86 of rtl/tx_link_state.sv), but not LR.
 
 Survivor 20
 ~~~~~~~~~~~
