@@ -96,26 +96,41 @@ foreach net $held_nets {
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-release_clock_nets
-global_route -end_incremental
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
 
 # Route the changes
-detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $stage_dir/antenna.rpt]
-    puts "eco: antenna round $round, $violations violations"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+proc route_changes {stage_dir} {
+    global filler_cells route_iterations antenna_rounds antenna_diode antenna_margin
     detailed_placement
+    release_clock_nets
+    global_route -end_incremental
+    filler_placement $filler_cells
     global_connect
+    check_placement -verbose
     detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+        set violations [check_antennas -report_file $stage_dir/antenna.rpt]
+        puts "eco: antenna round $round, $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_placement
+        global_connect
+        detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    }
 }
+route_changes $stage_dir
+
+# Repair setup once more on the routed changes
+# The first repair times new cells on estimated wires, and their routes took
+# up to 0.06 ns of the margin back on the scoreboard's long nets. Hold is
+# left as the first round repaired it.
+extract_scaled_parasitics $stage_dir $scene_corners
+remove_fillers
+global_route -start_incremental
+hold_clock_nets
+repair_timing -setup -setup_margin $eco_setup_margin
+route_changes $stage_dir
 check_supply_pins
 
 # Report the result without crosstalk, as sign-off times it
