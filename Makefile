@@ -137,14 +137,14 @@ ROUTED_PICTURE := doc/images/routed.png
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/clock.tcl \
-		$(SETTINGS)/clock.tcl $(SETTINGS)/floorplan.tcl $(LAYOUT_HOOKS))
+		$(SETTINGS)/clock.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/route.tcl $(SETTINGS)/route.tcl)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) constraints/shift.sdc $(SETUP) flow/fcsa_chip/eco.tcl \
-		$(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl)
+		flow/fcsa_chip/parasitics.tcl $(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py flow/fcsa_chip/fill.py \

@@ -3,6 +3,7 @@
 source flow/fcsa_chip/setup.tcl
 source $settings_dir/floorplan.tcl
 source $settings_dir/clock.tcl
+source $settings_dir/route.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
@@ -82,14 +83,16 @@ foreach {side banks} {west {0 1 2 3} east {4 5 6 7}} {
     }
 }
 
-# Delay the bank taps by one stage
-# The placement estimate times the long trunk to the bank row slower than its
-# routed wires, so the SRAM clock pins came out as the earliest leaves, up to
-# 0.3 ns ahead of the core's. The extra buffer moves them toward the core.
+# Give each bank tap a delay stage
+# The stage carries the macro and its register stage. Its cell is chosen
+# once the trees are built, from the arrivals on global routes.
 set bank_leaf_nets {}
+set bank_delays {}
 foreach net $bank_tap_nets bank {0 1 2 3 4 5 6 7} {
     set tap_location [centroid [list [$net getFirstOutput]]]
-    lappend bank_leaf_nets [drive_pins [net_loads $net] $bank_delay_cell clock_bank_delay_$bank $tap_location]
+    set leaf_net [drive_pins [net_loads $net] [lindex $bank_delay_cells 0] clock_bank_delay_$bank $tap_location]
+    lappend bank_leaf_nets $leaf_net
+    dict set bank_delays $bank [[$leaf_net getFirstOutput] getInst]
 }
 
 # Give the core its own branch off the middle of the trunk
@@ -225,44 +228,84 @@ report_clock_trees $stage_dir/clock_trees_built.rpt $clock_report_groups [list $
 run_hook clock_tree
 estimate_parasitics -placement
 
+# Time the clock wires on global routes
+# The placement estimate times the long trunk and spines slower than their
+# routed wires, by 0.3 ns at the bank row, while global routes came within
+# 0.11 ns of the routed extraction at every clock. Every choice below is
+# therefore timed on global routes of the whole design.
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+proc time_on_global_routes {} {
+    global_route
+    estimate_parasitics -global_routing
+}
+
 # Choose the early taps
 # The divider takes the trunk stop whose arrival is nearest its aim. Each test
-# mux takes the stop at which its domain's tree, timed in the functional mode
-# from the mux onwards, lands nearest the mean of the core's leaves. The
-# pad's own net serves as the earliest stop. Every stop is tried with its
-# tap buffer in place, since the long wire to a mux adds as much as the stops
-# differ.
-proc tap_trunk {net inst_name pin name} {
+# mux takes the stop, and the delay cell on its test input, at which its
+# domain's tree, timed in the functional mode from the mux onwards, lands
+# nearest the mean of the core's leaves. The pad's own net serves as the
+# earliest stop. Every stop is tried with its tap buffer in place, since the
+# long wire to a mux adds as much as the stops differ.
+proc tap_trunk {net inst_name pin name delay_cell} {
     global tap_cell
     move_pin $inst_name $pin $net
     set driver [[$net getFirstOutput] getInst]
     set box [$driver getBBox]
     set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
     set iterm [[sta::sta_to_db_inst [get_cells $inst_name]] findITerm $pin]
-    drive_pins [list $iterm] $tap_cell $name $location
-    return [[$iterm getNet] getFirstOutput]
+    set buffers [list [[[drive_pins [list $iterm] $tap_cell $name $location] getFirstOutput] getInst]]
+    if {$delay_cell ne "none"} {
+        set delay_net [drive_pins [list $iterm] $delay_cell ${name}_delay [iterm_location $iterm]]
+        lappend buffers [[$delay_net getFirstOutput] getInst]
+    }
+    return $buffers
 }
-proc choose_tap {inst_name pin name aim} {
+proc choose_tap {inst_name pin name aim delay_cells} {
     global trunk_nets ref_net
     set best ""
     foreach net [concat [list $ref_net] $trunk_nets] {
-        set buffer [[tap_trunk $net $inst_name $pin $name] getInst]
-        estimate_parasitics -placement
-        set arrival [pin_arrival $inst_name/$pin]
-        remove_buffers [list [sta::db_inst_to_sta $buffer]]
-        if {$best eq "" || abs($arrival - $aim) < $best_error} {
-            set best $net
-            set best_error [expr {abs($arrival - $aim)}]
+        foreach delay_cell $delay_cells {
+            set buffers [tap_trunk $net $inst_name $pin $name $delay_cell]
+            time_on_global_routes
+            set arrival [pin_arrival $inst_name/$pin]
+            remove_buffers [lmap buffer $buffers {sta::db_inst_to_sta $buffer}]
+            if {$best eq "" || abs($arrival - $aim) < $best_error} {
+                set best [list $net $delay_cell]
+                set best_error [expr {abs($arrival - $aim)}]
+            }
         }
     }
-    tap_trunk $best $inst_name $pin $name
-    estimate_parasitics -placement
+    tap_trunk {*}[lindex $best 0] $inst_name $pin $name [lindex $best 1]
+    time_on_global_routes
     return $best
 }
+# Find the core's own ref_clk leaves
+# The register query follows the test muxes past case analysis, so the other
+# domains' registers are taken out, and so is the divider, which is clocked
+# early on purpose.
+set foreign_pins [dict create $divider_flop/CLK 1]
+foreach clock [all_clocks] {
+    if {[get_name $clock] ne "ref_clk"} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            dict set foreign_pins [get_full_name $pin] 1
+        }
+    }
+}
+set core_pins {}
+foreach pin [all_registers -clock ref_clk -clock_pins] {
+    if {![dict exists $foreign_pins [get_full_name $pin]]} {
+        lappend core_pins $pin
+    }
+}
+
 set taps [open $stage_dir/clock_taps.rpt w]
-set core_mean [mean_arrival [all_registers -clock ref_clk -clock_pins]]
-puts $taps [format "ref_clk mean arrival at the registers %.3f ns" $core_mean]
-set divider_net [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns]
+time_on_global_routes
+set core_mean [mean_arrival $core_pins]
+puts $taps [format "ref_clk mean arrival at the registers %.3f ns, on global routes" $core_mean]
+lassign [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns none] divider_net
 puts $taps [format "divider %s on %s: aim %.3f ns, arrival %.3f ns" [plain_name $divider_flop] \
     [$divider_net getName] $divider_tap_ns [pin_arrival $divider_flop/CLK]]
 
@@ -283,18 +326,80 @@ foreach {clock mux} $test_muxes {
     set mux_delay [expr {[pin_arrival $mux/X] - [pin_arrival $mux/A0]}]
     set tree_delay [expr {[mean_arrival [all_registers -clock $domain -clock_pins]] - [pin_arrival $mux/X]}]
     set aim [expr {$core_mean - $tree_delay - $mux_delay}]
-    set tap_net [choose_tap $mux A1 clock_tap_$clock $aim]
-    puts $taps [format "%-8s mux %s on %s: tree %.3f ns, mux %.3f ns, aim %.3f ns, arrival %.3f ns" \
-        $clock $mux [$tap_net getName] $tree_delay $mux_delay $aim [pin_arrival $mux/A1]]
+    lassign [choose_tap $mux A1 clock_tap_$clock $aim $test_delay_cells] tap_net delay_cell
+    puts $taps [format "%-8s mux %s on %s, delay %s: tree %.3f ns, mux %.3f ns, aim %.3f ns, arrival %.3f ns" \
+        $clock $mux [$tap_net getName] $delay_cell $tree_delay $mux_delay $aim [pin_arrival $mux/A1]]
+}
+
+# Size the bank delay stages
+# Each bank's leaves, its SRAM clock pin and its register stage, should lie
+# within the arrivals of the other ref_clk registers, so that they widen the
+# spread least, and then as near their mean as can be. Every candidate cell is
+# timed in all banks at once, since the banks hang on separate taps.
+proc arrival_range {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {$sum / [llength $arrivals]}]]
+}
+set bank_pins [dict create]
+dict for {bank inst} $bank_delays {
+    set pins {}
+    foreach net [clock_network_nets [list [[$inst findITerm X] getNet]]] {
+        foreach iterm [net_loads $net] {
+            if {![regexp {^sg13g2_(buf|inv|mux2|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins [iterm_pin $iterm]
+            }
+        }
+    }
+    dict set bank_pins $bank $pins
+}
+set bank_pin_names [dict create]
+foreach pin [concat {*}[dict values $bank_pins]] {
+    dict set bank_pin_names [get_full_name $pin] 1
+}
+set other_pins {}
+foreach pin $core_pins {
+    if {![dict exists $bank_pin_names [get_full_name $pin]]} {
+        lappend other_pins $pin
+    }
+}
+set bank_ranges [dict create]
+set other_ranges [dict create]
+foreach cell $bank_delay_cells {
+    dict for {bank inst} $bank_delays {
+        replace_cell [sta::db_inst_to_sta $inst] $cell
+    }
+    time_on_global_routes
+    dict set other_ranges $cell [arrival_range $other_pins]
+    dict for {bank pins} $bank_pins {
+        dict set bank_ranges $bank $cell [arrival_range $pins]
+    }
+}
+dict for {bank inst} $bank_delays {
+    set best ""
+    foreach cell $bank_delay_cells {
+        lassign [dict get $other_ranges $cell] other_min other_max other_mean
+        lassign [dict get $bank_ranges $bank $cell] bank_min bank_max bank_mean
+        set spread [expr {max($other_max, $bank_max) - min($other_min, $bank_min)}]
+        set error [expr {abs($bank_mean - $other_mean)}]
+        if {$best eq "" || $spread < $best_spread - 0.001 || \
+                ($spread < $best_spread + 0.001 && $error < $best_error)} {
+            set best $cell
+            set best_spread $spread
+            set best_error $error
+        }
+    }
+    replace_cell [sta::db_inst_to_sta $inst] $best
+    lassign [dict get $other_ranges $best] other_min other_max
+    lassign [dict get $bank_ranges $bank $best] bank_min bank_max bank_mean
+    puts $taps [format "bank %d delay %s: %.3f to %.3f ns, mean %.3f ns over %d pins, others %.3f to %.3f ns" \
+        $bank $best $bank_min $bank_max $bank_mean [llength [dict get $bank_pins $bank]] $other_min $other_max]
 }
 close $taps
-
-# Delay the SPI test clock by one stage
-# In the shift mode the SPI branch behind its mux was the earliest ref_clk
-# leaf after routing. The extra buffer sits on the mux's test input only, so
-# the functional clock keeps its timing.
-set spi_test_pin [[sta::sta_to_db_inst [get_cells $spi_mux]] findITerm A1]
-drive_pins [list $spi_test_pin] $test_delay_cell clock_spi_test_delay [centroid [list $spi_test_pin]]
 detailed_placement
 
 # Time with the tree

@@ -5,8 +5,12 @@ set trunk_cell sg13g2_buf_16
 set spine_cell sg13g2_buf_8
 set tap_cell sg13g2_buf_8
 set gate_buffer_cell sg13g2_buf_8
-set bank_delay_cell sg13g2_buf_2
-set test_delay_cell sg13g2_buf_4
+
+# Delay cells that the clock script chooses from by the arrivals it measures
+# Each bank tap drives one of the first list, built with the first. Each test
+# mux input may get one of the second.
+set bank_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+set test_delay_cells {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The kit's Liberty allows a fanout of 8, on clock nets too
