@@ -26,35 +26,38 @@ set pad_order(south) {
     rx_data[15] rx_data[16] rx_data[17] rx_data[18] rx_data[19]
     rx_sigdet
     u_pad_iovdd_s1 u_pad_iovss_s1
-    u_pad_vdd_s0 u_pad_vss_s0
-    ref_clk
+    u_pad_vdd_s0 ref_clk u_pad_vss_s0
     u_pad_iovdd_s2 u_pad_iovss_s2
     tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4]
-    tx_data[5] tx_data[6] tx_data[7]
+    tx_data[5] tx_data[6]
     u_pad_iovdd_s3 u_pad_iovss_s3
-    tx_data[8] tx_data[9] tx_clk tx_data[10] tx_data[11]
-    tx_data[12] tx_data[13] tx_data[14]
+    tx_data[7] tx_data[8] tx_data[9] tx_clk tx_data[10]
+    tx_data[11] tx_data[12]
     u_pad_iovdd_s4 u_pad_iovss_s4
-    tx_data[15] tx_data[16] tx_data[17] tx_data[18] tx_data[19]
+    tx_data[13] tx_data[14] tx_data[15] tx_data[16] tx_data[17]
+    tx_data[18] tx_data[19]
 }
 set pad_order(north) {
-    u_pad_iovdd_n0 u_pad_iovss_n0
     emu_in_data[0] emu_in_data[1] emu_in_data[2] emu_in_data[3]
     emu_in_data[4] emu_in_data[5] emu_in_data[6] emu_in_data[7]
-    emu_in_valid emu_in_ready emu_clk
-    u_pad_vdd_n0 u_pad_vss_n0
+    emu_in_valid emu_in_ready
+    u_pad_vdd_n0 emu_clk u_pad_vss_n0
     emu_out_data[0] emu_out_data[1] emu_out_data[2] emu_out_data[3]
+    u_pad_iovdd_n0 u_pad_iovss_n0
     emu_out_data[4] emu_out_data[5] emu_out_data[6] emu_out_data[7]
     emu_out_valid emu_out_ready
     u_pad_iovdd_n1 u_pad_iovss_n1
 }
 set pad_order(west) {
-    spi_clk spi_cs_n spi_mosi spi_miso
-    u_pad_vdd_w0 u_pad_vss_w0 u_pad_iovdd_w0 u_pad_iovss_w0
+    spi_clk spi_cs_n
+    u_pad_vdd_w0 u_pad_vss_w0
+    spi_mosi spi_miso
+    u_pad_iovdd_w0 u_pad_iovss_w0
 }
 set pad_order(east) {
-    rst_n test_mode scan_en
+    rst_n test_mode
     u_pad_vdd_e0 u_pad_vss_e0
+    scan_en
 }
 
 # Supply pins, their nets and kinds
