@@ -182,6 +182,38 @@ if {[catch {
         }
     }
 
+    # Spread over both edges together
+    # The receive pad falls slower than it rises on every lane alike, so the
+    # spread counted over rising and falling data together is mostly that
+    # offset. It is given for the reader, and judged by the window margins.
+    proc edge_extremes {lanes rise_index fall_index} {
+        set values {}
+        foreach lane $lanes {
+            lappend values [list [lindex $lane $rise_index] "[lindex $lane 0] rising"]
+            lappend values [list [lindex $lane $fall_index] "[lindex $lane 0] falling"]
+        }
+        set sorted [lsort -real -index 0 $values]
+        return [list [lindex $sorted end] [lindex $sorted 0]]
+    }
+    set both_edges {}
+    foreach corner $corners {
+        set lanes [dict get $receive $corner]
+        lassign [edge_extremes $lanes 3 4] high low
+        set offsets [lmap lane $lanes {expr {[lindex $lane 4] - [lindex $lane 3]}}]
+        dict set both_edges $corner [list [expr {[lindex $high 0] - [lindex $low 0]}] [lindex $high 1] [lindex $low 1] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+            [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 1}]] [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 2}]]]
+    }
+    lassign [dict get $both_edges slow] slow_spread slow_high slow_low slow_offset_min slow_offset_max slow_setup slow_hold
+    lassign [dict get $both_edges fast] fast_spread fast_high fast_low
+    set both_edges_text [format "Counted over rising and falling data together, the receive spread is %.3f ns at the slow\
+    corner (%s against %s) and %.3f ns at the fast corner (%s against %s). Nearly all of it is the input pad's own\
+    edge offset: falling data reaches the register %.3f to %.3f ns later than rising data at the slow corner, on\
+    every lane alike, so the offset moves the whole window and does not skew one lane against another. The window\
+    margins above are taken on the worse edge of each lane, so they already cover it: at the slow corner %.3f ns of\
+    setup and %.3f ns of hold remain." $slow_spread $slow_high $slow_low $fast_spread $fast_high $fast_low \
+        $slow_offset_min $slow_offset_max $slow_setup $slow_hold]
+
     # Wrap a paragraph at 100 columns
     proc paragraph {text} {
         set lines {}
@@ -228,6 +260,8 @@ if {[catch {
         "" \
         [table {Corner "Rx setup" "Rx hold" "Rx spread rise" "Rx spread fall" "Tx setup" "Tx hold" "Tx spread rise" "Tx spread fall"} \
             $summary_rows] \
+        "" \
+        [paragraph $both_edges_text] \
         "" \
         "Receive lanes" \
         "-------------" \
