@@ -431,7 +431,7 @@ module fcsa_tb;
              ref_period, rx_period, seed);
     case (test_name)
       "workload", "credit", "resets", "reset_min", "reset_crossing", "short_reads",
-      "frame_errors", "rsp_sense", "spi", "ppm_fast", "ppm_slow", "link": ;
+      "frame_errors", "rsp_sense", "spi", "ppm_fast", "ppm_slow", "link", "timeout_max": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
@@ -474,6 +474,15 @@ module fcsa_tb;
     end
   end
   initial begin #1; if (test_name == "link") begin test_link(); finish_test(); end end
+
+  // Runs outside the sign-off bench
+  initial begin
+    #1;
+    if (test_name == "timeout_max") begin
+      test_timeout_max();
+      finish_test();
+    end
+  end
 
   task automatic finish_test();
     if (emulator.expected.size() > 0)

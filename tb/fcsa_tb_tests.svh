@@ -1043,3 +1043,61 @@
     target.withhold_rrdy = 0;
     wait_quiet();
   endtask
+
+  // One read left unanswered with TIMEOUT at its largest value, about 0.63 s of chip time.
+  // FCP_CMND counts as sent 5 ref_clk cycles before its EOF reaches tx_data. The record can
+  // start only after the exchange finishes, so its first byte bounds the finish from above.
+  task automatic test_timeout_max();
+    int      units;
+    int      tag;
+    realtime unit_ns;
+    realtime sent;
+    realtime started;
+    realtime earliest;
+    realtime latest;
+    realtime output_allowance_ns;
+    units = 16'hFFFF;
+    void'($value$plusargs("timeout=%d", units));
+    unit_ns = 1024 * ref_period;
+    output_allowance_ns = 1000.0;
+    watchdog_ns = (units + 2) * unit_ns + 300_000.0;
+    bring_up(4);
+
+    // Program TIMEOUT and read it back
+    set_timeout(units);
+    expect_register(REG_TIMEOUT, units, 32'hFFFF_FFFF, "TIMEOUT before the command");
+
+    // Send the command and take the instant its FCP_CMND counts as sent
+    $display("[%0t] bench: a read that the target never answers, TIMEOUT %0d", $realtime,
+             units);
+    tag = issue("read_no_answer");
+    while (!target.tag_exchange.exists(tag))
+      @(negedge tx_clk);
+    sent = target.word_start_time - 5 * ref_period;
+    earliest = sent + units * unit_ns;
+    latest = sent + (units + 1) * unit_ns + output_allowance_ns;
+    $display("[%0t] bench: FCP_CMND sent at %0.1f ns, the record may start from %0.1f to %0.1f ns",
+             $realtime, sent, earliest, latest);
+
+    // Wait for the record's first byte at the pins
+    while (emu_out_valid !== 1'b1 && $realtime < latest)
+      @(emu_out_valid or posedge emu_clk);
+    started = $realtime;
+    if (emu_out_valid !== 1'b1) begin
+      fail($sformatf("no record %0.4f units after FCP_CMND was sent, TIMEOUT %0d",
+                     (started - sent) / unit_ns, units));
+      return;
+    end
+    $display("[%0t] bench: the record started %0.4f units after FCP_CMND was sent", $realtime,
+             (started - sent) / unit_ns);
+    $display("FIGURE timeout_span_units %0.4f", (started - sent) / unit_ns);
+    if (started <= earliest)
+      fail($sformatf("the timed-out record started %0.4f units after FCP_CMND was sent, not more than TIMEOUT %0d",
+                     (started - sent) / unit_ns, units));
+    else if (started > latest)
+      fail($sformatf("the timed-out record started %0.4f units after FCP_CMND was sent, later than TIMEOUT %0d + 1 and %0.0f ns",
+                     (started - sent) / unit_ns, units, output_allowance_ns));
+
+    // Let the emulator check the record's flags and bytes
+    wait_quiet(200_000.0);
+  endtask

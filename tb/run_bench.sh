@@ -4,7 +4,8 @@
 # Usage: tb/run_bench.sh [RUN|all] [SIMULATOR]
 # RUN is a run name such as workload or ppm_fast. The simulator is verilator unless
 # another is named, whose script is tools/bench_SIMULATOR.sh. BENCH_BUILD moves the build
-# folder from build/bench, so that runs side by side don't share one.
+# folder from build/bench, so that runs side by side don't share one. BENCH_PATCH names a
+# patch that is applied to a copy of the RTL in the build folder.
 
 set -euo pipefail
 
@@ -30,6 +31,14 @@ runs=(
   "link|+test=link"
 )
 
+# Long runs stay out of all and run only by name
+long_runs=(
+  "timeout_max|+test=timeout_max"
+)
+if [ "$run" != all ]; then
+  runs+=("${long_runs[@]}")
+fi
+
 mkdir -p "$build"
 
 # List the sources: the RTL as design.json names it, else (or with BENCH_ALL_RTL=1) every
@@ -42,6 +51,22 @@ else
     [ "$file" = rtl/fcsa_pkg.sv ] || rtl+=("$file")
   done
 fi
+
+# Copy the RTL and apply BENCH_PATCH to the copy
+if [ -n "${BENCH_PATCH:-}" ]; then
+  rm -rf "$build/source"
+  for file in "${rtl[@]}"; do
+    mkdir -p "$build/source/$(dirname "$file")"
+    cp "$file" "$build/source/$file"
+  done
+  if ! patch -s -p1 -d "$build/source" < "$BENCH_PATCH"; then
+    echo "$BENCH_PATCH does not apply to the RTL"
+    exit 1
+  fi
+  echo "RTL patched with $BENCH_PATCH in $build/source"
+  rtl=("${rtl[@]/#/$build/source/}")
+fi
+
 cells=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -100,6 +125,10 @@ for entry in "${runs[@]}"; do
   figures=$(grep '^FIGURE' "$log" | tr '\n' ' ' || true)
   printf '%-16s %-5s %6.1f s  %s\n' "$name" "$result" "$seconds" "$figures"
 done
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no run named $run"
+  exit 1
+fi
 printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
