@@ -151,3 +151,28 @@ gets the same treatment as a review finding.
 The fix of B4 is in the RTL (commits 3a427e3 and d83c5fb), and the exchange
 table's unit testbench sweeps an emulator-port reset over the end of one
 record and the start of the next.
+
+Open points
+===========
+
+These departures were found by the testbench's mutation analysis after the
+RTL was frozen. Neither stops the link or loses data, so both stand open with
+the RTL as it is, and no run of the bench aims at them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 40
+
+   * - ID
+     - Case
+     - Severity
+     - State
+   * - B5
+     - The receiver loses and regains sync during the release of a CORE_RESET while the peer sends LR. The receive word stage puts entries received after the sync acquired report ahead of it, so in one of sixteen release phases the core sees sync lost, LR and then sync acquired, and the link goes to LF2 instead of LR2.
+     - low
+     - Open. The link sends NOS until the peer answers with OLS and then comes up. The interface description states the case.
+   * - B6
+     - An abort that takes effect in the cycle that stores the FCP_RSP of a command other than a read gives a status record with both RSP_VALID and ABORTED.
+     - low
+     - Open. The record is complete and the FCP_RSP is valid. The interface description now lists that combination of flags.
+

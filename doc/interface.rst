@@ -668,7 +668,12 @@ A primitive sequence, IDLE or sync report that the receive FIFO cannot take is
 not lost. The receiver recognizes the sequence again from its next three
 copies, and reports IDLE or the change of sync once the FIFO has room. The
 sync acquired report always reaches the core before anything received after
-it, and sync lost after the cut of the frame in progress. Each time the
+it, and sync lost after the cut of the frame in progress. One case departs
+from this order: when the receiver loses and regains sync while a CORE_RESET
+is being released and the peer sends LR, the core can see sync lost, LR and
+then sync acquired. The link then waits in LF2 sending NOS until the peer
+answers with OLS, and comes up from there (see *Design review*, Open
+points). Each time the
 receive FIFO reopens after a reset of either side, a receiver that is in sync
 reports sync acquired again, so STATUS shows the receiver's state after a core
 reset without waiting for the peer.
@@ -1289,7 +1294,7 @@ SPI against the core on a register
    * - a register read while it changes
      - all 32 bits come from one ref_clk cycle
    * - ABORT and the exchange finishing in the same cycle
-     - the finish wins and ABORTED is not set. Near that cycle the order is free.
+     - the finish wins and ABORTED is not set. Near that cycle the order is free. An abort in the cycle that stores the FCP_RSP of a command other than a read, one cycle before the normal finish, gives a record with both RSP_VALID and ABORTED.
    * - ABORT of a slot that is free, reserved or finished
      - no effect
    * - the timeout and a normal finish in the same cycle
