@@ -95,7 +95,7 @@ foreach net $held_nets {
     incr index
 }
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Route the changes
 proc route_changes {stage_dir} {

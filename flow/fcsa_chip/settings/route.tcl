@@ -37,6 +37,10 @@ set antenna_rounds 3
 # changes. Routing the new cells moved the worst coupled setup slack by up to
 # 0.07 ns, so the repair keeps 0.2 ns in hand.
 set eco_setup_margin 0.2
+# Hold slack there already holds what switching neighbours take, so the
+# hold margin of the placed repair would be paid twice. Half of it keeps
+# 0.08 ns of hold without crosstalk at the fast corner.
+set eco_hold_margin 0.05
 
 # Long nets that repair skips
 set held_net_length 1000.0
