@@ -25,12 +25,14 @@ extract_scaled_parasitics $report_dir [list "" $corner]
 # Time every endpoint without and with the coupling
 # The quiet reading has neighbours hold still, the coupled one lets wires
 # whose timing windows meet push late edges out and pull early ones in.
-# Every other factor of the aim stays at 1 or 0, so the two differ by the
-# coupling alone.
+# Every other factor of the aim stays at 1 or 0, and its layout parts and
+# fitted terms are off, so the two differ by the coupling alone and the port
+# clocks stay as the constraints give them.
 set quiet {-share 1 -early 1 -coupling 1 -stacks 0 -pins 0 -ports 0}
 set coupled {-share 1 -early 1 -coupling 2 -stacks 0 -pins 0 -ports 0}
 foreach {reading options} [list quiet $quiet coupled $coupled] {
     set_signoff_aim {*}$options
+    set_signoff_parts -layout 0 -fitted_terms 0
     puts "crosstalk: $mode mode, $corner corner, $reading reading: [get_signoff_aim]"
     foreach {check delay} {setup max hold min} {
         report_checks -path_delay $delay -format end -group_path_count 100000 \
