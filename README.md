@@ -96,12 +96,38 @@ the sign-off command's early run on the placed design, and ends with a line
 | `make synth` | synthesis, with the cell count by unit |
 | `make place` | floorplan, pad ring, power grid, scan swap, placement, scan chains |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, the routed ECO, the final DEF, netlist and GDS |
-| `make views` | hand-off views: GDS, netlist, LEF, Liberty, SPEF, SDC |
+| `make views` | hand-off views: GDS, netlist, LEF, Liberty, SPEF, SDC (table below) |
+| `make pin-list`, `make lane-table` | the pin list and the per-lane table from the final layout (generated documents in `doc/`) |
+| `make check-clocks`, `make check-crosstalk` | clock insertion and spread in both modes at both corners; crosstalk timing of every endpoint, without and with coupling |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make bench`, `make unit`, `make model` | the chip testbench, the unit testbenches, the protocol models |
 
 Every stage keeps its database in `build/fcsa_chip/STAGE/` and reruns only when
 the content of its inputs changes. `build/` is not committed.
+
+`make views` writes these files into `build/fcsa_chip/views/`. The timing
+models and the abstract come from the final layout in one layout tool session
+per corner; the SPEF of each corner carries the capacitance scaled as
+sign-off scales it.
+
+| File | Corner | Mode | Contents |
+|---|---|---|---|
+| `fcsa_chip.gds` | | | layout with seal ring and fill |
+| `fcsa_chip.v` | | | final netlist with pads, scan chains, clock trees and repair cells |
+| `fcsa_chip_func.sdc`, `fcsa_chip_shift.sdc` | all | func, shift | the constraints of each mode |
+| `fcsa_chip.lef` | | | abstract |
+| `fcsa_chip_slow.lib` | slow (1.08 V, 125 C) | func | timing model |
+| `fcsa_chip_typical.lib` | typical (1.20 V, 25 C) | func | timing model |
+| `fcsa_chip_fast.lib` | fast (1.32 V, -40 C) | func | timing model |
+| `fcsa_chip_slow.spef` | slow | | parasitics, capacitance x 1.12 |
+| `fcsa_chip_typical.spef` | typical | | parasitics, nominal |
+| `fcsa_chip_fast.spef` | fast | | parasitics, capacitance x 0.88 |
+| `func_model.sdc` | | func | the functional constraints without set_driving_cell, from which the models are written |
+
+A timing model leaves out the path exceptions that use `-through` or `-to`.
+In these constraints they are the twelve crossings between clocks, all inside
+the chip, so no port's arc depends on them ([integration notes](doc/integration.rst),
+Timing models).
 
 ## Repository
 
