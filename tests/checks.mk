@@ -48,3 +48,27 @@ xcheck-fault:
 		|| { echo "missing failure: $$expected"; echo "0 passed, 1 failed"; exit 1; }; done < tests/cases/xcheck/expected_failures.txt
 	@echo "xcheck found the register without reset as expected"
 	@echo "1 passed, 0 failed"
+
+# Long bench runs
+# timeout_max runs outside the sign-off bench and CI, about half an hour each.
+LONG_BUILD := build/verif_long
+LONG_FAULT_PATCH := tests/cases/exchange_timer_aged_early.patch
+
+.PHONY: bench-long bench-long-fault
+bench-long:
+	@BENCH_BUILD=$(LONG_BUILD)/rtl tb/run_bench.sh timeout_max
+
+# Bad case with a slot marked aged two units early
+bench-long-fault:
+	@mkdir -p $(LONG_BUILD)
+	@if BENCH_BUILD=$(LONG_BUILD)/fault BENCH_PATCH=$(LONG_FAULT_PATCH) tb/run_bench.sh timeout_max \
+		> $(LONG_BUILD)/fault.log 2>&1; then \
+		sed 's/^/    /' $(LONG_BUILD)/fault.log; echo "timeout_max passed a timer that ages a slot early"; echo "0 passed, 1 failed"; exit 1; fi
+	@sed 's/^/    /' $(LONG_BUILD)/fault.log
+	@grep -q 'RTL patched with' $(LONG_BUILD)/fault.log \
+		|| { echo "the patch was not applied"; echo "0 passed, 1 failed"; exit 1; }
+	@grep -qE 'ERROR the timed-out record started .* not more than TIMEOUT' $(LONG_BUILD)/fault/timeout_max.log \
+		|| { echo "timeout_max failed, but not on the early timeout"; echo "0 passed, 1 failed"; exit 1; }
+	@grep -E 'ERROR|BENCH FAIL' $(LONG_BUILD)/fault/timeout_max.log | sed 's/^/    /'
+	@echo "timeout_max failed the early timeout as expected"
+	@echo "1 passed, 0 failed"
