@@ -76,12 +76,16 @@ A run is selected with ``+test=NAME``. Other plusargs are read too:
      - seed of the random choices (1 by default)
    * - ``+reset_offset_ns=T``
      - delay from an emu_clk edge to a reset in mid-traffic (5 ns by default)
+   * - ``+timeout=N``
+     - TIMEOUT of the run timeout_max (65535 by default). A small value
+       tries the run in a second, but only 65535 shows survivor 20.
    * - ``+verbose``
      - print every link state change, frame and record
 
 The sign-off command runs each entry of the bench's ``plusargs`` in
 ``design.json`` on the RTL and on the netlists. It takes twelve runs at most,
-and the bench has twelve, so a new directed case must join one of them.
+and the bench has twelve, so a new directed case must join one of them. The
+long run timeout_max is the one exception (see Long runs).
 
 Runs
 ----
@@ -178,6 +182,46 @@ offered at emu_out_data stays until it is taken. The SPI host checks that
 spi_miso is 0 outside read data. The bench checks that each record's slot and
 OX_ID agree with the FCP_CMND and that every slot's use count advances by one.
 
+Long runs
+---------
+
+The run timeout_max simulates 0.63 s of chip time, far more than the sign-off
+command allows a run, so it is not in ``design.json``, ``tb/run_bench.sh all``
+leaves it out, and CI does not run it. You start it by name::
+
+    make bench-long
+    make bench-long-fault
+
+``make bench-long`` runs it on the RTL in ``build/verif_long/rtl``. ``make
+bench-long-fault`` applies ``tests/cases/exchange_timer_aged_early.patch``
+(survivor 20 below) to a copy of the RTL in ``build/verif_long/fault`` and
+passes only when the run fails on a record that starts too early. Each takes
+about 29 minutes on one core (under 2 minutes of build and 27 of
+simulation), and the two can run side by side. The time below is from ``make
+bench-long`` at commit 06e5f8b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Run
+     - Time
+     - What it checks
+   * - timeout_max
+     - 26.8 min
+     - A read that the target never answers, with TIMEOUT at 0xFFFF. FCP_CMND
+       counts as sent 5 ref_clk cycles before its EOF reaches tx_data
+       (*fcsa_chip at its pins*, Frames the chip sends). The first byte of
+       the record must come more than 65,535 units (631.6 ms) and less than
+       65,536 units and 1 us after that instant, and the record must be the
+       reference model's. It prints ``timeout_span_units``.
+
+The lower bound is the one that *fcsa_chip at its pins* (Finishing an
+exchange) gives, because the record cannot start before its exchange has
+finished. The specification gives no figure for the path from the finish to
+emu_out_valid, so the upper bound allows 1 us for it, a tenth of a unit. On
+the RTL the record starts 65,535.92 units after FCP_CMND is sent.
+
 How a run fails
 ---------------
 
@@ -186,8 +230,9 @@ run checks that no output record is still expected and, if the link is up,
 that STATUS shows no slot in use and no frame awaiting R_RDY. It then prints
 ``BENCH PASS`` when no model has counted an error, and ``BENCH FAIL`` with an
 ``$error`` otherwise. A watchdog (2 to 6 ms of simulated time, set by each
-run) prints ``BENCH FAIL`` and stops a run that hangs. ``tb/run_bench.sh`` and
-the sign-off command judge a run by its last line.
+run, and 632 ms in timeout_max) prints ``BENCH FAIL`` and stops a run that
+hangs. ``tb/run_bench.sh`` and the sign-off command judge a run by its last
+line.
 
 Note that the emulator model learns of a port reset only when the SPI write
 returns, about 200 ns after the rising edge that samples its last bit. A run
@@ -220,11 +265,13 @@ bars are 26 of 30 (85 %) and 14 of 20 (70 %).
      - 26 of 30 (86.7 %)
      - 19 of 20 (95.0 %), one equivalent
 
-Both runs leave the same five survivors. None of them can be caught by a check
-written from the specification that the chip itself passes, so the testbench
-was not changed for them. The unit testbenches under ``tests/unit/`` that hold
-these modules were rerun on copies of the RTL with each change made by hand.
-The table gives the outcome, and the sections after it the reasons.
+Both runs leave the same five survivors. Four of them cannot be caught at the
+pins by a check written from the specification that the chip itself passes,
+so the sign-off bench was not changed for them. Survivor 20 is caught by the
+long run timeout_max, which the sign-off command does not run. The unit
+testbenches under ``tests/unit/`` that hold these modules were rerun on copies
+of the RTL with each change made by hand. The table gives the outcome, and the
+sections after it the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +301,12 @@ The table gives the outcome, and the sections after it the reasons.
      - rtl/exchange_timer.sv:134
      - age[1] inverted in ``age == 16'hFFFF``, so a slot is marked aged at
        an age of 65533 units instead of 65535
-     - Observable at the pins only after 0.63 s of simulated time.
-       ``tests/unit/exchange_table/exchange_timer_tb.sv`` fails on it
+     - Killed by the long run timeout_max (``make bench-long``), outside
+       the sign-off bench's twelve runs, so the sign-off command's score
+       does not count it. With the change the run fails at 631.64 ms of
+       simulated time, after 27.4 minutes, because the record starts
+       65,533.92 units after FCP_CMND was sent.
+       ``tests/unit/exchange_table/exchange_timer_tb.sv`` fails on it too
        (10 passed, 2 failed).
    * - 24
      - clock_gate (RX_ID register of slot 1)
@@ -319,11 +370,20 @@ slot after FCP_CMND, between 65,535 and 65,536 units after it, as *fcsa_chip
 at its pins* (Finishing an exchange) requires. With the change it ends at the
 65,534th check, before TIMEOUT units have passed. No register sets the unit of
 1024 ref_clk cycles, and nothing else moves the age, so a run must simulate
-about 65,534 units (0.63 s, 67 million ref_clk cycles). The bench simulates
-about 400 us of chip time per second, so that run would take about 26 minutes
-in RTL, against 40 s for all runs together, and far longer on the netlists.
+about 65,534 units (0.63 s, 67 million ref_clk cycles). That is far beyond the
+40 s that the sign-off command gives all runs together, and the netlists would
+take far longer still.
+
+The long run timeout_max makes that run from the pins in 26.8 minutes. On the
+RTL the record starts 65,535.92 units after FCP_CMND is sent and the run
+passes. With the change it starts 65,533.92 units after, and the run fails on
+the lower bound after 27.4 minutes::
+
+    [631638627.1] bench: ERROR the timed-out record started 65533.9198 units after FCP_CMND was sent, not more than TIMEOUT 65535
+    BENCH FAIL
+
 The unit testbench of the timer keeps an exchange open past 65,535 units with
-TIMEOUT at 0xFFFF on the timer alone (47 s) and fails on the change.
+TIMEOUT at 0xFFFF on the timer alone (47 s) and fails on the change too.
 
 Survivor 24
 ~~~~~~~~~~~
@@ -354,3 +414,34 @@ normal finish, gives both flags. With the change the finish cycle gives them
 too. A check at the pins could only count those cycles, which the
 specification does not fix. Note that a record with both flags for a command
 other than a read is an outcome that the specification does not list.
+
+Open points
+-----------
+
+These points stand open. None of them makes a run of the bench fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Point
+     - State
+   * - Link ordering during CORE_RESET
+     - The chip departs from *fcsa_chip at its pins* (BB_Credit and R_RDY)
+       when the receiver loses and regains sync during a CORE_RESET while the
+       peer sends LR. In one of sixteen phases of the reset's release the
+       core sees sync lost, LR and then sync acquired, stays in LF2 and sends
+       NOS until the peer answers with OLS, where the table under Link states
+       requires LR2 and LRR (survivor 18). The RTL still has this fault,
+       and no run of the bench aims at that phase.
+   * - RSP_VALID with ABORTED
+     - An abort that takes effect in the cycle that stores the FCP_RSP of a
+       command other than a read gives a record with both flags (survivor
+       99). The interface description does not list that outcome. No run
+       aims at that single ref_clk cycle.
+   * - Port resets in the emulator model
+     - The model learns of EMU_PORT_RESET or CORE_RESET only when the SPI
+       write returns, about 200 ns late (How a run fails). Runs therefore
+       hold no output byte while they make those writes, so the rule that a
+       byte stays at emu_out_data until it is taken is not checked in the
+       last cycles before the port closes.
