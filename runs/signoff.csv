@@ -2,16 +2,16 @@ name,figure,value
 fcsa_chip,bench_credit_return_ns,159.5
 fcsa_chip,bench_cycles,76031
 fcsa_chip,bench_line_rate_pct,100
-fcsa_chip,cell_area_um2,662748
+fcsa_chip,cell_area_um2,661432
 fcsa_chip,core_area_um2,3.5058e+06
 fcsa_chip,die_area_um2,8.06245e+06
 fcsa_chip,excepted_endpoints,5386
 fcsa_chip,exceptions,11
-fcsa_chip,hold_slack_ns,0.080712
+fcsa_chip,hold_slack_ns,0.082606
 fcsa_chip,max_delays_ns,29.412
 fcsa_chip,period_ns,9.412
-fcsa_chip,power_mw,37.7547
-fcsa_chip,setup_slack_ns,1.30318
+fcsa_chip,power_mw,37.6436
+fcsa_chip,setup_slack_ns,1.26507
 fcsa_chip,synth_cells,22409
 fcsa_chip,timed_endpoints,37976
-fcsa_chip,wire_length_um,2.3546e+06
+fcsa_chip,wire_length_um,2.36906e+06
