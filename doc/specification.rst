@@ -12,8 +12,8 @@ target's FCP_XFER_RDY asks for it.
 
 The top level is ``fcsa_chip``: the pad ring, one instance of ``fcsa_core``
 (``u_core``) and nine SRAMs inside it, running at 106.25 MHz. It was planned
-at about 29,000 standard cells (estimate). Run 009 synthesized 22,409 cells
-and placed 29,847 (see Cell count). What you see at the pins and registers is
+at about 29,000 standard cells (estimate). Run 010 synthesized 22,409 cells
+and placed 29,595 (see Cell count). What you see at the pins and registers is
 specified in *fcsa_chip at its pins*, which you verify against.
 
 
@@ -475,10 +475,13 @@ below that figure and the placed layout just above it:
    * - placed and routed layout, fillers aside
      - 29,847
      - 009
+   * - placed and routed layout, fillers aside
+     - 29,595
+     - 010
 
 128 bytes is the legal setting with the most cells. Run 009's synthesis count
 is the sign-off command's, on the RTL after the changes of run 006. The
-placed count is 7,438 cells higher, because it holds what the layout adds to
+placed count is 7,438 cells higher in run 009 and 7,186 in run 010, because it holds what the layout adds to
 the synthesized netlist: tie cells, the scan-enable tree, buffers from timing
 repair, hold delay cells, the clock trees and antenna diodes. The kit's cell
 library has no tap cell. Run 009 does not split the added cells by kind.
@@ -619,40 +622,48 @@ The routed layout has a shorter L, about 1.18 ns at the slow corner. The
 clock script hangs the capture registers on a short spine of their own behind
 the test mux and sets no target for its delay. The bounds above limit L only
 from above for hold, and a shorter L moves the window toward setup, which the
-falling lanes can spare. *Per-lane pin timing* gives these figures for
-run 009, with L from the clock report, taken from the rx_clk pad's pin (ns):
+falling lanes can spare. The routed ECO of run 010 also put one
+sg13g2_dlygate4sd3_1 on every lane, which moves the window back toward hold
+by about 0.65 ns on every lane alike. *Per-lane pin timing* gives these
+figures, with L from the clock report, taken from the rx_clk pad's pin (ns):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Plan, slow
      - Run 009, slow
-     - Run 009, fast
+     - Run 010, slow
+     - Run 010, fast
    * - L at the capture registers
      - about 2.0
      - 1.159 to 1.177
-     - 0.459 to 0.472
+     - 1.172 to 1.187
+     - 0.465 to 0.479
    * - D - L, rising data
      - about -1.85
      - -1.092 to -1.069
-     - -0.397 to -0.382
+     - -0.592 to -0.482
+     - -0.192 to -0.131
    * - D - L, falling data
      - about -1.3
      - -0.420 to -0.396
-     - -0.117 to -0.102
+     - 0.195 to 0.271
+     - 0.129 to 0.170
    * - hold margin, worst lane
      - about 0.25
      - 1.009
-     - 1.618
+     - 1.457
+     - 1.802
    * - setup margin, worst lane
      - about 3.8
      - 2.825
-     - 2.849
+     - 2.178
+     - 2.581
 
-The worst hold margin, 1.009 ns on rx_data[15], stays well above 0.3 ns, so
-the matched lane delay was not needed.
+The worst hold margin, 1.457 ns on rx_sigdet, stays well above 0.3 ns, and
+2.178 ns of setup remain on rx_data[8].
 
 Transmit window
 ---------------
@@ -939,7 +950,8 @@ w / p of 6.7% per net, about 420 times what the limit asks. The spare is left
 for what a static analysis does not see, dynamic drop at the clock edges and
 electromigration, neither of which sign-off analyses.
 
-Measured. Run 009 gives 1.37 mV (0.114%) on vdd and 1.05 mV (0.088%) on vss,
+Measured. Run 010 gives 1.36 mV (0.114%) on vdd at 37.64 mW, the same as
+run 009 within rounding. Run 009 gives 1.37 mV (0.114%) on vdd and 1.05 mV (0.088%) on vss,
 between the two cases above (1.1 and 3.3 mV). The analysis feeds the grid at
 all four pads and includes the vias and the local current density, which the
 estimate leaves out. The 1.37 mV leaves 34.6 mV (96%) of the limit, so
@@ -951,7 +963,7 @@ the layer across the core, all in its vertical direction, or 17.5% if the
 5 um gap in each pair is counted as lost. TopMetal1 carries no horizontal
 strap, since the horizontal straps are on TopMetal2, which carries no
 signals. Over each SRAM the Metal5 straps take 2 x 3 / 20 = 30% of Metal5.
-Signals used only 4,146 um of TopMetal1 in run 009.
+Signals used only 4,146 um of TopMetal1 in run 009 and 7,331 um in run 010.
 
 
 Modes and constraints
@@ -980,7 +992,7 @@ One flat level
 
 fcsa_chip is one flat level: the pad ring, the core logic and the nine SRAMs
 are placed, routed and signed off in one database. There is no hardened
-partition. At 29,847 placed cells (run 009) it lays out in minutes, and the
+partition. At 29,595 placed cells (run 010) it lays out in minutes, and the
 per-lane pin timing needs the pads and the capture registers in one database. The sign-off
 timing of fcsa_chip is therefore its flat timing, and no budget is shared
 between levels, for timing or for IR drop.
@@ -1088,8 +1100,8 @@ not checked at this stage.
 Measured figures
 ================
 
-These come from the whole sign-off of the frozen design (run 009, commit
-adfc79b) unless a row names another run.
+These come from the whole sign-off of run 010 (commit b3120cd) unless a row
+names another run.
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1112,7 @@ adfc79b) unless a row names another run.
      - Measured
    * - cells, whole chip
      - about 29,000 (estimate)
-     - 22,409 after synthesis at GRANULE_BYTES = 128 (run 001 gives each setting); 29,847 placed, with the clock trees and the hold buffers
+     - 22,409 after synthesis at GRANULE_BYTES = 128 (run 001 gives each setting); 29,595 placed, with the clock trees and the hold buffers
    * - core height at RTL freeze
      - 52% utilization
      - 793.80 um (210 rows); 52.3% on the final layout
@@ -1109,25 +1121,28 @@ adfc79b) unless a row names another run.
      - +1.15 ns on the worst clock (run 002b)
    * - setup slack, func and shift, slow
      - 0 ns or more
-     - +1.303 ns and +8.133 ns
+     - +1.265 ns and +8.106 ns
    * - hold slack, func and shift, slow and fast
      - 0 ns or more
-     - +0.109 ns and +0.081 ns at the fast corner, the worst
+     - +0.083 ns in both at the fast corner, the worst
    * - ref_clk insertion from its pad and spread, slow, func and shift
      - 3.5 ns, 0.7 ns
-     - 1.971 ns, 0.396 ns and 0.505 ns
+     - 2.038 ns (func) and 2.131 ns (shift), 0.383 ns and 0.475 ns
    * - rx_clk insertion at the capture registers and spread, slow
      - about 2.0 ns, 0.5 ns
-     - 1.177 ns, 0.344 ns over the receive domain
+     - 1.187 ns, 0.330 ns over the receive domain
    * - receive and transmit lane spread, slow
      - 0.6 ns, 0.8 ns
-     - 0.024 ns and 0.210 ns (the per-lane table)
+     - 0.110 ns and 0.248 ns (the per-lane table)
+   * - slack with crosstalk, every endpoint (the layout tool's report, not sign-off)
+     - 0 ns or more
+     - setup +0.262 ns, hold +0.070 ns
    * - static IR drop, vdd and vss
      - 3%
-     - 0.114% (1.37 mV)
+     - 0.114% (1.36 mV)
    * - power on the workload
      - none
-     - 37.75 mW, 24.7 mW of it in the pads
+     - 37.64 mW, 24.65 mW of it in the pads
    * - credit return, RTL simulation
      - 290 ns (300 ns at the pins)
      - 159.5 ns
