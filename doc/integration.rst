@@ -4,9 +4,9 @@ Integration notes
 
 fcsa_chip is a whole die: the pad ring, the core and nine SRAMs on
 5177.00 x 1557.36 um (8.062 mm2), with the core running at 106.25 MHz. It was
-signed off in run 009 at commit adfc79b, where the sign-off command gave
+signed off in run 010 at commit b3120cd, where the sign-off command gave
 SIGNOFF PASS in the functional and the scan shift mode at the slow, typical
-and fast corners. What the chip does at its pins is specified in *fcsa_chip
+and fast corners. Figures name the run that made them. What the chip does at its pins is specified in *fcsa_chip
 at its pins*, and how it is built in the *PAALIAQ-FCSA specification*.
 
 .. list-table::
@@ -87,7 +87,7 @@ would otherwise count the board driver into every arc from a port. Give your
 own board driver in your constraints. No model is written for the shift mode.
 For test timing, use the netlist and the SPEF with the shift constraints.
 
-In the models of run 009, tx_data is timed from the rising edge of ref_clk and
+In the models of run 010, tx_data is timed from the rising edge of ref_clk and
 tx_clk carries no arc. Take the transmit window at the pins from *Per-lane pin
 timing*.
 
@@ -115,15 +115,15 @@ and neither mode uses set_multicycle_path or -through.
 Every one of these paths runs between two registers inside the chip. In the
 functional mode each input other than rst_n reaches registers of the clock
 that it is timed against, and each output comes from a register of its own
-clock. The sign-off port check of run 009 counts 21 port registers on rx_clk,
+clock. The sign-off port check of run 010 counts 21 port registers on rx_clk,
 33 on emu_clk, 79 on spi_clk and 20 on tx_clk_div, and none on ref_clk. No port's
 timing in the models therefore depends on these exceptions, and leaving them
 out makes no port more pessimistic or optimistic. What the models lose is the
 bound on the internal crossings, which they cannot show in any case. Those
-bounds were met in the flat sign-off of run 009.
+bounds were met in the flat sign-off of run 010.
 
 The two exceptions on rst_n use -from alone and stay in the models. In the
-models of run 009, rst_n has setup arcs to ref_clk, rx_clk and emu_clk and no
+models of run 010, rst_n has setup arcs to ref_clk, rx_clk and emu_clk and no
 hold arc. Whether those arcs keep the 9.412 ns bound that ignores clock
 latency, as sign-off times it, was not determined, so treat rst_n as
 asynchronous in your own constraints.
@@ -166,7 +166,7 @@ Power was taken on the testbench's workload run, in which three 4 KB reads
 arrive in frames of 512, 1024 and 2048 bytes while three 4 KB writes leave in
 1 KB frames and the drain runs (741.3 us of simulated time). It is the
 functional mode at the typical corner (1.20 V, 25 C). The switching activity
-comes from a simulation without cell delays, which annotated all 111,545 pins,
+comes from a simulation without cell delays, which annotated all 111,038 pins,
 so glitch power is left out.
 
 .. list-table::
@@ -174,23 +174,23 @@ so glitch power is left out.
    :widths: 60 40
 
    * - Part
-     - Run 009 (mW)
+     - Run 010 (mW)
    * - pads
      - 24.65
    * - sequential cells
-     - 7.07
+     - 7.06
    * - clock trees
-     - 4.27
+     - 4.15
    * - combinational cells
-     - 1.02
+     - 1.04
    * - SRAMs
      - 0.74
    * - total, leakage of 0.012 mW included
-     - 37.75
+     - 37.64
 
-The core's 13.10 mW is about 10.9 mA from vdd at 1.2 V. At that current the
-static IR drop is 1.37 mV (0.114%) on vdd and 1.05 mV (0.088%) on vss, against
-a limit of 3% (run 009). The analysis does not split the pads' 24.65 mW by
+The core's 12.99 mW is about 10.8 mA from vdd at 1.2 V. At that current the
+static IR drop is 1.36 mV (0.114%) on vdd and 1.13 mV (0.095%) on vss, against
+a limit of 3% (run 010). The analysis does not split the pads' 24.65 mW by
 supply. Budget it on iovdd, which feeds the output drivers that switch the
 10 pF board loads.
 
@@ -279,7 +279,7 @@ netlist and the SPEF.
 The output pads' Liberty limits their load to less than 10 pF, while their
 delay tables reach beyond it. Sign-off accepts the 10 pF on that ground. The
 models inherit the limit (2.1 pF on every output but spi_miso, which has
-2.6 pF, at the slow corner in run 009), so expect your timer to report it at
+2.6 pF, at the slow corner in run 010), so expect your timer to report it at
 every output.
 
 
@@ -305,17 +305,19 @@ less the host's 40 ns to reach the pin.
    * - spi_miso, hold
      - held at the pin 0 ns after the rising edge
 
-In run 009 every output met setup and hold at every corner. The worst output
-setup slack was 2.651 ns (tx_data[15], slow corner) and the worst output hold
-slack 0.434 ns (emu_out_data[7], fast corner), so spi_miso has at least these,
-but its own slacks were not reported.
+Every output met setup and hold at every corner in sign-off (runs 009 and
+010). The layout tool's timing of run 010's layout, the quiet reading of the
+crosstalk report, puts spi_miso at its pin 8.72 ns after the rising edge of
+spi_clk at its port at the slow corner (48.3 ns of setup slack) and 2.67 ns
+after it at the fast corner (2.62 ns of hold slack against the 0.05 ns
+uncertainty). These figures come from the layout tool, not from sign-off.
 
 Because spi_miso changes just after the edge at which your host samples it,
 the host's hold time rests on the chip's minimum delay from spi_clk to
-spi_miso at the pins. It is about 1.7 ns at the fast corner (estimate,
-*fcsa_chip at its pins*, section SPI port). Run 009 gives no measured figure
-for it. Your host must need less hold than this after its own clock and board
-skew are taken off.
+spi_miso at the pins, 2.67 ns at the fast corner above (the specification
+estimated about 1.7 ns, *fcsa_chip at its pins*, section SPI port). Your host
+must need less hold than this after its own clock and board skew are taken
+off.
 
 
 Scan test
@@ -331,12 +333,12 @@ and capture sequence, because in test mode it reaches every register directly.
 The shift constraints time shift and capture on ref_clk at 25 MHz (40 ns).
 Scan inputs change up to 20 ns after the rising edge of ref_clk and are held
 2 ns after it, and scan outputs are valid within 20 ns and held 2 ns. In test
-mode tx_clk is the inverted test clock. Run 009 met the shift mode with
-+8.133 ns of setup slack at the slow corner and +0.081 ns of hold slack at the
+mode tx_clk is the inverted test clock. Run 010 met the shift mode with
++8.106 ns of setup slack at the slow corner and +0.083 ns of hold slack at the
 fast corner.
 
 The eight chains share the emulator pins. Lengths are those of the layout of
-run 009, 6,419 registers in all:
+run 010, 6,419 registers in all:
 
 .. list-table::
    :header-rows: 1
@@ -356,12 +358,12 @@ run 009, 6,419 registers in all:
      - emu_in_data[1]
      - emu_out_data[1]
      - 803
-     - emu_clk, ref_clk, spi_clk
+     - emu_clk, ref_clk
    * - 2
      - emu_in_data[2]
      - emu_out_data[2]
      - 803
-     - emu_clk, ref_clk
+     - emu_clk, ref_clk, spi_clk
    * - 3
      - emu_in_data[3]
      - emu_out_data[3]
@@ -389,7 +391,7 @@ run 009, 6,419 registers in all:
      - emu_clk, ref_clk
 
 The project's own test shifts through all eight chains of the routed netlist
-(run 009). No test patterns come with the hand-off. The equivalence checks
+(run 010). No test patterns come with the hand-off. The equivalence checks
 prove the layout equal to the RTL with scan_en and test_mode at 0 only, so
 the test mode rests on that shift simulation and on the shift-mode timing.
 
@@ -432,17 +434,17 @@ Estimated and not analysed
    * - Item
      - What was run
    * - crosstalk
-     - not analysed by sign-off (see Crosstalk)
+     - not analysed by sign-off. The layout tool's own report finds no endpoint below zero with coupling (see Crosstalk).
    * - the kit's extra DRC rules
      - not run. The sign-off configuration leaves them out, as a release of over 10,000 cells does.
    * - the stricter antenna deck
-     - not run. The standard antenna check found no violation (run 009).
+     - not part of sign-off. The deck, run by hand on the GDS of run 010's final layout, found no violation in 20 minutes, and the standard antenna check found none (run 010).
    * - inside the kit's cells
-     - DRC and LVS treat the SRAMs, the pad cells, fillers, corners and bond pads as black boxes. 1,167 markers where a bond pad meets its I/O cell (rules Pad.fR) are not counted (run 009).
+     - DRC and LVS treat the SRAMs, the pad cells, fillers, corners and bond pads as black boxes. 1,167 markers where a bond pad meets its I/O cell (rules Pad.fR) are not counted (run 010).
    * - antennas at the output pads and bond pads
      - not checked, because their LEF gives no gate area
    * - credit return
-     - measured in RTL simulation only: 159.5 ns against 290 ns (run 009). The pads and clock trees add about 10 ns (estimate from their Liberty), about 170 ns at the pins against 300 ns.
+     - measured in RTL simulation only: 159.5 ns against 290 ns (run 010). The pads and clock trees add about 10 ns (estimate from their Liberty), about 170 ns at the pins against 300 ns.
    * - IR drop and power
      - static drop at the workload's average current only. Dynamic drop and electromigration are not analysed, the pads' own current and the I/O supplies are left out of the drop, and glitch power is left out of the power.
    * - equivalence
@@ -456,6 +458,42 @@ Crosstalk
 ---------
 
 Sign-off does not analyse crosstalk, neither the delay that switching
-neighbours add nor the glitches they cause. The layout tool's crosstalk-aware
-timing is run on the final layout as a report outside sign-off, and its
-figures are given in the run record of the closing run.
+neighbours add nor the glitches they cause. ``make check-crosstalk`` times
+every endpoint of the final layout in the layout tool twice, at the slow and
+fast corners in both modes, on the extracted wires scaled as sign-off scales
+them: once with neighbours still and once with the coupling of switching
+neighbours. The routed ECO repairs the paths that miss with coupling. In run
+010 no endpoint is below zero with coupling:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode, corner
+     - Setup with coupling (ns)
+     - Hold with coupling (ns)
+     - Largest slack change (ns)
+   * - func, slow
+     - +0.262
+     - +0.205
+     - 3.161
+   * - func, fast
+     - +1.964
+     - +0.070
+     - 1.303
+   * - shift, slow
+     - +4.313
+     - +0.087
+     - 2.443
+   * - shift, fast
+     - +13.233
+     - +0.070
+     - 1.579
+
+The largest changes fall on long paths with slack to spare, such as the
+SPI port's path to the register file (3.4 ns of slack without coupling). The
+report is the layout tool's own timing, not sign-off's: its worst hold equals
+sign-off's within 0.001 ns, but it times the receive ports 1.5 ns more
+pessimistically for setup. Glitches are not analysed. On run 009's layout,
+before the ECO repaired with coupling, 17 setup and 6 hold endpoints were
+below zero with coupling, the worst at -0.747 ns (run 010 record).
