@@ -9,57 +9,80 @@ pace. Write data is staged first and sent on FCP_XFER_RDY. The chip (level
 `fcsa_chip`) holds about 22,400 standard cells after
 synthesis, eight 1024x32 window banks, a 64x64 command memory and a pad ring, and runs its core at 106.25 MHz.
 
-![Routed layout, run 008](doc/images/routed.png)
+![Routed layout, run 010](doc/images/routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 pins and registers in [the interface description](doc/interface.rst), the
 review of its plan in [the design review](doc/design_review.rst), and the
-protocol models in [the protocol models document](doc/models.rst).
+protocol models in [the protocol models document](doc/models.rst), the
+testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
+[the integration notes](doc/integration.rst), [the pin list](doc/pin_list.rst)
+and [the per-lane pin timing](doc/lane_table.rst).
 
 ## Status
 
-**Signed off.** Run 009 (`make signoff` at commit adfc79b) gives SIGNOFF PASS
-from the installed sign-off command in both modes (func, shift) at the slow,
-typical and fast corners, and every own check of the project passes. The RTL
-and the core outline are frozen: the RTL at commit e5e7d7f, the core at
-4416.48 x 793.80 um for 52% utilization, which makes the die
-5177.00 x 1557.36 um (8.06 mm2). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test. Nothing stands in
-`signoff/pending`.
+**Signed off.** Run 010 (`make signoff --record` at commit b3120cd, from a
+clean checkout) gives SIGNOFF PASS from the installed sign-off command in both
+modes (func, shift) at the slow, typical and fast corners, and every own check
+of the project passes, the crosstalk report among them. The RTL and the core
+outline are frozen: the RTL at commit e5e7d7f, the core at 4416.48 x 793.80 um
+for 52% utilization, which makes the die 5177.00 x 1557.36 um (8.06 mm2).
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test. Nothing stands in `signoff/pending`.
 
-What was not run: the kit's extra DRC rules (the sign-off command leaves them
-out at a release of over 10,000 cells, and this configuration does so in every
-run) and the stricter antenna deck. Credit return is measured in RTL
-simulation; the pads add about 10 ns (estimate from their Liberty). The
-scoreboard counts words per granule, so a target that repeats part of a
-granule and never sends the rest is not detected (see the specification,
-Protocol models). The exchange model runs in two reduced configurations, so
-repeated frames together with slot reuse, and two network faults in one run,
-are not model-checked (the protocol models document says what is left out).
+Open, not run or estimated:
+
+- The kit's extra DRC rules are not part of the sign-off run (the command
+  leaves them out at a release of over 10,000 cells). The stricter antenna
+  deck was run by hand on run 010's GDS and found no violation.
+- Crosstalk is not analysed by sign-off. The layout tool's own crosstalk
+  timing (`make check-crosstalk`) is run on the final layout as an own check:
+  no endpoint is below zero with coupling (run 010). It analyses delay, not
+  glitches.
+- Credit return is measured in RTL simulation; the pads add about 10 ns
+  (estimate from their Liberty).
+- The scoreboard counts words per granule, so a target that repeats part of a
+  granule and never sends the rest is not detected (the specification,
+  Protocol models).
+- The exchange model runs in two reduced configurations, so repeated frames
+  together with slot reuse, and two network faults in one run, are not
+  model-checked (the protocol models document says what is left out).
+- The general mutant score is 26 of 30, exactly at the 85% bar. Survivor 20
+  is killed by the long run `make bench-long` (about 29 minutes), which the
+  sign-off bench cannot hold; the other four are argued in the
+  [testbench guide](doc/testbench.rst), Mutation testing.
+- Two departures found after the freeze stand open: the link ordering case
+  during a CORE_RESET release and RSP_VALID with ABORTED for an abort in the
+  FCP_RSP cycle ([the design review](doc/design_review.rst), Open points).
+- The routed ECO puts one delay cell on every receive lane for a reason not
+  traced; the receive window keeps 2.178 ns of setup and 1.457 ns of hold at
+  the slow corner (run 010).
 
 ## Targets and results
 
-Each figure is from run 009 (commit adfc79b) unless it names another run.
+Each figure is from run 010 (commit b3120cd) unless it names another run.
 The records are in `runs/`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.303 ns |
-| Setup, shift (25 MHz), slow | 0 ns or more | +8.133 ns |
-| Hold at slow and fast, func / shift | 0 ns or more | +0.109 / +0.081 ns (worst, fast) |
+| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns |
+| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns |
+| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) |
 | Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) |
-| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 1.971 ns, 0.396 / 0.505 ns |
-| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.503 ns, 0.344 ns (capture registers 1.177 ns, 0.019 ns) |
-| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.023 / 0.024 ns, setup and hold margins 2.825 and 1.009 ns ([lane table](doc/lane_table.rst)) |
-| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.210 / 0.147 ns, window margins 2.651 and 4.041 ns |
-| Static IR drop, each rail | 3% | 0.114% (1.37 mV) |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns |
+| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) |
+| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns |
+| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns |
+| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss |
 | R_RDY latency (credit return), RTL | 300 ns | 159.5 ns |
 | Line rate, both directions with the drain running | 100 | 100 |
 | DRC, LVS | clean | 0 markers, 26 of 26 |
 | Antennas, router violations | 0 | 0, 0 |
-| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,847 placed with the clock trees and hold buffers |
+| Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 |
+| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers |
 | Utilization at freeze | 52% | 52.3% (cells and macros over the core) |
-| Power on the workload | | 37.75 mW, 24.7 mW of it in the pads |
+| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads |
 | Coverage, lines / branches | 90% | 98.0% / 97.2% |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% |
 | Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock |
@@ -83,11 +106,15 @@ platform of the same kit under `$FLOW_HOME/platforms/ihp-sg13g2`.
     make ci
 
 It runs the unit testbenches, the reference model's tests, the sign-off
-command's lock, design, bench and mutation checks, the flow through placement,
-the floorplan check, the equivalence check of the placed netlist, the scan
-flush, the four-state reset check (each own check also on its bad input) and
-the sign-off command's early run on the placed design, and ends with a line
-`N passed, N failed`. `.ci/run` installs what it needs and calls it.
+command's lock, design, bench, mutation and coverage checks, the flow through
+placement, the floorplan check, the pin list check against the pad ring
+document, the netlist and the placed pads, the equivalence check of the placed
+netlist, the scan flush, the four-state reset check (each own check also on
+its bad input, and the clock and crosstalk checks on theirs) and the sign-off
+command's early run on the placed design, and ends with a line
+`N passed, N failed`. `.ci/run` installs what it needs and calls it. The
+whole sign-off (`make signoff`, about 25 minutes on 15 cores) and the long
+bench run (`make bench-long`, about 29 minutes) run outside CI.
 
 ## Building
 
