@@ -4,9 +4,11 @@ Integration notes
 
 fcsa_chip is a whole die: the pad ring, the core and nine SRAMs on
 5177.00 x 1557.36 um (8.062 mm2), with the core running at 106.25 MHz. It was
-signed off in run 010 at commit b3120cd, where the sign-off command gave
-SIGNOFF PASS in the functional and the scan shift mode at the slow, typical
-and fast corners. Figures name the run that made them. What the chip does at its pins is specified in *fcsa_chip
+released as 1.0 at commit 17b5640, where the sign-off command gave SIGNOFF
+PASS under its release bars (run 011) in the functional and the scan shift
+mode at the slow, typical and fast corners, on the layout that run 010 built
+and recorded. Figures name the run that made them; the two runs give the same
+figures. What the chip does at its pins is specified in *fcsa_chip
 at its pins*, and how it is built in the *PAALIAQ-FCSA specification*.
 
 .. list-table::

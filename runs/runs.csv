@@ -10,3 +10,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,704acaf,final,1.30,0.00,0.13,15,0,1834698,every clock gate behind one tree buffer; bank taps and SPI test clock delayed one stage; ref_clk spread 0.396 and 0.505 ns at slow; clock slew 115.3 ps; routed sign-off checks pass
 009,adfc79b,signoff,1.303,0.00,0.081,,0,1834698,SIGNOFF PASS on the frozen design with the fill aligned to the die origin; every own check passes
 010,b3120cd,signoff,1.265,0.00,0.083,,0,1833383,SIGNOFF PASS with the pads where the pad ring document puts them, clock delays chosen by query and the crosstalk ECO; every own check and the crosstalk summary pass
+011,17b5640,signoff,1.265,0.00,0.083,,0,1833383,release 1.0: SIGNOFF PASS under the release bars with the record check against run 010; every own check passes

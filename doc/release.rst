@@ -1,0 +1,148 @@
+=====================
+fcsa_chip release 1.0
+=====================
+
+Release 1.0 of fcsa_chip is commit 17b5640. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` built the chip
+from the RTL to the GDS and the hand-off views, and the installed sign-off
+command gave SIGNOFF PASS under its release bars, with nothing open in
+``signoff/pending``. Every own check of the project passed in the same run.
+The run is recorded as run 011 with the other run records. The sign-off
+command refuses ``--release`` together with ``--record`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so the
+figures were recorded by run 010 at commit b3120cd, on the same layout, and
+the release run's record check found all 18 within 2% of them. This note and
+the run record were added after the release commit and change no file that
+builds the chip.
+
+What was signed off
+===================
+
+The sign-off covers the chip as one flat level: the RTL against the
+testbench, coverage and mutants; synthesis and the final netlist against the
+RTL; clock-domain crossings; setup, hold and the other timing checks in the
+functional mode and the scan shift mode at the slow, typical and fast
+corners, on parasitics extracted from the layout with 5% on-chip variation;
+clock trees, port timing, slew, capacitance and fanout; placement, routing,
+antennas, the power grid and static IR drop; the kit's DRC deck (main rules
+and density) and LVS; and the frozen die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run 011)
+     - Target
+     - Measured
+   * - setup slack, func / shift, slow corner
+     - 0 ns or more
+     - +1.265 / +8.106 ns
+   * - hold slack, func and shift, fast corner (the worst)
+     - 0 ns or more
+     - +0.083 ns
+   * - ref_clk insertion and spread, func / shift, slow corner
+     - 3.5 ns, 0.7 ns
+     - 2.038 / 2.131 ns, 0.383 / 0.475 ns
+   * - rx_clk insertion and spread, slow corner
+     - 3.5 ns, 0.5 ns
+     - 1.502 ns, 0.330 ns
+   * - receive / transmit lane spread, slow corner
+     - 0.6 / 0.8 ns
+     - 0.110 / 0.248 ns
+   * - DRC markers, LVS, antennas, router violations
+     - 0, clean, 0, 0
+     - 0, 26 of 26, 0, 0
+   * - static IR drop, vdd
+     - 3%
+     - 0.114% (1.36 mV)
+   * - power on the workload, typical corner
+     -
+     - 37.64 mW, 24.65 mW of it in the pads
+   * - die area
+     - 8,062,500 um2 at most
+     - 8,062,453 um2 (5177.00 x 1557.36 um)
+   * - cells, synthesized / placed
+     - about 29,000 (estimate)
+     - 22,409 / 29,595
+   * - coverage, lines / branches
+     - 90%
+     - 98.0% / 97.2%
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 86.7% / 95.0%
+   * - slack with crosstalk, every endpoint (layout tool's report)
+     - 0 ns or more
+     - setup +0.262 ns, hold +0.070 ns
+
+The project's own checks in the same run: clock insertion and spread in both
+modes at both corners, crosstalk timing of every endpoint, the per-lane table,
+the TopMetal2 spacing rule, utilization, the scan flush through all eight
+chains of the routed netlist, and the four-state check after reset.
+
+Open and not run
+================
+
+- The kit's extra DRC rules are not part of the sign-off run, which leaves
+  them out at a release of over 10,000 cells. A run of the kit's whole
+  deck by hand, extra rules included, was started on the release layout and
+  had not finished when this note was written; it is not counted.
+- The stricter antenna deck of the kit's closing notes is not part of the
+  sign-off run. Run by hand on the release layout's GDS, it found no
+  violation.
+- Crosstalk is timed by the layout tool's own report, not by sign-off. No
+  endpoint is below zero with coupling.
+- Credit return is measured in RTL simulation only (159.5 ns against 300 ns);
+  the pads add about 10 ns (estimate).
+- The scoreboard counts landed words per granule, so a target that repeats
+  part of a granule and never sends the rest is not detected.
+- Two departures found after the RTL freeze stand open (*Design review*,
+  Open points): the link ordering case during a CORE_RESET release (B5) and
+  RSP_VALID with ABORTED for an abort in the FCP_RSP cycle (B6).
+- The general mutant score is 26 of 30, exactly at the bar. Survivor 20 is
+  killed by the long run ``make bench-long`` (about 29 minutes), which runs
+  outside the sign-off bench and outside CI.
+- The SRAM arrays are not reached by scan, and their BIST ports are tied idle
+  (*Integration notes*, Testing the SRAMs).
+- The exchange model runs in two reduced configurations.
+
+Hand-off files
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - Made by
+     - Where
+   * - GDS with seal ring and fill
+     - ``make final``, copied by ``make views``
+     - ``build/fcsa_chip/views/fcsa_chip.gds``
+   * - final netlist
+     - ``make final``, copied by ``make views``
+     - ``build/fcsa_chip/views/fcsa_chip.v``
+   * - constraints, functional and shift mode
+     - ``make views`` (copies)
+     - ``build/fcsa_chip/views/fcsa_chip_func.sdc``, ``fcsa_chip_shift.sdc``
+   * - abstract LEF
+     - ``make views``
+     - ``build/fcsa_chip/views/fcsa_chip.lef``
+   * - Liberty timing models, slow, typical and fast
+     - ``make views``
+     - ``build/fcsa_chip/views/fcsa_chip_CORNER.lib``
+   * - SPEF, slow, typical and fast, scaled as sign-off scales them
+     - ``make views``
+     - ``build/fcsa_chip/views/fcsa_chip_CORNER.spef``
+   * - pin list
+     - ``make pin-list`` (committed, generated)
+     - ``doc/pin_list.rst``, ``doc/pin_list.csv``
+   * - per-lane pin timing
+     - ``make lane-table`` (committed, generated)
+     - ``doc/lane_table.rst``
+   * - integration notes
+     - written
+     - ``doc/integration.rst``
+
+``make signoff`` builds all of them and then runs the sign-off command and
+the own checks. The GDS, netlists, SPEF and timing models are built, not
+committed.

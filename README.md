@@ -21,10 +21,15 @@ and [the per-lane pin timing](doc/lane_table.rst).
 
 ## Status
 
-**Signed off.** Run 010 (`make signoff --record` at commit b3120cd, from a
-clean checkout) gives SIGNOFF PASS from the installed sign-off command in both
-modes (func, shift) at the slow, typical and fast corners, and every own check
-of the project passes, the crosstalk report among them. The RTL and the core
+**Release 1.0, commit 17b5640.** Run 011 (`make signoff SIGNOFF_FLAGS=--release`
+at that commit, from a clean checkout) gives SIGNOFF PASS from the installed
+sign-off command under its release bars, in both modes (func, shift) at the
+slow, typical and fast corners, and every own check of the project passes, the
+crosstalk report among them. The sign-off command refuses `--release` with
+`--record`, so the figures were recorded by run 010 (`make signoff --record`
+at b3120cd, also SIGNOFF PASS) on the same layout, and the release run checked
+its own against them. The [release note](doc/release.rst) lists what was
+signed off, what stands open and the hand-off files. The RTL and the core
 outline are frozen: the RTL at commit e5e7d7f, the core at 4416.48 x 793.80 um
 for 52% utilization, which makes the die 5177.00 x 1557.36 um (8.06 mm2).
 From the freeze on, an RTL change needs a reason from a report, a review or a
@@ -33,8 +38,9 @@ failing test. Nothing stands in `signoff/pending`.
 Open, not run or estimated:
 
 - The kit's extra DRC rules are not part of the sign-off run (the command
-  leaves them out at a release of over 10,000 cells). The stricter antenna
-  deck was run by hand on run 010's GDS and found no violation.
+  leaves them out at a release of over 10,000 cells), and a run of them by
+  hand had not finished (run 011). The stricter antenna deck was run by hand
+  on the release layout and found no violation.
 - Crosstalk is not analysed by sign-off. The layout tool's own crosstalk
   timing (`make check-crosstalk`) is run on the final layout as an own check:
   no endpoint is below zero with coupling (run 010). It analyses delay, not
