@@ -13,7 +13,7 @@ synthesis, eight 1024x32 window banks, a 64x64 command memory and a pad ring, an
 
 The design is described in [the specification](doc/specification.rst), its
 pins and registers in [the interface description](doc/interface.rst), the
-review of its plan in [the design review](doc/design_review.rst), and the
+review of its plan in [the design review](doc/design_review.rst), the
 protocol models in [the protocol models document](doc/models.rst), the
 testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
 [the integration notes](doc/integration.rst), [the pin list](doc/pin_list.rst)
