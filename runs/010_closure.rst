@@ -95,7 +95,7 @@ with no cell sized by hand. The transmit lane spread is 0.248 ns rising and
 Crosstalk
 ---------
 
-Sign-off does not time crosstalk, and laypnr's repair had its crosstalk
+Sign-off does not time crosstalk, and the layout tool's repair had its crosstalk
 cures turned off. ``make check-crosstalk`` now times every endpoint of the
 final layout twice in the layout tool, on extracted wires scaled as sign-off
 scales them: once with neighbours still and once with the coupling of
