@@ -99,7 +99,7 @@ Sign-off does not time crosstalk, and the layout tool's repair had its crosstalk
 cures turned off. ``make check-crosstalk`` now times every endpoint of the
 final layout twice in the layout tool, on extracted wires scaled as sign-off
 scales them: once with neighbours still and once with the coupling of
-switching neighbours (tools/README.rst, Crosstalk). The summary fails on any
+switching neighbours (*Tools*, Crosstalk). The summary fails on any
 endpoint that the coupling takes below zero.
 
 On run 009's layout, coupling took 17 setup endpoints below zero at the slow
