@@ -237,3 +237,4 @@ ci:
 	python3 scripts/ci.py
 include scripts/checks.mk
 include scripts/signoff.mk
+include eco/eco.mk
