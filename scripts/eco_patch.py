@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+"""Netlist patch of a functional ECO"""
+
+# The patch is found by comparing two synthesized netlists, the release's and
+# the patched RTL's, by random simulation. Registers, clock gates, macros and
+# pads are boundaries, named alike in both. A boundary input whose values
+# differ is a changed endpoint. Its new cone is built from the patched
+# netlist's gates, down to boundaries or to nets whose values a net of the
+# release also has and whose driver the layout still holds. The equivalence
+# checks of the ECO's netlist prove the result.
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+
+
+# Liberty: pin directions and which cells hold state
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        cell = None
+        depth = 0
+        cell_depth = None
+        pin = None
+        pin_depth = None
+        for match in re.finditer(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*"?([^";]*)"?\s*;|(\})', text):
+            if match.group(1):
+                group, name = match.group(1), match.group(2).split(",")[0].strip().strip('"')
+                depth += 1
+                if group == "cell":
+                    cell = name
+                    cell_depth = depth
+                    cells[cell] = {"pins": {}, "state": False, "function": {}}
+                elif cell and group in ("pin", "bus") and pin is None:
+                    pin = name
+                    pin_depth = depth
+                elif cell and group in ("ff", "latch", "statetable", "memory"):
+                    cells[cell]["state"] = True
+            elif match.group(3):
+                if cell and pin and match.group(3) == "direction":
+                    base = re.sub(r"\[.*\]$", "", pin)
+                    cells[cell]["pins"][base] = match.group(4).strip()
+                if cell and pin and match.group(3) == "function":
+                    cells[cell]["function"][pin] = match.group(4).strip()
+            else:
+                if pin is not None and depth == pin_depth:
+                    pin = None
+                if cell is not None and depth == cell_depth:
+                    cell = None
+                depth -= 1
+    return cells
+
+
+# Random simulation
+# Every net gets its values under PATTERNS random input patterns as one
+# integer. A register's output, a port or a macro pin gets the same patterns
+# in both netlists, drawn from its name.
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+
+
+def pattern(name):
+    words = []
+    counter = 0
+    while len(words) * 256 < PATTERNS:
+        words.append(hashlib.sha256(f"{name}#{counter}".encode()).digest())
+        counter += 1
+    return int.from_bytes(b"".join(words), "big") & MASK
+
+
+EXPRESSIONS = {}
+
+
+def evaluate(function, inputs):
+    expression = EXPRESSIONS.get(function)
+    if expression is None:
+        text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = compile(text, function, "eval")
+        EXPRESSIONS[function] = expression
+    if function in ("0", "1"):
+        return MASK if function == "1" else 0
+    return eval(expression, {}, dict(inputs)) & MASK
+
+
+# Structural Verilog of one flat module
+def unescape(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.strip()
+
+
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not module:
+        raise SystemExit(f"eco_patch: no module in {path}")
+    body = module.group(3)
+    ports = {}
+    widths = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            name = unescape(name)
+            bounds = re.fullmatch(r"\[(\d+):(\d+)\]", width or "")
+            if bounds:
+                high, low = int(bounds.group(1)), int(bounds.group(2))
+                for index in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{index}]"] = direction
+            else:
+                ports[name] = direction
+            widths[name] = width
+    instances = {}
+    assigns = re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for master, name, connections in pattern.findall(body):
+        if master in ("input", "output", "inout", "wire", "assign", "module"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", connections, re.S):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit for bit in re.split(r"\s*,\s*", net.strip("{} \n")) if bit]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = normalize_net(bit)
+            elif net:
+                pins[pin] = normalize_net(net)
+        instances[unescape(name)] = {"master": master, "pins": pins}
+    return {"name": module.group(1), "ports": ports, "widths": widths, "instances": instances, "assigns": assigns}
+
+
+def normalize_net(net):
+    net = net.strip()
+    if net.startswith("\\"):
+        return net[1:].strip()
+    constant = re.fullmatch(r"1'b([01])", net)
+    if constant:
+        return "1'b" + constant.group(1)
+    return net
+
+
+class Netlist:
+    def __init__(self, parsed, liberty, label):
+        self.label = label
+        self.ports = parsed["ports"]
+        self.instances = parsed["instances"]
+        self.liberty = liberty
+        if parsed["assigns"]:
+            raise SystemExit(f"eco_patch: {label} has assign statements, which this script does not read")
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, instance in self.instances.items():
+            cell = liberty.get(instance["master"])
+            if cell is None:
+                raise SystemExit(f"eco_patch: {label}: no Liberty cell {instance['master']} for {name}")
+            for pin, net in instance["pins"].items():
+                direction = cell["pins"].get(re.sub(r"\[\d+\]$", "", pin))
+                if direction is None:
+                    raise SystemExit(f"eco_patch: {label}: {instance['master']} has no pin {pin}")
+                if direction == "output":
+                    if net in self.driver:
+                        raise SystemExit(f"eco_patch: {label}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.driver[port] = ("", port)
+        self.values = {}
+
+    def is_gate(self, name):
+        master = self.instances[name]["master"]
+        cell = self.liberty[master]
+        outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+        return (master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad")
+                and not cell["state"] and len(outputs) == 1 and not master.startswith("sg13g2_tie"))
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                self.values[current] = MASK if current == "1'b1" else 0
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                raise SystemExit(f"eco_patch: {self.label}: net {current} has no driver")
+            name, pin = driver
+            if name == "":
+                self.values[current] = pattern("port:" + pin)
+                stack.pop()
+                continue
+            instance = self.instances[name]
+            master = instance["master"]
+            if master.startswith("sg13g2_tie"):
+                self.values[current] = MASK if "hi" in master else 0
+                stack.pop()
+                continue
+            if not self.is_gate(name):
+                self.values[current] = pattern(f"boundary:{name}/{pin}")
+                stack.pop()
+                continue
+            inputs = {p: n for p, n in instance["pins"].items() if p != pin}
+            waiting = [n for n in inputs.values() if n not in self.values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = self.liberty[master]["function"].get(pin)
+            if function is None:
+                raise SystemExit(f"eco_patch: {master} has no function for {pin}")
+            self.values[current] = evaluate(function, {p: self.values[n] for p, n in inputs.items()})
+            stack.pop()
+        return self.values[net]
+
+    def endpoints(self):
+        points = {}
+        for name, instance in self.instances.items():
+            if self.is_gate(name) or instance["master"].startswith("sg13g2_tie"):
+                continue
+            cell = self.liberty[instance["master"]]
+            for pin, net in instance["pins"].items():
+                if cell["pins"][re.sub(r"\[\d+\]$", "", pin)] != "output":
+                    points[(name, pin)] = net
+        for port, direction in self.ports.items():
+            if direction == "output":
+                points[("", port)] = port
+        return points
+
+
+def register_key(name):
+    return name
+
+
+def main():
+    parser = argparse.ArgumentParser(description="find the netlist patch between two synthesized netlists")
+    parser.add_argument("--release", required=True, help="synthesized netlist of the release")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--layout", required=True, help="netlist written from the release's final database")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty files, cells, pads and macros")
+    parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
+    parser.add_argument("--output", required=True, help="patch as Tcl lists")
+    parser.add_argument("--report", required=True, help="patch summary")
+    args = parser.parse_args()
+
+    liberty = read_liberty(args.lib)
+    print(f"eco_patch: {len(liberty)} Liberty cells")
+    release = Netlist(read_netlist(args.release), liberty, "release")
+    patched = Netlist(read_netlist(args.patched), liberty, "patched")
+    layout = read_netlist(args.layout)
+    layout_instances = layout["instances"]
+    print(f"eco_patch: release {len(release.instances)} cells, patched {len(patched.instances)}, "
+          f"layout {len(layout_instances)}")
+
+    # Boundary cells that come or go
+    release_boundaries = {n for n in release.instances if not release.is_gate(n)
+                          and not release.instances[n]["master"].startswith("sg13g2_tie")}
+    patched_boundaries = {n for n in patched.instances if not patched.is_gate(n)
+                          and not patched.instances[n]["master"].startswith("sg13g2_tie")}
+    added_boundaries = sorted(patched_boundaries - release_boundaries)
+    removed_boundaries = sorted(release_boundaries - patched_boundaries)
+
+    # Changed endpoints
+    release_points = release.endpoints()
+    patched_points = patched.endpoints()
+    changed = []
+    for key, net in sorted(patched_points.items()):
+        if key[0] in added_boundaries:
+            changed.append(key)
+            continue
+        old = release_points.get(key)
+        if old is None:
+            raise SystemExit(f"eco_patch: endpoint {key[0]}/{key[1]} is new on a kept cell")
+        if patched.value(net) != release.value(old):
+            changed.append(key)
+    print(f"eco_patch: {len(changed)} changed endpoints, {len(added_boundaries)} new and "
+          f"{len(removed_boundaries)} removed boundary cells")
+
+    # Nets of the release by value, with a driver that the layout still has
+    # Constant values are never matched, because a wide condition that random
+    # patterns never meet looks constant too. Boundary outputs come first.
+    by_value = {}
+    for net in sorted(release.driver, key=lambda n: (release.driver[n][0] != "" and release.is_gate(release.driver[n][0]), n)):
+        value = release.value(net)
+        if value in (0, MASK):
+            continue
+        name, pin = release.driver[net]
+        if name and name not in layout_instances:
+            continue
+        if name and layout_instances[name]["pins"].get(pin) is None:
+            continue
+        by_value.setdefault(value, (name, pin))
+
+    # Rebuild each changed endpoint's cone
+    new_cells = {}
+    new_nets = {}
+    reused = {}
+    inverted = {}
+    constants = {}
+
+    def add_cell(master, origin, output_pin):
+        cell_name = args.prefix + "cell_" + str(len(new_cells))
+        net_name = args.prefix + "net_" + str(len(new_nets) + len(inverted))
+        connections = {output_pin: ("net", net_name)}
+        new_cells[cell_name] = {"master": master, "from": origin, "pins": connections}
+        return cell_name, net_name, connections
+
+    def existing(driver):
+        name, pin = driver
+        if name == "":
+            return ("port", pin)
+        return ("pin", name, pin)
+
+    def source_of(net):
+        if net.startswith("1'b"):
+            constants[net] = constants.get(net, 0) + 1
+            return ("const", net)
+        driver = patched.driver.get(net)
+        name, pin = driver
+        if name == "":
+            return ("port", pin)
+        master = patched.instances[name]["master"]
+        if master.startswith("sg13g2_tie"):
+            value = "1'b1" if "hi" in master else "1'b0"
+            constants[value] = constants.get(value, 0) + 1
+            return ("const", value)
+        if name in added_boundaries:
+            return ("new_pin", name, pin)
+        if not patched.is_gate(name):
+            if name not in layout_instances:
+                raise SystemExit(f"eco_patch: boundary cell {name} is missing in the layout")
+            return ("pin", name, pin)
+        value = patched.value(net)
+        if value in by_value:
+            reused[net] = by_value[value]
+            return existing(by_value[value])
+        complement = MASK ^ value
+        if complement in by_value:
+            if net not in inverted:
+                cell_name, net_name, connections = add_cell("sg13g2_inv_1", "complement of " + net, "Y")
+                connections["A"] = existing(by_value[complement])
+                inverted[net] = net_name
+            return ("net", inverted[net])
+        if net not in new_nets:
+            cell_name, net_name, connections = add_cell(master, name, pin)
+            new_nets[net] = net_name
+            for input_pin, input_net in sorted(patched.instances[name]["pins"].items()):
+                if input_pin != pin:
+                    connections[input_pin] = source_of(input_net)
+        return ("net", new_nets[net])
+
+    sys.setrecursionlimit(100000)
+    reconnect = []
+    for name, pin in changed:
+        net = patched_points[(name, pin)]
+        if name == "":
+            raise SystemExit(f"eco_patch: output port {pin} changed, which this flow does not patch")
+        reconnect.append((name, pin, source_of(net)))
+
+    # Write the patch for the layout script
+    def tcl_source(source):
+        return "{" + " ".join(source) + "}"
+
+    with open(args.output, "w") as handle:
+        handle.write("# Netlist patch, generated by scripts/eco_patch.py\n")
+        handle.write(f"set eco_new_boundaries {{{' '.join('{' + n + ' ' + patched.instances[n]['master'] + '}' for n in added_boundaries)}}}\n")
+        handle.write(f"set eco_removed_boundaries {{{' '.join('{' + n + '}' for n in removed_boundaries)}}}\n")
+        all_nets = list(new_nets.values()) + list(inverted.values())
+        handle.write("set eco_new_nets {" + " ".join(sorted(all_nets, key=lambda n: int(n.rsplit('_', 1)[1]))) + "}\n")
+        handle.write("set eco_new_cells {\n")
+        for cell_name in sorted(new_cells, key=lambda n: int(n.rsplit("_", 1)[1])):
+            cell = new_cells[cell_name]
+            pins = " ".join(f"{pin} {tcl_source(source)}" for pin, source in sorted(cell["pins"].items()))
+            handle.write(f"    {{{cell_name} {cell['master']} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_reconnect {\n")
+        for name, pin, source in reconnect:
+            handle.write(f"    {{{{{name}}} {pin} {tcl_source(source)}}}\n")
+        handle.write("}\n")
+
+    # Summary
+    lines = [
+        f"release netlist: {args.release}",
+        f"patched netlist: {args.patched}",
+        f"changed endpoints: {len(changed)}",
+    ]
+    for name, pin in changed:
+        lines.append(f"  {name}/{pin}")
+    lines.append(f"new boundary cells: {len(added_boundaries)}")
+    lines.extend(f"  {n} {patched.instances[n]['master']}" for n in added_boundaries)
+    lines.append(f"removed boundary cells: {len(removed_boundaries)}")
+    lines.extend(f"  {n}" for n in removed_boundaries)
+    lines.append(f"new gates: {len(new_cells)}")
+    for cell_name in sorted(new_cells, key=lambda n: int(n.rsplit("_", 1)[1])):
+        cell = new_cells[cell_name]
+        lines.append(f"  {cell_name} {cell['master']} (patched netlist {cell['from']})")
+    lines.append(f"nets taken from the layout: {len(reused)}, of them inverted: {len(inverted)}")
+    lines.append("constant inputs: " + (", ".join(f"{v} x{n}" for v, n in sorted(constants.items())) or "none"))
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:3 + len(changed)]))
+    print(f"eco_patch: {len(new_cells)} new gates, {len(reused)} nets taken from the layout, wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
