@@ -420,7 +420,7 @@ if {$failing_setup + $failing_hold == 0} {
     }
     global_route -start_incremental
     hold_clock_nets
-    run_hook eco_hold_repair
+    run_hook functional_eco/hold_repair
     if {$failing_setup > 0} {
         repair_timing -setup -setup_margin $eco_repair_setup_margin
     }
