@@ -96,3 +96,95 @@ eco-final: $(ECO_FINAL_GDS)
 
 # Patched bench targets
 include eco/bench.mk
+
+# Hand-off views of release 1.1, one session a corner
+ECO_VIEWS := $(ECO_BUILD)/views
+.PHONY: eco-views
+eco-views: $(ECO_FINAL_GDS)
+	@mkdir -p $(ECO_VIEWS)
+	@for corner in slow typical fast; do \
+		FCSA_BUILD=$(ECO_BUILD) FCSA_CORNER=$$corner $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
+			-exit flow/fcsa_chip/views.tcl > $(ECO_VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
+		grep '^views:' $(ECO_VIEWS)/views_$$corner.log; \
+	done
+	@cp $(ECO_FINAL_GDS) $(ECO_VIEWS)/$(DESIGN).gds
+	@cp $(ECO_BUILD)/final/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN).v
+	@for mode in func shift; do cp constraints/$$mode.sdc $(ECO_VIEWS)/$(DESIGN)_$$mode.sdc; done
+	@ls $(ECO_VIEWS)
+
+# Own checks of release 1.1
+# The same scripts as the release's, on the ECO's layout and patched RTL.
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
+.PHONY: eco-frozen-list eco-frozen-list-fault eco-check-clocks eco-lane-table eco-check-topmetal2 \
+	eco-check-utilization eco-scan-flush eco-xcheck eco-checks
+
+# Removed cells against the frozen table
+eco-frozen-list: $(ECO_BUILD)/eco/$(DESIGN).odb
+	python3 scripts/eco_frozen_list.py --report $(ECO_BUILD)/eco/patch_cells.rpt --config signoff/fcsa_chip_eco.toml
+
+eco-frozen-list-fault:
+	@mkdir -p $(ECO_CHECKS)
+	@if python3 scripts/eco_frozen_list.py --report tests/cases/eco_frozen/patch_cells.rpt \
+		--config tests/cases/eco_frozen/frozen.toml > $(ECO_CHECKS)/frozen_list_fault.log 2>&1; then \
+		cat $(ECO_CHECKS)/frozen_list_fault.log; echo "the frozen list check passed a bad list"; exit 1; fi
+	@cat $(ECO_CHECKS)/frozen_list_fault.log
+	@while read -r expected; do grep -qF "$$expected" $(ECO_CHECKS)/frozen_list_fault.log \
+		|| { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/eco_frozen/expected_failures.txt
+	@echo "the frozen list check failed the bad list as expected"
+
+# Clock trees in both modes at both corners
+eco-check-clocks: $(ECO_FINAL_GDS)
+	@for mode in func shift; do for corner in slow fast; do \
+		FCSA_BUILD=$(ECO_BUILD) FCSA_REPORT_STAGE=final FCSA_CORNER=$$corner FCSA_SDC=constraints/$$mode.sdc \
+			$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/fcsa_chip/clock_report.tcl \
+			> $(ECO_BUILD)/final/clock_report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_BUILD)/final/clock_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/check_clocks.py $(ECO_BUILD)/final/clocks
+
+# Per-lane table, written to its own document
+eco-lane-table: $(ECO_FINAL_GDS)
+	@mkdir -p $(ECO_CHECKS)/lane_table
+	@status=0; for corner in slow fast; do \
+		echo "lane-table: $$corner corner on $(ECO_FINAL_DEF)"; \
+		LANE_CORNER=$$corner LANE_DEF=$(ECO_FINAL_DEF) LANE_OUT=$(ECO_CHECKS)/lane_table \
+			$(TIMER) scripts/lane_table.tcl > $(ECO_CHECKS)/lane_table/$$corner.log 2>&1 || status=1; \
+		grep '^lane_table: ' $(ECO_CHECKS)/lane_table/$$corner.log | grep -v ': pass: ' || true; \
+	done; \
+	tclsh scripts/lane_table_doc.tcl $(ECO_CHECKS)/lane_table doc/lane_table_1_1.rst "$(LANE_RUN)" || status=1; \
+	exit $$status
+
+eco-check-topmetal2: $(ECO_FINAL_GDS)
+	@mkdir -p $(ECO_CHECKS)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(ECO_FINAL_GDS) --report $(ECO_CHECKS)/topmetal2.rpt
+
+eco-check-utilization: $(ECO_FINAL_GDS)
+	python3 scripts/check_utilization.py $(ECO_FINAL_DEF) --limit $(UTILIZATION_LIMIT) \
+		$(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# Scan chains of the routed ECO, which keeps the release's chains
+eco-scan-flush: $(ECO_FINAL_GDS)
+	@tests/scan/run_flush.sh $(ECO_BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt eco_final
+
+# Unknown outputs after reset on the patched RTL
+eco-xcheck:
+	@mkdir -p $(ECO_CHECKS)
+	@cat $(ECO_RTL_PATCHES) > $(ECO_CHECKS)/rtl.patch
+	@tests/xcheck/file_list.sh eco --patch $(ECO_CHECKS)/rtl.patch
+	@$(XCHECK_SIM) build/xcheck/eco/files.f eco
+
+# Every own check of release 1.1; each runs, and the target fails if any fails
+eco-checks: $(ECO_FINAL_GDS)
+	@status=0; \
+	for step in eco-frozen-list eco-equivalence eco-check-clocks eco-crosstalk eco-lane-table \
+		eco-check-topmetal2 eco-check-utilization eco-scan-flush eco-xcheck; do \
+		echo "eco-checks: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then echo "eco-checks: passed: $$step"; \
+		else echo "eco-checks: FAILED: $$step"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Equivalence and crosstalk of the ECO's layout
+include tools/eco.mk

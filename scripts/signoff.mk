@@ -26,9 +26,10 @@ check-crosstalk-fault:
 		|| { cat $(BUILD)/check_crosstalk_fault.log; echo "the crosstalk summary failed without the expected line"; exit 1; }
 	@echo "the crosstalk summary failed the bad report as expected"
 
-# Everything from the RTL to the GDS and views, then the sign-off command and
-# the project's own checks; every step runs, and the target fails if any fails
-signoff: final views
+# Everything from the RTL to the GDS and views, release 1.0 and the release
+# 1.1 ECO on its layout, then the sign-off command and the project's own
+# checks of each; every step runs, and the target fails if any fails
+signoff: final views eco-final eco-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -38,7 +39,9 @@ signoff: final views
 		"$(MAKE) --no-print-directory check-topmetal2" \
 		"$(MAKE) --no-print-directory check-utilization CHECK_PLACED_DEF=$(FINAL_DEF)" \
 		"$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v" \
-		"$(MAKE) --no-print-directory xcheck"; do \
+		"$(MAKE) --no-print-directory xcheck" \
+		"signoff run signoff/fcsa_chip_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory eco-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \

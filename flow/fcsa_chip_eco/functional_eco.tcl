@@ -482,3 +482,15 @@ foreach name [lsort [dict keys $touched_nets]] {
 }
 close $summary
 write_stage $stage_dir
+
+# Write the logic netlist for the equivalence check
+# Bond pads, corners and pad fillers have no function and are left out.
+set physical_masters {}
+foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+        if {[get_lib_cells -quiet [$master getName]] eq ""} {
+            lappend physical_masters [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_masters $stage_dir/${design_name}_logic.v
