@@ -191,51 +191,83 @@ with the target in LR1, and ABORT around the storing of an FCP_RSP
  
      $display("[%0t] bench: rejected commands", $realtime);
      void'(issue("reject_long_read"));
-@@ -644,6 +697,86 @@
+@@ -644,6 +697,123 @@
      wait_quiet();
    endtask
  
-+  // ABORT swept in half ref_clk cycles over the storing of the FCP_RSP of a command with no
-+  // data. The target sends the FCP_RSP at a word boundary, and the last bit of the ABORT
-+  // write moves from 48 ns before the EOF's last character is sampled to 117 ns after it.
-+  // That covers the 75 ns in which a write takes effect and the path from the EOF through
-+  // placement. The record may carry RSP_VALID or ABORTED but not both, and the sweep must
-+  // see ABORTED alone first and RSP_VALID alone last.
++  // ABORT swept in thirds of a ref_clk cycle over the storing of an FCP_RSP. The steps take
++  // turns: a TEST UNIT READY in slot 0, one in slot 1 behind a TEST UNIT READY that is
++  // answered at once, and a read of 8 bytes in slot 0 that gets no data, so that each cycle
++  // meets each of them. The target sends the FCP_RSP at a word boundary, and the last bit of
++  // the ABORT write moves from 48 ns before the EOF's last character is sampled to 118 ns
++  // after it. That covers the 75 ns in which a write takes effect and the path from the EOF
++  // through placement. A TEST UNIT READY may end with RSP_VALID or ABORTED but not both, and
++  // the read must end with ABORTED. Each kind must see the abort win first and lose last.
 +  task automatic abort_around_response();
-+    int      number;
-+    int      rsp_first;
-+    int      rsp_length;
-+    int      steps;
-+    realtime word;
-+    realtime queued;
-+    realtime frame_start;
-+    realtime eof_sampled;
-+    realtime write_start;
-+    logic [7:0] first_flags;
-+    logic [7:0] last_flags;
++    int         number;
++    int         read_number;
++    int         rsp_first;
++    int         rsp_length;
++    int         steps;
++    realtime    word;
++    realtime    queued;
++    realtime    frame_start;
++    realtime    eof_sampled;
++    realtime    write_start;
++    logic [7:0] first_flags[3];
++    logic [7:0] last_flags[3];
++    logic [7:0] first_wanted[3];
++    logic [7:0] last_wanted[3];
 +    number = case_index("test_unit_ready");
++    read_number = case_index("read_4k");
 +    for (int index = 0; index < CASE_STEP_COUNT[number]; index++)
 +      if (STEP_KIND[CASE_STEP_FIRST[number] + index] == STEP_RSP) begin
 +        rsp_first = STEP_BYTE_FIRST[CASE_STEP_FIRST[number] + index];
 +        rsp_length = STEP_LENGTH[CASE_STEP_FIRST[number] + index];
 +      end
-+    steps = 36;
++    first_wanted = '{FLAG_ABORTED, FLAG_ABORTED, FLAG_ABORTED | FLAG_LENGTH_MISMATCH};
++    last_wanted = '{FLAG_RSP_VALID, FLAG_RSP_VALID,
++                    FLAG_RSP_VALID | FLAG_ABORTED | FLAG_LENGTH_MISMATCH};
++    steps = 54;
 +    set_timeout(0);
 +    lock_rx_clk();
 +    word = 2.0 * rx_period;
 +    for (int step = 0; step < steps; step++) begin
 +      int tag;
++      int kind;
++      int slot;
 +      int exchange;
 +      realtime offset;
 +      realtime base;
++      kind = step % 3;
++      offset = -48.0 + step * ref_period / 3.0;
++      $display("[%0t] bench: ABORT %0.1f ns from the FCP_RSP's EOF, %s", $realtime, offset,
++               kind == 2 ? "read in slot 0" : $sformatf("TEST UNIT READY in slot %0d", kind));
++
++      // Send the command, behind one that holds slot 0 for kind 1
++      if (kind == 1) begin
++        tag = next_tag++;
++        target.plan_case(tag, number);
++        send(tag, number, CASE_RDDATA[number], CASE_WRDATA[number], CASE_FCP_DL[number],
++             CASE_OPCODE[number]);
++        emulator.expect_case(tag, number);
++      end
 +      tag = next_tag++;
 +      target.plan_begin(tag);
-+      send(tag, number, CASE_RDDATA[number], CASE_WRDATA[number], CASE_FCP_DL[number],
-+           CASE_OPCODE[number]);
-+      emulator.expect_flexible(tag, 0, 0, FLAG_RSP_VALID | FLAG_ABORTED);
++      if (kind == 2) begin
++        send(tag, read_number, 1, 0, 8, 8'h28);
++        emulator.expect_flexible(tag, 1, 8, FLAG_RSP_VALID | FLAG_ABORTED | FLAG_LENGTH_MISMATCH);
++      end else begin
++        send(tag, number, CASE_RDDATA[number], CASE_WRDATA[number], CASE_FCP_DL[number],
++             CASE_OPCODE[number]);
++        emulator.expect_flexible(tag, 0, 0, FLAG_RSP_VALID | FLAG_ABORTED);
++      end
 +      while (!target.tag_exchange.exists(tag))
 +        @(posedge rx_clk);
 +      exchange = target.tag_exchange[tag];
++      slot = target.tag_ox_id[tag] & 7;
++      if (slot != (kind == 1 ? 1 : 0))
++        fail($sformatf("the command of step %0d took slot %0d", step, slot));
 +
 +      // Plan the FCP_RSP from the word that started half a cycle before this edge: SOF, six
 +      // header words, the payload and the CRC, then the EOF
@@ -247,9 +279,7 @@ with the target in LR1, and ABORT around the storing of an FCP_RSP
 +      frame_start = base - 0.5 * rx_period + word * ($floor((3600.0 + 0.5 * rx_period) / word) + 1);
 +      eof_sampled = frame_start + word * (8 + rsp_length / 4) + 1.5 * rx_period
 +                    + (target.align_offset > 0 ? rx_period : 0);
-+      offset = -48.0 + step * ref_period / 2.0;
 +      write_start = eof_sampled + offset - 4000.0;
-+      $display("[%0t] bench: ABORT %0.1f ns from the FCP_RSP's EOF", $realtime, offset);
 +      fork
 +        begin
 +          wait_ns(queued - $realtime);
@@ -257,21 +287,28 @@ with the target in LR1, and ABORT around the storing of an FCP_RSP
 +        end
 +        begin
 +          wait_ns(write_start - $realtime);
-+          spi.write(REG_ABORT, 32'(1) << (target.tag_ox_id[tag] & 7));
++          spi.write(REG_ABORT, 32'(1) << slot);
 +        end
 +      join
 +      if (target.last_eof_time - eof_sampled > 1.0 || eof_sampled - target.last_eof_time > 1.0)
 +        fail($sformatf("the FCP_RSP's EOF was sampled at %0.1f ns, planned at %0.1f ns",
 +                       target.last_eof_time, eof_sampled));
 +      wait_quiet();
-+      if (step == 0)
-+        first_flags = emulator.last_flags;
-+      last_flags = emulator.last_flags;
++
++      // Check what the record's flags say about the finish
++      if (kind == 2 && !emulator.last_flags[5])
++        fail($sformatf("a read that got no data ended with flags 'h%02x, without ABORTED",
++                       emulator.last_flags));
++      if (step < 3)
++        first_flags[kind] = emulator.last_flags;
++      last_flags[kind] = emulator.last_flags;
 +    end
 +    free_rx_clk();
-+    if (first_flags != FLAG_ABORTED || last_flags != FLAG_RSP_VALID)
-+      fail($sformatf("the ABORT sweep gave flags 'h%02x first and 'h%02x last, not ABORTED and then RSP_VALID alone",
-+                     first_flags, last_flags));
++    for (int kind = 0; kind < 3; kind++)
++      if (first_flags[kind] != first_wanted[kind] || last_flags[kind] != last_wanted[kind])
++        fail($sformatf("the ABORT sweep of kind %0d gave flags 'h%02x first and 'h%02x last, not 'h%02x and 'h%02x",
++                       kind, first_flags[kind], last_flags[kind], first_wanted[kind],
++                       last_wanted[kind]));
 +    spi.write(REG_FRAMES_DROPPED, 0);
 +  endtask
 +
