@@ -1,5 +1,5 @@
-RTL change for the release 1.1 ECO: the receive word stage takes no word while a
-sync report waits, so that nothing received after the report reaches the core first
+RTL change for the release 1.1 ECO: the receive word stage takes no word while the
+sync acquired report waits, so that nothing received after it reaches the core first
 
 --- a/rtl/rx_word.sv
 +++ b/rtl/rx_word.sv
@@ -11,19 +11,20 @@ sync report waits, so that nothing received after the report reaches the core fi
  
    // Decode both lanes, lane 0 first
    decoder_8b10b u_decoder_lane0 (
-@@ -269,6 +270,11 @@
+@@ -269,6 +270,12 @@
    assign crc_good  = held_valid_q && (~crc_q == held_q) && (mode_now == MODE_NORMAL);
    assign cut_entry = {TAG_EOF, 21'd0, 1'b1, frame_violation_q, 1'b0, 6'd0, EOF_OTHER};
  
-+  // Take no word while a sync report waits for the FIFO, so that nothing received after the
-+  // report goes ahead of it. A report waits only after a loss of sync or a reset, and both
-+  // end in a link reset, which restores the credit of a skipped R_RDY.
-+  assign words_in_sync = in_sync && !lost_now && !acquired_now;
++  // Take no word while the sync acquired report waits, so that nothing received after it
++  // goes ahead of it. A waiting sync lost report needs no term of its own, because in sync it
++  // always has the acquired report behind it. A report waits only after a loss of sync or a
++  // reset, and both end in a link reset, which restores the credit of a skipped R_RDY.
++  assign words_in_sync = in_sync && !acquired_now;
 +
    // Turn each word into at most two entries
    always_comb begin
      primary_valid        = 1'b0;
-@@ -294,9 +300,9 @@
+@@ -294,9 +301,9 @@
        mode_next          = MODE_NORMAL;
        idle_reported_next = 1'b0;
        repeats_next       = '0;
@@ -35,7 +36,7 @@ sync report waits, so that nothing received after the report reaches the core fi
        if (!ordered) begin
          repeats_next = '0;
          if (in_frame_q) begin
-@@ -415,7 +421,7 @@
+@@ -415,7 +422,7 @@
        idle_reported_q   <= idle_reported_kept;
        sequence_q        <= sequence_next;
        repeats_q         <= repeats_kept;
