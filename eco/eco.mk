@@ -44,17 +44,18 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha256
 	@cat $(ECO_BUILD)/synth/reports/cells_by_unit.rpt
 
 # Netlist patch
-# The patch compares the release's synthesized netlist with the patched one
-# and takes its drivers from the netlist of the release's final database.
+# The patch compares the netlist of the release's final database with the
+# patched RTL's synthesized netlist, in functional mode, with scan_en and
+# test_mode held at 0.
 ECO_PATCH := $(ECO_BUILD)/patch/patch.tcl
+ECO_HELD := --constant scan_en=0 --constant test_mode=0
 
 $(ECO_BUILD)/patch/inputs.sha256: $(ECO_NETLIST) $(FINAL_GDS) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v scripts/eco_patch.py)
+	$(call write_stamp,$(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v scripts/eco_patch.py)
 
 $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
-	@python3 scripts/eco_patch.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) \
-		--layout $(BUILD)/final/$(DESIGN).v $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-		--output $@ --report $(ECO_BUILD)/patch/patch.rpt
+	@python3 scripts/eco_patch.py --patched $(ECO_NETLIST) --layout $(BUILD)/final/$(DESIGN).v $(ECO_HELD) \
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --output $@ --report $(ECO_BUILD)/patch/patch.rpt
 
 # Layout ECO on the release's final database
 ECO_STAGE_INPUTS := flow/fcsa_chip_eco/functional_eco.tcl flow/fcsa_chip_eco/settings.tcl \
@@ -120,6 +121,23 @@ ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
 .PHONY: eco-frozen-list eco-frozen-list-fault eco-check-clocks eco-lane-table eco-check-topmetal2 \
 	eco-check-utilization eco-scan-flush eco-xcheck eco-checks
 
+# Random simulation of the ECO's netlist against the patched RTL's
+# A quick check beside the equivalence proof. Its bad case is the release's
+# own final netlist, which must differ from the patched RTL.
+.PHONY: eco-netlist-check eco-netlist-check-fault
+eco-netlist-check: $(ECO_FINAL_GDS)
+	python3 scripts/eco_patch.py --check --patched $(ECO_NETLIST) --layout $(ECO_BUILD)/final/$(DESIGN).v \
+		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+
+eco-netlist-check-fault: $(ECO_NETLIST) $(FINAL_GDS)
+	@mkdir -p $(ECO_CHECKS)
+	@if python3 scripts/eco_patch.py --check --patched $(ECO_NETLIST) --layout $(BUILD)/final/$(DESIGN).v \
+		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) > $(ECO_CHECKS)/netlist_check_fault.log 2>&1; then \
+		tail -3 $(ECO_CHECKS)/netlist_check_fault.log; echo "the netlist check passed the unpatched release"; exit 1; fi
+	@grep -m3 'differs from the patched netlist' $(ECO_CHECKS)/netlist_check_fault.log
+	@grep 'FAILED' $(ECO_CHECKS)/netlist_check_fault.log
+	@echo "the netlist check failed the unpatched release as expected"
+
 # Removed cells against the frozen table
 eco-frozen-list: $(ECO_BUILD)/eco/$(DESIGN).odb
 	python3 scripts/eco_frozen_list.py --report $(ECO_BUILD)/eco/patch_cells.rpt --config signoff/fcsa_chip_eco.toml
@@ -178,7 +196,7 @@ eco-xcheck:
 # Every own check of release 1.1; each runs, and the target fails if any fails
 eco-checks: $(ECO_FINAL_GDS)
 	@status=0; \
-	for step in eco-frozen-list eco-equivalence eco-check-clocks eco-crosstalk eco-lane-table \
+	for step in eco-frozen-list eco-netlist-check eco-netlist-check-fault eco-equivalence eco-check-clocks eco-crosstalk eco-lane-table \
 		eco-check-topmetal2 eco-check-utilization eco-scan-flush eco-xcheck; do \
 		echo "eco-checks: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then echo "eco-checks: passed: $$step"; \

@@ -58,21 +58,33 @@ def read_liberty(paths):
 # Random simulation
 # Every net gets its values under PATTERNS random input patterns as one
 # integer. A register's output, a port or a macro pin gets the same patterns
-# in both netlists, drawn from its name.
-PATTERNS = 4096
+# in both netlists, drawn from its name. The patterns come in three parts,
+# with ones at a half, an eighth and seven eighths of the bits, so that wide
+# conditions of either sense are met too.
+PART = 4096
+PATTERNS = 3 * PART
 MASK = (1 << PATTERNS) - 1
 
 
-def pattern(name):
+def random_bits(name, part):
     words = []
     counter = 0
-    while len(words) * 256 < PATTERNS:
-        words.append(hashlib.sha256(f"{name}#{counter}".encode()).digest())
+    while len(words) * 256 < PART:
+        words.append(hashlib.sha256(f"{name}#{part}#{counter}".encode()).digest())
         counter += 1
-    return int.from_bytes(b"".join(words), "big") & MASK
+    return int.from_bytes(b"".join(words), "big") & ((1 << PART) - 1)
+
+
+def pattern(name):
+    half = random_bits(name, 0)
+    draws = [random_bits(name, index) for index in range(1, 4)]
+    sparse = draws[0] & draws[1] & draws[2]
+    dense = draws[0] | draws[1] | draws[2]
+    return half | (sparse << PART) | (dense << (2 * PART))
 
 
 EXPRESSIONS = {}
+CONSTANTS = {}
 
 
 def evaluate(function, inputs):
@@ -143,6 +155,9 @@ def normalize_net(net):
     return net
 
 
+PHYSICAL_MASTERS = r"sg13g2_(fill|decap|antenna|Filler|Corner|IOPadIOVdd|IOPadIOVss|IOPadVdd|IOPadVss)|bondpad"
+
+
 class Netlist:
     def __init__(self, parsed, liberty, label):
         self.label = label
@@ -153,10 +168,18 @@ class Netlist:
             raise SystemExit(f"eco_patch: {label} has assign statements, which this script does not read")
         self.driver = {}
         self.loads = defaultdict(list)
+        # Leave out cells without a function: fillers, diodes, bond pads, corners
+        physical = [name for name, instance in self.instances.items()
+                    if instance["master"] not in liberty
+                    or "output" not in liberty[instance["master"]]["pins"].values()]
+        unknown = sorted({self.instances[name]["master"] for name in physical
+                          if not re.match(PHYSICAL_MASTERS, self.instances[name]["master"])})
+        if unknown:
+            raise SystemExit(f"eco_patch: {label}: no Liberty function for {' '.join(unknown)}")
+        for name in physical:
+            del self.instances[name]
         for name, instance in self.instances.items():
-            cell = liberty.get(instance["master"])
-            if cell is None:
-                raise SystemExit(f"eco_patch: {label}: no Liberty cell {instance['master']} for {name}")
+            cell = liberty[instance["master"]]
             for pin, net in instance["pins"].items():
                 direction = cell["pins"].get(re.sub(r"\[\d+\]$", "", pin))
                 if direction is None:
@@ -176,8 +199,9 @@ class Netlist:
         master = self.instances[name]["master"]
         cell = self.liberty[master]
         outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
-        return (master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad")
-                and not cell["state"] and len(outputs) == 1 and not master.startswith("sg13g2_tie"))
+        # Signal pads pass their input through, so that held ports reach the core
+        return (master.startswith("sg13g2_") and not cell["state"] and len(outputs) == 1
+                and outputs[0] in cell["function"] and not master.startswith("sg13g2_tie"))
 
     def value(self, net):
         if net in self.values:
@@ -197,7 +221,10 @@ class Netlist:
                 raise SystemExit(f"eco_patch: {self.label}: net {current} has no driver")
             name, pin = driver
             if name == "":
-                self.values[current] = pattern("port:" + pin)
+                if pin in CONSTANTS:
+                    self.values[current] = MASK if CONSTANTS[pin] else 0
+                else:
+                    self.values[current] = pattern("port:" + pin)
                 stack.pop()
                 continue
             instance = self.instances[name]
@@ -243,21 +270,28 @@ def register_key(name):
 
 def main():
     parser = argparse.ArgumentParser(description="find the netlist patch between two synthesized netlists")
-    parser.add_argument("--release", required=True, help="synthesized netlist of the release")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the release's final database")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare the layout's netlist with the patched one, and fail on any changed endpoint")
     parser.add_argument("--lib", action="append", required=True, help="Liberty files, cells, pads and macros")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="NAME=VALUE, an input port held at 0 or 1, as scan_en and test_mode in functional mode")
     parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
-    parser.add_argument("--output", required=True, help="patch as Tcl lists")
-    parser.add_argument("--report", required=True, help="patch summary")
+    parser.add_argument("--output", help="patch as Tcl lists")
+    parser.add_argument("--report", help="patch summary")
     args = parser.parse_args()
+    if not args.check and not (args.output and args.report):
+        parser.error("--output and --report are needed unless --check is given")
 
+    for constant in args.constant:
+        port, value = constant.split("=")
+        CONSTANTS[port] = int(value)
     liberty = read_liberty(args.lib)
     print(f"eco_patch: {len(liberty)} Liberty cells")
-    release = Netlist(read_netlist(args.release), liberty, "release")
+    release = Netlist(read_netlist(args.layout), liberty, "layout")
     patched = Netlist(read_netlist(args.patched), liberty, "patched")
-    layout = read_netlist(args.layout)
-    layout_instances = layout["instances"]
+    layout_instances = release.instances
     print(f"eco_patch: release {len(release.instances)} cells, patched {len(patched.instances)}, "
           f"layout {len(layout_instances)}")
 
@@ -284,6 +318,15 @@ def main():
             changed.append(key)
     print(f"eco_patch: {len(changed)} changed endpoints, {len(added_boundaries)} new and "
           f"{len(removed_boundaries)} removed boundary cells")
+    if args.check:
+        for name, pin in changed:
+            print(f"eco_patch: differs from the patched netlist: {name}/{pin}")
+        for name in added_boundaries + removed_boundaries:
+            print(f"eco_patch: cell in one netlist only: {name}")
+        if changed or added_boundaries or removed_boundaries:
+            sys.exit(f"eco_patch: FAILED, {len(changed)} endpoints differ under {PATTERNS} random patterns")
+        print(f"eco_patch: every endpoint of {args.layout} equals the patched netlist's under {PATTERNS} random patterns")
+        return
 
     # Nets of the release by value, with a driver that the layout still has
     # Constant values are never matched, because a wide condition that random
@@ -294,6 +337,8 @@ def main():
         if value in (0, MASK):
             continue
         name, pin = release.driver[net]
+        if name == "":
+            continue
         if name and name not in layout_instances:
             continue
         if name and layout_instances[name]["pins"].get(pin) is None:
@@ -364,11 +409,21 @@ def main():
         net = patched_points[(name, pin)]
         if name == "":
             raise SystemExit(f"eco_patch: output port {pin} changed, which this flow does not patch")
+        if pin == "CLK" and name not in added_boundaries:
+            raise SystemExit(f"eco_patch: the clock of {name} changed, which this flow does not patch")
+        if pin == "CLK":
+            # A new register joins the clock tree of the registers that share its clock net
+            peers = sorted(other for other, other_pin in patched.loads[net]
+                           if other_pin == "CLK" and other not in added_boundaries and other in layout_instances)
+            if not peers:
+                raise SystemExit(f"eco_patch: no register of the layout shares the clock of {name}")
+            reconnect.append((name, pin, ("clock", *peers)))
+            continue
         reconnect.append((name, pin, source_of(net)))
 
     # Write the patch for the layout script
     def tcl_source(source):
-        return "{" + " ".join(source) + "}"
+        return "{" + " ".join("{" + word + "}" for word in source) + "}"
 
     with open(args.output, "w") as handle:
         handle.write("# Netlist patch, generated by scripts/eco_patch.py\n")
@@ -389,7 +444,7 @@ def main():
 
     # Summary
     lines = [
-        f"release netlist: {args.release}",
+        f"layout netlist: {args.layout}",
         f"patched netlist: {args.patched}",
         f"changed endpoints: {len(changed)}",
     ]

@@ -3,6 +3,7 @@
 source flow/fcsa_chip/setup.tcl
 source $settings_dir/clock.tcl
 source $settings_dir/route.tcl
+source $settings_dir/scan.tcl
 source flow/fcsa_chip_eco/settings.tcl
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
@@ -61,9 +62,9 @@ puts "eco: [dict size $start_status] instances at the start"
 
 # Read the netlist patch
 source $build_dir/patch/patch.tcl
-if {[llength $eco_new_boundaries] > 0 || [llength $eco_removed_boundaries] > 0} {
-    flow_error "the patch adds or removes registers, clock gates or macros, which this ECO stage does not do:\
-        [concat $eco_new_boundaries $eco_removed_boundaries]"
+if {[llength $eco_removed_boundaries] > 0} {
+    flow_error "the patch removes registers, clock gates or macros, which this ECO stage does not do:\
+        $eco_removed_boundaries"
 }
 
 # Open an incremental routing session
@@ -93,6 +94,10 @@ proc source_net {source} {
     switch [lindex $source 0] {
         net {
             return [$block findNet [lindex $source 1]]
+        }
+        new_pin {
+            lassign $source kind inst_name pin
+            return [[[$block findInst $inst_name] findITerm $pin] getNet]
         }
         pin {
             lassign $source kind inst_name pin
@@ -125,6 +130,25 @@ proc source_net {source} {
     flow_error "unknown source $source"
 }
 set new_cells {}
+set reused_loads {}
+
+# Create each new register as its scan twin
+# Its clock pin joins a leaf of its tree, and its scan pins a chain of its
+# domain, once it has a place.
+set new_registers {}
+foreach boundary $eco_new_boundaries {
+    lassign $boundary name master_name
+    if {![dict exists $scan_flop_map $master_name]} {
+        flow_error "the new cell $name is a $master_name, which is no register with a scan twin"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $master_name]] $name]
+    set q_net [odb::dbNet_create $block ${eco_prefix}q_[llength $new_registers]]
+    [$inst findITerm Q] connect $q_net
+    dict set touched_nets [$q_net getName] 1
+    lappend new_registers $inst
+    lappend new_cells $inst
+    puts "eco: new register $name ([dict get $scan_flop_map $master_name])"
+}
 foreach cell $eco_new_cells {
     lassign $cell name master_name connections
     set master [$db findMaster $master_name]
@@ -141,13 +165,21 @@ foreach cell $eco_new_cells {
         set net [source_net $source]
         [$inst findITerm $pin] connect $net
         dict set touched_nets [$net getName] 1
+        if {[lindex $source 0] eq "pin"} {
+            lappend reused_loads [list $inst $pin]
+        }
     }
 }
 
 # Move each changed endpoint to its new cone
 set old_nets {}
+set clock_peers [dict create]
 foreach endpoint $eco_reconnect {
     lassign $endpoint inst_name pin source
+    if {[lindex $source 0] eq "clock"} {
+        dict set clock_peers $inst_name [lrange $source 1 end]
+        continue
+    }
     set iterm [[find_instance $inst_name] findITerm $pin]
     set old_net [$iterm getNet]
     set net [source_net $source]
@@ -158,6 +190,9 @@ foreach endpoint $eco_reconnect {
     }
     $iterm connect $net
     dict set touched_nets [$net getName] 1
+    if {[lindex $source 0] eq "pin"} {
+        lappend reused_loads [list [find_instance $inst_name] $pin]
+    }
     puts "eco: $inst_name/$pin from [expr {$old_net eq "NULL" ? "nothing" : [$old_net getName]}] to [$net getName]"
 }
 
@@ -262,16 +297,20 @@ while {[llength $pending] > 0} {
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] cells removed"
 
 # Place each new cell at the centre of the pins that it joins
-# Cells that join only other new cells follow once those have places.
+# Cells that join only other new cells follow once those have places. Nets
+# with many pins, such as resets, say little about where a cell belongs and
+# are left out.
 proc place_beside_loads {cells} {
     set unplaced $cells
     for {set round 0} {$round < 20 && [llength $unplaced] > 0} {incr round} {
+        set pin_limit [expr {$round < 10 ? $::eco_placement_net_pins : 1000000}]
         set waiting {}
         foreach inst $unplaced {
             set neighbours {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                    || [llength [$net getITerms]] > $pin_limit} {
                     continue
                 }
                 foreach other [$net getITerms] {
@@ -384,7 +423,238 @@ proc route_touched_nets {net_names stage_dir} {
 
 set removed_fillers {}
 place_beside_loads $new_cells
+
+proc buffered_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        foreach iterm [net_loads [lindex $copies $index]] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
+                lappend copies $output
+            }
+        }
+    }
+    return $copies
+}
+proc nearest_with_room {nets x y limit {extra 1}} {
+    set best ""
+    foreach net $nets {
+        set loads [net_loads $net]
+        if {[llength $loads] + $extra > $limit} {
+            continue
+        }
+        set nearest ""
+        foreach iterm [concat [list [$net getFirstOutput]] $loads] {
+            lassign [inst_centre [$iterm getInst]] pin_x pin_y
+            set reach [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$nearest eq "" || $reach < [lindex $nearest 0]} {
+                set nearest [list $reach $pin_x $pin_y]
+            }
+        }
+        if {$best eq "" || [lindex $nearest 0] < [lindex $best 1]} {
+            set best [list $net {*}$nearest]
+        }
+    }
+    return $best
+}
+# Choose the clock tree leaf of each new register
+# The leaves are the clock nets of the registers that share its clock in the
+# patched netlist, and a leaf with its fanout limit reached is passed over.
+# A register further than the reach from the nearest pin of its leaf is drawn
+# towards that pin until it is within reach, so that its clock wire stays short.
+set register_leaves [dict create]
+foreach inst $new_registers {
+    set name [$inst getName]
+    lassign [inst_centre $inst] x y
+    set leaves {}
+    foreach peer [dict get $clock_peers $name] {
+        set leaf [[[find_instance $peer] findITerm CLK] getNet]
+        if {[string match $eco_clock_leaf_pattern [$leaf getName]] && [lsearch -exact $leaves $leaf] < 0} {
+            lappend leaves $leaf
+        }
+    }
+    set best [nearest_with_room $leaves $x $y $eco_clock_leaf_fanout]
+    if {$best eq ""} {
+        flow_error "none of the [llength $leaves] leaves of the clock tree of $name has room for another register"
+    }
+    lassign $best leaf distance pin_x pin_y
+    set reach [ord::microns_to_dbu $eco_clock_leaf_reach]
+    if {$distance > $reach} {
+        set share [expr {double($reach) / $distance}]
+        set new_x [expr {round($pin_x + ($x - $pin_x) * $share)}]
+        set new_y [expr {round($pin_y + ($y - $pin_y) * $share)}]
+        $inst setLocation $new_x $new_y
+        puts [format "eco: %s drawn %.1f um towards its clock leaf %s" $name \
+            [ord::dbu_to_microns [expr {$distance - $reach}]] [$leaf getName]]
+    }
+    dict set register_leaves $name $leaf
+}
+
+# Choose the place of each new register on the scan chains
+# It goes after the nearest register of its clock that has a scan successor,
+# just ahead of that successor, which then follows the new register. Where
+# that register's scan enable net is full, a new buffer on it drives both
+# scan enables. The path to the successor may pass buffers, inverter pairs
+# that repair put in, and lockup latches, and the successor is returned with
+# the net on its scan input.
+proc scan_successor {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        foreach iterm [net_loads $net] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list $load $net]
+            }
+            if {[regexp {^sg13g2_(buf|inv|dlygate|dll)} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+set scan_places [dict create]
+foreach inst $new_registers {
+    set name [$inst getName]
+    lassign [inst_centre $inst] x y
+    set best ""
+    foreach peer [dict get $clock_peers $name] {
+        set peer_inst [find_instance $peer]
+        if {[scan_successor $peer_inst] eq ""} {
+            continue
+        }
+        lassign [inst_centre $peer_inst] peer_x peer_y
+        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $peer_inst $distance]
+        }
+    }
+    if {$best eq ""} {
+        flow_error "no scan register of the clock of $name has a successor on its chain"
+    }
+    set previous [lindex $best 0]
+    set enable_buffer ""
+    if {[llength [net_loads [[$previous findITerm SCE] getNet]]] >= $scan_enable_fanout} {
+        set enable_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] \
+            ${eco_prefix}scan_enable_[dict size $scan_places]]
+        $enable_buffer setLocation {*}[$inst getLocation]
+        $enable_buffer setPlacementStatus PLACED
+        lappend new_cells $enable_buffer
+    }
+    dict set scan_places $name [list $previous $enable_buffer]
+}
 legalize_new_cells $new_cells
+
+# Hang each new register on its leaf
+foreach inst $new_registers {
+    set name [$inst getName]
+    set leaf [dict get $register_leaves $name]
+    lassign [inst_centre $inst] x y
+    set distance [lindex [nearest_with_room [list $leaf] $x $y 1000 0] 1]
+    [$inst findITerm CLK] connect $leaf
+    dict set touched_nets [$leaf getName] 1
+    puts [format "eco: %s clocked from leaf %s, %.1f um from its nearest pin" $name [$leaf getName] \
+        [ord::dbu_to_microns $distance]]
+}
+
+# Take each reused signal from its nearest copy with room
+# A net that the layout already has may have been buffered, and its driver's
+# own net may be full. Each new load takes the nearest of the net and its
+# buffered copies that stays within the fanout limit, the distance being to
+# the nearest pin of each.
+set moved_loads 0
+foreach load $reused_loads {
+    lassign $load inst pin
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {[llength [net_loads $net]] <= $eco_fanout_limit} {
+        continue
+    }
+    lassign [inst_centre $inst] x y
+    set best [nearest_with_room [lrange [buffered_copies $net] 1 end] $x $y $eco_fanout_limit]
+    if {$best eq ""} {
+        puts "eco: [$net getName] and its copies are full, so [$inst getName]/$pin stays on it"
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    dict set touched_nets [[lindex $best 0] getName] 1
+    incr moved_loads
+}
+puts "eco: $moved_loads new loads moved to buffered copies of their nets"
+
+# Join each new register to its scan chain
+# The scan enable tree is held against repair, so the hold is lifted for the
+# joins.
+set chain_lengths [dict create]
+set chain_report [open $release_dir/place/scan_chains.rpt]
+set chain_lines [split [string trimright [read $chain_report]] \n]
+close $chain_report
+foreach inst $new_registers {
+    set name [$inst getName]
+    lassign [dict get $scan_places $name] previous enable_buffer
+    lassign [scan_successor $previous] next scan_net
+    [$next findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $scan_net
+    [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
+    set enable [[$previous findITerm SCE] getNet]
+    $enable setDoNotTouch 0
+    if {$enable_buffer ne ""} {
+        set buffered [odb::dbNet_create $block [$enable_buffer getName]_net]
+        [$enable_buffer findITerm A] connect $enable
+        [$enable_buffer findITerm X] connect $buffered
+        [$previous findITerm SCE] disconnect
+        [$previous findITerm SCE] connect $buffered
+        [$inst findITerm SCE] connect $buffered
+        $buffered setDoNotTouch 1
+        dict set touched_nets [$buffered getName] 1
+    } else {
+        [$inst findITerm SCE] connect $enable
+    }
+    $enable setDoNotTouch 1
+    foreach net [list $scan_net [[$inst findITerm Q] getNet] $enable] {
+        dict set touched_nets [$net getName] 1
+    }
+
+    # Find the chain by its last register
+    set last $inst
+    while {[set following [lindex [scan_successor $last] 0]] ne ""} {
+        set last $following
+    }
+    set chain ""
+    foreach line [lrange $chain_lines 1 end] {
+        if {[regexp {^(\S+)\s.*\s(\S+)$} $line -> index last_name] && $last_name eq [$last getName]} {
+            set chain $index
+        }
+    }
+    if {$chain eq ""} {
+        flow_error "the chain that ends on [$last getName] is not in the release's chain report"
+    }
+    dict incr chain_lengths $chain
+    puts "eco: $name on scan chain $chain after [$previous getName], before [$next getName]\
+        [expr {$enable_buffer eq "" ? "" : ", scan enable through [$enable_buffer getName]"}]"
+}
+
+# Write the chain report of the ECO's layout
+set chain_report [open $stage_dir/scan_chains.rpt w]
+puts $chain_report [lindex $chain_lines 0]
+foreach line [lrange $chain_lines 1 end] {
+    regexp {^(\S+)} $line -> chain
+    if {[dict exists $chain_lengths $chain]} {
+        set length [lindex $line 1]
+        set line [regsub {^(\S+\s+)\d+} $line "\\1[expr {$length + [dict get $chain_lengths $chain]}]"]
+    }
+    puts $chain_report $line
+}
+close $chain_report
 write_db $stage_dir/$design_name.placed.odb
 
 # Route the touched nets again
@@ -409,11 +679,31 @@ foreach line $scene_lines {
     incr failing_setup $setup_failing
     incr failing_hold $hold_failing
 }
+
+# Count the slew, capacitance and fanout misses off the pads
+# The output pads face the board, whose load lies beyond their Liberty
+# limits, so their pins and the ports are left to sign-off's own reading.
+proc core_limit_violations {report_file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+    set channel [open $report_file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] && ![regexp {(^|/)[gu]_pad} $pin]} {
+            puts "eco: limit missed at $pin"
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+set limit_pins [core_limit_violations $stage_dir/routed_limits.rpt]
+set limit_misses [llength $limit_pins]
+
 set repair_cells {}
-if {$failing_setup + $failing_hold == 0} {
-    puts "eco: no repair, every scene meets setup and hold"
+if {$failing_setup + $failing_hold + $limit_misses == 0} {
+    puts "eco: no repair, every scene meets setup and hold, and no limit is missed off the pads"
 } else {
-    puts "eco: repair of $failing_setup setup and $failing_hold hold endpoints"
+    puts "eco: repair of $failing_setup setup and $failing_hold hold endpoints and $limit_misses limit misses"
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
@@ -421,6 +711,23 @@ if {$failing_setup + $failing_hold == 0} {
     global_route -start_incremental
     hold_clock_nets
     run_hook functional_eco/hold_repair
+    # The release's drivers keep their size; repair buffers their nets instead
+    if {$limit_misses > 0} {
+        set held_drivers {}
+        foreach pin $limit_pins {
+            set inst [get_cells -quiet [file dirname $pin]]
+            if {$inst ne "" && [dict exists $start_status [[sta::sta_to_db_inst $inst] getName]]} {
+                lappend held_drivers $inst
+            }
+        }
+        if {[llength $held_drivers] > 0} {
+            set_dont_touch $held_drivers
+        }
+        repair_design
+        if {[llength $held_drivers] > 0} {
+            unset_dont_touch $held_drivers
+        }
+    }
     if {$failing_setup > 0} {
         repair_timing -setup -setup_margin $eco_repair_setup_margin
     }

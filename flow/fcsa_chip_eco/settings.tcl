@@ -45,3 +45,20 @@ set receive_ports {rx_data[*] rx_sigdet}
 
 # Options of the hold repair that a tool hook may set
 set eco_hold_repair_options {}
+
+# New registers
+# A new register takes the scan twin of its flop and a clock tree leaf with
+# room under the library's fanout limit of 8.
+set eco_clock_leaf_fanout 8
+# Only leaves that the tree builder made are joined, which keeps the receive
+# capture taps, balanced by hand, as they are. A new register is drawn to
+# within the reach of its leaf's nearest pin, so that its clock wire adds
+# little to the leaf's delay.
+set eco_clock_leaf_pattern clknet_leaf_*
+set eco_clock_leaf_reach 60.0
+
+# Fanout limit of the library, for new loads on nets that the layout has
+set eco_fanout_limit 8
+
+# Nets with more pins than this do not pull new cells towards them
+set eco_placement_net_pins 16
