@@ -152,27 +152,31 @@ The fix of B4 is in the RTL (commits 3a427e3 and d83c5fb), and the exchange
 table's unit testbench sweeps an emulator-port reset over the end of one
 record and the start of the next.
 
-Open points
-===========
+Faults found after the freeze
+=============================
 
-These departures were found by the testbench's mutation analysis after the
-RTL was frozen. Neither stops the link or loses data, so both stand open with
-the RTL as it is, and no run of the bench aims at them.
+The testbench's mutation analysis found these departures after the RTL was
+frozen. Release 1.0 keeps them, because its RTL stays as frozen. Release 1.1
+mends both by a functional ECO on release 1.0's layout, with the RTL change
+and the bench's new runs as patches in ``eco/`` (``make eco-source`` applies
+them to a copy). Neither fix adds a register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 47 8 40
+   :widths: 5 37 8 30 20
 
    * - ID
-     - Case
+     - Failing case
      - Severity
-     - State
+     - Fix
+     - Covered by
    * - B5
-     - The receiver loses and regains sync during the release of a CORE_RESET while the peer sends LR. The receive word stage puts entries received after the sync acquired report ahead of it, so in one of sixteen release phases the core sees sync lost, LR and then sync acquired, and the link goes to LF2 instead of LR2.
+     - The receiver loses and regains sync during a CORE_RESET while the peer sends LR. Both sync reports wait for the closed receive FIFO, and the receive word stage lets an LR received after the acquisition go ahead of one or both of them. In five of sixteen release phases the core sees sync lost, LR and sync acquired (two phases) or LR, sync lost and sync acquired (three), and is left in LF2 with the LR already reported. It sends NOS until the peer answers with OLS, instead of going to LR2 and sending LRR.
      - low
-     - Open. The link sends NOS until the peer answers with OLS and then comes up. The interface description states the case.
+     - Release 1.1: the receive word stage takes no word while the sync acquired report waits for the FIFO, so nothing received after it goes ahead of it.
+     - reset_crossing (CORE_RESET released in sixteen phases with the target held in LR1), ``make eco-bench-fault``
    * - B6
-     - An abort that takes effect in the cycle that stores the FCP_RSP of a command other than a read gives a status record with both RSP_VALID and ABORTED.
+     - An abort that takes effect in the cycle that stores the FCP_RSP of a command other than a read gives a status record with both RSP_VALID and ABORTED, and a timeout in that cycle gives RSP_VALID with TIMEOUT. Storing the FCP_RSP finishes such a command, so neither record is one that the interface description lists.
      - low
-     - Open. The record is complete and the FCP_RSP is valid. The interface description now lists that combination of flags.
-
+     - Release 1.1: in that cycle the FCP_RSP wins over an abort or a timeout, as the normal finish one cycle later does, and the record has RSP_VALID alone.
+     - short_reads (ABORT swept in thirds of a ref_clk cycle around the FCP_RSP of three kinds of command), the emulator's check of every record's flags, ``make eco-bench-fault``

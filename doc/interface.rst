@@ -16,6 +16,15 @@ against it. Where two requests can meet on one address or resource, the
 outcome is given, or the order is stated to be free. The internal structure
 is described in the specification.
 
+Two releases share this description. Release 1.0 is the chip built from the
+frozen RTL in ``rtl/``. Release 1.1 is the functional ECO on release 1.0's
+layout, whose RTL is the frozen RTL with the ECO's patches in ``eco/rtl/``
+applied. They behave alike except
+in two cases, where the text names the release: the order of the sync reports
+and LR after a CORE_RESET (BB_Credit and R_RDY), and ABORT or a timeout in the
+cycle that stores the FCP_RSP of a command other than a read (SPI against the
+core on a register).
+
 
 Ports
 =====
@@ -668,15 +677,26 @@ A primitive sequence, IDLE or sync report that the receive FIFO cannot take is
 not lost. The receiver recognizes the sequence again from its next three
 copies, and reports IDLE or the change of sync once the FIFO has room. The
 sync acquired report always reaches the core before anything received after
-it, and sync lost after the cut of the frame in progress. One case departs
-from this order: when the receiver loses and regains sync while a CORE_RESET
-is being released and the peer sends LR, the core can see sync lost, LR and
-then sync acquired. The link then waits in LF2 sending NOS until the peer
-answers with OLS, and comes up from there (see *Design review*, Open
-points). Each time the
+it, and sync lost after the cut of the frame in progress. Each time the
 receive FIFO reopens after a reset of either side, a receiver that is in sync
 reports sync acquired again, so STATUS shows the receiver's state after a core
 reset without waiting for the peer.
+
+In release 1.1 the receiver takes no word while the sync acquired report
+waits for the receive FIFO. The report waits only after a loss of sync or a
+reset, and both end in a link reset. A sequence is then recognized one word
+later, and an R_RDY or a frame that starts in that time is lost, as one that
+arrives while the FIFO is closed.
+
+Release 1.0 breaks the order in one case. When the receiver loses and regains
+sync during a CORE_RESET while the peer sends LR, an LR received after the
+acquisition can reach the core ahead of one or both waiting reports, depending
+on the phase of the reset's release. The core then sees sync lost, LR and sync
+acquired, or LR, sync lost and sync acquired. Either way it is left in LF2
+once sync is acquired, with the peer's LR already reported, and it waits
+there sending NOS until the peer answers with OLS, where the table under Link
+states requires LR2 and LRR (*Design review*, B5). The link comes up from
+there. Release 1.1 goes to LR2 in every phase.
 
 The scheduler sends a pending FCP_CMND before the next data frame, including
 between the frames of a burst. FCP_CMNDs go in the order their commands were
@@ -981,6 +1001,11 @@ The status record is 72 bytes, multi-byte fields big-endian:
    * - 7
      - REJECTED
      - the command was rejected. The status record is 0x80 followed by 71 zero bytes (slot 0, OX_ID 0).
+
+Storing its FCP_RSP finishes a command other than a read, so its record never
+has RSP_VALID together with TIMEOUT or ABORTED. Release 1.0 breaks this rule
+in one cycle (see SPI against the core on a register). A read's record can
+have RSP_VALID with either, because a read also waits for its data.
 
 An output record counts as delivered once its last byte has been taken at the
 pins and the emulator port's output is empty. The slot then becomes drained,
@@ -1294,11 +1319,11 @@ SPI against the core on a register
    * - a register read while it changes
      - all 32 bits come from one ref_clk cycle
    * - ABORT and the exchange finishing in the same cycle
-     - the finish wins and ABORTED is not set. Near that cycle the order is free. An abort in the cycle that stores the FCP_RSP of a command other than a read, one cycle before the normal finish, gives a record with both RSP_VALID and ABORTED.
+     - the finish wins and ABORTED is not set. Near that cycle the order is free. For a command other than a read, the cycle that stores the FCP_RSP, one cycle before the normal finish, counts as the finish in release 1.1, and the record has RSP_VALID without ABORTED. In release 1.0 an abort in that cycle gives a record with both RSP_VALID and ABORTED (*Design review*, B6).
    * - ABORT of a slot that is free, reserved or finished
      - no effect
    * - the timeout and a normal finish in the same cycle
-     - the normal finish wins and TIMEOUT is not set. Each slot's age is checked in a cycle of its own that the pins do not show, so near that cycle the order is free.
+     - the normal finish wins and TIMEOUT is not set. Each slot's age is checked in a cycle of its own that the pins do not show, so near that cycle the order is free. The cycle that stores the FCP_RSP of a command other than a read counts as the finish as for ABORT: in release 1.0 a timeout in that cycle gives RSP_VALID with TIMEOUT, in release 1.1 RSP_VALID alone.
    * - an exchange that finishes between a frame's header and its EOF
      - the frame adds nothing to the scoreboard. Whether it counts in FRAMES_DROPPED is free.
    * - TIMEOUT written while exchanges are open

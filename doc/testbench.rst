@@ -85,14 +85,19 @@ A run is selected with ``+test=NAME``. Other plusargs are read too:
 The sign-off command runs each entry of the bench's ``plusargs`` in
 ``design.json`` on the RTL and on the netlists. It takes twelve runs at most,
 and the bench has twelve, so a new directed case must join one of them. The
-long run timeout_max is the one exception (see Long runs).
+long run timeout_max is the one exception (see Long runs). The two sweeps of
+the release 1.1 ECO joined reset_crossing and short_reads for this reason
+(see ECO bench).
 
 Runs
 ----
 
-The times are from one ``tb/run_bench.sh all`` in Verilator, with the
-testbench and RTL of commit ff83a21, and grow with the machine's load. The
-twelve runs took 27.6 s together.
+The times are from one ``make eco-bench``, the ECO's bench on the ECO's RTL
+at commit 250925a, and grow with the machine's load (a load average of about
+9 on 15 cores). The twelve runs took 27.5 s together, and the sign-off command's
+bench check on the ECO's configuration gave 20.7 s of RTL simulation. The
+release 1.0 bench in ``tb/`` has the same runs without the ECO's two sweeps,
+and took 27.6 s at commit ff83a21.
 
 .. list-table::
    :header-rows: 1
@@ -102,72 +107,75 @@ twelve runs took 27.6 s together.
      - Time
      - What it checks
    * - workload
-     - 2.3 s
+     - 2.1 s
      - Two 4 KB reads and two 4 KB writes at once. The target holds its
        answers until it has every FCP_CMND and sends the FCP_XFER_RDYs first,
        so that read data lands while write data leaves. Every record is
        checked, and both directions must run at full line rate. It prints
        ``line_rate_pct`` and ``cycles``, and its activity gives power.
    * - credit
-     - 1.2 s
+     - 1.0 s
      - R_RDY return with the transmitter idle, over frames of 4 to 132 bytes
        at four bit alignments of rx_data. Each frame waits for the R_RDY of
        the one before it. At least 50 returns are measured, and each must
        leave within 290 ns (the 300 ns limit less the pads and clock trees).
        It prints ``credit_return_ns``.
    * - resets
-     - 2.8 s
+     - 2.2 s
      - rst_n, RX_LINK_RESET, EMU_PORT_RESET and CORE_RESET, each alone in
        mid-traffic, then exchanges at once. tx_clk, tx_data and spi_miso
        during rst_n, the first LR within 17 ref_clk cycles, the first SPI
        access 100 ns after rst_n, the port staying closed until EMU_RESTART,
        records sent again after EMU_PORT_RESET, and the EMU_RESTART rule.
    * - reset_min
-     - 2.8 s
+     - 2.4 s
      - Each reset, all three register bits together, and rst_n with them,
        at their minimum length (100 ns, or two SPI writes) from random
        traffic, followed by directed exchanges.
    * - reset_crossing
-     - 3.6 s
+     - 3.0 s
      - A reset started in each of eight steps across a transfer between
        clocks: EMU_PORT_RESET and rst_n against an input byte, CORE_RESET
        against an output byte, RX_LINK_RESET against a frame's end, and
        CORE_RESET with the target's LRR 0 to 14 words after the chip's LR.
+       The ECO's bench adds CORE_RESET released in sixteen phases after a
+       loss of sync, with the target held in LR1 (release sweep).
    * - short_reads
-     - 4.4 s
+     - 5.6 s
      - Reads answered short, with residuals below and above the landed data
        and beyond FCP_DL, odd lengths, FCP_RSP ahead of the data in every
        slot, timeouts with their span after FCP_CMND, an abort, a write
        aborted during its burst, a read timing out inside a frame while the
        other slots are busy, slot 0 taken again beside a read, and rejected
-       commands.
+       commands. The ECO's bench adds ABORT swept around the storing of an
+       FCP_RSP (ABORT sweep).
    * - frame_errors
-     - 4.3 s
+     - 3.8 s
      - Bad CRC, offsets out of range, EOFa, EOF with D21.4, stale OX_ID,
        repeated frames, failing FCP_XFER_RDYs, late frames and a late FCP_RSP
        after the slot is reused, a repeated partial frame, and the RX_ID rule
        in every slot, with FRAMES_DROPPED, CRC_ERRORS and FRAMES_CUT read
        after each group.
    * - rsp_sense
-     - 1.8 s
+     - 2.2 s
      - FCP_RSP of 52, 128 and 332 bytes, a long FCP_RSP beside a staging
        write, a bad copy of a stored FCP_RSP, a slot kept in use until its
        record's last byte is taken, and last words of granules in frames of
        their own, with the emulator stalling its output and pausing its
        input.
    * - spi
-     - 1.4 s
+     - 1.9 s
      - Reset values of every register and unused address, writes and
        read-back, a write cut before its last bit, the CONTROL bits, and
        frames that carry new S_ID and D_ID.
    * - ppm_fast
-     - 0.6 s
+     - 0.7 s
      - A 4 KB read in 2 KB frames and a 4 KB write with rx_clk 100 ppm fast.
    * - ppm_slow
-     - 0.6 s
+     - 0.9 s
      - The same with rx_clk 100 ppm slow.
    * - link
-     - 1.6 s
+     - 1.5 s
      - A link reset from the target, LINK_RESET with an exchange open, NOS and
        OLS from the target, loss of signal, code violations, frames cut by an
        IDLE, an SOF and loss of sync, frames two IDLEs apart, and
@@ -181,6 +189,9 @@ The emulator checks that the port is closed when it must be, and that a byte
 offered at emu_out_data stays until it is taken. The SPI host checks that
 spi_miso is 0 outside read data. The bench checks that each record's slot and
 OX_ID agree with the FCP_CMND and that every slot's use count advances by one.
+In the ECO's bench the emulator also checks that no record of a command other
+than a read has RSP_VALID together with TIMEOUT or ABORTED, a combination that
+*fcsa_chip at its pins* (Output stream) rules out.
 
 Long runs
 ---------
@@ -221,6 +232,179 @@ exchange) gives, because the record cannot start before its exchange has
 finished. The specification gives no figure for the path from the finish to
 emu_out_valid, so the upper bound allows 1 us for it, a tenth of a unit. On
 the RTL the record starts 65,535.92 units after FCP_CMND is sent.
+
+ECO bench
+---------
+
+Release 1.1 mends two departures of release 1.0 (*Design review*, B5 and B6)
+by a functional ECO. The frozen RTL and bench stay as they are, and the
+changes are patches: ``eco/rtl/*.patch`` for the RTL and
+``eco/tb/01_departure_sweeps.patch`` for the bench. You build and run the
+ECO's bench with::
+
+    make eco-source
+    make eco-bench
+    make eco-bench-fault
+
+``make eco-source`` copies ``rtl/`` and ``tb/`` to
+``build/fcsa_chip_eco/src``, applies the RTL patches and then the bench patch,
+and writes the copy's ``design.json``, which the ECO's sign-off configuration
+reads. Its runs are the release's twelve. ``make eco-bench`` runs all of them
+on the copy in ``build/eco_bench/eco``. ``make eco-bench-fault`` is the bad
+case (see below).
+
+The bench patch adds these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Part
+     - Where
+     - Effect
+   * - held link state
+     - fcsa_target
+     - ``hold_state`` keeps the target in a state whatever it receives, and
+       ``release_state`` lets it act on the last sequence it recognized
+       meanwhile.
+   * - locked rx_clk
+     - fcsa_tb
+     - ``lock_rx_clk`` runs rx_clk at exactly twice the ref_clk period during
+       a sweep, so that the phase between the two clocks stays put from one
+       step to the next, and ``free_rx_clk`` restores the period. The sign-off
+       command sees 18.82 and 18.83 ns applied to rx_clk, within 1 % of its
+       period.
+   * - flags rule
+     - fcsa_emulator
+     - the check of every record's flags under Some checks run in every run
+   * - release sweep
+     - reset_crossing
+     - CORE_RESET released in sixteen phases after a loss of sync
+   * - ABORT sweep
+     - short_reads
+     - ABORT in thirds of a ref_clk cycle around the storing of an FCP_RSP
+
+Release sweep
+~~~~~~~~~~~~~
+
+While CORE_RESET holds the receive FIFO closed, a refused LR is recognized
+again from its next three copies (*fcsa_chip at its pins*, BB_Credit and
+R_RDY). With the peer sending LR, the recognition therefore repeats every
+three words, six rx_clk cycles or 112.9 ns, and this period is what the
+release must be swept across. The sweep releases CORE_RESET in sixteen phases
+7.06 ns apart. A step is shorter than a ref_clk cycle, so the release, which
+takes effect at a ref_clk edge, meets each of the twelve ref_clk cycles of the
+period.
+
+Each step holds the target in LR1, writes CORE_RESET, drops rx_sigdet for
+400 ns from a word boundary so that the receiver loses sync and regains it on
+the peer's LR, and starts the write that clears CORE_RESET 600 ns plus the
+step's phase after the drop. The chip must then send LRR within 3 us, as the
+table under Link states requires for LR in LF2 once sync is acquired. The
+target is released, acts on the LRR (or on the NOS of a failing chip), and the
+link comes up before the next step. The sixteen steps take 210 us of
+simulated time.
+
+ABORT sweep
+~~~~~~~~~~~
+
+The target sends the FCP_RSP at a word boundary, so the instant at which its
+EOF's last character is sampled is known in advance. The last rising edge of
+the ABORT write moves from 48 ns before that instant to 118 ns after it in 54
+steps of 3.14 ns, a third of a ref_clk cycle. That covers the 75 ns in which
+a write takes effect and the path from the EOF through placement. With the
+clocks locked, the abort takes effect one cycle later every three steps, and
+the steps take turns over three kinds of command, so each cycle meets each
+kind:
+
+- a TEST UNIT READY in slot 0,
+- a TEST UNIT READY in slot 1, behind one in slot 0 that is answered at once,
+- a read of 8 bytes in slot 0 that gets no data, so that only the abort can
+  end it.
+
+A TEST UNIT READY may end with RSP_VALID or with ABORTED, never both (flags
+rule), and the read must end with ABORTED. For each kind the first step must
+give the abort's outcome and the last step the FCP_RSP's ('h20 and 'h01 for
+TEST UNIT READY, 'h24 and 'h25 for the read), which shows that the sweep
+spans the storing. The sweep also checks its own plan: each EOF is sampled
+within 1 ns of the planned instant, and each command takes its slot. It takes
+545 us of simulated time.
+
+Where the outcome changes, the two releases give these flags. They were read
+from ``build/eco_bench/fault/obj/fcsa_tb`` and ``build/eco_bench/eco/obj/fcsa_tb``,
+built by ``make eco-bench-fault`` and ``make eco-bench``, each run from the
+project's root with ``+test=short_reads +verbose +period_ns=9.412``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - Last edge after the EOF
+     - Command
+     - Release 1.0
+     - Release 1.1
+   * - up to 86.9 ns
+     - TEST UNIT READY, slot 1
+     - 'h20
+     - 'h20
+   * - 96.3 ns
+     - TEST UNIT READY, slot 1
+     - 'h21
+     - 'h01
+   * - from 105.7 ns
+     - TEST UNIT READY, slot 1
+     - 'h01
+     - 'h01
+   * - up to 93.2 ns
+     - TEST UNIT READY, slot 0
+     - 'h20
+     - 'h20
+   * - 102.6 ns
+     - TEST UNIT READY, slot 0
+     - 'h21
+     - 'h01
+   * - from 112.0 ns
+     - TEST UNIT READY, slot 0
+     - 'h01
+     - 'h01
+   * - up to 90.0 ns
+     - read, slot 0
+     - 'h24
+     - 'h24
+   * - from 99.5 ns
+     - read, slot 0
+     - 'h25
+     - 'h25
+
+The step that gives 'h21 on release 1.0 is the one whose abort takes effect
+in the cycle that stores the FCP_RSP. The next step of the same kind lands in
+the cycle of the normal finish, where the finish wins on both releases.
+
+Bad case
+~~~~~~~~
+
+``make eco-bench-fault`` applies the bench patch alone to a copy of ``rtl/``
+and ``tb/`` in ``build/eco_bench/fault``, so that the ECO's bench runs on the
+release 1.0 RTL. It runs all twelve runs and passes only when reset_crossing
+and short_reads fail, every other run passes, and the failing lines, without
+their times, are exactly those kept in ``eco/bench_fault_lines.txt``. It then
+prints them. At commit 250925a, confined to four cores, it took 64 s (34 s of
+build and 29.6 s of runs) and printed::
+
+    reset_crossing: bench: ERROR CORE_RESET released in phase 0 of 16 with the target sending LR: no LRR within 3 us, chip in LF2 with sync 1
+    reset_crossing: bench: ERROR CORE_RESET released in phase 1 of 16 with the target sending LR: no LRR within 3 us, chip in LF2 with sync 1
+    reset_crossing: bench: ERROR CORE_RESET released in phase 2 of 16 with the target sending LR: no LRR within 3 us, chip in LF2 with sync 1
+    reset_crossing: bench: ERROR CORE_RESET released in phase 3 of 16 with the target sending LR: no LRR within 3 us, chip in LF2 with sync 1
+    reset_crossing: bench: ERROR CORE_RESET released in phase 15 of 16 with the target sending LR: no LRR within 3 us, chip in LF2 with sync 1
+    short_reads: emulator: ERROR record of tag 198, a command other than a read, has flags 'h21: RSP_VALID with ABORTED
+    short_reads: emulator: ERROR record of tag 200, a command other than a read, has flags 'h21: RSP_VALID with ABORTED
+
+Tag 198 is the TEST UNIT READY in slot 1 at 96.3 ns, and tag 200 the one in
+slot 0 at 102.6 ns. A trace of the core's link events on a copy of the bench
+showed what the core received in the failing release phases: sync lost, LR
+and sync acquired in phases 0 and 15, and LR, sync lost and sync acquired in
+phases 1 to 3. In the eleven other phases, and in every phase on release 1.1,
+it received sync lost, sync acquired and then LR.
 
 How a run fails
 ---------------
@@ -264,14 +448,20 @@ bars are 26 of 30 (85 %) and 14 of 20 (70 %).
      - ff83a21
      - 26 of 30 (86.7 %)
      - 19 of 20 (95.0 %), one equivalent
+   * - ECO's configuration, release 1.1
+     - 250925a
+     - 26 of 30 (86.7 %)
+     - 20 of 20 (100 %), one equivalent
 
-Both runs leave the same five survivors. Four of them cannot be caught at the
+The two runs on release 1.0 leave the same five survivors, which the table
+below lists. Four of them cannot be caught at the
 pins by a check written from the specification that the chip itself passes,
 so the sign-off bench was not changed for them. Survivor 20 is caught by the
 long run timeout_max, which the sign-off command does not run. The unit
 testbenches under ``tests/unit/`` that hold these modules were rerun on copies
 of the RTL with each change made by hand. The table gives the outcome, and the
-sections after it the reasons.
+sections after it the reasons. The ECO's run is described under Survivors on
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +484,9 @@ sections after it the reasons.
      - rtl/tx_link_state.sv:87
      - rx_sync stuck at 1 in ``rx_sync && event_lr``, so LR takes LF2 to LR2
        before the sync acquired report
-     - Observable only where the chip departs from the specification, and
-       there the mutant behaves as specified. No unit testbench checks it.
+     - On release 1.0, observable only where the chip departs from the
+       specification (B5), and there the mutant behaves as specified. On
+       release 1.1, not observable at all. No unit testbench checks it.
    * - 20
      - exchange_timer
      - rtl/exchange_timer.sv:134
@@ -319,9 +510,10 @@ sections after it the reasons.
      - rtl/exchange_slot.sv:219
      - normal_finish stuck at 0 in ``!normal_finish``, so an abort or timeout
        in the cycle of a normal finish sets ABORTED or TIMEOUT
-     - Observable only in a cycle that the specification leaves free.
-       ``tests/unit/exchange_table/exchange_table_tb.sv`` fails on it
-       (82 passed, 1 failed: the finish wins and ABORTED stays 0).
+     - On release 1.0, observable only in a cycle that the specification
+       leaves free. ``tests/unit/exchange_table/exchange_table_tb.sv`` fails
+       on it (82 passed, 1 failed: the finish wins and ABORTED stays 0). On
+       release 1.1 it is number 104, and the ABORT sweep kills it.
 
 Survivor 11
 ~~~~~~~~~~~
@@ -348,17 +540,21 @@ Survivor 18
 
 Every event sets rx_sync, and *fcsa_chip at its pins* (Link layer, BB_Credit
 and R_RDY) states that the sync acquired report reaches the core before
-anything received after it. An LR then never meets LF2 with rx_sync at 0, and
-the change has no effect. The chip breaks that rule in one case. If the
-receiver loses and regains sync during a CORE_RESET while the peer sends LR,
-the receive FIFO takes the waiting sync lost report when it reopens, and an LR
-recognized in that cycle goes ahead of the waiting sync acquired report. A
-trial on a copy of the bench, with the target held in LR1 and the release of
-CORE_RESET moved in 7 ns steps, showed the core receive sync lost, LR and then
-sync acquired in one of sixteen steps. The chip then stays in LF2 and sends
-NOS until the peer answers with OLS, while the chip with the change goes to
-LR2 and sends LRR, as the table under Link states requires. A check written
-from the specification would fail the chip in that case, not the mutant.
+anything received after it. LF2 is entered only on sync lost, which clears
+rx_sync. Everything received before the loss reaches the core ahead of the
+sync lost report, and everything received after the new acquisition comes
+behind the sync acquired report, which sets rx_sync. An LR therefore never
+meets LF2 with rx_sync at 0, and the change has no effect. Release 1.1 keeps
+that order in every case, so there the mutant cannot be seen at the pins. The
+sign-off command's proof left it undecided on the whole chip, so it stays a
+survivor. A copy of release 1.1 with the change passes reset_crossing and
+link.
+
+Release 1.0 breaks the order in the case of B5. On a copy of release 1.0 with
+the change, reset_crossing fails in phases 1 to 3 of the release sweep only,
+where the core sees LR before both reports, while in phases 0 and 15 the
+mutant takes the late LR to LR2 and sends LRR as specified. A check written
+from the specification fails release 1.0 there, not the mutant.
 ``tests/unit/link/tx_link_state_tb.sv`` checks that LF2 ignores OLS before the
 sync report (the guard on line 86 of rtl/tx_link_state.sv), but not LR.
 
@@ -406,14 +602,54 @@ The change differs from the chip only when an abort or a timeout of slot 1
 takes effect in the exact cycle of a normal finish. *fcsa_chip at its pins*
 (Where requests meet, SPI against the core on a register) states that the
 finish wins in that cycle and that the order is free near it, because the pins
-do not show the cycle. A sweep of the abort in single ref_clk cycles on the
-exchange table's unit testbench, around the FCP_RSP of a command with no data,
-gave ABORTED alone, then RSP_VALID with ABORTED, then RSP_VALID alone. In the
-chip only an abort in the cycle that stores the FCP_RSP, one cycle before the
-normal finish, gives both flags. With the change the finish cycle gives them
-too. A check at the pins could only count those cycles, which the
-specification does not fix. Note that a record with both flags for a command
-other than a read is an outcome that the specification does not list.
+do not show the cycle. On release 1.0 the change turns the normal finish cycle
+into a second cycle that gives RSP_VALID with ABORTED, next to the cycle that
+stores the FCP_RSP, which gives them already. Release 1.1 lets the FCP_RSP win
+in its cycle, so a record with both flags for a command other than a read
+comes only from the change. The ABORT sweep meets that cycle with a TEST UNIT
+READY in slot 1, and short_reads fails on the change (number 104 in the ECO's
+draw).
+
+Survivors on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's function checks ran as::
+
+    signoff run signoff/fcsa_chip_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j 4
+
+at commit 250925a, in 5 min 18 s (4 min 50 s again, as the CI step does it,
+confined to four cores). Every check passed: the twelve runs, 98.1 %
+of lines and 97.3 % of branches covered, and the scores in the table above.
+The draw is the release's but for one mutant in the flag guard of
+exchange_slot, whose text the patch changed: the release's number 109
+(``finish && !normal_finish`` stuck at 1) gave way to number 110
+(``normal_finish || (live && abort)`` stuck at 1), and both are caught.
+Survivors 11, 18, 20 and 24 survive under the same numbers and for the
+reasons above. The release's survivor 99 is number 104 (rtl/exchange_slot.sv,
+line 222 of the patched file), and short_reads kills it. Numbers 100 to 104
+of the release's draw moved down by one. Mutant 101, in the drain, is proved equivalent, as
+number 102 was in the release's draw.
+
+No drawn mutant falls on a line that the patches add. The new terms were
+therefore changed by hand on copies of the ECO's RTL and run in the ECO's
+bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Outcome
+   * - rx_word: ``!acquired_now`` stuck at 1 in ``words_in_sync``
+     - reset_crossing fails in phases 0 to 3 and 15, as on release 1.0
+   * - exchange_slot: ``rsp_finish`` stuck at 0
+     - short_reads fails with two records of flags 'h21, as on release 1.0
+   * - exchange_slot: ``!read`` stuck at 1 in ``rsp_finish``
+     - short_reads fails: "a read that got no data ended with flags 'h05,
+       without ABORTED"
+   * - exchange_slot: ``normal_finish`` stuck at 0 in slot 1's flag guard
+       (number 104)
+     - short_reads fails with one record of flags 'h21 (slot 1)
 
 Open points
 -----------
@@ -426,19 +662,26 @@ These points stand open. None of them makes a run of the bench fail.
 
    * - Point
      - State
-   * - Link ordering during CORE_RESET
-     - The chip departs from *fcsa_chip at its pins* (BB_Credit and R_RDY)
-       when the receiver loses and regains sync during a CORE_RESET while the
-       peer sends LR. In one of sixteen phases of the reset's release the
-       core sees sync lost, LR and then sync acquired, stays in LF2 and sends
-       NOS until the peer answers with OLS, where the table under Link states
-       requires LR2 and LRR (survivor 18). The RTL still has this fault,
-       and no run of the bench aims at that phase.
-   * - RSP_VALID with ABORTED
-     - An abort that takes effect in the cycle that stores the FCP_RSP of a
-       command other than a read gives a record with both flags (survivor
-       99). The interface description does not list that outcome. No run
-       aims at that single ref_clk cycle.
+   * - Release 1.0's departures
+     - Release 1.0 keeps B5 and B6 (*Design review*), because its RTL stays
+       frozen. Its bench in ``tb/`` has no run that aims at them, and the
+       ECO's bench fails release 1.0 on both (``make eco-bench-fault``).
+   * - Timeout in the FCP_RSP cycle
+     - Release 1.1 lets the FCP_RSP of a command other than a read win over
+       a timeout in the cycle that stores it, by the term that the ABORT
+       sweep checks for an abort. No run aims a timeout at that cycle,
+       because each slot's age is checked in a cycle of its own that the
+       pins do not show, once in 1024 ref_clk cycles.
+   * - Release sweep at one clock ratio
+     - The release sweep runs rx_clk at exactly twice the ref_clk period, so
+       that each step meets the same receiver. It covers every ref_clk cycle
+       of the LR recognition period, but not the slow drift between the
+       clocks that a real rx_clk adds. The fix does not depend on that phase,
+       because it holds words back for as long as the report waits.
+   * - A full receive FIFO
+     - A sync report also waits while the receive FIFO is full. No run fills
+       the FIFO while the receiver loses and regains sync, so the order of
+       the reports in that case is shown by the RTL's structure alone.
    * - Port resets in the emulator model
      - The model learns of EMU_PORT_RESET or CORE_RESET only when the SPI
        write returns, about 200 ns late (How a run fails). Runs therefore
