@@ -13,7 +13,9 @@ eco-bench: $(ECO_DESIGN)
 
 # Run the patched bench on the release 1.0 RTL. The runs that hold the new sweeps must fail
 # with exactly the lines in $(ECO_FAULT_LINES), and every other run must pass.
-eco-bench-fault:
+# Build the patched copy first, so that a patch that no longer applies fails here and the
+# ECO's sign-off run after this step in CI finds its design.
+eco-bench-fault: $(ECO_DESIGN)
 	@rm -rf $(ECO_FAULT_BUILD)
 	@mkdir -p $(ECO_FAULT_BUILD)/src
 	@cp -r rtl tb $(ECO_FAULT_BUILD)/src/

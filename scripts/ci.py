@@ -13,6 +13,8 @@ STEPS = [
     ("unit", "tests/unit/all.sh"),
     ("model", "python3 -m unittest discover -s model -p 'test_*.py'"),
     ("signoff-function", "signoff run signoff/fcsa_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/function"),
+    ("eco-bench-fault", "make eco-bench-fault"),
+    ("signoff-eco-function", "signoff run signoff/fcsa_chip_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_function"),
     ("place", "make place"),
     ("check-floorplan", "make check-floorplan"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
