@@ -55,7 +55,8 @@ $(ECO_BUILD)/patch/inputs.sha256: $(ECO_NETLIST) $(FINAL_GDS) FORCE
 
 $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 	@python3 scripts/eco_patch.py --patched $(ECO_NETLIST) --layout $(BUILD)/final/$(DESIGN).v $(ECO_HELD) \
-		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --output $@ --report $(ECO_BUILD)/patch/patch.rpt
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --work $(ECO_BUILD)/patch/proofs \
+		--output $@ --report $(ECO_BUILD)/patch/patch.rpt
 
 # Layout ECO on the release's final database
 ECO_STAGE_INPUTS := flow/fcsa_chip_eco/functional_eco.tcl flow/fcsa_chip_eco/settings.tcl \
@@ -121,18 +122,20 @@ ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
 .PHONY: eco-frozen-list eco-frozen-list-fault eco-check-clocks eco-lane-table eco-check-topmetal2 \
 	eco-check-utilization eco-scan-flush eco-xcheck eco-checks
 
-# Random simulation of the ECO's netlist against the patched RTL's
-# A quick check beside the equivalence proof. Its bad case is the release's
-# own final netlist, which must differ from the patched RTL.
+# Register-by-register proof of the ECO's netlist against the patched RTL's
+# Every register input and output of the ECO's final netlist is proved equal
+# to the patched synthesized netlist's by ABC, with registers matched by
+# name. Its bad case is the release's own final netlist, which must differ.
 .PHONY: eco-netlist-check eco-netlist-check-fault
 eco-netlist-check: $(ECO_FINAL_GDS)
 	python3 scripts/eco_patch.py --check --patched $(ECO_NETLIST) --layout $(ECO_BUILD)/final/$(DESIGN).v \
-		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --work $(ECO_CHECKS)/proofs
 
 eco-netlist-check-fault: $(ECO_NETLIST) $(FINAL_GDS)
 	@mkdir -p $(ECO_CHECKS)
 	@if python3 scripts/eco_patch.py --check --patched $(ECO_NETLIST) --layout $(BUILD)/final/$(DESIGN).v \
-		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) > $(ECO_CHECKS)/netlist_check_fault.log 2>&1; then \
+		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --work $(ECO_CHECKS)/fault_proofs \
+		> $(ECO_CHECKS)/netlist_check_fault.log 2>&1; then \
 		tail -3 $(ECO_CHECKS)/netlist_check_fault.log; echo "the netlist check passed the unpatched release"; exit 1; fi
 	@grep -m3 'differs from the patched netlist' $(ECO_CHECKS)/netlist_check_fault.log
 	@grep 'FAILED' $(ECO_CHECKS)/netlist_check_fault.log
@@ -203,6 +206,32 @@ eco-checks: $(ECO_FINAL_GDS)
 		else echo "eco-checks: FAILED: $$step"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Trial of the ECO stage's new-register steps
+# The release 1.1 patch adds no register, so these steps are tried with a
+# trial change that adds one to each exchange slot, in a build folder of its
+# own. The result must equal the trial's synthesized netlist, and every chain
+# must shift with its new length.
+ECO_TRIAL := build/fcsa_chip_eco_trial
+.PHONY: eco-register-trial
+eco-register-trial: $(ECO_DESIGN) $(FINAL_GDS)
+	@rm -rf $(ECO_TRIAL)
+	@mkdir -p $(ECO_TRIAL)/src $(ECO_TRIAL)/synth $(ECO_TRIAL)/patch $(ECO_TRIAL)/eco
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_TRIAL)/src/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_TRIAL)/src < tests/cases/eco/new_register.patch
+	@$(SYNTHESIS_TOOL) tools/synth.tcl $(ECO_TRIAL)/synth $(SDC) \
+		$(patsubst $(ECO_SOURCE)/%,$(ECO_TRIAL)/src/%,$(ECO_RTL_FILES)) > $(ECO_TRIAL)/synth/synth.log 2>&1 \
+		|| { tail -25 $(ECO_TRIAL)/synth/synth.log; exit 1; }
+	@python3 scripts/eco_patch.py --patched $(ECO_TRIAL)/synth/$(DESIGN).v --layout $(BUILD)/final/$(DESIGN).v \
+		$(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --work $(ECO_TRIAL)/patch/proofs \
+		--output $(ECO_TRIAL)/patch/patch.tcl --report $(ECO_TRIAL)/patch/patch.rpt
+	@FCSA_BUILD=$(ECO_TRIAL) FCSA_RELEASE_BUILD=$(BUILD) THREADS=$(LAYOUT_THREADS) \
+		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/fcsa_chip_eco/functional_eco.tcl \
+		> $(ECO_TRIAL)/eco/eco.log 2>&1 || { tail -25 $(ECO_TRIAL)/eco/eco.log; exit 1; }
+	@grep '^eco: [0-9]\|new register\|on scan chain\|clocked from\|no repair\|repair of' $(ECO_TRIAL)/eco/eco.log
+	@python3 scripts/eco_patch.py --check --patched $(ECO_TRIAL)/synth/$(DESIGN).v --work $(ECO_TRIAL)/proofs \
+		--layout $(ECO_TRIAL)/eco/$(DESIGN).v $(ECO_HELD) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+	@tests/scan/run_flush.sh $(ECO_TRIAL)/eco/$(DESIGN)_logic.v $(ECO_TRIAL)/eco/scan_chains.rpt eco_trial
 
 # Equivalence and crosstalk of the ECO's layout
 include tools/eco.mk

@@ -11,8 +11,9 @@
 
 import argparse
 import hashlib
-import json
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -85,17 +86,19 @@ def pattern(name):
 
 EXPRESSIONS = {}
 CONSTANTS = {}
+PROOF_CONFLICTS = 100000
 
 
-def evaluate(function, inputs):
+def evaluate(function, inputs, mask=None):
+    mask = MASK if mask is None else mask
     expression = EXPRESSIONS.get(function)
     if expression is None:
         text = function.replace("!", "~").replace("*", "&").replace("+", "|")
         expression = compile(text, function, "eval")
         EXPRESSIONS[function] = expression
     if function in ("0", "1"):
-        return MASK if function == "1" else 0
-    return eval(expression, {}, dict(inputs)) & MASK
+        return mask if function == "1" else 0
+    return eval(expression, {}, dict(inputs)) & mask
 
 
 # Structural Verilog of one flat module
@@ -264,8 +267,90 @@ class Netlist:
         return points
 
 
-def register_key(name):
-    return name
+    # Cones as BLIF, for the proofs
+    # Each gate of the cones of the given nets becomes a .names table, with its
+    # nets named under a prefix. A boundary output, a port or a constant is
+    # named alike in both netlists, so that the two share their inputs.
+    def leaf_name(self, net):
+        if net.startswith("1'b"):
+            return "const_" + net[-1]
+        name, pin = self.driver[net]
+        if name == "":
+            if pin in CONSTANTS:
+                return "const_" + str(CONSTANTS[pin])
+            return "port:" + pin
+        master = self.instances[name]["master"]
+        if master.startswith("sg13g2_tie"):
+            return "const_" + ("1" if "hi" in master else "0")
+        if not self.is_gate(name):
+            return f"boundary:{name}/{pin}"
+        return None
+
+    def blif_name(self, net, prefix):
+        leaf = self.leaf_name(net)
+        return leaf if leaf is not None else prefix + net
+
+    def write_cones(self, nets, prefix, lines, leaves):
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            leaf = self.leaf_name(net)
+            if leaf is not None:
+                leaves.add(leaf)
+                continue
+            name, pin = self.driver[net]
+            instance = self.instances[name]
+            inputs = sorted((p, n) for p, n in instance["pins"].items() if p != pin)
+            function = self.liberty[instance["master"]]["function"][pin]
+            lines.append(".names " + " ".join(self.blif_name(n, prefix) for _, n in inputs)
+                         + " " + prefix + net)
+            for row in range(1 << len(inputs)):
+                bits = {p: (row >> index) & 1 for index, (p, _) in enumerate(inputs)}
+                if evaluate(function, bits, 1):
+                    lines.append("".join(str(bits[p]) for p, _ in inputs) + " 1")
+            stack.extend(n for _, n in inputs)
+
+
+# Proofs of equal nets
+# Each pair (first netlist's net, second netlist's net, inverted) becomes an
+# output of one network that is 1 where the two differ, and ABC's SAT solver
+# replaces every output that it proves 0 by a constant. A pair is proved when
+# its output comes back constant 0; one that differs or is undecided is not.
+def prove_pairs(first, second, pairs, folder, label):
+    lines = []
+    leaves = set()
+    first.write_cones([pair[0] for pair in pairs], "a:", lines, leaves)
+    second.write_cones([pair[1] for pair in pairs], "b:", lines, leaves)
+    outputs = []
+    for index, (first_net, second_net, inverted) in enumerate(pairs):
+        output = f"pair_{index}"
+        outputs.append(output)
+        lines.append(f".names {first.blif_name(first_net, 'a:')} {second.blif_name(second_net, 'b:')} {output}")
+        lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
+    constants = sorted(leaf for leaf in leaves if leaf.startswith("const_"))
+    inputs = sorted(leaf for leaf in leaves if not leaf.startswith("const_"))
+    network = os.path.join(folder, f"{label}.blif")
+    result = os.path.join(folder, f"{label}_proved.blif")
+    with open(network, "w") as handle:
+        handle.write(f".model {label}\n.inputs {' '.join(inputs)}\n.outputs {' '.join(outputs)}\n")
+        for constant in constants:
+            handle.write(f".names {constant}\n" + ("1\n" if constant == "const_1" else ""))
+        handle.write("\n".join(lines) + "\n.end\n")
+    command = f"read_blif {network}; strash; &get -n; &sat -C {PROOF_CONFLICTS} -z; &put; write_blif {result}"
+    run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
+    if run.returncode != 0 or not os.path.exists(result):
+        raise SystemExit(f"eco_patch: ABC failed on {network}: {run.stdout[-500:]} {run.stderr[-500:]}")
+    proved = set()
+    text = open(result).read()
+    for output, cover in re.findall(r"^\.names (pair_\d+)\n((?:[ 01-]*\n)*)", text, re.M):
+        if cover.strip() in ("", "0"):
+            proved.add(int(output.split("_")[1]))
+    print(f"eco_patch: {label}: {len(proved)} of {len(pairs)} pairs proved equal")
+    return proved
 
 
 def main():
@@ -278,12 +363,14 @@ def main():
     parser.add_argument("--constant", action="append", default=[],
                         help="NAME=VALUE, an input port held at 0 or 1, as scan_en and test_mode in functional mode")
     parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
+    parser.add_argument("--work", required=True, help="folder for the proofs' networks")
     parser.add_argument("--output", help="patch as Tcl lists")
     parser.add_argument("--report", help="patch summary")
     args = parser.parse_args()
     if not args.check and not (args.output and args.report):
         parser.error("--output and --report are needed unless --check is given")
 
+    os.makedirs(args.work, exist_ok=True)
     for constant in args.constant:
         port, value = constant.split("=")
         CONSTANTS[port] = int(value)
@@ -304,9 +391,14 @@ def main():
     removed_boundaries = sorted(release_boundaries - patched_boundaries)
 
     # Changed endpoints
+    # An endpoint whose values differ under the random patterns has changed.
+    # One whose values agree has changed too unless ABC proves the two
+    # functions equal, since random patterns seldom meet a wide compare.
     release_points = release.endpoints()
     patched_points = patched.endpoints()
     changed = []
+    unproved = []
+    alike = []
     for key, net in sorted(patched_points.items()):
         if key[0] in added_boundaries:
             changed.append(key)
@@ -316,19 +408,28 @@ def main():
             raise SystemExit(f"eco_patch: endpoint {key[0]}/{key[1]} is new on a kept cell")
         if patched.value(net) != release.value(old):
             changed.append(key)
-    print(f"eco_patch: {len(changed)} changed endpoints, {len(added_boundaries)} new and "
-          f"{len(removed_boundaries)} removed boundary cells")
+        else:
+            alike.append(key)
+    differing = len(changed)
+    proved = prove_pairs(release, patched, [(release_points[key], patched_points[key], False) for key in alike],
+                         args.work, "endpoints")
+    for index, key in enumerate(alike):
+        if index not in proved:
+            unproved.append(key)
+    changed = sorted(changed + unproved)
+    print(f"eco_patch: {len(changed)} changed endpoints ({differing} by simulation, {len(unproved)} not proved "
+          f"equal), {len(added_boundaries)} new and {len(removed_boundaries)} removed boundary cells")
     if args.check:
         for name, pin in changed:
             print(f"eco_patch: differs from the patched netlist: {name}/{pin}")
         for name in added_boundaries + removed_boundaries:
             print(f"eco_patch: cell in one netlist only: {name}")
         if changed or added_boundaries or removed_boundaries:
-            sys.exit(f"eco_patch: FAILED, {len(changed)} endpoints differ under {PATTERNS} random patterns")
-        print(f"eco_patch: every endpoint of {args.layout} equals the patched netlist's under {PATTERNS} random patterns")
+            sys.exit(f"eco_patch: FAILED, {len(changed)} endpoints not proved equal to the patched netlist's")
+        print(f"eco_patch: every endpoint of {args.layout} is proved equal to the patched netlist's")
         return
 
-    # Nets of the release by value, with a driver that the layout still has
+    # Nets of the layout by value, with a driver that the layout holds
     # Constant values are never matched, because a wide condition that random
     # patterns never meet looks constant too. Boundary outputs come first.
     by_value = {}
@@ -339,11 +440,36 @@ def main():
         name, pin = release.driver[net]
         if name == "":
             continue
-        if name and name not in layout_instances:
+        by_value.setdefault(value, (name, pin, net))
+
+    # Prove each candidate for reuse
+    # Every gate-driven net in the patched cones of the changed endpoints that
+    # a layout net matches, or matches inverted, under the random patterns is
+    # proved equal before it is reused.
+    cone_nets = []
+    seen = set()
+    stack = [patched_points[key] for key in changed]
+    while stack:
+        net = stack.pop()
+        if net in seen or patched.leaf_name(net) is not None:
             continue
-        if name and layout_instances[name]["pins"].get(pin) is None:
-            continue
-        by_value.setdefault(value, (name, pin))
+        seen.add(net)
+        cone_nets.append(net)
+        name, pin = patched.driver[net]
+        stack.extend(n for p, n in patched.instances[name]["pins"].items() if p != pin)
+    candidates = []
+    for net in sorted(cone_nets):
+        value = patched.value(net)
+        if value in by_value:
+            candidates.append((by_value[value][2], net, False))
+        elif MASK ^ value in by_value:
+            candidates.append((by_value[MASK ^ value][2], net, True))
+    proved = prove_pairs(release, patched, candidates, args.work, "reuse")
+    verified = {}
+    for index, (layout_net, net, inverted) in enumerate(candidates):
+        if index in proved:
+            name, pin = release.driver[layout_net]
+            verified[net] = ((name, pin), inverted)
 
     # Rebuild each changed endpoint's cone
     new_cells = {}
@@ -384,15 +510,13 @@ def main():
             if name not in layout_instances:
                 raise SystemExit(f"eco_patch: boundary cell {name} is missing in the layout")
             return ("pin", name, pin)
-        value = patched.value(net)
-        if value in by_value:
-            reused[net] = by_value[value]
-            return existing(by_value[value])
-        complement = MASK ^ value
-        if complement in by_value:
+        if net in verified and not verified[net][1]:
+            reused[net] = verified[net][0]
+            return existing(verified[net][0])
+        if net in verified:
             if net not in inverted:
                 cell_name, net_name, connections = add_cell("sg13g2_inv_1", "complement of " + net, "Y")
-                connections["A"] = existing(by_value[complement])
+                connections["A"] = existing(verified[net][0])
                 inverted[net] = net_name
             return ("net", inverted[net])
         if net not in new_nets:

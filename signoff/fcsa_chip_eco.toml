@@ -150,17 +150,18 @@ reason = "register read data, held from before the acknowledge toggles, and load
 extra_rules = false
 
 # Targets of the ECO, from the size of its patch
-# The netlist patch has 434 new gates for the 121 changed endpoints, and the
-# sweep takes out 310 gates of their old cones, with the 22 receive lane delay
-# cells; no other cell may move or change size. The patch touches 859 nets, and
-# the router may reroute a neighbour for each of them.
+# The netlist patch has 495 new gates for the 137 changed endpoints, and five
+# of the layout's nets that it reuses are full, which repair buffers once
+# each. The sweep takes out 347 gates of the old cones, with the 22 receive
+# lane delay cells. No other cell may move or change size. The patch touches
+# 915 nets, and the router may reroute a neighbour for each of them.
 [[goal]]
 figure = "cells_added"
-max = 434
+max = 500
 
 [[goal]]
 figure = "cells_removed"
-max = 332
+max = 369
 
 [[goal]]
 figure = "cells_moved"
@@ -172,7 +173,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1718
+max = 1830
 
 # Release 1.0's layout, kept outside the patch
 [frozen]
@@ -208,6 +209,7 @@ except = [
     "u_core.u_exchange_table.g_slot[0].u_slot._118_",
     "u_core.u_exchange_table.g_slot[0].u_slot._115_",
     "u_core.u_exchange_table.g_slot[1].u_slot._108_",
+    "u_core.u_exchange_table.g_slot[1].u_slot._106_",
     "u_core.u_exchange_table.g_slot[2].u_slot._116_",
     "u_core.u_exchange_table.g_slot[2].u_slot._112_",
     "u_core.u_exchange_table.g_slot[3].u_slot._110_",
@@ -288,7 +290,11 @@ except = [
     "u_core.u_rx_link.u_word._1137_",
     "u_core.u_rx_link.u_word._1138_",
     "u_core.u_rx_link.u_word._1641_",
+    "u_core.u_rx_link.u_word._1640_",
+    "u_core.u_rx_link.u_word._1636_",
     "u_core.u_rx_link.u_word._1646_",
+    "u_core.u_rx_link.u_word._1392_",
+    "u_core.u_rx_link.u_word._1393_",
     "u_core.u_rx_link.u_word._0962_",
     "u_core.u_rx_link.u_word._1061_",
     "u_core.u_rx_link.u_word._1063_",
@@ -324,14 +330,26 @@ except = [
     "u_core.u_rx_link.u_word._1051_",
     "u_core.u_rx_link.u_word._1056_",
     "u_core.u_rx_link.u_word._1634_",
+    "u_core.u_rx_link.u_word._1635_",
     "u_core.u_rx_link.u_word._1401_",
     "u_core.u_rx_link.u_word._1403_",
+    "u_core.u_rx_link.u_word._1189_",
+    "u_core.u_rx_link.u_word._1191_",
+    "u_core.u_rx_link.u_word._1193_",
+    "u_core.u_rx_link.u_word._1192_",
+    "u_core.u_rx_link.u_word._1644_",
+    "u_core.u_rx_link.u_word._1234_",
+    "u_core.u_rx_link.u_word._1236_",
+    "u_core.u_rx_link.u_word._1238_",
     "u_core.u_exchange_table.g_slot[0].u_slot._116_",
     "u_core.u_exchange_table.g_slot[0].u_slot._093_",
     "u_core.u_exchange_table.g_slot[0].u_slot._117_",
     "u_core.u_exchange_table.g_slot[0].u_slot._113_",
     "u_core.u_exchange_table.g_slot[0].u_slot._114_",
     "u_core.u_exchange_table.g_slot[1].u_slot._107_",
+    "u_core.u_exchange_table.g_slot[1].u_slot._103_",
+    "u_core.u_exchange_table.g_slot[1].u_slot._105_",
+    "u_core.u_exchange_table.g_slot[1].u_slot._104_",
     "u_core.u_exchange_table.g_slot[2].u_slot._115_",
     "u_core.u_exchange_table.g_slot[2].u_slot._111_",
     "u_core.u_exchange_table.g_slot[3].u_slot._109_",
@@ -382,7 +400,6 @@ except = [
     "u_core.u_rx_link.u_word._1504_",
     "u_core.u_rx_link.u_word._1510_",
     "u_core.u_rx_link.u_word._1642_",
-    "rebuffer2742",
     "u_core.u_rx_link.u_word._1151_",
     "u_core.u_rx_link.u_word._1153_",
     "u_core.u_rx_link.u_word._1155_",
@@ -400,12 +417,14 @@ except = [
     "u_core.u_rx_link.u_word._1177_",
     "u_core.u_rx_link.u_word._1179_",
     "remap6615",
-    "rebuffer4055",
     "rebuffer5566",
     "fanout5432",
     "u_core.u_rx_link.u_word._1113_",
-    "rebuffer2426",
     "rebuffer2849",
+    "u_core.u_rx_link.u_word._1639_",
+    "u_core.u_rx_link.u_word._1638_",
+    "u_core.u_rx_link.u_word._1637_",
+    "u_core.u_rx_link.u_word._1391_",
     "u_core.u_rx_link.u_word._0948_",
     "u_core.u_rx_link.u_word._0949_",
     "u_core.u_rx_link.u_word._1059_",
@@ -448,9 +467,18 @@ except = [
     "u_core.u_rx_link.u_word._1055_",
     "u_core.u_rx_link.u_word._1632_",
     "u_core.u_rx_link.u_word._1633_",
+    "u_core.u_rx_link.u_word._1194_",
     "u_core.u_rx_link.u_word._1397_",
     "u_core.u_rx_link.u_word._1400_",
     "u_core.u_rx_link.u_word._1402_",
+    "u_core.u_rx_link.u_word._1188_",
+    "u_core.u_rx_link.u_word._1184_",
+    "u_core.u_rx_link.u_word._1190_",
+    "u_core.u_rx_link.u_word._1183_",
+    "u_core.u_rx_link.u_word._1187_",
+    "u_core.u_rx_link.u_word._1233_",
+    "u_core.u_rx_link.u_word._1235_",
+    "u_core.u_rx_link.u_word._1237_",
     "u_core.u_exchange_table.g_slot[0].u_slot._112_",
     "u_core.u_exchange_table.g_slot[2].u_slot._114_",
     "u_core.u_exchange_table.g_slot[3].u_slot._105_",
@@ -470,6 +498,7 @@ except = [
     "rebuffer5801",
     "rebuffer5567",
     "rebuffer2843",
+    "u_core.u_rx_link.u_word._1390_",
     "u_core.u_rx_link.u_word._0945_",
     "rebuffer2839",
     "u_core.u_rx_link.u_word._1058_",
@@ -487,33 +516,42 @@ except = [
     "u_core.u_rx_link.u_word._1046_",
     "u_core.u_rx_link.u_word._1054_",
     "u_core.u_rx_link.u_word._1396_",
-    "u_core.u_rx_link.u_word._1399_",
-    "u_core.u_rx_link.u_word._1398_",
+    "u_core.u_rx_link.u_word._1232_",
+    "u_core.u_rx_link.u_word._1231_",
     "u_core.u_exchange_table.g_slot[2].u_slot._113_",
     "u_core.u_exchange_table.g_slot[3].u_slot._104_",
+    "u_core.u_exchange_table.g_slot[5].u_slot._106_",
     "u_core.u_exchange_table.g_slot[6].u_slot._104_",
     "u_core.u_rx_link.u_word._1241_",
     "u_core.u_rx_link.u_word._1240_",
+    "u_core.u_rx_link.u_word._1389_",
     "u_core.u_rx_link.u_word._0943_",
     "u_core.u_rx_link.u_word._1057_",
     "u_core.u_rx_link.u_word._0967_",
     "u_core.u_rx_link.u_word._0976_",
+    "u_core.u_rx_link.u_word._0975_",
     "u_core.u_rx_link.u_word._1045_",
     "u_core.u_rx_link.u_word._1052_",
     "u_core.u_rx_link.u_word._1395_",
+    "u_core.u_rx_link.u_word._1107_",
+    "u_core.u_rx_link.u_word._1186_",
     "u_core.u_rx_link.u_word._1239_",
     "u_core.u_rx_link.u_word._0942_",
     "u_core.u_rx_link.u_word._0941_",
+    "u_core.u_rx_link.u_word._0935_",
     "u_core.u_rx_link.u_word._0966_",
     "u_core.u_rx_link.u_word._0965_",
     "u_core.u_rx_link.u_word._1044_",
     "u_core.u_rx_link.u_word._1001_",
     "u_core.u_rx_link.u_word._1394_",
+    "u_core.u_rx_link.u_word._1185_",
     "rebuffer2845",
+    "u_core.u_rx_link.u_word._0940_",
     "u_core.u_rx_link.u_word._0936_",
-    "u_core.u_rx_link.u_word._1029_",
+    "u_core.u_rx_link.u_word._0964_",
+    "u_core.u_rx_link.u_word._1040_",
+    "u_core.u_rx_link.u_word._0946_",
     "u_core.u_rx_link.u_word._1111_",
-    "u_core.u_rx_link.u_word._1027_",
-    "u_core.u_rx_link.u_word._1022_",
+    "u_core.u_rx_link.u_word._1037_",
 # End of the removed cells
 ]
