@@ -22,6 +22,7 @@ STEPS = [
     ("check-pin-list-fault", "make check-pin-list-fault"),
     ("check-clocks-fault", "make check-clocks-fault"),
     ("check-crosstalk-fault", "make check-crosstalk-fault"),
+    ("eco-frozen-list-fault", "make eco-frozen-list-fault"),
     ("equivalence", "make equivalence"),
     ("scan-flush", "make scan-flush"),
     ("scan-flush-fault", "make scan-flush-fault"),
