@@ -87,6 +87,7 @@ def pattern(name):
 EXPRESSIONS = {}
 CONSTANTS = {}
 PROOF_CONFLICTS = 100000
+REUSE_CHOICES = 4
 
 
 def evaluate(function, inputs, mask=None):
@@ -320,7 +321,20 @@ class Netlist:
 # output of one network that is 1 where the two differ, and ABC's SAT solver
 # replaces every output that it proves 0 by a constant. A pair is proved when
 # its output comes back constant 0; one that differs or is undecided is not.
-def prove_pairs(first, second, pairs, folder, label):
+# Unless held, the inputs held for the comparison are left free, so that a
+# proved pair is equal in test mode too.
+def prove_pairs(first, second, pairs, folder, label, held=True):
+    saved = dict(CONSTANTS)
+    if not held:
+        CONSTANTS.clear()
+    try:
+        return prove_network(first, second, pairs, folder, label)
+    finally:
+        CONSTANTS.clear()
+        CONSTANTS.update(saved)
+
+
+def prove_network(first, second, pairs, folder, label):
     lines = []
     leaves = set()
     first.write_cones([pair[0] for pair in pairs], "a:", lines, leaves)
@@ -440,12 +454,16 @@ def main():
         name, pin = release.driver[net]
         if name == "":
             continue
-        by_value.setdefault(value, (name, pin, net))
+        choices = by_value.setdefault(value, [])
+        if len(choices) < REUSE_CHOICES:
+            choices.append((name, pin, net))
 
     # Prove each candidate for reuse
     # Every gate-driven net in the patched cones of the changed endpoints that
     # a layout net matches, or matches inverted, under the random patterns is
-    # proved equal before it is reused.
+    # proved equal before it is reused, with scan_en and test_mode free. Up to
+    # REUSE_CHOICES layout nets are tried for each, boundary outputs first,
+    # and the first proved is taken.
     cone_nets = []
     seen = set()
     stack = [patched_points[key] for key in changed]
@@ -460,14 +478,14 @@ def main():
     candidates = []
     for net in sorted(cone_nets):
         value = patched.value(net)
-        if value in by_value:
-            candidates.append((by_value[value][2], net, False))
-        elif MASK ^ value in by_value:
-            candidates.append((by_value[MASK ^ value][2], net, True))
-    proved = prove_pairs(release, patched, candidates, args.work, "reuse")
+        for choice in by_value.get(value, []):
+            candidates.append((choice[2], net, False))
+        for choice in by_value.get(MASK ^ value, []):
+            candidates.append((choice[2], net, True))
+    proved = prove_pairs(release, patched, candidates, args.work, "reuse", held=False)
     verified = {}
     for index, (layout_net, net, inverted) in enumerate(candidates):
-        if index in proved:
+        if index in proved and (net not in verified or (verified[net][1] and not inverted)):
             name, pin = release.driver[layout_net]
             verified[net] = ((name, pin), inverted)
 

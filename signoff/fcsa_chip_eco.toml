@@ -150,18 +150,18 @@ reason = "register read data, held from before the acknowledge toggles, and load
 extra_rules = false
 
 # Targets of the ECO, from the size of its patch
-# The netlist patch has 495 new gates for the 137 changed endpoints, and five
+# The netlist patch has 488 new gates for the 137 changed endpoints, and five
 # of the layout's nets that it reuses are full, which repair buffers once
-# each. The sweep takes out 347 gates of the old cones, with the 22 receive
+# each. The sweep takes out 341 gates of the old cones, with the 22 receive
 # lane delay cells. No other cell may move or change size. The patch touches
-# 915 nets, and the router may reroute a neighbour for each of them.
+# 910 nets, and the router may reroute a neighbour for each of them.
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 493
 
 [[goal]]
 figure = "cells_removed"
-max = 369
+max = 363
 
 [[goal]]
 figure = "cells_moved"
@@ -173,7 +173,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1830
+max = 1820
 
 # Release 1.0's layout, kept outside the patch
 [frozen]
@@ -533,22 +533,16 @@ except = [
     "u_core.u_rx_link.u_word._1045_",
     "u_core.u_rx_link.u_word._1052_",
     "u_core.u_rx_link.u_word._1395_",
-    "u_core.u_rx_link.u_word._1107_",
     "u_core.u_rx_link.u_word._1186_",
     "u_core.u_rx_link.u_word._1239_",
     "u_core.u_rx_link.u_word._0942_",
-    "u_core.u_rx_link.u_word._0941_",
     "u_core.u_rx_link.u_word._0935_",
     "u_core.u_rx_link.u_word._0966_",
-    "u_core.u_rx_link.u_word._0965_",
     "u_core.u_rx_link.u_word._1044_",
     "u_core.u_rx_link.u_word._1001_",
     "u_core.u_rx_link.u_word._1394_",
     "u_core.u_rx_link.u_word._1185_",
     "rebuffer2845",
-    "u_core.u_rx_link.u_word._0940_",
-    "u_core.u_rx_link.u_word._0936_",
-    "u_core.u_rx_link.u_word._0964_",
     "u_core.u_rx_link.u_word._1040_",
     "u_core.u_rx_link.u_word._0946_",
     "u_core.u_rx_link.u_word._1111_",

@@ -736,6 +736,7 @@ if {$failing_setup + $failing_hold + $limit_misses == 0} {
     }
     release_clock_nets
     set repair_nets {}
+    set resized_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -743,6 +744,8 @@ if {$failing_setup + $failing_hold + $limit_misses == 0} {
         }
         if {![dict exists $before $name]} {
             lappend repair_cells $inst
+        } else {
+            lappend resized_cells $inst
         }
         puts "eco: repair [expr {[dict exists $before $name] ? "resized" : "added"}] $name ([[$inst getMaster] getName])"
         foreach iterm [$inst getITerms] {
@@ -751,8 +754,9 @@ if {$failing_setup + $failing_hold + $limit_misses == 0} {
             }
         }
     }
-    if {[llength $repair_cells] > 0} {
-        legalize_new_cells $repair_cells
+    # Resized cells may overlap their neighbours, so they are legalized too
+    if {[llength $repair_cells] + [llength $resized_cells] > 0} {
+        legalize_new_cells [concat $repair_cells $resized_cells]
     }
     route_touched_nets [lsort -unique $repair_nets] $stage_dir
     extract_scaled_parasitics $stage_dir $scene_corners
