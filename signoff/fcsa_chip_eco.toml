@@ -150,14 +150,14 @@ reason = "register read data, held from before the acknowledge toggles, and load
 extra_rules = false
 
 # Targets of the ECO, from the size of its patch
-# The netlist patch has 488 new gates for the 137 changed endpoints, and five
-# of the layout's nets that it reuses are full, which repair buffers once
-# each. The sweep takes out 341 gates of the old cones, with the 22 receive
-# lane delay cells. No other cell may move or change size. The patch touches
-# 910 nets, and the router may reroute a neighbour for each of them.
+# The netlist patch has 488 new gates for the 137 changed endpoints, and the
+# repair of the routed patch may add a tenth as many again. The sweep takes out
+# 341 gates of the old cones, with the 22 receive lane delay cells. No cell of
+# the release may move or change size, since repair holds them all. The patch
+# touches 910 nets, and the router may reroute a neighbour for each of them.
 [[goal]]
 figure = "cells_added"
-max = 493
+max = 537
 
 [[goal]]
 figure = "cells_removed"

@@ -49,7 +49,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 run_hook repair
-run_hook eco_quiet
 
 # Keep the start's placement and names
 set start_status [dict create]
@@ -661,14 +660,20 @@ write_db $stage_dir/$design_name.placed.odb
 route_touched_nets [dict keys $touched_nets] $stage_dir
 write_db $stage_dir/$design_name.routed.odb
 
-# Time the routed patch
+# Time the routed patch with crosstalk
+# New cells on long reused nets can pick up a lot of coupling, and the
+# rerouted nets change their neighbours' too, so the routed patch is timed
+# with coupling, as the release's routed ECO was. The tool's own settings
+# for it are in its hook.
+run_hook eco_crosstalk
 extract_scaled_parasitics $stage_dir $scene_corners
 report_scene_slack $stage_dir/routed_scenes.rpt $scenes
-report_port_timing $stage_dir/routed_ports.rpt $scenes
 
 # Repair only what the routed patch misses
-# Repair runs only where a scene has a negative slack, on the extracted
-# wires. Its new cells are placed and routed as the patch's were.
+# Repair runs only where a scene has a negative slack with coupling, or a
+# limit is missed, on the extracted wires. Every cell of the release is held,
+# so repair resizes only new cells and buffers nets, and its new cells are
+# placed and routed as the patch's were.
 set channel [open $stage_dir/routed_scenes.rpt]
 set scene_lines [lrange [split [string trim [read $channel]] \n] 1 end]
 close $channel
@@ -711,28 +716,24 @@ if {$failing_setup + $failing_hold + $limit_misses == 0} {
     global_route -start_incremental
     hold_clock_nets
     run_hook functional_eco/hold_repair
-    # The release's drivers keep their size; repair buffers their nets instead
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
     if {$limit_misses > 0} {
-        set held_drivers {}
-        foreach pin $limit_pins {
-            set inst [get_cells -quiet [file dirname $pin]]
-            if {$inst ne "" && [dict exists $start_status [[sta::sta_to_db_inst $inst] getName]]} {
-                lappend held_drivers $inst
-            }
-        }
-        if {[llength $held_drivers] > 0} {
-            set_dont_touch $held_drivers
-        }
         repair_design
-        if {[llength $held_drivers] > 0} {
-            unset_dont_touch $held_drivers
-        }
     }
     if {$failing_setup > 0} {
         repair_timing -setup -setup_margin $eco_repair_setup_margin
     }
     if {$failing_hold > 0} {
         repair_timing -hold -hold_margin $eco_repair_hold_margin {*}$eco_hold_repair_options
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
     }
     release_clock_nets
     set repair_nets {}
@@ -759,9 +760,13 @@ if {$failing_setup + $failing_hold + $limit_misses == 0} {
         legalize_new_cells [concat $repair_cells $resized_cells]
     }
     route_touched_nets [lsort -unique $repair_nets] $stage_dir
-    extract_scaled_parasitics $stage_dir $scene_corners
 }
 set new_cells [concat $new_cells $repair_cells]
+
+# Report without crosstalk, as sign-off times it
+run_hook eco_quiet
+extract_scaled_parasitics $stage_dir $scene_corners
+report_port_timing $stage_dir/ports.rpt $scenes
 
 # Write the reports and the database
 report_clock_slack $stage_dir/clock_slack.rpt
