@@ -15,3 +15,19 @@ fcsa_chip,setup_slack_ns,1.26507
 fcsa_chip,synth_cells,22409
 fcsa_chip,timed_endpoints,37976
 fcsa_chip,wire_length_um,2.36906e+06
+fcsa_chip_eco,bench_credit_return_ns,159.5
+fcsa_chip_eco,bench_cycles,76031
+fcsa_chip_eco,bench_line_rate_pct,100
+fcsa_chip_eco,cell_area_um2,662586
+fcsa_chip_eco,core_area_um2,3.5058e+06
+fcsa_chip_eco,die_area_um2,8.06245e+06
+fcsa_chip_eco,excepted_endpoints,5386
+fcsa_chip_eco,exceptions,11
+fcsa_chip_eco,hold_slack_ns,0.082606
+fcsa_chip_eco,max_delays_ns,29.412
+fcsa_chip_eco,period_ns,9.412
+fcsa_chip_eco,power_mw,37.6616
+fcsa_chip_eco,setup_slack_ns,1.26507
+fcsa_chip_eco,synth_cells,22422
+fcsa_chip_eco,timed_endpoints,37976
+fcsa_chip_eco,wire_length_um,2.39448e+06
