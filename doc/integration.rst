@@ -33,6 +33,31 @@ at its pins*, and how it is built in the *PAALIAQ-FCSA specification*.
      - -40 C
 
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0's layout (run 012). Pins,
+pads, outline, clock trees and power grid are those of release 1.0, and the
+frozen check of sign-off holds every pin, its order and the placement of
+every cell of release 1.0 outside the patch. What changes for you:
+
+- Behaviour at the pins, in two corner cases that *fcsa_chip at its pins*
+  describes for each release: after a CORE_RESET released during a loss of
+  sync the link goes to LR2 when the peer sends LR, and a record for a
+  command other than a read never has RSP_VALID together with ABORTED or
+  TIMEOUT.
+- The receive window. The delay cells that release 1.0 had on every receive
+  lane are gone, so the window moves toward setup: at the slow corner the
+  worst lane keeps 2.840 ns of setup and 0.997 ns of hold (release 1.0: 2.178
+  and 1.457 ns), and at the fast corner 2.857 and 1.610 ns. The lanes are
+  matched to 0.018 ns (*Per-lane pin timing* of release 1.1).
+- The views. Build them with ``make eco-views`` into
+  ``build/fcsa_chip_eco/views/``; they have the same files, corners and
+  scaling as release 1.0's below. Power on the workload is 37.66 mW.
+
+The rest of these notes holds for both releases, with release 1.0's figures.
+
+
 Hand-off views
 ==============
 

@@ -1,6 +1,98 @@
-=====================
-fcsa_chip release 1.0
-=====================
+==================
+fcsa_chip releases
+==================
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0's signed-off layout. It mends
+the two departures that stood open in release 1.0 (*Design review*, B5 and
+B6): after a CORE_RESET released during a loss of sync, an LR received behind
+the sync acquired report no longer reaches the core ahead of it, and an abort
+or a timeout in the cycle that stores the FCP_RSP of a command other than a
+read no longer gives RSP_VALID with ABORTED or TIMEOUT. *fcsa_chip at its
+pins* states which release behaves which way.
+
+The frozen RTL and every script that builds release 1.0 are unchanged, so
+``make`` still rebuilds release 1.0's database and run 012 rebuilt it to the
+same final DEF. The RTL change (one term in the receive word stage, one in the
+exchange slot, no new register) and the bench change (two directed sweeps and
+a check of every status record's flags) are patches in ``eco/`` that make
+applies to a copy. The ECO is a scripted stage on release 1.0's final
+database, and its sign-off configuration ``signoff/fcsa_chip_eco.toml`` holds
+the same locked limits, a frozen table against release 1.0's final layout and
+goals set from the size of the patch.
+
+Run 012, ``make signoff SIGNOFF_FLAGS=--record`` at commit 7b2b8cb from a
+clean checkout, rebuilt both releases and gave SIGNOFF PASS on both
+configurations, with every own check of both passing, and recorded both
+configurations' figures.
+
+What changed in the layout
+--------------------------
+
+The patch replaced the cones of 137 register inputs with 488 new gates and
+swept the 341 gates that it left without loads, and the routed repair of the
+patch added 26 cells. The ECO also took off the 22 delay cells that release
+1.0's routed repair had put on the receive lanes, which every lane met hold
+without (run 012). No cell of release 1.0 moved or changed size, and the
+ports, pins, pad ring, outline and clock trees are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run 012)
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, func / shift, slow corner
+     - +1.265 / +8.106 ns
+     - +1.265 / +8.105 ns
+   * - hold slack, func and shift, fast corner (the worst)
+     - +0.083 ns
+     - +0.083 ns
+   * - receive window, setup / hold margin, slow corner
+     - 2.178 / 1.457 ns
+     - 2.840 / 0.997 ns
+   * - receive lane spread, rising / falling, slow corner
+     - 0.110 / 0.076 ns
+     - 0.018 / 0.018 ns
+   * - rx_clk insertion and spread, slow corner
+     - 1.502 ns, 0.330 ns
+     - 1.527 ns, 0.353 ns
+   * - slack with crosstalk, setup / hold (layout tool's report)
+     - +0.262 / +0.070 ns
+     - +0.161 / +0.070 ns
+   * - cells, synthesized / placed
+     - 22,409 / 29,595
+     - 22,422 / 29,746
+   * - power on the workload, typical corner
+     - 37.64 mW
+     - 37.66 mW
+   * - ECO cells added / removed / moved / resized, nets rerouted
+     -
+     - 514 / 363 / 0 / 0, 1,412
+
+The hand-off files of release 1.1 are those of release 1.0, built by
+``make eco-final`` and ``make eco-views`` into ``build/fcsa_chip_eco/``, and
+its per-lane pin timing is ``doc/lane_table_1_1.rst``. The pin list holds for
+both releases, since the frozen check keeps every pin and pad.
+
+Open and not run, release 1.1
+-----------------------------
+
+- The kit's extra DRC rules and the stricter antenna deck were not run on
+  release 1.1's layout.
+- The ECO's steps for a new register ran only on a trial change
+  (``make eco-register-trial``), since release 1.1 adds none.
+- While the sync acquired report waits for the receive FIFO, release 1.1
+  drops the words received, an R_RDY or an SOF among them. That happens only
+  after a loss of sync or a reset, both of which end in a link reset, and no
+  run of the bench aims at it.
+- The other points of release 1.0 below stand, except B5 and B6.
+
+Release 1.0
+===========
 
 Release 1.0 of fcsa_chip is commit 17b5640. From a clean checkout of that
 commit, ``make signoff SIGNOFF_FLAGS=--release`` built the chip
@@ -16,7 +108,7 @@ the run record were added after the release commit and change no file that
 builds the chip.
 
 What was signed off
-===================
+-------------------
 
 The sign-off covers the chip as one flat level: the RTL against the
 testbench, coverage and mutants; synthesis and the final netlist against the
@@ -80,7 +172,7 @@ the TopMetal2 spacing rule, utilization, the scan flush through all eight
 chains of the routed netlist, and the four-state check after reset.
 
 Open and not run
-================
+----------------
 
 - The kit's extra DRC rules are not part of the sign-off run, which leaves
   them out at a release of over 10,000 cells. A run of the kit's whole
@@ -106,7 +198,7 @@ Open and not run
 - The exchange model runs in two reduced configurations.
 
 Hand-off files
-==============
+--------------
 
 .. list-table::
    :header-rows: 1

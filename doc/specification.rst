@@ -624,46 +624,56 @@ the test mux and sets no target for its delay. The bounds above limit L only
 from above for hold, and a shorter L moves the window toward setup, which the
 falling lanes can spare. The routed ECO of run 010 also put one
 sg13g2_dlygate4sd3_1 on every lane, which moves the window back toward hold
-by about 0.65 ns on every lane alike. *Per-lane pin timing* gives these
+by about 0.65 ns on every lane alike. Every lane met hold without it, so
+release 1.1 (run 012) takes these cells off again, and its lanes keep about
+1.0 ns of hold at the slow corner. *Per-lane pin timing* gives these
 figures, with L from the clock report, taken from the rx_clk pad's pin (ns):
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - Plan, slow
      - Run 009, slow
      - Run 010, slow
      - Run 010, fast
+     - Release 1.1 (run 012), slow
    * - L at the capture registers
      - about 2.0
      - 1.159 to 1.177
      - 1.172 to 1.187
      - 0.465 to 0.479
+     - 1.174 to 1.188
    * - D - L, rising data
      - about -1.85
      - -1.092 to -1.069
      - -0.592 to -0.482
      - -0.192 to -0.131
+     - -1.105 to -1.087
    * - D - L, falling data
      - about -1.3
      - -0.420 to -0.396
      - 0.195 to 0.271
      - 0.129 to 0.170
+     - -0.433 to -0.415
    * - hold margin, worst lane
      - about 0.25
      - 1.009
      - 1.457
      - 1.802
+     - 0.997
    * - setup margin, worst lane
      - about 3.8
      - 2.825
      - 2.178
      - 2.581
+     - 2.840
 
 The worst hold margin, 1.457 ns on rx_sigdet, stays well above 0.3 ns, and
-2.178 ns of setup remain on rx_data[8].
+2.178 ns of setup remain on rx_data[8]. Without the delay cells, in release
+1.1, the worst lane keeps 0.997 ns of hold (rx_data[15]) and 2.840 ns of
+setup (rx_data[7]).
 
 Transmit window
 ---------------

@@ -16,35 +16,47 @@ pins and registers in [the interface description](doc/interface.rst), the
 review of its plan in [the design review](doc/design_review.rst), the
 protocol models in [the protocol models document](doc/models.rst), the
 testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
-[the integration notes](doc/integration.rst), [the pin list](doc/pin_list.rst)
-and [the per-lane pin timing](doc/lane_table.rst).
+[the integration notes](doc/integration.rst), [the pin list](doc/pin_list.rst),
+[the release note](doc/release.rst) and the per-lane pin timing of
+[release 1.0](doc/lane_table.rst) and [release 1.1](doc/lane_table_1_1.rst).
 
 ## Status
 
+**Release 1.1** is a functional ECO on release 1.0's signed-off layout, which
+mends the two departures B5 and B6 of [the design review](doc/design_review.rst):
+the order of the sync reports after a CORE_RESET released during a loss of
+sync, and RSP_VALID with ABORTED for an abort in the cycle that stores the
+FCP_RSP. The frozen RTL in `rtl/` and the scripts that build release 1.0 are
+unchanged, and `make` still rebuilds release 1.0's database. The RTL and test
+changes are patches in `eco/`, which make applies to a copy; the ECO is a
+scripted stage on release 1.0's final database (`flow/fcsa_chip_eco/`) with a
+sign-off configuration of its own (`signoff/fcsa_chip_eco.toml`), which holds
+the same locked limits, a frozen table against release 1.0's layout and the
+ECO's own goals. Run 012 (`make signoff SIGNOFF_FLAGS=--record` at commit
+7b2b8cb, from a clean checkout) rebuilt release 1.0 to the same layout and
+release 1.1 on it, and gave SIGNOFF PASS on both configurations, with every
+own check of both releases passing.
+
 **Release 1.0, commit 17b5640.** Run 011 (`make signoff SIGNOFF_FLAGS=--release`
-at that commit, from a clean checkout) gives SIGNOFF PASS from the installed
+at that commit, from a clean checkout) gave SIGNOFF PASS from the installed
 sign-off command under its release bars, in both modes (func, shift) at the
-slow, typical and fast corners, and every own check of the project passes, the
-crosstalk report among them. The sign-off command refuses `--release` with
-`--record`, so the figures were recorded by run 010 (`make signoff --record`
-at b3120cd, also SIGNOFF PASS) on the same layout, and the release run checked
-its own against them. The [release note](doc/release.rst) lists what was
-signed off, what stands open and the hand-off files. The RTL and the core
-outline are frozen: the RTL at commit e5e7d7f, the core at 4416.48 x 793.80 um
-for 52% utilization, which makes the die 5177.00 x 1557.36 um (8.06 mm2).
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test. Nothing stands in `signoff/pending`.
+slow, typical and fast corners, and every own check of the project passed, the
+crosstalk report among them. The figures were recorded by run 010 on the same
+layout. The RTL and the core outline are frozen: the RTL at commit e5e7d7f,
+the core at 4416.48 x 793.80 um for 52% utilization, which makes the die
+5177.00 x 1557.36 um (8.06 mm2). Nothing stands in `signoff/pending`.
 
 Open, not run or estimated:
 
 - The kit's extra DRC rules are not part of the sign-off run (the command
   leaves them out at a release of over 10,000 cells), and a run of them by
-  hand had not finished (run 011). The stricter antenna deck was run by hand
-  on the release layout and found no violation.
+  hand on release 1.0 had not finished (run 011). The stricter antenna deck
+  was run by hand on the release 1.0 layout and found no violation; it was not
+  run on release 1.1's.
 - Crosstalk is not analysed by sign-off. The layout tool's own crosstalk
-  timing (`make check-crosstalk`) is run on the final layout as an own check:
-  no endpoint is below zero with coupling (run 010). It analyses delay, not
-  glitches.
+  timing (`make check-crosstalk`, `make eco-crosstalk`) is run on both final
+  layouts as an own check: no endpoint is below zero with coupling (runs 010
+  and 012). It analyses delay, not glitches.
 - Credit return is measured in RTL simulation; the pads add about 10 ns
   (estimate from their Liberty).
 - The scoreboard counts words per granule, so a target that repeats part of a
@@ -53,45 +65,48 @@ Open, not run or estimated:
 - The exchange model runs in two reduced configurations, so repeated frames
   together with slot reuse, and two network faults in one run, are not
   model-checked (the protocol models document says what is left out).
-- The general mutant score is 26 of 30, exactly at the 85% bar. Survivor 20
-  is killed by the long run `make bench-long` (about 29 minutes), which the
-  sign-off bench cannot hold; the other four are argued in the
-  [testbench guide](doc/testbench.rst), Mutation testing.
-- Two departures found after the freeze stand open: the link ordering case
-  during a CORE_RESET release and RSP_VALID with ABORTED for an abort in the
-  FCP_RSP cycle ([the design review](doc/design_review.rst), Open points).
-- The routed ECO puts one delay cell on every receive lane for a reason not
-  traced; the receive window keeps 2.178 ns of setup and 1.457 ns of hold at
-  the slow corner (run 010).
+- The general mutant score is 26 of 30, exactly at the 85% bar, on both
+  releases. The survivors are argued in the [testbench guide](doc/testbench.rst),
+  Mutation testing, and survivor 20 is killed by the long run
+  `make bench-long` (about 29 minutes), which the sign-off bench cannot hold.
+- Release 1.0 keeps the departures B5 and B6; release 1.1 drops a word
+  received while the sync acquired report waits for the receive FIFO, which
+  happens only after a loss of sync or a reset ([the interface
+  description](doc/interface.rst)).
+- The ECO's steps for a new register (clock tree leaf, scan chain) ran only
+  on a trial change (`make eco-register-trial`), since release 1.1 adds none.
 
 ## Targets and results
 
-Each figure is from run 010 (commit b3120cd) unless it names another run.
-The records are in `runs/`.
+Release 1.0's figures are from run 010 (commit b3120cd) and release 1.1's
+from run 012 (commit 7b2b8cb), unless a row names another run. The records
+are in `runs/`.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns |
-| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns |
-| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) |
-| Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) |
-| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns |
-| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) |
-| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) |
-| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns |
-| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns |
-| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss |
-| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns |
-| Line rate, both directions with the drain running | 100 | 100 |
-| DRC, LVS | clean | 0 markers, 26 of 26 |
-| Antennas, router violations | 0 | 0, 0 |
-| Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 |
-| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers |
-| Utilization at freeze | 52% | 52.3% (cells and macros over the core) |
-| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads |
-| Coverage, lines / branches | 90% | 98.0% / 97.2% |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% |
-| Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock |
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns | +1.265 ns |
+| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns | +8.105 ns |
+| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) |
+| Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) | the same constraints |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns |
+| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) | 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells ([lane table](doc/lane_table_1_1.rst)) |
+| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | the same |
+| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns |
+| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss | 0.114% (1.36 mV), worst rail |
+| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns | 159.5 ns |
+| Line rate, both directions with the drain running | 100 | 100 | 100 |
+| DRC, LVS | clean | 0 markers, 26 of 26 | 0 markers, 26 of 26 |
+| Antennas, router violations | 0 | 0, 0 | 0, 0 |
+| Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 | 8,062,453 um2 |
+| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers | 22,422 synthesized, 29,746 placed |
+| Utilization at freeze | 52% | 52.3% (cells and macros over the core) | 52.3% |
+| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads | 37.66 mW, 24.65 mW in the pads |
+| Coverage, lines / branches | 90% | 98.0% / 97.2% | 98.1% / 97.3% |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% | 86.7% / 100% |
+| ECO cells added / removed / moved / resized (goals set from the patch) | 537 / 363 / 0 / 0 at most | | 514 / 363 / 0 / 0 |
+| ECO nets rerouted (goal) | 1,820 at most | | 1,412 |
+| Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock | |
 
 ## Tools
 
@@ -117,10 +132,13 @@ placement, the floorplan check, the pin list check against the pad ring
 document, the netlist and the placed pads, the equivalence check of the placed
 netlist, the scan flush, the four-state reset check (each own check also on
 its bad input, and the clock and crosstalk checks on theirs) and the sign-off
-command's early run on the placed design, and ends with a line
-`N passed, N failed`. `.ci/run` installs what it needs and calls it. The
-whole sign-off (`make signoff`, about 25 minutes on 15 cores) and the long
-bench run (`make bench-long`, about 29 minutes) run outside CI.
+command's early run on the placed design, and, for release 1.1, the bad case
+of the ECO's bench (the new runs must fail on release 1.0's RTL), the sign-off
+command's function checks on the patched copy and the bad case of the frozen
+list check. It ends with a line `N passed, N failed`. `.ci/run` installs what
+it needs and calls it. The whole sign-off of both releases (`make signoff`,
+about 55 minutes on 15 cores) and the long bench run (`make bench-long`,
+about 29 minutes) run outside CI.
 
 ## Building
 
@@ -132,13 +150,19 @@ bench run (`make bench-long`, about 29 minutes) run outside CI.
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty, SPEF, SDC (table below) |
 | `make pin-list`, `make lane-table` | the pin list and the per-lane table from the final layout (generated documents in `doc/`) |
 | `make check-clocks`, `make check-crosstalk` | clock insertion and spread in both modes at both corners; crosstalk timing of every endpoint, without and with coupling |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make eco-source`, `make eco-bench`, `make eco-bench-fault` | release 1.1: the patched copy of the RTL and bench, its bench, and its bad case on release 1.0's RTL |
+| `make eco-synth`, `make eco-patch`, `make eco`, `make eco-final`, `make eco-views` | release 1.1: synthesis of the patched RTL, the netlist patch, the functional ECO on release 1.0's final database, the final DEF, netlist and GDS, the views |
+| `make eco-checks`, `make eco-register-trial` | release 1.1's own checks; a trial of the ECO's steps for new registers |
+| `make signoff` | both releases from a clean checkout to GDS, then the sign-off command and the project's own checks on each |
 | `make bench`, `make unit`, `make model` | the chip testbench, the unit testbenches, the protocol models |
 
-Every stage keeps its database in `build/fcsa_chip/STAGE/` and reruns only when
-the content of its inputs changes. `build/` is not committed.
+Every stage keeps its database in `build/fcsa_chip/STAGE/` (release 1.1's in
+`build/fcsa_chip_eco/`) and reruns only when the content of its inputs
+changes. `build/` is not committed.
 
-`make views` writes these files into `build/fcsa_chip/views/`. The timing
+`make views` writes these files into `build/fcsa_chip/views/`, and
+`make eco-views` the same files of release 1.1 into
+`build/fcsa_chip_eco/views/`. The timing
 models and the abstract come from the final layout in one layout tool session
 per corner; the SPEF of each corner carries the capacitance scaled as
 sign-off scales it.
@@ -170,9 +194,10 @@ Timing models).
 | `tb/` | the chip testbench (top `fcsa_tb`, twelve runs) |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | one SDC per mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts |
+| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts; `flow/fcsa_chip_eco/` holds release 1.1's functional ECO |
+| `eco/` | release 1.1's RTL and bench patches, its make include and the bad case's expected lines |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and 1.1, the locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks, unit testbenches and their good and bad inputs |
 | `doc/` | the specification and its companions |
 | `runs/` | the run table and a record of each run that decided something |
