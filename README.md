@@ -114,7 +114,8 @@ The project needs these installed tools:
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`) |
+| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, and `signoff/fcsa_chip_eco.toml` for release 1.1) |
+| ABC (`yosys-abc`) | the SAT proofs of release 1.1's netlist patch and of its netlist check |
 | synthesis, layout, simulator and equivalence tools | named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst) |
 | OpenROAD, KLayout, Yosys, Verilator | pictures, the GDS merge, kit models, the testbench's own runner |
 | Rumur (Debian package `rumur`) | the protocol models (`make model`, outside CI) |
