@@ -36,7 +36,9 @@ at its pins*, and how it is built in the *PAALIAQ-FCSA specification*.
 Release 1.1
 ===========
 
-Release 1.1 is a functional ECO on release 1.0's layout (run 012). Pins,
+Release 1.1, commit c23ffc5, is a functional ECO on release 1.0's layout,
+signed off under the release bars by run 013 on the layout that run 012 built
+and recorded. Pins,
 pads, outline, clock trees and power grid are those of release 1.0, and the
 frozen check of sign-off holds every pin, its order and the placement of
 every cell of release 1.0 outside the patch. What changes for you:

@@ -23,10 +23,16 @@ database, and its sign-off configuration ``signoff/fcsa_chip_eco.toml`` holds
 the same locked limits, a frozen table against release 1.0's final layout and
 goals set from the size of the patch.
 
-Run 012, ``make signoff SIGNOFF_FLAGS=--record`` at commit 7b2b8cb from a
-clean checkout, rebuilt both releases and gave SIGNOFF PASS on both
-configurations, with every own check of both passing, and recorded both
-configurations' figures.
+Release 1.1 of fcsa_chip is commit c23ffc5. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both releases from
+the RTL to the GDS and the hand-off views, and the installed sign-off command
+gave SIGNOFF PASS under its release bars on both configurations, with
+nothing open in ``signoff/pending`` (run 013: fcsa_chip 30 checks,
+fcsa_chip_eco 31, the record check among them). Every own check of both
+releases passed in the same run. The figures were recorded by run 012 at
+commit 7b2b8cb, from a clean checkout as well, and the commits between the
+two change documents only. This note and the run record of run 013 were
+added after the release commit and change no file that builds the chip.
 
 What changed in the layout
 --------------------------

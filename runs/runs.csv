@@ -12,3 +12,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,b3120cd,signoff,1.265,0.00,0.083,,0,1833383,SIGNOFF PASS with the pads where the pad ring document puts them, clock delays chosen by query and the crosstalk ECO; every own check and the crosstalk summary pass
 011,17b5640,signoff,1.265,0.00,0.083,,0,1833383,release 1.0: SIGNOFF PASS under the release bars with the record check against run 010; every own check passes
 012,7b2b8cb,signoff,1.265,0.00,0.083,,0,1834537,release 1.1: functional ECO on release 1.0's layout (488 patch gates; 514 added and 363 removed with repair and the lane delay cells); SIGNOFF PASS on both configurations; every own check of both releases passes
+013,c23ffc5,signoff,1.265,0.00,0.083,,0,1834537,release 1.1: SIGNOFF PASS under the release bars on both configurations with the record check against run 012; every own check of both releases passes

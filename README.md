@@ -22,7 +22,10 @@ testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
 
 ## Status
 
-**Release 1.1** is a functional ECO on release 1.0's signed-off layout, which
+**Release 1.1, commit c23ffc5.** Run 013 (`make signoff SIGNOFF_FLAGS=--release`
+at that commit, from a clean checkout) gives SIGNOFF PASS under the release
+bars on both sign-off configurations, and every own check of both releases
+passes. Release 1.1 is a functional ECO on release 1.0's signed-off layout, which
 mends the two departures B5 and B6 of [the design review](doc/design_review.rst):
 the order of the sync reports after a CORE_RESET released during a loss of
 sync, and RSP_VALID with ABORTED for an abort in the cycle that stores the
