@@ -467,7 +467,7 @@ Estimated and not analysed
    * - the kit's extra DRC rules
      - not run. The sign-off configuration leaves them out, as a release of over 10,000 cells does.
    * - the stricter antenna deck
-     - not part of sign-off. The deck, run by hand on the GDS of run 010's final layout, found no violation in 20 minutes, and the standard antenna check found none (run 010).
+     - not part of sign-off. The deck, run by hand on the GDS of run 010's final layout, found no violation in 20 minutes, and the standard antenna check found none (run 010). On release 1.1's GDS (runs 012 and 013) it found none in 19 minutes.
    * - inside the kit's cells
      - DRC and LVS treat the SRAMs, the pad cells, fillers, corners and bond pads as black boxes. 1,167 markers where a bond pad meets its I/O cell (rules Pad.fR) are not counted (run 010).
    * - antennas at the output pads and bond pads

@@ -87,8 +87,9 @@ both releases, since the frozen check keeps every pin and pad.
 Open and not run, release 1.1
 -----------------------------
 
-- The kit's extra DRC rules and the stricter antenna deck were not run on
-  release 1.1's layout.
+- The kit's extra DRC rules were not run on release 1.1's layout. The
+  stricter antenna deck, run by hand on its GDS, found no violation in
+  19 minutes.
 - The ECO's steps for a new register ran only on a trial change
   (``make eco-register-trial``), since release 1.1 adds none.
 - While the sync acquired report waits for the receive FIFO, release 1.1

@@ -27,6 +27,7 @@ them (18 of 18 figures within 2% of run 012's in each); nothing stands in
    SIGNOFF PASS fcsa_chip_eco: 31 passed; not applicable: rebuilt, levels, faults
    signoff: passed: make --no-print-directory eco-checks
 
-Not run: the kit's extra DRC rules (left out by the sign-off command at a
-release of over 10,000 cells) and the stricter antenna deck, on release
-1.1's layout.
+Not run: the kit's extra DRC rules, which the sign-off command leaves out at
+a release of over 10,000 cells. The stricter antenna deck of the kit's
+closing notes, run by hand on release 1.1's GDS after this run (the same GDS
+as run 012's), found no violation in 19 minutes.

@@ -54,8 +54,7 @@ Open, not run or estimated:
 - The kit's extra DRC rules are not part of the sign-off run (the command
   leaves them out at a release of over 10,000 cells), and a run of them by
   hand on release 1.0 had not finished (run 011). The stricter antenna deck
-  was run by hand on the release 1.0 layout and found no violation; it was not
-  run on release 1.1's.
+  was run by hand on the GDS of both releases and found no violation.
 - Crosstalk is not analysed by sign-off. The layout tool's own crosstalk
   timing (`make check-crosstalk`, `make eco-crosstalk`) is run on both final
   layouts as an own check: no endpoint is below zero with coupling (runs 010
