@@ -238,3 +238,4 @@ ci:
 include scripts/checks.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include flow/fcsa_chip_compact/compact.mk

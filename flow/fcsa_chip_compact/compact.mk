@@ -1,0 +1,51 @@
+# Release 2.0: compact derivative
+#
+# Release 1.1's function (the patched copy of the RTL) in a shorter die. The
+# chip's own stage scripts build it, each run again with the derivative's
+# build folder, settings and RTL, so that nothing here changes what releases
+# 1.0 and 1.1 build.
+
+COMPACT_BUILD := build/fcsa_chip_compact
+COMPACT_SETTINGS := flow/fcsa_chip_compact/settings
+COMPACT_FINAL_DEF := $(COMPACT_BUILD)/final/$(DESIGN).def
+COMPACT_FINAL_GDS := $(COMPACT_BUILD)/final/$(DESIGN).gds
+COMPACT_PLACED_DEF := $(COMPACT_BUILD)/place/$(DESIGN).def
+COMPACT_CHECKS := $(COMPACT_BUILD)/checks
+COMPACT_VARIABLES = BUILD=$(COMPACT_BUILD) SETTINGS=$(COMPACT_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" \
+	PICTURE=doc/images/compact_placed.png ROUTED_PICTURE=doc/images/compact_routed.png \
+	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)
+
+# Utilization limit of the derivative's core
+# The derivative starts at about 71%, and the clock trees and repair add about
+# three points.
+COMPACT_UTILIZATION_LIMIT := 0.76
+
+# Stages and reports of the chip's flow, on the derivative
+COMPACT_STAGES := synth floorplan grid place picture check-floorplan cts route eco final picture-routed \
+	clock-report views equivalence check-crosstalk scan-flush
+.PHONY: $(addprefix compact-,$(COMPACT_STAGES))
+$(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $*
+
+compact-views: compact-final
+compact-equivalence compact-picture compact-check-floorplan: compact-place
+
+# Floorplan check with a bad input
+# The chip's own placed design, at 50% of its taller core, must fail the
+# derivative's utilization range.
+.PHONY: compact-check-floorplan-fault
+compact-check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(COMPACT_CHECKS)
+	@if $(CHECK_FLOORPLAN) --def $(PLACED_DEF) --settings $(COMPACT_SETTINGS) \
+		> $(COMPACT_CHECKS)/check_floorplan_fault.log 2>&1; then \
+		sed 's/^/    /' $(COMPACT_CHECKS)/check_floorplan_fault.log; \
+		echo "check_floorplan passed the chip's outline against the derivative's settings"; exit 1; fi
+	@sed 's/^/    /' $(COMPACT_CHECKS)/check_floorplan_fault.log
+	@while read -r expected; do grep -qF "$$expected" $(COMPACT_CHECKS)/check_floorplan_fault.log \
+		|| { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/compact/expected_failures.txt
+	@echo "check_floorplan failed the chip's outline as expected"
+
+# Early sign-off of the placed derivative
+.PHONY: compact-early
+compact-early: compact-place
+	signoff run signoff/fcsa_chip_compact.toml --early $(COMPACT_PLACED_DEF) --out build/signoff/compact_early

@@ -1,0 +1,4 @@
+# Clock tree settings of the compact derivative
+
+source flow/fcsa_chip/settings/clock.tcl
+source flow/fcsa_chip_compact/port_timing.tcl

@@ -1,0 +1,3 @@
+# Finishing settings of the compact derivative
+
+source flow/fcsa_chip/settings/finish.tcl
