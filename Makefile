@@ -21,6 +21,9 @@ SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PICTURE := doc/images/placed.png
 
+# Scripts that a variant runs on the floorplan's database after the chip's own
+FLOORPLAN_STEPS :=
+
 .PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault check-flow-faults FORCE
 all: place
 
@@ -39,7 +42,7 @@ $(BUILD)/synth/inputs.sha256: FORCE
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(SDC) $(SETUP) flow/fcsa_chip/floorplan.tcl \
-		$(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl)
+		$(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(FLOORPLAN_STEPS))
 
 $(BUILD)/grid/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl $(SETTINGS)/grid.tcl)
@@ -54,6 +57,8 @@ include tools/tools.mk
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 	@echo "floorplan: pads, macros and scan flops"
 	@$(call run_layout,flow/fcsa_chip/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+	@$(foreach step,$(FLOORPLAN_STEPS),echo "floorplan: $(step)"; \
+		$(call run_layout,$(step),$(BUILD)/floorplan/$(notdir $(basename $(step))).log);)
 
 $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha256 $(BUILD)/floorplan/$(DESIGN).odb
 	@echo "grid: rings, straps and SRAM grids"

@@ -13,7 +13,7 @@ COMPACT_PLACED_DEF := $(COMPACT_BUILD)/place/$(DESIGN).def
 COMPACT_CHECKS := $(COMPACT_BUILD)/checks
 COMPACT_VARIABLES = BUILD=$(COMPACT_BUILD) SETTINGS=$(COMPACT_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" \
 	PICTURE=doc/images/compact_placed.png ROUTED_PICTURE=doc/images/compact_routed.png \
-	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT)
+	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) FLOORPLAN_STEPS=flow/fcsa_chip_compact/bank_regions.tcl
 
 # Utilization limit of the derivative's core
 # The derivative starts at about 71%, and the clock trees and repair add about
