@@ -8,6 +8,7 @@ CHECK_LAYOUT_DEF := $(or $(FINAL_DEF),build/fcsa_chip/final/fcsa_chip.def)
 CHECK_LAYOUT_GDS := $(or $(FINAL_GDS),build/fcsa_chip/final/fcsa_chip.gds)
 CHECK_PLACED_DEF := $(or $(PLACED_DEF),build/fcsa_chip/place/fcsa_chip.def)
 LANE_RUN :=
+LANE_TABLE_DOC := doc/lane_table.rst
 UTILIZATION_LIMIT := 0.60
 CHECK_LEFS = $(shell echo 'source flow/fcsa_chip/setup.tcl; puts [join [concat $$tech_lef $$cell_lefs]]' | tclsh)
 
@@ -25,7 +26,7 @@ lane-table:
 			$(TIMER) scripts/lane_table.tcl > $(CHECKS_DIR)/lane_table/$$corner.log 2>&1 || status=1; \
 		grep '^lane_table: ' $(CHECKS_DIR)/lane_table/$$corner.log | grep -v ': pass: ' || true; \
 	done; \
-	tclsh scripts/lane_table_doc.tcl $(CHECKS_DIR)/lane_table doc/lane_table.rst "$(LANE_RUN)" || status=1; \
+	tclsh scripts/lane_table_doc.tcl $(CHECKS_DIR)/lane_table $(LANE_TABLE_DOC) "$(LANE_RUN)" || status=1; \
 	exit $$status
 
 # TopMetal2 spacing on the final GDS
@@ -92,6 +93,7 @@ PIN_LIST_PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 PIN_LIST_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PIN_LIST_COMMIT ?=
 PIN_LIST_RUN ?=
+PIN_LIST_STEM ?= doc/pin_list
 PIN_LIST_FAULTS := swapped_pads moved_row wrong_ports short_row
 CHECK_PIN_LIST = python3 scripts/check_pin_list.py --pads doc/pads.rst --netlist $(PIN_LIST_NETLIST) \
 	--top $(DESIGN) --def $(PIN_LIST_PLACED_DEF) $(foreach lef,$(CHECK_LEFS),--lef $(lef))
@@ -103,7 +105,7 @@ CHECK_PIN_LIST = python3 scripts/check_pin_list.py --pads doc/pads.rst --netlist
 # is not the checkout's.
 pin-list:
 	@mkdir -p $(PIN_LIST_DIR)
-	@PIN_LIST_DEF=$(PIN_LIST_DEF) PIN_LIST_GDS=$(PIN_LIST_GDS) PIN_LIST_DOC=doc/pin_list \
+	@PIN_LIST_DEF=$(PIN_LIST_DEF) PIN_LIST_GDS=$(PIN_LIST_GDS) PIN_LIST_DOC=$(PIN_LIST_STEM) \
 		PIN_LIST_COMMIT="$(PIN_LIST_COMMIT)" PIN_LIST_RUN="$(PIN_LIST_RUN)" PIN_LIST_PYTHON=$(KLAYOUT_PYTHON) \
 		openroad -exit -no_init -threads $(PIN_LIST_THREADS) scripts/pin_list.tcl > $(PIN_LIST_DIR)/pin_list.log 2>&1 \
 		|| { tail -20 $(PIN_LIST_DIR)/pin_list.log; exit 1; }
@@ -111,7 +113,7 @@ pin-list:
 
 # Committed pin list against the pad ring, the netlist and the placed pads
 check-pin-list:
-	$(CHECK_PIN_LIST) --list doc/pin_list.csv --document doc/pin_list.rst
+	$(CHECK_PIN_LIST) --list $(PIN_LIST_STEM).csv --document $(PIN_LIST_STEM).rst
 
 # Bad pin lists
 # Each list must fail and print its expected lines.

@@ -22,7 +22,7 @@ COMPACT_UTILIZATION_LIMIT := 0.76
 
 # Stages and reports of the chip's flow, on the derivative
 COMPACT_STAGES := synth floorplan grid place picture check-floorplan cts route eco final picture-routed \
-	clock-report views equivalence check-crosstalk scan-flush
+	clock-report views equivalence
 .PHONY: $(addprefix compact-,$(COMPACT_STAGES))
 $(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $*
@@ -49,3 +49,28 @@ compact-check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 .PHONY: compact-early
 compact-early: compact-place
 	signoff run signoff/fcsa_chip_compact.toml --early $(COMPACT_PLACED_DEF) --out build/signoff/compact_early
+
+# Own checks of the derivative's layout
+# The chip's own targets, with the derivative's layout, check folder and
+# documents. The four-state run is release 1.1's, since the RTL is the same.
+COMPACT_CHECK_VARIABLES = $(COMPACT_VARIABLES) CHECKS_DIR=$(COMPACT_CHECKS) \
+	CHECK_PLACED_DEF=$(COMPACT_FINAL_DEF) LANE_TABLE_DOC=doc/lane_table_2_0.rst \
+	SCAN_NETLIST=$(COMPACT_BUILD)/final/$(DESIGN).v SCAN_CHAIN_REPORT=$(COMPACT_BUILD)/place/scan_chains.rpt \
+	PIN_LIST_STEM=doc/pin_list_2_0 PIN_LIST_PLACED_DEF=$(COMPACT_PLACED_DEF)
+COMPACT_CHECK_TARGETS := check-clocks check-crosstalk lane-table check-topmetal2 check-utilization \
+	scan-flush pin-list check-pin-list
+.PHONY: $(addprefix compact-,$(COMPACT_CHECK_TARGETS)) compact-checks
+$(addprefix compact-,$(COMPACT_CHECK_TARGETS)): compact-%: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $(COMPACT_CHECK_VARIABLES) $*
+
+# Every own check of release 2.0; each runs, and the target fails if any fails
+compact-checks: compact-final
+	@status=0; \
+	for step in compact-check-floorplan compact-equivalence compact-check-clocks compact-check-crosstalk \
+		compact-lane-table compact-check-topmetal2 compact-check-utilization compact-scan-flush \
+		compact-check-pin-list eco-xcheck; do \
+		echo "compact-checks: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then echo "compact-checks: passed: $$step"; \
+		else echo "compact-checks: FAILED: $$step"; status=1; fi; \
+	done; \
+	exit $$status

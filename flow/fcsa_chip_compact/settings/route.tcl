@@ -2,3 +2,4 @@
 
 source flow/fcsa_chip/settings/route.tcl
 source flow/fcsa_chip_compact/port_timing.tcl
+
