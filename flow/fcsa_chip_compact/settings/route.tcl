@@ -3,3 +3,13 @@
 source flow/fcsa_chip/settings/route.tcl
 source flow/fcsa_chip_compact/port_timing.tcl
 
+
+# Global routing capacity
+# The chip cuts Metal2 and Metal3 hardest so that detailed routing runs
+# faster. The derivative's band under the bank row carries the same wires in
+# less area, and at those cuts global routing left 30 to 50 cells over by one
+# track, while its own estimate put the tightest area at 92 to 97% of what
+# detailed routing can fill. Detailed routing of the derivative takes seconds,
+# so both layers give global routing more of their tracks.
+dict set layer_adjustments Metal2 0.5
+dict set layer_adjustments Metal3 0.4
