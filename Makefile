@@ -244,3 +244,4 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include flow/fcsa_chip_compact/compact.mk
+include scripts/added_cells.mk
