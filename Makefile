@@ -17,7 +17,9 @@ RTL_FILES := $(shell if [ -f design.json ]; then \
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
-SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY)
+# Files that a variant's settings source, which its stages also depend on
+SETTINGS_SOURCES :=
+SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY) $(SETTINGS_SOURCES)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PICTURE := doc/images/placed.png
 

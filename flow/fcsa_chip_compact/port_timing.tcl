@@ -12,7 +12,7 @@ if {[info commands read_sdc] ne "" && [info commands flow_pinned_read_sdc] eq ""
     rename read_sdc flow_pinned_read_sdc
     proc read_sdc {args} {
         uplevel 1 [list flow_pinned_read_sdc {*}$args]
-        set nets [lmap net [pad_port_nets] {sta::db_net_to_sta $net}]
+        set nets [lmap net [pad_port_nets] {sta::find_net [$net getName]}]
         set mode_index [lsearch -exact $args -mode]
         if {$mode_index < 0} {
             set_load 0.0 $nets

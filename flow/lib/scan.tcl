@@ -236,6 +236,46 @@ proc order_columns {registers point width} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Find the clock gate that a register hangs on, or none
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *gcp* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+# Order a band in columns, or branch by branch where the settings ask
+# In the shift mode a gated branch's leaves arrive a gate delay after the
+# free ones, so a chain that steps between branches at most hops needs hold
+# delay there. With scan_gate_branches set, the registers of each clock gate
+# follow one another in columns, and the branches follow in a nearest tour
+# from the point.
+proc order_band {registers point width} {
+    if {![info exists ::scan_gate_branches] || !$::scan_gate_branches} {
+        return [order_columns $registers $point $width]
+    }
+    set branches [dict create]
+    foreach register $registers {
+        dict lappend branches [clock_branch [lindex $register 0]] $register
+    }
+    set centres {}
+    dict for {branch members} $branches {
+        lappend centres [list $branch {*}[centre_of $members]]
+    }
+    set run {}
+    set here $point
+    foreach centre [nearest_tour $centres {*}$point] {
+        set ordered [order_columns [dict get $branches [lindex $centre 0]] $here $width]
+        lappend run {*}$ordered
+        set here [lrange [lindex $ordered end] 1 2]
+    }
+    return $run
+}
+
 # Move one register of a run to its start or its end
 proc move_register {run register place} {
     set index [lsearch -exact $run $register]
@@ -465,7 +505,7 @@ proc stitch_scan_chains {chain_count input_ports output_muxes reference_clock en
         # The band is walked in columns, and its registers nearest the head and
         # the tail are moved to its ends, so that both crossings stay short.
         set first [nearest_register $band [centre_of $head]]
-        set run [move_register [order_columns $band [lrange $first 1 2] $width] $first start]
+        set run [move_register [order_band $band [lrange $first 1 2] $width] $first start]
         if {[llength $tail] > 0} {
             set run [move_register $run [nearest_register $band [centre_of $tail]] end]
             if {[lindex $run 0] ne $first} {

@@ -12,3 +12,4 @@ source flow/fcsa_chip_compact/port_timing.tcl
 # drive of sg13g2_buf_1, and so the same edge, let a bank stage follow the
 # core.
 lappend bank_delay_cells sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+
