@@ -23,8 +23,9 @@ SETUP := flow/fcsa_chip/setup.tcl $(FLOW_LIBRARY) $(SETTINGS_SOURCES)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PICTURE := doc/images/placed.png
 
-# Scripts that a variant runs on the floorplan's database after the chip's own
+# Scripts that a variant runs on a stage's database after the chip's own
 FLOORPLAN_STEPS :=
+GRID_STEPS :=
 
 .PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault check-flow-faults FORCE
 all: place
@@ -47,7 +48,7 @@ $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 		$(SETTINGS)/floorplan.tcl $(SETTINGS)/scan.tcl $(FLOORPLAN_STEPS))
 
 $(BUILD)/grid/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
-	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl $(SETTINGS)/grid.tcl)
+	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/pdn.tcl $(SETTINGS)/grid.tcl $(GRID_STEPS))
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/grid/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/place.tcl \
@@ -65,6 +66,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/grid/inputs.sha256 $(BUILD)/floorplan/$(DESIGN).odb
 	@echo "grid: rings, straps and SRAM grids"
 	@$(call run_layout,flow/fcsa_chip/pdn.tcl,$(BUILD)/grid/grid.log)
+	@$(foreach step,$(GRID_STEPS),echo "grid: $(step)"; \
+		$(call run_layout,$(step),$(BUILD)/grid/$(notdir $(basename $(step))).log);)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/grid/$(DESIGN).odb
 	@echo "place: global placement, scan chains, detailed placement"

@@ -2,6 +2,7 @@
 #
 # Run with klayout -zz -r, and -rd input=, output=, threads=.
 
+import os
 import sys
 import time
 
@@ -153,8 +154,16 @@ feol_cell, feol_footprint = fill_cell("fcsa_fill_activ", (5.0, 5.0), [
     (ACTIV_FILL, (0.6, 0.6, 4.4, 4.4)),
     (GATPOLY_FILL, (0.4, 1.4, 4.6, 3.6)),
 ])
+# A variant may ask for the kit's end cap of 0.18 um on the small square too,
+# where the GatPoly bar otherwise overhangs the Activ square by 0.1 um
+# (GFil.j, one of the kit's extra rules).
+if os.environ.get("FCSA_FILL_END_CAPS") == "1":
+    small_activ = (0.6, 0.6, 2.0, 2.0)
+    print("fill: small Activ squares with GatPoly end caps of 0.2 um")
+else:
+    small_activ = (0.5, 0.5, 2.1, 2.1)
 feol_small, feol_small_footprint = fill_cell("fcsa_fill_activ_small", (2.6, 2.6), [
-    (ACTIV_FILL, (0.5, 0.5, 2.1, 2.1)),
+    (ACTIV_FILL, small_activ),
     (GATPOLY_FILL, (0.4, 0.9, 2.2, 1.7)),
 ])
 fill_passes(feol_free, [(feol_cell, feol_footprint), (feol_small, feol_small_footprint)])

@@ -14,6 +14,7 @@ COMPACT_CHECKS := $(COMPACT_BUILD)/checks
 COMPACT_VARIABLES = BUILD=$(COMPACT_BUILD) SETTINGS=$(COMPACT_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" \
 	PICTURE=doc/images/compact_placed.png ROUTED_PICTURE=doc/images/compact_routed.png \
 	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) FLOORPLAN_STEPS=flow/fcsa_chip_compact/bank_regions.tcl \
+	GRID_STEPS=flow/fcsa_chip_compact/pad_vias.tcl \
 	SETTINGS_SOURCES="$(COMPACT_SETTINGS_SOURCES)"
 COMPACT_SETTINGS_SOURCES := $(sort $(wildcard flow/fcsa_chip/settings/*.tcl)) flow/fcsa_chip_compact/port_timing.tcl \
 	flow/fcsa_chip_eco/port_timing.tcl
