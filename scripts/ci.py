@@ -29,6 +29,11 @@ STEPS = [
     ("xcheck", "make xcheck"),
     ("xcheck-fault", "make xcheck-fault"),
     ("signoff-early", "signoff run signoff/fcsa_chip.toml --early build/fcsa_chip/place/fcsa_chip.def --out build/signoff/early"),
+    ("compact-place", "make compact-place"),
+    ("compact-check-floorplan", "make compact-check-floorplan"),
+    ("compact-check-floorplan-fault", "make compact-check-floorplan-fault"),
+    ("compact-signoff-early", "signoff run signoff/fcsa_chip_compact.toml --early build/fcsa_chip_compact/place/fcsa_chip.def --out build/signoff/compact_early"),
+    ("added-cells-fault", "make added-cells-fault"),
 ]
 
 

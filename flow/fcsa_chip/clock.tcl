@@ -263,10 +263,30 @@ proc tap_trunk {net inst_name pin name delay_cell} {
     }
     return $buffers
 }
+# Keep the stops whose driver lies within the settings' tap reach of the pin
+# Without a reach, or with no stop inside it, every stop is tried. A tap
+# buffer at a far stop drives the whole wire to its pin, and over 1.3 mm that
+# edge was 194 ps at the typical corner.
+proc stops_within_reach {nets inst_name pin} {
+    if {![info exists ::tap_reach]} {
+        return $nets
+    }
+    set target [iterm_location [[sta::sta_to_db_inst [get_cells $inst_name]] findITerm $pin]]
+    set near {}
+    foreach net $nets {
+        if {[distance [iterm_location [$net getFirstOutput]] $target] <= $::tap_reach} {
+            lappend near $net
+        }
+    }
+    if {[llength $near] == 0} {
+        return $nets
+    }
+    return $near
+}
 proc choose_tap {inst_name pin name aim delay_cells} {
     global trunk_nets ref_net
     set best ""
-    foreach net [concat [list $ref_net] $trunk_nets] {
+    foreach net [stops_within_reach [concat [list $ref_net] $trunk_nets] $inst_name $pin] {
         foreach delay_cell $delay_cells {
             set buffers [tap_trunk $net $inst_name $pin $name $delay_cell]
             time_on_global_routes

@@ -13,3 +13,9 @@ source flow/fcsa_chip_compact/port_timing.tcl
 # core.
 lappend bank_delay_cells sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
+
+# Reach of a tap from its trunk stop, in um
+# The derivative's two bank spines time within 0.01 ns of each other, and the
+# divider took the far one, 1.3 mm from its pin, with a 194 ps edge at the
+# typical corner.
+set tap_reach 800.0
