@@ -94,6 +94,12 @@ foreach net $held_nets {
         -buffer_name held_net_buffer_$index -net_name held_net_$index -location [iterm_location $driver]
     incr index
 }
+# Where the settings ask, hold is repaired first with the ECO's margin. The
+# setup repair otherwise repairs hold once more on a tree with skew on
+# purpose, with a margin of its own.
+if {[info exists eco_hold_first] && $eco_hold_first} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -129,6 +135,9 @@ extract_scaled_parasitics $stage_dir $scene_corners
 remove_fillers
 global_route -start_incremental
 hold_clock_nets
+if {[info exists eco_hold_first] && $eco_hold_first} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 route_changes $stage_dir
 check_supply_pins

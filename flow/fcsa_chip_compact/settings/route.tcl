@@ -13,3 +13,13 @@ source flow/fcsa_chip_compact/port_timing.tcl
 # so both layers give global routing more of their tracks.
 dict set layer_adjustments Metal2 0.5
 dict set layer_adjustments Metal3 0.4
+
+# Hold margin of the routed ECO
+# The routed repair times coupling. Its setup repair repairs hold once more
+# where the clock tree has skew on purpose, as the derivative's bank delay
+# cells give it, with a margin of its own (0.1 ns). That added 535 hold
+# buffers, two to three on each receive lane, unevenly, so the receive spread
+# at slow rose to 0.72 ns. Hold is repaired first at a margin of 0, which
+# counts coupling once.
+set eco_hold_first 1
+set eco_hold_margin 0.0
