@@ -180,3 +180,36 @@ them to a copy). Neither fix adds a register.
      - low
      - Release 1.1: in that cycle the FCP_RSP wins over an abort or a timeout, as the normal finish one cycle later does, and the record has RSP_VALID alone.
      - short_reads (ABORT swept in thirds of a ref_clk cycle around the FCP_RSP of three kinds of command), the emulator's check of every record's flags, ``make eco-bench-fault``
+
+Review of the compact derivative
+================================
+
+Release 2.0 puts release 1.1's function into a shorter die (*Compact
+derivative* in the specification). Its plan was reviewed in the same way
+before its layout was started. Each fix is in the derivative's own settings,
+so releases 1.0 and 1.1 build as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative's outline departs from the floorplan requirement's 52% starting utilization. At 155 rows the macros alone fill 45.3% of the core and the placed design 68%, so a floorplan check that holds the derivative to 52% fails, and the outline of releases 1.0 and 1.1 would read as changed.
+     - high
+     - The derivative is a second part with its own outline, derived from release 1.1's measured cell and macro area at about 71% and held by its own floorplan settings. Releases 1.0 and 1.1 keep their 52% outline, and every other target and locked limit applies to the derivative unchanged.
+     - ``make compact-check-floorplan`` on the derivative's placed design, and its bad case ``make compact-check-floorplan-fault`` (the chip's placed design fails the derivative's utilization range), both in CI; the sign-off command's frozen check of the ports and pin order against release 1.1's final layout (run 015)
+   * - D2
+     - Static drop does not only fall with the core. The current that crosses the core from west to east is unchanged, while the horizontal straps and rails fall to 155/210 of their number, so the lateral part of the drop can rise by up to 1.36 times.
+     - medium
+     - The drop is measured on the derivative. At release 1.1's 0.114% of the supply, 1.36 times is still far under the 3% limit, so the strap pitch stays at 120 um unless the measured figure calls for less.
+     - the sign-off command's ir check on the derivative (run 015)
+   * - D3
+     - At 161 rows the die is 1,372.14 um high and 7,103,569 um2, over the derivative's goal of 7,100,000 um2.
+     - low
+     - At most 160 rows (die 7,084,000 um2).
+     - the die_area_um2 goal of the derivative's sign-off configuration (run 015)

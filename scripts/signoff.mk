@@ -26,10 +26,11 @@ check-crosstalk-fault:
 		|| { cat $(BUILD)/check_crosstalk_fault.log; echo "the crosstalk summary failed without the expected line"; exit 1; }
 	@echo "the crosstalk summary failed the bad report as expected"
 
-# Everything from the RTL to the GDS and views, release 1.0 and the release
-# 1.1 ECO on its layout, then the sign-off command and the project's own
-# checks of each; every step runs, and the target fails if any fails
-signoff: final views eco-final eco-views
+# Everything from the RTL to the GDS and views, release 1.0, the release 1.1
+# ECO on its layout and the release 2.0 compact derivative, then the sign-off
+# command and the project's own checks of each; every step runs, and the
+# target fails if any fails
+signoff: final views eco-final eco-views compact-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -41,7 +42,9 @@ signoff: final views eco-final eco-views
 		"$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v" \
 		"$(MAKE) --no-print-directory xcheck" \
 		"signoff run signoff/fcsa_chip_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory eco-checks"; do \
+		"$(MAKE) --no-print-directory eco-checks" \
+		"signoff run signoff/fcsa_chip_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory compact-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \

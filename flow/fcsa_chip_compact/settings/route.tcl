@@ -15,11 +15,11 @@ dict set layer_adjustments Metal2 0.5
 dict set layer_adjustments Metal3 0.4
 
 # Hold margin of the routed ECO
-# The routed repair times coupling. Its setup repair repairs hold once more
-# where the clock tree has skew on purpose, as the derivative's bank delay
-# cells give it, with a margin of its own (0.1 ns). That added 535 hold
-# buffers, two to three on each receive lane, unevenly, so the receive spread
-# at slow rose to 0.72 ns. Hold is repaired first at a margin of 0, which
-# counts coupling once.
+# The routed repair times coupling. On a tree that is skewed by design, as
+# the derivative's bank delay cells make it, its setup repair mends hold
+# again with a margin of 0.1 ns of its own. That added 535 hold buffers, two
+# to three on each receive lane and unevenly, and the receive spread at slow
+# rose to 0.72 ns. Hold is repaired first, at a margin of 0, since the
+# coupling in the repair's timing already stands for what neighbours take.
 set eco_hold_first 1
 set eco_hold_margin 0.0
