@@ -150,18 +150,22 @@ def fill_passes(region, passes):
 # The GatPoly bar lies across the Activ square as in the kit's own pattern.
 feol_keep_out = outlines.sized(um(FEOL_CLEARANCE))
 feol_free = free_area([], 0.0, feol_keep_out)
+# A variant may ask for squares that meet the kit's extra rules too. The small
+# square's GatPoly bar then overhangs its Activ by 0.2 um, against 0.1 um,
+# for the end cap of 0.18 um (GFil.j). The large square's bar is 3.2 um wide,
+# against 2.2 um, for the global GatPoly density of 15% (GFil.g), which a
+# core with less free area does not reach with the narrower bar.
+if os.environ.get("FCSA_FILL_EXTRA_RULES") == "1":
+    large_gatpoly = (0.4, 0.9, 4.6, 4.1)
+    small_activ = (0.6, 0.6, 2.0, 2.0)
+    print("fill: squares for the kit's extra rules")
+else:
+    large_gatpoly = (0.4, 1.4, 4.6, 3.6)
+    small_activ = (0.5, 0.5, 2.1, 2.1)
 feol_cell, feol_footprint = fill_cell("fcsa_fill_activ", (5.0, 5.0), [
     (ACTIV_FILL, (0.6, 0.6, 4.4, 4.4)),
-    (GATPOLY_FILL, (0.4, 1.4, 4.6, 3.6)),
+    (GATPOLY_FILL, large_gatpoly),
 ])
-# A variant may ask for the kit's end cap of 0.18 um on the small square too,
-# where the GatPoly bar otherwise overhangs the Activ square by 0.1 um
-# (GFil.j, one of the kit's extra rules).
-if os.environ.get("FCSA_FILL_END_CAPS") == "1":
-    small_activ = (0.6, 0.6, 2.0, 2.0)
-    print("fill: small Activ squares with GatPoly end caps of 0.2 um")
-else:
-    small_activ = (0.5, 0.5, 2.1, 2.1)
 feol_small, feol_small_footprint = fill_cell("fcsa_fill_activ_small", (2.6, 2.6), [
     (ACTIV_FILL, small_activ),
     (GATPOLY_FILL, (0.4, 0.9, 2.2, 1.7)),

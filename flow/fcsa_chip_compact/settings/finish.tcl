@@ -2,5 +2,5 @@
 
 source flow/fcsa_chip/settings/finish.tcl
 
-# Density fill with the kit's GatPoly end caps
-set ::env(FCSA_FILL_END_CAPS) 1
+# Density fill for the kit's extra rules
+set ::env(FCSA_FILL_EXTRA_RULES) 1
