@@ -15,6 +15,22 @@ fcsa_chip,setup_slack_ns,1.26507
 fcsa_chip,synth_cells,22409
 fcsa_chip,timed_endpoints,37976
 fcsa_chip,wire_length_um,2.36906e+06
+fcsa_chip_compact,bench_credit_return_ns,159.5
+fcsa_chip_compact,bench_cycles,76031
+fcsa_chip_compact,bench_line_rate_pct,100
+fcsa_chip_compact,cell_area_um2,681676
+fcsa_chip_compact,core_area_um2,2.58762e+06
+fcsa_chip_compact,die_area_um2,6.98615e+06
+fcsa_chip_compact,excepted_endpoints,5386
+fcsa_chip_compact,exceptions,11
+fcsa_chip_compact,hold_slack_ns,0.035187
+fcsa_chip_compact,max_delays_ns,29.412
+fcsa_chip_compact,period_ns,9.412
+fcsa_chip_compact,power_mw,38.3463
+fcsa_chip_compact,setup_slack_ns,1.02785
+fcsa_chip_compact,synth_cells,22422
+fcsa_chip_compact,timed_endpoints,37976
+fcsa_chip_compact,wire_length_um,3.06375e+06
 fcsa_chip_eco,bench_credit_return_ns,159.5
 fcsa_chip_eco,bench_cycles,76031
 fcsa_chip_eco,bench_line_rate_pct,100
