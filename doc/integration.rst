@@ -57,7 +57,39 @@ every cell of release 1.0 outside the patch. What changes for you:
   ``build/fcsa_chip_eco/views/``; they have the same files, corners and
   scaling as release 1.0's below. Power on the workload is 37.66 mW.
 
-The rest of these notes holds for both releases, with release 1.0's figures.
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative of release 1.1: the same function,
+pinout and pad order in a die of 5177.00 x 1349.46 um (6.99 mm2) instead of
+5177.00 x 1557.36 um (8.06 mm2). It is a new layout from synthesis
+(*Compact derivative* in the specification). What differs for you:
+
+- The outline. The die is 207.90 um lower. The south row keeps every pad's
+  x and y, the north row every pad's x, and the north row's bond pads move
+  down by 207.90 um with the die's top edge. The west and east pads stay
+  centred on their sides and move down by 104 um: spi_clk's bond pad centre,
+  for one, is at (105.00, 391.00) um instead of (105.00, 495.00) um, and
+  rst_n's at (5072.00, 513.00) um instead of (5072.00, 617.00) um. The pin
+  list of release 2.0 gives every pad's place, and the sign-off command holds
+  the ports and their order on each side to release 1.1's.
+- Timing at the pins. The receive lanes keep 1.194 ns of setup and 2.181 ns
+  of hold at the slow corner, against 2.840 and 0.997 ns in release 1.1,
+  because the routed repair put hold cells on the lanes for the shift mode,
+  and the lanes are matched to 0.301 ns rising and 0.341 ns falling
+  (*Per-lane pin timing* of release 2.0). The transmit window keeps 2.384 and
+  4.105 ns. The ref_clk insertion from its pad is 2.550 ns at the slow corner
+  with a spread of 0.679 ns, against 2.038 and 0.383 ns in release 1.1.
+- The timing models and parasitics. ``make compact-views`` writes the same
+  files as release 1.1's, from release 2.0's layout, into
+  ``build/fcsa_chip_compact/views/``. Its timing models and SPEF replace
+  release 1.1's, since every wire and the clock trees are new. Power on the
+  workload is 38.35 mW, 24.65 mW of it in the pads.
+- The fill and the supply pads. The layout passes the kit's extra DRC rules
+  as well (run 015), with a density fill of its own and no TopVia2 under the
+  supply pads' bond pads.
+
+The rest of these notes holds for every release, with release 1.0's figures.
 
 
 Hand-off views

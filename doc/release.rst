@@ -2,6 +2,125 @@
 fcsa_chip releases
 ==================
 
+Release 2.0
+===========
+
+Release 2.0 is a cost-down derivative of release 1.1, with the same function
+(the frozen RTL and release 1.1's two patches), the same pinout and the same
+pad order, in a die 13.4% smaller: 5177.00 x 1349.46 um (6,986,154 um2)
+against 5177.00 x 1557.36 um (8,062,453 um2). The core keeps its width and
+has 155 rows instead of 210, sized from release 1.1's measured cell and macro
+area at about 71% (*Compact derivative* in the specification). It is a new
+layout from synthesis, built by the chip's stage scripts with the
+derivative's settings in ``flow/fcsa_chip_compact/``, and signed off by its
+own configuration ``signoff/fcsa_chip_compact.toml``, which holds the locked
+limits, a die area goal of 7,100,000 um2 and a frozen check of the ports and
+their order against release 1.1's final layout. Releases 1.0 and 1.1 still
+build from the same checkout to the same final DEF (sha256 0b9a269c4cc1 and
+26f88de666ca).
+
+Release 2.0 of fcsa_chip is commit 975a470 (candidate). The release run of this commit, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, had not finished when this was written.
+
+What changed from release 1.1, and why
+--------------------------------------
+
+- The outline, for area. The bank row keeps its place along the north edge,
+  250 um of core lie under it instead of 457 um, and about 2,200 registers
+  now stand at the core's ends beside the bank row.
+- Each bank's register stage has a placement region under its bank, and the
+  placement density is 0.55, because the thinner band spread the stages and
+  crowded the transmit link.
+- The bank delay cells may be slower cells with sg13g2_buf_1's drive, because
+  the core's clock tree reaches further and arrives 0.48 ns later, and each
+  clock tap takes a trunk stop within 800 um of its pin.
+- The scan chains run one clock gate's registers at a time, which took the
+  hold buffers on scan inputs from 731 to 34, and the routed ECO repairs hold
+  first at a margin of 0: release 2.0 has 834 hold cells, release 1.1 1,964.
+- The layout meets the kit's extra DRC rules, which releases 1.0 and 1.1
+  break (run 014): a density fill with the kit's GatPoly end caps and wider
+  GatPoly bars, no grid vias under the supply pads' bond pads, and narrower
+  pad links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.1 (run 012)
+     - Release 2.0 (run 015)
+   * - die, core
+     - 5177.00 x 1557.36 um, 210 rows
+     - 5177.00 x 1349.46 um, 155 rows
+   * - die area
+     - 8,062,453 um2
+     - 6,986,154 um2 (goal 7,100,000)
+   * - cells and macros over the core, final
+     - 52.3%
+     - 71.6%
+   * - cells, synthesized / placed
+     - 22,422 / 29,746
+     - 22,422 / 30,387
+   * - setup slack, func / shift, slow corner
+     - +1.265 / +8.105 ns
+     - +1.028 / +5.789 ns
+   * - hold slack, func and shift, fast corner (the worst)
+     - +0.083 ns
+     - +0.035 ns
+   * - ref_clk insertion from its pad and spread, slow, func
+     - 2.038 ns, 0.382 ns
+     - 2.550 ns, 0.679 ns
+   * - rx_clk insertion and spread, slow
+     - 1.527 ns, 0.353 ns
+     - 1.209 ns, 0.312 ns
+   * - receive window, setup / hold margin, slow
+     - 2.840 / 0.997 ns
+     - 1.194 / 2.181 ns
+   * - receive lane spread, rising / falling, slow
+     - 0.018 / 0.018 ns
+     - 0.301 / 0.341 ns
+   * - transmit lane spread, rising / falling, slow
+     - 0.248 / 0.208 ns
+     - 0.386 / 0.476 ns
+   * - slack with crosstalk, setup / hold (layout tool's report)
+     - +0.161 / +0.070 ns
+     - +0.462 / +0.025 ns
+   * - static IR drop, worst rail
+     - 0.114%
+     - 0.137%
+   * - wire length
+     - 2.39 m
+     - 3.06 m
+   * - hold cells
+     - 1,964
+     - 834
+   * - power on the workload, typical corner
+     - 37.66 mW
+     - 38.35 mW
+   * - kit's extra DRC rules
+     - 37,742 markers in four rules (run 014)
+     - no marker (run 015)
+
+The hand-off files of release 2.0 are built by ``make compact-final`` and
+``make compact-views`` into ``build/fcsa_chip_compact/``, its pin list is
+``doc/pin_list_2_0.rst`` and its per-lane pin timing
+``doc/lane_table_2_0.rst``. *Integration notes*, Release 2.0, gives what
+differs for chip integration.
+
+Open and not run, release 2.0
+-----------------------------
+
+- Two sign-off margins are thin. The ref_clk spread is 0.679 ns at the slow
+  corner against its 0.7 ns limit, and the transmit divider, a port register
+  in the shift mode, stands 1.193 ns from the port registers' mean against a
+  limit of 1.2 ns (run 015).
+- Global routing leaves 22 cells over by one track, one area at 107% of what
+  detailed routing can fill (run 015); placement at a lower density and
+  160 rows did not take the overflow to zero (run 015's record), and
+  detailed routing ends clean.
+- Of the hold cells' causes, the SRAM inputs (510 cells), the divided clock
+  (50) and the shift-mode test taps (92) stay; the specification says why.
+- The points of release 1.1 below stand, except its extra DRC markers.
+
 Release 1.1
 ===========
 

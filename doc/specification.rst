@@ -1159,3 +1159,311 @@ names another run.
    * - line rate, both directions with the drain running
      - 100%
      - 100%
+
+
+Compact derivative
+==================
+
+Release 2.0 is a cost-down derivative of release 1.1. It has the same
+function, the frozen RTL with release 1.1's two patches, and the same pinout,
+in a shorter die. It is a new layout from synthesis, not an ECO, built by the
+chip's own stage scripts with settings of its own
+(``flow/fcsa_chip_compact/``), so releases 1.0 and 1.1 build as before. The
+floorplan requirement's 52% starting utilization set the outline of releases
+1.0 and 1.1 at RTL freeze and still holds for them. The derivative takes its
+height from release 1.1's measured area instead, and every other target and
+locked limit applies to it unchanged. The design review's D1 to D3 give the
+faults that its plan had to answer.
+
+Outline
+-------
+
+Release 1.1's final layout holds 1,834,537 um2 of cells and macros (run
+012), of which the nine SRAMs are 1,171,964 um2. The core keeps its width and
+takes its height from that area at about 71%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - core area for 71%, 1,834,537 / 0.71
+     - 2,583,855 um2
+   * - height at the core width of 4416.48 um
+     - 585.0 um
+   * - rounded up to whole rows of 3.78 um
+     - 155 rows, 585.90 um
+   * - die height, 2 x 381.78 + 585.90
+     - 1349.46 um
+   * - die area, 5177.00 x 1349.46
+     - 6,986,054 um2
+   * - most rows under the goal of 7,100,000 um2
+     - 160 (7,083,889 um2); 161 give 7,103,569 um2
+
+The die is 5177.00 x 1349.46 um, 13.4% smaller than release 1.1's
+5177.00 x 1557.36 um. The placed design fills 68.4% of the core and the final
+layout 71.6% (run 015), against 52.3% in release 1.1. The derivative's floorplan settings hold the placed design to
+65 to 75% (``make compact-check-floorplan``), and its final layout to at most
+76% (``make compact-check-utilization``).
+
+Pad ring
+--------
+
+Every pad stands on the same side in the same order as in release 1.1. The
+south and north rows keep their x places, since the die keeps its width, and
+the north row moves down with the die's top edge by 207.90 um. The west and
+east pads stay centred on their shorter sides. Between the corner zones the
+west side has 1349.46 - 2 x 320 = 709.46 um, of which its eight pads need
+8 x 80 + 9 x 1 = 649 um, and the east side's five pads need 406 um. The west
+and east pads move down by 104 um. The sign-off configuration of release 2.0
+holds its ports and their order on each side to release 1.1's final layout
+(the frozen check with keep = ports and pin_order), and the pin list of
+release 2.0 gives every bond pad's place.
+
+Bands and macros
+----------------
+
+The bank row stays along the north edge with the same channels, so 249.4 um
+of core lie under it instead of 457.3 um, and the core's ends beside the
+bank row (382 um and 381 um wide) now hold logic as
+well, about 2,200 of the 6,419 registers. The command memory keeps its place
+under the east half of the bank row, 120 um below it and so 65 um above the
+core's south edge, with its pins facing south. The SPI port keeps its region
+beside its pads.
+
+Each bank's register stage is held in a region under its bank, as wide as
+the bank with half a channel on each side and 11 rows deep, which its 99
+flops fill to about half. Without it the placer spread bank 0's stage over
+740 um of the thinner band, its clock gate landed under bank 1, and its tree
+needed two more levels than the others.
+
+Placement runs at a density of 0.55, against the chip's 0.60, which spreads
+the transmit link and the exchange drain under the east half of the bank
+row. Global routing then leaves 22 cells over by one track, where its own
+estimate puts one area of 29 um square at 107% of what detailed routing can
+fill and none of the die above that, and detailed routing ends with no
+violation. Metal2 and
+Metal3 keep 50% and 60% of their tracks for global routing, against the
+chip's 35% and 50%, because the derivative's band carries the same wires in
+less area and its detailed routing takes seconds.
+
+Clock trees
+-----------
+
+The trees follow the chip's plan. The ref_clk trunk from the south-middle pad
+to the bank row is 208 um shorter, and the rx_clk and tx_clk_div spines along
+the south pads do not change. The core's tree reaches the registers at both
+ends of the bank row too, so it has ten levels against eight and 38% more
+wire than release 1.1's (253 against 184 mm), and the mean arrival at the
+ref_clk registers is 2.61 ns at the slow corner against 2.13 ns (run 015). The bank stages
+follow it through their delay cells, whose choice now includes
+sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1. These have the drive of
+sg13g2_buf_1 and so the same edge, and every bank took
+sg13g2_dlygate4sd2_1. A test tap or the divider's tap takes only a trunk stop
+within 800 um of its pin, where one lies in reach, because the divider once
+took the far bank spine, 1.3 mm away, with a 194 ps clock edge at the typical
+corner.
+
+Scan chains
+-----------
+
+The chains have the same lengths, domains and crossings as the chip's. Within
+the ref_clk band each chain takes the registers of one clock gate in a run,
+and the gates' runs follow one another by location. In the shift mode a
+gated branch's leaves arrive a gate delay after the others, so a chain that
+steps between branches at most hops needs hold delay there. Release 1.1 had
+731 hold buffers on such scan inputs, and release 2.0 has 34.
+
+Power grid, pads and fill
+-------------------------
+
+The core ring, straps and supply pads keep the chip's plan. The current that
+crosses the core from west to east does not change while the horizontal
+straps and rails fall to 155/210 of their number, so the lateral part of the
+drop can rise by up to 1.36 times (D2). Release 1.1 dropped 0.114% of the
+supply, release 2.0 drops 0.137% (1.65 mV, run 015), 1.21 times as much,
+so the strap pitch stays at 120 um.
+
+Three changes clear the kit's extra DRC rules that releases 1.0 and 1.1
+break. The pad links from the north and south pads to the core ring are
+26 um wide instead of 30 um, so that none is joined to a core strap beside it
+into TopMetal1 wider than 30 um without a slit (Slt.c.TM1). The grid's
+TopMetal1 to TopMetal2 via arrays over the supply pads' bond pads are removed,
+since the kit recommends no TopVia2 under a pad opening (Pad.kR, Pad.gR) and
+the bond pad joins its own metals. The small squares of the density fill
+give their GatPoly bar the kit's end cap of 0.18 um over the Activ square
+(GFil.j).
+
+Cells that the layout adds
+--------------------------
+
+``make added-cells`` splits every cell of a final layout that synthesis did
+not write by kind, and times each hold cell in both modes at both corners on
+extracted wires to find the mode that needs it. The power is each kind's
+share of the workload power of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Kind
+     - 1.1 cells
+     - 1.1 um2
+     - 1.1 mW
+     - 2.0 cells
+     - 2.0 um2
+     - 2.0 mW
+   * - tie cells
+     - 1,036
+     - 7,519
+     - 0
+     - 1,038
+     - 7,533
+     - 0
+   * - scan-enable tree and buffers on held test inputs and nets
+     - 944
+     - 13,730
+     - 0
+     - 944
+     - 13,730
+     - 0
+   * - timing repair: buffering, restructuring, slew and load
+     - 2,935
+     - 21,265
+     - 0.358
+     - 4,819
+     - 40,136
+     - 0.650
+   * - hold cells, both modes
+     - 1,964
+     - 18,610
+     - 0.024
+     - 834
+     - 11,168
+     - 0.047
+   * - clock trees: trunk, spines, taps, delay cells, gate buffers, tree buffers
+     - 1,439
+     - 48,477
+     - 3.863
+     - 1,731
+     - 59,231
+     - 4.314
+   * - antenna diodes
+     - 7
+     - 38
+     - 0
+     - 5
+     - 27
+     - 0
+   * - functional ECO gates
+     - 488
+     - 4,072
+     - 0.029
+     -
+     -
+     -
+   * - total added
+     - 8,813
+     - 113,710
+     - 4.276
+     - 9,371
+     - 131,825
+     - 5.012
+   * - synthesized cells swapped for scan flops or resized
+     - 6,788
+     - 411,089
+     - 7.158
+     - 6,797
+     - 411,530
+     - 7.169
+
+The figures are from ``make added-cells`` on release 1.1's final layout (run
+012, power of that run's workload) and on release 2.0's (run 015).
+
+Release 2.0 adds more repair buffers than release 1.1, because its wires run
+longer across the ends beside the bank row, and more clock buffers, because
+of the deeper core tree. It has 1,130 fewer hold cells. The workload power is 37.66 mW in release
+1.1 and 38.35 mW in release 2.0, of which 24.65 mW is in the pads in both;
+the clock trees take 4.16 and 4.62 mW.
+
+The hold cells by cause, with the number that each mode needs on sign-off's
+timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cause
+     - 1.1 cells
+     - 1.1 needed
+     - 2.0 cells
+     - 2.0 needed
+   * - SRAM inputs
+     - 1,110
+     - 1,055
+     - 510
+     - 471
+   * - scan order across clock-gate branches
+     - 731
+     - 0
+     - 34
+     - 2
+   * - pads (input and output ports, receive capture)
+     - 79
+     - 0
+     - 115
+     - 3
+   * - divided clock (transmit output registers)
+     - 28
+     - 22
+     - 50
+     - 38
+   * - test taps in the shift mode
+     - 10
+     - 0
+     - 92
+     - 30
+   * - other paths between clock branches
+     - 6
+     - 0
+     - 33
+     - 17
+   * - total
+     - 1,964
+     - 1,077
+     - 834
+     - 561
+
+A cell counts as needed where the worst hold slack through it, without the
+hold cells on that path, falls below zero in a mode at a corner, timed
+without coupling as sign-off times. The others stand for coupling, which the
+routed repair times, and for its margin (0.05 ns in release 1.1, 0 in
+release 2.0).
+
+- SRAM inputs. The SRAMs need about 1.0 ns of hold at the slow corner,
+  against about 0.3 ns of clock to output of the register stage that feeds
+  them, and the stage and its SRAM are clocked together. A clock that reached
+  the SRAM 0.7 ns before its stage would need none of these cells, but it
+  would put the ref_clk spread over its 0.7 ns limit, so this cause stays.
+- Scan order across clock-gate branches. Removed by stitching each gate's
+  registers in one run (above).
+- Pads. Release 2.0 times the pad port nets by their pins from its first
+  placement, as sign-off does, so no repair sees the slow pad edges that the
+  chip's stages saw. The cells left on the pad paths stand for coupling.
+- Divided clock. The transmit output registers take their data from core
+  registers about 0.8 ns after the core's leaves, because the divider is
+  clocked early. An earlier divider tap would mend it, but the divider is a
+  port register in the shift mode, where sign-off allows it 1.2 ns from the
+  mean of the port registers, and a tap of 0.8 ns put it 1.96 ns early.
+  This cause stays.
+- Test taps in the shift mode. The test muxes' taps aim each domain's tree at
+  the mean of the core's leaves in the functional mode, so some paths between
+  a domain and the core need hold delay in the shift mode. This was not
+  changed.
+
+The routed ECO repairs hold first, at a margin of 0. On a tree that is
+skewed by design, which the bank delay cells make it, the setup repair would
+otherwise mend hold again with 0.1 ns of its own, which put two to three
+cells unevenly on every receive lane and took the receive spread at slow to
+0.72 ns.
