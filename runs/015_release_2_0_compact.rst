@@ -33,7 +33,15 @@ DEF. The drc and lvs checks then ran again on the new GDS:
 
    signoff run signoff/fcsa_chip_compact.toml --only drc,lvs -j 6 --out /var/cache/fcsa-drc/compact
 
-The rerun had not finished when this record was first written.
+Both passed in 50 minutes. The GatPoly density was 16.51%, and the deck ran
+863 rules, the extra ones among them, with no marker in the design's own
+shapes:
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 709 s
+   PASS  drc          3 of 3 items passed, 3007 s
+           note: not counted: 1167 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
 Outline and placement
 ---------------------
