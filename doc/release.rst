@@ -19,7 +19,18 @@ their order against release 1.1's final layout. Releases 1.0 and 1.1 still
 build from the same checkout to the same final DEF (sha256 0b9a269c4cc1 and
 26f88de666ca).
 
-Release 2.0 of fcsa_chip is commit 975a470 (candidate). The release run of this commit, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, had not finished when this was written.
+Release 2.0 of fcsa_chip is commit 1bbd6d4. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the three releases
+from the RTL to the GDS and the hand-off views, and the installed sign-off
+command gave SIGNOFF PASS under its release bars on the three
+configurations, with nothing open in ``signoff/pending`` (run 017: fcsa_chip
+30 checks, fcsa_chip_eco 31, fcsa_chip_compact 31, the record check among
+them). Every own check of the three releases passed in the same run. Release
+2.0's figures were recorded by run 015, whose drc check, with the kit's extra
+rules, passed on the mended fill. A first release run (016, at 975a470)
+passed every sign-off check but could not read release 2.0's pin list, which
+was committed after it. The commits after 1bbd6d4 change documents and run
+records only.
 
 What changed from release 1.1, and why
 --------------------------------------

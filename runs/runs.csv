@@ -16,3 +16,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,6851b62,drc,,,,,37742,1834537,the kit's extra DRC rules on releases 1.0 and 1.1 through the sign-off drc check: GFil.j 29158/29164; Pad.kR 7533; Pad.gR 1044; Slt.c.TM1 1 on each; 67 minutes each
 015,79ff375,signoff,1.028,0.00,0.035,22,1,1853626,release 2.0 compact derivative (155 rows; 6986154 um2): every check passes but drc (GFil.g global GatPoly density 13.96%); figures recorded; fill mended in 6d0b1ba and drc and lvs run again
 016,975a470,signoff,1.028,0.00,0.035,22,0,1853626,release run of the three releases: SIGNOFF PASS on all three under the release bars; every own check passes but release 2.0's pin list check (its list was not yet committed)
+017,1bbd6d4,signoff,1.028,0.00,0.035,22,0,1853626,release 2.0: SIGNOFF PASS under the release bars on the three configurations with the record checks; every own check of the three releases passes

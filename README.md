@@ -28,7 +28,7 @@ testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
 
 ## Status
 
-**Release 2.0, commit 975a470 (candidate).** The release run of this commit, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, had not finished when this was written. Release 2.0 is a
+**Release 2.0, commit 1bbd6d4.** Run 017 (`make signoff SIGNOFF_FLAGS=--release` at that commit, from a clean checkout) gives SIGNOFF PASS under the release bars on the three sign-off configurations, and every own check of the three releases passes. Later commits change documents only. Release 2.0 is a
 cost-down derivative of release 1.1 with the same function, pinout and pad
 order in a die 13.4% smaller (5177.00 x 1349.46 um, 6.99 mm2, 155 rows),
 sized from release 1.1's measured area at about 71%
@@ -183,7 +183,7 @@ list check, and, for release 2.0, its flow through placement, its floorplan
 check with its bad case and the sign-off command's early run on it, and the
 bad case of the added-cells split. It ends with a line `N passed, N failed`
 (24 steps, about 12 minutes). `.ci/run` installs what it needs and calls it.
-The whole sign-off of the three releases (`make signoff`, about 90
+The whole sign-off of the three releases (`make signoff`, about 66
 minutes on 15 cores under `--release`), a run with the kit's extra DRC rules
 (about 70 minutes a configuration, in `--record` and `--only drc` runs) and
 the long bench run (`make bench-long`, about 29 minutes) run outside CI.
