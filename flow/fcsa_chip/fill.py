@@ -154,13 +154,20 @@ feol_free = free_area([], 0.0, feol_keep_out)
 # square's GatPoly bar then overhangs its Activ by 0.2 um, against 0.1 um,
 # for the end cap of 0.18 um (GFil.j). The large square's bar is 3.2 um wide,
 # against 2.2 um, for the global GatPoly density of 15% (GFil.g), which a
-# core with less free area does not reach with the narrower bar.
-if os.environ.get("FCSA_FILL_EXTRA_RULES") == "1":
+# core with less free area does not reach with the narrower bar. A variant
+# with enough free area may ask for the end caps alone.
+extra_rules = os.environ.get("FCSA_FILL_EXTRA_RULES") == "1"
+end_caps = extra_rules or os.environ.get("FCSA_FILL_END_CAPS") == "1"
+if extra_rules:
     large_gatpoly = (0.4, 0.9, 4.6, 4.1)
-    small_activ = (0.6, 0.6, 2.0, 2.0)
     print("fill: squares for the kit's extra rules")
 else:
     large_gatpoly = (0.4, 1.4, 4.6, 3.6)
+if end_caps:
+    small_activ = (0.6, 0.6, 2.0, 2.0)
+    if not extra_rules:
+        print("fill: small squares with GatPoly end caps of 0.2 um")
+else:
     small_activ = (0.5, 0.5, 2.1, 2.1)
 feol_cell, feol_footprint = fill_cell("fcsa_fill_activ", (5.0, 5.0), [
     (ACTIV_FILL, (0.6, 0.6, 4.4, 4.4)),

@@ -124,6 +124,43 @@ proc boxes_meet {first second margin} {
     return [expr {$ax0 < $bx1 + $margin && $bx0 < $ax1 + $margin && $ay0 < $by1 + $margin && $by0 < $ay1 + $margin}]
 }
 
+# Horizontal ring wires of a supply net, as {yMin yMax xMin xMax}, lowest first
+proc core_ring_rows {net} {
+    set rings {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getDX] > [$box getDY]} {
+                lappend rings [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $rings]
+}
+
+# The ring row that a north (MX) or south (R0) pad links to
+proc pad_link_ring {inst rings} {
+    return [lindex $rings [expr {[$inst getOrient] eq "MX" ? "end" : 0}]]
+}
+
+# A pad's link box from the pin nearest the core to the ring
+# The link is centred at offset from the pin's west edge and is 2 x half wide.
+# The list is empty where the pad has no such pin.
+proc pad_link_boxes {inst pin_name layer_name offset half ring} {
+    set north [expr {[$inst getOrient] eq "MX"}]
+    set pins [lsort -integer -index [expr {$north ? 1 : 3}] [pad_pin_boxes $inst $pin_name $layer_name]]
+    set boxes {}
+    foreach pin [lrange $pins [expr {$north ? 0 : "end"}] [expr {$north ? 0 : "end"}]] {
+        lassign $pin x0 y0 x1 y1
+        set centre [expr {$x0 + [ord::microns_to_dbu $offset]}]
+        if {$north} {
+            lappend boxes [list [expr {$centre - $half}] [lindex $ring 0] [expr {$centre + $half}] $y1]
+        } else {
+            lappend boxes [list [expr {$centre - $half}] $y0 [expr {$centre + $half}] [lindex $ring 1]]
+        }
+    }
+    return $boxes
+}
+
 # Link the pad ring's core supply buses to the core ring
 # The kit's pads keep their core supply pins back from the cell edge, behind
 # each other, so the grid generator joins none of them on the north and south
@@ -139,31 +176,14 @@ proc link_pads_to_ring {pads links width} {
     foreach {net_name pin_name layer_name offset} $links {
         set net [$block findNet $net_name]
         set layer [$tech findLayer $layer_name]
-        set rings {}
-        foreach wire [$net getSWires] {
-            foreach box [$wire getWires] {
-                if {![$box isVia] && [$box getWireShapeType] eq "RING" && [$box getDX] > [$box getDY]} {
-                    lappend rings [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
-                }
-            }
-        }
-        set rings [lsort -integer -index 0 $rings]
+        set rings [core_ring_rows $net]
         set foreign [foreign_supply_boxes $net $layer_name]
         set own [own_supply_boxes $net $layer_name]
         set spacing [$layer getSpacing]
         set wire [odb::dbSWire_create $net ROUTED]
         foreach inst $pads {
-            set north [expr {[$inst getOrient] eq "MX"}]
-            set ring [lindex $rings [expr {$north ? "end" : 0}]]
-            set pins [lsort -integer -index [expr {$north ? 1 : 3}] [pad_pin_boxes $inst $pin_name $layer_name]]
-            foreach pin [lrange $pins [expr {$north ? 0 : "end"}] [expr {$north ? 0 : "end"}]] {
-                lassign $pin x0 y0 x1 y1
-                set centre [expr {$x0 + [ord::microns_to_dbu $offset]}]
-                if {$north} {
-                    set strap [list [expr {$centre - $half}] [lindex $ring 0] [expr {$centre + $half}] $y1]
-                } else {
-                    set strap [list [expr {$centre - $half}] $y0 [expr {$centre + $half}] [lindex $ring 1]]
-                }
+            set ring [pad_link_ring $inst $rings]
+            foreach strap [pad_link_boxes $inst $pin_name $layer_name $offset $half $ring] {
                 set clear [expr {[lindex $strap 0] >= [lindex $ring 2] && [lindex $strap 2] <= [lindex $ring 3]}]
                 foreach box $foreign {
                     if {[boxes_meet $strap $box [ord::microns_to_dbu 2.0]]} {
@@ -186,4 +206,57 @@ proc link_pads_to_ring {pads links width} {
         }
     }
     puts "grid: $made pad links to the core ring, $skipped left out beside other supply wires"
+}
+
+# Take the grid's TopVia2 arrays out of the bond pads
+# A supply pad's bond pad pin is on its supply net, so the grid joins the
+# pin's TopMetal1 and TopMetal2 with a via array across the whole pad. The
+# kit recommends no TopVia2 under the pad opening (Pad.kR, Pad.gR), and the
+# bond pad joins its own metals, so the arrays are removed. Returns each
+# removed array as {net xMin yMin xMax yMax}.
+proc remove_bond_pad_vias {bond_pad_master} {
+    set block [ord::get_db_block]
+    set bond_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $bond_pad_master} {
+            set box [$inst getBBox]
+            lappend bond_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $bond_boxes] == 0} {
+        flow_error "no bond pads of $bond_pad_master found"
+    }
+    set removed {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getTopLayer] getName] ne "TopMetal2" || [[$via getBottomLayer] getName] ne "TopMetal1"} {
+                    continue
+                }
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set under 0
+                foreach bond $bond_boxes {
+                    if {[boxes_meet $corners $bond 0]} {
+                        set under 1
+                        break
+                    }
+                }
+                if {$under} {
+                    lappend removed [concat [list [$net getName]] $corners]
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+    }
+    return $removed
 }
