@@ -249,4 +249,5 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include flow/fcsa_chip_compact/compact.mk
+include flow/fcsa_chip_drc/drc.mk
 include scripts/added_cells.mk

@@ -17,6 +17,7 @@ STEPS = [
     ("signoff-eco-function", "signoff run signoff/fcsa_chip_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_function"),
     ("place", "make place"),
     ("check-floorplan", "make check-floorplan"),
+    ("drc-eco-fault", "make drc-eco-fault"),
     ("check-floorplan-fault", "make check-floorplan-fault"),
     ("check-pin-list", "make check-pin-list"),
     ("check-pin-list-fault", "make check-pin-list-fault"),

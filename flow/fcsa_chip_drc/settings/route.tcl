@@ -1,0 +1,3 @@
+# Route settings of release 1.2: the chip's, unchanged
+
+source flow/fcsa_chip/settings/route.tcl
