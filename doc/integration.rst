@@ -57,6 +57,27 @@ every cell of release 1.0 outside the patch. What changes for you:
   ``build/fcsa_chip_eco/views/``; they have the same files, corners and
   scaling as release 1.0's below. Power on the workload is 37.66 mW.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout after a DRC ECO, which makes it clean
+under the kit's whole DRC deck, its extra rules included (run 018). For the
+part with the 52% outline, integrate release 1.2: its GDS
+``build/fcsa_chip_drc/views/fcsa_chip.gds``, built by ``make drc-final`` and
+``make drc-views``, with the netlist, abstract, timing models, SPEF and
+constraints of the same folder. Release 1.1's GDS breaks four of the kit's
+extra rules (run 014) and is not for integration. What differs from release
+1.1 for you:
+
+- The GDS only. The eight core supply pads have no TopVia2 under their bond
+  pad openings, the VSS link of the south I/O ground pad at x = 3480 um is
+  26 um wide with its own via array to the core ring, and the small fill
+  squares have GatPoly end caps. Pins, pads, cells, signal wires, clock trees
+  and timing are release 1.1's, so its netlist, timing models, SPEF,
+  per-lane table and pin list hold unchanged.
+- The static IR drop is 0.114% on VDD and 0.097% on VSS (run 018), against
+  0.114% and 0.095% in release 1.1.
+
 Release 2.0
 ===========
 
@@ -497,9 +518,9 @@ Estimated and not analysed
    * - crosstalk
      - not analysed by sign-off. The layout tool's own report finds no endpoint below zero with coupling (see Crosstalk).
    * - the kit's extra DRC rules
-     - not run. The sign-off configuration leaves them out, as a release of over 10,000 cells does.
+     - left out of the release runs, as the sign-off command does at over 10,000 cells, and run by the record and drc runs: release 1.0 and release 1.1 break four of them, GFil.j, Pad.kR, Pad.gR and Slt.c.TM1 (run 014); release 1.2 (run 018) and release 2.0 (run 015) have no marker.
    * - the stricter antenna deck
-     - not part of sign-off. The deck, run by hand on the GDS of run 010's final layout, found no violation in 20 minutes, and the standard antenna check found none (run 010). On release 1.1's GDS (runs 012 and 013) it found none in 19 minutes.
+     - not part of sign-off. The deck, run by hand on the GDS of run 010's final layout, found no violation in 20 minutes, and the standard antenna check found none (run 010). On release 1.1's GDS (runs 012 and 013) it found none in 19 minutes, and on the GDS of releases 1.2 and 2.0 none in 17 and 16 minutes (run 018).
    * - inside the kit's cells
      - DRC and LVS treat the SRAMs, the pad cells, fillers, corners and bond pads as black boxes. 1,167 markers where a bond pad meets its I/O cell (rules Pad.fR) are not counted (run 010).
    * - antennas at the output pads and bond pads

@@ -2,6 +2,133 @@
 fcsa_chip releases
 ==================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout made clean under the kit's whole DRC
+deck, its extra rules included, so that the part with the floorplan
+requirement's outline (52% at RTL freeze) can go to chip integration with no
+DRC waiver. It is a scripted ECO on release 1.1's final database
+(``flow/fcsa_chip_drc/``), which changes supply wires at the pads and the
+density fill only: no cell is added, removed, moved or resized, and no signal
+wire changes. Release 1.1's own final stage then writes the DEF, netlist and
+GDS. Its sign-off configuration ``signoff/fcsa_chip_drc.toml`` holds the
+locked limits, a frozen table against release 1.1's final layout (netlist,
+placement, clock trees, ports, pins and their order, outline, and Metal1 to
+Metal5 with their vias and TopVia1) and goals of no cell added, removed,
+moved or resized. Releases 1.0, 1.1 and 2.0 stay as released and still build
+from the same checkout to the same final DEF (sha256 0b9a269c4cc1,
+26f88de666ca and b228e5e993ae).
+
+What changed from release 1.1, and why
+--------------------------------------
+
+Run 014 found four of the kit's extra rules broken in release 1.1's own
+shapes. The ECO finds each object by query and mends it at its cause, with
+release 2.0's fixes where they serve:
+
+- Pad.kR and Pad.gR. The grid had joined the TopMetal1 and TopMetal2 of each
+  core supply pad's bond pad pin with a via array across the whole pad
+  (70 x 70 um), under the pad opening, where the kit allows no TopVia2. The
+  eight arrays (VDD and VSS on each side) are taken out, as release 2.0's
+  grid step takes them out; the bond pad joins its own metals.
+- Slt.c.TM1. The VSS link of the south I/O ground pad at x = 3480 um had been
+  stretched from 30 to 31.16 um at the grid stage to meet a core strap 1.16 um
+  beside it, which made a TopMetal1 shape 39.16 um wide with no slit. That
+  link alone is narrowed to 26 um about its centre, release 2.0's link width,
+  which leaves 3.16 um to the strap, and it gets its own via array (10 x 13
+  cuts) where it crosses the ring, which it reached through the strap before.
+  The other links are not joined over 30 um and stay.
+- GFil.j. The small fill square's Activ shrinks from 1.6 to 1.4 um, so its
+  GatPoly bar stands 0.2 um over it at each end, as in release 2.0. The large
+  square keeps its 2.2 um bar: this core has the free area for the kit's
+  GatPoly density with it, which release 2.0's smaller core lacked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kit's extra rule, markers
+     - Release 1.1 (run 014)
+     - Release 1.2 (run 018)
+   * - GFil.j
+     - 29,164
+     - 0
+   * - Pad.kR
+     - 7,533
+     - 0
+   * - Pad.gR
+     - 1,044
+     - 0
+   * - Slt.c.TM1
+     - 1
+     - 0
+   * - every other rule of the 863
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (run 018)
+   * - static IR drop, VDD (release 1.1: run 017)
+     - 0.11367%, 1.36 mV
+     - 0.11392%, 1.37 mV
+   * - static IR drop, VSS (release 1.1: run 017)
+     - 0.09467%, 1.14 mV
+     - 0.09683%, 1.16 mV
+   * - density, Activ / GatPoly (release 1.1: run 014)
+     - 38.97% / 16.64%
+     - 38.86% / 16.64%
+   * - density, Metal1 to Metal5
+     - 44.57, 43.37, 53.19, 54.88, 51.16%
+     - the same
+   * - density, TopMetal1 / TopMetal2
+     - 55.01% / 50.84%
+     - the same at two decimals
+   * - cells added / removed / moved / resized
+     -
+     - 0 / 0 / 0 / 0
+   * - nets rerouted
+     -
+     - 2, the supply nets VDD and VSS
+
+Timing, power, the per-lane table and the crosstalk report equal release
+1.1's, since no cell or signal wire changed. The stricter antenna deck of the
+kit's closing notes found no violation on release 1.2's GDS (17 minutes).
+
+The hand-off files of release 1.2 are built by ``make drc-final`` and
+``make drc-views`` into ``build/fcsa_chip_drc/``: the same files as release
+1.1's, with a new GDS. Its netlist is release 1.1's, and its timing models
+and parasitics equal release 1.1's. Its per-lane pin timing is
+``doc/lane_table_1_2.rst``, and the pin list ``doc/pin_list.rst`` holds for
+releases 1.0, 1.1 and 1.2. *Integration notes*, Release 1.2, says which files
+to integrate.
+
+Open and not run, release 1.2
+-----------------------------
+
+- The sign-off command counts the two supply nets as rerouted, so the goal
+  on rerouted nets is 2, not 0. That no signal net changed rests on the
+  frozen check of Metal1 to Metal5 and TopVia1 and on the ECO stage's own
+  comparison of every signal net's wire, which covers the few signal wires
+  on TopMetal1 that the frozen table cannot hold apart from the supply wires
+  there.
+- Of the ECO stage's own checks, these have bad cases in CI
+  (``make drc-eco-fault``): the narrowed link's spacing to the wires of its
+  net, and the result check's findings of a joined link, of TopVia2 in a bond
+  pad, of a moved cell and of a missing net. These have none, since no link
+  of this layout comes near them: a narrowed link that would stand outside
+  its old wire, a via of the old link that would reach out of the narrowed
+  one, a link that does not cross its ring, and a supply net in pieces after
+  the ECO.
+- The points of release 1.1 below stand, except its extra DRC markers.
+- Release 1.0 keeps its extra DRC markers (run 014): GFil.j 29,158, Pad.kR
+  7,533, Pad.gR 1,044, Slt.c.TM1 1.
+
 Release 2.0
 ===========
 
@@ -131,6 +258,8 @@ Open and not run, release 2.0
 - Of the hold cells' causes, the SRAM inputs (510 cells), the divided clock
   (50) and the shift-mode test taps (92) stay; the specification says why.
 - The points of release 1.1 below stand, except its extra DRC markers.
+- The stricter antenna deck of the kit's closing notes, run by hand on its
+  GDS after run 017, found no violation in 16 minutes (run 018's record).
 
 Release 1.1
 ===========
@@ -217,9 +346,9 @@ both releases, since the frozen check keeps every pin and pad.
 Open and not run, release 1.1
 -----------------------------
 
-- The kit's extra DRC rules were not run on release 1.1's layout. The
-  stricter antenna deck, run by hand on its GDS, found no violation in
-  19 minutes.
+- The kit's extra DRC rules fail on release 1.1's layout, with 37,742
+  markers in four rules (run 014); release 1.2 mends them. The stricter
+  antenna deck, run by hand on its GDS, found no violation in 19 minutes.
 - The ECO's steps for a new register ran only on a trial change
   (``make eco-register-trial``), since release 1.1 adds none.
 - While the sync acquired report waits for the receive FIFO, release 1.1

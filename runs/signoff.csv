@@ -31,6 +31,22 @@ fcsa_chip_compact,setup_slack_ns,1.02785
 fcsa_chip_compact,synth_cells,22422
 fcsa_chip_compact,timed_endpoints,37976
 fcsa_chip_compact,wire_length_um,3.06375e+06
+fcsa_chip_drc,bench_credit_return_ns,159.5
+fcsa_chip_drc,bench_cycles,76031
+fcsa_chip_drc,bench_line_rate_pct,100
+fcsa_chip_drc,cell_area_um2,662586
+fcsa_chip_drc,core_area_um2,3.5058e+06
+fcsa_chip_drc,die_area_um2,8.06245e+06
+fcsa_chip_drc,excepted_endpoints,5386
+fcsa_chip_drc,exceptions,11
+fcsa_chip_drc,hold_slack_ns,0.082606
+fcsa_chip_drc,max_delays_ns,29.412
+fcsa_chip_drc,period_ns,9.412
+fcsa_chip_drc,power_mw,37.6616
+fcsa_chip_drc,setup_slack_ns,1.26507
+fcsa_chip_drc,synth_cells,22422
+fcsa_chip_drc,timed_endpoints,37976
+fcsa_chip_drc,wire_length_um,2.39448e+06
 fcsa_chip_eco,bench_credit_return_ns,159.5
 fcsa_chip_eco,bench_cycles,76031
 fcsa_chip_eco,bench_line_rate_pct,100

@@ -11,9 +11,10 @@ synthesis, eight 1024x32 window banks, a 64x64 command memory and a pad ring, an
 
 ![Routed layout of release 2.0, run 015](doc/images/compact_routed.png)
 
-Release 1.0 and 1.1 share the layout of run 010
-([picture](doc/images/routed.png)); release 2.0 is the compact derivative
-above.
+Releases 1.0, 1.1 and 1.2 share the layout of run 010
+([picture](doc/images/routed.png)): release 1.1 changes a few hundred cells
+in it, and release 1.2 only supply wires at the pads and the density fill.
+Release 2.0 is the compact derivative above.
 
 The design is described in [the specification](doc/specification.rst), its
 pins and registers in [the interface description](doc/interface.rst), the
@@ -23,12 +24,31 @@ testbench in [the testbench guide](doc/testbench.rst), and the hand-off in
 [the integration notes](doc/integration.rst), [the pin list](doc/pin_list.rst),
 [the release note](doc/release.rst), the per-lane pin timing of
 [release 1.0](doc/lane_table.rst), [release 1.1](doc/lane_table_1_1.rst) and
+[release 1.2](doc/lane_table_1_2.rst) and
 [release 2.0](doc/lane_table_2_0.rst), and the pin list of
-[release 2.0](doc/pin_list_2_0.rst).
+[release 2.0](doc/pin_list_2_0.rst) (releases 1.0, 1.1 and 1.2 share the
+first).
 
 ## Status
 
-**Release 2.0, commit 1bbd6d4.** Run 017 (`make signoff SIGNOFF_FLAGS=--release` at that commit, from a clean checkout) gives SIGNOFF PASS under the release bars on the three sign-off configurations, and every own check of the three releases passes. Later commits change documents only. Release 2.0 is a
+**Release 1.2.** Release 1.2 is
+release 1.1's layout made clean under the kit's whole DRC deck, for chip
+integration of the part with the floorplan requirement's outline. A scripted
+ECO on release 1.1's final database (`flow/fcsa_chip_drc/`) changes only
+supply wires at the pads and the density fill: it takes the TopVia2 arrays
+out of the eight core supply pads' bond pads, narrows the one pad link that
+was joined to a core strap into 39.16 um of TopMetal1 to 26 um, with its own
+via array to the ring, and gives the small fill square GatPoly end caps. No
+cell is added, removed, moved or resized and no signal wire changes:
+`signoff/fcsa_chip_drc.toml` holds a frozen table against release 1.1's
+layout and goals of no cell changed. Run 018 (`signoff run
+signoff/fcsa_chip_drc.toml --record`) gave SIGNOFF PASS with the kit's extra
+rules, 0 markers in 863 rules against 37,742 on release 1.1 (run 014); the
+static IR drop went from 0.11367% to 0.11392% on VDD and from 0.09467% to
+0.09683% on VSS. Integrate release 1.2, not 1.1, for the 52% part
+([integration notes](doc/integration.rst), Release 1.2).
+
+**Release 2.0, commit 1bbd6d4.** Run 017 (`make signoff SIGNOFF_FLAGS=--release` at that commit, from a clean checkout) gives SIGNOFF PASS under the release bars on the three sign-off configurations, and every own check of the three releases passes. The commits after it add release 1.2 and leave release 2.0's final DEF as it was. Release 2.0 is a
 cost-down derivative of release 1.1 with the same function, pinout and pad
 order in a die 13.4% smaller (5177.00 x 1349.46 um, 6.99 mm2, 155 rows),
 sized from release 1.1's measured area at about 71%
@@ -73,20 +93,26 @@ the core at 4416.48 x 793.80 um for 52% utilization, which makes the die
 
 Open, not run or estimated:
 
-- The kit's extra DRC rules fail on releases 1.0 and 1.1: GFil.j (29,158
-  and 29,164 markers, the small fill square's GatPoly end cap), Pad.kR
+- The kit's extra DRC rules fail on release 1.0 (commit 17b5640, run 014):
+  GFil.j (29,158 markers, the small fill square's GatPoly end cap), Pad.kR
   (7,533) and Pad.gR (1,044), the grid's TopVia2 under the eight core supply
-  pads' bond pads, and Slt.c.TM1 (1), one pad link joined to a core strap
-  (run 014, the sign-off command's drc check, 67 minutes each). A
-  `--release` run leaves the extra rules out at over 10,000 cells, so those
-  runs pass; a `--record` or `--only drc` run of either configuration fails
-  on them. The causes lie in stages that all three layouts share, and mending
-  them would change the final DEF of releases 1.0 and 1.1, which stay as
-  released. Release 2.0 carries the fixes and meets the extra rules. The
-  markers are not in `signoff/pending`, because the command fails a pending
-  row under which nothing fails, which is so in every release run. The
-  stricter antenna deck was run by hand on the GDS of releases 1.0 and 1.1
-  and found no violation; it was not run on release 2.0.
+  pads' bond pads, and Slt.c.TM1 (1), one pad link joined to a core strap.
+  Release 1.1 as released (commit c23ffc5) has the same four (29,164 GFil.j
+  markers, the rest equal). Both stay as released, since mending them in
+  their stages would change their final DEF; release 1.2 mends release 1.1's
+  by its ECO and passes the whole deck (run 018), as release 2.0 does (run
+  015). A `--release` run leaves the extra rules out at over 10,000 cells, so
+  the release runs pass; a `--record` or `--only drc` run of
+  `signoff/fcsa_chip.toml` or `signoff/fcsa_chip_eco.toml` fails on them.
+  They are not in `signoff/pending`, because the command fails a pending row
+  under which nothing fails, which is so in every release run.
+- The stricter antenna deck of the kit's closing notes, which sign-off does
+  not run, was run by hand on the GDS of every release and found no
+  violation: releases 1.0 and 1.1 (runs 011 and 013), 1.2 and 2.0 (run 018).
+- Release 1.2's goal on rerouted nets is 2, not 0, because the sign-off
+  command counts the supply nets VDD and VSS, whose wires the ECO changes.
+  That no signal net changed rests on the frozen check of Metal1 to Metal5
+  and on the ECO stage's own check of every signal net's wire (run 018).
 - Release 2.0 has two thin sign-off margins: the ref_clk spread is 0.679 ns
   against 0.7 ns at the slow corner, and the transmit divider stands 1.193 ns
   from the mean of the port registers in the shift mode against 1.2 ns.
@@ -122,34 +148,34 @@ Open, not run or estimated:
 ## Targets and results
 
 Release 1.0's figures are from run 010 (commit b3120cd), release 1.1's from
-run 012 (commit 7b2b8cb) and release 2.0's from run 015, unless a row names
-another run. The records are in `runs/`.
+run 012 (commit 7b2b8cb), release 1.2's from run 018 (commit 40e4a52) and
+release 2.0's from run 015 (commit 79ff375), unless a row names another run. The records are in `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
-|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns | +1.265 ns | +1.028 ns |
-| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns | +8.105 ns | +5.789 ns |
-| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.035 / +0.035 ns (worst, fast) |
-| Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) | the same constraints | the same constraints |
-| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns | 2.550 / 2.550 ns, 0.679 / 0.679 ns |
-| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) | 1.209 ns, 0.312 ns (capture registers 0.921 ns, 0.025 ns) |
-| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) | 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells ([lane table](doc/lane_table_1_1.rst)) | 0.301 / 0.341 ns, margins 1.194 and 2.181 ns ([lane table](doc/lane_table_2_0.rst)) |
-| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | the same | 0.386 / 0.476 ns, window margins 2.384 and 4.105 ns |
-| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.462 ns, hold +0.025 ns |
-| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss | 0.114% (1.36 mV), worst rail | 0.137% (1.65 mV), worst rail |
-| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns | 159.5 ns | 159.5 ns |
-| Line rate, both directions with the drain running | 100 | 100 | 100 | 100 |
-| DRC, LVS | clean | 0 markers, 26 of 26 | 0 markers, 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
-| Antennas, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
-| Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 | 8,062,453 um2 | 6,986,154 um2 (goal 7,100,000 at most) |
-| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 30,387 placed |
-| Utilization at freeze | 52% | 52.3% (cells and macros over the core) | 52.3% | 71.6% (its own outline, 65 to 75% placed) |
-| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads | 37.66 mW, 24.65 mW in the pads | 38.35 mW, 24.65 mW in the pads |
-| Coverage, lines / branches | 90% | 98.0% / 97.2% | 98.1% / 97.3% | 98.1% / 97.3% |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% | 86.7% / 100% | 86.7% / 100% |
-| ECO cells added / removed / moved / resized (goals set from the patch) | 537 / 363 / 0 / 0 at most | | 514 / 363 / 0 / 0 | |
-| ECO nets rerouted (goal) | 1,820 at most | | 1,412 | |
-| Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock | | +0.90 ns, worst clock |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 |
+|---|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns | +1.265 ns | +1.265 ns | +1.028 ns |
+| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns | +8.105 ns | +8.105 ns | +5.789 ns |
+| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.035 / +0.035 ns (worst, fast) |
+| Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) | the same constraints | the same constraints | the same constraints |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns | release 1.1's (the clock reports are equal) | 2.550 / 2.550 ns, 0.679 / 0.679 ns |
+| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) | release 1.1's | 1.209 ns, 0.312 ns (capture registers 0.921 ns, 0.025 ns) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) | 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells ([lane table](doc/lane_table_1_1.rst)) | release 1.1's ([lane table](doc/lane_table_1_2.rst)) | 0.301 / 0.341 ns, margins 1.194 and 2.181 ns ([lane table](doc/lane_table_2_0.rst)) |
+| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | the same | the same | 0.386 / 0.476 ns, window margins 2.384 and 4.105 ns |
+| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.462 ns, hold +0.025 ns |
+| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss | 0.114% (1.36 mV), worst rail | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.137% (1.65 mV), worst rail |
+| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns | 159.5 ns | 159.5 ns | 159.5 ns |
+| Line rate, both directions with the drain running | 100 | 100 | 100 | 100 | 100 |
+| DRC, LVS | clean | 0 markers (the kit's extra rules: 37,736 in four rules, run 014), 26 of 26 | 0 markers (the kit's extra rules: 37,742 in four rules, run 014), 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
+| Antennas, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 | 8,062,453 um2 | 8,062,453 um2 | 6,986,154 um2 (goal 7,100,000 at most) |
+| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 30,387 placed |
+| Utilization at freeze | 52% | 52.3% (cells and macros over the core) | 52.3% | 52.3% | 71.6% (its own outline, 65 to 75% placed) |
+| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads | 37.66 mW, 24.65 mW in the pads | 37.66 mW, 24.65 mW in the pads | 38.35 mW, 24.65 mW in the pads |
+| Coverage, lines / branches | 90% | 98.0% / 97.2% | 98.1% / 97.3% | 98.1% / 97.3% | 98.1% / 97.3% |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% | 86.7% / 100% | 86.7% / 100% | 86.7% / 100% |
+| ECO cells added / removed / moved / resized (goals set from the patch) | 537 / 363 / 0 / 0 at most (release 1.2: 0 each) | | 514 / 363 / 0 / 0 | 0 / 0 / 0 / 0 | |
+| ECO nets rerouted (goal) | 1,820 at most (release 1.2: 2) | | 1,412 | 2, the supply nets VDD and VSS | |
+| Placed setup slack before the trees (run 002b) | -0.47 ns or better | +1.15 ns, worst clock | | | +0.90 ns, worst clock |
 
 ## Tools
 
@@ -157,7 +183,7 @@ The project needs these installed tools:
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1 and `signoff/fcsa_chip_compact.toml` for release 2.0) |
+| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1, `signoff/fcsa_chip_drc.toml` for release 1.2 and `signoff/fcsa_chip_compact.toml` for release 2.0) |
 | ABC (`yosys-abc`) | the SAT proofs of release 1.1's netlist patch and of its netlist check |
 | synthesis, layout, simulator and equivalence tools | named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst) |
 | OpenROAD, KLayout, Yosys, Verilator | pictures, the GDS merge, kit models, the testbench's own runner |
@@ -180,11 +206,12 @@ command's early run on the placed design, and, for release 1.1, the bad case
 of the ECO's bench (the new runs must fail on release 1.0's RTL), the sign-off
 command's function checks on the patched copy and the bad case of the frozen
 list check, and, for release 2.0, its flow through placement, its floorplan
-check with its bad case and the sign-off command's early run on it, and the
-bad case of the added-cells split. It ends with a line `N passed, N failed`
-(24 steps, about 12 minutes). `.ci/run` installs what it needs and calls it.
-The whole sign-off of the three releases (`make signoff`, about 66
-minutes on 15 cores under `--release`), a run with the kit's extra DRC rules
+check with its bad case and the sign-off command's early run on it, the
+bad case of the added-cells split, and, for release 1.2, its DRC ECO on
+release 1.0's grid database with the ECO's bad cases. It ends with a line
+`N passed, N failed` (25 steps, about 13 minutes). `.ci/run` installs what it
+needs and calls it. The whole sign-off of the four releases (`make signoff`,
+about 66 minutes for three on 15 cores under `--release`, run 017), a run with the kit's extra DRC rules
 (about 70 minutes a configuration, in `--record` and `--only drc` runs) and
 the long bench run (`make bench-long`, about 29 minutes) run outside CI.
 
@@ -201,20 +228,24 @@ the long bench run (`make bench-long`, about 29 minutes) run outside CI.
 | `make eco-source`, `make eco-bench`, `make eco-bench-fault` | release 1.1: the patched copy of the RTL and bench, its bench, and its bad case on release 1.0's RTL |
 | `make eco-synth`, `make eco-patch`, `make eco`, `make eco-final`, `make eco-views` | release 1.1: synthesis of the patched RTL, the netlist patch, the functional ECO on release 1.0's final database, the final DEF, netlist and GDS, the views |
 | `make eco-checks`, `make eco-register-trial` | release 1.1's own checks; a trial of the ECO's steps for new registers |
+| `make drc-eco`, `make drc-final`, `make drc-views` | release 1.2: the DRC ECO on release 1.1's final database, the final DEF, netlist and GDS with the fill's end caps, the views |
+| `make drc-checks`, `make drc-eco-fault` | release 1.2's own checks (release 1.1's, on its layout); the ECO stage's bad cases |
 | `make compact-synth` to `make compact-final`, `make compact-views` | release 2.0: the chip's stages on the patched RTL with the derivative's settings, into `build/fcsa_chip_compact/`, and its views |
 | `make compact-check-floorplan`, `make compact-check-floorplan-fault`, `make compact-early` | release 2.0: the floorplan check of its placed design and its bad case, the sign-off command's early run |
 | `make compact-checks`, `make compact-pin-list`, `make compact-lane-table` | release 2.0's own checks; its pin list and per-lane table (`doc/pin_list_2_0.rst`, `doc/lane_table_2_0.rst`) |
 | `make added-cells` | the cells that a layout adds to its synthesized netlist, by kind, and its hold cells by mode and cause (`ADDED_CELLS_BUILD=build/fcsa_chip_compact ADDED_CELLS_SETTINGS=flow/fcsa_chip_compact/settings` for release 2.0) |
-| `make signoff` | the three releases from a clean checkout to GDS, then the sign-off command and the project's own checks on each |
+| `make signoff` | the four releases from a clean checkout to GDS, then the sign-off command and the project's own checks on each |
 | `make bench`, `make unit`, `make model` | the chip testbench, the unit testbenches, the protocol models |
 
 Every stage keeps its database in `build/fcsa_chip/STAGE/` (release 1.1's in
-`build/fcsa_chip_eco/`, release 2.0's in `build/fcsa_chip_compact/STAGE/`) and
+`build/fcsa_chip_eco/`, release 1.2's in `build/fcsa_chip_drc/`, release
+2.0's in `build/fcsa_chip_compact/STAGE/`) and
 reruns only when the content of its inputs changes. `build/` is not committed.
 
 `make views` writes these files into `build/fcsa_chip/views/`,
 `make eco-views` the same files of release 1.1 into
-`build/fcsa_chip_eco/views/`, and `make compact-views` those of release 2.0
+`build/fcsa_chip_eco/views/`, `make drc-views` those of release 1.2 into
+`build/fcsa_chip_drc/views/`, and `make compact-views` those of release 2.0
 into `build/fcsa_chip_compact/views/`. The timing
 models and the abstract come from the final layout in one layout tool session
 per corner; the SPEF of each corner carries the capacitance scaled as
@@ -247,10 +278,10 @@ Timing models).
 | `tb/` | the chip testbench (top `fcsa_tb`, twelve runs) |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | one SDC per mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts; `flow/fcsa_chip_eco/` holds release 1.1's functional ECO, and `flow/fcsa_chip_compact/` release 2.0's settings, steps and make include |
+| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts; `flow/fcsa_chip_eco/` holds release 1.1's functional ECO, `flow/fcsa_chip_drc/` release 1.2's DRC ECO, its settings and make include, and `flow/fcsa_chip_compact/` release 2.0's settings, steps and make include |
 | `eco/` | release 1.1's RTL and bench patches, its make include and the bad case's expected lines |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 2.0, the part they share, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2 and 2.0, the part they share, the locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks, unit testbenches and their good and bad inputs |
 | `doc/` | the specification and its companions |
 | `runs/` | the run table and a record of each run that decided something |
