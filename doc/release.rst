@@ -44,6 +44,26 @@ release 2.0's fixes where they serve:
   square keeps its 2.2 um bar: this core has the free area for the kit's
   GatPoly density with it, which release 2.0's smaller core lacked.
 
+.. figure:: images/release_1_2_pad_link.png
+
+   The south core ring at the pad at x = 3480 um, 3440 to 3640 um by 280 to
+   400 um, release 1.1 on the left and release 1.2 on the right: TopMetal1
+   tan, TopMetal2 blue, TopVia2 red. The link, 26 um wide now, stands apart
+   from the strap on its right and has its own via array to the upper (VSS)
+   ring. Run 018's final GDS, ``make drc-pictures``.
+
+.. figure:: images/release_1_2_bond_pad.png
+
+   The bond pad of a south VSS pad, 2570 to 2690 um by 60 to 150 um, with the
+   same layers: the grid's via array across the pad on the left, and on the
+   right only the bond pad's own vias. Run 018's final GDS.
+
+.. figure:: images/release_1_2_fill.png
+
+   Two small fill squares, Activ green and GatPoly brown: the bar overhangs
+   the Activ by 0.1 um at each end on the left and by 0.2 um on the right.
+   Run 018's final GDS.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -113,3 +113,11 @@ drc-eco-fault: $(BUILD)/grid/$(DESIGN).odb
 		done < $$folder/expected.txt; \
 		echo "$$name: stopped as expected: $$(grep -m1 'FLOW ERROR' $$folder/run.log)"; \
 	done < tests/cases/drc_eco/cases.txt
+
+# Pictures of the ECO's changes
+# Release 1.1's final GDS beside release 1.2's, in three windows: the
+# narrowed pad link at the south ring, one core supply pad's bond pad, and
+# small fill squares.
+.PHONY: drc-pictures
+drc-pictures: $(DRC_FINAL_GDS)
+	$(KLAYOUT_PYTHON) scripts/drc_eco_picture.py $(ECO_FINAL_GDS) $(DRC_FINAL_GDS) doc/images
