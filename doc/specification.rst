@@ -975,6 +975,17 @@ strap, since the horizontal straps are on TopMetal2, which carries no
 signals. Over each SRAM the Metal5 straps take 2 x 3 / 20 = 30% of Metal5.
 Signals used only 4,146 um of TopMetal1 in run 009 and 7,331 um in run 010.
 
+The kit's extra DRC rules. The grid as built for releases 1.0 and 1.1
+breaks three of them: its TopMetal1 to TopMetal2 via arrays lie under the
+openings of the eight core supply pads' bond pads (Pad.kR, Pad.gR), and one
+VSS pad link, stretched to meet a core strap 1.16 um beside it, makes
+TopMetal1 39.16 um wide without a slit (Slt.c.TM1); the density fill breaks
+a fourth, the small square's GatPoly end cap (GFil.j). Release 1.2 mends
+release 1.1's layout by an ECO on its final database: the arrays are
+removed, that link is narrowed to 26 um with its own via array to the ring,
+and the fill gets end caps of 0.2 um. Static drop rises from 1.36 to 1.37 mV
+on vdd and from 1.14 to 1.16 mV on vss (runs 017 and 018).
+
 
 Modes and constraints
 =====================
