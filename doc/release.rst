@@ -20,6 +20,17 @@ moved or resized. Releases 1.0, 1.1 and 2.0 stay as released and still build
 from the same checkout to the same final DEF (sha256 0b9a269c4cc1,
 26f88de666ca and b228e5e993ae).
 
+Release 1.2 of fcsa_chip is commit 8af7b29. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the four releases
+from the RTL to the GDS and the hand-off views, and the installed sign-off
+command gave SIGNOFF PASS under its release bars on the four
+configurations, with nothing open in ``signoff/pending`` (run 019, 81
+minutes). Every own check of the four releases passed in the same run, and
+the four final DEFs came out as recorded (release 1.2's sha256
+1b836cda5460). Run 018 recorded release 1.2's figures and passed its drc
+check with the kit's extra rules. The commits after 8af7b29 add pictures,
+documents and run records only.
+
 What changed from release 1.1, and why
 --------------------------------------
 

@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,975a470,signoff,1.028,0.00,0.035,22,0,1853626,release run of the three releases: SIGNOFF PASS on all three under the release bars; every own check passes but release 2.0's pin list check (its list was not yet committed)
 017,1bbd6d4,signoff,1.028,0.00,0.035,22,0,1853626,release 2.0: SIGNOFF PASS under the release bars on the three configurations with the record checks; every own check of the three releases passes
 018,40e4a52,signoff,1.265,0.00,0.083,,0,1834537,release 1.2: DRC ECO on release 1.1 (8 supply bond pad TopVia2 arrays removed; 1 pad link narrowed to 26 um; fill end caps); SIGNOFF PASS with the kit's extra rules (863 rules; 0 markers against 37742 in run 014); figures recorded
+019,8af7b29,signoff,1.265,0.00,0.083,,0,1834537,release 1.2: make signoff --release from a clean checkout; SIGNOFF PASS under the release bars on the four configurations with the record checks; every own check of the four releases passes; 81 minutes

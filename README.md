@@ -31,7 +31,14 @@ first).
 
 ## Status
 
-**Release 1.2.** Release 1.2 is
+**Release 1.2, commit 8af7b29.** Run 019 (`make signoff SIGNOFF_FLAGS=--release`
+at that commit, from a clean checkout) gives SIGNOFF PASS under the release
+bars on the four sign-off configurations, and every own check of the four
+releases passes; the final DEF of releases 1.0, 1.1 and 2.0 is unchanged
+(0b9a269c4cc1, 26f88de666ca, b228e5e993ae) and release 1.2's is
+1b836cda5460. The later commits add pictures of the changes
+([release note](doc/release.rst), Release 1.2), documents and run records.
+Release 1.2 is
 release 1.1's layout made clean under the kit's whole DRC deck, for chip
 integration of the part with the floorplan requirement's outline. A scripted
 ECO on release 1.1's final database (`flow/fcsa_chip_drc/`) changes only
@@ -211,8 +218,9 @@ bad case of the added-cells split, and, for release 1.2, its DRC ECO on
 release 1.0's grid database with the ECO's bad cases. It ends with a line
 `N passed, N failed` (25 steps, about 13 minutes). `.ci/run` installs what it
 needs and calls it. The whole sign-off of the four releases (`make signoff`,
-about 66 minutes for three on 15 cores under `--release`, run 017), a run with the kit's extra DRC rules
-(about 70 minutes a configuration, in `--record` and `--only drc` runs) and
+about 81 minutes on 15 cores under `--release`, run 019), a run with the
+kit's extra DRC rules (about 62 to 70 minutes a configuration, in `--record`
+and `--only drc` runs) and
 the long bench run (`make bench-long`, about 29 minutes) run outside CI.
 
 ## Building
