@@ -60,8 +60,9 @@ every cell of release 1.0 outside the patch. What changes for you:
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's layout after a DRC ECO, which makes it clean
-under the kit's whole DRC deck, its extra rules included (run 018). For the
+Release 1.2, commit 8af7b29, is release 1.1's layout after a DRC ECO, which
+makes it clean under the kit's whole DRC deck, its extra rules included (run
+018), signed off under the release bars by run 019. For the
 part with the 52% outline, integrate release 1.2: its GDS
 ``build/fcsa_chip_drc/views/fcsa_chip.gds``, built by ``make drc-final`` and
 ``make drc-views``, with the netlist, abstract, timing models, SPEF and
