@@ -120,6 +120,8 @@ Open, not run or estimated:
   command counts the supply nets VDD and VSS, whose wires the ECO changes.
   That no signal net changed rests on the frozen check of Metal1 to Metal5
   and on the ECO stage's own check of every signal net's wire (run 018).
+  Four of the ECO stage's own guards have no bad case, since no link of this
+  layout comes near them (the release note, Release 1.2).
 - Release 2.0 has two thin sign-off margins: the ref_clk spread is 0.679 ns
   against 0.7 ns at the slow corner, and the transmit divider stands 1.193 ns
   from the mean of the port registers in the shift mode against 1.2 ns.
