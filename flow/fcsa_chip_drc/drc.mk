@@ -87,10 +87,11 @@ drc-checks: $(DRC_FINAL_GDS)
 
 # The stage's own checks on bad inputs
 # The stage runs on release 1.0's grid database, which already holds the pad
-# links and bond pad vias. With the stage's settings it must pass; with a bad
-# setting, and its result check on the database as read with one cell moved,
-# it must stop with each of its own messages. Each line of the case list
-# holds the name, script, settings and the expected messages, split by '|'.
+# links and bond pad vias. With the stage's settings it must pass. It must
+# stop with each of its own messages with a bad setting, on the database as
+# changed by a case script after it is read, and in its result check on the
+# database as read with one cell moved. Each line of the case list holds the
+# name, script, settings and the expected messages, split by '|'.
 DRC_FAULTS := $(DRC_BUILD)/faults
 .PHONY: drc-eco-fault
 drc-eco-fault: $(BUILD)/grid/$(DESIGN).odb
