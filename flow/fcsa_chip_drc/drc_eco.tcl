@@ -1,26 +1,4 @@
-# Release 1.2: DRC ECO on release 1.1's final database
-#
-# Release 1.1's finished layout breaks three of the kit's extra DRC rules in
-# its own supply wires: Pad.kR and Pad.gR (the grid's TopVia2 arrays inside
-# the bond pads of the core supply pads) and Slt.c.TM1 (a pad link joined to
-# a core strap into TopMetal1 over 30 um wide). This stage finds each such
-# object by query and changes only these. No cell is added, removed, moved or
-# resized, and no signal wire changes; the stage compares both before it
-# writes the database. The fourth rule, GFil.j, lies in the density fill,
-# which the final stage draws again with the settings' end caps.
-#
-# It uses the compact derivative's fixes where they serve, with these
-# differences, since it works on a finished database:
-# - The compact derivative draws its links 26 um wide from the start. Here
-#   only a link found joined to a core strap into a wider shape is narrowed,
-#   to the same 26 um about its own centre, and every other link stays.
-# - A narrowed link no longer reaches the core ring through the strap, so it
-#   gets its own via array to the ring, drawn here by the technology's via
-#   rule. Running the grid's connection again on the existing wires, as the
-#   grid stage does after the links, would also draw TopVia2 where the supply
-#   pads' pins meet their bond pads, which the release does not have.
-# - The bond pad arrays are taken out by the compact derivative's own
-#   procedure, remove_bond_pad_vias.
+# Release 1.2 DRC ECO
 
 source flow/fcsa_chip/setup.tcl
 source $settings_dir/floorplan.tcl
@@ -30,6 +8,8 @@ foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
 source flow/fcsa_chip_drc/procs.tcl
+
+# Open release 1.1's final database
 if {![info exists ::env(FCSA_RELEASE_BUILD)]} {
     flow_error "FCSA_RELEASE_BUILD must name the build folder of the release to change"
 }
@@ -44,6 +24,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set drc_eco_report [open $stage_dir/drc_eco.rpt w]
 report_line "start: $release_dir/$design_name.odb"
+
+# Take snapshots of the cells and signal wires
+# No cell may be added, removed, moved or resized and no signal wire may
+# change, because the ECO is for supply wires alone. The result is compared
+# with these snapshots before the stage is written.
 set cells_before [cell_snapshot]
 set wires_before [signal_wire_snapshot]
 
@@ -59,6 +44,10 @@ if {[llength $ring_pads] == 0} {
 }
 
 # Narrow each joined link about its centre
+# Only a link joined to a core strap into TopMetal1 over 30 um wide is
+# narrowed, since that shape needs a slit (Slt.c.TM1). It gets the compact
+# derivative's 26 um, which that design draws from the start, and every other
+# link stays as it is.
 set merged [merged_pad_links $ring_pads $pad_links $topmetal1_slit_width]
 report_line "[llength $merged] pad links joined into supply wires over $topmetal1_slit_width um wide"
 set half [ord::microns_to_dbu [expr {$pad_link_width / 2.0}]]
@@ -102,7 +91,10 @@ foreach item $merged {
 
 # Join each narrowed link to the ring
 # The link no longer reaches the ring through the strap, so it gets its own
-# TopMetal1 to TopMetal2 via array where it crosses the ring.
+# TopMetal1 to TopMetal2 via array where it crosses the ring. The array is
+# drawn by the technology's via rule, because connecting the grid again on
+# the existing wires would also put TopVia2 where the supply pads' pins meet
+# their bond pads.
 set top_layer [$tech findLayer TopMetal2]
 foreach link $narrowed {
     lassign $link net_name layer_name link_box pad
@@ -120,6 +112,8 @@ foreach link $narrowed {
 }
 
 # Take the grid's TopVia2 arrays out of the bond pads
+# The kit recommends no TopVia2 under the opening of a core supply pad
+# (Pad.kR, Pad.gR). The compact derivative's procedure removes them.
 set removed [remove_bond_pad_vias $bond_pad_master]
 foreach via $removed {
     lassign $via net x0 y0 x1 y1
@@ -128,6 +122,7 @@ foreach via $removed {
 report_line "[llength $removed] TopVia2 arrays removed from the bond pads"
 
 # Check the result, then write the stage
+# The density fill and its GFil.j markers are left to the final stage.
 check_drc_eco_result $ring_pads $pad_links $topmetal1_slit_width $bond_pad_master [list $power_net $ground_net] \
     $cells_before $wires_before $stage_dir
 check_supply_pins
