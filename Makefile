@@ -250,4 +250,5 @@ include scripts/signoff.mk
 include eco/eco.mk
 include flow/fcsa_chip_compact/compact.mk
 include flow/fcsa_chip_drc/drc.mk
+include flow/fcsa_chip_compact_lp/lp.mk
 include scripts/added_cells.mk

@@ -1,0 +1,3 @@
+# Floorplan settings of release 2.1
+
+source flow/fcsa_chip_compact/settings/floorplan.tcl

@@ -1,0 +1,3 @@
+# Power grid settings of release 2.1
+
+source flow/fcsa_chip_compact/settings/grid.tcl

@@ -1,0 +1,3 @@
+# Placement settings of release 2.1
+
+source flow/fcsa_chip_compact/settings/place.tcl
