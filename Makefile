@@ -252,3 +252,4 @@ include flow/fcsa_chip_compact/compact.mk
 include flow/fcsa_chip_drc/drc.mk
 include flow/fcsa_chip_compact_lp/lp.mk
 include scripts/added_cells.mk
+include scripts/power.mk
