@@ -84,6 +84,10 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--pad-lib", help="model the pads of this library as logic in both designs")
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE, an input held")
+    parser.add_argument("--clock-gates-as-enables", action="store_true",
+                        help="pair registers behind clock gates with the reference's enable registers")
+    parser.add_argument("--race-hold", action="store_true",
+                        help="take a clear or preset at a clock edge as settled")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -132,6 +136,18 @@ def main():
     if args.constant:
         held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
         constants = f"constants: {{{held}}}\n"
+    # Clock gates as enables
+    # A netlist whose gates the reference lacks (release 2.1 against release
+    # 2.0's RTL) is compared with each gate read as the enable of the
+    # registers behind it.
+    gates = "clock_gates: as_enables\n" if args.clock_gates_as_enables else ""
+
+    # Resets at a clock edge
+    # Release 2.1's gates open while their registers' reset is asserted, so
+    # the reset's release meets a gated clock edge. It is taken as settled,
+    # which holds where removal is met, as sign-off's slack check times it.
+    if args.race_hold:
+        gates += "race: hold\n"
     job = f"""input_paths:
   - [{', '.join(f"'{name}'" for name in reference_files)}]
   - [{', '.join(f"'{name}'" for name in netlist_files)}]
@@ -145,7 +161,7 @@ clock: [{clocks}]
 control_rule: off
 reset: {{{reset['port']}: {level}}}
 reset_cycles: 4
-{constants}hints: ['inputs/stages']
+{constants}{gates}hints: ['inputs/stages']
 report_json: report.json
 log_file: eqcheck.log
 threads: {args.threads}
