@@ -213,3 +213,67 @@ so releases 1.0 and 1.1 build as before.
      - low
      - At most 160 rows (die 7,084,000 um2).
      - the die_area_um2 goal of the derivative's sign-off configuration (run 015)
+
+Review of release 2.1's clock gating
+====================================
+
+Release 2.1 puts registers of release 2.0 that load rarely behind new clock
+gates, to cut the core's power on the sign-off workload (*Power* in the
+specification). The plan of the change (which registers, with which enable,
+in which form, and how it is checked) was reviewed in the same way before its
+RTL was written. The RTL changes are patches in ``eco/power``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every equivalence check compares a netlist with the patched RTL, which already holds the gates, so a wrong enable is proved equal to itself. A queue that shifts on a pop but whose gate opens only on a push, a register that a default branch sets to a constant each cycle, or a field that a synchronous clear also writes, keeps a stale value, and only the testbench could notice.
+     - high
+     - Each enable is the OR of every condition under which release 2.0 changes the register, and registers written in every cycle are left ungated (the drain's per-exchange fields, the scoreboard's overflow, the timer's timeout, the register file's abort). Release 2.1's synthesized netlist is proved equal to release 2.0's RTL, with each gate read as the enable of its registers.
+     - ``make lp-equivalence-2-0`` in CI, and its bad case ``make lp-equivalence-2-0-fault`` (the timeout gate decoding another register's address is found)
+   * - P2
+     - If a gated block keeps its own load condition, a mutant that widens the gate's enable (``&&`` to ``||``, or stuck at 1) changes no output, since the block's condition still holds the register, so about 45 enables add mutants that no test can kill and the mutant score falls.
+     - medium
+     - One named enable drives each gate, and the gated block assigns its next value with no hold branch, so a wrong enable shows as a wrong or missing load.
+     - the sign-off mutants check of release 2.1
+   * - P3
+     - The same redundant conditions leave a false branch that can never be taken inside each gated block, and branch coverage falls.
+     - medium
+     - As P2.
+     - the sign-off coverage check of release 2.1
+   * - P4
+     - With the hold multiplexers left behind the gates, an enable or select stuck at 1 cannot be seen in capture, and about 780 multiplexers would serve no function.
+     - medium
+     - As P2: the gated blocks have no hold multiplexers.
+     - synthesis cell counts of release 2.1 (the gated units lose their multiplexers); no fault simulation of capture patterns is run
+   * - P5
+     - A gate sits higher in the tree than its registers, so its enable has the gate's earlier clock to meet, less by the delay of the tree below it.
+     - medium
+     - No exception is added. The clock-gating setup and hold checks time each enable in both modes at every corner.
+     - the sign-off slack check of release 2.1 (gating checks)
+   * - P6
+     - The receive FIFO's gates are the first in the rx_clk tree. Balancing them can move the other rx_clk registers, and with them the receive spread, the lane spread and the capture hold. The emulator input FIFO's gate on emu_clk would do the same against the inputs' 2 ns hold for 0.06 mW.
+     - medium
+     - The emulator input FIFO stays ungated. The receive FIFO's per-entry gates were built and measured: the tree builder balanced the other receive registers to the gated leaves, 0.2 ns later than in release 2.0, and the rx_clk spread at the slow corner rose from 0.312 ns to 0.548 ns, over the 0.5 ns target, with a tighter skew bound for the tree builder no better (0.552 and 0.581 ns). The receive FIFO stays ungated too, for 0.54 mW less saving.
+     - ``make lp-check-clocks`` (run 021's trials), the per-lane table of release 2.1, the sign-off clocks check
+   * - P7
+     - The kit's only gate with a test enable has drive 1, and a gate that drives a whole group directly breaks the clock slew limit.
+     - medium
+     - The flow puts every gate behind one buffer beside it, as for release 2.0's gates.
+     - the sign-off clocks check (slew at every clock pin) and ``make lp-check-clocks``
+   * - P8
+     - The plan's range of 10.5 to 11.0 mW does not follow from its own figures, which give 10.4 to 11.3 mW, and at its lowest register saving without any tree saving the core stays at 11.8 mW.
+     - low
+     - The target is judged on the measured power, not on the estimate.
+     - the sign-off power check and ``make power-breakdown`` on release 2.1
+
+Also confirmed, not faults of the plan: the kit's gate enables its test input
+before the latch (Liberty: ``latch_posedge_precontrol``), so scan_en opens
+every gate in shift without a short pulse, and the FIFOs' Gray pointers,
+full and empty flags and reset handshake stay ungated.

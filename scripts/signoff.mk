@@ -27,10 +27,11 @@ check-crosstalk-fault:
 	@echo "the crosstalk summary failed the bad report as expected"
 
 # Everything from the RTL to the GDS and views, release 1.0, the release 1.1
-# ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout and the
-# release 2.0 compact derivative, then the sign-off command and the project's
-# own checks of each; every step runs, and the target fails if any fails
-signoff: final views eco-final eco-views drc-views compact-views
+# ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout, the
+# release 2.0 compact derivative and its release 2.1 with clock gating, then
+# the sign-off command and the project's own checks of each; every step runs,
+# and the target fails if any fails
+signoff: final views eco-final eco-views drc-views compact-views lp-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -46,7 +47,9 @@ signoff: final views eco-final eco-views drc-views compact-views
 		"signoff run signoff/fcsa_chip_drc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory drc-checks" \
 		"signoff run signoff/fcsa_chip_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory compact-checks"; do \
+		"$(MAKE) --no-print-directory compact-checks" \
+		"signoff run signoff/fcsa_chip_compact_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory lp-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \

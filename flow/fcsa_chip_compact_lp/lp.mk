@@ -88,3 +88,32 @@ lp-checks: lp-final
 		else echo "lp-checks: FAILED: $$step"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Release 2.1 against release 2.0's RTL
+# The checks above compare release 2.1's netlists with its own RTL, which
+# holds the new gates. Here its synthesized netlist is proved equal to release
+# 2.0's RTL, which has none, with each gate read as the enable of its
+# registers, so that a gate that stays shut in a cycle where release 2.0
+# changes a register fails.
+LP_REAL_BUILD = $(shell mkdir -p $(LP_BUILD) && readlink -f $(LP_BUILD))
+LP_AGAINST_2_0 = GATED_REFERENCE=$(COMPACT_BUILD)/synth/reference.v GATED_STAGES=$(COMPACT_BUILD)/synth/stages \
+	GATED_WALL=1800
+LP_FAULT := $(LP_BUILD)/fault
+LP_FAULT_PATCH := tests/cases/power/wrong_enable.patch
+
+.PHONY: lp-equivalence-2-0 lp-equivalence-2-0-fault
+lp-equivalence-2-0: lp-synth compact-synth
+	@$(MAKE) --no-print-directory gated-equivalence $(LP_AGAINST_2_0) GATED_NETLIST=$(LP_BUILD)/synth/$(DESIGN).v \
+		GATED_FOLDER=$(LP_REAL_BUILD)/equivalence/against_2_0
+
+# Bad case: the timeout register's gate decodes the address of PEER_BB_CREDIT
+lp-equivalence-2-0-fault: lp-source compact-synth
+	@rm -rf $(LP_FAULT)
+	@mkdir -p $(LP_FAULT)
+	@cp -r $(LP_SOURCE)/rtl $(LP_FAULT)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(LP_FAULT) < $(LP_FAULT_PATCH)
+	@$(MAKE) --no-print-directory BUILD=$(LP_FAULT) RTL_FILES="$(patsubst $(LP_SOURCE)/%,$(LP_FAULT)/%,$(LP_RTL_FILES))" synth \
+		> $(LP_FAULT)/synth.log 2>&1 || { tail -5 $(LP_FAULT)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory gated-equivalence $(LP_AGAINST_2_0) GATED_NETLIST=$(LP_FAULT)/synth/$(DESIGN).v \
+		GATED_FOLDER=$(LP_REAL_BUILD)/equivalence/fault GATED_EQUIVALENCE_EXIT=1
+	@echo "lp-equivalence-2-0-fault: the gate with the wrong address was found as expected"
