@@ -136,8 +136,9 @@ The hand-off files of release 1.2 are built by ``make drc-final`` and
 1.1's, with a new GDS. Its netlist is release 1.1's, and its timing models
 and parasitics equal release 1.1's. Its per-lane pin timing is
 ``doc/lane_table_1_2.rst``, and the pin list ``doc/pin_list.rst`` holds for
-releases 1.0, 1.1 and 1.2. *Integration notes*, Release 1.2, says which files
-to integrate.
+releases 1.0, 1.1 and 1.2. For the part with the 52% outline, integrate
+release 1.2, not release 1.1. *Integration notes*, Release 1.2, says which
+files to take.
 
 Open and not run, release 1.2
 -----------------------------
@@ -148,17 +149,30 @@ Open and not run, release 1.2
   comparison of every signal net's wire, which covers the few signal wires
   on TopMetal1 that the frozen table cannot hold apart from the supply wires
   there.
-- Of the ECO stage's own checks, these have bad cases in CI
-  (``make drc-eco-fault``): the narrowed link's spacing to the wires of its
-  net, and the result check's findings of a joined link, of TopVia2 in a bond
-  pad, of a moved cell and of a missing net. These have none, since no link
-  of this layout comes near them: a narrowed link that would stand outside
-  its old wire, a via of the old link that would reach out of the narrowed
-  one, a link that does not cross its ring, and a supply net in pieces after
-  the ECO.
 - The points of release 1.1 below stand, except its extra DRC markers.
 - Release 1.0 keeps its extra DRC markers (run 014): GFil.j 29,158, Pad.kR
-  7,533, Pad.gR 1,044, Slt.c.TM1 1.
+  7,533, Pad.gR 1,044, Slt.c.TM1 1. Releases 1.0 and 1.1 stay as released,
+  since mending the markers in their own stages would change their final
+  DEF. A ``--release`` run leaves the extra rules out at over 10,000 cells,
+  so the release runs pass, while a ``--record`` or ``--only drc`` run of
+  ``signoff/fcsa_chip.toml`` or ``signoff/fcsa_chip_eco.toml`` fails on them.
+  They are not in ``signoff/pending``, because the command fails a pending
+  row under which nothing fails, as in every release run.
+
+At the release, four of the ECO stage's own guards had no bad case, since no
+link of this layout comes near them: a narrowed link that would stand outside
+its old wire, a via of the old link that would reach out of the narrowed one,
+a link that does not cross its ring, and a supply net in pieces after the
+ECO. Commit 0bbba05 gave each of them a bad case in ``make drc-eco-fault``,
+which runs in CI. The layout tool runs the stage unchanged on release 1.0's
+grid database with one change made after it is read (the link moved 3 um off
+its centre line, a via array across the whole link, the VSS ring row moved
+below the link, the strap beside the link with its vias removed), and each
+case stops with its own message. Commit ad83d07 then put each reason in the
+ECO script beside its step, with no command changed, and the stage writes the
+same final DEF (1b836cda5460). Every guard of the stage, the narrowed link's
+spacing to the wires of its net and the result check's findings among them,
+now fails once in CI, so this point is closed.
 
 Release 2.0
 ===========
@@ -184,8 +198,10 @@ command gave SIGNOFF PASS under its release bars on the three
 configurations, with nothing open in ``signoff/pending`` (run 017: fcsa_chip
 30 checks, fcsa_chip_eco 31, fcsa_chip_compact 31, the record check among
 them). Every own check of the three releases passed in the same run. Release
-2.0's figures were recorded by run 015, whose drc check, with the kit's extra
-rules, passed on the mended fill. A first release run (016, at 975a470)
+2.0's figures were recorded by run 015 at commit 79ff375. Its drc check, with
+the kit's extra rules, first failed on the global GatPoly density (13.96%
+against 15%), and after the fill was mended (commit 6d0b1ba) the drc and lvs
+checks passed on the new GDS. A first release run (016, at 975a470)
 passed every sign-off check but could not read release 2.0's pin list, which
 was committed after it. The commits after 1bbd6d4 change documents and run
 records only.
@@ -379,7 +395,8 @@ Open and not run, release 1.1
 
 - The kit's extra DRC rules fail on release 1.1's layout, with 37,742
   markers in four rules (run 014); release 1.2 mends them. The stricter
-  antenna deck, run by hand on its GDS, found no violation in 19 minutes.
+  antenna deck, run by hand on its GDS, found no violation in 19 minutes
+  (run 013).
 - The ECO's steps for a new register ran only on a trial change
   (``make eco-register-trial``), since release 1.1 adds none.
 - While the sync acquired report waits for the receive FIFO, release 1.1
@@ -414,7 +431,9 @@ functional mode and the scan shift mode at the slow, typical and fast
 corners, on parasitics extracted from the layout with 5% on-chip variation;
 clock trees, port timing, slew, capacitance and fanout; placement, routing,
 antennas, the power grid and static IR drop; the kit's DRC deck (main rules
-and density) and LVS; and the frozen die area.
+and density) and LVS; and the frozen die area. The RTL was frozen at commit
+e5e7d7f (run 006), and the core outline at 4416.48 x 793.80 um for 52%
+utilization (run 007), which makes the die 5177.00 x 1557.36 um (8.06 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -474,25 +493,31 @@ Open and not run
 - The kit's extra DRC rules are not part of the sign-off run, which leaves
   them out at a release of over 10,000 cells. A run of the kit's whole
   deck by hand, extra rules included, was started on the release layout and
-  had not finished when this note was written; it is not counted.
+  had not finished when this note was written. Run 014 later ran them through
+  the sign-off command (see Release 1.2, Open and not run).
 - The stricter antenna deck of the kit's closing notes is not part of the
   sign-off run. Run by hand on the release layout's GDS, it found no
-  violation.
-- Crosstalk is timed by the layout tool's own report, not by sign-off. No
-  endpoint is below zero with coupling.
-- Credit return is measured in RTL simulation only (159.5 ns against 300 ns);
-  the pads add about 10 ns (estimate).
+  violation (run 011).
+- Crosstalk is timed by the layout tool's own report (``make
+  check-crosstalk``, and ``make eco-crosstalk`` for release 1.1), not by
+  sign-off. No endpoint is below zero with coupling (runs 010 and 012). The
+  report analyses delay, not glitches.
+- Credit return is measured in RTL simulation only (159.5 ns against 300 ns).
+  The pads add about 10 ns (estimate from their Liberty).
 - The scoreboard counts landed words per granule, so a target that repeats
   part of a granule and never sends the rest is not detected.
 - Two departures found after the RTL freeze stand open (*Design review*,
   Open points): the link ordering case during a CORE_RESET release (B5) and
   RSP_VALID with ABORTED for an abort in the FCP_RSP cycle (B6).
-- The general mutant score is 26 of 30, exactly at the bar. Survivor 20 is
-  killed by the long run ``make bench-long`` (about 29 minutes), which runs
-  outside the sign-off bench and outside CI.
+- The general mutant score is 26 of 30, exactly at the bar, in releases 1.0
+  to 2.0. The survivors are argued in the *Testbench guide*, Mutation
+  testing. Survivor 20 is killed by the long run ``make bench-long`` (about
+  29 minutes), which runs outside the sign-off bench and outside CI.
 - The SRAM arrays are not reached by scan, and their BIST ports are tied idle
   (*Integration notes*, Testing the SRAMs).
-- The exchange model runs in two reduced configurations.
+- The exchange model runs in two reduced configurations, so repeated frames
+  together with slot reuse, and two network faults in one run, are not
+  model-checked (*Protocol models*).
 
 Hand-off files
 --------------
