@@ -26,6 +26,7 @@ PICTURE := doc/images/placed.png
 # Scripts that a variant runs on a stage's database after the chip's own
 FLOORPLAN_STEPS :=
 GRID_STEPS :=
+ECO_STEPS :=
 
 .PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault check-flow-faults FORCE
 all: place
@@ -154,7 +155,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) constraints/shift.sdc $(SETUP) flow/fcsa_chip/eco.tcl \
-		flow/fcsa_chip/parasitics.tcl $(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS))
+		flow/fcsa_chip/parasitics.tcl $(SETTINGS)/clock.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS) $(ECO_STEPS))
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py flow/fcsa_chip/fill.py \
@@ -179,6 +180,9 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).
 	@echo "eco: repair in both modes on extracted wires, incremental routing"
 	@$(call run_layout,flow/fcsa_chip/eco.tcl,$(BUILD)/eco/eco.log)
 	@grep '^eco:\|^route:' $(BUILD)/eco/eco.log
+	@$(foreach step,$(ECO_STEPS),echo "eco: $(step)"; \
+		$(call run_layout,$(step),$(BUILD)/eco/$(notdir $(basename $(step))).log); \
+		grep '^eco:\|^route:' $(BUILD)/eco/$(notdir $(basename $(step))).log;)
 	@cat $(BUILD)/eco/clock_trees.rpt $(BUILD)/eco/clock_slack.rpt $(BUILD)/eco/scenes.rpt
 
 $(FINAL_GDS): $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb

@@ -42,7 +42,7 @@ LP_SETTINGS_SOURCES := $(sort $(wildcard flow/fcsa_chip/settings/*.tcl)) \
 LP_VARIABLES = BUILD=$(LP_BUILD) SETTINGS=$(LP_SETTINGS) RTL_FILES="$(LP_RTL_FILES)" \
 	PICTURE=doc/images/compact_lp_placed.png ROUTED_PICTURE=doc/images/compact_lp_routed.png \
 	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) FLOORPLAN_STEPS=flow/fcsa_chip_compact/bank_regions.tcl \
-	GRID_STEPS=flow/fcsa_chip_compact/pad_vias.tcl \
+	GRID_STEPS=flow/fcsa_chip_compact/pad_vias.tcl ECO_STEPS=flow/fcsa_chip_compact_lp/macro_outputs.tcl \
 	SETTINGS_SOURCES="$(LP_SETTINGS_SOURCES)"
 LP_STAGES := synth floorplan grid place picture check-floorplan cts route eco final picture-routed \
 	clock-report views equivalence check-synth-equivalence
@@ -106,7 +106,8 @@ lp-equivalence-2-0: lp-synth compact-synth
 	@$(MAKE) --no-print-directory gated-equivalence $(LP_AGAINST_2_0) GATED_NETLIST=$(LP_BUILD)/synth/$(DESIGN).v \
 		GATED_FOLDER=$(LP_REAL_BUILD)/equivalence/against_2_0
 
-# Bad case: the timeout register's gate decodes the address of PEER_BB_CREDIT
+# Bad case: the gate of the register file's read data opens on writes, not
+# on reads, so a register read over SPI returns a stale word
 lp-equivalence-2-0-fault: lp-source compact-synth
 	@rm -rf $(LP_FAULT)
 	@mkdir -p $(LP_FAULT)
@@ -115,5 +116,23 @@ lp-equivalence-2-0-fault: lp-source compact-synth
 	@$(MAKE) --no-print-directory BUILD=$(LP_FAULT) RTL_FILES="$(patsubst $(LP_SOURCE)/%,$(LP_FAULT)/%,$(LP_RTL_FILES))" synth \
 		> $(LP_FAULT)/synth.log 2>&1 || { tail -5 $(LP_FAULT)/synth.log; exit 1; }
 	@$(MAKE) --no-print-directory gated-equivalence $(LP_AGAINST_2_0) GATED_NETLIST=$(LP_FAULT)/synth/$(DESIGN).v \
-		GATED_FOLDER=$(LP_REAL_BUILD)/equivalence/fault GATED_EQUIVALENCE_EXIT=1
-	@echo "lp-equivalence-2-0-fault: the gate with the wrong address was found as expected"
+		GATED_FOLDER=$(LP_REAL_BUILD)/equivalence/fault GATED_EQUIVALENCE_EXIT=1 GATED_WALL=3600
+	@echo "lp-equivalence-2-0-fault: the read data gate that opens on writes was found as expected"
+
+# Bad case of the SRAM output buffers: the step with no round of buffering,
+# on the routed ECO's database before the buffers, must stop on the output
+# that is over its limit
+LP_MACRO_FAULT := $(LP_BUILD)/macro_outputs_fault
+.PHONY: lp-macro-outputs-fault
+lp-macro-outputs-fault: lp-final
+	@rm -rf $(LP_MACRO_FAULT)
+	@mkdir -p $(LP_MACRO_FAULT)/eco
+	@cp $(LP_BUILD)/eco/before_macro_outputs.odb $(LP_MACRO_FAULT)/eco/$(DESIGN).odb
+	@if FCSA_BUILD=$(LP_MACRO_FAULT) FCSA_SETTINGS=$(LP_SETTINGS) FCSA_MACRO_OUTPUT_ROUNDS=0 \
+		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit flow/fcsa_chip_compact_lp/macro_outputs.tcl \
+		> $(LP_MACRO_FAULT)/macro_outputs.log 2>&1; then \
+		echo "lp-macro-outputs-fault: the step passed unbuffered SRAM outputs"; exit 1; fi
+	@grep '^eco:\|FLOW ERROR' $(LP_MACRO_FAULT)/macro_outputs.log
+	@grep -q 'FLOW ERROR: .* SRAM outputs are over their capacitance limit after buffering' \
+		$(LP_MACRO_FAULT)/macro_outputs.log || { echo "lp-macro-outputs-fault: stopped without the expected line"; exit 1; }
+	@echo "lp-macro-outputs-fault: the unbuffered SRAM output was found as expected"
