@@ -13,13 +13,16 @@
    input  logic             write_clk,
    input  logic             write_rst_n,
    input  logic             write_valid,
-@@ -162,9 +165,29 @@
+@@ -162,9 +165,36 @@
    end
  
    // Store the entry
 -  always_ff @(posedge write_clk) begin
 -    if (write_push) begin
 -      storage[write_binary_q[ADDRESS_BITS-1:0]] <= write_data;
++  // A gated entry takes the write side's reset, so that the entries stay
++  // registers with a clock each and are not read as one memory written on
++  // several clocks.
 +  if (GATE_STORAGE) begin : g_gated_storage
 +    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
 +      logic entry_enable;
@@ -34,8 +37,12 @@
 +        .gated_clk   (entry_clk)
 +      );
 +
-+      always_ff @(posedge entry_clk) begin
-+        storage[entry] <= write_data;
++      always_ff @(posedge entry_clk or negedge write_rst_n) begin
++        if (!write_rst_n) begin
++          storage[entry] <= '0;
++        end else begin
++          storage[entry] <= write_data;
++        end
 +      end
 +    end
 +  end else begin : g_plain_storage
@@ -91,26 +98,21 @@
      .write_valid   (emu_out_valid && emu_open),
 --- a/rtl/fcsa_core.sv
 +++ b/rtl/fcsa_core.sv
-@@ -218,10 +218,16 @@
-     .fifo_write_flushed (rx_write_flushed)
+@@ -219,9 +219,11 @@
    );
  
-+  // Keep the receive storage on the plain clock
-+  // Its gates would be the first in the rx_clk tree, which then brought the other receive
-+  // registers 0.2 ns later and the receive clock spread over 0.5 ns against the capture
-+  // registers.
    async_fifo #(
 -    .WIDTH (34),
 -    .DEPTH (8)
 +    .WIDTH        (34),
 +    .DEPTH        (8),
-+    .GATE_STORAGE (1'b0)
++    .GATE_STORAGE (1'b1)
    ) u_rx_fifo (
 +    .scan_en       (scan_en),
      .write_clk     (rx_clk_int),
      .write_rst_n   (rx_rst_n),
      .write_valid   (rx_write_valid),
-@@ -485,6 +491,7 @@
+@@ -485,6 +487,7 @@
      .emu_rst_n         (emu_rst_n),
      .ref_clk           (ref_clk),
      .core_rst_n        (core_rst_n),

@@ -127,7 +127,13 @@ foreach net $capture_taps {
     set driver [$net getFirstOutput]
     lappend capture_tap_inputs [[$driver getInst] findITerm A]
 }
-drive_pins $capture_tap_inputs $spine_cell clock_rx_spine [list $rx_x $rx_y]
+set rx_spine_net [drive_pins $capture_tap_inputs $spine_cell clock_rx_spine [list $rx_x $rx_y]]
+# Where the settings name a delay cell, it goes before the spine, so that the
+# capture registers follow a receive tree that gates made deeper.
+if {[info exists rx_capture_delay_cell] && $rx_capture_delay_cell ne "none"} {
+    set spine_input [[[$rx_spine_net getFirstOutput] getInst] findITerm A]
+    drive_pins [list $spine_input] $rx_capture_delay_cell clock_rx_capture_delay [list $rx_x $rx_y]
+}
 set rx_logic_net [drive_pins $rx_logic $tap_cell clock_rx_logic [centroid $rx_logic]]
 puts "rx_clk: [llength $capture_clocks] capture registers on [llength $capture_taps] taps, [llength $rx_logic] other loads"
 
@@ -217,7 +223,13 @@ foreach net_name $tree_nets {
     set parts [expr {([llength $loads] + $clock_fanout - 1) / $clock_fanout}]
     foreach group [split_by_location $items $parts] {
         set iterms [lmap item $group {lindex $item 0}]
-        drive_pins $iterms $spine_cell clock_split [centroid $iterms]
+        # Where the settings ask, the new buffers stand at the root's driver,
+        # so that every group gets the same added delay.
+        set location [centroid $iterms]
+        if {[info exists split_at_driver] && $split_at_driver} {
+            set location [iterm_location [$net getFirstOutput]]
+        }
+        drive_pins $iterms $spine_cell clock_split $location
     }
     puts "clock trees: $net_name split over $parts buffers"
 }
@@ -325,7 +337,9 @@ set taps [open $stage_dir/clock_taps.rpt w]
 time_on_global_routes
 set core_mean [mean_arrival $core_pins]
 puts $taps [format "ref_clk mean arrival at the registers %.3f ns, on global routes" $core_mean]
-lassign [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns none] divider_net
+# Where the settings name delay cells for the divider, its tap may take one
+set divider_delays [expr {[info exists divider_delay_cells] ? $divider_delay_cells : "none"}]
+lassign [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns $divider_delays] divider_net
 puts $taps [format "divider %s on %s: aim %.3f ns, arrival %.3f ns" [plain_name $divider_flop] \
     [$divider_net getName] $divider_tap_ns [pin_arrival $divider_flop/CLK]]
 

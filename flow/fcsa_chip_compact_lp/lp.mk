@@ -39,7 +39,8 @@ lp-source: $(LP_DESIGN)
 LP_SETTINGS_SOURCES := $(sort $(wildcard flow/fcsa_chip/settings/*.tcl)) \
 	$(sort $(wildcard flow/fcsa_chip_compact/settings/*.tcl)) flow/fcsa_chip_compact/port_timing.tcl \
 	flow/fcsa_chip_eco/port_timing.tcl
-LP_VARIABLES = BUILD=$(LP_BUILD) SETTINGS=$(LP_SETTINGS) RTL_FILES="$(LP_RTL_FILES)" \
+# The layout runs on eight threads, at which its stages repeat exactly.
+LP_VARIABLES = BUILD=$(LP_BUILD) SETTINGS=$(LP_SETTINGS) RTL_FILES="$(LP_RTL_FILES)" LAYOUT_THREADS=8 \
 	PICTURE=doc/images/compact_lp_placed.png ROUTED_PICTURE=doc/images/compact_lp_routed.png \
 	UTILIZATION_LIMIT=$(COMPACT_UTILIZATION_LIMIT) FLOORPLAN_STEPS=flow/fcsa_chip_compact/bank_regions.tcl \
 	GRID_STEPS=flow/fcsa_chip_compact/pad_vias.tcl ECO_STEPS=flow/fcsa_chip_compact_lp/macro_outputs.tcl \
