@@ -235,8 +235,8 @@ RTL was written. The RTL changes are patches in ``eco/power``.
    * - P1
      - Every equivalence check compares a netlist with the patched RTL, which already holds the gates, so a wrong enable is proved equal to itself. A queue that shifts on a pop but whose gate opens only on a push, a register that a default branch sets to a constant each cycle, or a field that a synchronous clear also writes, keeps a stale value, and only the testbench could notice.
      - high
-     - Each enable is the OR of every condition under which release 2.0 changes the register, and registers written in every cycle are left ungated (the drain's per-exchange fields, the scoreboard's overflow, the timer's timeout, the register file's abort). Release 2.1's synthesized netlist is proved equal to release 2.0's RTL, with each gate read as the enable of its registers.
-     - ``make lp-equivalence-2-0`` in CI, and its bad case ``make lp-equivalence-2-0-fault`` (the timeout gate decoding another register's address is found)
+     - Each enable is the OR of every condition under which release 2.0 changes the register, and registers written in every cycle are left ungated (the drain's per-exchange fields, the scoreboard's overflow, the timer's timeout, the register file's abort). Release 2.1's synthesized netlist is compared with release 2.0's RTL, with each gate read as the enable of its registers.
+     - ``make lp-equivalence-2-0``: equal on the RTL of commit 519998c (22 s); on the released RTL, whose gated FIFO entries take a reset that release 2.0's lack, the proof ended undecided after 19 minutes (exit 2), so it is open and not in CI (run 021). Its bad case ``make lp-equivalence-2-0-fault`` (the read data gate opening on writes) is refuted in about 25 s, in CI. The locked testbench passes on release 2.1's RTL and netlists
    * - P2
      - If a gated block keeps its own load condition, a mutant that widens the gate's enable (``&&`` to ``||``, or stuck at 1) changes no output, since the block's condition still holds the register, so about 45 enables add mutants that no test can kill and the mutant score falls.
      - medium
@@ -260,8 +260,8 @@ RTL was written. The RTL changes are patches in ``eco/power``.
    * - P6
      - The receive FIFO's gates are the first in the rx_clk tree. Balancing them can move the other rx_clk registers, and with them the receive spread, the lane spread and the capture hold. The emulator input FIFO's gate on emu_clk would do the same against the inputs' 2 ns hold for 0.06 mW.
      - medium
-     - The emulator input FIFO stays ungated. The receive FIFO's per-entry gates were built and measured: the tree builder balanced the other receive registers to the gated leaves, 0.2 ns later than in release 2.0, and the rx_clk spread at the slow corner rose from 0.312 ns to 0.548 ns, over the 0.5 ns target, with a tighter skew bound for the tree builder no better (0.552 and 0.581 ns). The receive FIFO stays ungated too, for 0.54 mW less saving.
-     - ``make lp-check-clocks`` (run 021's trials), the per-lane table of release 2.1, the sign-off clocks check
+     - The emulator input FIFO stays ungated. The receive FIFO's per-entry gates were built and measured: the tree builder balanced the other receive registers to the gated leaves, 0.2 ns later than in release 2.0, and the rx_clk spread at the slow corner rose from 0.312 ns to 0.548 ns, over the 0.5 ns target, with a tighter skew bound no better (0.552 and 0.581 ns). A delay cell before the receive capture spine now takes the capture registers along (spread 0.243 ns), and the receive lanes trade hold for setup at the pins.
+     - ``make lp-check-clocks``, the per-lane table of release 2.1 and the sign-off clocks and slack checks (run 021)
    * - P7
      - The kit's only gate with a test enable has drive 1, and a gate that drives a whole group directly breaks the clock slew limit.
      - medium

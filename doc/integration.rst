@@ -111,6 +111,34 @@ pinout and pad order in a die of 5177.00 x 1349.46 um (6.99 mm2) instead of
   as well (run 015), with a density fill of its own and no TopVia2 under the
   supply pads' bond pads.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with its idle registers behind clock gates: the
+same function, pinout, pad places, pad order and die, for less core power
+(*Power* in the specification). What differs for you:
+
+- Power. On the workload the chip draws 35.82 mW at the typical corner
+  against 38.35 mW, 24.65 mW of it in the pads in both, so the core draws
+  11.17 mW against 13.70 mW (run 021). Plan the core supply for that, and the
+  pads as before.
+- Timing at the pins. The receive lanes keep 1.159 ns of setup and 2.210 ns
+  of hold at the slow corner and are matched to 0.238 ns rising and 0.263 ns
+  falling; the transmit window keeps 2.191 and 4.014 ns, with a spread of
+  0.730 ns rising and 0.538 ns falling against the 0.8 ns limit
+  (*Per-lane pin timing* of release 2.1). The receive capture registers are
+  clocked about 0.25 ns later than in release 2.0, behind a delay cell, so
+  their setup margin grew and their hold margin shrank by as much. The
+  ref_clk insertion from its pad is 2.60 ns at the slow corner with a spread
+  of 0.578 ns.
+- The timing models and parasitics. ``make lp-views`` writes the same files
+  as release 2.0's, from release 2.1's layout, into
+  ``build/fcsa_chip_compact_lp/views/``. They replace release 2.0's, since
+  every wire and the clock trees are new.
+- Pads and pin list. The pads stand where release 2.0's do; release 2.0's
+  pin list holds for release 2.1, and ``make lp-check-pin-list`` checks
+  release 2.1's placed pads against it.
+
 The rest of these notes holds for every release, with release 1.0's figures.
 
 

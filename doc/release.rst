@@ -2,6 +2,101 @@
 fcsa_chip releases
 ==================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with its idle registers behind clock gates, for a
+lower core power on the same function, pinout, pad places and die. It is a
+new layout from synthesis, built by the chip's stage scripts with release
+2.1's own settings and build folder (``flow/fcsa_chip_compact_lp/``), from
+release 2.0's source with the patches of ``eco/power``. Its sign-off
+configuration ``signoff/fcsa_chip_compact_lp.toml`` holds the locked limits,
+the die area goal of 7,100,000 um2, a power goal of 36.3 mW and a frozen
+check of the ports, pad shapes, pad order and outline against release 2.0's
+final layout.
+
+Run 021 recorded release 2.1's figures at commit 027d44b (``signoff run
+signoff/fcsa_chip_compact_lp.toml --record``): SIGNOFF PASS, the kit's extra
+DRC rules included, with a final DEF whose sha256 begins 69895d59dbd2. On the
+sign-off workload the chip draws 35.817 mW and its core 11.169 mW, 18.4% below
+release 2.0's 13.695 mW; the target was 11.6 mW.
+
+What changed from release 2.0, and why
+--------------------------------------
+
+Run 020 split release 2.0's workload power: 24.65 mW in the output pads and
+13.70 mW in the core, of which the registers' clock pins drew 6.30 mW and the
+clock tree cells 4.18 mW. Registers on no gate drew 6.59 mW, most of them
+enable registers that hold their value in most cycles. Release 2.1 changes
+these causes (the specification, *Power*):
+
+- 669 registers that load rarely go behind 48 new RTL clock gates: the receive
+  and emulator output FIFOs' entries, the register file's settings, counters
+  and read data, the SPI read data, the exchange order and burst queues, the
+  drain's valid length, the scoreboard's walk, the placement's transfer fields
+  and the transmit scheduler's command. Each gate's enable is the OR of every
+  condition under which release 2.0 changes its registers. The plan was
+  reviewed before the RTL was written (the design review, *Review of release
+  2.1's clock gating*, P1 to P8).
+- The trees take no sg13g2_buf_16 below the trunk, are built at a skew bound
+  of 0.25 ns with split roots buffered at their driver, the receive capture
+  spine gets a delay cell, and the divider's tap aims at 1.85 ns.
+- The routed ECO repairs hold with a margin of 0.05 ns, and a step after it
+  buffers any SRAM output over its capacitance limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 2.0
+     - Release 2.1 (run 021)
+   * - Power on the workload, chip / core
+     - 36.3 mW (goal) / 11.6 mW
+     - 38.346 / 13.695 mW (run 020)
+     - 35.817 / 11.169 mW
+   * - ref_clk spread, slow, func / shift
+     - 0.7 ns
+     - 0.679 / 0.679 ns (run 015)
+     - 0.578 / 0.578 ns
+   * - Divider from the port registers' mean, shift, slow
+     - 1.2 ns
+     - 1.193 ns (run 015)
+     - 1.051 ns
+   * - rx_clk spread, slow
+     - 0.5 ns
+     - 0.312 ns (run 015)
+     - 0.243 ns
+   * - Global routing overflow
+     - none (target)
+     - 22 (run 015)
+     - 12
+
+The pads draw the same 24.65 mW: no pad cell changed.
+
+Open and not run, release 2.1
+-----------------------------
+
+- The proof of release 2.1's synthesized netlist against release 2.0's RTL,
+  with the gates read as enables, held in 22 s before the gated FIFO entries
+  took their reset, and has not decided on the released RTL (twice, after
+  about 20 minutes, run 021). The gates rest on the sign-off's comparison of
+  the final netlist with release 2.1's own RTL, the locked testbench on the
+  RTL and both netlists, and the review's cases (P1). The bad case of the
+  comparison is refuted in CI.
+- The worst hold slack is +0.009 ns (sign-off, run 021), and the transmit lane
+  spread at the slow corner 0.730 ns against 0.8 ns (*Per-lane pin timing* of
+  release 2.1).
+- The clock trees react strongly to small changes of the netlist: on the way
+  to release 2.1 the ref_clk spread at the slow corner moved between 0.57 and
+  1.10 ns and the workload power between 35.4 and 36.9 mW from one layout to
+  the next (run 021). A later change needs its clock report and power check.
+- No fault simulation of the capture patterns was run over the new enables
+  (the design review, P4); scan shift through every chain is simulated.
+- The kit's stricter antenna deck, which sign-off does not run, found no
+  violation on release 2.1's GDS (run 021, by hand).
+
 Release 1.2
 ===========
 

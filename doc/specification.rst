@@ -1478,3 +1478,260 @@ skewed by design, which the bank delay cells make it, the setup repair would
 otherwise mend hold again with 0.1 ns of its own, which put two to three
 cells unevenly on every receive lane and took the receive spread at slow to
 0.72 ns.
+
+Power
+=====
+
+On the sign-off workload (the testbench's sustained run, 741.3 us, with the
+activity of a simulation of the final netlist) at the typical corner, the
+output pads draw about two thirds of the chip's power. They drive the 10 pF
+board load at the line and emulator rates, and no change of the core moves
+them. The core's power follows its clocks. ``make power-breakdown`` splits the
+power of a sign-off run by kind and by clock domain, from the sign-off's own
+per-instance power, and parts each register's power into its clock pin and
+its data with a second timing pass in which the data pins stay still.
+
+Where the power goes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part, mW
+     - Release 2.0 (run 020)
+     - Release 2.1 (run 021)
+     - Change
+   * - Output pads
+     - 24.622
+     - 24.619
+     - 0
+   * - Input and supply pads
+     - 0.029
+     - 0.028
+     - 0
+   * - SRAMs (eight window banks, command memory)
+     - 0.742
+     - 0.742
+     - 0
+   * - Clock tree cells
+     - 4.177
+     - 3.747
+     - -0.430
+   * - Clock muxes
+     - 0.030
+     - 0.015
+     - -0.015
+   * - Clock gates
+     - 0.267 (160)
+     - 0.342 (208)
+     - +0.075
+   * - Registers, clock pins
+     - 6.304
+     - 4.004
+     - -2.300
+   * - Registers, data
+     - 0.774
+     - 0.828
+     - +0.054
+   * - Logic
+     - 0.567
+     - 0.633
+     - +0.066
+   * - Repair and hold cells
+     - 0.835
+     - 0.859
+     - +0.024
+   * - Core (all but the pads)
+     - 13.695
+     - 11.169
+     - -2.526 (-18.4%)
+   * - Chip
+     - 38.346
+     - 35.817
+     - -2.529
+
+Release 2.0's registers on ref_clk with no clock gate draw about 4.4 uW each,
+almost all of it at the clock pin, while one behind a gate that is mostly shut
+draws about 0.1 uW. In release 2.0, 1,144 such registers drew 5.10 mW, and
+the tree cells above the gates that clock them 3.37 mW, against 0.49 mW for
+the 4,447 registers behind the 160 gates. Of the 1,144, 821 hold their value
+in most cycles through an enable, and so do 399 of the 561 rx_clk registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Domain
+     - 2.0 registers on gates
+     - 2.0 clock pins, mW
+     - 2.0 tree, mW
+     - 2.1 registers on gates
+     - 2.1 clock pins, mW
+     - 2.1 tree, mW
+   * - ref_clk (5,591 registers)
+     - 4,447
+     - 4.958
+     - 3.629
+     - 4,844
+     - 3.225
+     - 3.360
+   * - rx_clk (561)
+     - 0
+     - 1.179
+     - 0.408
+     - 272
+     - 0.613
+     - 0.291
+   * - emu_clk (135)
+     - 0
+     - 0.124
+     - 0.107
+     - 0
+     - 0.123
+     - 0.067
+   * - tx_clk (20), spi_clk (112)
+     - 0
+     - 0.042
+     - 0.032
+     - 0
+     - 0.043
+     - 0.029
+
+Clock gates of release 2.1
+--------------------------
+
+Release 2.1 puts 669 registers that load rarely behind 48 new gates, through
+the same clock gate wrapper as release 2.0's, with scan_en on the gate's test
+enable. Each gate has one enable, the OR of every condition under which
+release 2.0 changes its registers, and the gated block writes the next value
+with no hold branch, so the gate alone holds the register. The gates of
+registers that are read before their first write (the register file's
+settings and counters) also open while the chip reset is asserted, so that the
+reset takes effect at a clock edge in a simulation that starts with the reset
+already low, as it does on an ungated register. The FIFOs' gated entries take
+the write side's reset: without it, entries written on eight gated clocks are
+read by the sign-off's RTL check as one memory with eight write clocks, which
+it cannot map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Registers
+     - Bits
+     - Gates
+     - Enable duty on the workload
+   * - Receive FIFO (rx_clk), one gate per entry
+     - 272
+     - 8
+     - 0.71% each
+   * - Emulator output FIFO, one gate per entry
+     - 64
+     - 8
+     - 1.35% each
+   * - Register file: S_ID, D_ID, PEER_BB_CREDIT, TIMEOUT, the three event counters, read data
+     - 152
+     - 8
+     - under 0.03%
+   * - SPI read data
+     - 32
+     - 1
+     - 0.01%
+   * - Exchange order queue and burst queue, one gate per entry
+     - 56
+     - 16
+     - under 0.01%
+   * - Drain valid length, scoreboard walk
+     - 27
+     - 2
+     - 0.01% and 0.02%
+   * - Placement FCP_DL, transfer offset and length
+     - 41
+     - 3
+     - under 0.02%
+   * - Transmit scheduler command
+     - 25
+     - 2
+     - 0.01% and 0.02%
+
+Registers that load in most cycles while traffic runs (the framer's CRC and
+word, the receive word and aligner pipeline, the exchange timer's counters)
+stay on the free-running clock, as do those that their block writes in every
+cycle (the drain's per-exchange fields, which follow the head exchange). The
+emulator input FIFO stays ungated, since its gate would save 0.06 mW and add
+delay on emu_clk against the inputs' 2 ns hold. Release 2.1's synthesized
+netlist is compared with release 2.0's RTL with each gate read as the enable
+of its registers (``make lp-equivalence-2-0``). The proof held in 22 s before
+the gated FIFO entries took their reset, and has not decided since (run 021),
+so the gates rest on the sign-off's comparison with release 2.1's own RTL and
+on the locked testbench, on the RTL and on both netlists.
+
+Clock trees of release 2.1
+--------------------------
+
+The new gates change the trees in four ways, each set in release 2.1's clock
+settings and off in the other releases.
+
+- Tree cells. Release 2.0's trees held 1,073 sg13g2_buf_16, nearly all of them
+  cluster buffers of the tree builder below the gates. Below the trunk, which
+  keeps its own cells, the tree builder now chooses among sg13g2_buf_2,
+  sg13g2_buf_4 and sg13g2_buf_8 only. This took 0.31 mW and 0.60 mW off the
+  workload on two versions of the RTL (run 021).
+- Receive capture. The receive FIFO's gates are the first on rx_clk. The tree
+  builder brought the other receive registers 0.2 ns later to meet their
+  leaves, and the rx_clk spread at the slow corner rose from 0.312 ns to
+  0.548 ns, over its 0.5 ns target, against the capture registers, whose spine
+  starts at the mux. A delay cell (sg13g2_dlygate4sd1_1) now stands before the
+  capture spine, and the spread is 0.243 ns. The receive lanes gain setup
+  and lose as much hold at the pins (*Per-lane pin timing* of release 2.1).
+- Balance. At the chip's skew bound of 0.35 ns the core's leaves ended 0.73 to
+  1.10 ns apart at the slow corner, over the ref_clk spread of 0.7 ns, and a
+  root with more than eight clusters was split by buffers at each group's
+  centre, which gave one half a long wire more. The bound is 0.25 ns, and the
+  buffers of a split root stand at its driver. The ref_clk spread is 0.578 ns
+  in both modes, against 0.679 ns in release 2.0.
+- Divider. The deeper tree moved the port registers' mean arrival in the shift
+  mode to 2.70 ns, and the divider, which sign-off holds within 1.2 ns of that
+  mean, aims at 1.85 ns from the pad instead of 1.5 ns, with a delay cell on
+  its tap where one brings it nearer.
+
+The routed repair times hold with coupling, which hid two shift-mode hold
+paths from the SPI read data at -0.037 ns without it, so release 2.1's routed
+ECO repairs hold with the chip's margin of 0.05 ns. A step after the routed
+ECO buffers every SRAM output over its capacitance limit just outside the
+macro's edge at its pin, because the setup repair can put an output's first
+buffer beside the far edge of the 784 um command memory (A_DOUT[19] once
+drove 126.6 fF around it against its 64 fF limit).
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Layout, measured on its own final layout
+     - Chip, mW
+     - Core, mW
+     - Run
+   * - Release 2.0 as built by release 2.1's flow with no patch
+     - 38.346
+     - 13.695
+     - 021, commit 0064875
+   * - Gates without the receive FIFO's, release 2.0's tree cells
+     - 36.810
+     - 12.162
+     - 021 (trial i)
+   * - The same gates, tree cells without sg13g2_buf_16
+     - 36.062 to 36.208
+     - 11.410 to 11.560
+     - 021 (trials f, h)
+   * - All gates, tree settings of release 2.1 (release 2.1)
+     - 35.817
+     - 11.169
+     - 021, commit 027d44b
+
+The core's target was at most 11.6 mW, 15% below release 2.0's 13.70 mW. It
+draws 11.169 mW, 18.4% below, and the chip 35.817 mW against the
+configuration's goal of 36.3 mW. The pads draw the same 24.65 mW.
