@@ -34,7 +34,7 @@ STEPS = [
     ("compact-check-floorplan", "make compact-check-floorplan"),
     ("compact-check-floorplan-fault", "make compact-check-floorplan-fault"),
     ("compact-signoff-early", "signoff run signoff/fcsa_chip_compact.toml --early build/fcsa_chip_compact/place/fcsa_chip.def --out build/signoff/compact_early"),
-    ("signoff-lp-function", "signoff run signoff/fcsa_chip_compact_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp_function"),
+    ("signoff-lp-function", "make lp-source && signoff run signoff/fcsa_chip_compact_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp_function"),
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),
     ("lp-equivalence", "make lp-equivalence"),
