@@ -21,6 +21,18 @@ DRC rules included, with a final DEF whose sha256 begins 69895d59dbd2. On the
 sign-off workload the chip draws 35.817 mW and its core 11.169 mW, 18.4% below
 release 2.0's 13.695 mW; the target was 11.6 mW.
 
+Release 2.1 of fcsa_chip is commit 0107f0e. Run 022, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 027d44b, rebuilt
+the five releases to the same final DEFs (releases 1.0 to 2.0 as released,
+release 2.1 69895d59dbd2) and gave SIGNOFF PASS on the four earlier
+configurations, with every own check of the five releases passing; release
+2.1's configuration failed only its record check, because run 021's rows were
+committed after that commit. Run 023 then ran release 2.1's configuration
+under the release bars, with its own checks, from a clean checkout of
+0107f0e: SIGNOFF PASS, the record check included, and every own check of release 2.1 passed, on the same final DEF. No input of releases 1.0 to 2.0 changed between the
+two commits. One ``make signoff SIGNOFF_FLAGS=--release`` of all five
+releases at a commit that holds release 2.1's rows has not been run.
+
 What changed from release 2.0, and why
 --------------------------------------
 

@@ -21,3 +21,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,8af7b29,signoff,1.265,0.00,0.083,,0,1834537,release 1.2: make signoff --release from a clean checkout; SIGNOFF PASS under the release bars on the four configurations with the record checks; every own check of the four releases passes; 81 minutes
 020,f336332,signoff,1.028,0.00,0.035,22,0,1853626,power breakdown of release 2.0 from run 019's power check: core 13.695 of 38.346 mW; clock pins 6.304 mW and tree cells 4.177 mW
 021,027d44b,signoff,1.054,0.00,0.009,12,0,1852024,release 2.1 (clock gates on idle registers; tree settings): SIGNOFF PASS with the kit's extra rules; 35.817 mW on the workload with 11.169 mW in the core (18.4% below release 2.0); 18 trials before it
+022,027d44b,signoff,1.054,0.00,0.009,12,0,1852024,make signoff --release from a clean checkout with five releases: SIGNOFF PASS on releases 1.0 to 2.0; release 2.1 failed only its record check (rows committed later); every own check passes; 108 minutes
+023,0107f0e,signoff,1.054,0.00,0.009,12,0,1852024,release 2.1 under the release bars from a clean checkout: SIGNOFF PASS with the record check; every own check passes; 22 minutes

@@ -25,9 +25,11 @@ b3120cd), and runs its core at 106.25 MHz.
   Integrate it, not release 1.1, for the 52% part.
 - Release 2.0 (commit 1bbd6d4, release run 017): a cost-down derivative of
   release 1.1 with the same function, pinout and pad order on a smaller die.
-- Release 2.1 (commit 027d44b, release run 022): release 2.0 with its idle
-  registers behind clock gates, for 18.4% less core power on the workload
-  (11.17 against 13.70 mW, runs 020 and 021) with the same pinout and die.
+- Release 2.1 (commit 0107f0e, release runs 022 and 023): release 2.0 with
+  its idle registers behind clock gates, for 18.4% less core power on the
+  workload (11.17 against 13.70 mW, runs 020 and 021) with the same pinout and
+  die. One release run of all five releases at a commit that holds release
+  2.1's record rows is still to be done (the release note, Release 2.1).
 
 ## Documents
 
@@ -124,8 +126,8 @@ the pin list check, the scan flush, the four-state reset check and the bad case
 of every own check (`scripts/ci.py`), and ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and calls it.
 
-Outside CI you run `make signoff` (81 minutes for four releases in run 019 at
-commit 8af7b29), the kit's extra DRC rules (62 to 67 minutes a configuration
+Outside CI you run `make signoff` (108 minutes for five releases in run 022
+at commit 027d44b, beside another sign-off run), the kit's extra DRC rules (62 to 67 minutes a configuration
 in runs 014 and 018, commits 6851b62 and 40e4a52), `make bench-long` (about
 29 minutes at commit 06e5f8b) and `make model`.
 
