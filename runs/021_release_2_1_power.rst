@@ -1,5 +1,5 @@
 Run 021: release 2.1, the compact derivative with its idle registers gated
-=========================================================================
+==========================================================================
 
 Run 021 builds release 2.1, release 2.0 with registers that load rarely
 behind new clock gates, and records its sign-off figures. Each trial below
