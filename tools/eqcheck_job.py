@@ -88,8 +88,6 @@ def main():
                         help="pair registers behind clock gates with the reference's enable registers")
     parser.add_argument("--race-hold", action="store_true",
                         help="take a clear or preset at a clock edge as settled")
-    parser.add_argument("--unset-after-reset", action="store_true",
-                        help="let registers that the reset leaves unset take any value chosen after it")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -150,12 +148,6 @@ def main():
     # which holds where removal is met, as sign-off's slack check times it.
     if args.race_hold:
         gates += "race: hold\n"
-
-    # Registers without a reset
-    # Release 2.1 resets the gated FIFO entries, which release 2.0 leaves
-    # unset; their value before the first write is never read.
-    if args.unset_after_reset:
-        gates += "unset_registers: chosen_after_reset\n"
     job = f"""input_paths:
   - [{', '.join(f"'{name}'" for name in reference_files)}]
   - [{', '.join(f"'{name}'" for name in netlist_files)}]

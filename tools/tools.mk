@@ -69,8 +69,7 @@ equivalence-fault: $(BUILD)/place/$(DESIGN).odb
 # Proves a synthesized netlist equal to another release's RTL, through that
 # release's reference and synthesis stages, with each clock gate of the
 # netlist read as the enable of its registers, a reset's release at a clock
-# edge taken as settled, and registers that the reference leaves unset free
-# to take any value after the reset. GATED_EQUIVALENCE_EXIT is the
+# edge taken as settled. GATED_EQUIVALENCE_EXIT is the
 # exit that the check must end with: 0 (equal) or, for a bad case, 1 (a
 # difference found); any other exit, an undecided proof among them, fails.
 GATED_EQUIVALENCE_EXIT := 0
@@ -80,7 +79,7 @@ gated-equivalence:
 	@test -f $(GATED_NETLIST) || { echo "gated-equivalence: no netlist at $(GATED_NETLIST)"; exit 1; }
 	@python3 tools/eqcheck_job.py --folder $(GATED_FOLDER) --reference $(GATED_REFERENCE) --stages $(GATED_STAGES) \
 		--netlist $(GATED_NETLIST) --threads $(THREADS) --wall $(GATED_WALL) --pad-lib $(PAD_LIB) \
-		--constant scan_en=0 --constant test_mode=0 --clock-gates-as-enables --race-hold --unset-after-reset \
+		--constant scan_en=0 --constant test_mode=0 --clock-gates-as-enables --race-hold \
 		$(foreach lib,$(SLOW_LIBS),--lib $(lib))
 	@cd $(GATED_FOLDER) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -m1 'Verdict' run.log || tail -5 run.log; \
