@@ -180,6 +180,18 @@ them to a copy). Neither fix adds a register.
      - low
      - Release 1.1: in that cycle the FCP_RSP wins over an abort or a timeout, as the normal finish one cycle later does, and the record has RSP_VALID alone.
      - short_reads (ABORT swept in thirds of a ref_clk cycle around the FCP_RSP of three kinds of command), the emulator's check of every record's flags, ``make eco-bench-fault``
+   * - B7
+     - CORE_RESET while emu_clk is stopped. The core reset closes the emulator output pins at once, but the emu_clk side of the port (the synchronized open flag and the output FIFO's read side) sees it only through synchronizers in emu_clk. If emu_clk gives fewer than two rising edges during the pulse, the pins reopen when it resumes and emu_out_valid offers a byte of an exchange that the reset dropped, which the interface description rules out. The requirements set no lowest emu_clk rate.
+     - medium
+     - Open in every release (see below).
+     - not covered: a copy of the testbench with emu_clk held through the pulse showed the stale byte on releases 2.0 and 2.1; that copy is not in the repository
+
+B7 was found after release 2.1's run 021, by a copy of the testbench written
+while the cause of P9 was traced. Mending it changes the emulator port's
+behaviour, which every release so far keeps, so it waits for a release that may
+change it. Until then emu_clk must run through every CORE_RESET pulse, as it
+does in the testbench's reset runs, where the pins stay closed (integration
+notes, *Reset and bring-up*).
 
 Review of the compact derivative
 ================================
@@ -236,7 +248,7 @@ RTL was written. The RTL changes are patches in ``eco/power``.
      - Every equivalence check compares a netlist with the patched RTL, which already holds the gates, so a wrong enable is proved equal to itself. A queue that shifts on a pop but whose gate opens only on a push, a register that a default branch sets to a constant each cycle, or a field that a synchronous clear also writes, keeps a stale value, and only the testbench could notice.
      - high
      - Each enable is the OR of every condition under which release 2.0 changes the register, and registers written in every cycle are left ungated (the drain's per-exchange fields, the scoreboard's overflow, the timer's timeout, the register file's abort). Release 2.1's synthesized netlist is compared with release 2.0's RTL, with each gate read as the enable of its registers.
-     - ``make lp-equivalence-2-0``: equal on the RTL of commit 519998c (22 s); on the released RTL, whose gated FIFO entries take a reset that release 2.0's lack, the proof ended undecided after 19 minutes (exit 2), so it is open and not in CI (run 021). Its bad case ``make lp-equivalence-2-0-fault`` (the read data gate opening on writes) is refuted in about 25 s, in CI. The locked testbench passes on release 2.1's RTL and netlists
+     - ``make lp-equivalence-2-0``, in CI with its bad case ``make lp-equivalence-2-0-fault`` (the read data gate opening on writes, refuted in about 30 s). It is equal in about a minute on the released RTL (run 025). Between runs 021 and 025 it ended undecided, because the RTL then differed from release 2.0's (P9). The locked testbench passes on release 2.1's RTL and netlists
    * - P2
      - If a gated block keeps its own load condition, a mutant that widens the gate's enable (``&&`` to ``||``, or stuck at 1) changes no output, since the block's condition still holds the register, so about 45 enables add mutants that no test can kill and the mutant score falls.
      - medium
@@ -272,6 +284,11 @@ RTL was written. The RTL changes are patches in ``eco/power``.
      - low
      - The target is judged on the measured power, not on the estimate.
      - the sign-off power check and ``make power-breakdown`` on release 2.1
+   * - P9
+     - Found after run 021 by the undecided comparison of P1. Run 021's RTL gave the gated FIFO entries the write side's reset, so that the sign-off's RTL check would read them as registers and not as one memory written on eight clocks. That changes the ports' behaviour. After a receive link reset alone (CONTROL.RX_LINK_RESET), the core side of the receive FIFO still pops entries until it sees the reset request two ref_clk edges later. Release 2.0 then reads the words written before the reset, and release 2.1 reads zeros. With the reset 30 ns after a frame's end, release 2.0 commits the frame and release 2.1 cuts it. The emulator output FIFO's entries differ in the same way when emu_clk stops during CORE_RESET (B7). The locked testbench accepts either outcome.
+     - high
+     - Each gated entry is a register of its own with no reset, as in release 2.0. The RTL check reads these as registers.
+     - ``make lp-equivalence-2-0`` (equal, in CI) and the sign-off rtl check of release 2.1 (run 025)
 
 Also confirmed, not faults of the plan: the kit's gate enables its test input
 before the latch (Liberty: ``latch_posedge_precontrol``), so scan_en opens

@@ -374,6 +374,13 @@ to CONTROL again. EMU_RESTART has no effect in a write that sets one of the
 reset bits. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
 the link comes up again as in step 3.
 
+Keep emu_clk running while CORE_RESET is set. The core reset closes the
+emulator output pins at once, but the emu_clk side of the port sees it only
+through synchronizers. If emu_clk gives fewer than two rising edges during the
+reset, the pins can reopen when it resumes and offer a byte of an exchange
+that the reset dropped (design review, B7). Every release so far behaves this
+way.
+
 
 Board driver and load
 =====================

@@ -38,6 +38,7 @@ STEPS = [
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),
     ("lp-equivalence", "make lp-equivalence"),
+    ("lp-equivalence-2-0", "make lp-equivalence-2-0"),
     ("lp-equivalence-2-0-fault", "make lp-equivalence-2-0-fault"),
     ("lp-signoff-early", "signoff run signoff/fcsa_chip_compact_lp.toml --early build/fcsa_chip_compact_lp/place/fcsa_chip.def --out build/signoff/compact_lp_early"),
     ("added-cells-fault", "make added-cells-fault"),

@@ -114,9 +114,11 @@ from = ["u_core.u_register_file.emu_open_q", "u_core.u_emu_port.out_valid_q"]
 reason = "static levels: the emulator port's open flag, and the flag that a byte waits at the output pins, each into a two-stage synchronizer"
 
 # Held data
+# The patterns also take release 2.1's gated FIFO entries, which are registers
+# of their own (g_gated_storage.g_entry[N].entry_q).
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx_fifo.storage", "u_core.u_emu_port.u_in_fifo.storage", "u_core.u_emu_port.u_out_fifo.storage"]
+from = ["u_core.u_rx_fifo.*storage*", "u_core.u_emu_port.u_in_fifo.storage", "u_core.u_emu_port.u_out_fifo.*storage*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]

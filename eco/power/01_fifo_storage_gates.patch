@@ -20,13 +20,15 @@
 -  always_ff @(posedge write_clk) begin
 -    if (write_push) begin
 -      storage[write_binary_q[ADDRESS_BITS-1:0]] <= write_data;
-+  // A gated entry takes the write side's reset, so that the entries stay
-+  // registers with a clock each and are not read as one memory written on
-+  // several clocks.
++  // Each gated entry is a variable of its own, so that entries on eight
++  // clocks are not read as one memory. It takes no reset, as in the ungated
++  // FIFO, since a reset would change what the read side pops in the cycles
++  // before it sees a reset of the write side alone.
 +  if (GATE_STORAGE) begin : g_gated_storage
 +    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
 +      logic entry_enable;
 +      logic entry_clk;
++      logic [WIDTH-1:0] entry_q;
 +
 +      assign entry_enable = write_push && (write_binary_q[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry));
 +
@@ -37,13 +39,11 @@
 +        .gated_clk   (entry_clk)
 +      );
 +
-+      always_ff @(posedge entry_clk or negedge write_rst_n) begin
-+        if (!write_rst_n) begin
-+          storage[entry] <= '0;
-+        end else begin
-+          storage[entry] <= write_data;
-+        end
++      always_ff @(posedge entry_clk) begin
++        entry_q <= write_data;
 +      end
++
++      assign storage[entry] = entry_q;
 +    end
 +  end else begin : g_plain_storage
 +    always_ff @(posedge write_clk) begin
