@@ -35,6 +35,22 @@ foreach port $held_input_ports {
         -buffer_name held_${port}_buffer -net_name held_${port} -location [iterm_location $pad_pin]
 }
 
+# Drive each transmit lane from beside its output register
+# A release that sets tx_lane_buffer puts one at each register, so that every
+# pad input sees a sharp edge whatever its wire's length. The pads' delay into
+# 10 pF rises by about 0.4 ns between an input slew of 0.2 and 0.7 ns. The
+# buffers go in before the timing-driven placement, which otherwise puts its
+# own buffers on the lanes first, and are kept from repair, which removes them
+# where setup has slack.
+foreach port $tx_lane_ports {
+    set net [pad_input_net $port]
+    set driver [net_core_driver $net]
+    set lane [string map {[ _ ] ""} $port]
+    set buffer [insert_buffer -net [sta::db_net_to_sta $net] -buffer_cell $tx_lane_buffer \
+        -buffer_name ${lane}_buffer -net_name ${lane}_driven -location [iterm_location $driver]]
+    set_dont_touch $buffer
+}
+
 # Place again with the chains and timing
 global_placement -density $place_density -timing_driven -incremental
 

@@ -24,6 +24,33 @@ proc find_pad {name} {
     return $inst
 }
 
+# Core net that drives an output pad
+proc pad_input_net {port} {
+    set pad [find_pad $port]
+    foreach iterm [$pad getITerms] {
+        if {[[$iterm getMTerm] getName] eq "c2p"} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                return $net
+            }
+        }
+    }
+    flow_error "no core net drives the pad of $port"
+}
+
+# Core cell output that drives a net
+# A pad's own pins are left out, since the database can take a pad's input
+# for the net's first output.
+proc net_core_driver {net} {
+    foreach iterm [$net getITerms] {
+        set type [[[$iterm getInst] getMaster] getType]
+        if {[$iterm isOutputSignal] && ![string match PAD* $type]} {
+            return $iterm
+        }
+    }
+    flow_error "no core cell drives [$net getName]"
+}
+
 # Place one side's pads in order from a start offset
 proc place_pad_row {row names start pitch} {
     set location $start
