@@ -34,3 +34,12 @@ set split_at_driver 1
 # take a delay cell to reach a later aim.
 set divider_tap_ns 1.85
 set divider_delay_cells {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Reach of the early taps
+# Release 2.1's placement puts the divider 1.0 mm from the nearest trunk stop,
+# beyond the compact derivative's reach of 800 um, and with no stop in reach
+# every stop is tried: the divider took the west spine 2.9 mm away, and its
+# clock edge was 604 ps at the typical corner against the 150 ps limit. A
+# tap buffer drove 1.3 mm with a 194 ps edge, so a reach of 1.1 mm keeps the
+# edge inside the limit.
+set tap_reach 1100.0
