@@ -34,19 +34,19 @@ fcsa_chip_compact,wire_length_um,3.06375e+06
 fcsa_chip_compact_lp,bench_credit_return_ns,159.5
 fcsa_chip_compact_lp,bench_cycles,76031
 fcsa_chip_compact_lp,bench_line_rate_pct,100
-fcsa_chip_compact_lp,cell_area_um2,680073
+fcsa_chip_compact_lp,cell_area_um2,675871
 fcsa_chip_compact_lp,core_area_um2,2.58762e+06
 fcsa_chip_compact_lp,die_area_um2,6.98615e+06
-fcsa_chip_compact_lp,excepted_endpoints,6078
+fcsa_chip_compact_lp,excepted_endpoints,5406
 fcsa_chip_compact_lp,exceptions,11
-fcsa_chip_compact_lp,hold_slack_ns,0.008779
+fcsa_chip_compact_lp,hold_slack_ns,0.059752
 fcsa_chip_compact_lp,max_delays_ns,29.412
 fcsa_chip_compact_lp,period_ns,9.412
-fcsa_chip_compact_lp,power_mw,35.8165
-fcsa_chip_compact_lp,setup_slack_ns,1.05411
-fcsa_chip_compact_lp,synth_cells,21145
-fcsa_chip_compact_lp,timed_endpoints,38780
-fcsa_chip_compact_lp,wire_length_um,2.98324e+06
+fcsa_chip_compact_lp,power_mw,35.6627
+fcsa_chip_compact_lp,setup_slack_ns,1.02945
+fcsa_chip_compact_lp,synth_cells,21077
+fcsa_chip_compact_lp,timed_endpoints,38108
+fcsa_chip_compact_lp,wire_length_um,2.95156e+06
 fcsa_chip_drc,bench_credit_return_ns,159.5
 fcsa_chip_drc,bench_cycles,76031
 fcsa_chip_drc,bench_line_rate_pct,100
