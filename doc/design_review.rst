@@ -186,8 +186,8 @@ them to a copy). Neither fix adds a register.
      - Open in every release (see below).
      - not covered: a copy of the testbench with emu_clk held through the pulse showed the stale byte on releases 2.0 and 2.1; that copy is not in the repository
 
-B7 was found after release 2.1's run 021, by a copy of the testbench written
-while the cause of P9 was traced. Mending it changes the emulator port's
+B7 was found in run 024, by a copy of the testbench written while the cause
+of P9 was traced. Mending it changes the emulator port's
 behaviour, which every release so far keeps, so it waits for a release that may
 change it. Until then emu_clk must run through every CORE_RESET pulse, as it
 does in the testbench's reset runs, where the pins stay closed (integration
@@ -248,7 +248,7 @@ RTL was written. The RTL changes are patches in ``eco/power``.
      - Every equivalence check compares a netlist with the patched RTL, which already holds the gates, so a wrong enable is proved equal to itself. A queue that shifts on a pop but whose gate opens only on a push, a register that a default branch sets to a constant each cycle, or a field that a synchronous clear also writes, keeps a stale value, and only the testbench could notice.
      - high
      - Each enable is the OR of every condition under which release 2.0 changes the register, and registers written in every cycle are left ungated (the drain's per-exchange fields, the scoreboard's overflow, the timer's timeout, the register file's abort). Release 2.1's synthesized netlist is compared with release 2.0's RTL, with each gate read as the enable of its registers.
-     - ``make lp-equivalence-2-0``, in CI with its bad case ``make lp-equivalence-2-0-fault`` (the read data gate opening on writes, refuted in about 30 s). It is equal in about a minute on the released RTL (run 025). Between runs 021 and 025 it ended undecided, because the RTL then differed from release 2.0's (P9). The locked testbench passes on release 2.1's RTL and netlists
+     - ``make lp-equivalence-2-0``, in CI with its bad case ``make lp-equivalence-2-0-fault`` (the read data gate opening on writes, refuted in about 30 s). It is equal in about a minute on the released RTL (run 024). Between runs 021 and 024 it ended undecided, because the RTL then differed from release 2.0's (P9). The locked testbench passes on release 2.1's RTL and netlists
    * - P2
      - If a gated block keeps its own load condition, a mutant that widens the gate's enable (``&&`` to ``||``, or stuck at 1) changes no output, since the block's condition still holds the register, so about 45 enables add mutants that no test can kill and the mutant score falls.
      - medium
@@ -272,7 +272,7 @@ RTL was written. The RTL changes are patches in ``eco/power``.
    * - P6
      - The receive FIFO's gates are the first in the rx_clk tree. Balancing them can move the other rx_clk registers, and with them the receive spread, the lane spread and the capture hold. The emulator input FIFO's gate on emu_clk would do the same against the inputs' 2 ns hold for 0.06 mW.
      - medium
-     - The emulator input FIFO stays ungated. The receive FIFO's per-entry gates were built and measured: the tree builder balanced the other receive registers to the gated leaves, 0.2 ns later than in release 2.0, and the rx_clk spread at the slow corner rose from 0.312 ns to 0.548 ns, over the 0.5 ns target, with a tighter skew bound no better (0.552 and 0.581 ns). A delay cell before the receive capture spine now takes the capture registers along (spread 0.243 ns), and the receive lanes trade hold for setup at the pins.
+     - The emulator input FIFO stays ungated. The receive FIFO's per-entry gates were built and measured: the tree builder balanced the other receive registers to the gated leaves, 0.2 ns later than in release 2.0, and the rx_clk spread at the slow corner rose from 0.312 ns to 0.548 ns, over the 0.5 ns target, with a tighter skew bound no better (0.552 and 0.581 ns). A delay cell before the receive capture spine now takes the capture registers along (spread 0.243 ns in run 021 and 0.263 ns in run 024), and the receive lanes trade hold for setup at the pins.
      - ``make lp-check-clocks``, the per-lane table of release 2.1 and the sign-off clocks and slack checks (run 021)
    * - P7
      - The kit's only gate with a test enable has drive 1, and a gate that drives a whole group directly breaks the clock slew limit.
@@ -288,7 +288,7 @@ RTL was written. The RTL changes are patches in ``eco/power``.
      - Found after run 021 by the undecided comparison of P1. Run 021's RTL gave the gated FIFO entries the write side's reset, so that the sign-off's RTL check would read them as registers and not as one memory written on eight clocks. That changes the ports' behaviour. After a receive link reset alone (CONTROL.RX_LINK_RESET), the core side of the receive FIFO still pops entries until it sees the reset request two ref_clk edges later. Release 2.0 then reads the words written before the reset, and release 2.1 reads zeros. With the reset 30 ns after a frame's end, release 2.0 commits the frame and release 2.1 cuts it. The emulator output FIFO's entries differ in the same way when emu_clk stops during CORE_RESET (B7). The locked testbench accepts either outcome.
      - high
      - Each gated entry is a register of its own with no reset, as in release 2.0. The RTL check reads these as registers.
-     - ``make lp-equivalence-2-0`` (equal, in CI) and the sign-off rtl check of release 2.1 (run 025)
+     - ``make lp-equivalence-2-0`` (equal, in CI) and the sign-off rtl check of release 2.1 (run 024)
 
 Also confirmed, not faults of the plan: the kit's gate enables its test input
 before the latch (Liberty: ``latch_posedge_precontrol``), so scan_en opens

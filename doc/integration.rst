@@ -118,19 +118,18 @@ Release 2.1 is release 2.0 with its idle registers behind clock gates: the
 same function, pinout, pad places, pad order and die, for less core power
 (*Power* in the specification). What differs for you:
 
-- Power. On the workload the chip draws 35.82 mW at the typical corner
+- Power. On the workload the chip draws 35.66 mW at the typical corner
   against 38.35 mW, 24.65 mW of it in the pads in both, so the core draws
-  11.17 mW against 13.70 mW (run 021). Plan the core supply for that, and the
+  11.01 mW against 13.70 mW (run 024). Plan the core supply for that, and the
   pads as before.
-- Timing at the pins. The receive lanes keep 1.159 ns of setup and 2.210 ns
-  of hold at the slow corner and are matched to 0.238 ns rising and 0.263 ns
-  falling; the transmit window keeps 2.191 and 4.014 ns, with a spread of
-  0.730 ns rising and 0.538 ns falling against the 0.8 ns limit
+- Timing at the pins. The receive lanes keep 1.393 ns of setup and 2.122 ns
+  of hold at the slow corner and are matched to 0.149 ns rising and 0.107 ns
+  falling; the transmit window keeps 2.610 and 3.960 ns, with a spread of
+  0.466 ns rising and 0.445 ns falling against the 0.8 ns limit
   (*Per-lane pin timing* of release 2.1). The receive capture registers are
-  clocked about 0.25 ns later than in release 2.0, behind a delay cell, so
-  their setup margin grew and their hold margin shrank by as much. The
-  ref_clk insertion from its pad is 2.60 ns at the slow corner with a spread
-  of 0.578 ns.
+  clocked behind a delay cell, later than in release 2.0, so their setup
+  margin grew and their hold margin shrank by as much. The ref_clk insertion
+  from its pad is 2.67 ns at the slow corner with a spread of 0.659 ns.
 - The timing models and parasitics. ``make lp-views`` writes the same files
   as release 2.0's, from release 2.1's layout, into
   ``build/fcsa_chip_compact_lp/views/``. They replace release 2.0's, since

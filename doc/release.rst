@@ -15,23 +15,24 @@ the die area goal of 7,100,000 um2, a power goal of 36.3 mW and a frozen
 check of the ports, pad shapes, pad order and outline against release 2.0's
 final layout.
 
-Run 021 recorded release 2.1's figures at commit 027d44b (``signoff run
-signoff/fcsa_chip_compact_lp.toml --record``): SIGNOFF PASS, the kit's extra
-DRC rules included, with a final DEF whose sha256 begins 69895d59dbd2. On the
-sign-off workload the chip draws 35.817 mW and its core 11.169 mW, 18.4% below
-release 2.0's 13.695 mW; the target was 11.6 mW.
+Release 2.1 of fcsa_chip is commit 6f59674. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the five releases
+from the RTL to the GDS and the hand-off views, and gave SIGNOFF PASS under
+the release bars on the five configurations, with every own check of the five
+releases passing (run 025). The final DEFs of releases 1.0 to 2.0 came out as
+released (0b9a269c4cc1, 26f88de666ca, 1b836cda5460, b228e5e993ae), and
+release 2.1's as run 024 recorded it (5dcc11e3631a).
 
-Release 2.1 of fcsa_chip is commit 0107f0e. Run 022, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 027d44b, rebuilt
-the five releases to the same final DEFs (releases 1.0 to 2.0 as released,
-release 2.1 69895d59dbd2) and gave SIGNOFF PASS on the four earlier
-configurations, with every own check of the five releases passing; release
-2.1's configuration failed only its record check, because run 021's rows were
-committed after that commit. Run 023 then ran release 2.1's configuration
-under the release bars, with its own checks, from a clean checkout of
-0107f0e: SIGNOFF PASS, the record check included, and every own check of release 2.1 passed, on the same final DEF. No input of releases 1.0 to 2.0 changed between the
-two commits. One ``make signoff SIGNOFF_FLAGS=--release`` of all five
-releases at a commit that holds release 2.1's rows has not been run.
+Run 024 recorded release 2.1's figures at commit 9c6c4b9 (``signoff run
+signoff/fcsa_chip_compact_lp.toml --record``): SIGNOFF PASS, the kit's extra
+DRC rules included. On the sign-off workload the chip draws 35.663 mW and its
+core 11.014 mW, 19.6% below release 2.0's 13.695 mW; the target was 11.6 mW.
+
+Run 021's layout, at commit 027d44b, was an earlier release 2.1 whose gated
+FIFO entries took a reset. That reset changed what the receive FIFO delivers
+in the cycles after a receive link reset, so release 2.1 did not keep release
+2.0's port behaviour there (the design review, P9). Runs 022 and 023 passed
+it under the release bars; it is withdrawn.
 
 What changed from release 2.0, and why
 --------------------------------------
@@ -55,6 +56,11 @@ these causes (the specification, *Power*):
   spine gets a delay cell, and the divider's tap aims at 1.85 ns.
 - The routed ECO repairs hold with a margin of 0.05 ns, and a step after it
   buffers any SRAM output over its capacitance limit.
+- The gated FIFO entries take no reset, as in release 2.0, and release 2.1's
+  synthesized netlist is proved equal to release 2.0's RTL with each gate
+  read as the enable of its registers (``make lp-equivalence-2-0``, in CI).
+- A buffer beside each transmit output register drives its lane's wire to the
+  pad, and the early taps reach 1.1 mm (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -63,51 +69,52 @@ these causes (the specification, *Power*):
    * - Figure
      - Limit
      - Release 2.0
-     - Release 2.1 (run 021)
+     - Release 2.1 (run 024)
    * - Power on the workload, chip / core
      - 36.3 mW (goal) / 11.6 mW
      - 38.346 / 13.695 mW (run 020)
-     - 35.817 / 11.169 mW
+     - 35.663 / 11.014 mW
    * - ref_clk spread, slow, func / shift
      - 0.7 ns
      - 0.679 / 0.679 ns (run 015)
-     - 0.578 / 0.578 ns
+     - 0.659 / 0.659 ns
    * - Divider from the port registers' mean, shift, slow
      - 1.2 ns
      - 1.193 ns (run 015)
-     - 1.051 ns
+     - 1.114 ns
    * - rx_clk spread, slow
      - 0.5 ns
      - 0.312 ns (run 015)
-     - 0.243 ns
+     - 0.263 ns
+   * - Transmit lane spread, slow, rising / falling
+     - 0.8 ns
+     - 0.386 / 0.476 ns (run 015)
+     - 0.466 / 0.445 ns
    * - Global routing overflow
      - none (target)
      - 22 (run 015)
-     - 12
+     - 14
 
 The pads draw the same 24.65 mW: no pad cell changed.
 
 Open and not run, release 2.1
 -----------------------------
 
-- The proof of release 2.1's synthesized netlist against release 2.0's RTL,
-  with the gates read as enables, held in 22 s before the gated FIFO entries
-  took their reset, and has not decided on the released RTL (twice, after
-  about 20 minutes, run 021). The gates rest on the sign-off's comparison of
-  the final netlist with release 2.1's own RTL, the locked testbench on the
-  RTL and both netlists, and the review's cases (P1). The bad case of the
-  comparison is refuted in CI.
-- The worst hold slack is +0.009 ns (sign-off, run 021), and the transmit lane
-  spread at the slow corner 0.730 ns against 0.8 ns (*Per-lane pin timing* of
-  release 2.1).
+- The ref_clk spread (0.659 of 0.7 ns) and the divider's distance from the
+  port registers' mean (1.114 of 1.2 ns) are close to their limits (run 024).
 - The clock trees react strongly to small changes of the netlist: on the way
   to release 2.1 the ref_clk spread at the slow corner moved between 0.57 and
   1.10 ns and the workload power between 35.4 and 36.9 mW from one layout to
-  the next (run 021). A later change needs its clock report and power check.
+  the next (runs 021 and 024). A later change needs its clock report and
+  power check.
 - No fault simulation of the capture patterns was run over the new enables
   (the design review, P4); scan shift through every chain is simulated.
+- A CORE_RESET while emu_clk is stopped can reopen the emulator output pins
+  (the design review, B7), as in every earlier release. The locked testbench
+  does not stop emu_clk, and the copy of it that showed the case is not in
+  the repository.
 - The kit's stricter antenna deck, which sign-off does not run, found no
-  violation on release 2.1's GDS (run 021, by hand).
+  violation on release 2.1's GDS (run 024, by hand).
 
 Release 1.2
 ===========

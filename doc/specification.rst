@@ -1500,11 +1500,11 @@ Where the power goes
 
    * - Part, mW
      - Release 2.0 (run 020)
-     - Release 2.1 (run 021)
+     - Release 2.1 (run 024)
      - Change
    * - Output pads
      - 24.622
-     - 24.619
+     - 24.621
      - 0
    * - Input and supply pads
      - 0.029
@@ -1516,40 +1516,40 @@ Where the power goes
      - 0
    * - Clock tree cells
      - 4.177
-     - 3.747
-     - -0.430
+     - 3.662
+     - -0.515
    * - Clock muxes
      - 0.030
-     - 0.015
-     - -0.015
+     - 0.021
+     - -0.009
    * - Clock gates
      - 0.267 (160)
-     - 0.342 (208)
-     - +0.075
+     - 0.339 (208)
+     - +0.072
    * - Registers, clock pins
      - 6.304
-     - 4.004
-     - -2.300
+     - 4.016
+     - -2.288
    * - Registers, data
      - 0.774
-     - 0.828
-     - +0.054
+     - 0.801
+     - +0.027
    * - Logic
      - 0.567
-     - 0.633
-     - +0.066
+     - 0.649
+     - +0.082
    * - Repair and hold cells
      - 0.835
-     - 0.859
-     - +0.024
+     - 0.783
+     - -0.052
    * - Core (all but the pads)
      - 13.695
-     - 11.169
-     - -2.526 (-18.4%)
+     - 11.014
+     - -2.681 (-19.6%)
    * - Chip
      - 38.346
-     - 35.817
-     - -2.529
+     - 35.663
+     - -2.683
 
 Release 2.0's registers on ref_clk with no clock gate draw about 4.4 uW each,
 almost all of it at the clock pin, while one behind a gate that is mostly shut
@@ -1574,29 +1574,29 @@ in most cycles through an enable, and so do 399 of the 561 rx_clk registers.
      - 4.958
      - 3.629
      - 4,844
-     - 3.225
-     - 3.360
+     - 3.233
+     - 3.223
    * - rx_clk (561)
      - 0
      - 1.179
      - 0.408
      - 272
-     - 0.613
-     - 0.291
+     - 0.616
+     - 0.316
    * - emu_clk (135)
      - 0
      - 0.124
      - 0.107
      - 0
-     - 0.123
-     - 0.067
+     - 0.124
+     - 0.093
    * - tx_clk (20), spi_clk (112)
      - 0
      - 0.042
      - 0.032
      - 0
      - 0.043
-     - 0.029
+     - 0.030
 
 Clock gates of release 2.1
 --------------------------
@@ -1609,10 +1609,12 @@ with no hold branch, so the gate alone holds the register. The gates of
 registers that are read before their first write (the register file's
 settings and counters) also open while the chip reset is asserted, so that the
 reset takes effect at a clock edge in a simulation that starts with the reset
-already low, as it does on an ungated register. The FIFOs' gated entries take
-the write side's reset: without it, entries written on eight gated clocks are
-read by the sign-off's RTL check as one memory with eight write clocks, which
-it cannot map.
+already low, as it does on an ungated register. Each gated FIFO entry is a
+variable of its own, since entries of one array written on eight gated clocks
+are read by the sign-off's RTL check as one memory with eight write clocks,
+which it cannot map. The entries take no reset, as in release 2.0. A reset
+would change what the receive FIFO's read side pops in the two ref_clk edges
+before it sees a receive link reset (the design review, P9).
 
 .. list-table::
    :header-rows: 1
@@ -1661,11 +1663,9 @@ stay on the free-running clock, as do those that their block writes in every
 cycle (the drain's per-exchange fields, which follow the head exchange). The
 emulator input FIFO stays ungated, since its gate would save 0.06 mW and add
 delay on emu_clk against the inputs' 2 ns hold. Release 2.1's synthesized
-netlist is compared with release 2.0's RTL with each gate read as the enable
-of its registers (``make lp-equivalence-2-0``). The proof held in 22 s before
-the gated FIFO entries took their reset, and has not decided since (run 021),
-so the gates rest on the sign-off's comparison with release 2.1's own RTL and
-on the locked testbench, on the RTL and on both netlists.
+netlist is proved equal to release 2.0's RTL with each gate read as the enable
+of its registers (``make lp-equivalence-2-0``, about a minute, in CI), so a
+gate that stays shut in a cycle where release 2.0 changes a register fails.
 
 Clock trees of release 2.1
 --------------------------
@@ -1683,14 +1683,15 @@ settings and off in the other releases.
   leaves, and the rx_clk spread at the slow corner rose from 0.312 ns to
   0.548 ns, over its 0.5 ns target, against the capture registers, whose spine
   starts at the mux. A delay cell (sg13g2_dlygate4sd1_1) now stands before the
-  capture spine, and the spread is 0.243 ns. The receive lanes gain setup
+  capture spine, and the spread is 0.263 ns (run 024). The receive lanes gain setup
   and lose as much hold at the pins (*Per-lane pin timing* of release 2.1).
 - Balance. At the chip's skew bound of 0.35 ns the core's leaves ended 0.73 to
   1.10 ns apart at the slow corner, over the ref_clk spread of 0.7 ns, and a
   root with more than eight clusters was split by buffers at each group's
   centre, which gave one half a long wire more. The bound is 0.25 ns, and the
-  buffers of a split root stand at its driver. The ref_clk spread is 0.578 ns
-  in both modes, against 0.679 ns in release 2.0.
+  buffers of a split root stand at its driver. The ref_clk spread is 0.659 ns
+  in both modes (run 024; 0.578 ns in run 021), against 0.679 ns in release
+  2.0.
 - Divider. The deeper tree moved the port registers' mean arrival in the shift
   mode to 2.70 ns, and the divider, which sign-off holds within 1.2 ns of that
   mean, aims at 1.85 ns from the pad instead of 1.5 ns, with a delay cell on
@@ -1703,6 +1704,17 @@ ECO buffers every SRAM output over its capacitance limit just outside the
 macro's edge at its pin, because the setup repair can put an output's first
 buffer beside the far edge of the 784 um command memory (A_DOUT[19] once
 drove 126.6 fF around it against its 64 fF limit).
+
+The twenty transmit output registers gather at the east end of the transmit
+pads, up to 1.7 mm from their pads. The pads' delay into 10 pF rises by about
+0.4 ns between an input slew of 0.2 and 0.7 ns, so lanes driven by the
+register or by a small repair buffer at the end of a long wire arrive late.
+Release 2.1's placement puts an sg13g2_buf_8 beside each register before the
+timing-driven placement and keeps it from repair. The transmit spread at the
+slow corner fell from 0.82 ns, over the 0.8 ns limit, to 0.466 ns (run 024).
+The buffers moved the divider 1.0 mm from the nearest trunk stop, so the early
+taps reach 1.1 mm, inside which a tap buffer's edge meets the clock slew
+limit.
 
 Result
 ------
@@ -1727,11 +1739,15 @@ Result
      - 36.062 to 36.208
      - 11.410 to 11.560
      - 021 (trials f, h)
-   * - All gates, tree settings of release 2.1 (release 2.1)
+   * - All gates, tree settings of release 2.1, FIFO entries with a reset
      - 35.817
      - 11.169
      - 021, commit 027d44b
+   * - FIFO entries without a reset, transmit lane buffers (release 2.1)
+     - 35.663
+     - 11.014
+     - 024, commit 9c6c4b9
 
 The core's target was at most 11.6 mW, 15% below release 2.0's 13.70 mW. It
-draws 11.169 mW, 18.4% below, and the chip 35.817 mW against the
+draws 11.014 mW, 19.6% below, and the chip 35.663 mW against the
 configuration's goal of 36.3 mW. The pads draw the same 24.65 mW.

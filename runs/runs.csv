@@ -4,12 +4,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003a,a969920,final,-3.61,-3.61,0.16,12,1,1804915,first route and GDS; spi_miso misses its output budget; gated ref_clk branches 1.3 ns late
 003b,ea2639b,final,-2.84,-2.84,0.18,9,1,1809622,gates built before the nets above; tap buffers; SPI mux at its pad; metal fill only
 003c,1f6b97b,final,1.32,0.00,0.16,2,1,1811924,SPI output launched on the rising edge; divider and SPI output register found by query; shift mode misses through the SPI domain
-005,1f6b97b,signoff,-8.594,,-0.776,,8,1811924,first whole sign-off on run 003c; func mode met at every corner; shift pin budget, SPI placement, port layer and density open
+005,1f6b97b,signoff,-8.594,,-0.776,,8,1811924,"first whole sign-off on run 003c; func mode met at every corner; shift pin budget, SPI placement, port layer and density open"
 004,05477f4,final,1.33,0.00,0.21,11,0,1819318,SPI port in a region at the west end; own tiled fill passes density; ports on TopMetal1; test inputs buffered at their pads; shift mode misses on tx_clk output timing and one SPI hold endpoint
 007,1e2134f,final,1.30,0.00,0.13,16,0,1834031,frozen outline of 210 rows; hold repaired in both modes at both corners and the slack check passes; held test net buffered; ref_clk spread 0.701 and 0.730 ns at slow and clock slew on 9 gated pins open
 008,704acaf,final,1.30,0.00,0.13,15,0,1834698,every clock gate behind one tree buffer; bank taps and SPI test clock delayed one stage; ref_clk spread 0.396 and 0.505 ns at slow; clock slew 115.3 ps; routed sign-off checks pass
 009,adfc79b,signoff,1.303,0.00,0.081,,0,1834698,SIGNOFF PASS on the frozen design with the fill aligned to the die origin; every own check passes
-010,b3120cd,signoff,1.265,0.00,0.083,,0,1833383,SIGNOFF PASS with the pads where the pad ring document puts them, clock delays chosen by query and the crosstalk ECO; every own check and the crosstalk summary pass
+010,b3120cd,signoff,1.265,0.00,0.083,,0,1833383,"SIGNOFF PASS with the pads where the pad ring document puts them, clock delays chosen by query and the crosstalk ECO; every own check and the crosstalk summary pass"
 011,17b5640,signoff,1.265,0.00,0.083,,0,1833383,release 1.0: SIGNOFF PASS under the release bars with the record check against run 010; every own check passes
 012,7b2b8cb,signoff,1.265,0.00,0.083,,0,1834537,release 1.1: functional ECO on release 1.0's layout (488 patch gates; 514 added and 363 removed with repair and the lane delay cells); SIGNOFF PASS on both configurations; every own check of both releases passes
 013,c23ffc5,signoff,1.265,0.00,0.083,,0,1834537,release 1.1: SIGNOFF PASS under the release bars on both configurations with the record check against run 012; every own check of both releases passes
@@ -23,3 +23,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,027d44b,signoff,1.054,0.00,0.009,12,0,1852024,release 2.1 (clock gates on idle registers; tree settings): SIGNOFF PASS with the kit's extra rules; 35.817 mW on the workload with 11.169 mW in the core (18.4% below release 2.0); 18 trials before it
 022,027d44b,signoff,1.054,0.00,0.009,12,0,1852024,make signoff --release from a clean checkout with five releases: SIGNOFF PASS on releases 1.0 to 2.0; release 2.1 failed only its record check (rows committed later); every own check passes; 108 minutes
 023,0107f0e,signoff,1.054,0.00,0.009,12,0,1852024,release 2.1 under the release bars from a clean checkout: SIGNOFF PASS with the record check; every own check passes; 22 minutes
+024,9c6c4b9,signoff,1.029,0.00,0.060,14,0,1847821,release 2.1 again: FIFO entries without a reset (equal to release 2.0's RTL with gates as enables); transmit lane buffers; tap reach 1.1 mm: SIGNOFF PASS with the kit's extra rules; 35.663 mW with 11.014 mW in the core (19.6% below release 2.0)
+025,6f59674,signoff,1.029,0.00,0.060,14,0,1847821,make signoff --release from a clean checkout with five releases: SIGNOFF PASS on every configuration with its record check; the five final DEFs as released; every own check passes; 109 minutes

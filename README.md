@@ -25,48 +25,47 @@ b3120cd), and runs its core at 106.25 MHz.
   Integrate it, not release 1.1, for the 52% part.
 - Release 2.0 (commit 1bbd6d4, release run 017): a cost-down derivative of
   release 1.1 with the same function, pinout and pad order on a smaller die.
-- Release 2.1 (commit 0107f0e, release runs 022 and 023): release 2.0 with
-  its idle registers behind clock gates, for 18.4% less core power on the
-  workload (11.17 against 13.70 mW, runs 020 and 021) with the same pinout and
-  die. One release run of all five releases at a commit that holds release
-  2.1's record rows is still to be done (the release note, Release 2.1).
+- Release 2.1 (commit 6f59674, release run 025): release 2.0 with its idle
+  registers behind clock gates, for 19.6% less core power on the workload
+  (11.01 against 13.70 mW, runs 020 and 024) with the same function, pinout
+  and die.
 
 ## Documents
 
 - [Specification](doc/specification.rst), [interface description](doc/interface.rst),
   [design review](doc/design_review.rst), [protocol models](doc/models.rst), [testbench guide](doc/testbench.rst)
 - [Integration notes](doc/integration.rst), with the hand-off views, and [release note](doc/release.rst)
-- Pin lists of [releases 1.0 to 1.2](doc/pin_list.rst) and [release 2.0](doc/pin_list_2_0.rst)
+- Pin lists of [releases 1.0 to 1.2](doc/pin_list.rst) and [releases 2.0 and 2.1](doc/pin_list_2_0.rst)
 - Per-lane pin timing of [release 1.0](doc/lane_table.rst), [1.1](doc/lane_table_1_1.rst),
-  [1.2](doc/lane_table_1_2.rst) and [2.0](doc/lane_table_2_0.rst)
+  [1.2](doc/lane_table_1_2.rst), [2.0](doc/lane_table_2_0.rst) and [2.1](doc/lane_table_2_1.rst)
 
 ## Targets and results
 
 Release 1.0's figures are from run 010 (commit b3120cd), release 1.1's from
 run 012 (commit 7b2b8cb), release 1.2's from run 018 (commit 40e4a52),
-release 2.0's from run 015 (commit 79ff375) and release 2.1's from run 021
-(commit 027d44b), unless a row names another run. The records are in `runs/`.
+release 2.0's from run 015 (commit 79ff375) and release 2.1's from run 024
+(commit 9c6c4b9), unless a row names another run. The records are in `runs/`.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns | +1.265 ns | +1.265 ns | +1.028 ns | +1.054 ns |
-| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns | +8.105 ns | +8.105 ns | +5.789 ns | +6.515 ns |
-| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.035 / +0.035 ns (worst, fast) | +0.091 / +0.009 ns (worst, fast) |
+| Setup at slow (1.08 V, 125 C) with 5% OCV, func | 0 ns or more | +1.265 ns | +1.265 ns | +1.265 ns | +1.028 ns | +1.029 ns |
+| Setup, shift (25 MHz), slow | 0 ns or more | +8.106 ns | +8.105 ns | +8.105 ns | +5.789 ns | +6.507 ns |
+| Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.083 / +0.083 ns (worst, fast) | +0.035 / +0.035 ns (worst, fast) | +0.102 / +0.060 ns (worst, fast) |
 | Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) | the same constraints | the same constraints | the same constraints | the same constraints |
-| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns | release 1.1's (the clock reports are equal) | 2.550 / 2.550 ns, 0.679 / 0.679 ns | 2.601 / 2.601 ns, 0.578 / 0.578 ns |
-| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) | release 1.1's | 1.209 ns, 0.312 ns (capture registers 0.921 ns, 0.025 ns) | 1.364 ns, 0.243 ns (capture registers 1.138 ns, 0.017 ns, behind a delay cell) |
-| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) | 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells ([lane table](doc/lane_table_1_1.rst)) | release 1.1's ([lane table](doc/lane_table_1_2.rst)) | 0.301 / 0.341 ns, margins 1.194 and 2.181 ns ([lane table](doc/lane_table_2_0.rst)) | 0.238 / 0.263 ns, margins 1.159 and 2.210 ns ([lane table](doc/lane_table_2_1.rst)) |
-| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | the same | the same | 0.386 / 0.476 ns, window margins 2.384 and 4.105 ns | 0.730 / 0.538 ns, window margins 2.191 and 4.014 ns |
-| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.462 ns, hold +0.025 ns | setup +0.230 ns, hold +0.069 ns |
-| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss | 0.114% (1.36 mV), worst rail | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.137% (1.65 mV), worst rail | 0.121% (1.45 mV) on vdd, 0.100% (1.20 mV) on vss |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.383 / 0.475 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns | release 1.1's (the clock reports are equal) | 2.550 / 2.550 ns, 0.679 / 0.679 ns | 2.665 / 2.665 ns, 0.659 / 0.659 ns |
+| rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns) | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) | release 1.1's | 1.209 ns, 0.312 ns (capture registers 0.921 ns, 0.025 ns) | 1.389 ns, 0.263 ns (capture registers 1.131 ns, 0.005 ns, behind a delay cell) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns ([lane table](doc/lane_table.rst)) | 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells ([lane table](doc/lane_table_1_1.rst)) | release 1.1's ([lane table](doc/lane_table_1_2.rst)) | 0.301 / 0.341 ns, margins 1.194 and 2.181 ns ([lane table](doc/lane_table_2_0.rst)) | 0.149 / 0.107 ns, margins 1.393 and 2.122 ns ([lane table](doc/lane_table_2_1.rst)) |
+| Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | the same | the same | 0.386 / 0.476 ns, window margins 2.384 and 4.105 ns | 0.466 / 0.445 ns, window margins 2.610 and 3.960 ns, a buffer beside each output register |
+| Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.262 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.161 ns, hold +0.070 ns | setup +0.462 ns, hold +0.025 ns | setup +0.234 ns, hold +0.055 ns |
+| Static IR drop, each rail | 3% | 0.114% (1.36 mV) on vdd, 0.095% on vss | 0.114% (1.36 mV), worst rail | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.137% (1.65 mV), worst rail | 0.129% (1.54 mV) on vdd, 0.098% (1.18 mV) on vss |
 | R_RDY latency (credit return), RTL | 300 ns | 159.5 ns | 159.5 ns | 159.5 ns | 159.5 ns | 159.5 ns |
 | Line rate, both directions with the drain running | 100 | 100 | 100 | 100 | 100 | 100 |
 | DRC, LVS | clean | 0 markers (the kit's extra rules: 37,736 in four rules, run 014), 26 of 26 | 0 markers (the kit's extra rules: 37,742 in four rules, run 014), 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
 | Antennas, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Die area | 8,062,500 um2 at most (goal) | 8,062,453 um2 | 8,062,453 um2 | 8,062,453 um2 | 6,986,154 um2 (goal 7,100,000 at most) | 6,986,154 um2 (goal 7,100,000 at most) |
-| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 30,387 placed | 21,145 synthesized, 29,725 placed |
-| Utilization at freeze | 52% | 52.3% (cells and macros over the core) | 52.3% | 52.3% | 71.6% (its own outline, 65 to 75% placed) | 68.1% of its own outline after the final stage |
-| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads | 37.66 mW, 24.65 mW in the pads | 37.66 mW, 24.65 mW in the pads | 38.35 mW, 24.65 mW in the pads | 35.82 mW, 24.65 mW in the pads, 11.17 mW in the core (goal 36.3 mW; the core at most 11.6 mW) |
+| Cells | about 29,000 (estimate) | 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 29,746 placed | 22,422 synthesized, 30,387 placed | 21,077 synthesized, 29,616 placed |
+| Utilization at freeze | 52% | 52.3% (cells and macros over the core) | 52.3% | 52.3% | 71.6% (its own outline, 65 to 75% placed) | 68.0% of its own outline after the final stage |
+| Power on the workload | | 37.64 mW, 24.65 mW of it in the pads | 37.66 mW, 24.65 mW in the pads | 37.66 mW, 24.65 mW in the pads | 38.35 mW, 24.65 mW in the pads | 35.66 mW, 24.65 mW in the pads, 11.01 mW in the core (goal 36.3 mW; the core at most 11.6 mW) |
 | Coverage, lines / branches | 90% | 98.0% / 97.2% | 98.1% / 97.3% | 98.1% / 97.3% | 98.1% / 97.3% | 98.1% / 97.3% |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 95.0% | 86.7% / 100% | 86.7% / 100% | 86.7% / 100% | 90.0% / 100% |
 | ECO cells added / removed / moved / resized (goals set from the patch) | 537 / 363 / 0 / 0 at most (release 1.2: 0 each) | | 514 / 363 / 0 / 0 | 0 / 0 / 0 / 0 | | |
@@ -83,8 +82,8 @@ release 2.0's from run 015 (commit 79ff375) and release 2.1's from run 021
   one track (run 015 at commit 79ff375). Its hold cells of the SRAM inputs, the
   divided clock and the test taps stay (the specification, Compact derivative).
 - Sign-off analyses no crosstalk and leaves out the kit's stricter antenna deck,
-  which finds no violation when run by hand (runs 011, 013, 018 and 021 at
-  commits 17b5640, c23ffc5, 40e4a52 and 027d44b). The layout tool's crosstalk report times delay,
+  which finds no violation when run by hand (runs 011, 013, 018 and 024 at
+  commits 17b5640, c23ffc5, 40e4a52 and 9c6c4b9). The layout tool's crosstalk report times delay,
   not glitches.
 - Credit return is measured in RTL simulation. The pads add about 10 ns (estimate).
 - The scoreboard misses a target that repeats part of a granule and never sends the rest.
@@ -95,12 +94,12 @@ release 2.0's from run 015 (commit 79ff375) and release 2.1's from run 021
   arrives while the sync acquired report waits for the receive FIFO, which
   happens only after a loss of sync or a reset.
 - The ECO's steps for a new register ran only on a trial (`make eco-register-trial`).
-- Release 2.1's netlist was proved equal to release 2.0's RTL with the gates
-  read as enables (22 s) until its gated FIFO entries took a reset; on the
-  released RTL that proof has not decided (19 minutes, run 021 at commit
-  027d44b), so it stays out of CI, while its bad case runs there.
-- Release 2.1's worst hold slack is +0.009 ns (shift mode, fast corner), and
-  its transmit lane spread 0.730 ns against 0.8 ns (run 021 at commit 027d44b).
+- A CORE_RESET while emu_clk is stopped can reopen the emulator output pins
+  with a byte of a dropped exchange, in every release (the design review, B7).
+  Keep emu_clk running through CORE_RESET (the integration notes).
+- Release 2.1's ref_clk spread is 0.659 ns against 0.7 ns, and its divider
+  stands 1.114 ns from the port registers' mean against 1.2 ns (run 024 at
+  commit 9c6c4b9). Its clock trees move by as much between layouts.
 
 ## Tools
 
@@ -126,8 +125,8 @@ the pin list check, the scan flush, the four-state reset check and the bad case
 of every own check (`scripts/ci.py`), and ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and calls it.
 
-Outside CI you run `make signoff` (108 minutes for five releases in run 022
-at commit 027d44b, beside another sign-off run), the kit's extra DRC rules (62 to 67 minutes a configuration
+Outside CI you run `make signoff` (109 minutes for five releases in run 025
+at commit 6f59674), the kit's extra DRC rules (62 to 67 minutes a configuration
 in runs 014 and 018, commits 6851b62 and 40e4a52), `make bench-long` (about
 29 minutes at commit 06e5f8b) and `make model`.
 
