@@ -255,5 +255,6 @@ include eco/eco.mk
 include flow/fcsa_chip_compact/compact.mk
 include flow/fcsa_chip_drc/drc.mk
 include flow/fcsa_chip_compact_lp/lp.mk
+include flow/fcsa_chip_compact_eco/compact_eco.mk
 include scripts/added_cells.mk
 include scripts/power.mk

@@ -5,6 +5,7 @@ import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 
 # Each step is a name and a shell command run from the repository root. A step
@@ -35,6 +36,7 @@ STEPS = [
     ("compact-check-floorplan-fault", "make compact-check-floorplan-fault"),
     ("compact-signoff-early", "signoff run signoff/fcsa_chip_compact.toml --early build/fcsa_chip_compact/place/fcsa_chip.def --out build/signoff/compact_early"),
     ("signoff-lp-function", "make lp-source && signoff run signoff/fcsa_chip_compact_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp_function"),
+    ("ceco-bench-fault", "make ceco-bench-fault"),
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),
     ("lp-equivalence", "make lp-equivalence"),
@@ -45,9 +47,14 @@ STEPS = [
     ("power-breakdown-fault", "make power-breakdown-fault"),
 ]
 
+# Steps that share no build folder with the others run beside them
+SIDE_STEPS = {"unit", "model"}
+print_lock = threading.Lock()
+
 
 def run_step(name, command, timeout):
-    print(f"== {name}: {command}", flush=True)
+    with print_lock:
+        print(f"== {name}: {command}", flush=True)
     started = time.time()
     log_path = os.path.join("build", "ci", f"{name}.log")
     with open(log_path, "w") as log:
@@ -59,9 +66,10 @@ def run_step(name, command, timeout):
     elapsed = time.time() - started
     with open(log_path) as log:
         tail = log.readlines()[-15:]
-    sys.stdout.write("".join("   " + line for line in tail))
     passed = status == 0
-    print(f"== {name}: {'passed' if passed else 'FAILED (' + str(status) + ')'} in {elapsed:.0f} s", flush=True)
+    with print_lock:
+        sys.stdout.write("".join("   " + line for line in tail))
+        print(f"== {name}: {'passed' if passed else 'FAILED (' + str(status) + ')'} in {elapsed:.0f} s", flush=True)
     return passed
 
 
@@ -78,11 +86,21 @@ def main():
         print(f"unknown steps: {', '.join(sorted(unknown))}")
         return 2
 
-    results = []
-    for name, command in STEPS:
-        if name in chosen:
-            results.append((name, run_step(name, command, args.timeout)))
+    # Run the side steps in a thread of their own, the others in order
+    outcome = {}
 
+    def run_lane(steps):
+        for name, command in steps:
+            outcome[name] = run_step(name, command, args.timeout)
+
+    side = [(name, command) for name, command in STEPS if name in chosen and name in SIDE_STEPS]
+    main_lane = [(name, command) for name, command in STEPS if name in chosen and name not in SIDE_STEPS]
+    side_thread = threading.Thread(target=run_lane, args=(side,))
+    side_thread.start()
+    run_lane(main_lane)
+    side_thread.join()
+
+    results = [(name, outcome.get(name, False)) for name, _ in STEPS if name in chosen]
     failed = [name for name, passed in results if not passed]
     for name, passed in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}")

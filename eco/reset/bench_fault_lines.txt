@@ -1,0 +1,81 @@
+# Failing lines of make ceco-bench-fault: the bench with eco/reset/tb patches on release 2.1's RTL.
+# Each line is RUN: the log line without its time. A CORE_RESET while emu_clk is stopped
+# reopens the emulator pins when the clock resumes (design review, B7), in every phase and spacing.
+# Copied from build/ceco_bench/fault/fault_lines.txt.
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 0 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 0 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 0 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 1 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 1 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 1 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h01 40.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed one edge later: emu_out_valid 1 with emu_out_data 'h01 40.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed 50 cycles later: emu_out_valid 1 with emu_out_data 'h01 40.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed one edge later: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 3 edges after a record's last byte, resumed 50 cycles later: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed one edge later: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h01 with no record expected
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h00 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 4 edges after a record's last byte, resumed 50 cycles later: emu_out_valid 1 with emu_out_data 'h01 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h00 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h00 with no record expected
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h89 with no record expected
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed one edge later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed one edge later: emu_out_valid 1 with emu_out_data 'h00 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed 50 cycles later: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
+reset_min: bench: ERROR CORE_RESET with emu_clk stopped 5 edges after a record's last byte, resumed 50 cycles later: emu_out_valid 1 with emu_out_data 'h00 0.0 ns after emu_clk resumed, with the port closed
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h00 with no record expected
+reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
+reset_min: emulator: ERROR output byte 'h99 with no record expected
