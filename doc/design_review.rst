@@ -294,3 +294,56 @@ Also confirmed, not faults of the plan: the kit's gate enables its test input
 before the latch (Liberty: ``latch_posedge_precontrol``), so scan_en opens
 every gate in shift without a short pulse, and the FIFOs' Gray pointers,
 full and empty flags and reset handshake stay ungated.
+
+Review of release 2.2's reset change
+====================================
+
+Release 2.2 mends B7 by a change to the reset structure, so its plan was
+reviewed on the requirements and the plan alone before the RTL patch was
+committed. The plan had two parts. A core reset was to reset the emulator
+domain asynchronously, released through the domain's own reset synchronizer
+in emu_clk. It was also to reset the receive FIFO's write side in the same
+way, through a new reset synchronizer in rx_clk, while the rest of the
+receive link kept rx_rst_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The new reset of the receive FIFO's write side clears write_ready at any phase of rx_clk while rx_clk runs. The receive word stage, which keeps rx_rst_n, samples write_ready in several registers at once (the entry lost, retry and frame drop terms), so an edge near the reset's assertion can leave some of them taking the entry as accepted and others as refused.
+     - medium
+     - The second part is dropped. The receive FIFO's write side keeps rx_rst_n and learns of a core reset through its synchronizer, as in release 2.1, which the handshake handles with rx_clk held too: the entries pushed in the first two rx_clk edges after the clock resumes are cleared before the core can read them, as the entries of the first two edges after the reset's assertion are when rx_clk runs. The emulator domain is reset whole, so none of its registers samples one that another reset clears.
+     - reset_crossing (CORE_RESET, RX_LINK_RESET, both bits and rst_n with rx_clk held, 32 cases), the sign-off crossings check of release 2.2
+   * - R2
+     - A report that the receive FIFO took just before a core reset is cleared with the FIFO and never sent again: an LR, so that the core never answers with LRR, or a sync report, so that the core's view of sync is wrong.
+     - low
+     - None needed. After a core reset the transmitter enters LR1 and starts the link reset itself, so no received LR is awaited, and the receive link reports sync again each time the FIFO reopens after a reset of either side. Release 2.1 behaves the same.
+     - reset_crossing and resets (the link comes back and every later exchange completes)
+   * - R3
+     - A core reset drops an R_RDY owed to the peer and resets BB_Credit while the peer still holds frames, so credit is lost in both directions.
+     - medium
+     - None needed. The plan left out that the transmitter enters LR1 after a core reset, and the link reset (LR, LRR) restores BB_Credit at both ends.
+     - reset_crossing, resets and credit
+   * - R4
+     - The plan said that the handshakes finish well before any EMU_RESTART can arrive. With a slow or held emu_clk they finish after it.
+     - low
+     - The interface description gives the count instead. With the emulator domain released, the input FIFO's handshake ends at the ninth emu_clk edge and emu_in_ready can rise at the tenth, so the port opens within 10 emu_clk edges of EMU_RESTART, inside the 16 cycles that the integration notes give.
+     - reset_min (the first command byte at the first edge of emu_in_ready after EMU_RESTART, with emu_clk held through CORE_RESET)
+
+The review found no fault in the first part: with emu_clk held in every cycle
+of a transfer and resumed at any spacing, the pins stay closed until
+EMU_RESTART. It also found none in the release order of the two resets of
+the emulator pins, in glitches of the combined reset source when one write
+sets one bit and clears another (the synchronizer's output never releases
+early), or in scan, where test_mode holds the bits off. It left open whether
+the crossing check accepts a reset synchronizer whose source is the OR of two
+CONTROL bits, and whether the new path from CORE_RESET to the emulator
+domain's synchronizer is timed. The crossings check of release 2.2 passes with
+the existing entry for the CONTROL bits, and the path is timed under the
+constraints' delay bound between ref_clk and emu_clk.
