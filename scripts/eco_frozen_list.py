@@ -22,13 +22,21 @@ def printed_name(name):
 def removed_cells(report):
     names = []
     section = None
+    counted = None
     with open(report) as handle:
         for line in handle:
             if not line.startswith(" "):
-                section = line.split()[0] if line.strip() else None
+                words = line.split()
+                section = words[0] if words else None
+                if section == "removed" and len(words) == 2 and words[1].isdigit():
+                    counted = int(words[1])
                 continue
             if section == "removed":
                 names.append(printed_name(line.split()[0]))
+    if counted is None:
+        sys.exit(f"eco_frozen_list: no count of removed cells in {report}")
+    if counted != len(names):
+        sys.exit(f"eco_frozen_list: {report} counts {counted} removed cells but lists {len(names)}")
     return names
 
 
@@ -40,8 +48,6 @@ def main():
     args = parser.parse_args()
 
     names = removed_cells(args.report)
-    if not names:
-        sys.exit(f"eco_frozen_list: no removed cells in {args.report}")
     text = open(args.config).read()
     match = re.search(re.escape(BEGIN) + r"\n(.*?)" + re.escape(END), text, re.S)
     if not match:

@@ -537,6 +537,10 @@ def main():
                 connections["A"] = existing(verified[net][0])
                 inverted[net] = net_name
             return ("net", inverted[net])
+        # A signal pad that the layout holds is a source as it stands, since a
+        # port held constant, as test_mode is, matches no layout net by value
+        if master.startswith("sg13g2_IOPad") and name in layout_instances:
+            return ("pin", name, pin)
         if net not in new_nets:
             cell_name, net_name, connections = add_cell(master, name, pin)
             new_nets[net] = net_name

@@ -28,10 +28,11 @@ check-crosstalk-fault:
 
 # Everything from the RTL to the GDS and views, release 1.0, the release 1.1
 # ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout, the
-# release 2.0 compact derivative and its release 2.1 with clock gating, then
+# release 2.0 compact derivative, its release 2.1 with clock gating and the
+# release 2.2 ECO on release 2.1's layout, then
 # the sign-off command and the project's own checks of each; every step runs,
 # and the target fails if any fails
-signoff: final views eco-final eco-views drc-views compact-views lp-views
+signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -49,7 +50,9 @@ signoff: final views eco-final eco-views drc-views compact-views lp-views
 		"signoff run signoff/fcsa_chip_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory compact-checks" \
 		"signoff run signoff/fcsa_chip_compact_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory lp-checks"; do \
+		"$(MAKE) --no-print-directory lp-checks" \
+		"signoff run signoff/fcsa_chip_compact_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory ceco-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \

@@ -5,6 +5,9 @@ source $settings_dir/clock.tcl
 source $settings_dir/route.tcl
 source $settings_dir/scan.tcl
 source flow/fcsa_chip_eco/settings.tcl
+if {[info exists ::env(FCSA_ECO_SETTINGS)]} {
+    source $::env(FCSA_ECO_SETTINGS)
+}
 foreach library_file [glob flow/lib/*.tcl] {
     source $library_file
 }
@@ -120,7 +123,7 @@ proc source_net {source} {
             set name ${eco_prefix}tie_$tie_index
             incr tie_index
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$inst findITerm $pin] connect $net
             lappend new_cells $inst
             return $net
@@ -489,6 +492,18 @@ foreach inst $new_registers {
         $inst setLocation $new_x $new_y
         puts [format "eco: %s drawn %.1f um towards its clock leaf %s" $name \
             [ord::dbu_to_microns [expr {$distance - $reach}]] [$leaf getName]]
+
+        # Take the register's own tie cells along
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match ${eco_prefix}tie_* [[$driver getInst] getName]]} {
+                [$driver getInst] setLocation $new_x $new_y
+            }
+        }
     }
     dict set register_leaves $name $leaf
 }
@@ -501,7 +516,11 @@ foreach inst $new_registers {
 # that repair put in, and lockup latches, and the successor is returned with
 # the net on its scan input.
 proc scan_successor {inst} {
-    set nets [list [[$inst findITerm Q] getNet]]
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+        return ""
+    }
+    set nets [list [$output getNet]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         set net [lindex $nets $index]
         foreach iterm [net_loads $net] {
