@@ -1,6 +1,7 @@
 # Failing lines of make ceco-bench-fault: the bench with eco/reset/tb patches on release 2.1's RTL.
 # Each line is RUN: the log line without its time. A CORE_RESET while emu_clk is stopped
-# reopens the emulator pins when the clock resumes (design review, B7), in every phase and spacing.
+# reopens the emulator pins when the clock resumes (design review, B7), in every phase and spacing,
+# and opens the port at the first edge when EMU_RESTART is written while emu_clk is held.
 # Copied from build/ceco_bench/fault/fault_lines.txt.
 reset_min: bench: ERROR CORE_RESET with emu_clk stopped 0 edges after a record's last byte, resumed at the first edge: emu_in_ready 1 0.0 ns after emu_clk resumed, with the port closed
 reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 0
@@ -79,3 +80,5 @@ reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_val
 reset_min: emulator: ERROR output byte 'h00 with no record expected
 reset_min: emulator: ERROR port should be closed, but emu_in_ready 1 emu_out_valid 1
 reset_min: emulator: ERROR output byte 'h99 with no record expected
+reset_min: bench: ERROR EMU_RESTART with emu_clk held after CORE_RESET, resumed 500 ns after it: the port opened 1 emu_clk edges after the clock resumed, not 3 to 10
+reset_min: bench: ERROR EMU_RESTART with emu_clk held after CORE_RESET, resumed 3 ns after it: the port opened 1 emu_clk edges after the clock resumed, not 3 to 10

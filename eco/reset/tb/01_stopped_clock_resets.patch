@@ -1,5 +1,6 @@
 Testbench sweeps for release 2.2: every domain reset at its minimum length with emu_clk or
-rx_clk stopped in each cycle of a transfer between clocks, and resumed at three spacings
+rx_clk stopped in each cycle of a transfer between clocks, and resumed at three spacings, and
+EMU_RESTART written while emu_clk is still held
 
 --- a/tb/fcsa_spi_host.sv
 +++ b/tb/fcsa_spi_host.sv
@@ -175,15 +176,64 @@ rx_clk stopped in each cycle of a transfer between clocks, and resumed at three 
      int slot;
 --- a/tb/fcsa_tb_tests.svh
 +++ b/tb/fcsa_tb_tests.svh
-@@ -378,6 +378,7 @@
+@@ -378,6 +378,56 @@
        wait_quiet(600_000.0);
        check_directed_after(kinds[kind]);
      end
 +    sweep_stopped_emu_clk();
++    restart_while_held();
++  endtask
++
++  // EMU_RESTART written while emu_clk is still held after CORE_RESET or EMU_PORT_RESET. The
++  // port may open only once the emulator side's reset has released and the input FIFO's
++  // handshake has run in emu_clk, and must open within 10 edges of the clock resuming.
++  task automatic restart_while_held();
++    for (int trial = 0; trial < 3; trial++) begin
++      int edges;
++      string what;
++      string reset_name;
++      string spacing;
++      reset_name = "CORE_RESET";
++      if (trial == 2)
++        reset_name = "EMU_PORT_RESET";
++      spacing = "500 ns after it";
++      if (trial == 1)
++        spacing = "3 ns after it";
++      what = $sformatf("EMU_RESTART with emu_clk held after %s, resumed %s", reset_name, spacing);
++      $display("[%0t] bench: %s", $realtime, what);
++      wait_ns(2000.0);
++      @(negedge emu_clk);
++      emu_clk_held = 1;
++      target.allow_violations = 1;
++      if (trial < 2) begin
++        spi.write(REG_CONTROL, CONTROL_CORE_RESET);
++        after_core_reset();
++        follow_dropped_use_counts();
++      end else begin
++        spi.write(REG_CONTROL, CONTROL_EMU_PORT_RESET);
++        after_port_reset();
++      end
++      spi.write(REG_CONTROL, 0);
++      spi.write(REG_CONTROL, CONTROL_EMU_RESTART);
++      wait_ns(trial == 1 ? 3.0 : 500.0);
++      emu_clk_held = 0;
++      edges = 0;
++      while (emu_in_ready !== 1'b1 && edges < 100) begin
++        @(posedge emu_clk);
++        edges++;
++        #1;
++      end
++      if (edges < 3 || edges > 10)
++        fail($sformatf("%s: the port opened %0d emu_clk edges after the clock resumed, not 3 to 10",
++                       what, edges));
++      emulator.port_closed = 0;
++      recover_link_and_port();
++      wait_quiet(600_000.0);
++    end
    endtask
  
    task automatic start_random_traffic(int count);
-@@ -387,6 +388,287 @@
+@@ -387,6 +437,287 @@
        void'(issue(names[$urandom_range(3, 0)]));
    endtask
  
@@ -471,7 +521,7 @@ rx_clk stopped in each cycle of a transfer between clocks, and resumed at three 
    // A reset started in each cycle of a transfer between clocks
    task automatic test_reset_crossing();
      watchdog_ns = 6_000_000.0;
-@@ -398,6 +680,7 @@
+@@ -398,6 +729,7 @@
      sweep_pin_reset();
      sweep_link_answer();
      sweep_release_after_sync_loss();
