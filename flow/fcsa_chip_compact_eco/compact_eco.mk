@@ -142,6 +142,15 @@ ceco-views: $(CECO_FINAL_GDS)
 	@for mode in func shift; do cp constraints/$$mode.sdc $(CECO_VIEWS)/$(DESIGN)_$$mode.sdc; done
 	@ls $(CECO_VIEWS)
 
+# Picture of the routed layout
+CECO_PICTURE := doc/images/compact_eco_routed.png
+.PHONY: ceco-picture-routed
+ceco-picture-routed: $(CECO_FINAL_GDS) flow/fcsa_chip/routed_picture.tcl
+	@mkdir -p $(dir $(CECO_PICTURE))
+	FCSA_BUILD=$(CECO_BUILD) FCSA_PICTURE=$(CECO_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+		-threads 8 flow/fcsa_chip/routed_picture.tcl > $(CECO_BUILD)/final/picture.log 2>&1 \
+		|| { tail -20 $(CECO_BUILD)/final/picture.log; exit 1; }
+
 .PHONY: ceco-synth ceco-patch ceco-eco ceco-final
 ceco-synth: $(CECO_NETLIST)
 ceco-patch: $(CECO_PATCH)
@@ -195,6 +204,28 @@ CECO_CHECK_VARIABLES = CHECKS_DIR=$(CECO_CHECKS) CHECK_LAYOUT_DEF=$(CECO_FINAL_D
 ceco-lane-table ceco-check-topmetal2 ceco-check-utilization: ceco-%: $(CECO_FINAL_GDS)
 	@$(MAKE) --no-print-directory $(CECO_CHECK_VARIABLES) $*
 
+# Recovery and removal at the emulator domain's reset synchronizer
+# Its bad case is release 2.1's layout, where no path runs from the
+# CORE_RESET bit to the synchronizer.
+.PHONY: ceco-reset-paths ceco-reset-paths-fault
+ceco-reset-paths: ceco-lane-table
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		RESET_MODE=$$mode RESET_CORNER=$$corner RESET_DEF=$(CECO_FINAL_DEF) \
+			RESET_SPEF=$(CECO_CHECKS)/lane_table/$$corner.spef $(TIMER) scripts/reset_paths.tcl \
+			> $(CECO_CHECKS)/reset_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^reset_paths: ' $(CECO_CHECKS)/reset_paths_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+ceco-reset-paths-fault: ceco-lane-table
+	@if RESET_MODE=func RESET_CORNER=slow RESET_DEF=$(LP_FINAL_DEF) RESET_SPEF=$(CECO_CHECKS)/lane_table/slow.spef \
+		$(TIMER) scripts/reset_paths.tcl > $(CECO_CHECKS)/reset_paths_fault.log 2>&1; then \
+		grep '^reset_paths: ' $(CECO_CHECKS)/reset_paths_fault.log; \
+		echo "ceco-reset-paths-fault: release 2.1's layout passed"; exit 1; fi
+	@grep '^reset_paths: ' $(CECO_CHECKS)/reset_paths_fault.log
+	@grep -q 'FAIL: func slow: no timed path from the CORE_RESET bit' $(CECO_CHECKS)/reset_paths_fault.log \
+		|| { echo "ceco-reset-paths-fault: failed without the expected line"; exit 1; }
+	@echo "ceco-reset-paths-fault: release 2.1's layout failed as expected"
+
 # Pads against release 2.0's pin list, which releases 2.1 and 2.2 keep
 ceco-check-pin-list: $(CECO_FINAL_GDS)
 	@$(MAKE) --no-print-directory $(CECO_CHECK_VARIABLES) PIN_LIST_PLACED_DEF=$(CECO_FINAL_DEF) check-pin-list
@@ -215,7 +246,7 @@ ceco-checks: $(CECO_FINAL_GDS)
 	@status=0; \
 	for step in ceco-bench-fault ceco-frozen-list ceco-netlist-check ceco-netlist-check-fault ceco-equivalence \
 		ceco-equivalence-2-1 ceco-equivalence-2-1-fault ceco-check-clocks ceco-crosstalk ceco-lane-table \
-		ceco-check-topmetal2 ceco-check-utilization ceco-scan-flush ceco-check-pin-list ceco-xcheck; do \
+		ceco-reset-paths ceco-reset-paths-fault ceco-check-topmetal2 ceco-check-utilization ceco-scan-flush ceco-check-pin-list ceco-xcheck; do \
 		echo "ceco-checks: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then echo "ceco-checks: passed: $$step"; \
 		else echo "ceco-checks: FAILED: $$step"; status=1; fi; \
