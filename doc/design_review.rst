@@ -181,17 +181,17 @@ them to a copy). Neither fix adds a register.
      - Release 1.1: in that cycle the FCP_RSP wins over an abort or a timeout, as the normal finish one cycle later does, and the record has RSP_VALID alone.
      - short_reads (ABORT swept in thirds of a ref_clk cycle around the FCP_RSP of three kinds of command), the emulator's check of every record's flags, ``make eco-bench-fault``
    * - B7
-     - CORE_RESET while emu_clk is stopped. The core reset closes the emulator output pins at once, but the emu_clk side of the port (the synchronized open flag and the output FIFO's read side) sees it only through synchronizers in emu_clk. If emu_clk gives fewer than two rising edges during the pulse, the pins reopen when it resumes and emu_out_valid offers a byte of an exchange that the reset dropped, which the interface description rules out. The requirements set no lowest emu_clk rate.
+     - CORE_RESET while emu_clk is stopped. The core reset closes the emulator pins at once, but the emu_clk side of the port (the synchronized open flag, the input FIFO's write side and the output FIFO's read side) sees it only through synchronizers in emu_clk. If emu_clk gives fewer than two rising edges during the pulse, the pins reopen for two edges when it resumes: emu_in_ready rises at the first edge, and from the third phase of an output transfer emu_out_valid offers a byte of an exchange that the reset dropped, which the interface description rules out. The requirements set no lowest emu_clk rate.
      - medium
-     - Open in every release (see below).
-     - not covered: a copy of the testbench with emu_clk held through the pulse showed the stale byte on releases 2.0 and 2.1; that copy is not in the repository
+     - Release 2.2: a core reset also resets the emulator domain asynchronously, released through the domain's own reset synchronizer (see below). Releases 1.0 to 2.1 keep the fault, and the integration notes give their condition.
+     - reset_min (CORE_RESET, EMU_PORT_RESET, all bits and rst_n with emu_clk held in six phases of an output record and resumed at three spacings, 36 cases, and EMU_RESTART written with emu_clk held), ``make ceco-bench-fault`` (the same runs fail on release 2.1's RTL with the listed lines)
 
 B7 was found in run 024, by a copy of the testbench written while the cause
-of P9 was traced. Mending it changes the emulator port's
-behaviour, which every release so far keeps, so it waits for a release that may
-change it. Until then emu_clk must run through every CORE_RESET pulse, as it
-does in the testbench's reset runs, where the pins stay closed (integration
-notes, *Reset and bring-up*).
+of P9 was traced. Release 2.2 mends it by a functional ECO on release 2.1's
+layout (runs 026 and 027), after the review of its plan below. Releases 1.0
+to 2.1 keep it: emu_clk must run through every CORE_RESET pulse, as it does in
+those releases' reset runs, where the pins stay closed (integration notes,
+*Reset and bring-up*).
 
 Review of the compact derivative
 ================================
@@ -333,8 +333,8 @@ receive link kept rx_rst_n.
    * - R4
      - The plan said that the handshakes finish well before any EMU_RESTART can arrive. With a slow or held emu_clk they finish after it.
      - low
-     - The interface description gives the count instead. With the emulator domain released, the input FIFO's handshake ends at the ninth emu_clk edge and emu_in_ready can rise at the tenth, so the port opens within 10 emu_clk edges of EMU_RESTART, inside the 16 cycles that the integration notes give.
-     - reset_min (the first command byte at the first edge of emu_in_ready after EMU_RESTART, with emu_clk held through CORE_RESET)
+     - The interface description gives the count instead. With the emulator domain released, the input FIFO's handshake ends at the ninth emu_clk edge and emu_in_ready can rise at the tenth, so the port opens within 10 emu_clk edges of EMU_RESTART or of emu_clk resuming, whichever comes later, inside the 16 cycles that the integration notes give.
+     - reset_min (EMU_RESTART written with emu_clk held after CORE_RESET or EMU_PORT_RESET: the port must open 3 to 10 edges after the clock resumes; release 2.2 opens it at the tenth), and the first command byte at the first edge of emu_in_ready in every stopped-clock case
 
 The review found no fault in the first part: with emu_clk held in every cycle
 of a transfer and resumed at any spacing, the pins stay closed until

@@ -138,6 +138,27 @@ same function, pinout, pad places, pad order and die, for less core power
   pin list holds for release 2.1, and ``make lp-check-pin-list`` checks
   release 2.1's placed pads against it.
 
+Release 2.2
+===========
+
+Release 2.2 is a functional ECO on release 2.1's layout. A core reset now
+resets the emulator port's emu_clk side as well, so that the port stays
+closed when emu_clk is stopped through CORE_RESET, as an emulator stops it at
+a breakpoint (design review, B7). Function with every clock running, pinout,
+pad places, die, clock trees and timing are release 2.1's. Integrate release
+2.2, not release 2.1, for the compact part. What differs for you:
+
+- Resets with emu_clk stopped. You no longer need to keep emu_clk running
+  through CORE_RESET. The emulator pins stay closed until emu_clk runs and
+  EMU_RESTART is written, and the port opens within 10 emu_clk edges of
+  EMU_RESTART or of emu_clk resuming, whichever comes later.
+- The netlist. Three gates are added beside the emulator domain's reset
+  synchronizer, and no other cell moves or changes size. ``make ceco-views``
+  writes the hand-off files from release 2.2's layout into
+  ``build/fcsa_chip_compact_eco/views/``.
+- Pads and pin list. Release 2.0's pin list holds, and
+  ``make ceco-check-pin-list`` checks release 2.2's pads against it.
+
 The rest of these notes holds for every release, with release 1.0's figures.
 
 
@@ -373,12 +394,12 @@ to CONTROL again. EMU_RESTART has no effect in a write that sets one of the
 reset bits. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
 the link comes up again as in step 3.
 
-Keep emu_clk running while CORE_RESET is set. The core reset closes the
-emulator output pins at once, but the emu_clk side of the port sees it only
-through synchronizers. If emu_clk gives fewer than two rising edges during the
-reset, the pins can reopen when it resumes and offer a byte of an exchange
-that the reset dropped (design review, B7). Every release so far behaves this
-way.
+In releases 1.0 to 2.1, keep emu_clk running while CORE_RESET is set. The
+core reset closes the emulator pins at once, but the emu_clk side of the port
+sees it only through synchronizers. If emu_clk gives fewer than two rising
+edges during the reset, the pins reopen for two edges when it resumes, with
+emu_in_ready set and, from some phases, a byte of an exchange that the reset
+dropped (design review, B7). Release 2.2 needs no such condition.
 
 
 Board driver and load

@@ -2,6 +2,110 @@
 fcsa_chip releases
 ==================
 
+Release 2.2
+===========
+
+Release 2.2 is a functional ECO on release 2.1's layout. A core reset now
+resets the emulator port's emu_clk side as well, released through the
+emulator domain's own reset synchronizer, so that the emulator pins stay
+closed when emu_clk is stopped through CORE_RESET (*Design review*, B7). With
+every clock running, the function, pinout, pad places, die, clock trees and
+timing are release 2.1's. Release 2.1's RTL, scripts and database are
+unchanged, so ``make`` still rebuilds release 2.1, and the RTL change and the
+bench's new sweeps are patches in ``eco/reset/``. The ECO is a scripted stage
+on release 2.1's final database (``flow/fcsa_chip_compact_eco/``). Its
+sign-off configuration ``signoff/fcsa_chip_compact_eco.toml`` holds the
+locked limits, release 2.1's die area and power goals, a frozen table against
+release 2.1's final layout (ports, pins, pin order, outline, placement and
+clock trees) and goals on cells and rerouted nets set from the patch.
+
+Run 027 recorded release 2.2's figures at commit 48dea8d (``signoff run
+signoff/fcsa_chip_compact_eco.toml --record``): SIGNOFF PASS, the kit's extra
+DRC rules included, with every own check passing.
+
+What changed from release 2.1, and why
+--------------------------------------
+
+In releases 1.0 to 2.1 a core reset closes the emulator pins at once, but the
+emu_clk side of the port learns of it only through synchronizers in emu_clk.
+With emu_clk held through the pulse, the bench's new sweeps show the pins
+reopening for two edges when the clock resumes: emu_in_ready at the first
+edge in every case, and from the third phase of an output transfer
+emu_out_valid with a byte of an exchange that the reset dropped (run 026).
+
+- The emulator domain's reset source takes CORE_RESET beside rst_n and
+  EMU_PORT_RESET. The netlist patch changes the two clears of the domain's
+  reset synchronizer and adds three gates beside it, with no repair, and no
+  cell of release 2.1 moves or changes size.
+- The reviewed plan also reset the receive FIFO's write side from CORE_RESET
+  through a new synchronizer in rx_clk. The review found that this would clear
+  write_ready at any rx_clk phase beneath registers of the receive link that
+  keep their own reset (R1), so that part was dropped. The receive FIFO keeps
+  release 2.1's handshake, which the rx_clk sweeps pass.
+- The ECO stage now takes a settings file of its own, takes a signal pad as
+  the source it is, skips clock gates when it puts a new register on a chain,
+  and names a tie cell's net apart from the cell. Release 1.1's patch is the
+  same with these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit or goal
+     - Release 2.1 (run 024)
+     - Release 2.2 (run 027)
+   * - ECO cells added / removed / moved / resized
+     - 6 / 0 / 0 / 0
+     -
+     - 3 / 0 / 0 / 0
+   * - ECO nets rerouted
+     - 32
+     -
+     - 26
+   * - Hold, worst (shift, fast)
+     - 0 ns
+     - +0.060 ns
+     - +0.060 ns
+   * - ref_clk spread, slow, func / shift
+     - 0.7 ns
+     - 0.659 / 0.659 ns
+     - 0.659 / 0.659 ns
+   * - Divider from the port registers' mean, shift, slow
+     - 1.2 ns
+     - 1.114 ns
+     - 1.114 ns
+   * - Power on the workload, chip
+     - 36.3 mW (goal)
+     - 35.663 mW
+     - 35.664 mW
+   * - Coverage, lines / branches
+     - 90%
+     - 98.12 / 97.28%
+     - 98.21 / 97.39%
+
+Open and not run, release 2.2
+-----------------------------
+
+- Release 2.1's thin margins stand: the ref_clk spread is 0.659 of 0.7 ns and
+  the divider stands 1.114 of 1.2 ns from the port registers' mean (run 027).
+- With rx_clk held through CORE_RESET, the receive FIFO takes a word in the
+  first two rx_clk edges after the clock resumes and then clears it, as it
+  does in the first two edges of a core reset with rx_clk running. No pin
+  shows it; a probe inside a scratch copy of the design did, and that copy is
+  not in the repository.
+- The sweeps never stop ref_clk. Across the other resets they cover each
+  phase once, and the SPI crossing only under rst_n.
+- Removal is not timed at the clears of the emulator domain's reset
+  synchronizer, by the constraints' hold exceptions between the asynchronous
+  clocks and from rst_n. The 35 registers that it releases meet recovery and
+  removal in emu_clk (``make ceco-reset-paths``).
+- No fault simulation of the capture patterns was run (the design review,
+  P4). Release 2.2's synthesized netlist equals release 2.1's RTL in test
+  mode (``make ceco-equivalence-2-1``).
+- The kit's stricter antenna deck, which sign-off does not run, found no
+  violation on release 2.2's GDS (run 027, by hand).
+
 Release 2.1
 ===========
 
@@ -109,10 +213,9 @@ Open and not run, release 2.1
   power check.
 - No fault simulation of the capture patterns was run over the new enables
   (the design review, P4); scan shift through every chain is simulated.
-- A CORE_RESET while emu_clk is stopped can reopen the emulator output pins
-  (the design review, B7), as in every earlier release. The locked testbench
-  does not stop emu_clk, and the copy of it that showed the case is not in
-  the repository.
+- A CORE_RESET while emu_clk is stopped can reopen the emulator pins (the
+  design review, B7), as in every earlier release. Release 2.2 mends it, and
+  its bench sweeps fail on release 2.1's RTL (``make ceco-bench-fault``).
 - The kit's stricter antenna deck, which sign-off does not run, found no
   violation on release 2.1's GDS (run 024, by hand).
 
@@ -674,3 +777,186 @@ Hand-off files
 ``make signoff`` builds all of them and then runs the sign-off command and
 the own checks. The GDS, netlists, SPEF and timing models are built, not
 committed.
+
+Figures of releases 1.0 to 2.1
+==============================
+
+The figures of each release side by side, as the README gave them before
+release 2.2: release 1.0 from run 010 (commit b3120cd), release 1.1 from run
+012 (commit 7b2b8cb), release 1.2 from run 018 (commit 40e4a52), release 2.0
+from run 015 (commit 79ff375) and release 2.1 from run 024 (commit 9c6c4b9),
+unless a row names another run. The README keeps the releases to integrate,
+1.2 and 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 13 13 13 13 12
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Release 2.0
+     - Release 2.1
+   * - Setup at slow (1.08 V, 125 C) with 5% OCV, func
+     - 0 ns or more
+     - +1.265 ns
+     - +1.265 ns
+     - +1.265 ns
+     - +1.028 ns
+     - +1.029 ns
+   * - Setup, shift (25 MHz), slow
+     - 0 ns or more
+     - +8.106 ns
+     - +8.105 ns
+     - +8.105 ns
+     - +5.789 ns
+     - +6.507 ns
+   * - Hold at slow and fast, func / shift
+     - 0 ns or more
+     - +0.083 / +0.083 ns (worst, fast)
+     - +0.083 / +0.083 ns (worst, fast)
+     - +0.083 / +0.083 ns (worst, fast)
+     - +0.035 / +0.035 ns (worst, fast)
+     - +0.102 / +0.060 ns (worst, fast)
+   * - Setup uncertainty
+     - 3% of each period
+     - 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints)
+     - the same constraints
+     - the same constraints
+     - the same constraints
+     - the same constraints
+   * - ref_clk insertion from its pad, skew (func / shift, slow)
+     - 3.5 ns, 0.7 ns
+     - 2.038 / 2.131 ns, 0.383 / 0.475 ns
+     - 2.038 / 2.131 ns, 0.382 / 0.475 ns
+     - release 1.1's (the clock reports are equal)
+     - 2.550 / 2.550 ns, 0.679 / 0.679 ns
+     - 2.665 / 2.665 ns, 0.659 / 0.659 ns
+   * - rx_clk insertion from its pad, skew (func, slow)
+     - 3.5 ns, 0.5 ns
+     - 1.502 ns, 0.330 ns (capture registers 1.187 ns, 0.014 ns)
+     - 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns)
+     - release 1.1's
+     - 1.209 ns, 0.312 ns (capture registers 0.921 ns, 0.025 ns)
+     - 1.389 ns, 0.263 ns (capture registers 1.131 ns, 0.005 ns, behind a delay cell)
+   * - Receive lane spread, rising / falling (slow)
+     - 0.6 ns
+     - 0.110 / 0.076 ns, setup and hold margins 2.178 and 1.457 ns (lane table)
+     - 0.018 / 0.018 ns, margins 2.840 and 0.997 ns, no delay cells (lane table)
+     - release 1.1's (lane table)
+     - 0.301 / 0.341 ns, margins 1.194 and 2.181 ns (lane table)
+     - 0.149 / 0.107 ns, margins 1.393 and 2.122 ns (lane table)
+   * - Transmit lane spread, rising / falling (slow)
+     - 0.8 ns
+     - 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns
+     - the same
+     - the same
+     - 0.386 / 0.476 ns, window margins 2.384 and 4.105 ns
+     - 0.466 / 0.445 ns, window margins 2.610 and 3.960 ns, a buffer beside each output register
+   * - Slack with crosstalk, every endpoint (layout tool's report)
+     - 0 ns or more
+     - setup +0.262 ns, hold +0.070 ns
+     - setup +0.161 ns, hold +0.070 ns
+     - setup +0.161 ns, hold +0.070 ns
+     - setup +0.462 ns, hold +0.025 ns
+     - setup +0.234 ns, hold +0.055 ns
+   * - Static IR drop, each rail
+     - 3%
+     - 0.114% (1.36 mV) on vdd, 0.095% on vss
+     - 0.114% (1.36 mV), worst rail
+     - 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss
+     - 0.137% (1.65 mV), worst rail
+     - 0.129% (1.54 mV) on vdd, 0.098% (1.18 mV) on vss
+   * - R_RDY latency (credit return), RTL
+     - 300 ns
+     - 159.5 ns
+     - 159.5 ns
+     - 159.5 ns
+     - 159.5 ns
+     - 159.5 ns
+   * - Line rate, both directions with the drain running
+     - 100
+     - 100
+     - 100
+     - 100
+     - 100
+     - 100
+   * - DRC, LVS
+     - clean
+     - 0 markers (the kit's extra rules: 37,736 in four rules, run 014), 26 of 26
+     - 0 markers (the kit's extra rules: 37,742 in four rules, run 014), 26 of 26
+     - 0 markers, the kit's extra rules too; 26 of 26
+     - 0 markers, the kit's extra rules too; 26 of 26
+     - 0 markers, the kit's extra rules too; 26 of 26
+   * - Antennas, router violations
+     - 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Die area
+     - 8,062,500 um2 at most (goal)
+     - 8,062,453 um2
+     - 8,062,453 um2
+     - 8,062,453 um2
+     - 6,986,154 um2 (goal 7,100,000 at most)
+     - 6,986,154 um2 (goal 7,100,000 at most)
+   * - Cells
+     - about 29,000 (estimate)
+     - 22,409 synthesized at GRANULE_BYTES = 128 (run 001 for each setting), 29,595 placed with the clock trees and hold buffers
+     - 22,422 synthesized, 29,746 placed
+     - 22,422 synthesized, 29,746 placed
+     - 22,422 synthesized, 30,387 placed
+     - 21,077 synthesized, 29,616 placed
+   * - Utilization at freeze
+     - 52%
+     - 52.3% (cells and macros over the core)
+     - 52.3%
+     - 52.3%
+     - 71.6% (its own outline, 65 to 75% placed)
+     - 68.0% of its own outline after the final stage
+   * - Power on the workload
+     - 
+     - 37.64 mW, 24.65 mW of it in the pads
+     - 37.66 mW, 24.65 mW in the pads
+     - 37.66 mW, 24.65 mW in the pads
+     - 38.35 mW, 24.65 mW in the pads
+     - 35.66 mW, 24.65 mW in the pads, 11.01 mW in the core (goal 36.3 mW; the core at most 11.6 mW)
+   * - Coverage, lines / branches
+     - 90%
+     - 98.0% / 97.2%
+     - 98.1% / 97.3%
+     - 98.1% / 97.3%
+     - 98.1% / 97.3%
+     - 98.1% / 97.3%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 86.7% / 95.0%
+     - 86.7% / 100%
+     - 86.7% / 100%
+     - 86.7% / 100%
+     - 90.0% / 100%
+   * - ECO cells added / removed / moved / resized (goals set from the patch)
+     - 537 / 363 / 0 / 0 at most (release 1.2: 0 each)
+     - 
+     - 514 / 363 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - 
+     - 
+   * - ECO nets rerouted (goal)
+     - 1,820 at most (release 1.2: 2)
+     - 
+     - 1,412
+     - 2, the supply nets VDD and VSS
+     - 
+     - 
+   * - Placed setup slack before the trees (run 002b)
+     - -0.47 ns or better
+     - +1.15 ns, worst clock
+     - 
+     - 
+     - +0.90 ns, worst clock
+     - +1.03 ns, worst clock

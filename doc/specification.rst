@@ -758,8 +758,9 @@ handshake registers are reset by rst_n alone.
 
 Bits of CONTROL hold one domain alone in reset: the receive link
 (RX_LINK_RESET), the emulator port (EMU_PORT_RESET) or the core datapath
-(CORE_RESET). The register file is reset only by rst_n, so it can release
-the others.
+(CORE_RESET). In release 2.2 CORE_RESET takes the emulator port with it,
+through the emulator domain's own reset synchronizer. The register file is
+reset only by rst_n, so it can release the others.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +780,8 @@ the others.
 
      - the core and every exchange, the link
    * - CORE_RESET
-     - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs
-     - the register file, the OX_ID use counts, the transmit divider, rx_link and emu_port
+     - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs. In release 2.2 also emu_port (emu_rst_n).
+     - the register file, the OX_ID use counts, the transmit divider, rx_link, and emu_port in releases 1.0 to 2.1
 
 A domain reset also resets every crossing FIFO that the domain touches, on
 both sides. Each side holds its pointers at zero and its port closed while its
@@ -795,13 +796,21 @@ Minimum lengths:
 * rst_n needs only to pass the pad and the reset tree and meet the Liberty
   pulse width of the flip-flops, a few nanoseconds. 100 ns is specified,
   which every domain's release then follows within two edges of its clock.
-* The register bits need no minimum length of their own, because every
-  flip-flop they reach is reset asynchronously and the FIFO handshakes hold
-  themselves until both sides have seen the reset. The shortest pulse a host
-  can make is two SPI writes, 4.1 us at 10 MHz, and the testbench tests them
-  at that length. The one case with a minimum, a FIFO side reset again before
-  its previous handshake has finished, is given in *fcsa_chip at its pins*,
-  section Resets, and the register bits always meet it.
+* The register bits need no minimum length of their own in release 2.2,
+  because every flip-flop they reach is reset asynchronously and the FIFO
+  handshakes hold themselves until both sides have seen the reset. The
+  shortest pulse a host can make is two SPI writes, 4.1 us at 10 MHz, and the
+  testbench tests them at that length, also with emu_clk or rx_clk held
+  through the pulse. The one case with a minimum, a FIFO side reset again
+  before its previous handshake has finished, is given in *fcsa_chip at its
+  pins*, section Resets.
+* In releases 1.0 to 2.1 a core reset reaches the emulator port's emu_clk
+  side only through its synchronizers. CORE_RESET must therefore last at
+  least two rising edges of emu_clk, or the emulator pins reopen for two
+  emu_clk edges when the clock resumes, with ready set and with a byte of a
+  dropped exchange (design review, B7). Release 2.2 resets the emulator
+  domain with the core, so a stopped emu_clk holds the port closed until the
+  clock runs and EMU_RESTART is written.
 
 After a receive-link or core reset the transmitter enters LR1, so that both
 ends restore BB_Credit. The outcome of each reset at the pins, and against

@@ -25,3 +25,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,0107f0e,signoff,1.054,0.00,0.009,12,0,1852024,release 2.1 under the release bars from a clean checkout: SIGNOFF PASS with the record check; every own check passes; 22 minutes
 024,9c6c4b9,signoff,1.029,0.00,0.060,14,0,1847821,release 2.1 again: FIFO entries without a reset (equal to release 2.0's RTL with gates as enables); transmit lane buffers; tap reach 1.1 mm: SIGNOFF PASS with the kit's extra rules; 35.663 mW with 11.014 mW in the core (19.6% below release 2.0)
 025,6f59674,signoff,1.029,0.00,0.060,14,0,1847821,make signoff --release from a clean checkout with five releases: SIGNOFF PASS on every configuration with its record check; the five final DEFs as released; every own check passes; 109 minutes
+026,6295c7a,eco,1.029,0.00,0.060,,0,1847846,release 2.2 ECO on release 2.1's final database: first plan (receive FIFO write side too) dropped after review R1; 3 gates for 2 changed clears with no repair; nets rerouted 26 against a first goal of 16
+027,48dea8d,signoff,1.029,0.00,0.060,,0,1847846,release 2.2 recorded: SIGNOFF PASS with the kit's extra rules; 35.664 mW; cells added 3 of 6; nets rerouted 26 of 32; every own check passes; strict antenna deck clean

@@ -31,6 +31,22 @@ fcsa_chip_compact,setup_slack_ns,1.02785
 fcsa_chip_compact,synth_cells,22422
 fcsa_chip_compact,timed_endpoints,37976
 fcsa_chip_compact,wire_length_um,3.06375e+06
+fcsa_chip_compact_eco,bench_credit_return_ns,159.5
+fcsa_chip_compact_eco,bench_cycles,76031
+fcsa_chip_compact_eco,bench_line_rate_pct,100
+fcsa_chip_compact_eco,cell_area_um2,675895
+fcsa_chip_compact_eco,core_area_um2,2.58762e+06
+fcsa_chip_compact_eco,die_area_um2,6.98615e+06
+fcsa_chip_compact_eco,excepted_endpoints,5406
+fcsa_chip_compact_eco,exceptions,11
+fcsa_chip_compact_eco,hold_slack_ns,0.059742
+fcsa_chip_compact_eco,max_delays_ns,29.412
+fcsa_chip_compact_eco,period_ns,9.412
+fcsa_chip_compact_eco,power_mw,35.6643
+fcsa_chip_compact_eco,setup_slack_ns,1.02945
+fcsa_chip_compact_eco,synth_cells,21115
+fcsa_chip_compact_eco,timed_endpoints,38108
+fcsa_chip_compact_eco,wire_length_um,2.95342e+06
 fcsa_chip_compact_lp,bench_credit_return_ns,159.5
 fcsa_chip_compact_lp,bench_cycles,76031
 fcsa_chip_compact_lp,bench_line_rate_pct,100
