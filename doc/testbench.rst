@@ -131,7 +131,8 @@ and took 27.6 s at commit ff83a21.
      - 2.4 s
      - Each reset, all three register bits together, and rst_n with them,
        at their minimum length (100 ns, or two SPI writes) from random
-       traffic, followed by directed exchanges.
+       traffic, followed by directed exchanges. Release 2.2's bench adds the
+       same resets with emu_clk held (see *Stopped-clock sweeps*).
    * - reset_crossing
      - 3.0 s
      - A reset started in each of eight steps across a transfer between
@@ -139,7 +140,8 @@ and took 27.6 s at commit ff83a21.
        against an output byte, RX_LINK_RESET against a frame's end, and
        CORE_RESET with the target's LRR 0 to 14 words after the chip's LR.
        The ECO's bench adds CORE_RESET released in sixteen phases after a
-       loss of sync, with the target held in LR1 (release sweep).
+       loss of sync, with the target held in LR1 (release sweep), and release
+       2.2's bench the resets with rx_clk held.
    * - short_reads
      - 5.6 s
      - Reads answered short, with residuals below and above the landed data
@@ -405,6 +407,65 @@ showed what the core received in the failing release phases: sync lost, LR
 and sync acquired in phases 0 and 15, and LR, sync lost and sync acquired in
 phases 1 to 3. In the eleven other phases, and in every phase on release 1.1,
 it received sync lost, sync acquired and then LR.
+
+Stopped-clock sweeps
+--------------------
+
+Release 2.2 keeps the emulator pins closed when emu_clk stops during
+CORE_RESET (*Design review*, B7). Its bench patch,
+``eco/reset/tb/01_stopped_clock_resets.patch``, goes on top of release 2.1's
+bench, and you run it with::
+
+    make ceco-source
+    make ceco-bench
+    make ceco-bench-fault
+
+The testbench can hold rx_clk or emu_clk low after a falling edge and let it
+rise at a chosen time, as a SerDes that loses lock or an emulator at a
+breakpoint does. Each reset is at its minimum length: rst_n low for 100 ns, a
+register bit as the shortest write pair. The clock resumes at the first edge
+that the specification allows after the reset ends, one edge later, or 50
+cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Run
+     - Clock held
+     - Cases
+   * - reset_min
+     - emu_clk
+     - Held 0 to 5 edges after an output record's last byte is taken, with a third command's input crossing. CORE_RESET in every phase at every spacing (18 cases), EMU_PORT_RESET, all bits and rst_n in every phase once (6 each), rst_n with an SPI read held at bits 8 to 17. Then EMU_RESTART written while emu_clk is still held, after CORE_RESET (resumed 500 ns and 3 ns later) and after EMU_PORT_RESET.
+   * - reset_crossing
+     - rx_clk
+     - Held 0 to 3 edges after the edge that samples a frame's EOF. CORE_RESET and RX_LINK_RESET in every phase at every spacing (12 each), all bits and rst_n (4 each).
+
+emu_in_ready and emu_out_valid are judged at every change of the pins, also
+while emu_clk is held, from the moment the reset has acted to the last bit of
+EMU_RESTART. After EMU_RESTART a waiting command's first byte must move at the
+first edge of emu_in_ready and the command must complete, records that the
+reset cut must be sent again whole, and the link and the following exchanges
+must come back. With EMU_RESTART written while emu_clk is held, the port must
+open 3 to 10 emu_clk edges after the clock resumes.
+
+``make ceco-bench-fault`` runs the patched bench on release 2.1's RTL and
+passes only when reset_min alone fails, with exactly the lines kept in
+``eco/reset/bench_fault_lines.txt``: in every CORE_RESET case with emu_clk
+held, emu_in_ready rises at the first edge after the clock resumes, and from
+the third phase on emu_out_valid offers a byte of a dropped exchange. Two of
+the 79 lines::
+
+    reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h01 40.0 ns after emu_clk resumed, with the port closed
+    reset_min: bench: ERROR EMU_RESTART with emu_clk held after CORE_RESET, resumed 3 ns after it: the port opened 1 emu_clk edges after the clock resumed, not 3 to 10
+
+On release 2.2's RTL every run passes, and the twelve runs took 35.5 s
+against 30 s before the sweeps (run 027). The sweeps leave out a stopped
+ref_clk, cross the phases with the spacings only for CORE_RESET and
+RX_LINK_RESET, and cover the SPI crossing only under rst_n. They avoid the
+cases in which either of two outcomes is correct, such as a record whose last
+byte leaves within four emu_clk cycles of the port closing, rather than
+accepting both.
 
 How a run fails
 ---------------
