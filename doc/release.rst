@@ -19,6 +19,16 @@ locked limits, release 2.1's die area and power goals, a frozen table against
 release 2.1's final layout (ports, pins, pin order, outline, placement and
 clock trees) and goals on cells and rerouted nets set from the patch.
 
+Release 2.2 of fcsa_chip is commit 5025fe0. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the six releases
+from the RTL to the GDS and the hand-off views, and gave SIGNOFF PASS under
+the release bars on the six configurations, with every own check of the six
+releases passing (run 028, 136 minutes). The final DEFs of releases 1.0 to
+2.1 came out as released (0b9a269c4cc1, 26f88de666ca, 1b836cda5460,
+b228e5e993ae, 5dcc11e3631a), and release 2.2's as run 027 recorded it
+(733b282c65a4). This note from here on and the run record of run 028 were
+added after the release commit and change no file that builds the chip.
+
 Run 027 recorded release 2.2's figures at commit 48dea8d (``signoff run
 signoff/fcsa_chip_compact_eco.toml --record``): SIGNOFF PASS, the kit's extra
 DRC rules included, with every own check passing.

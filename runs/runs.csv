@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,6f59674,signoff,1.029,0.00,0.060,14,0,1847821,make signoff --release from a clean checkout with five releases: SIGNOFF PASS on every configuration with its record check; the five final DEFs as released; every own check passes; 109 minutes
 026,6295c7a,eco,1.029,0.00,0.060,,0,1847846,release 2.2 ECO on release 2.1's final database: first plan (receive FIFO write side too) dropped after review R1; 3 gates for 2 changed clears with no repair; nets rerouted 26 against a first goal of 16
 027,48dea8d,signoff,1.029,0.00,0.060,,0,1847846,release 2.2 recorded: SIGNOFF PASS with the kit's extra rules; 35.664 mW; cells added 3 of 6; nets rerouted 26 of 32; every own check passes; strict antenna deck clean
+028,5025fe0,signoff,1.029,0.00,0.060,,0,1847846,make signoff --release from a clean checkout with six releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.1 at their released final DEFs and release 2.2 at run 027's (733b282c65a4); every own check passes; 136 minutes

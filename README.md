@@ -29,7 +29,7 @@ b3120cd), and runs its core at 106.25 MHz.
   registers behind clock gates, for 19.6% less core power on the workload
   (11.01 against 13.70 mW, runs 020 and 024) with the same function, pinout
   and die.
-- Release 2.2 (run 027 at commit 48dea8d): a functional ECO on release 2.1's
+- Release 2.2 (commit 5025fe0, release run 028): a functional ECO on release 2.1's
   layout that mends B7 of the design review, so that the emulator pins stay
   closed when emu_clk stops during CORE_RESET. Integrate it, not release 2.1,
   for the compact part.
@@ -130,8 +130,8 @@ of every own check, release 2.2's bench sweeps on release 2.1's RTL among
 them (`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
 installs what it needs and calls it.
 
-Outside CI you run `make signoff` (109 minutes for five releases in run 025
-at commit 6f59674), the kit's extra DRC rules (51 to 67 minutes a
+Outside CI you run `make signoff` (136 minutes for six releases in run 028
+at commit 5025fe0), the kit's extra DRC rules (51 to 67 minutes a
 configuration in runs 014, 018 and 027), `make bench-long` (about 29 minutes
 at commit 06e5f8b) and `make model`.
 
