@@ -37,6 +37,7 @@ STEPS = [
     ("compact-signoff-early", "signoff run signoff/fcsa_chip_compact.toml --early build/fcsa_chip_compact/place/fcsa_chip.def --out build/signoff/compact_early"),
     ("signoff-lp-function", "make lp-source && signoff run signoff/fcsa_chip_compact_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp_function"),
     ("ceco-bench-fault", "make ceco-bench-fault"),
+    ("rx-fifo-check-fault", "make rx-fifo-check-fault"),
     ("signoff-ceco-function", "make ceco-source && signoff run signoff/fcsa_chip_compact_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ceco_function"),
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),

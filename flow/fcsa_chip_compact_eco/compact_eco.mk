@@ -244,7 +244,7 @@ ceco-xcheck:
 # Every own check of release 2.2; each runs, and the target fails if any fails
 ceco-checks: $(CECO_FINAL_GDS)
 	@status=0; \
-	for step in ceco-bench-fault ceco-frozen-list ceco-netlist-check ceco-netlist-check-fault ceco-equivalence \
+	for step in ceco-bench ceco-bench-fault ceco-frozen-list ceco-netlist-check ceco-netlist-check-fault ceco-equivalence \
 		ceco-equivalence-2-1 ceco-equivalence-2-1-fault ceco-check-clocks ceco-crosstalk ceco-lane-table \
 		ceco-reset-paths ceco-reset-paths-fault ceco-check-topmetal2 ceco-check-utilization ceco-scan-flush ceco-check-pin-list ceco-xcheck; do \
 		echo "ceco-checks: $$step"; \

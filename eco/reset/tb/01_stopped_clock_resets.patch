@@ -1,7 +1,168 @@
 Testbench sweeps for release 2.2: every domain reset at its minimum length with emu_clk or
 rx_clk stopped in each cycle of a transfer between clocks, and resumed at three spacings, and
-EMU_RESTART written while emu_clk is still held
+EMU_RESTART written while emu_clk is still held, with a check bound into the receive FIFO that
+fails a run in which the core side pops an entry written before its own reset was released
 
+--- /dev/null
++++ b/tb/fcsa_rx_fifo_check.sv
+@@ -0,0 +1,157 @@
++// Receive FIFO reset check
++
++package fcsa_rx_fifo_check_pkg;
++  int checkers = 0;
++  bit absence_reported = 0;
++endpackage
++
++module fcsa_rx_fifo_check #(
++  parameter int DEPTH = 8
++) (
++  input logic                   write_clk,
++  input logic                   write_push,
++  input logic                   write_clearing,
++  input logic [$clog2(DEPTH):0] write_binary_q,
++  input logic                   read_clk,
++  input logic                   read_rst_n,
++  input logic                   read_pop,
++  input logic [$clog2(DEPTH):0] read_binary_q
++);
++
++  localparam int ADDRESS_BITS = $clog2(DEPTH);
++
++  bit      active = 0;
++  string   fifo_path;
++  int      path_end;
++  int      resets = 0;
++  realtime reset_at = 0.0;
++  realtime released_at = 0.0;
++  int      edges_since_reset = 0;
++  bit      write_cleared = 0;
++  bit      entry_pushed[DEPTH];
++  bit      entry_popped[DEPTH];
++  realtime entry_pushed_at[DEPTH];
++  int      entry_resets[DEPTH];
++  bit      entry_cleared[DEPTH];
++  int      pops = 0;
++  int      early_pushes = 0;
++  int      errors = 0;
++
++  // Check only the receive FIFO
++  // The block declares no variable, so that %m names this instance and not a block inside it.
++  initial begin
++    fifo_path = $sformatf("%m");
++    path_end = fifo_path.len() - 1;
++    while (path_end > 0 && fifo_path[path_end] != ".")
++      path_end--;
++    fifo_path = fifo_path.substr(0, path_end - 1);
++    active = fifo_path.len() >= 10
++             && fifo_path.substr(fifo_path.len() - 10, fifo_path.len() - 1) == ".u_rx_fifo";
++    if (active) begin
++      fcsa_rx_fifo_check_pkg::checkers++;
++      $display("rx_fifo: checking the pops of %s against core-side resets", fifo_path);
++    end
++  end
++
++  // Follow the core side's resets
++  always @(negedge read_rst_n) begin
++    resets++;
++    reset_at = $realtime;
++    edges_since_reset = 0;
++    write_cleared = 0;
++  end
++
++  always @(posedge read_rst_n)
++    released_at = $realtime;
++
++  // Tag each entry as it is pushed
++  // The core side's request takes two write_clk edges through its synchronizer, so a clear
++  // sampled in the first two edges after a core-side reset can still belong to an earlier
++  // handshake. Only a clear from the third edge on counts as the answer to this reset.
++  always @(posedge write_clk) begin
++    int address;
++    if (active) begin
++      if ($realtime > reset_at)
++        edges_since_reset++;
++      if (write_clearing && edges_since_reset >= 3)
++        write_cleared = 1;
++      if (write_push) begin
++        address = int'(write_binary_q[ADDRESS_BITS-1:0]);
++        entry_pushed[address] = 1;
++        entry_popped[address] = 0;
++        entry_pushed_at[address] = $realtime;
++        entry_resets[address] = resets;
++        entry_cleared[address] = write_cleared;
++        if (!write_cleared)
++          early_pushes++;
++      end
++    end
++  end
++
++  // Print the first errors of a run and count the rest
++  localparam int PRINTED_ERRORS = 20;
++
++  function automatic void fail(string what, int address);
++    errors++;
++    if (errors <= PRINTED_ERRORS)
++      $display("[%0t] rx_fifo: ERROR %s, entry %0d pushed at %0t ns, core side released at %0t ns",
++               $realtime, what, address, entry_pushed_at[address], released_at);
++    if (errors == PRINTED_ERRORS)
++      $display("rx_fifo: further errors are counted, not printed");
++  endfunction
++
++  // Judge each pop against the tags of its entry
++  always @(posedge read_clk) begin
++    int address;
++    if (active && read_pop) begin
++      address = int'(read_binary_q[ADDRESS_BITS-1:0]);
++      pops++;
++      if (!entry_pushed[address])
++        fail("popped an entry that was never pushed", address);
++      else if (entry_resets[address] != resets)
++        fail("popped an entry pushed before the latest core-side reset", address);
++      else if (entry_pushed_at[address] <= released_at)
++        fail("popped an entry pushed before the core side's reset release", address);
++      else if (!entry_cleared[address])
++        fail("popped an entry pushed before the write side cleared for the core-side reset", address);
++      else if (entry_popped[address])
++        fail("popped an entry again with no push since", address);
++      entry_popped[address] = 1;
++    end
++  end
++
++  // Report the figures, and fail a run with an error or without a pop
++  final begin
++    if (active) begin
++      $display("FIGURE rx_fifo_pops_checked %0d", pops);
++      $display("FIGURE rx_fifo_core_resets %0d", resets);
++      $display("FIGURE rx_fifo_pushes_before_clear %0d", early_pushes);
++      if (pops == 0) begin
++        errors++;
++        $display("[%0t] rx_fifo: ERROR no pop was checked", $realtime);
++      end
++      if (errors > 0) begin
++        $display("rx_fifo: check failed with %0d errors", errors);
++        $display("BENCH FAIL");
++      end
++    end else if (fcsa_rx_fifo_check_pkg::checkers == 0 && !fcsa_rx_fifo_check_pkg::absence_reported) begin
++      fcsa_rx_fifo_check_pkg::absence_reported = 1;
++      $display("[%0t] rx_fifo: ERROR no async_fifo instance named u_rx_fifo was found", $realtime);
++      $display("BENCH FAIL");
++    end
++  end
++
++endmodule
++
++bind async_fifo fcsa_rx_fifo_check #(
++  .DEPTH (DEPTH)
++) u_reset_check (
++  .write_clk      (write_clk),
++  .write_push     (write_push),
++  .write_clearing (write_clearing),
++  .write_binary_q (write_binary_q),
++  .read_clk       (read_clk),
++  .read_rst_n     (read_rst_n),
++  .read_pop       (read_pop),
++  .read_binary_q  (read_binary_q)
++);
 --- a/tb/fcsa_spi_host.sv
 +++ b/tb/fcsa_spi_host.sv
 @@ -18,6 +18,7 @@
@@ -529,3 +690,17 @@ EMU_RESTART written while emu_clk is still held
    endtask
  
    // CORE_RESET released in each of sixteen phases after the receiver lost and regained sync
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
+@@ -75,7 +75,10 @@
+   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
+   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+ )
+-bench=(tb/fcsa_tb_pkg.sv tb/fcsa_target.sv tb/fcsa_emulator.sv tb/fcsa_spi_host.sv tb/fcsa_tb.sv)
++# The receive FIFO check binds into async_fifo, which a netlist does not have, so design.json's
++# bench leaves it out
++bench=(tb/fcsa_tb_pkg.sv tb/fcsa_target.sv tb/fcsa_emulator.sv tb/fcsa_spi_host.sv tb/fcsa_tb.sv
++  tb/fcsa_rx_fifo_check.sv)
+ 
+ # Write the file list for other simulators
+ printf '%s\n' "+incdir+tb" "+define+FUNCTIONAL" "${cells[@]}" "${rtl[@]}" "${bench[@]}" \
