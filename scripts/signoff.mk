@@ -29,10 +29,11 @@ check-crosstalk-fault:
 # Everything from the RTL to the GDS and views, release 1.0, the release 1.1
 # ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout, the
 # release 2.0 compact derivative, its release 2.1 with clock gating and the
-# release 2.2 ECO on release 2.1's layout, then
+# release 2.2 ECO on release 2.1's layout and the release 1.3 ECO on release
+# 1.2's layout, then
 # the sign-off command and the project's own checks of each; every step runs,
 # and the target fails if any fails
-signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views
+signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views deco-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -52,7 +53,9 @@ signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-v
 		"signoff run signoff/fcsa_chip_compact_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory lp-checks" \
 		"signoff run signoff/fcsa_chip_compact_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory ceco-checks"; do \
+		"$(MAKE) --no-print-directory ceco-checks" \
+		"signoff run signoff/fcsa_chip_drc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory deco-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \
