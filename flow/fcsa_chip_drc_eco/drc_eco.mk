@@ -35,6 +35,13 @@ DECO_BENCH_BUILD := build/deco_bench
 deco-bench: $(DECO_DESIGN)
 	@BENCH_ALL_RTL=1 BENCH_BUILD=$(CURDIR)/$(DECO_BENCH_BUILD)/deco $(DECO_SOURCE)/tb/run_bench.sh all
 
+# Release 1.2's bench, the locked testbench with release 1.1's patch, on
+# release 1.3's RTL
+.PHONY: deco-bench-1-2
+deco-bench-1-2: $(ECO_DESIGN)
+	@BENCH_ALL_RTL=1 BENCH_BUILD=$(CURDIR)/$(DECO_BENCH_BUILD)/bench_1_2 \
+		BENCH_PATCH=$(abspath $(CECO_RTL_PATCHES)) $(ECO_SOURCE)/tb/run_bench.sh all
+
 # Bad case: the patched bench on release 1.2's RTL
 # The runs that hold the new sweeps must fail with exactly the lines in
 # $(DECO_FAULT_LINES), and every other run must pass.
@@ -229,7 +236,7 @@ deco-xcheck:
 # Every own check of release 1.3; each runs, and the target fails if any fails
 deco-checks: $(DECO_FINAL_GDS)
 	@status=0; \
-	for step in deco-bench deco-bench-fault rx-fifo-check-fault deco-frozen-list deco-netlist-check deco-netlist-check-fault \
+	for step in deco-bench deco-bench-1-2 deco-bench-fault rx-fifo-check-fault deco-frozen-list deco-netlist-check deco-netlist-check-fault \
 		deco-equivalence deco-equivalence-1-2 deco-equivalence-1-2-fault $(addprefix deco-,$(DECO_CHECK_TARGETS)) \
 		deco-reset-paths deco-reset-paths-fault deco-xcheck; do \
 		echo "deco-checks: $$step"; \
