@@ -183,13 +183,14 @@ them to a copy). Neither fix adds a register.
    * - B7
      - CORE_RESET while emu_clk is stopped. The core reset closes the emulator pins at once, but the emu_clk side of the port (the synchronized open flag, the input FIFO's write side and the output FIFO's read side) sees it only through synchronizers in emu_clk. If emu_clk gives fewer than two rising edges during the pulse, the pins reopen for two edges when it resumes: emu_in_ready rises at the first edge, and from the third phase of an output transfer emu_out_valid offers a byte of an exchange that the reset dropped, which the interface description rules out. The requirements set no lowest emu_clk rate.
      - medium
-     - Release 2.2: a core reset also resets the emulator domain asynchronously, released through the domain's own reset synchronizer (see below). Releases 1.0 to 2.1 keep the fault, and the integration notes give their condition.
-     - reset_min (CORE_RESET, EMU_PORT_RESET, all bits and rst_n with emu_clk held in six phases of an output record and resumed at three spacings, 36 cases, and EMU_RESTART written with emu_clk held), ``make ceco-bench-fault`` (the same runs fail on release 2.1's RTL with the listed lines)
+     - Releases 2.2 and 1.3: a core reset also resets the emulator domain asynchronously, released through the domain's own reset synchronizer (see below). Release 1.3 applies release 2.2's RTL patch unchanged to release 1.2's source, where the module that it changes is the same, so its plan needed no review of its own. Releases 1.0, 1.1, 1.2, 2.0 and 2.1 keep the fault, and the integration notes give their condition.
+     - reset_min (CORE_RESET, EMU_PORT_RESET, all bits and rst_n with emu_clk held in six phases of an output record and resumed at three spacings, 36 cases, and EMU_RESTART written with emu_clk held), ``make ceco-bench-fault`` and ``make deco-bench-fault`` (the same runs fail on the RTL of releases 2.1 and 1.2 with the same listed lines)
 
 B7 was found in run 024, by a copy of the testbench written while the cause
 of P9 was traced. Release 2.2 mends it by a functional ECO on release 2.1's
-layout (runs 026 and 027), after the review of its plan below. Releases 1.0
-to 2.1 keep it: emu_clk must run through every CORE_RESET pulse, as it does in
+layout (runs 026 and 027), after the review of its plan below, and release
+1.3 by the same ECO on release 1.2's layout (run 029). The releases before
+them keep it: emu_clk must run through every CORE_RESET pulse, as it does in
 those releases' reset runs, where the pins stay closed (integration notes,
 *Reset and bring-up*).
 
@@ -319,7 +320,7 @@ receive link kept rx_rst_n.
      - The new reset of the receive FIFO's write side clears write_ready at any phase of rx_clk while rx_clk runs. The receive word stage, which keeps rx_rst_n, samples write_ready in several registers at once (the entry lost, retry and frame drop terms), so an edge near the reset's assertion can leave some of them taking the entry as accepted and others as refused.
      - medium
      - The second part is dropped. The receive FIFO's write side keeps rx_rst_n and learns of a core reset through its synchronizer, as in release 2.1, which the handshake handles with rx_clk held too: the entries pushed in the first two rx_clk edges after the clock resumes are cleared before the core can read them, as the entries of the first two edges after the reset's assertion are when rx_clk runs. The emulator domain is reset whole, so none of its registers samples one that another reset clears.
-     - reset_crossing (CORE_RESET, RX_LINK_RESET, both bits and rst_n with rx_clk held, 32 cases), the sign-off crossings check of release 2.2
+     - reset_crossing (CORE_RESET, RX_LINK_RESET, both bits and rst_n with rx_clk held, 32 cases) with the bench's receive FIFO check, which fails a pop of an entry pushed before the core side's reset release or before the write side cleared for that reset (12 such entries pushed and none popped, on the RTL of releases 2.2 and 1.3; bad case ``make rx-fifo-check-fault``), the sign-off crossings check of releases 2.2 and 1.3
    * - R2
      - A report that the receive FIFO took just before a core reset is cleared with the FIFO and never sent again: an LR, so that the core never answers with LRR, or a sync report, so that the core's view of sync is wrong.
      - low

@@ -62,8 +62,8 @@ Release 1.2
 
 Release 1.2, commit 8af7b29, is release 1.1's layout after a DRC ECO, which
 makes it clean under the kit's whole DRC deck, its extra rules included (run
-018), signed off under the release bars by run 019. For the
-part with the 52% outline, integrate release 1.2: its GDS
+018), signed off under the release bars by run 019. It was the release to
+integrate for the part with the 52% outline until release 1.3. Its GDS
 ``build/fcsa_chip_drc/views/fcsa_chip.gds``, built by ``make drc-final`` and
 ``make drc-views``, with the netlist, abstract, timing models, SPEF and
 constraints of the same folder. Release 1.1's GDS breaks four of the kit's
@@ -78,6 +78,29 @@ extra rules (run 014) and is not for integration. What differs from release
   per-lane table and pin list hold unchanged.
 - The static IR drop is 0.114% on VDD and 0.097% on VSS (run 018), against
   0.114% and 0.095% in release 1.1.
+
+Release 1.3
+===========
+
+Release 1.3, recorded by run 029 at commit d7be8a6, is a functional ECO on release 1.2's layout with the
+change of release 2.2: a core reset also resets the emulator port's emu_clk
+side, so that the port stays closed when emu_clk is stopped through
+CORE_RESET (design review, B7). Function with every clock running, pinout,
+pad places, die, clock trees and timing are release 1.2's, and so is the
+fill, drawn again around the new cells under the kit's whole DRC deck (run
+029). For the part with the 52% outline, integrate release 1.3. What differs
+from release 1.2 for you:
+
+- Resets with emu_clk stopped, as in release 2.2. You no longer need to keep
+  emu_clk running through CORE_RESET. The emulator pins stay closed until
+  emu_clk runs and EMU_RESTART is written, and the port opens within 10
+  emu_clk edges of EMU_RESTART or of emu_clk resuming, whichever comes later.
+- The netlist. Three gates are added beside the emulator domain's reset
+  synchronizer, and no other cell moves or changes size. ``make deco-final``
+  and ``make deco-views`` write the hand-off files from release 1.3's layout
+  into ``build/fcsa_chip_drc_eco/views/``.
+- Pads and pin list. Release 1.0's pin list holds, and
+  ``make deco-check-pin-list`` checks release 1.3's pads against it.
 
 Release 2.0
 ===========
@@ -394,12 +417,14 @@ to CONTROL again. EMU_RESTART has no effect in a write that sets one of the
 reset bits. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
 the link comes up again as in step 3.
 
-In releases 1.0 to 2.1, keep emu_clk running while CORE_RESET is set. The
-core reset closes the emulator pins at once, but the emu_clk side of the port
-sees it only through synchronizers. If emu_clk gives fewer than two rising
-edges during the reset, the pins reopen for two edges when it resumes, with
-emu_in_ready set and, from some phases, a byte of an exchange that the reset
-dropped (design review, B7). Release 2.2 needs no such condition.
+Releases 1.3 and 2.2, the two to integrate, need no condition on emu_clk
+during a reset. The releases before them, which are not for integration, need
+emu_clk running while CORE_RESET is set. Their core reset closes the emulator
+pins at once, but the emu_clk side of the port sees it only through
+synchronizers. If emu_clk gives fewer than two rising edges during the reset,
+the pins reopen for two edges when it resumes, with emu_in_ready set and,
+from some phases, a byte of an exchange that the reset dropped (design
+review, B7).
 
 
 Board driver and load

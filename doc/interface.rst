@@ -1211,7 +1211,7 @@ transfer while the logic behind it is in reset.
      - emu_in_ready and emu_out_valid 0
      - The port stays closed until EMU_RESTART.
    * - CONTROL.CORE_RESET = 1
-     - placement, the exchange table, both memory arbiters, the transmit link, and both sides of the receive FIFO and both emulator FIFOs. In release 2.2 also the emulator port. Every exchange is lost and produces no output record. Registers, counters and OX_ID use counts are kept.
+     - placement, the exchange table, both memory arbiters, the transmit link, and both sides of the receive FIFO and both emulator FIFOs. In releases 1.3 and 2.2 also the emulator port. Every exchange is lost and produces no output record. Registers, counters and OX_ID use counts are kept.
      - none of its own. A write pair makes it at least 4.1 us.
      - tx_data 0 (the peer loses sync), tx_clk running. emu_in_ready and emu_out_valid 0. rx_data ignored.
      - The transmitter is in LR1. The emulator port stays closed until EMU_RESTART, and both streams start at a record boundary.
@@ -1235,8 +1235,8 @@ wide margin. It resets both sides of every FIFO and their synchronizers at
 once, so the three-cycle rule does not apply to it.
 
 emu_clk and rx_clk may stop during any reset, as an emulator does at a
-breakpoint and a SerDes does when it loses lock. In release 2.2 the emulator
-pins then stay closed until emu_clk runs and EMU_RESTART is written, and no
+breakpoint and a SerDes does when it loses lock. In releases 1.3 and 2.2 the
+emulator pins then stay closed until emu_clk runs and EMU_RESTART is written, and no
 byte from before the reset appears at them. Once the emulator port's reset
 ends, its input FIFO finishes its handshake at the ninth emu_clk edge, so the
 port opens within 10 emu_clk edges of EMU_RESTART or of emu_clk resuming,
@@ -1244,9 +1244,10 @@ whichever comes later. Words that the receive
 link delivers in the first two rx_clk edges after the clock resumes are
 cleared with the receive FIFO, as the words of the first two edges after a
 reset's assertion are when rx_clk runs, and the link reports sync again
-once the FIFO reopens.
+once the FIFO reopens. The testbench's receive FIFO check finds no such word
+read on the RTL of releases 1.2, 1.3, 2.1 and 2.2.
 
-In releases 1.0 to 2.1 a core reset reaches the emulator port's emu_clk side
+In releases 1.0, 1.1, 1.2, 2.0 and 2.1 a core reset reaches the emulator port's emu_clk side
 only through synchronizers. CORE_RESET must then see at least two rising
 edges of emu_clk. With fewer, emu_in_ready rises at the first edge after the
 clock resumes and emu_out_valid can offer a byte of a dropped exchange, for

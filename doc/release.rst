@@ -2,6 +2,132 @@
 fcsa_chip releases
 ==================
 
+Release 1.3
+===========
+
+Release 1.3 is a functional ECO on release 1.2's layout with release 2.2's
+change: a core reset also resets the emulator port's emu_clk side, released
+through the emulator domain's own reset synchronizer, so that the emulator
+pins stay closed when emu_clk is stopped through CORE_RESET (*Design
+review*, B7). It is the release to integrate for the part with the 52%
+outline. With every clock running, the function, pinout, pad places, die,
+clock trees and timing are release 1.2's. Release 1.2's RTL, scripts and
+database are unchanged, so ``make`` still rebuilds release 1.2. The RTL and
+bench changes are release 2.2's patches in ``eco/reset/``, applied to a copy
+of release 1.2's source, which they fit unchanged. The ECO is a scripted
+stage on release 1.2's final database (``flow/fcsa_chip_drc_eco/``), followed
+by release 1.2's own final stage, which draws the fill again with the GatPoly
+end caps around the new cells. Its sign-off configuration
+``signoff/fcsa_chip_drc_eco.toml`` holds the locked limits, release 1.2's die
+area, a frozen table against release 1.2's final layout (ports, pins, pin
+order, outline, placement and clock trees) and goals on cells and rerouted
+nets, set from the patch and from release 2.2's rerouted neighbours before
+the first layout run.
+
+Run 029 recorded release 1.3's figures at commit d7be8a6 (``signoff run
+signoff/fcsa_chip_drc_eco.toml --record``): SIGNOFF PASS, the kit's extra
+DRC rules included (863 rules, no marker), with every own check passing. The
+kit's stricter antenna deck, run by hand, found nothing.
+
+What changed from release 1.2, and why
+--------------------------------------
+
+Release 1.2, the 52% part that users were told to integrate, had B7, and its
+integration notes asked the emulator to keep emu_clk running through every
+CORE_RESET, which an emulator halted at a breakpoint does not do. Release
+2.2's bench patch, run on release 1.2's RTL, fails with exactly release 2.1's
+79 lines (run 029, ``make deco-bench-fault``), and on release 1.3's RTL every
+run passes.
+
+- The netlist patch is release 2.2's: the two clears of the emulator domain's
+  reset synchronizer and three gates beside it, with no repair. No cell of
+  release 1.2 moves or changes size, and the router rerouted one neighbour
+  beside the 8 touched nets.
+- Release 1.1's ECO had already used the stage's default names for new cells,
+  nets and fillers, which release 1.2 keeps, so release 1.3's patch and
+  stage take a prefix of their own. Release 1.2 has no chain report of its
+  own, and the stage reads release 1.0's, whose chains releases 1.1 and 1.2
+  keep.
+- The bench patch gained a check inside the receive FIFO that the core side
+  never pops an entry pushed before its own reset release or before the
+  write side cleared for that reset. It passes on releases 1.3 and 2.2, and
+  ``make rx-fifo-check-fault`` shows it failing on a FIFO whose write side
+  misses the core side's request while rx_clk is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit or goal
+     - Release 1.2 (run 018)
+     - Release 1.3 (run 029)
+   * - ECO cells added / removed / moved / resized
+     - 6 / 0 / 0 / 0
+     -
+     - 3 / 0 / 0 / 0
+   * - ECO nets rerouted
+     - 32
+     -
+     - 9
+   * - Setup, func / shift, slow
+     - 0 ns
+     - +1.265 / +8.105 ns
+     - +1.265 / +8.105 ns
+   * - Hold, worst (fast), func / shift
+     - 0 ns
+     - +0.083 / +0.083 ns
+     - +0.083 / +0.083 ns
+   * - ref_clk spread, slow, func / shift
+     - 0.7 ns
+     - 0.382 / 0.475 ns
+     - 0.380 / 0.472 ns
+   * - Slack with crosstalk, setup / hold
+     - 0 ns
+     - +0.161 / +0.070 ns
+     - +0.161 / +0.070 ns
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 0.114 / 0.097%
+     - 0.114 / 0.097%
+   * - Power on the workload, chip
+     -
+     - 37.66 mW
+     - 37.66 mW
+   * - Coverage, lines / branches
+     - 90%
+     - 98.08 / 97.26%
+     - 98.18 / 97.37%
+   * - Mutants, all / control
+     - 85 / 70%
+     - 86.7 / 100%
+     - 86.7 / 100%
+
+Release 1.2's ref_clk spread is from ``make drc-check-clocks`` on its rebuilt
+layout (final DEF 1b836cda5460). No clock net or clock tree cell changed,
+and the spread moved by 2 to 3 ps, which was not traced further.
+
+Open and not run, release 1.3
+-----------------------------
+
+- The points of release 1.2 below stand, except B7.
+- With rx_clk held through CORE_RESET, the receive FIFO takes a word in the
+  first rx_clk edges after the clock resumes and clears it. The receive FIFO
+  check sees 12 such words pushed and none popped in reset_crossing. It runs
+  in RTL simulation only, through ``tb/run_bench.sh``, since the sign-off
+  command's bench also runs on netlists, and it does not judge pops after a
+  receive link reset alone.
+- The sweeps never stop ref_clk, and cover the SPI crossing only under rst_n,
+  as for release 2.2.
+- Removal is not timed at the clears of the emulator domain's reset
+  synchronizer, by the constraints' hold exceptions. The 35 registers that it
+  releases meet recovery and removal in emu_clk (``make deco-reset-paths``).
+- No fault simulation of the capture patterns was run (the design review,
+  P4). Release 1.3's synthesized netlist equals release 1.2's RTL in test
+  mode (``make deco-equivalence-1-2``).
+- The locked limits already bound the die area at 8,062,500 um2, so the
+  configuration's own die goal repeats it, and the command judges both.
+
 Release 2.2
 ===========
 
@@ -102,8 +228,9 @@ Open and not run, release 2.2
 - With rx_clk held through CORE_RESET, the receive FIFO takes a word in the
   first two rx_clk edges after the clock resumes and then clears it, as it
   does in the first two edges of a core reset with rx_clk running. No pin
-  shows it; a probe inside a scratch copy of the design did, and that copy is
-  not in the repository.
+  shows it. At release 2.2 only a probe inside a scratch copy of the design
+  had seen it; the bench's receive FIFO check, added with release 1.3, now
+  sees the 12 words pushed and none popped (*Release 1.3*).
 - The sweeps never stop ref_clk. Across the other resets they cover each
   phase once, and the SPI crossing only under rst_n.
 - Removal is not timed at the clears of the emulator domain's reset
@@ -796,7 +923,7 @@ release 2.2: release 1.0 from run 010 (commit b3120cd), release 1.1 from run
 012 (commit 7b2b8cb), release 1.2 from run 018 (commit 40e4a52), release 2.0
 from run 015 (commit 79ff375) and release 2.1 from run 024 (commit 9c6c4b9),
 unless a row names another run. The README keeps the releases to integrate,
-1.2 and 2.2.
+1.3 and 2.2, and release 1.3's figures stand in its own section.
 
 .. list-table::
    :header-rows: 1

@@ -758,7 +758,7 @@ handshake registers are reset by rst_n alone.
 
 Bits of CONTROL hold one domain alone in reset: the receive link
 (RX_LINK_RESET), the emulator port (EMU_PORT_RESET) or the core datapath
-(CORE_RESET). In release 2.2 CORE_RESET takes the emulator port with it,
+(CORE_RESET). In releases 1.3 and 2.2 CORE_RESET takes the emulator port with it,
 through the emulator domain's own reset synchronizer. The register file is
 reset only by rst_n, so it can release the others.
 
@@ -780,8 +780,8 @@ reset only by rst_n, so it can release the others.
 
      - the core and every exchange, the link
    * - CORE_RESET
-     - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs. In release 2.2 also emu_port (emu_rst_n).
-     - the register file, the OX_ID use counts, the transmit divider, rx_link, and emu_port in releases 1.0 to 2.1
+     - placement, exchange_table, command_memory, bank_arbiter and tx_link (core_rst_n), and both sides of the receive FIFO and both emulator FIFOs. In releases 1.3 and 2.2 also emu_port (emu_rst_n).
+     - the register file, the OX_ID use counts, the transmit divider, rx_link, and emu_port in releases 1.0, 1.1, 1.2, 2.0 and 2.1
 
 A domain reset also resets every crossing FIFO that the domain touches, on
 both sides. Each side holds its pointers at zero and its port closed while its
@@ -789,14 +789,17 @@ own reset is asserted, or while the other side's reset request, seen through a
 two-stage synchronizer, is asserted. A side's request is held from its reset
 until it sees the other side's acknowledgement. The handshake therefore
 completes whatever the reset's length, and neither side ever reads a torn Gray
-pointer.
+pointer. With rx_clk held through a core reset, the receive FIFO's write side
+still takes a word in the first rx_clk edges after the clock resumes, before
+it has seen the core side's request. That entry is cleared with the write
+pointer and never read.
 
 Minimum lengths:
 
 * rst_n needs only to pass the pad and the reset tree and meet the Liberty
   pulse width of the flip-flops, a few nanoseconds. 100 ns is specified,
   which every domain's release then follows within two edges of its clock.
-* The register bits need no minimum length of their own in release 2.2,
+* The register bits need no minimum length of their own in releases 1.3 and 2.2,
   because every flip-flop they reach is reset asynchronously and the FIFO
   handshakes hold themselves until both sides have seen the reset. The
   shortest pulse a host can make is two SPI writes, 4.1 us at 10 MHz, and the
@@ -804,11 +807,11 @@ Minimum lengths:
   through the pulse. The one case with a minimum, a FIFO side reset again
   before its previous handshake has finished, is given in *fcsa_chip at its
   pins*, section Resets.
-* In releases 1.0 to 2.1 a core reset reaches the emulator port's emu_clk
+* In releases 1.0, 1.1, 1.2, 2.0 and 2.1 a core reset reaches the emulator port's emu_clk
   side only through its synchronizers. CORE_RESET must therefore last at
   least two rising edges of emu_clk, or the emulator pins reopen for two
   emu_clk edges when the clock resumes, with ready set and with a byte of a
-  dropped exchange (design review, B7). Release 2.2 resets the emulator
+  dropped exchange (design review, B7). Releases 1.3 and 2.2 reset the emulator
   domain with the core, so a stopped emu_clk holds the port closed until the
   clock runs and EMU_RESTART is written.
 

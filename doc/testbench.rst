@@ -411,14 +411,16 @@ it received sync lost, sync acquired and then LR.
 Stopped-clock sweeps
 --------------------
 
-Release 2.2 keeps the emulator pins closed when emu_clk stops during
-CORE_RESET (*Design review*, B7). Its bench patch,
-``eco/reset/tb/01_stopped_clock_resets.patch``, goes on top of release 2.1's
-bench, and you run it with::
+Releases 2.2 and 1.3 keep the emulator pins closed when emu_clk stops during
+CORE_RESET (*Design review*, B7). Their bench patch,
+``eco/reset/tb/01_stopped_clock_resets.patch``, goes on top of the bench of
+releases 2.1 and 1.2, which are the same, and you run it with::
 
     make ceco-source
     make ceco-bench
     make ceco-bench-fault
+    make deco-bench
+    make deco-bench-fault
 
 The testbench can hold rx_clk or emu_clk low after a falling edge and let it
 rise at a chosen time, as a SerDes that loses lock or an emulator at a
@@ -459,13 +461,45 @@ the 79 lines::
     reset_min: bench: ERROR CORE_RESET with emu_clk stopped 2 edges after a record's last byte, resumed at the first edge: emu_out_valid 1 with emu_out_data 'h01 40.0 ns after emu_clk resumed, with the port closed
     reset_min: bench: ERROR EMU_RESTART with emu_clk held after CORE_RESET, resumed 3 ns after it: the port opened 1 emu_clk edges after the clock resumed, not 3 to 10
 
-On release 2.2's RTL every run passes, and the twelve runs took 35.5 s
-against 30 s before the sweeps (run 027). The sweeps leave out a stopped
+``make deco-bench-fault`` does the same on release 1.2's RTL, which fails
+with exactly the same lines (``eco/reset/bench_fault_lines_1_2.txt``).
+
+On the RTL of releases 2.2 and 1.3 every run passes, and the twelve runs took
+35.5 s against 30 s before the sweeps (run 027). The sweeps leave out a stopped
 ref_clk, cross the phases with the spacings only for CORE_RESET and
 RX_LINK_RESET, and cover the SPI crossing only under rst_n. They avoid the
 cases in which either of two outcomes is correct, such as a record whose last
 byte leaves within four emu_clk cycles of the port closing, rather than
 accepting both.
+
+Receive FIFO check
+------------------
+
+The bench patch also binds a check to the receive FIFO (module
+``fcsa_rx_fifo_check`` in ``tb/fcsa_rx_fifo_check.sv`` of the patched copy).
+It tags each entry as the write side pushes it, with its time, the count of
+core-side resets so far, and whether the write side has cleared its pointer
+in answer to the latest of them. Each pop by the core side fails when its
+entry was never pushed, was pushed before the latest core-side reset or
+before that reset's release, was pushed before the write side cleared, or is
+popped a second time. A clear in the first two rx_clk edges after a core-side
+reset is not counted as the answer, since the request needs two edges to
+cross. Each run prints three figures, the pops checked, the core-side resets
+and the entries pushed before the write side cleared.
+
+In reset_crossing on releases 2.2 and 1.3, 9,527 pops were checked across 60
+core-side resets, and in each of the 12 CORE_RESET cases with rx_clk held one
+entry was pushed at the first or second edge after the clock resumed and was
+never popped, as the design review's R1 row says. The check runs only in
+``tb/run_bench.sh``, not in the sign-off command's bench, which also runs on
+netlists that have no such FIFO module, and it does not judge pops after a
+receive link reset alone. ``make rx-fifo-check-fault`` applies
+``tests/cases/rx_fifo_check/write_clear_acknowledge_only.patch`` to a copy of
+release 2.2's RTL, whose write side then misses the core side's request while
+rx_clk is held, and passes only when reset_crossing fails with the check's
+lines::
+
+    [1228571.9] rx_fifo: ERROR popped an entry pushed before the latest core-side reset, entry 0 pushed at 1219903.3 ns, core side released at 1228355.4 ns
 
 How a run fails
 ---------------

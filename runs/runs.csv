@@ -28,3 +28,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,6295c7a,eco,1.029,0.00,0.060,,0,1847846,release 2.2 ECO on release 2.1's final database: first plan (receive FIFO write side too) dropped after review R1; 3 gates for 2 changed clears with no repair; nets rerouted 26 against a first goal of 16
 027,48dea8d,signoff,1.029,0.00,0.060,,0,1847846,release 2.2 recorded: SIGNOFF PASS with the kit's extra rules; 35.664 mW; cells added 3 of 6; nets rerouted 26 of 32; every own check passes; strict antenna deck clean
 028,5025fe0,signoff,1.029,0.00,0.060,,0,1847846,make signoff --release from a clean checkout with six releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.1 at their released final DEFs and release 2.2 at run 027's (733b282c65a4); every own check passes; 136 minutes
+029,d7be8a6,signoff,1.265,0.00,0.083,,0,1834561,release 1.3: release 2.2's functional ECO on release 1.2's final database (3 gates for 2 clears; no repair); SIGNOFF PASS with the kit's extra rules (863 rules; 0 markers); cells added 3 of 6; nets rerouted 9 of 32; every own check passes; strict antenna deck clean

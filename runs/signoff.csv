@@ -79,6 +79,22 @@ fcsa_chip_drc,setup_slack_ns,1.26507
 fcsa_chip_drc,synth_cells,22422
 fcsa_chip_drc,timed_endpoints,37976
 fcsa_chip_drc,wire_length_um,2.39448e+06
+fcsa_chip_drc_eco,bench_credit_return_ns,159.5
+fcsa_chip_drc_eco,bench_cycles,76031
+fcsa_chip_drc_eco,bench_line_rate_pct,100
+fcsa_chip_drc_eco,cell_area_um2,662610
+fcsa_chip_drc_eco,core_area_um2,3.5058e+06
+fcsa_chip_drc_eco,die_area_um2,8.06245e+06
+fcsa_chip_drc_eco,excepted_endpoints,5386
+fcsa_chip_drc_eco,exceptions,11
+fcsa_chip_drc_eco,hold_slack_ns,0.082606
+fcsa_chip_drc_eco,max_delays_ns,29.412
+fcsa_chip_drc_eco,period_ns,9.412
+fcsa_chip_drc_eco,power_mw,37.6631
+fcsa_chip_drc_eco,setup_slack_ns,1.26507
+fcsa_chip_drc_eco,synth_cells,22478
+fcsa_chip_drc_eco,timed_endpoints,37976
+fcsa_chip_drc_eco,wire_length_um,2.39653e+06
 fcsa_chip_eco,bench_credit_return_ns,159.5
 fcsa_chip_eco,bench_cycles,76031
 fcsa_chip_eco,bench_line_rate_pct,100

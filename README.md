@@ -10,7 +10,7 @@ pace. Write data is staged first and sent on FCP_XFER_RDY. The chip (level
 ring and about 22,400 standard cells after synthesis (run 010, commit
 b3120cd), and runs its core at 106.25 MHz.
 
-![Routed layout of release 2.2, run 027 at commit 48dea8d](doc/images/compact_eco_routed.png)
+![Routed layout of release 1.3, run 029 at commit d7be8a6](doc/images/drc_eco_routed.png)
 
 ## Releases
 
@@ -22,7 +22,10 @@ b3120cd), and runs its core at 106.25 MHz.
   1.0's layout that mends the departures B5 and B6 of the design review.
 - Release 1.2 (commit 8af7b29, release run 019): release 1.1's layout made
   clean under the kit's whole DRC deck by an ECO on supply wires and fill.
-  Integrate it, not release 1.1, for the 52% part.
+- Release 1.3 (recorded by run 029 at commit d7be8a6): the functional ECO of release 2.2 on
+  release 1.2's layout, so that the 52% part also keeps its emulator pins
+  closed when emu_clk stops during CORE_RESET. Integrate it, not release 1.2,
+  for the 52% part.
 - Release 2.0 (commit 1bbd6d4, release run 017): a cost-down derivative of
   release 1.1 with the same function, pinout and pad order on a smaller die.
 - Release 2.1 (commit 6f59674, release run 025): release 2.0 with its idle
@@ -32,34 +35,35 @@ b3120cd), and runs its core at 106.25 MHz.
 - Release 2.2 (commit 5025fe0, release run 028): a functional ECO on release 2.1's
   layout that mends B7 of the design review, so that the emulator pins stay
   closed when emu_clk stops during CORE_RESET. Integrate it, not release 2.1,
-  for the compact part.
+  for the compact part. The [routed layout](doc/images/compact_eco_routed.png)
+  is run 027's at commit 48dea8d.
 
 ## Documents
 
 - [Specification](doc/specification.rst), [interface description](doc/interface.rst),
   [design review](doc/design_review.rst), [protocol models](doc/models.rst), [testbench guide](doc/testbench.rst)
 - [Integration notes](doc/integration.rst), with the hand-off views, and [release note](doc/release.rst)
-- Pin lists of [releases 1.0 to 1.2](doc/pin_list.rst) and [releases 2.0 to 2.2](doc/pin_list_2_0.rst)
+- Pin lists of [releases 1.0 to 1.3](doc/pin_list.rst) and [releases 2.0 to 2.2](doc/pin_list_2_0.rst)
 - Per-lane pin timing of [release 1.0](doc/lane_table.rst), [1.1](doc/lane_table_1_1.rst),
-  [1.2](doc/lane_table_1_2.rst), [2.0](doc/lane_table_2_0.rst), [2.1](doc/lane_table_2_1.rst)
-  and [2.2](doc/lane_table_2_2.rst)
+  [1.2](doc/lane_table_1_2.rst), [1.3](doc/lane_table_1_3.rst), [2.0](doc/lane_table_2_0.rst),
+  [2.1](doc/lane_table_2_1.rst) and [2.2](doc/lane_table_2_2.rst)
 
 ## Targets and results
 
-The table gives the two releases to integrate. Release 1.2's figures are from
-run 018 (commit 40e4a52) on release 1.1's layout, whose clock and lane figures
-are run 012's (commit 7b2b8cb); release 2.2's are from run 027 (commit
-48dea8d). The other releases' figures are in the release note, *Figures of
-releases 1.0 to 2.1*, and the records are in `runs/`.
+The table gives the two releases to integrate. Release 1.3's figures are from
+run 029 (commit d7be8a6) and its own checks on the same layout; release 2.2's
+are from run 027 (commit 48dea8d). The other releases' figures are in the
+release note, *Figures of releases 1.0 to 2.1* and *Release 1.3*, and the
+records are in `runs/`.
 
-| Target | Limit | Release 1.2 | Release 2.2 |
+| Target | Limit | Release 1.3 | Release 2.2 |
 |---|---|---|---|
 | Setup at slow (1.08 V, 125 C) with 5% OCV, func / shift (25 MHz) | 0 ns or more | +1.265 / +8.105 ns | +1.029 / +6.507 ns |
 | Hold at slow and fast, func / shift | 0 ns or more | +0.083 / +0.083 ns (worst, fast) | +0.102 / +0.060 ns (worst, fast) |
 | Setup uncertainty | 3% of each period | 0.282 ns on ref_clk, 0.565 on tx_clk and rx_clk, 1.2 on emu_clk, 3.0 on spi_clk (constraints) | the same constraints |
-| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.382 / 0.475 ns | 2.665 / 2.665 ns, 0.659 / 0.659 ns |
+| ref_clk insertion from its pad, skew (func / shift, slow) | 3.5 ns, 0.7 ns | 2.038 / 2.131 ns, 0.380 / 0.472 ns | 2.665 / 2.665 ns, 0.659 / 0.659 ns |
 | rx_clk insertion from its pad, skew (func, slow) | 3.5 ns, 0.5 ns | 1.527 ns, 0.353 ns (capture registers 1.188 ns, 0.014 ns) | 1.389 ns, 0.263 ns (capture registers 1.131 ns, 0.005 ns, behind a delay cell) |
-| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.018 / 0.018 ns, setup and hold margins 2.840 and 0.997 ns ([lane table](doc/lane_table_1_2.rst)) | 0.149 / 0.107 ns, margins 1.393 and 2.122 ns ([lane table](doc/lane_table_2_2.rst)) |
+| Receive lane spread, rising / falling (slow) | 0.6 ns | 0.018 / 0.018 ns, setup and hold margins 2.840 and 0.997 ns ([lane table](doc/lane_table_1_3.rst)) | 0.149 / 0.107 ns, margins 1.393 and 2.122 ns ([lane table](doc/lane_table_2_2.rst)) |
 | Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | 0.466 / 0.445 ns, window margins 2.610 and 3.960 ns |
 | Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.161 ns, hold +0.070 ns | setup +0.233 ns, hold +0.055 ns |
 | Static IR drop, each rail | 3% | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.128% (1.54 mV), worst rail |
@@ -68,14 +72,14 @@ releases 1.0 to 2.1*, and the records are in `runs/`.
 | DRC, LVS | clean | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
 | Antennas, router violations | 0 | 0, 0 | 0, 0 |
 | Die area | 8,062,500 um2 at most (goal); 7,100,000 for the compact part | 8,062,453 um2 | 6,986,154 um2 |
-| Cells | about 29,000 (estimate) | 22,422 synthesized, 29,746 placed | 21,115 synthesized, 29,619 placed |
+| Cells | about 29,000 (estimate) | 22,478 synthesized, 29,749 placed | 21,115 synthesized, 29,619 placed |
 | Utilization at freeze | 52% | 52.3% | 71.4% of its own outline (release 2.0: 65 to 75% placed) |
 | Power on the workload | 36.3 mW for the compact part (goal) | 37.66 mW, 24.65 mW in the pads | 35.66 mW, 24.65 mW in the pads |
-| Coverage, lines / branches | 90% | 98.1% / 97.3% | 98.2% / 97.4% |
+| Coverage, lines / branches | 90% | 98.2% / 97.4% | 98.2% / 97.4% |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 100% | 90.0% / 100% |
-| ECO cells added / removed / moved / resized (goals set from each patch) | 0 each (1.2); 6 / 0 / 0 / 0 (2.2) | 0 / 0 / 0 / 0 | 3 / 0 / 0 / 0 |
-| ECO nets rerouted (goal) | 2 (1.2); 32 (2.2) | 2, the supply nets VDD and VSS | 26 |
-| Emulator pins closed with emu_clk stopped through CORE_RESET | | no: keep emu_clk running (design review, B7) | yes |
+| ECO cells added / removed / moved / resized (goals set from each patch) | 6 / 0 / 0 / 0 | 3 / 0 / 0 / 0 | 3 / 0 / 0 / 0 |
+| ECO nets rerouted (goal) | 32 | 9 | 26 |
+| Emulator pins closed with emu_clk stopped through CORE_RESET | | yes | yes |
 
 ## Open points
 
@@ -83,17 +87,18 @@ releases 1.0 to 2.1*, and the records are in `runs/`.
   stands 1.114 ns from the port registers' mean against 1.2 ns (run 027 at
   commit 48dea8d), as in release 2.1. The clock trees move by as much between
   layouts.
-- Releases 1.0 to 2.1 keep B7: a CORE_RESET while emu_clk is stopped reopens
-  the emulator pins for two edges when the clock resumes. Keep emu_clk
-  running through CORE_RESET with those releases (the integration notes).
-- With rx_clk held through CORE_RESET, the receive FIFO takes and then clears
-  a word in the first two rx_clk edges after the clock resumes; no pin shows
-  it. The stopped-clock sweeps never stop ref_clk (the release note, release
-  2.2).
+- Releases 1.0, 1.1, 1.2, 2.0 and 2.1, which are not for integration, keep
+  B7: a CORE_RESET while emu_clk is stopped reopens the emulator pins for two
+  edges when the clock resumes (the integration notes).
+- With rx_clk held through CORE_RESET, the receive FIFO takes a word in the
+  first two rx_clk edges after the clock resumes and clears it. The bench's
+  receive FIFO check sees it pushed and never read, in RTL simulation only;
+  it does not judge pops after a receive link reset alone. The stopped-clock
+  sweeps never stop ref_clk (the release note, releases 2.2 and 1.3).
 - The kit's extra DRC rules fail on releases 1.0 and 1.1 as released (run 014
   at commit 6851b62). Release 1.2 mends release 1.1's.
 - Sign-off analyses no crosstalk and leaves out the kit's stricter antenna deck,
-  which finds no violation when run by hand (runs 011, 013, 018, 024 and 027).
+  which finds no violation when run by hand (runs 011, 013, 018, 024, 027 and 029).
   The layout tool's crosstalk report times delay, not glitches.
 - Credit return is measured in RTL simulation. The pads add about 10 ns (estimate).
 - The scoreboard misses a target that repeats part of a granule and never sends the rest.
@@ -108,7 +113,7 @@ releases 1.0 to 2.1*, and the records are in `runs/`.
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1, `signoff/fcsa_chip_drc.toml` for release 1.2, `signoff/fcsa_chip_compact.toml` for release 2.0, `signoff/fcsa_chip_compact_lp.toml` for release 2.1 and `signoff/fcsa_chip_compact_eco.toml` for release 2.2) |
+| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1, `signoff/fcsa_chip_drc.toml` for release 1.2, `signoff/fcsa_chip_compact.toml` for release 2.0, `signoff/fcsa_chip_compact_lp.toml` for release 2.1, `signoff/fcsa_chip_compact_eco.toml` for release 2.2 and `signoff/fcsa_chip_drc_eco.toml` for release 1.3) |
 | ABC (`yosys-abc`) | the SAT proofs of the functional ECOs' netlist patches and of their netlist checks |
 | synthesis, layout, simulator and equivalence tools | their names, versions and the steps each runs are in [tools/README.rst](tools/README.rst) |
 | OpenROAD, KLayout, Yosys, Verilator | pictures, the GDS merge, kit models, the testbench's own runner |
@@ -126,8 +131,9 @@ steps, and in order the sign-off command's function checks of releases 1.0,
 1.1, 2.1 and 2.2, the flow through placement of releases 1.0, 2.0 and 2.1
 with the floorplan checks and early sign-off runs, the equivalence checks,
 the pin list check, the scan flush, the four-state reset check and the bad case
-of every own check, release 2.2's bench sweeps on release 2.1's RTL among
-them (`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
+of every own check, the bench sweeps of releases 2.2 and 1.3 on the RTL of
+releases 2.1 and 1.2 and the receive FIFO check on a bad FIFO among them
+(`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
 installs what it needs and calls it.
 
 Outside CI you run `make signoff` (136 minutes for six releases in run 028
