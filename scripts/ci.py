@@ -39,6 +39,7 @@ STEPS = [
     ("ceco-bench-fault", "make ceco-bench-fault"),
     ("rx-fifo-check-fault", "make rx-fifo-check-fault"),
     ("deco-bench-fault", "make deco-bench-fault"),
+    ("deco-equivalence-1-2-fault", "make deco-equivalence-1-2-fault"),
     ("signoff-ceco-function", "make ceco-source && signoff run signoff/fcsa_chip_compact_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ceco_function"),
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),
