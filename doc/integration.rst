@@ -63,10 +63,10 @@ Release 1.2
 Release 1.2, commit 8af7b29, is release 1.1's layout after a DRC ECO, which
 makes it clean under the kit's whole DRC deck, its extra rules included (run
 018), signed off under the release bars by run 019. It was the release to
-integrate for the part with the 52% outline until release 1.3. Its GDS
-``build/fcsa_chip_drc/views/fcsa_chip.gds``, built by ``make drc-final`` and
-``make drc-views``, with the netlist, abstract, timing models, SPEF and
-constraints of the same folder. Release 1.1's GDS breaks four of the kit's
+integrate for the part with the 52% outline until release 1.3. ``make
+drc-final`` and ``make drc-views`` build its GDS
+``build/fcsa_chip_drc/views/fcsa_chip.gds`` with the netlist, abstract,
+timing models, SPEF and constraints in the same folder. Release 1.1's GDS breaks four of the kit's
 extra rules (run 014) and is not for integration. What differs from release
 1.1 for you:
 
@@ -82,13 +82,13 @@ extra rules (run 014) and is not for integration. What differs from release
 Release 1.3
 ===========
 
-Release 1.3, recorded by run 029 at commit d7be8a6, is a functional ECO on release 1.2's layout with the
-change of release 2.2: a core reset also resets the emulator port's emu_clk
-side, so that the port stays closed when emu_clk is stopped through
-CORE_RESET (design review, B7). Function with every clock running, pinout,
-pad places, die, clock trees and timing are release 1.2's, and so is the
-fill, drawn again around the new cells under the kit's whole DRC deck (run
-029). For the part with the 52% outline, integrate release 1.3. What differs
+Release 1.3, commit 876491b, signed off under the release bars by run 030,
+is a functional ECO on release 1.2's layout with the change of release 2.2: a core reset also
+resets the emulator port's emu_clk side, so that the port stays closed when
+emu_clk is stopped through CORE_RESET (design review, B7). Function with
+every clock running, pinout, pad places, die, clock trees and timing are
+release 1.2's. The fill is drawn again around the new cells, and the GDS is
+clean under the kit's whole DRC deck (run 029). For the part with the 52% outline, integrate release 1.3. What differs
 from release 1.2 for you:
 
 - Resets with emu_clk stopped, as in release 2.2. You no longer need to keep

@@ -24,6 +24,17 @@ order, outline, placement and clock trees) and goals on cells and rerouted
 nets, set from the patch and from release 2.2's rerouted neighbours before
 the first layout run.
 
+Release 1.3 of fcsa_chip is commit 876491b. From a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the seven releases
+from the RTL to the GDS and the hand-off views, and gave SIGNOFF PASS under
+the release bars on the seven configurations, with every own check of the
+seven releases passing (run 030, 163 minutes). The final DEFs of releases 1.0
+to 2.2 came out as released (0b9a269c4cc1, 26f88de666ca, 1b836cda5460,
+b228e5e993ae, 5dcc11e3631a, 733b282c65a4), and release 1.3's as run 029
+recorded it (8be89771e418). This note from here on and the run record of run
+030 were added after the release commit and change no file that builds the
+chip, apart from one CI step.
+
 Run 029 recorded release 1.3's figures at commit d7be8a6 (``signoff run
 signoff/fcsa_chip_drc_eco.toml --record``): SIGNOFF PASS, the kit's extra
 DRC rules included (863 rules, no marker), with every own check passing. The

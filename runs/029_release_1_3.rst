@@ -149,7 +149,7 @@ the same four (11, 18, 20 and 24) as in run 018's report.
 Own checks
 ----------
 
-Each ran on the same layout at commits d7be8a6 to e62ba42, which change no
+Each ran on the same layout at commits d7be8a6 to eb52639, which change no
 input of the layout.
 
 .. list-table::

@@ -29,3 +29,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,48dea8d,signoff,1.029,0.00,0.060,,0,1847846,release 2.2 recorded: SIGNOFF PASS with the kit's extra rules; 35.664 mW; cells added 3 of 6; nets rerouted 26 of 32; every own check passes; strict antenna deck clean
 028,5025fe0,signoff,1.029,0.00,0.060,,0,1847846,make signoff --release from a clean checkout with six releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.1 at their released final DEFs and release 2.2 at run 027's (733b282c65a4); every own check passes; 136 minutes
 029,d7be8a6,signoff,1.265,0.00,0.083,,0,1834561,release 1.3: release 2.2's functional ECO on release 1.2's final database (3 gates for 2 clears; no repair); SIGNOFF PASS with the kit's extra rules (863 rules; 0 markers); cells added 3 of 6; nets rerouted 9 of 32; every own check passes; strict antenna deck clean
+030,876491b,signoff,1.265,0.00,0.083,,0,1834561,make signoff --release from a clean checkout with seven releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.2 at their released final DEFs and release 1.3 at run 029's (8be89771e418); every own check passes; 163 minutes with the sign-off command at 12 cores

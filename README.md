@@ -22,7 +22,7 @@ b3120cd), and runs its core at 106.25 MHz.
   1.0's layout that mends the departures B5 and B6 of the design review.
 - Release 1.2 (commit 8af7b29, release run 019): release 1.1's layout made
   clean under the kit's whole DRC deck by an ECO on supply wires and fill.
-- Release 1.3 (recorded by run 029 at commit d7be8a6): the functional ECO of release 2.2 on
+- Release 1.3 (commit 876491b, release run 030): the functional ECO of release 2.2 on
   release 1.2's layout, so that the 52% part also keeps its emulator pins
   closed when emu_clk stops during CORE_RESET. Integrate it, not release 1.2,
   for the 52% part.
@@ -136,8 +136,8 @@ releases 2.1 and 1.2 and the receive FIFO check on a bad FIFO among them
 (`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
 installs what it needs and calls it.
 
-Outside CI you run `make signoff` (136 minutes for six releases in run 028
-at commit 5025fe0), the kit's extra DRC rules (51 to 67 minutes a
+Outside CI you run `make signoff` (163 minutes for seven releases in run 030
+at commit 876491b, with `SIGNOFF_CORES=12`), the kit's extra DRC rules (51 to 67 minutes a
 configuration in runs 014, 018 and 027), `make bench-long` (about 29 minutes
 at commit 06e5f8b) and `make model`.
 
