@@ -27,6 +27,9 @@ PICTURE := doc/images/placed.png
 FLOORPLAN_STEPS :=
 GRID_STEPS :=
 ECO_STEPS :=
+# Scripts that a variant's placement and clock settings source
+PLACE_STEPS :=
+CLOCK_STEPS :=
 
 .PHONY: all synth floorplan grid place picture check-floorplan check-floorplan-fault check-flow-faults FORCE
 all: place
@@ -53,7 +56,7 @@ $(BUILD)/grid/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/grid/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/place.tcl \
-		$(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl)
+		$(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(PLACE_STEPS))
 
 include tools/tools.mk
 
@@ -148,7 +151,7 @@ ROUTED_PICTURE := doc/images/routed.png
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/clock.tcl \
-		$(SETTINGS)/clock.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS))
+		$(SETTINGS)/clock.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/route.tcl $(LAYOUT_HOOKS) $(CLOCK_STEPS))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
 	$(call write_stamp,$< $(SDC) $(SETUP) flow/fcsa_chip/route.tcl $(SETTINGS)/route.tcl)

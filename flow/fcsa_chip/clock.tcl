@@ -98,6 +98,19 @@ foreach net $bank_tap_nets bank {0 1 2 3 4 5 6 7} {
 # Give the core its own branch off the middle of the trunk
 set core_net [drive_pins $core_loads $tap_cell clock_core [list $trunk_x [lindex $trunk_heights 1]]]
 
+# Plan the core's leaves, where the settings name a plan
+# The plan puts region drivers and their distribution between the core
+# branch and its loads, and names the nets that the tree builder starts from
+# and those that it leaves as they are.
+set core_start_nets [list $core_net]
+set planned_nets {}
+if {[info exists leaf_plan_script]} {
+    source $leaf_plan_script
+    lassign [plan_leaves $core_net] core_start_nets planned_nets
+    # The distribution's nets serve the early taps as later stops
+    set trunk_nets [concat $trunk_nets $planned_nets]
+}
+
 puts "ref_clk: trunk of [llength $trunk_heights] stops at x [format %.1f $trunk_x], bank spine at y [format %.1f $spine_y]"
 
 # Build the receive capture spine
@@ -165,8 +178,8 @@ detailed_placement
 # Build the leaf trees
 # Only the nets below the planned structure are given to the tree builder, so
 # the trunk, the spines and the taps stay as they are.
-set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net]]
-set start_nets [list $core_net {*}$bank_leaf_nets $rx_logic_net {*}$capture_taps \
+set fixed_nets [concat $trunk_nets $tx_taps [list $tx_net $ref_net] $planned_nets]
+set start_nets [list {*}$core_start_nets {*}$bank_leaf_nets $rx_logic_net {*}$capture_taps \
     [driver_net [dict get $test_muxes emu_clk] X] $spi_net]
 set tree_nets {}
 foreach net [clock_network_nets $start_nets] {
@@ -189,7 +202,17 @@ set_cts_config -sink_clustering_size $clock_fanout -apply_ndr none -buf_list $cl
 # The tree builder balances a net's loads by the delay already standing behind
 # them, so the trees below the gates are built first and the nets above them
 # second, which clocks each gate early by its own tree.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout \
+# A plan's trees below the region drivers and the bank stages take tree cells
+# of their own
+set other_gated $gated_nets
+if {[info exists leaf_clock_cells]} {
+    set leaf_group [lmap net [clock_network_nets [concat $core_start_nets $bank_leaf_nets]] {$net getName}]
+    set leaf_gated [lmap net $gated_nets {expr {$net in $leaf_group ? $net : [continue]}}]
+    set other_gated [lmap net $gated_nets {expr {$net in $leaf_group ? [continue] : $net}}]
+    clock_tree_synthesis -clk_nets $leaf_gated -sink_clustering_size $clock_fanout \
+        -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none -buf_list $leaf_clock_cells
+}
+clock_tree_synthesis -clk_nets $other_gated -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
 
 # Put each clock gate behind one buffer
@@ -206,6 +229,19 @@ foreach net_name $gated_nets {
 puts "clock trees: [llength $gated_nets] clock gates buffered with $gate_buffer_cell"
 detailed_placement
 
+# A plan's region nets take a skew bound of their own, and they and the bank
+# stages its tree cells
+if {[info exists leaf_clock_cells]} {
+    set region_names [lmap net $core_start_nets {$net getName}]
+    set bank_names [lmap net $bank_leaf_nets {$net getName}]
+    set region_upper [lmap net $upper_nets {expr {$net in $region_names ? $net : [continue]}}]
+    set bank_upper [lmap net $upper_nets {expr {$net in $bank_names ? $net : [continue]}}]
+    set upper_nets [lmap net $upper_nets {expr {$net in $region_names || $net in $bank_names ? [continue] : $net}}]
+    clock_tree_synthesis -clk_nets $region_upper -sink_clustering_size $clock_fanout \
+        -max_skew $leaf_skew_limit -max_slew $tree_slew_limit -apply_ndr none -buf_list $leaf_clock_cells
+    clock_tree_synthesis -clk_nets $bank_upper -sink_clustering_size $clock_fanout \
+        -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none -buf_list $leaf_clock_cells
+}
 clock_tree_synthesis -clk_nets $upper_nets -sink_clustering_size $clock_fanout \
     -max_skew $tree_skew_limit -max_slew $tree_slew_limit -apply_ndr none
 
@@ -229,7 +265,7 @@ foreach net_name $tree_nets {
         if {[info exists split_at_driver] && $split_at_driver} {
             set location [iterm_location [$net getFirstOutput]]
         }
-        drive_pins $iterms $spine_cell clock_split $location
+        drive_pins $iterms [expr {[info exists split_cell] ? $split_cell : $spine_cell}] clock_split $location
     }
     puts "clock trees: $net_name split over $parts buffers"
 }
@@ -334,14 +370,20 @@ foreach pin [all_registers -clock ref_clk -clock_pins] {
 }
 
 set taps [open $stage_dir/clock_taps.rpt w]
+# Planned leaves are brought to one arrival before the taps aim at them
+if {[info exists leaf_plan_script]} {
+    trim_leaves $taps
+}
 time_on_global_routes
 set core_mean [mean_arrival $core_pins]
 puts $taps [format "ref_clk mean arrival at the registers %.3f ns, on global routes" $core_mean]
 # Where the settings name delay cells for the divider, its tap may take one
 set divider_delays [expr {[info exists divider_delay_cells] ? $divider_delay_cells : "none"}]
-lassign [choose_tap $divider_flop CLK clock_tap_divider $divider_tap_ns $divider_delays] divider_net
+# A plan aims the divider a set lead before the registers' mean
+set divider_aim [expr {[info exists divider_lead_ns] ? $core_mean - $divider_lead_ns : $divider_tap_ns}]
+lassign [choose_tap $divider_flop CLK clock_tap_divider $divider_aim $divider_delays] divider_net
 puts $taps [format "divider %s on %s: aim %.3f ns, arrival %.3f ns" [plain_name $divider_flop] \
-    [$divider_net getName] $divider_tap_ns [pin_arrival $divider_flop/CLK]]
+    [$divider_net getName] $divider_aim [pin_arrival $divider_flop/CLK]]
 
 # Move the divider's data loads off its clock net
 # The transmit link registers the divider's phase in ref_clk, about a
@@ -432,6 +474,10 @@ dict for {bank inst} $bank_delays {
     lassign [dict get $bank_ranges $bank $best] bank_min bank_max bank_mean
     puts $taps [format "bank %d delay %s: %.3f to %.3f ns, mean %.3f ns over %d pins, others %.3f to %.3f ns" \
         $bank $best $bank_min $bank_max $bank_mean [llength [dict get $bank_pins $bank]] $other_min $other_max]
+}
+# A plan gives each SRAM clock pin a delay of its own
+if {[info exists leaf_plan_script]} {
+    align_macros $taps
 }
 close $taps
 detailed_placement

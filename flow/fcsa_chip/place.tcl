@@ -18,6 +18,13 @@ set_dont_use $dont_use_cells
 # Place for the scan order
 global_placement -density $place_density
 
+# Steps of a release's placement settings, before the chains are stitched
+# and again after the timing-driven placement
+if {[info exists place_steps_script]} {
+    source $place_steps_script
+    place_steps_first
+}
+
 # Stitch the chains by clock domain and location
 set scan_outputs [find_scan_outputs $scan_output_pattern $scan_output_pin $scan_chain_count]
 stitch_scan_chains $scan_chain_count $scan_input_ports $scan_outputs $scan_reference_clock \
@@ -53,6 +60,9 @@ foreach port $tx_lane_ports {
 
 # Place again with the chains and timing
 global_placement -density $place_density -timing_driven -incremental
+if {[info exists place_steps_script]} {
+    place_steps_after
+}
 
 # Repair slew, load and fanout, then setup
 # Setup is repaired here, with ideal clocks, so that the clock tree starts
