@@ -263,3 +263,4 @@ include eco/reset/fifo_check.mk
 include flow/fcsa_chip_drc_eco/drc_eco.mk
 include scripts/added_cells.mk
 include scripts/power.mk
+include flow/fcsa_chip_compact_tree/tree.mk

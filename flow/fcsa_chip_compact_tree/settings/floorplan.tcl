@@ -1,0 +1,3 @@
+# Floorplan settings of release 2.3
+
+source flow/fcsa_chip_compact_lp/settings/floorplan.tcl

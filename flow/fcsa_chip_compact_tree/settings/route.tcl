@@ -1,0 +1,3 @@
+# Routing settings of release 2.3
+
+source flow/fcsa_chip_compact_lp/settings/route.tcl

@@ -1,0 +1,3 @@
+# Scan settings of release 2.3
+
+source flow/fcsa_chip_compact_lp/settings/scan.tcl
