@@ -9,7 +9,11 @@ the slow corner. Latencies are from the ref_clk pad cell's pad pin.
   ref_clk_spread          at most 0.55 ns, both modes
   insertion_but_transmit  at most 3.0 ns, both modes (every ref_clk sink but
                           the transmit port registers)
-  divider_from_port_mean  at most 1.0 ns either way, shift mode
+  divider_from_register_mean
+                          at most 1.0 ns either way, shift mode: the
+                          divider's distance from the mean of the clock's
+                          register clock pins, the figure that the sign-off
+                          command's clocks check gives for the divider
   port_registers_latest   at most 3.5 ns, functional mode (the tx_clk_div
                           sinks)
 
@@ -27,13 +31,13 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 FIGURES = ("ref_clk_pins", "ref_clk_earliest", "ref_clk_latest", "ref_clk_spread", "insertion_but_transmit",
            "regions", "gates", "divider", "port_registers_mean", "port_registers_latest",
-           "divider_from_port_mean")
+           "divider_from_port_mean", "register_mean", "divider_from_register_mean")
 GOALS = [
     ("func", "ref_clk_spread", 0.55, False),
     ("shift", "ref_clk_spread", 0.55, False),
     ("func", "insertion_but_transmit", 3.0, False),
     ("shift", "insertion_but_transmit", 3.0, False),
-    ("shift", "divider_from_port_mean", 1.0, True),
+    ("shift", "divider_from_register_mean", 1.0, True),
     ("func", "port_registers_latest", 3.5, False),
 ]
 
@@ -86,8 +90,9 @@ def main():
         print(f"leaves: {mode} {corner}: spread {figures['ref_clk_spread']:.3f} ns "
               f"({figures['ref_clk_earliest']:.3f} to {figures['ref_clk_latest']:.3f} ns over "
               f"{figures['ref_clk_pins']:.0f} pins), insertion {figures['insertion_but_transmit']:.3f} ns, "
-              f"divider {figures['divider']:.3f} ns, {figures['divider_from_port_mean']:.3f} ns before the "
-              f"port registers' mean, port registers up to {figures['port_registers_latest']:.3f} ns")
+              f"divider {figures['divider']:.3f} ns, {figures['divider_from_register_mean']:.3f} ns before the "
+              f"registers' mean and {figures['divider_from_port_mean']:.3f} ns before the transmit registers' "
+              f"mean, transmit registers up to {figures['port_registers_latest']:.3f} ns")
     for mode, figure, limit, either_way in GOALS:
         figures = reports.get((mode, "slow"))
         if figures is None:

@@ -164,6 +164,19 @@ lassign [range_of $port_registers] port_low port_mean port_high
 lappend lines [format "summary: %s %s port_registers_mean %.3f" $mode $corner $port_mean]
 lappend lines [format "summary: %s %s port_registers_latest %.3f" $mode $corner $port_high]
 lappend lines [format "summary: %s %s divider_from_port_mean %.3f" $mode $corner [expr {$port_mean - $divider}]]
+# The sign-off command's clocks check holds each register at a port within a
+# bound of the mean arrival of the clock's registers, the divider among them,
+# which drives the tx_clk port; its figure is the divider's distance from that
+# mean over every ref_clk register clock pin, the divider's own included.
+set register_values [list $divider]
+dict for {name value} $ref_pins {
+    if {![string match */A_CLK $name]} {
+        lappend register_values $value
+    }
+}
+lassign [range_of $register_values] register_low register_mean register_high
+lappend lines [format "summary: %s %s register_mean %.3f" $mode $corner $register_mean]
+lappend lines [format "summary: %s %s divider_from_register_mean %.3f" $mode $corner [expr {$register_mean - $divider}]]
 
 set report [open $report_dir/${mode}_$corner.rpt w]
 puts $report [join $lines \n]

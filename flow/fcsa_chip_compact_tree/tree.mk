@@ -75,7 +75,7 @@ tree-check-leaves-fault:
 	@if python3 scripts/check_leaves.py tests/cases/leaves > $(TREE_BUILD)/check_leaves_fault.log 2>&1; then \
 		cat $(TREE_BUILD)/check_leaves_fault.log; echo "check_leaves passed a bad leaf report"; exit 1; fi
 	@grep -q "FAIL shift slow ref_clk_spread 0.612 over 0.55" $(TREE_BUILD)/check_leaves_fault.log \
-		&& grep -q "FAIL shift slow divider_from_port_mean 1.114 over 1.0" $(TREE_BUILD)/check_leaves_fault.log \
+		&& grep -q "FAIL shift slow divider_from_register_mean 1.114 over 1.0" $(TREE_BUILD)/check_leaves_fault.log \
 		|| { cat $(TREE_BUILD)/check_leaves_fault.log; echo "check_leaves failed without the expected lines"; exit 1; }
 	@echo "check_leaves failed the bad leaf report as expected"
 
@@ -97,3 +97,14 @@ tree-trial-leaf-report: tree-trial-route
 # with release 2.3's within 0.1 ns
 tree-trial-check: tree-trial-leaf-report
 	python3 scripts/check_leaves.py $(TRIAL_BUILD)/route/leaves --compare $(TREE_BUILD)/final/leaves --within 0.1
+
+# Bad case of the leaf grid: cut for 150 register clock pins a strip, the
+# same placement gives other edges than the settings', which must fail
+.PHONY: tree-leaf-grid-fault
+tree-leaf-grid-fault: tree-leaf-grid
+	@if python3 scripts/leaf_grid.py $(TREE_BUILD)/grid_plan/sinks.txt --target 150 \
+		--settings $(TREE_SETTINGS)/clock.tcl > $(TREE_BUILD)/grid_plan/fault.log 2>&1; then \
+		cat $(TREE_BUILD)/grid_plan/fault.log; echo "leaf grid: other edges passed"; exit 1; fi
+	@grep -q "leaf grid: FAIL the edges differ" $(TREE_BUILD)/grid_plan/fault.log \
+		|| { cat $(TREE_BUILD)/grid_plan/fault.log; echo "leaf grid: failed without the expected line"; exit 1; }
+	@echo "leaf grid: other edges failed as expected"
