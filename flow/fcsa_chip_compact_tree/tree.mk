@@ -108,3 +108,15 @@ tree-leaf-grid-fault: tree-leaf-grid
 	@grep -q "leaf grid: FAIL the edges differ" $(TREE_BUILD)/grid_plan/fault.log \
 		|| { cat $(TREE_BUILD)/grid_plan/fault.log; echo "leaf grid: failed without the expected line"; exit 1; }
 	@echo "leaf grid: other edges failed as expected"
+
+# Picture of the leaf regions: each region's clock pins in its colour, the
+# strips, the region drivers (black) and the distribution's buffers (gold)
+TREE_LEAF_PICTURE := doc/images/compact_tree_leaves.png
+TREE_PICTURE_NOTE ?= release 2.3 leaf regions, from $(TREE_BUILD)/final
+.PHONY: tree-leaf-picture
+tree-leaf-picture:
+	@FCSA_BUILD=$(TREE_BUILD) FCSA_SETTINGS=$(TREE_SETTINGS) FCSA_PICTURE_DATA=$(TREE_BUILD)/final/leaf_picture.txt \
+		$(LAYOUT_TOOL) -threads 8 -exit flow/fcsa_chip_compact_tree/leaf_picture_data.tcl \
+		> $(TREE_BUILD)/final/leaf_picture.log 2>&1 || { tail -20 $(TREE_BUILD)/final/leaf_picture.log; exit 1; }
+	@$(PYTHON_EXE) scripts/leaf_picture.py $(TREE_BUILD)/final/leaf_picture.txt --output $(TREE_LEAF_PICTURE) \
+		--note "$(TREE_PICTURE_NOTE)"
