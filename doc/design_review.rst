@@ -348,3 +348,47 @@ CONTROL bits, and whether the new path from CORE_RESET to the emulator
 domain's synchronizer is timed. The crossings check of release 2.2 passes with
 the existing entry for the CONTROL bits, and the path is timed under the
 constraints' delay bound between ref_clk and emu_clk.
+
+Review of release 2.3's clock plan
+==================================
+
+Release 2.3 lays out the compact part again with the ref_clk leaves planned
+in the clock script (*Clock plan of release 2.3* in the specification). The
+plan, a fixed grid of leaf regions with a driver each on a distribution of
+equal stages, was reviewed on the requirements and the plan alone before the
+clock script changed. The rows name the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Aiming the divider at the shift-mode mean of the port registers pushes the functional tx_clk_div sinks to 3.8 to 4.4 ns, since the divider has one clock pin and its sinks follow it by about 1.1 to 1.4 ns, and adds about 1.1 ns of hold skew into the output registers.
+     - serious
+     - The divider is aimed inside the window between the shift bound (at most 1.0 ns from the port registers' mean) and the 3.5 ns target for its sinks, derived in the specification from measured delays: a lead of 0.75 ns before the core registers' mean. Where the window closes, the leaf delay is lowered, or the divider's clock pin gets a test_mode mux of two ref_clk taps. The bypass mux keeps its own shift tap. The leaf report gives both bounds in both modes at both corners.
+     - the leaf report and ``make tree-check-leaves`` (divider and tx_clk_div sinks, its bad case ``make tree-check-leaves-fault``) and the sign-off command's clocks check: 0.932 and 0.900 ns before the registers' mean in the shift mode, sinks up to 2.943 ns (run 031, layout 21). Not yet met on release 2.0's netlist, where the divider path stood 1.2 mm from the transmit registers (run 032)
+   * - C2
+     - Bank taps aimed at the region drivers' mean put the macro clock pins a leaf delay (about 0.65 to 0.85 ns through a gate and its tree) early, which with the leaves' own spread gives 0.55 to 1.05 ns.
+     - serious
+     - Each bank's delay stage is trimmed to the regions' mean arrival at their register pins, and each SRAM clock pin takes a chain of buffers that brings it to the mean arrival of its own register stage's clock pins. The macros' clock pins count in the spread.
+     - the leaf report's spread, which takes the SRAM clock pins, and the chip's clock report's SRAM and bank stage rows (run 031, layouts 4 on). On release 2.0's netlist the banks came 0.15 to 0.2 ns after the regions while their delay cell was fixed at sg13g2_dlygate4sd2_1 (run 032); it is sg13g2_buf_2 since
+   * - C3
+     - A clock gate whose registers span several regions (a bank's 32-bit read-data register along a 416.64 um pin edge spans 2 to 4) cannot keep its tree in one region.
+     - minor
+     - A gate moves to its registers' centroid and belongs to the region holding that point, and its tree may cross into neighbours, balanced to the leaf delay.
+     - the leaf report's gate rows (region and arrival of every gate, with its latest register) (run 031)
+   * - C4
+     - A grid over the band alone leaves the end zones (about 257,000 um2) and channels (about 107,700 um2) without regions.
+     - minor
+     - The grid covers them too: its regions are strips of the core's full height.
+     - the tree stage, which stops on a load outside the grid (runs 031 and 032)
+   * - C5
+     - A robustness check on global routes cannot resolve 0.1 ns.
+     - minor
+     - The second netlist goes through detailed routing and extraction.
+     - ``make tree-trial-check`` on release 2.0's netlist (run 032), which has not passed: its last run stopped at global routing with an overflow of 157 in the band under the bank row

@@ -169,7 +169,10 @@ resets the emulator port's emu_clk side as well, so that the port stays
 closed when emu_clk is stopped through CORE_RESET, as an emulator stops it at
 a breakpoint (design review, B7). Function with every clock running, pinout,
 pad places, die, clock trees and timing are release 2.1's. Integrate release
-2.2, not release 2.1, for the compact part. What differs for you:
+2.2, not release 2.1, for the compact part. Release 2.3, the compact part laid
+out again with planned ref_clk leaves, is in progress and not signed off
+(the specification, *Clock plan of release 2.3*); until it is, release 2.2
+stays the compact part to integrate. What differs for you:
 
 - Resets with emu_clk stopped. You no longer need to keep emu_clk running
   through CORE_RESET. The emulator pins stay closed until emu_clk runs and

@@ -1763,3 +1763,258 @@ Result
 The core's target was at most 11.6 mW, 15% below release 2.0's 13.70 mW. It
 draws 11.014 mW, 19.6% below, and the chip 35.663 mW against the
 configuration's goal of 36.3 mW. The pads draw the same 24.65 mW.
+
+Clock plan of release 2.3
+=========================
+
+Release 2.3 is the compact part laid out again from synthesis, with the
+ref_clk leaves planned in the clock script. Its function is release 2.2's
+(release 2.0's source with the patches of releases 1.1, 2.1 and 2.2),
+synthesized again; pinout, pad ring, outline, bands, macro places, power grid
+and scan plan are release 2.0's. Its flow is ``flow/fcsa_chip_compact_tree``
+(``make tree-*``), so releases 1.0 to 2.2 build as before.
+
+Below the trunk's core stop, release 2.1's clock script left every ref_clk
+register and clock gate to the stock tree builder, which clusters by sink
+count and balances each net only against the delay behind its loads. The
+ref_clk spread at the slow corner moved between 0.57 and 1.10 ns from one
+layout to the next on the way to release 2.1 (run 021), and release 2.2 keeps
+0.659 ns in both modes against the 0.7 ns limit. The plan below replaces that
+part of the tree with a structure that the script builds, and leaves the tree
+builder only the trees below the region drivers and behind the gates. The
+design review (*Review of release 2.3's clock plan*) gives the faults found in
+the plan before the clock script changed, C1 to C5.
+
+Sinks in release 2.2's placement
+--------------------------------
+
+Release 2.2 is an ECO on release 2.1's layout that adds three cells and moves
+none, so its sinks are read from release 2.1's placed database
+(``make tree-leaf-grid``, ``flow/fcsa_chip_compact_tree/sink_list.tcl``).
+The ref_clk pad's net has 960 loads before the tree is built: 916 in the
+core (732 registers and 184 clock gates, which clock 4,244 registers), 40 of
+the bank stages (their registers, gates and the SRAMs, 624 clock pins) on the
+bank taps, and the divider and the four test muxes on the early taps. The core
+is 4,416.48 um wide and 585.9 um high; the bank row fills its top 336.5 um
+between x = 762 and 4,417 um, with channels of 40 um (80 um in the middle)
+between the banks, and end zones beside it.
+
+The core's 4,976 register clock pins, counted where the registers stand, lie
+over the eighths of the core's width as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 20 14
+
+   * - Eighth
+     - x, um
+     - Register clock pins
+     - Strips
+   * - 0
+     - 380.16 to 932.22
+     - 1,306
+     - 7
+   * - 1
+     - 932.22 to 1,484.28
+     - 478
+     - 2
+   * - 2
+     - 1,484.28 to 2,036.34
+     - 67
+     - 1
+   * - 3
+     - 2,036.34 to 2,588.40
+     - 537
+     - 3
+   * - 4
+     - 2,588.40 to 3,140.46
+     - 579
+     - 3
+   * - 5
+     - 3,140.46 to 3,692.52
+     - 495
+     - 2
+   * - 6
+     - 3,692.52 to 4,244.58
+     - 457
+     - 2
+   * - 7
+     - 4,244.58 to 4,796.64
+     - 1,057
+     - 5
+
+The exchange scoreboard's eight row gates clock 192 registers each, which lie
+interleaved over x = 436 to 1,220 um, under banks 0 and 1 and in the west end
+zone; the placer left the gates themselves by their enable logic near
+x = 2,330 um.
+
+Regions
+-------
+
+The grid is fixed in the clock settings (``leaf_region_edges``), so that
+another netlist gets the same regions. Each eighth is cut into strips of
+about 200 register clock pins by their places, at most eight, which gives 25
+strips of 67 to 249 pins, all but one between 177 and 249. The strips run over
+the core's full height, so they take the band under the bank row, the end
+zones beside it and the bank channels alike (C4).
+
+Each load of the core branch joins the strip that holds it. A clock gate
+first moves to the centroid of the registers that it clocks and joins the
+strip of that point, and its tree may reach into the neighbouring strips
+(C3). The scoreboard's eight row gates, whose centroids lie within 5 um of
+one another, therefore make one region of about 1,580 registers, and the
+strips of the west end zone, whose registers belong to those gates, keep only
+the loads that no gate takes (2 to 70). A grid that counted each gate's
+registers at its centroid would cut the scoreboard into eight strips under
+2 um wide, which another netlist would not keep.
+
+Each region with loads gets a driver, an sg13g2_buf_4, at its loads'
+centroid. It drives at most eight buffers of its region's tree, or the two
+buffers of a root that the clock script splits, all within the strip; an
+sg13g2_buf_8 drove 1.3 mm with a 194 ps edge at the typical corner against
+the 150 ps limit, so a region driver's reach of under 600 um lies well within
+the slew limit. The tree builder builds only below the region drivers and
+behind the gates, of sg13g2_buf_2 and sg13g2_buf_4, the region nets with the
+chip's skew bound of 0.35 ns, since the trims balance the regions with one
+another; a region root with more than eight clusters is split by two
+sg13g2_buf_2 beside its driver. The other clocks' trees keep release 2.1's
+cells and bound.
+
+The clock gates move at the tree stage, after the scan enable tree was built
+at placement, so the tree stage puts each of that tree's buffers back at the
+centre of its loads, and the placement stage, whose timing-driven pass draws
+them away, does so too and adds a repeater half way on a top net longer than
+1.5 mm (``flow/fcsa_chip_compact_tree/place_steps.tcl``). Moving the gates at
+placement instead drew the receive logic 1.2 mm from its mux (run 031).
+
+Distribution
+------------
+
+The region drivers hang on a binary tree of equal stages from the trunk's
+core stop, built by the script at computed points and held against repair:
+the core branch feeds two halves, each half two quarters and each quarter two
+eighths, every buffer at the centre of its span on the core stop's height, so
+that each eighth's tap stands 1,104 + 552 + 276 um of wire from the core
+branch. The root and the halves are sg13g2_buf_16, the quarters sg13g2_buf_8
+and the eighths' taps sg13g2_buf_4. Each tap drives the region drivers of its
+eighth, at most eight (the kit's fanout limit, which the script checks).
+
+Leaf delay
+----------
+
+The leaf delay, from a region driver's input to its register clock pins,
+differs by region: 0.13 ns for a strip with two or three registers to 1.10 ns
+for the scoreboard's region, whose registers sit behind a gate, its buffer and
+three levels of tree (run 031). One arrival is aimed at in every region: the latest
+region's mean, on global routes. Each other region takes a chain of
+sg13g2_buf_1 (one step 0.10 to 0.19 ns on global routes), with an
+sg13g2_buf_2 at its end for the steps between, that brings its mean nearest
+the aim. Where the regions' mean lies before 2.9 ns from the ref_clk port on
+global routes, a chain of sg13g2_buf_8 in front of the core branch lifts all
+regions at once: in the shift mode the receive domain runs from a test tap
+that arrives no earlier than about 1.44 ns on global routes, and lands about
+2.99 ns from the port.
+
+Each bank's delay stage is trimmed the same way to the regions' mean, in front
+of its delay cell, and each SRAM clock pin takes a chain of up to four
+sg13g2_buf_1 that brings it to the mean of its own register stage's clock
+pins (C2). The macros' clock pins count in the spread.
+
+Transmit clock divider
+----------------------
+
+The divider has one clock pin, and its tx_clk_div sinks follow it by
+1.18 to 1.24 ns at the slow corner in release 2.3's layouts (run 031). In the
+shift mode the port registers run from the tx_clk mux's test tap, which aims
+them at the core's mean. The divider's lead before the core registers' mean
+must therefore lie inside a window: at most 1.0 ns, the shift bound, and at
+least the core's mean plus 1.24 ns less 3.5 ns, the target for the sinks,
+which at a mean of about 2.45 ns from the pad is 0.19 ns (C1). The script aims
+the divider 0.75 ns before the mean, about the middle of that window. Were the
+window to close, the leaf delay would be lowered, or the divider's clock pin
+given a test_mode mux of two ref_clk taps.
+
+Goals and report
+----------------
+
+The goals were set before the first layout run, at the slow corner, and
+``make tree-check-leaves`` fails on a miss:
+
+- ref_clk spread at most 0.55 ns in both modes, over every ref_clk register
+  clock pin (behind a gate or not) and the macros' clock pins, the divider
+  left out;
+- the divider at most 1.0 ns from the port registers' mean in the shift mode,
+  the figure that the sign-off command's clocks check gives for the divider
+  (its mean is over the clock's 6,419 registers, the divider included), which
+  the leaf report takes the same way;
+- ref_clk insertion at most 3.0 ns for every sink but the transmit registers;
+- tx_clk_div sinks at most 3.5 ns.
+
+Latencies are taken from the ref_clk pad cell's pad pin, as in the chip's
+clock report. The leaf report (``make tree-leaf-report``,
+``flow/fcsa_chip_compact_tree/leaf_report.tcl``) gives, in both modes at both
+corners, each region's sinks, driver and earliest, mean and latest arrival
+and leaf delay, each gate's region, clock pin arrival and latest register,
+the spread, insertion, and the divider's two bounds. A gate's own clock pin
+arrives ahead of its registers by the delay of its tree, so the gate rows
+give it, and the spread is taken over the register and macro clock pins.
+
+Where release 2.3 stands
+------------------------
+
+Release 2.3 is not yet signed off. On its own netlist, layout 21 of run 031
+(commit fe11903's flow) meets every goal, and the sign-off command passes 30
+of its checks on it, all but the record check, since no record run was made; the robustness trial on release
+2.0's netlist (run 032) has not passed, so the plan is not yet done. Figures at
+the slow corner, extracted, in ns from the ref_clk pad pin, beside release 2.2
+(the chip's clock report of run 027's layout, commit 48dea8d); fast-corner
+figures in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Goal
+     - Release 2.2
+     - Release 2.3, layout 21
+   * - ref_clk spread, functional mode
+     - 0.55
+     - 0.659 (0.297)
+     - 0.357 (0.145)
+   * - ref_clk spread, shift mode
+     - 0.55
+     - 0.659 (0.322)
+     - 0.460 (0.188)
+   * - ref_clk insertion but the transmit registers, functional / shift
+     - 3.0
+     - 2.665 / 2.665
+     - 2.785 / 2.888
+   * - tx_clk_div sinks, latest
+     - 3.5
+     - 2.613 (1.114)
+     - 2.943 (1.254)
+   * - Divider from the registers' mean, shift mode, sign-off's figure
+     - 1.0
+     - 1.114
+     - 0.900 (the leaf report: 0.932)
+   * - rx_clk spread, functional mode (the specification's limit)
+     - 0.5
+     - 0.263 (0.120)
+     - 0.407 (0.188)
+   * - Power on the sign-off workload, mW
+     - 36.3
+     - 35.664
+     - 36.233
+
+The pictures of layout 21 show the leaf regions, each region's clock pins in
+its colour with the strips' edges, the region drivers in black and the
+distribution's buffers in gold (``doc/images/compact_tree_leaves.png``,
+``make tree-leaf-picture``), and the routed layout
+(``doc/images/compact_tree_routed.png``, ``make tree-picture-routed``). The
+scoreboard's region spreads its registers over the west third of the band.
+
+The margins are thin where the layouts moved most: power (36.2 to 36.3 mW
+in run 031's last layouts against the goal of 36.3 mW), the shift spread and
+the divider. Run 031 gives each layout, and run 032 the trial's three runs
+and their causes.

@@ -70,8 +70,8 @@ What follows
 
 Every cause lies in a stage that all three layouts share (the final stage's
 fill, the grid), so a fix there changes release 1.0's and release 1.1's GDS,
-and for Pad.kR, Pad.gR and Slt.c.TM1 their DEF as well. The brief of release
-2.0 requires releases 1.0 and 1.1 to rebuild to the same final DEF (sha256
+and for Pad.kR, Pad.gR and Slt.c.TM1 their DEF as well. Release 2.0's plan
+requires releases 1.0 and 1.1 to rebuild to the same final DEF (sha256
 0b9a269c4cc1 and 26f88de666ca). The fixes therefore go into release 2.0
 only, as options of the shared scripts that the chip's own settings leave
 off (run 015):

@@ -30,3 +30,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,5025fe0,signoff,1.029,0.00,0.060,,0,1847846,make signoff --release from a clean checkout with six releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.1 at their released final DEFs and release 2.2 at run 027's (733b282c65a4); every own check passes; 136 minutes
 029,d7be8a6,signoff,1.265,0.00,0.083,,0,1834561,release 1.3: release 2.2's functional ECO on release 1.2's final database (3 gates for 2 clears; no repair); SIGNOFF PASS with the kit's extra rules (863 rules; 0 markers); cells added 3 of 6; nets rerouted 9 of 32; every own check passes; strict antenna deck clean
 030,876491b,signoff,1.265,0.00,0.083,,0,1834561,make signoff --release from a clean checkout with seven releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.2 at their released final DEFs and release 1.3 at run 029's (8be89771e418); every own check passes; 163 minutes with the sign-off command at 12 cores
+031,fe11903,signoff,0.773,0.00,0.088,0,0,1848591,release 2.3 layouts with planned ref_clk leaves (21 layouts): layout 21 spread 0.357/0.460 ns (goal 0.55); insertion 2.785/2.888 ns; tx_clk_div 2.943 ns; divider 0.900 ns from the registers' mean in shift; 36.233 mW; sign-off without --record passes 30 checks and fails record (no row)
+032,fe11903,trial,,,,157,,,release 2.3's clock script on release 2.0's netlist: not passed; spread 0.937 ns and tx_clk_div sinks 4.0 ns on layout 18's script; global routing overflow 157 on layout 21's; two probes not in the repository

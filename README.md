@@ -83,6 +83,15 @@ records are in `runs/`.
 
 ## Open points
 
+- Release 2.3, the compact part laid out again with planned ref_clk leaves
+  (`flow/fcsa_chip_compact_tree/`, the specification's *Clock plan of release
+  2.3*), is in progress and not for integration. On its own netlist its layout
+  meets the clock goals, with a ref_clk spread of 0.357 / 0.460 ns in the
+  functional / shift mode at the slow corner (run 031, layout 21, commit
+  fe11903's flow); the robustness trial of the same script on release 2.0's
+  netlist has not passed (run 032). It is not yet in `make signoff`. Its
+  [leaf regions](doc/images/compact_tree_leaves.png) and
+  [routed layout](doc/images/compact_tree_routed.png) are layout 21's.
 - Release 2.2's ref_clk spread is 0.659 ns against 0.7 ns, and its divider
   stands 1.114 ns from the port registers' mean against 1.2 ns (run 027 at
   commit 48dea8d), as in release 2.1. The clock trees move by as much between
@@ -113,7 +122,7 @@ records are in `runs/`.
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1, `signoff/fcsa_chip_drc.toml` for release 1.2, `signoff/fcsa_chip_compact.toml` for release 2.0, `signoff/fcsa_chip_compact_lp.toml` for release 2.1, `signoff/fcsa_chip_compact_eco.toml` for release 2.2 and `signoff/fcsa_chip_drc_eco.toml` for release 1.3) |
+| `signoff` | the project's sign-off: every check of the design, its bench, layout, timing and decks (`signoff run signoff/fcsa_chip.toml`, `signoff/fcsa_chip_eco.toml` for release 1.1, `signoff/fcsa_chip_drc.toml` for release 1.2, `signoff/fcsa_chip_compact.toml` for release 2.0, `signoff/fcsa_chip_compact_lp.toml` for release 2.1, `signoff/fcsa_chip_compact_eco.toml` for release 2.2, `signoff/fcsa_chip_drc_eco.toml` for release 1.3 and `signoff/fcsa_chip_compact_tree.toml` for release 2.3, in progress) |
 | ABC (`yosys-abc`) | the SAT proofs of the functional ECOs' netlist patches and of their netlist checks |
 | synthesis, layout, simulator and equivalence tools | their names, versions and the steps each runs are in [tools/README.rst](tools/README.rst) |
 | OpenROAD, KLayout, Yosys, Verilator | pictures, the GDS merge, kit models, the testbench's own runner |
@@ -128,18 +137,24 @@ platform of the same kit under `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 It runs the unit testbenches and the reference model's tests beside the other
 steps, and in order the sign-off command's function checks of releases 1.0,
-1.1, 2.1 and 2.2, the flow through placement of releases 1.0, 2.0 and 2.1
-with the floorplan checks and early sign-off runs, the equivalence checks,
+1.1, 2.1 and 2.2, the flow through placement of releases 1.0, 2.0, 2.1 and
+2.3 with the floorplan checks and early sign-off runs, release 2.3's leaf grid
+against release 2.2's placement, the equivalence checks,
 the pin list check, the scan flush, the four-state reset check and the bad case
 of every own check, the bench sweeps of releases 2.2 and 1.3 on the RTL of
 releases 2.1 and 1.2 and the receive FIFO check on a bad FIFO among them
 (`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
-installs what it needs and calls it.
+installs what it needs and calls it. A dry run from a clean clone of commit
+f7ad246, beside a sign-off run on the same machine, passed its 44 steps in
+22 minutes 5 seconds; release 2.3's six steps took 37 seconds of it. The aim
+is 20 minutes.
 
 Outside CI you run `make signoff` (163 minutes for seven releases in run 030
 at commit 876491b, with `SIGNOFF_CORES=12`), the kit's extra DRC rules (51 to 67 minutes a
 configuration in runs 014, 018 and 027), `make bench-long` (about 29 minutes
-at commit 06e5f8b) and `make model`.
+at commit 06e5f8b) and `make model`, and release 2.3's layout, leaf report
+and robustness trial (`make tree-final`, `make tree-check-leaves`,
+`make tree-trial-check`), each a layout of several minutes.
 
 ## Building
 
@@ -165,6 +180,9 @@ at commit 06e5f8b) and `make model`.
 | `make ceco-source`, `make ceco-bench`, `make ceco-bench-fault` | release 2.2: release 2.1's source with the patches of `eco/reset/`, its bench, and its bad case on release 2.1's RTL |
 | `make ceco-synth` to `make ceco-final`, `make ceco-views`, `make ceco-picture-routed` | release 2.2: synthesis of the patched RTL, the netlist patch, the functional ECO on release 2.1's final database into `build/fcsa_chip_compact_eco/`, the final DEF, netlist and GDS, the views and the picture |
 | `make ceco-checks` | release 2.2's own checks, among them the proofs against its RTL and, in test mode, against release 2.1's (`ceco-equivalence-2-1`), and the recovery of the emulator domain's reset synchronizer (`ceco-reset-paths`) |
+| `make tree-synth` to `make tree-final`, `make tree-views`, `make tree-early` | release 2.3 (in progress): release 2.2's RTL synthesized again and laid out with the planned ref_clk leaves into `build/fcsa_chip_compact_tree/`, its views, the sign-off command's early run |
+| `make tree-leaf-report`, `make tree-check-leaves`, `make tree-check-leaves-fault` | release 2.3's leaf report in both modes at both corners (`TREE_REPORT_STAGE=cts` for the tree stage), its goals and their bad case |
+| `make tree-leaf-grid`, `make tree-leaf-grid-fault`, `make tree-trial-check` | the leaf grid cut again from release 2.2's placement and compared with the settings, and its bad case; the robustness trial on release 2.0's netlist through detailed routing |
 | `make power-breakdown POWER_SIGNOFF=build/signoff/NAME`, `make power-breakdown-fault` | the power of a sign-off run by kind and clock domain; its bad case |
 | `make signoff` | every release from a clean checkout to GDS, then the sign-off command and the project's own checks on each |
 | `make bench`, `make unit`, `make model` | the chip testbench, the unit testbenches, the protocol models |
@@ -182,10 +200,10 @@ The integration notes (Hand-off views) list the files that each views target wri
 | `tb/` | the chip testbench (top `fcsa_tb`, twelve runs) |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | one SDC per mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts; `flow/fcsa_chip_eco/` holds the functional ECO stage of releases 1.1 and 2.2, `flow/fcsa_chip_drc/` release 1.2's DRC ECO, its settings and make include, `flow/fcsa_chip_compact/` release 2.0's settings, steps and make include, `flow/fcsa_chip_compact_lp/` release 2.1's and `flow/fcsa_chip_compact_eco/` release 2.2's |
+| `flow/` | the Tcl flow library and the chip's setup, floorplan, clock, routing and ECO scripts; `flow/fcsa_chip_eco/` holds the functional ECO stage of releases 1.1 and 2.2, `flow/fcsa_chip_drc/` release 1.2's DRC ECO, its settings and make include, `flow/fcsa_chip_compact/` release 2.0's settings, steps and make include, `flow/fcsa_chip_compact_lp/` release 2.1's, `flow/fcsa_chip_compact_eco/` release 2.2's and `flow/fcsa_chip_compact_tree/` release 2.3's |
 | `eco/` | release 1.1's RTL and bench patches, its make include and the bad case's expected lines; `eco/power/` holds release 2.1's clock gating patches, and `eco/reset/` release 2.2's RTL and bench patches with its bad case's expected lines |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2, the part they share, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and 2.0 to 2.3, the part they share, the locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks, unit testbenches and their good and bad inputs |
 | `doc/` | the specification and its companions |
 | `runs/` | the run table and a record of each run that decided something |
