@@ -228,7 +228,7 @@ Sign-off of layout 21
 ---------------------
 
 ``signoff run signoff/fcsa_chip_compact_tree.toml -j 7`` on layout 21 (the
-flow of commit fe11903), without ``--record``, passed 30 checks and failed
+flow of commit fe11903, final DEF 39c8c20e3daf), without ``--record``, passed 30 checks and failed
 one, record, because ``runs/signoff.csv`` has no row for the configuration:
 no record run was made, since the robustness trial (run 032) has not passed.
 Levels and faults had nothing to judge, and rebuilt has no view to compare.
