@@ -35,7 +35,6 @@ STEPS = [
     ("compact-check-floorplan", "make compact-check-floorplan"),
     ("compact-check-floorplan-fault", "make compact-check-floorplan-fault"),
     ("compact-signoff-early", "signoff run signoff/fcsa_chip_compact.toml --early build/fcsa_chip_compact/place/fcsa_chip.def --out build/signoff/compact_early"),
-    ("signoff-lp-function", "make lp-source && signoff run signoff/fcsa_chip_compact_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp_function"),
     ("ceco-bench-fault", "make ceco-bench-fault"),
     ("rx-fifo-check-fault", "make rx-fifo-check-fault"),
     ("deco-bench-fault", "make deco-bench-fault"),

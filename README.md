@@ -137,17 +137,20 @@ platform of the same kit under `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 It runs the unit testbenches and the reference model's tests beside the other
 steps, and in order the sign-off command's function checks of releases 1.0,
-1.1, 2.1 and 2.2, the flow through placement of releases 1.0, 2.0, 2.1 and
+1.1 and 2.2, the flow through placement of releases 1.0, 2.0, 2.1 and
 2.3 with the floorplan checks and early sign-off runs, release 2.3's leaf grid
 against release 2.2's placement, the equivalence checks,
 the pin list check, the scan flush, the four-state reset check and the bad case
 of every own check, the bench sweeps of releases 2.2 and 1.3 on the RTL of
 releases 2.1 and 1.2 and the receive FIFO check on a bad FIFO among them
 (`scripts/ci.py`). It ends with a line `N passed, N failed`. `.ci/run`
-installs what it needs and calls it. A dry run from a clean clone of commit
-f7ad246, beside a sign-off run on the same machine, passed its 44 steps in
-22 minutes 5 seconds; release 2.3's six steps took 37 seconds of it. The aim
-is 20 minutes.
+installs what it needs and calls it. The aim is 20 minutes. A dry run from a
+clean clone of commit 0e36f4d passed its 44 steps in 21 minutes 57 seconds on
+this machine, release 2.3's six steps 37 seconds of it, so the aim no longer
+held every release's steps. Release 2.1's function checks (142 seconds) now
+run outside CI, in `make signoff`: release 2.1 is not for integration, and its
+RTL is release 2.2's less release 2.2's reset patch, whose function checks
+stay in CI.
 
 Outside CI you run `make signoff` (163 minutes for seven releases in run 030
 at commit 876491b, with `SIGNOFF_CORES=12`), the kit's extra DRC rules (51 to 67 minutes a
