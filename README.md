@@ -150,7 +150,8 @@ this machine, release 2.3's six steps 37 seconds of it, so the aim no longer
 held every release's steps. Release 2.1's function checks (142 seconds) now
 run outside CI, in `make signoff`: release 2.1 is not for integration, and its
 RTL is release 2.2's less release 2.2's reset patch, whose function checks
-stay in CI.
+stay in CI. A dry run of commit a936943 then passed its 43 steps in
+18 minutes 5 seconds.
 
 Outside CI you run `make signoff` (163 minutes for seven releases in run 030
 at commit 876491b, with `SIGNOFF_CORES=12`), the kit's extra DRC rules (51 to 67 minutes a
