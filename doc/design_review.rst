@@ -194,6 +194,16 @@ them keep it: emu_clk must run through every CORE_RESET pulse, as it does in
 those releases' reset runs, where the pins stay closed (integration notes,
 *Reset and bring-up*).
 
+One more fault is suspected from reading the RTL and has not been reproduced
+in simulation. The exchange table offers a burst to the transmitter only while
+its exchange is open, but holds the offer until the transmitter takes it, and
+a slot's release waits only for a burst that has been taken. An offer that
+waits behind another slot's burst of up to 4 KB (about 35 us) could therefore
+outlast the finish, drain and release of its own exchange. If the slot is
+reused in that time, the stale burst would leave with the new exchange's
+OX_ID and window and the old offset and length. No release mends it, and no
+run of the testbench covers it.
+
 Review of the compact derivative
 ================================
 
@@ -334,7 +344,7 @@ receive link kept rx_rst_n.
    * - R4
      - The plan said that the handshakes finish well before any EMU_RESTART can arrive. With a slow or held emu_clk they finish after it.
      - low
-     - The interface description gives the count instead. With the emulator domain released, the input FIFO's handshake ends at the ninth emu_clk edge and emu_in_ready can rise at the tenth, so the port opens within 10 emu_clk edges of EMU_RESTART or of emu_clk resuming, whichever comes later, inside the 16 cycles that the integration notes give.
+     - The interface description gives the count instead. With the emulator domain released, the input FIFO's handshake ends at the ninth emu_clk edge and emu_in_ready can rise at the tenth, so the port opens within 10 emu_clk edges of EMU_RESTART or of emu_clk resuming, whichever comes later, as the interface description gives.
      - reset_min (EMU_RESTART written with emu_clk held after CORE_RESET or EMU_PORT_RESET: the port must open 3 to 10 edges after the clock resumes; release 2.2 opens it at the tenth), and the first command byte at the first edge of emu_in_ready in every stopped-clock case
 
 The review found no fault in the first part: with emu_clk held in every cycle

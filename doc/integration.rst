@@ -408,8 +408,10 @@ Bring the chip up in this order:
    bit 3 reads 1 (in sync). If the link stays in another state, write
    CONTROL.LINK_RESET.
 4. With emu_clk running, write 0x10 to CONTROL: EMU_RESTART, with every reset
-   bit 0 in the same write. The port opens within 16 emu_clk cycles, which
-   STATUS bit 4 shows. You can now send commands.
+   bit 0 in the same write. STATUS bit 4 reads 1 once the write has taken
+   effect, which shows that EMU_RESTART was taken, not that the pins are open.
+   The pins open within 10 emu_clk edges of it, and you can send commands
+   once emu_in_ready is high.
 
 Commands accepted before the link is ACTIVE are not lost, because frames wait
 for ACTIVE. Each frame takes S_ID, D_ID and PEER_BB_CREDIT at its start,
@@ -417,7 +419,8 @@ though, so the registers must be written before the port opens.
 
 After CORE_RESET or EMU_PORT_RESET, the port stays closed until you write 0x10
 to CONTROL again. EMU_RESTART has no effect in a write that sets one of the
-reset bits. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
+reset bits or leaves one at 1, and it opens the port in the write that clears
+them. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
 the link comes up again as in step 3.
 
 Releases 1.3 and 2.2, the two to integrate, need no condition on emu_clk
@@ -610,7 +613,7 @@ Estimated and not analysed
    * - antennas at the output pads and bond pads
      - not checked, because their LEF gives no gate area
    * - credit return
-     - measured in RTL simulation only: 159.5 ns against 290 ns (run 010). The pads and clock trees add about 10 ns (estimate from their Liberty), about 170 ns at the pins against 300 ns.
+     - RTL only, against 290 ns. The stage table of *fcsa_chip at its pins* (Credit return) bounds it at 178.8 ns with the transmitter idle and rx_clk at its fastest, over every phase of rx_clk against ref_clk and every character position of the transmitter. The bench's credit run, over frames of 4 to 132 bytes at four bit alignments, measured 159.5 ns (run 010). The pads and clock trees add about 10 ns (estimate from their Liberty), so the bound is about 189 ns at the pins against 300 ns.
    * - IR drop and power
      - static drop at the workload's average current only. Dynamic drop and electromigration are not analysed, the pads' own current and the I/O supplies are left out of the drop, and glitch power is left out of the power.
    * - equivalence

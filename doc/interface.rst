@@ -16,14 +16,14 @@ against it. Where two requests can meet on one address or resource, the
 outcome is given, or the order is stated to be free. The internal structure
 is described in the specification.
 
-Two releases share this description. Release 1.0 is the chip built from the
-frozen RTL in ``rtl/``. Release 1.1 is the functional ECO on release 1.0's
-layout, whose RTL is the frozen RTL with the ECO's patches in ``eco/rtl/``
-applied. They behave alike except
-in two cases, where the text names the release: the order of the sync reports
-and LR after a CORE_RESET (BB_Credit and R_RDY), and ABORT or a timeout in the
-cycle that stores the FCP_RSP of a command other than a read (SPI against the
-core on a register).
+Every release shares this description. Release 1.0 is the chip built from
+the frozen RTL in ``rtl/``, and each later release is that RTL with the
+patches of its functional ECOs. The releases behave alike except where the
+text names a release: the order of the sync reports and LR after a CORE_RESET
+(BB_Credit and R_RDY), ABORT or a timeout in the cycle that stores the FCP_RSP
+of a command other than a read (SPI against the core on a register), and a
+CORE_RESET while emu_clk is stopped (Resets). The release note lists
+which release carries which change.
 
 
 Ports
@@ -260,8 +260,13 @@ each internal reset follows rst_n directly. With scan_en = 1 the eight scan
 chains shift at up to 25 MHz. Chain i enters on emu_in_data[i] and leaves on
 emu_out_data[i]. The scan pins keep the emulator bus timing above, taken
 against ref_clk instead of emu_clk. The other pins of the emulator bus have no
-function in test mode, and writes to RX_LINK_RESET, EMU_PORT_RESET and
-CORE_RESET have no effect.
+function in test mode.
+
+The SPI port takes no transfer from a host in test mode, and the reset bits of
+CONTROL are ignored there. The port's shift logic then runs from ref_clk and
+ignores spi_cs_n. After rst_n rises it shifts in 48 bits of spi_mosi once and
+takes them as an access, so keep spi_mosi at 0 in test mode, which makes that
+access a write of 0 to ID, with no effect.
 
 
 Link layer
@@ -287,10 +292,10 @@ this document. The transmitter always puts the first character of a word in
 tx_data[9:0]. On rx_data the chip finds the word boundary itself: the comma
 may arrive at any of the 20 bit positions.
 
-The transmitter starts every ordered set at negative running disparity. From
-the end of a core-datapath reset until its first ordered set it sends D21.5,
-which is balanced, so the first ordered set also starts at negative disparity.
-The receiver tracks running disparity across both lanes.
+The transmitter starts every ordered set other than an EOF at negative running
+disparity. From the end of a core-datapath reset until its first ordered set
+it sends D21.5, which is balanced, so the first ordered set also starts at
+negative disparity. The receiver tracks running disparity across both lanes.
 
 Ordered sets
 ------------
@@ -400,7 +405,8 @@ chip accepts).
 
 The receiver acquires sync after three ordered sets at the locked position.
 A violation word, or a comma at another position, starts the count again, and
-so does rx_sigdet low. In sync, it loses sync when 4 of the last 16 words were
+so does rx_sigdet low. The ordered sets that acquire sync do not count towards
+a primitive sequence. In sync, it loses sync when 4 of the last 16 words were
 violation words, and at once when rx_sigdet is low. It realigns only while out
 of sync. Nothing reaches the core while the receiver is out of sync, and a
 frame in progress when sync is lost is cut. rx_sigdet is sampled with rx_data
@@ -443,10 +449,12 @@ This byte and bit ordering of the CRC word is the project's own. The testbench
 and the reference model use it, and a peer must use the same.
 
 The transmitter puts at least six primitive signals (IDLE or R_RDY) between
-an EOF and the next SOF, and exactly six between frames sent back to back.
-Only IDLE and R_RDY words sent in ACTIVE count towards the gap, so at least
-six also precede the first frame after the link enters ACTIVE. The receiver
-accepts frames separated by two or more primitive signals at full line rate.
+an EOF and the next SOF. It puts exactly six between the frames of one burst
+while credit allows, and six or more before a frame that becomes ready during
+a gap. Only IDLE and R_RDY words sent in ACTIVE count towards the gap, so at
+least six also precede the first frame after the link enters ACTIVE. The
+receiver accepts frames separated by two or more primitive signals at full
+line rate.
 
 
 Frames the chip sends
@@ -518,7 +526,7 @@ that exchange takes this kind of frame:
    * - FCP_RSP
      - an open exchange whose FCP_CMND has been sent and which holds no FCP_RSP yet
 
-An exchange is open from the moment it takes its slot until it finishes (see
+An exchange is open from staging until it finishes (see Exchanges and
 Finishing an exchange).
 
 Any other frame, including one with another TYPE, an unknown R_CTL or an
@@ -571,15 +579,15 @@ checked in this order:
    * - Register
      - Frames counted
    * - FRAMES_CUT
-     - every cut frame, except one that the core never saw start because it was itself in reset
+     - every cut frame, except one in progress when CORE_RESET asserts, or one that the core never saw start because it was itself in reset
    * - CRC_ERRORS
      - every other frame with a bad CRC or a code violation, matched or not
    * - FRAMES_DROPPED
      - every other frame that is not matched, that ends in an EOF other than EOFn and EOFt, or that is a failing or second FCP_XFER_RDY
 
 The RX_ID of an exchange is recorded at the good EOF of the first matched
-frame whose RX_ID is not 0xFFFF, unless that frame is a failing FCP_XFER_RDY.
-It is not checked afterwards.
+frame whose RX_ID is not 0xFFFF, unless that frame is a failing or second
+FCP_XFER_RDY. It is not checked afterwards.
 
 An FCP_RSP payload is stored up to its first 64 bytes. A longer one sets
 RSP_TRUNCATED. FCP_RESID_UNDER is bit 3 of payload byte 10, and FCP_RESID is
@@ -595,9 +603,10 @@ Link states
 -----------
 
 The transmitter is always in one of six states, which STATUS reports. A
-change of state takes effect at the next word boundary, and a frame in
-progress is finished first. Events are the received ordered sets once
-recognized, and the receiver's sync reports.
+change of state takes effect when its event arrives, and STATUS shows it at
+once. The transmitter finishes a frame in progress and then sends the new
+state's ordered sets from the next word boundary. Events are the received
+ordered sets once recognized, and the receiver's sync reports.
 
 .. list-table::
    :header-rows: 1
@@ -648,10 +657,10 @@ this transition neither would leave its state.
 
 Entering LR1 or LR2 clears the count of frames awaiting R_RDY from the peer
 and the count of R_RDYs that the chip owes, so both ends restore BB_Credit.
-Every exchange open at that moment gets LINK_RESET in its status. A link reset
-finishes no exchange: a frame lost in it shows later as a timeout. A burst
-that it interrupts goes on with its next frame once the link is ACTIVE again,
-and a queued FCP_CMND waits likewise.
+Every exchange in staging or open at that moment gets LINK_RESET in its
+status. A link reset finishes no exchange: a frame lost in it shows later as a
+timeout. A burst that it interrupts goes on with its next frame once the link
+is ACTIVE again, and a queued FCP_CMND waits likewise.
 
 BB_Credit and R_RDY
 -------------------
@@ -667,7 +676,7 @@ only in ACTIVE. Each owed R_RDY replaces the next IDLE, one per ordered set,
 and never goes inside a frame.
 
 The chip counts frames sent (at their SOF) less R_RDYs received, floored at
-zero. No frame starts while this count equals PEER_BB_CREDIT, so with
+zero. No frame starts while this count is at or above PEER_BB_CREDIT, so with
 PEER_BB_CREDIT = 0 no frame is sent. A new PEER_BB_CREDIT applies to the next
 frame start. An R_RDY is counted in every link state. An R_RDY that arrives
 while the receive FIFO cannot take it (full, or closed by a reset) is lost, and
@@ -682,7 +691,7 @@ receive FIFO reopens after a reset of either side, a receiver that is in sync
 reports sync acquired again, so STATUS shows the receiver's state after a core
 reset without waiting for the peer.
 
-In release 1.1 the receiver takes no word while the sync acquired report
+From release 1.1 on the receiver takes no word while the sync acquired report
 waits for the receive FIFO. The report waits only after a loss of sync or a
 reset, and both end in a link reset. A sequence is then recognized one word
 later, and an R_RDY or a frame that starts in that time is lost, as one that
@@ -780,8 +789,9 @@ between records.
 The port is closed (emu_in_ready and emu_out_valid low) after rst_n, during and
 after a core-datapath or emulator-port reset, until you write 1 to
 CONTROL.EMU_RESTART with EMU_PORT_RESET and CORE_RESET written 0 in the same
-write. The port then opens once its FIFOs have left their reset, within 16
-emu_clk cycles of the write taking effect.
+write. STATUS bit 4 reads 1 once the write takes effect. The pins open once
+the port's FIFOs have left their reset, within 10 emu_clk edges of the write
+taking effect, or of emu_clk resuming, whichever is later.
 
 Input records
 -------------
@@ -853,7 +863,7 @@ sent.
      - the core reads the first byte of a record
      - 0
    * - staging
-     - the core reads byte 32 of an accepted command. The use count advances.
+     - the core has read the 32 command bytes of an accepted command. The use count advances.
      - 1
    * - open
      - the record has been read whole and FCP_CMND is queued for the transmitter
@@ -865,8 +875,8 @@ sent.
      - the last byte of its output record has been taken at the pins
      - 1
 
-A rejected command returns its reserved slot to free at byte 32. It takes no
-slot and does not advance the use count.
+A rejected command returns its reserved slot to free once the core has read
+the 32 command bytes. It takes no slot and does not advance the use count.
 
 OX_ID is {use_count[12:0], slot[2:0]}. Each slot's use count is 0 after rst_n.
 It advances by one, modulo 8191, when the slot enters staging, and the
@@ -910,7 +920,7 @@ An exchange finishes at the first of these:
    * - normal, other
      - FCP_RSP is stored
    * - timeout
-     - TIMEOUT is not 0 and the exchange's age is above TIMEOUT. The age counts units of 1024 ref_clk cycles (9.64 us) on a free-running counter from the unit in which FCP_CMND was sent, so the exchange finishes more than TIMEOUT and less than TIMEOUT + 1 units after FCP_CMND was sent. The current TIMEOUT value is used at every check, so a new value applies at once to every open exchange on its age so far. An exchange whose FCP_CMND has not been sent does not time out.
+     - TIMEOUT is not 0 and the exchange's age is above TIMEOUT. The age counts units of 1024 ref_clk cycles (9.64 us) on a free-running counter from the unit in which FCP_CMND was sent, so the exchange finishes more than TIMEOUT and less than TIMEOUT + 1 units after FCP_CMND was sent. Each slot's age is checked once a unit against the current TIMEOUT, so a new value applies at each open exchange's next age check, within one unit, on its age so far. An exchange whose FCP_CMND has not been sent does not time out.
    * - abort
      - a 1 is written to its bit in ABORT
 
@@ -997,7 +1007,7 @@ The status record is 72 bytes, multi-byte fields big-endian:
      - the exchange finished by abort
    * - 6
      - LINK_RESET
-     - the link entered LR1 or LR2 while the exchange was open
+     - the link entered LR1 or LR2 while the exchange was in staging or open
    * - 7
      - REJECTED
      - the command was rejected. The status record is 0x80 followed by 71 zero bytes (slot 0, OX_ID 0).
@@ -1011,8 +1021,11 @@ An output record counts as delivered once its last byte has been taken at the
 pins and the emulator port's output is empty. The slot then becomes drained,
 and it is released to free once no frame of it is being received and the
 transmitter holds no FCP_CMND or burst of it, taken or in progress. A burst
-that the transmitter has taken is sent whole, even if its exchange finishes
-meanwhile.
+that has been offered to the transmitter is sent whole, even if its exchange
+finishes before the transmitter takes it. A burst not yet offered when its
+exchange finishes is never sent. Neither event shows at the pins, so for a
+finish between the FCP_XFER_RDY's EOF and the burst's SOF either outcome is
+allowed.
 
 
 
@@ -1128,7 +1141,7 @@ Unused bits read 0. Every register is reset by rst_n only.
      - STATUS
      - RO
      - 0x00000001 in the first cycle after reset
-     - [2:0] link state (codes as in Link states), [3] receiver in sync, [4] emulator port open, [15:8] frames awaiting R_RDY from the peer, [23:16] slots in use, one bit per slot
+     - [2:0] link state (codes as in Link states), [3] receiver in sync, [4] EMU_RESTART taken: set by EMU_RESTART, 0 after rst_n and while EMU_PORT_RESET or CORE_RESET is 1. The pins open within 10 emu_clk edges of it, or of emu_clk resuming, whichever is later. [15:8] frames awaiting R_RDY from the peer, [23:16] slots in use, one bit per slot
    * - 0x03
      - S_ID
      - RW
@@ -1338,21 +1351,114 @@ SPI against the core on a register
    * - a register read while it changes
      - all 32 bits come from one ref_clk cycle
    * - ABORT and the exchange finishing in the same cycle
-     - the finish wins and ABORTED is not set. Near that cycle the order is free. For a command other than a read, the cycle that stores the FCP_RSP, one cycle before the normal finish, counts as the finish in release 1.1, and the record has RSP_VALID without ABORTED. In release 1.0 an abort in that cycle gives a record with both RSP_VALID and ABORTED (*Design review*, B6).
+     - the finish wins and ABORTED is not set. The pins do not show that cycle, so near it the order is free, within the window given in ABORT against the finish. For a command other than a read, the cycle that stores the FCP_RSP, one cycle before the normal finish, counts as the finish from release 1.1 on, and the record has RSP_VALID without ABORTED. In release 1.0 an abort in that cycle gives a record with both RSP_VALID and ABORTED (*Design review*, B6).
    * - ABORT of a slot that is free, reserved or finished
      - no effect
    * - the timeout and a normal finish in the same cycle
-     - the normal finish wins and TIMEOUT is not set. Each slot's age is checked in a cycle of its own that the pins do not show, so near that cycle the order is free. The cycle that stores the FCP_RSP of a command other than a read counts as the finish as for ABORT: in release 1.0 a timeout in that cycle gives RSP_VALID with TIMEOUT, in release 1.1 RSP_VALID alone.
+     - the normal finish wins and TIMEOUT is not set. Each slot's age is checked in a cycle of its own that the pins do not show, so near that cycle the order is free. The cycle that stores the FCP_RSP of a command other than a read counts as the finish as for ABORT: in release 1.0 a timeout in that cycle gives RSP_VALID with TIMEOUT, and from release 1.1 on RSP_VALID alone.
    * - an exchange that finishes between a frame's header and its EOF
      - the frame adds nothing to the scoreboard. Whether it counts in FRAMES_DROPPED is free.
    * - TIMEOUT written while exchanges are open
-     - applies at once to each open exchange on its age so far
+     - applies at each open exchange's next age check, within one unit, on its age so far
    * - S_ID, D_ID or PEER_BB_CREDIT written during a frame
      - the frame keeps the old value, the next frame start takes the new one
    * - LINK_RESET written during a frame
-     - the frame is finished, then LR1 is entered
-   * - EMU_RESTART written while EMU_PORT_RESET or CORE_RESET is 1, or written 1 in the write that sets one of them
-     - no effect
+     - LR1 is entered when the write takes effect. The frame is finished, then LR is sent.
+   * - EMU_RESTART and the reset bits of CONTROL in one write
+     - EMU_RESTART in a write that sets EMU_PORT_RESET or CORE_RESET, or that leaves either at 1: no effect. In the write that clears them, it opens the port.
+
+ABORT against the finish
+------------------------
+
+An abort wins when it reaches its slot in a cycle before the exchange's
+finish cycle. For a command other than a read that cycle is the one that
+stores its FCP_RSP, and for a read it is the cycle of the normal finish.
+Neither cycle shows at the pins, so the window in which either outcome is
+allowed is given from the rising edge of rx_clk that samples the last
+character of the EOF of the frame that finishes the exchange to the rising
+edge of spi_clk that samples the abort's last bit. It is derived from the
+stages below, in RTL with rx_clk at its fastest, cumulative from the rx_clk
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 16 12 12
+
+   * - Stage
+     - Ends when
+     - Cycles
+     - From (ns)
+     - Up to (ns)
+   * - receive link
+     - the EOF entry is written to the receive FIFO
+     - 3 rx_clk
+     - 56.5
+     - 56.5
+   * - receive FIFO
+     - the entry is valid on the ref_clk side
+     - 1 to 3 ref_clk
+     - 65.9
+     - 84.7
+   * - placement
+     - the frame's end is reported to the exchange table
+     - 3 to 6 ref_clk
+     - 94.1
+     - 141.2
+   * - exchange table
+     - an FCP_RSP is stored, or a data frame's counts are added
+     - 1 ref_clk
+     - 103.5
+     - 150.6
+   * - scoreboard
+     - the walk over the slot's granules ends and a read finishes
+     - GRANULES + 3 ref_clk
+     - 432.9
+     - 480.0
+
+Placement reports the end only once the frame's last stored word is in the
+command memory or bank. That write waits for placement's slot in the arbiter,
+which comes once in four cycles, and then for the three cycles of the write
+pipeline, which gives the spread of this stage. The scoreboard row is for the
+release's 32 granules (GRANULE_BYTES = 128), where the walk takes 35 cycles.
+It assumes that the scoreboard walks no other exchange first. Each walk that
+it must finish first adds up to GRANULES + 3 cycles to the upper end.
+
+On the SPI side, the abort reaches its slot 2 to 8 ref_clk cycles after the
+edge that samples its last bit (18.8 to 75.3 ns). The two synchronizer stages
+set the lower bound. The upper bound is that of a write (see Transfer format),
+and RTL simulation takes 2 to 3 cycles. Either outcome is therefore allowed
+for an abort whose last bit is sampled within these times after the EOF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Frame that finishes the exchange
+     - ABORTED before (ns)
+     - Normal finish from (ns)
+   * - FCP_RSP of a command other than a read
+     - 28.2
+     - 131.8
+   * - last FCP_DATA frame of a read whose FCP_RSP is stored
+     - 357.6
+     - 461.2
+
+Both ends for a read move by one ref_clk cycle (9.4 ns) per granule, so they
+come 150.6 ns sooner at 16 granules (GRANULE_BYTES = 256) and 225.9 ns sooner
+at 8 (GRANULE_BYTES = 512). An FCP_RSP that finishes a read does so one
+cycle after the store when the data was already complete, and after the
+scoreboard's walk when the data is complete only up to the length that the
+FCP_RSP leaves, so either outcome is then allowed from 37.6 to 470.6 ns.
+In release 1.0 the first row's normal finish starts one cycle later, at 141.2 ns, because an abort in the cycle that stores the
+FCP_RSP gives RSP_VALID with ABORTED there.
+
+The pads and clock trees have no delay in RTL. At the pins they move both
+ends by the difference between the rx_clk and spi_clk insertion delays, which
+was not analysed.
+
+The ABORT sweep of the chip testbench (*Chip testbench*, ABORT sweep), on an
+FCP_RSP that finishes a no-data command in RTL simulation, gives ABORTED up to
+93.2 ns and a normal finish from 96.3 ns, inside the first row's window.
 
 A reset against a transfer in flight
 ------------------------------------

@@ -867,8 +867,11 @@ Open and not run
   check-crosstalk``, and ``make eco-crosstalk`` for release 1.1), not by
   sign-off. No endpoint is below zero with coupling (runs 010 and 012). The
   report analyses delay, not glitches.
-- Credit return is measured in RTL simulation only (159.5 ns against 300 ns).
-  The pads add about 10 ns (estimate from their Liberty).
+- Credit return rests on RTL alone. The stage table of *fcsa_chip at its
+  pins* (Credit return) bounds it at 178.8 ns with the transmitter idle and
+  rx_clk at its fastest, over every phase of rx_clk against ref_clk, and the
+  bench's credit run measured 159.5 ns, both against the 290 ns allowed in
+  RTL. The pads add about 10 ns (estimate from their Liberty).
 - The scoreboard counts landed words per granule, so a target that repeats
   part of a granule and never sends the rest is not detected.
 - Two departures found after the RTL freeze stand open (*Design review*,
@@ -1017,13 +1020,13 @@ unless a row names another run. The README keeps the releases to integrate,
      - 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss
      - 0.137% (1.65 mV), worst rail
      - 0.129% (1.54 mV) on vdd, 0.098% (1.18 mV) on vss
-   * - R_RDY latency (credit return), RTL
+   * - R_RDY latency (credit return), RTL: bound of the stage table, every phase of rx_clk at its fastest, transmitter idle / the credit run
      - 300 ns
-     - 159.5 ns
-     - 159.5 ns
-     - 159.5 ns
-     - 159.5 ns
-     - 159.5 ns
+     - 178.8 / 159.5 ns
+     - 178.8 / 159.5 ns
+     - 178.8 / 159.5 ns
+     - 178.8 / 159.5 ns
+     - 178.8 / 159.5 ns
    * - Line rate, both directions with the drain running
      - 100
      - 100

@@ -1178,7 +1178,7 @@ names another run.
      - 37.64 mW, 24.65 mW of it in the pads
    * - credit return, RTL simulation
      - 290 ns (300 ns at the pins)
-     - 159.5 ns
+     - 178.8 ns at most over every phase (derived, Credit return), 159.5 ns in the credit run
    * - line rate, both directions with the drain running
      - 100%
      - 100%

@@ -67,7 +67,7 @@ records are in `runs/`.
 | Transmit lane spread, rising / falling (slow) | 0.8 ns | 0.248 / 0.208 ns, window margins 2.681 and 4.017 ns | 0.466 / 0.445 ns, window margins 2.610 and 3.960 ns |
 | Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.161 ns, hold +0.070 ns | setup +0.233 ns, hold +0.055 ns |
 | Static IR drop, each rail | 3% | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.128% (1.54 mV), worst rail |
-| R_RDY latency (credit return), RTL | 300 ns | 159.5 ns | 159.5 ns |
+| R_RDY latency (credit return), RTL | 300 ns | 178.8 ns at most, derived for every phase of rx_clk at its fastest with the transmitter idle (the interface description, *Credit return*), and 159.5 ns measured by the bench's credit run | the same |
 | Line rate, both directions with the drain running | 100 | 100 | 100 |
 | DRC, LVS | clean | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
 | Antennas, router violations | 0 | 0, 0 | 0, 0 |
@@ -109,8 +109,12 @@ records are in `runs/`.
 - Sign-off analyses no crosstalk and leaves out the kit's stricter antenna deck,
   which finds no violation when run by hand (runs 011, 013, 018, 024, 027 and 029).
   The layout tool's crosstalk report times delay, not glitches.
-- Credit return is measured in RTL simulation. The pads add about 10 ns (estimate).
+- Credit return rests on RTL alone: 178.8 ns at most by the interface description's stage table, 159.5 ns
+  in the bench's credit run. The pads add about 10 ns (estimate).
 - The scoreboard misses a target that repeats part of a granule and never sends the rest.
+- A burst offered to the transmitter but not yet taken may outlast its exchange's finish and the slot's
+  release, and leave for a new exchange in the same slot. This is suspected from reading the RTL, is not
+  reproduced in simulation, and no release mends it (the design review, *Faults found after the freeze*).
 - The exchange model runs in two reduced configurations (see the protocol models).
 - The general mutant score of releases 1.0 to 2.0 is the least that meets its
   85% bar. Survivor 20 is killed only by `make bench-long`, which runs outside
