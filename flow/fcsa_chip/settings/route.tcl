@@ -23,9 +23,8 @@ set layer_adjustments {
 # Tracks over the cut capacity of the global routing grid
 set max_overflow 50
 set min_global_route_wns -0.3
-# The SPI output misses its budget by about a nanosecond whatever the
-# routing, so spi_clk is reported but does not stop the flow.
-set gated_clocks {ref_clk tx_clk_div tx_clk rx_clk emu_clk}
+# Every clock's setup slack at global route stops the flow.
+set gated_clocks {ref_clk tx_clk_div tx_clk rx_clk emu_clk spi_clk}
 
 # Antennas
 set antenna_diode sg13g2_antennanp
