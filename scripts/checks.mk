@@ -60,8 +60,8 @@ checks-fault:
 	$(call expect_failure,lane_loaded,\
 		LANE_CORNER=slow LANE_DEF=$(CHECK_LAYOUT_DEF) LANE_SDC=tests/cases/lane_table/loaded_lanes.sdc \
 		LANE_OUT=$(FAULT_DIR)/lane_loaded $(TIMER) scripts/lane_table.tcl,\
-		"FAIL: rx_data[7] inside the receive window" "FAIL: receive spread$(comma) fall" \
-		"pass: tx_data[12] inside the transmit window" "FAIL: transmit spread$(comma) rise")
+		"FAIL: rx_data[7] inside the receive window" "FAIL: receive spread$(comma) rising and falling" \
+		"pass: tx_data[12] inside the transmit window" "FAIL: transmit spread$(comma) rising and falling")
 	$(call expect_failure,lane_no_pads,\
 		LANE_CORNER=slow LANE_DEF=tests/cases/utilization/crowded.def \
 		LANE_OUT=$(FAULT_DIR)/lane_no_pads $(TIMER) scripts/lane_table.tcl,\

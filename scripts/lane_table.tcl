@@ -183,10 +183,11 @@ if {[catch {
             [dict get $row setup] [dict get $row hold] [dict get $row rise] [dict get $row fall] [dict get $row register]]
         judge [expr {[dict get $row setup] >= 0.0 && [dict get $row hold] >= 0.0}] "$lane inside the receive window"
     }
-    foreach transition {rise fall} {
-        set value [spread [dict get $receive_skews $transition]]
-        judge [expr {$value <= $receive_limit}] [format "receive spread, %s %.3f ns (limit %.1f)" $transition $value $receive_limit]
-    }
+    # Judge the spread over rising and falling data together
+    set value [spread [concat {*}[dict values $receive_skews]]]
+    judge [expr {$value <= $receive_limit}] [format "receive spread, rising and falling %.3f ns (limit %.1f)" $value $receive_limit]
+    puts [format "lane_table: receive spread, rising %.3f, falling %.3f ns" \
+        [spread [dict get $receive_skews rise]] [spread [dict get $receive_skews fall]]]
 
     # Transmit lanes
     # The window is taken at the pins against the forwarded clock's rising
@@ -226,10 +227,10 @@ if {[catch {
             [dict get $row rise] [dict get $row fall]]
         judge [expr {[dict get $row setup] >= 0.0 && [dict get $row hold] >= 0.0}] "$lane inside the transmit window"
     }
-    foreach transition {rise fall} {
-        set value [spread [dict get $transmit_skews $transition]]
-        judge [expr {$value <= $transmit_limit}] [format "transmit spread, %s %.3f ns (limit %.1f)" $transition $value $transmit_limit]
-    }
+    set value [spread [concat {*}[dict values $transmit_skews]]]
+    judge [expr {$value <= $transmit_limit}] [format "transmit spread, rising and falling %.3f ns (limit %.1f)" $value $transmit_limit]
+    puts [format "lane_table: transmit spread, rising %.3f, falling %.3f ns" \
+        [spread [dict get $transmit_skews rise]] [spread [dict get $transmit_skews fall]]]
 
     # Write the corner's figures
     set channel [open $out_dir/$corner.tsv w]

@@ -164,13 +164,17 @@ if {[catch {
         set row [list $corner]
         lappend row [cell [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 1}]] 0 ""]
         lappend row [cell [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 2}]] 0 ""]
-        lappend row [cell [spread [lmap lane $lanes {lindex $lane 3}]] "" $receive_limit]
-        lappend row [cell [spread [lmap lane $lanes {lindex $lane 4}]] "" $receive_limit]
+        lappend row [cell [spread [concat [lmap lane $lanes {lindex $lane 3}] [lmap lane $lanes {lindex $lane 4}]]] \
+            "" $receive_limit]
+        lappend row [format %.3f [spread [lmap lane $lanes {lindex $lane 3}]]]
+        lappend row [format %.3f [spread [lmap lane $lanes {lindex $lane 4}]]]
         set lanes [dict get $transmit $corner]
         lappend row [cell [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 3}]] 0 ""]
         lappend row [cell [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 4}]] 0 ""]
-        lappend row [cell [spread [lmap lane $lanes {lindex $lane 5}]] "" $transmit_limit]
-        lappend row [cell [spread [lmap lane $lanes {lindex $lane 6}]] "" $transmit_limit]
+        lappend row [cell [spread [concat [lmap lane $lanes {lindex $lane 5}] [lmap lane $lanes {lindex $lane 6}]]] \
+            "" $transmit_limit]
+        lappend row [format %.3f [spread [lmap lane $lanes {lindex $lane 5}]]]
+        lappend row [format %.3f [spread [lmap lane $lanes {lindex $lane 6}]]]
         lappend summary_rows $row
         lassign [dict get $results $corner] corner_passed corner_failed
         if {$corner_failed == 0} {
@@ -182,10 +186,9 @@ if {[catch {
         }
     }
 
-    # Spread over both edges together
+    # Name the extremes of the receive spread
     # The receive pad falls slower than it rises on every lane alike, so the
-    # spread counted over rising and falling data together is mostly that
-    # offset. It is given for the reader, and judged by the window margins.
+    # spread over rising and falling data together is mostly that offset.
     proc edge_extremes {lanes rise_index fall_index} {
         set values {}
         foreach lane $lanes {
@@ -206,12 +209,11 @@ if {[catch {
     }
     lassign [dict get $both_edges slow] slow_spread slow_high slow_low slow_offset_min slow_offset_max slow_setup slow_hold
     lassign [dict get $both_edges fast] fast_spread fast_high fast_low
-    set both_edges_text [format "Counted over rising and falling data together, the receive spread is %.3f ns at the slow\
-    corner (%s against %s) and %.3f ns at the fast corner (%s against %s). Nearly all of it is the input pad's own\
-    edge offset: falling data reaches the register %.3f to %.3f ns later than rising data at the slow corner, on\
-    every lane alike, so the offset moves the whole window and does not skew one lane against another. The window\
-    margins above are taken on the worse edge of each lane, so they already cover it: at the slow corner %.3f ns of\
-    setup and %.3f ns of hold remain." $slow_spread $slow_high $slow_low $fast_spread $fast_high $fast_low \
+    set both_edges_text [format "The receive spread is %.3f ns at the slow corner (%s against %s) and %.3f ns at the fast\
+    corner (%s against %s). Most of it is the input pad's own edge offset. Falling data reaches the register %.3f to\
+    %.3f ns later than rising data at the slow corner, on every lane alike. The window margins are taken on the worse\
+    edge of each lane, and at the slow corner %.3f ns of setup and %.3f ns of hold remain." \
+        $slow_spread $slow_high $slow_low $fast_spread $fast_high $fast_low \
         $slow_offset_min $slow_offset_max $slow_setup $slow_hold]
 
     # Wrap a paragraph at 100 columns
@@ -254,11 +256,11 @@ if {[catch {
         "Summary" \
         "-------" \
         "" \
-        [paragraph "The spread is the largest difference across lanes of data minus clock, taken for rising and for falling data\
-    apart. It may be at most $receive_limit ns on receive and $transmit_limit ns on transmit. rx_sigdet counts as a\
-    receive lane."] \
+        [paragraph "The spread is the largest difference across lanes of data minus clock, taken over rising and falling data\
+    together. It may be at most $receive_limit ns on receive and $transmit_limit ns on transmit. rx_sigdet counts as a\
+    receive lane. The columns rise and fall give the spread of each edge apart, for information."] \
         "" \
-        [table {Corner "Rx setup" "Rx hold" "Rx spread rise" "Rx spread fall" "Tx setup" "Tx hold" "Tx spread rise" "Tx spread fall"} \
+        [table {Corner "Rx setup" "Rx hold" "Rx spread" "Rx rise" "Rx fall" "Tx setup" "Tx hold" "Tx spread" "Tx rise" "Tx fall"} \
             $summary_rows] \
         "" \
         [paragraph $both_edges_text] \
