@@ -185,6 +185,11 @@ them to a copy). Neither fix adds a register.
      - medium
      - Releases 2.2 and 1.3: a core reset also resets the emulator domain asynchronously, released through the domain's own reset synchronizer (see below). Release 1.3 applies release 2.2's RTL patch unchanged to release 1.2's source, where the module that it changes is the same, so its plan needed no review of its own. Releases 1.0, 1.1, 1.2, 2.0 and 2.1 keep the fault, and the integration notes give their condition.
      - reset_min (CORE_RESET, EMU_PORT_RESET, all bits and rst_n with emu_clk held in six phases of an output record and resumed at three spacings, 36 cases, and EMU_RESTART written with emu_clk held), ``make ceco-bench-fault`` and ``make deco-bench-fault`` (the same runs fail on the RTL of releases 2.1 and 1.2 with the same listed lines)
+   * - B8
+     - A read that times out or is aborted as its last frame lands. The drain works from a copy of the head slot's fields that is one cycle old, and its registered "granule ready" flag (ready_q) is taken from that copy's prefix, so it lags the copies of settled and prefix by one more cycle. When the scoreboard's walk over the slot's granules, which a frame's commit starts, ends after the exchange has finished, settled and the new prefix reach the copy together while ready_q still shows the old prefix. The drain then ends the data at its fetch point as if the granule were incomplete. A read of FCP_DL 2048 whose last FCP_DATA frame (bytes 0 to 127) ends 101 to 424 ns before the ref_clk edge that registers its timeout gives 2048 zero bytes and a status record with RSP_VALID and TIMEOUT, valid length 0 and LENGTH_MISMATCH clear, which fits no order of events. An ABORT whose last SPI bit is sampled 100 to 400 ns after that frame's EOF gives ABORTED with valid length 0 in the same way (drain_races on the RTL of releases 1.3 and 2.2, run 033). An FCP_RSP with FCP_RESID_UNDER just before a timeout or an abort can start such a walk too.
+     - medium
+     - Releases 1.4 and 2.4: the drain ends the data short only when the current copy of prefix also shows its granule incomplete. Releases 1.0 to 1.3 and 2.0 to 2.2 keep the fault.
+     - drain_races (the completing frame swept across the age check and an ABORT swept across that frame's EOF, every record one of the allowed outcomes), ``make drain-1-4-bench-fault`` and ``make drain-2-4-bench-fault`` (the run fails on the RTL of releases 1.3 and 2.2 with the listed lines)
 
 B7 was found in run 024, by a copy of the testbench written while the cause
 of P9 was traced. Release 2.2 mends it by a functional ECO on release 2.1's

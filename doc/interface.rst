@@ -21,9 +21,10 @@ the frozen RTL in ``rtl/``, and each later release is that RTL with the
 patches of its functional ECOs. The releases behave alike except where the
 text names a release: the order of the sync reports and LR after a CORE_RESET
 (BB_Credit and R_RDY), ABORT or a timeout in the cycle that stores the FCP_RSP
-of a command other than a read (SPI against the core on a register), and a
-CORE_RESET while emu_clk is stopped (Resets). The release note lists
-which release carries which change.
+of a command other than a read (SPI against the core on a register), a
+CORE_RESET while emu_clk is stopped (Resets), and a timeout or ABORT as a
+read's last frame lands (Output stream). The release note lists which
+release carries which change.
 
 
 Ports
@@ -954,6 +955,13 @@ timeout or an abort it stops at the first granule that was incomplete when the
 exchange finished, that is at 128 bytes (GRANULE_BYTES as built) times the
 number of consecutive complete granules from granule 0.
 
+In releases 1.0 to 1.3 and 2.0 to 2.2 a read that times out or is aborted as
+its last frame lands can break this rule. When the scoreboard finishes its
+pass over the granules that the frame completed after the exchange has
+finished, the drain can stop at the granule that it is waiting for as if it
+were incomplete. The record then has valid length 0 and LENGTH_MISMATCH clear
+(design review, B8). Releases 1.4 and 2.4 keep the rule.
+
 The one exception is a target that sends more data than its FCP_RSP reports.
 Bytes that the drain sent before FCP_RSP shortened the expected length are
 window data, the status record reports the shortened length, and
@@ -1224,7 +1232,7 @@ transfer while the logic behind it is in reset.
      - emu_in_ready and emu_out_valid 0
      - The port stays closed until EMU_RESTART.
    * - CONTROL.CORE_RESET = 1
-     - placement, the exchange table, both memory arbiters, the transmit link, and both sides of the receive FIFO and both emulator FIFOs. In releases 1.3 and 2.2 also the emulator port. Every exchange is lost and produces no output record. Registers, counters and OX_ID use counts are kept.
+     - placement, the exchange table, both memory arbiters, the transmit link, and both sides of the receive FIFO and both emulator FIFOs. In releases 1.3, 1.4, 2.2 and 2.4 also the emulator port. Every exchange is lost and produces no output record. Registers, counters and OX_ID use counts are kept.
      - none of its own. A write pair makes it at least 4.1 us.
      - tx_data 0 (the peer loses sync), tx_clk running. emu_in_ready and emu_out_valid 0. rx_data ignored.
      - The transmitter is in LR1. The emulator port stays closed until EMU_RESTART, and both streams start at a record boundary.
@@ -1248,8 +1256,8 @@ wide margin. It resets both sides of every FIFO and their synchronizers at
 once, so the three-cycle rule does not apply to it.
 
 emu_clk and rx_clk may stop during any reset, as an emulator does at a
-breakpoint and a SerDes does when it loses lock. In releases 1.3 and 2.2 the
-emulator pins then stay closed until emu_clk runs and EMU_RESTART is written, and no
+breakpoint and a SerDes does when it loses lock. In releases 1.3, 1.4, 2.2
+and 2.4 the emulator pins then stay closed until emu_clk runs and EMU_RESTART is written, and no
 byte from before the reset appears at them. Once the emulator port's reset
 ends, its input FIFO finishes its handshake at the ninth emu_clk edge, so the
 port opens within 10 emu_clk edges of EMU_RESTART or of emu_clk resuming,

@@ -501,6 +501,40 @@ lines::
 
     [1228571.9] rx_fifo: ERROR popped an entry pushed before the latest core-side reset, entry 0 pushed at 1219903.3 ns, core side released at 1228355.4 ns
 
+Drain race sweeps
+-----------------
+
+Releases 1.4 and 2.4 mend a read that times out or is aborted as its last frame
+lands (*Design review*, B8). Their bench patch,
+``eco/drain/tb/01_drain_races.patch``, adds the run drain_races to the bench of
+releases 2.2 and 1.3, among the runs of ``tb/run_bench.sh all``. Each step is a
+read of FCP_DL 2048 that gets its FCP_RSP and bytes 128 to 2047, which leaves
+the drain waiting at granule 0, and then its last frame with bytes 0 to 127. In
+40 steps of 15 ns, with TIMEOUT 3, that frame's EOF moves from 570 ns before
+the age check that times the read out to 15 ns after it. The testbench places
+the check from rst_n. The timer's unit counter starts at the second ref_clk
+edge after rst_n rises, slot s is checked while the counter reads s, and the
+next edge registers the timeout. The EOF falls on the target's word grid,
+within half a word of the planned offset, and each step prints the offset it
+got. In 26 steps of 20 ns, with TIMEOUT 0, the last bit of an ABORT of the slot
+moves from 20 ns before the EOF to 480 ns after it. The frame's counts reach
+the scoreboard about 115 ns after its EOF and their walk takes 35 ref_clk
+cycles at 128-byte granules. The timeout therefore meets the walk with the EOF
+between about 435 and 95 ns before the check, and the ABORT with its last bit
+between about 90 and 410 ns after the EOF. Every record must be the timeout or
+abort first ('h15 or 'h25 with valid length 0), the normal finish first ('h01
+with 2048), or the frame counted with the timeout or abort ahead of the finish
+('h11 or 'h21 with 2048), and each sweep must reach both orders. With the drain
+patch the timeout sweep gives 8, 10 and 22 steps of these three outcomes and
+the ABORT sweep 6, 4 and 16, on both releases. On the RTL of releases 2.2 and
+1.3 the 22 and 16 steps in the race give 'h11 or 'h21 with valid length 0 and
+fail, with the lines kept in ``eco/drain/bench_fault_lines_2_2.txt`` and
+``eco/drain/bench_fault_lines_1_3.txt`` (run 033). The run takes about 30 s.
+The sign-off command's bench holds twelve runs at most, which the releases'
+runs fill, so drain_races runs in the project's own bench targets
+(``make drain-1-4-bench``, ``make drain-2-4-bench`` and their bad cases) and
+not in sign-off.
+
 How a run fails
 ---------------
 

@@ -29,11 +29,13 @@ check-crosstalk-fault:
 # Everything from the RTL to the GDS and views, release 1.0, the release 1.1
 # ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout, the
 # release 2.0 compact derivative, its release 2.1 with clock gating and the
-# release 2.2 ECO on release 2.1's layout and the release 1.3 ECO on release
-# 1.2's layout, then
+# release 2.2 ECO on release 2.1's layout, the release 1.3 ECO on release
+# 1.2's layout and the releases 1.4 and 2.4 ECOs on the layouts of releases
+# 1.3 and 2.2, then
 # the sign-off command and the project's own checks of each; every step runs,
 # and the target fails if any fails
-signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views deco-views
+signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views deco-views \
+		drain-1-4-views drain-2-4-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -55,7 +57,11 @@ signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-v
 		"signoff run signoff/fcsa_chip_compact_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory ceco-checks" \
 		"signoff run signoff/fcsa_chip_drc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory deco-checks"; do \
+		"$(MAKE) --no-print-directory deco-checks" \
+		"signoff run signoff/fcsa_chip_drain_1_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory drain-1-4-checks" \
+		"signoff run signoff/fcsa_chip_drain_2_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory drain-2-4-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \
