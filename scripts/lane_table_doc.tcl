@@ -186,9 +186,7 @@ if {[catch {
         }
     }
 
-    # Name the extremes of the receive spread
-    # The receive pad falls slower than it rises on every lane alike, so the
-    # spread over rising and falling data together is mostly that offset.
+    # Name the extremes of the receive spread and each lane's edge offset
     proc edge_extremes {lanes rise_index fall_index} {
         set values {}
         foreach lane $lanes {
@@ -210,8 +208,8 @@ if {[catch {
     lassign [dict get $both_edges slow] slow_spread slow_high slow_low slow_offset_min slow_offset_max slow_setup slow_hold
     lassign [dict get $both_edges fast] fast_spread fast_high fast_low
     set both_edges_text [format "The receive spread is %.3f ns at the slow corner (%s against %s) and %.3f ns at the fast\
-    corner (%s against %s). Most of it is the input pad's own edge offset. Falling data reaches the register %.3f to\
-    %.3f ns later than rising data at the slow corner, on every lane alike. The window margins are taken on the worse\
+    corner (%s against %s). The input pad's falling output is slower than its rising one, and at the slow corner\
+    falling data reaches each register %.3f to %.3f ns after rising data. The window margins are taken on the worse\
     edge of each lane, and at the slow corner %.3f ns of setup and %.3f ns of hold remain." \
         $slow_spread $slow_high $slow_low $fast_spread $fast_high $fast_low \
         $slow_offset_min $slow_offset_max $slow_setup $slow_hold]

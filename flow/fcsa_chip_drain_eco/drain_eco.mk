@@ -121,12 +121,16 @@ $$(DRAIN_$(1)_NETLIST): $$(DRAIN_$(1)_BUILD)/synth/inputs.sha256
 # Its cells and nets take a prefix of their own, since the earlier ECOs'
 # names stay in the layout.
 $$(DRAIN_$(1)_BUILD)/patch/inputs.sha256: $$(DRAIN_$(1)_NETLIST) $$(DRAIN_$(1)_BASE_FINAL_GDS) FORCE
-	$$(call write_stamp,$$(DRAIN_$(1)_NETLIST) $$(DRAIN_$(1)_BASE_BUILD)/final/$(DESIGN).v scripts/eco_patch.py)
+	$$(call write_stamp,$$(DRAIN_$(1)_NETLIST) $$(DRAIN_$(1)_BASE_BUILD)/final/$(DESIGN).v scripts/eco_patch.py \
+		flow/fcsa_chip_drain_eco/lane_cells.tcl)
 
+# The receive lane cells follow the netlist patch in the stage's patch file
 $$(DRAIN_$(1)_PATCH): $$(DRAIN_$(1)_BUILD)/patch/inputs.sha256
 	@python3 scripts/eco_patch.py --patched $$(DRAIN_$(1)_NETLIST) --layout $$(DRAIN_$(1)_BASE_BUILD)/final/$(DESIGN).v \
 		$$(ECO_HELD) $$(foreach lib,$$(SLOW_LIBS),--lib $$(lib)) --work $$(DRAIN_$(1)_BUILD)/patch/proofs \
-		--prefix $$(DRAIN_PREFIX) --output $$@ --report $$(DRAIN_$(1)_BUILD)/patch/patch.rpt
+		--prefix $$(DRAIN_PREFIX) --output $$(DRAIN_$(1)_BUILD)/patch/netlist_patch.tcl \
+		--report $$(DRAIN_$(1)_BUILD)/patch/patch.rpt
+	@cat $$(DRAIN_$(1)_BUILD)/patch/netlist_patch.tcl flow/fcsa_chip_drain_eco/lane_cells.tcl > $$@
 
 # Layout ECO on the base release's final database, with its settings
 $$(DRAIN_$(1)_BUILD)/eco/inputs.sha256: $$(DRAIN_$(1)_PATCH) FORCE

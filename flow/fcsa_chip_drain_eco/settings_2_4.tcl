@@ -13,3 +13,15 @@ set eco_filler_prefix DRAIN_ECO_FILLER_
 # Release 2.2 keeps release 2.1's chains, so the report is release 2.1's. The
 # start database was chosen before this file is read and stays release 2.2's.
 set release_dir build/fcsa_chip_compact_lp
+
+# Receive lane cells
+# The gate pairs before each capture register, NAND then NOR, which narrow
+# the receive lane spread taken over both edges
+set eco_lane_pairs {sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nand3_1 sg13g2_nor3_1}
+
+# Room for new cells
+# The capture registers stand in the core's first rows above their pads, two
+# to a few microns apart, so each lane's cells need a wider window of fillers
+# cleared beside its register than the stage's default.
+set eco_window_x 30.0
+set eco_window_rows 4

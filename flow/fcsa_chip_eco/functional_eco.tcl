@@ -299,6 +299,7 @@ while {[llength $pending] > 0} {
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] cells removed"
 
 # Place each new cell at the centre of the pins that it joins
+# A cell that the patch anchors to an instance goes beside that instance.
 # Cells that join only other new cells follow once those have places. Nets
 # with many pins, such as resets, say little about where a cell belongs and
 # are left out.
@@ -308,6 +309,12 @@ proc place_beside_loads {cells} {
         set pin_limit [expr {$round < 10 ? $::eco_placement_net_pins : 1000000}]
         set waiting {}
         foreach inst $unplaced {
+            if {[dict exists $::eco_anchors [$inst getName]]} {
+                set anchor [find_instance [dict get $::eco_anchors [$inst getName]]]
+                $inst setLocation {*}[$anchor getLocation]
+                $inst setPlacementStatus PLACED
+                continue
+            }
             set neighbours {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]

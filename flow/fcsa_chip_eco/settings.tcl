@@ -62,3 +62,6 @@ set eco_fanout_limit 8
 
 # Nets with more pins than this do not pull new cells towards them
 set eco_placement_net_pins 16
+
+# New cells that a patch places beside a named instance, by cell name
+set eco_anchors [dict create]
