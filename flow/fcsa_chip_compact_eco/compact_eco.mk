@@ -85,7 +85,7 @@ $(CECO_NETLIST): $(CECO_BUILD)/synth/inputs.sha256
 # Netlist patch against release 2.1's final netlist
 CECO_PATCH := $(CECO_BUILD)/patch/patch.tcl
 
-$(CECO_BUILD)/patch/inputs.sha256: $(CECO_NETLIST) FORCE
+$(CECO_BUILD)/patch/inputs.sha256: $(CECO_NETLIST) lp-final FORCE
 	$(call write_stamp,$(CECO_NETLIST) $(LP_BUILD)/final/$(DESIGN).v scripts/eco_patch.py)
 
 $(CECO_PATCH): $(CECO_BUILD)/patch/inputs.sha256
