@@ -188,7 +188,7 @@ them to a copy). Neither fix adds a register.
    * - B8
      - A read that times out or is aborted as its last frame lands. The drain works from a copy of the head slot's fields that is one cycle old, and its registered "granule ready" flag (ready_q) is taken from that copy's prefix, so it lags the copies of settled and prefix by one more cycle. When the scoreboard's walk over the slot's granules, which a frame's commit starts, ends after the exchange has finished, settled and the new prefix reach the copy together while ready_q still shows the old prefix. The drain then ends the data at its fetch point as if the granule were incomplete. A read of FCP_DL 2048 whose last FCP_DATA frame (bytes 0 to 127) ends 101 to 424 ns before the ref_clk edge that registers its timeout gives 2048 zero bytes and a status record with RSP_VALID and TIMEOUT, valid length 0 and LENGTH_MISMATCH clear, which fits no order of events. An ABORT whose last SPI bit is sampled 100 to 400 ns after that frame's EOF gives ABORTED with valid length 0 in the same way (drain_races on the RTL of releases 1.3 and 2.2, run 033). An FCP_RSP with FCP_RESID_UNDER just before a timeout or an abort can start such a walk too.
      - medium
-     - Releases 1.4 and 2.4: the drain ends the data short only when the current copy of prefix also shows its granule incomplete. Releases 1.0 to 1.3 and 2.0 to 2.2 keep the fault.
+     - Releases 1.4 and 2.4: the drain ends the data short only when the current copy of prefix also shows its granule incomplete. That end is the only decision that takes ready_q with the copies of settled or finished. The fetch that ready_q starts takes neither, and prefix only grows within an exchange, so a stale ready_q there delays a fetch and never ends the data. Releases 1.0 to 1.3 and 2.0 to 2.2 keep the fault.
      - drain_races (the completing frame swept across the age check and an ABORT swept across that frame's EOF, every record one of the allowed outcomes), ``make drain-1-4-bench-fault`` and ``make drain-2-4-bench-fault`` (the run fails on the RTL of releases 1.3 and 2.2 with the listed lines)
 
 B7 was found in run 024, by a copy of the testbench written while the cause
@@ -198,6 +198,11 @@ layout (runs 026 and 027), after the review of its plan below, and release
 them keep it: emu_clk must run through every CORE_RESET pulse, as it does in
 those releases' reset runs, where the pins stay closed (integration notes,
 *Reset and bring-up*).
+
+B8 was found after releases 1.3 and 2.2. Releases 1.4 and 2.4 mend it by one
+functional ECO on their final layouts (run 033), which also puts gate pairs
+on the receive lanes (the specification, *Lane spread*). The releases before
+them keep it.
 
 One more fault is suspected from reading the RTL and has not been reproduced
 in simulation. The exchange table offers a burst to the transmitter only while

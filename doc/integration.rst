@@ -88,7 +88,8 @@ resets the emulator port's emu_clk side, so that the port stays closed when
 emu_clk is stopped through CORE_RESET (design review, B7). Function with
 every clock running, pinout, pad places, die, clock trees and timing are
 release 1.2's. The fill is drawn again around the new cells, and the GDS is
-clean under the kit's whole DRC deck (run 029). For the part with the 52% outline, integrate release 1.3. What differs
+clean under the kit's whole DRC deck (run 029). It was the release to
+integrate for the part with the 52% outline until release 1.4. What differs
 from release 1.2 for you:
 
 - Resets with emu_clk stopped, as in release 2.2. You no longer need to keep
@@ -101,6 +102,34 @@ from release 1.2 for you:
   into ``build/fcsa_chip_drc_eco/views/``.
 - Pads and pin list. Release 1.0's pin list holds, and
   ``make deco-check-pin-list`` checks release 1.3's pads against it.
+
+Release 1.4
+===========
+
+Release 1.4 is a functional ECO on release 1.3's layout. A read that times
+out or is aborted as its last frame lands now reports the data that landed,
+where release 1.3 could report valid length 0 with LENGTH_MISMATCH clear
+(design review, B8), and the receive lanes meet their spread taken over both
+edges. Function otherwise, pinout, pad places, die and clock trees are release
+1.3's. For the part with the 52% outline, integrate release 1.4. What differs
+from release 1.3 for you:
+
+- Output records after a timeout or ABORT. The drain stops at the first
+  granule that was incomplete when the exchange finished in every order of
+  events, as *fcsa_chip at its pins* (Output stream) gives.
+- Timing at the pins. A NAND4 and a NOR4 before each receive capture register
+  offset the input pad's slow fall. The receive spread over both edges is
+  0.375 ns at the slow corner, against 0.690 ns, and the lanes keep 2.552 ns of
+  setup and 1.502 ns of hold, against 2.840 and 0.997 ns (*Per-lane pin
+  timing* of release 1.4). The transmit lanes are unchanged.
+- The netlist. 42 gates of the drain's fetch logic are replaced by 42 new
+  ones beside them, the lanes take 42 gates and repair one buffer, and no
+  other cell moves or changes size. ``make drain-1-4-final`` and ``make
+  drain-1-4-views`` write the hand-off files from release 1.4's layout into
+  ``build/fcsa_chip_drain_1_4/views/``. Its timing models and SPEF replace
+  release 1.3's.
+- Pads and pin list. Release 1.0's pin list holds, and
+  ``make drain-1-4-check-pin-list`` checks release 1.4's pads against it.
 
 Release 2.0
 ===========
@@ -168,11 +197,9 @@ Release 2.2 is a functional ECO on release 2.1's layout. A core reset now
 resets the emulator port's emu_clk side as well, so that the port stays
 closed when emu_clk is stopped through CORE_RESET, as an emulator stops it at
 a breakpoint (design review, B7). Function with every clock running, pinout,
-pad places, die, clock trees and timing are release 2.1's. Integrate release
-2.2, not release 2.1, for the compact part. Release 2.3, the compact part laid
-out again with planned ref_clk leaves, is in progress and not signed off
-(the specification, *Clock plan of release 2.3*); until it is, release 2.2
-stays the compact part to integrate. What differs for you:
+pad places, die, clock trees and timing are release 2.1's. It was the
+release to integrate for the compact part until release 2.4. What differs
+for you:
 
 - Resets with emu_clk stopped. You no longer need to keep emu_clk running
   through CORE_RESET. The emulator pins stay closed until emu_clk runs and
@@ -184,6 +211,35 @@ stays the compact part to integrate. What differs for you:
   ``build/fcsa_chip_compact_eco/views/``.
 - Pads and pin list. Release 2.0's pin list holds, and
   ``make ceco-check-pin-list`` checks release 2.2's pads against it.
+
+Release 2.4
+===========
+
+Release 2.4 is a functional ECO on release 2.2's layout with release 1.4's
+changes: a read that times out or is aborted as its last frame lands reports
+the data that landed (design review, B8), and the receive lanes meet their
+spread over both edges. Function otherwise, pinout, pad places, die and clock
+trees are release 2.2's. Integrate
+release 2.4 for the compact part. Release 2.3, the compact part laid out
+again with planned ref_clk leaves, is in progress, not signed off and built
+on release 2.2's RTL (the specification, *Clock plan of release 2.3*). What
+differs from release 2.2 for you:
+
+- Output records after a timeout or ABORT, as for release 1.4.
+- Timing at the pins. A NAND4 and NOR4 pair and a NAND3 and NOR3 pair before
+  each receive capture register offset the input pad's slow fall. The receive
+  spread over both edges is 0.368 ns at the slow corner, against 0.935 ns, and
+  the lanes keep 0.671 ns of setup and 3.156 ns of hold, against 1.393 and
+  2.122 ns (*Per-lane pin timing* of release 2.4). The transmit lanes are
+  unchanged.
+- The netlist. Four gates of the drain's fetch logic are replaced by four
+  new ones beside them, the lanes take 84 gates and repair 66 inverters, and
+  no other cell moves or changes size. ``make drain-2-4-final`` and ``make
+  drain-2-4-views`` write the hand-off files from release 2.4's layout into
+  ``build/fcsa_chip_drain_2_4/views/``. Its timing models and SPEF replace
+  release 2.2's. Power on the workload is 35.68 mW.
+- Pads and pin list. Release 2.0's pin list holds, and
+  ``make drain-2-4-check-pin-list`` checks release 2.4's pads against it.
 
 The rest of these notes holds for every release, with release 1.0's figures.
 
@@ -423,7 +479,7 @@ reset bits or leaves one at 1, and it opens the port in the write that clears
 them. After CORE_RESET or RX_LINK_RESET the transmitter enters LR1, and
 the link comes up again as in step 3.
 
-Releases 1.3 and 2.2, the two to integrate, need no condition on emu_clk
+Releases 1.3, 1.4, 2.2 and 2.4 need no condition on emu_clk
 during a reset. The releases before them, which are not for integration, need
 emu_clk running while CORE_RESET is set. Their core reset closes the emulator
 pins at once, but the emu_clk side of the port sees it only through

@@ -2,6 +2,140 @@
 fcsa_chip releases
 ==================
 
+Releases 1.4 and 2.4
+====================
+
+Releases 1.4 and 2.4 are one functional ECO on the final layouts of
+releases 1.3 and 2.2. A read that times out or is aborted as its last frame
+lands now gives a record that fits an order of events (*Design review*, B8),
+and the receive lanes meet their 0.6 ns spread taken over both edges. They are
+the releases to integrate: release 1.4 for the part with the 52% outline and
+release 2.4 for the compact part. Apart from those two changes, the function,
+pinout, pad places, die and clock trees are those of releases 1.3 and 2.2.
+Their RTL, scripts and databases are unchanged, so ``make`` still rebuilds
+them. The RTL and bench changes are patches in ``eco/drain/``, and one
+template (``flow/fcsa_chip_drain_eco/``) builds both ECOs on the base
+releases' final databases, followed by their own final stages. The sign-off
+configurations ``signoff/fcsa_chip_drain_1_4.toml`` and
+``signoff/fcsa_chip_drain_2_4.toml`` hold the locked limits, the base
+release's die area (and power goal for release 2.4), a frozen table against
+its final layout and goals on cells and rerouted nets from the patches.
+
+Run 033 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
+the kit's extra DRC rules included, with every own check passing and the
+kit's stricter antenna deck clean by hand. ``make signoff
+SIGNOFF_FLAGS=--release`` over the nine releases has not been run, so neither
+release has a release run or a release commit yet.
+
+What changed from releases 1.3 and 2.2, and why
+-----------------------------------------------
+
+- The drain. It works from a copy of the head slot's fields that is a cycle
+  old, and its "granule ready" flag lags that copy by one more cycle. When
+  the scoreboard's walk over the granules that a late frame completed ended
+  after a timeout or ABORT had finished the exchange, the drain ended the
+  data at its fetch point as if the granule were incomplete, with valid
+  length 0 and LENGTH_MISMATCH clear. The drain now also asks the current
+  copy of the scoreboard's prefix. The bench's drain_races run fails with 38
+  records outside the allowed outcomes on the RTL of releases 1.3 and 2.2 and
+  passes on releases 1.4 and 2.4 (run 033).
+- The netlist. On release 2.2's layout the patch replaces 4 gates. Release
+  1.3's valid_length has no clock gate, so the change reaches the input mux
+  of each of its 13 bits, and the patch replaces 42.
+- The receive lanes. The input pad's falling output reaches the capture
+  registers 0.67 to 0.83 ns after its rising one, which puts the spread over
+  both edges at 0.690 ns (release 1.3) and 0.935 ns (release 2.2). A NAND4 and
+  a NOR4 before each capture register, each with every input on the lane,
+  delay rising data more than falling. Release 2.4, whose offset is larger,
+  takes a NAND3 and a NOR3 as well (the specification, *Lane spread*). The
+  ECO stage places these cells beside the register they feed.
+- The route settings gate spi_clk at global route with the other clocks, and
+  the lane table judges the spread over both edges. The older releases still
+  rebuild to their released final DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 12 12 12
+
+   * - Figure (slow corner unless named)
+     - Limit or goal
+     - Release 1.3
+     - Release 1.4
+     - Release 2.2
+     - Release 2.4
+   * - ECO cells added / removed / moved / resized
+     - 168 / 42 / 0 / 0 (1.4), 176 / 4 / 0 / 0 (2.4)
+     -
+     - 85 / 42 / 0 / 0
+     -
+     - 154 / 4 / 0 / 0
+   * - ECO nets rerouted
+     - 680 (1.4), 472 (2.4)
+     -
+     - 233
+     -
+     - 212
+   * - Setup, func
+     - 0 ns
+     - +1.265 ns
+     - +1.265 / +8.109 nsF
+     - +1.029 ns
+     - +0.671 / +6.507 ns (the func figure on the rx_data[2] lane)F
+   * - Hold, worst
+     - 0 ns
+     - +0.083 ns
+     - +0.083 / +0.083 ns (worst, fast)W
+     - +0.060 ns
+     - +0.102 / +0.059 ns (worst, fast)W
+   * - Receive lane spread, both edges
+     - 0.6 ns
+     - 0.690 ns
+     - 0.375 ns
+     - 0.935 ns
+     - 0.368 ns
+   * - Receive setup / hold margin
+     -
+     - 2.840 / 0.997 ns
+     - 2.552 / 1.502 ns
+     - 1.393 / 2.122 ns
+     - 0.671 / 3.156 ns
+   * - Setup with crosstalk, worst
+     - 0 ns
+     - +0.161 ns
+     - +0.161 ns
+     - +0.233 ns
+     - +0.085 ns
+   * - Power on the workload, chip
+     - 36.3 mW (compact part, goal)
+     - 37.663 mW
+     - 37.67 mW, 24.65 mW in the padsX
+     - 35.664 mW
+     - 35.68 mW, 24.65 mW in the padsX
+   * - Coverage, lines / branches
+     - 90%
+     - 98.2 / 97.4%
+     - 98.2% / 97.4%X
+     - 98.21 / 97.39%
+     - 98.2% / 97.4%X
+
+Open and not run, releases 1.4 and 2.4
+--------------------------------------
+
+- No release run: ``make signoff --release`` over the nine releases was not
+  run at run 033's commit.
+- drain_races runs in the project's bench targets and CI, not in the sign-off
+  command's bench, which holds twelve runs. It covers slot 0, a 2 KB read with
+  granule 0 missing and 128-byte granules, and not a wait at a later granule
+  or a walk that an FCP_RSP with FCP_RESID_UNDER starts.
+- The lane cells' tied inputs are timed one input at a time, which likely
+  understates the offset that they give in silicon. It was not analysed.
+- Release 2.4's margins are thinner than release 2.2's: setup with crosstalk
+  +0.085 ns and 0.671 ns of receive setup margin. Release 2.2's clock margins
+  stand (ref_clk spread 0.659 of 0.7 ns, divider 1.114 of 1.2 ns).
+- A burst offered to the transmitter but not yet taken may outlast its
+  exchange and the slot's release (*Design review*, *Faults found after the freeze*). It is
+  suspected from reading the RTL and not reproduced.
+
 Release 1.3
 ===========
 
@@ -9,8 +143,8 @@ Release 1.3 is a functional ECO on release 1.2's layout with release 2.2's
 change: a core reset also resets the emulator port's emu_clk side, released
 through the emulator domain's own reset synchronizer, so that the emulator
 pins stay closed when emu_clk is stopped through CORE_RESET (*Design
-review*, B7). It is the release to integrate for the part with the 52%
-outline. With every clock running, the function, pinout, pad places, die,
+review*, B7). It was the release to integrate for the part with the 52%
+outline until release 1.4. With every clock running, the function, pinout, pad places, die,
 clock trees and timing are release 1.2's. Release 1.2's RTL, scripts and
 database are unchanged, so ``make`` still rebuilds release 1.2. The RTL and
 bench changes are release 2.2's patches in ``eco/reset/``, applied to a copy

@@ -712,15 +712,27 @@ take 8.7 ns. The host's hold rests on the chip's clock-to-pin delay, about
 Lane spread
 -----------
 
-The spread across lanes is D - L measured per transition: rising data against
-rising data and falling against falling, each at the stated board slew
-(sg13g2_buf_4 driving the pad). IOPadIn falls 0.55 to 0.7 ns slower than it
-rises at the slow corner, and that offset is common to every lane, so counting
-both edges together would fill the 0.6 ns receive budget before any layout.
-Per transition, only clock skew among the capture registers and the wire
-differences count, and together they must stay within 0.6 ns on receive and
-0.8 ns on transmit. The per-lane table script reports each lane at both
-corners.
+The spread across lanes is D - L taken over rising and falling data together,
+each at the stated board slew (sg13g2_buf_4 driving the pad), and it must stay
+within 0.6 ns on receive and 0.8 ns on transmit. IOPadIn falls 0.55 to 0.7 ns
+slower than it rises at the slow corner, so on the receive lanes of releases
+1.0 to 1.3 and 2.0 to 2.2, where nothing offsets it, falling data reaches the
+capture registers 0.67 to 0.83 ns after rising data and the spread is 0.69 to
+1.10 ns (run 033, listed as missed). Clock skew among the capture registers and
+the wire differences add little to it, 0.02 to 0.34 ns per edge.
+
+Releases 1.4 and 2.4 offset the pad with gate pairs beside each capture
+register, each gate with every input on the lane. A NAND4's output falls
+through four stacked NMOS and rises through one PMOS, and a NOR4's rises
+through four stacked PMOS and falls through one NMOS, so a NAND4 followed by a
+NOR4 delays rising data more than falling. From the slow Liberty at a 0.15 ns
+input slew and 5 fF, the NAND4 falls in 0.19 ns and rises in 0.11 ns, and the
+NOR4 rises in 0.30 ns and falls in 0.13 ns, about 0.25 ns of offset a pair; the
+routed lanes gain 0.33 ns. Release 1.4 takes one pair and release 2.4, whose
+pad offset is larger, one more of a NAND3 and a NOR3. The receive spread is
+then 0.375 and 0.368 ns at the slow corner (run 033), and the pairs cost 0.29
+and 0.72 ns of the lanes' setup margin, which stays 2.552 and 0.671 ns. The
+per-lane table script reports each lane at both corners.
 
 
 Link layer scope
@@ -1164,9 +1176,9 @@ names another run.
    * - rx_clk insertion at the capture registers and spread, slow
      - about 2.0 ns, 0.5 ns
      - 1.187 ns, 0.330 ns over the receive domain
-   * - receive and transmit lane spread, slow
+   * - receive and transmit lane spread over both edges, slow
      - 0.6 ns, 0.8 ns
-     - 0.110 ns and 0.248 ns (the per-lane table)
+     - 0.863 ns (missed) and 0.550 ns (the per-lane table of run 033)
    * - slack with crosstalk, every endpoint (the layout tool's report, not sign-off)
      - 0 ns or more
      - setup +0.262 ns, hold +0.070 ns

@@ -32,3 +32,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,876491b,signoff,1.265,0.00,0.083,,0,1834561,make signoff --release from a clean checkout with seven releases: SIGNOFF PASS on every configuration with its record check; releases 1.0 to 2.2 at their released final DEFs and release 1.3 at run 029's (8be89771e418); every own check passes; 163 minutes with the sign-off command at 12 cores
 031,fe11903,signoff,0.773,0.00,0.088,0,0,1848591,release 2.3 layouts with planned ref_clk leaves (21 layouts): layout 21 spread 0.357/0.460 ns (goal 0.55); insertion 2.785/2.888 ns; tx_clk_div 2.943 ns; divider 0.900 ns from the registers' mean in shift; 36.233 mW; sign-off without --record passes 30 checks and fails record (no row)
 032,fe11903,trial,,,,157,,,release 2.3's clock script on release 2.0's netlist: not passed; spread 0.937 ns and tx_clk_div sinks 4.0 ns on layout 18's script; global routing overflow 157 on layout 21's; two probes not in the repository
+033a,15d29fb,signoff,0.671,0.00,0.059,,0,1849181,release 2.4 recorded: release 2.2's layout with the drain ECO (4 gates) and two gate pairs on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.368 ns over both edges; 35.684 mW; cells added 154 of 176; nets rerouted 212 of 472; every own check passes; strict antenna deck clean
+033b,15d29fb,signoff,1.265,0.00,0.083,,0,1835034,release 1.4 recorded: release 1.3's layout with the drain ECO (42 gates) and a gate pair on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.375 ns over both edges; cells added 85 of 168; nets rerouted 233 of 680; every own check passes; strict antenna deck clean

@@ -63,6 +63,38 @@ fcsa_chip_compact_lp,setup_slack_ns,1.02945
 fcsa_chip_compact_lp,synth_cells,21077
 fcsa_chip_compact_lp,timed_endpoints,38108
 fcsa_chip_compact_lp,wire_length_um,2.95156e+06
+fcsa_chip_drain_1_4,bench_credit_return_ns,159.5
+fcsa_chip_drain_1_4,bench_cycles,76031
+fcsa_chip_drain_1_4,bench_line_rate_pct,100
+fcsa_chip_drain_1_4,cell_area_um2,663083
+fcsa_chip_drain_1_4,core_area_um2,3.5058e+06
+fcsa_chip_drain_1_4,die_area_um2,8.06245e+06
+fcsa_chip_drain_1_4,excepted_endpoints,5386
+fcsa_chip_drain_1_4,exceptions,11
+fcsa_chip_drain_1_4,hold_slack_ns,0.082606
+fcsa_chip_drain_1_4,max_delays_ns,29.412
+fcsa_chip_drain_1_4,period_ns,9.412
+fcsa_chip_drain_1_4,power_mw,37.6693
+fcsa_chip_drain_1_4,setup_slack_ns,1.26507
+fcsa_chip_drain_1_4,synth_cells,22439
+fcsa_chip_drain_1_4,timed_endpoints,37976
+fcsa_chip_drain_1_4,wire_length_um,2.3991e+06
+fcsa_chip_drain_2_4,bench_credit_return_ns,159.5
+fcsa_chip_drain_2_4,bench_cycles,76031
+fcsa_chip_drain_2_4,bench_line_rate_pct,100
+fcsa_chip_drain_2_4,cell_area_um2,677230
+fcsa_chip_drain_2_4,core_area_um2,2.58762e+06
+fcsa_chip_drain_2_4,die_area_um2,6.98615e+06
+fcsa_chip_drain_2_4,excepted_endpoints,5406
+fcsa_chip_drain_2_4,exceptions,11
+fcsa_chip_drain_2_4,hold_slack_ns,0.059067
+fcsa_chip_drain_2_4,max_delays_ns,29.412
+fcsa_chip_drain_2_4,period_ns,9.412
+fcsa_chip_drain_2_4,power_mw,35.6837
+fcsa_chip_drain_2_4,setup_slack_ns,0.670921
+fcsa_chip_drain_2_4,synth_cells,21098
+fcsa_chip_drain_2_4,timed_endpoints,38108
+fcsa_chip_drain_2_4,wire_length_um,2.95535e+06
 fcsa_chip_drc,bench_credit_return_ns,159.5
 fcsa_chip_drc,bench_cycles,76031
 fcsa_chip_drc,bench_line_rate_pct,100
