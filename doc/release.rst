@@ -23,9 +23,10 @@ its final layout and goals on cells and rerouted nets from the patches.
 
 Run 033 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
 the kit's extra DRC rules included, with every own check passing and the
-kit's stricter antenna deck clean by hand. ``make signoff
-SIGNOFF_FLAGS=--release`` over the nine releases has not been run, so neither
-release has a release run or a release commit yet.
+kit's stricter antenna deck clean by hand. Run 034 gave SIGNOFF PASS under the
+release bars on each, with its record check matching run 033's figures.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout over the nine
+releases has not been run, so neither release has a release commit yet.
 
 What changed from releases 1.3 and 2.2, and why
 -----------------------------------------------
@@ -121,8 +122,9 @@ What changed from releases 1.3 and 2.2, and why
 Open and not run, releases 1.4 and 2.4
 --------------------------------------
 
-- No release run: ``make signoff --release`` over the nine releases was not
-  run at run 033's commit.
+- No release commit: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  checkout over the nine releases was not run. Runs 033 and 034 rest on one
+  build folder, in which the older releases rebuilt to their released DEFs.
 - drain_races runs in the project's bench targets and CI, not in the sign-off
   command's bench, which holds twelve runs. It covers slot 0, a 2 KB read with
   granule 0 missing and 128-byte granules, and not a wait at a later granule

@@ -34,3 +34,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,fe11903,trial,,,,157,,,release 2.3's clock script on release 2.0's netlist: not passed; spread 0.937 ns and tx_clk_div sinks 4.0 ns on layout 18's script; global routing overflow 157 on layout 21's; two probes not in the repository
 033a,15d29fb,signoff,0.671,0.00,0.059,,0,1849181,release 2.4 recorded: release 2.2's layout with the drain ECO (4 gates) and two gate pairs on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.368 ns over both edges; 35.684 mW; cells added 154 of 176; nets rerouted 212 of 472; every own check passes; strict antenna deck clean
 033b,15d29fb,signoff,1.265,0.00,0.083,,0,1835034,release 1.4 recorded: release 1.3's layout with the drain ECO (42 gates) and a gate pair on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.375 ns over both edges; cells added 85 of 168; nets rerouted 233 of 680; every own check passes; strict antenna deck clean
+034,5edafbb,signoff,1.265,0.00,0.083,,0,1835034,signoff run --release on releases 2.4 and 1.4 one at a time: SIGNOFF PASS under the release bars with the record check matching run 033 (18 of 18 figures each); release 2.4's figures as run 033a; no make signoff from a clean checkout

@@ -25,7 +25,8 @@ b3120cd), and runs its core at 106.25 MHz.
 - Release 1.3 (commit 876491b, release run 030): the functional ECO of release 2.2 on
   release 1.2's layout, so that the 52% part also keeps its emulator pins
   closed when emu_clk stops during CORE_RESET.
-- Release 1.4 (recorded by run 033, no release run yet): a functional ECO on
+- Release 1.4 (run 033, and SIGNOFF PASS under the release bars in run 034; no
+  release commit yet): a functional ECO on
   release 1.3's layout that mends B8 of the design review, so that a read timed
   out or aborted as its last frame lands reports the data that landed, and puts
   gate pairs on the receive lanes, so that their spread over both edges meets
@@ -40,7 +41,7 @@ b3120cd), and runs its core at 106.25 MHz.
   layout that mends B7 of the design review, so that the emulator pins stay
   closed when emu_clk stops during CORE_RESET. The [routed layout](doc/images/compact_eco_routed.png)
   is run 027's at commit 48dea8d.
-- Release 2.4 (recorded by run 033, no release run yet): release 1.4's ECO on
+- Release 2.4 (runs 033 and 034 as release 1.4; no release commit yet): release 1.4's ECO on
   release 2.2's layout, with a second gate pair on each receive lane.
   Integrate it for the compact part. Its [routed layout](doc/images/drain_2_4_routed.png)
   is run 033's.
@@ -107,9 +108,11 @@ note, and the records are in `runs/`.
 - Release 2.4's worst setup slack with crosstalk is +0.085 ns, against +0.233 ns
   in release 2.2, and its receive lanes keep 0.671 ns of setup margin at the slow
   corner, against 1.393 ns, since the lane cells delay the data.
-- Releases 1.4 and 2.4 stand on their record runs and own checks (run 033).
-  `make signoff SIGNOFF_FLAGS=--release` over all nine releases has not been run
-  at this commit, so they have no release run yet.
+- Releases 1.4 and 2.4 stand on their record runs and own checks (run 033) and
+  pass the sign-off command under the release bars one at a time (run 034), on
+  run 033's build folder. `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout over all nine releases has not been run, so they have no release
+  commit yet.
 - Releases 1.0 to 1.3 and 2.0 to 2.2 keep B8 of the design review: a read that
   times out or is aborted as its last frame lands can report valid length 0
   with LENGTH_MISMATCH clear. Their receive lane spread over both edges is 0.690
