@@ -79,15 +79,15 @@ What changed from releases 1.3 and 2.2, and why
    * - Setup, func
      - 0 ns
      - +1.265 ns
-     - +1.265 / +8.109 nsF
+     - +1.265 ns
      - +1.029 ns
-     - +0.671 / +6.507 ns (the func figure on the rx_data[2] lane)F
+     - +0.671 ns (the rx_data[2] lane)
    * - Hold, worst
      - 0 ns
      - +0.083 ns
-     - +0.083 / +0.083 ns (worst, fast)W
+     - +0.083 ns
      - +0.060 ns
-     - +0.102 / +0.059 ns (worst, fast)W
+     - +0.059 ns
    * - Receive lane spread, both edges
      - 0.6 ns
      - 0.690 ns
@@ -109,15 +109,15 @@ What changed from releases 1.3 and 2.2, and why
    * - Power on the workload, chip
      - 36.3 mW (compact part, goal)
      - 37.663 mW
-     - 37.67 mW, 24.65 mW in the padsX
+     - 37.669 mW
      - 35.664 mW
-     - 35.68 mW, 24.65 mW in the padsX
+     - 35.684 mW
    * - Coverage, lines / branches
      - 90%
      - 98.2 / 97.4%
-     - 98.2% / 97.4%X
+     - 98.18 / 97.37%
      - 98.21 / 97.39%
-     - 98.2% / 97.4%X
+     - 98.21 / 97.39%
 
 Open and not run, releases 1.4 and 2.4
 --------------------------------------
