@@ -261,7 +261,10 @@ include flow/fcsa_chip_compact_lp/lp.mk
 include flow/fcsa_chip_compact_eco/compact_eco.mk
 include eco/reset/fifo_check.mk
 include flow/fcsa_chip_drc_eco/drc_eco.mk
+include flow/fcsa_chip_eco/release_eco.mk
+include tools/release_eco.mk
 include flow/fcsa_chip_drain_eco/drain_eco.mk
+include flow/fcsa_chip_burst_eco/burst_eco.mk
 include scripts/added_cells.mk
 include scripts/power.mk
 include flow/fcsa_chip_compact_tree/tree.mk

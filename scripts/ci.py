@@ -39,7 +39,7 @@ STEPS = [
     ("rx-fifo-check-fault", "make rx-fifo-check-fault"),
     ("drain-1-4-bench-fault", "make drain-1-4-bench-fault"),
     ("deco-equivalence-1-2-fault", "make deco-equivalence-1-2-fault"),
-    ("drain-2-4-bench-races", "make drain-2-4-bench DRAIN_BENCH_RUN=drain_races"),
+    ("drain-2-4-bench-races", "make drain-2-4-bench RELEASE_BENCH_RUN=drain_races"),
     ("signoff-drain-2-4-function", "make drain-2-4-source && signoff run signoff/fcsa_chip_drain_2_4.toml --only lock,design,bench,mutants,coverage --out build/signoff/drain_2_4_function"),
     ("lp-place", "make lp-place"),
     ("lp-check-floorplan", "make lp-check-floorplan"),

@@ -213,7 +213,7 @@ and robustness trial (`make tree-final`, `make tree-check-leaves`,
 | `make ceco-synth` to `make ceco-final`, `make ceco-views`, `make ceco-picture-routed` | release 2.2: synthesis of the patched RTL, the netlist patch, the functional ECO on release 2.1's final database into `build/fcsa_chip_compact_eco/`, the final DEF, netlist and GDS, the views and the picture |
 | `make ceco-checks` | release 2.2's own checks, among them the proofs against its RTL and, in test mode, against release 2.1's (`ceco-equivalence-2-1`), and the recovery of the emulator domain's reset synchronizer (`ceco-reset-paths`) |
 | `make drain-1-4-source` to `make drain-1-4-final`, `make drain-1-4-views`, `make drain-1-4-picture-routed`, and the same with `drain-2-4-` | releases 1.4 and 2.4: the patches of `eco/drain/` on a copy of the source of releases 1.3 and 2.2, synthesis, the netlist patch, the functional ECO on that release's final database into `build/fcsa_chip_drain_1_4/` or `build/fcsa_chip_drain_2_4/`, the final DEF, netlist and GDS, the views and the picture |
-| `make drain-1-4-bench`, `make drain-1-4-bench-fault`, `make drain-1-4-checks`, and the same with `drain-2-4-` | the patched bench (every run, or `DRAIN_BENCH_RUN=drain_races`), its bad case on the base release's RTL, and every own check of the release |
+| `make drain-1-4-bench`, `make drain-1-4-bench-fault`, `make drain-1-4-checks`, and the same with `drain-2-4-` | the patched bench (every run, or `RELEASE_BENCH_RUN=drain_races`), its bad case on the base release's RTL, and every own check of the release |
 | `make tree-synth` to `make tree-final`, `make tree-views`, `make tree-early` | release 2.3 (in progress): release 2.2's RTL synthesized again and laid out with the planned ref_clk leaves into `build/fcsa_chip_compact_tree/`, its views, the sign-off command's early run |
 | `make tree-leaf-report`, `make tree-check-leaves`, `make tree-check-leaves-fault` | release 2.3's leaf report in both modes at both corners (`TREE_REPORT_STAGE=cts` for the tree stage), its goals and their bad case |
 | `make tree-leaf-grid`, `make tree-leaf-grid-fault`, `make tree-trial-check` | the leaf grid cut again from release 2.2's placement and compared with the settings, and its bad case; the robustness trial on release 2.0's netlist through detailed routing |
