@@ -535,6 +535,84 @@ runs fill, so drain_races runs in the project's own bench targets
 (``make drain-1-4-bench``, ``make drain-2-4-bench`` and their bad cases) and
 not in sign-off.
 
+Burst release run
+-----------------
+
+Releases 1.5 and 2.5 keep a write's burst from outlasting its exchange
+(*Design review*, B9). Their bench patch, ``eco/burst/tb/01_offer_reuse.patch``,
+adds the run offer_reuse to the bench of releases 1.4 and 2.4, among the runs
+of ``tb/run_bench.sh all``. The run brings the link up with PEER_BB_CREDIT 8
+and TIMEOUT 0, and the emulator takes every output byte at once. Each case
+sends write A (FCP_DL 64) and write B (FCP_DL 4096), and the target asks for
+B's 4 KB in one FCP_XFER_RDY. Once the header of B's first frame is at
+tx_data, the target accepts a burst of A, which must then wait behind B's four
+frames of 1024 bytes, about 40 us. A is finished, its record is taken, and
+command C is sent, so that C can take A's slot while A's burst still waits.
+The target answers B and C only once B's burst has ended and 4 us have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Steps
+   * - offer (four cases)
+     - A's burst waits in the exchange table's offer. A is finished by ABORT
+       or by its FCP_RSP, and C is a write of FCP_DL 64 or a read of FCP_DL
+       256, which gives four cases. C's FCP_CMND goes between two of B's
+       frames.
+   * - queued entry
+     - Writes D and E of FCP_DL 64 follow B. Bursts of D and then A are
+       accepted during B's first frame, so that D's waits in the offer and
+       A's in the burst queue behind it. A is aborted, C (a write of FCP_DL
+       64) is sent, and bursts of E and then C are accepted before B's third
+       frame ends.
+
+The target checks every FCP_DATA frame against the FCP_XFER_RDYs that it has
+sent. A frame must belong to a write with an accepted burst, lie within that
+burst, carry the exchange's RX_ID and data, and come in the order in which the
+bursts were accepted. A frame of a read fails at once. The burst of a finished
+exchange may be absent or whole (*fcsa_chip at its pins*, Output stream). In
+the queued entry case A's burst may not be sent at all, because D's offer
+waits for B's last frame, so A's burst cannot have been offered when A was
+aborted. Every record must have exactly the flags of its finish: 'h20 for an
+aborted A and 'h01 for every other exchange, with valid length 256 for a read
+C. Each case also checks its own plan. C's FCP_CMND, and in the queued entry
+case C's FCP_XFER_RDY, must reach the target before B's third frame has ended,
+which leaves B's last frame for the stale burst to wait on.
+
+With the RTL patch every case passes on both releases. In the offer cases A's
+burst leaves whole after B's and C takes slot 2, and in the queued entry case
+the bursts leave as B, D, E and C, with C in slot 4. On the RTL of releases
+1.4 and 2.4 C takes A's slot 0 in every case. In the offer cases the chip then
+sends, after B's last frame, one FCP_DATA frame of 64 bytes at offset 0 with
+C's OX_ID and RX_ID 0xFFFF, before any FCP_XFER_RDY of C and also when C is a
+read. In the queued entry case A's entry serves C's burst ahead of E's. Every
+exchange still gets its record and C completes, so the run ends normally and
+fails with five lines, the same on both releases::
+
+    offer_reuse: target: ERROR FCP_DATA for OX_ID 'h0010 with no FCP_XFER_RDY accepted (RX_ID 'hffff, offset 0, 64 bytes)
+    offer_reuse: target: ERROR FCP_DATA for OX_ID 'h0020, a read (RX_ID 'hffff, offset 0, 64 bytes)
+    offer_reuse: target: ERROR FCP_DATA for OX_ID 'h0030 with no FCP_XFER_RDY accepted (RX_ID 'hffff, offset 0, 64 bytes)
+    offer_reuse: target: ERROR FCP_DATA for OX_ID 'h0040, a read (RX_ID 'hffff, offset 0, 64 bytes)
+    offer_reuse: target: ERROR FCP_DATA for OX_ID 'h0050 while the burst of OX_ID 'h000b is due
+
+They are kept in ``eco/burst/bench_fault_lines_1_4.txt`` and
+``eco/burst/bench_fault_lines_2_4.txt``. The queued entry case fails only
+through E: without a burst accepted between A's entry and C's, the stale entry
+would serve C in C's own place and the pins would show nothing. It also fails
+a patch that holds the slot only while its burst is offered, which passes the
+four offer cases. The run simulates 1.2 ms and takes about 3 s. Like
+drain_races, it runs in the project's own bench targets (``make
+burst-1-5-bench``, ``make burst-2-5-bench`` and their bad cases) and not in
+sign-off.
+
+The run leaves some cases out. No exchange finishes by timeout while its burst
+waits, and no link reset or core reset meets a waiting burst. The stale burst
+is always a single frame of 64 bytes at offset 0, and the slot is reused by
+the first command after the record. The rule that A's queued burst is never
+sent rests on the offer holding one burst, which the pins do not show.
+
 How a run fails
 ---------------
 
