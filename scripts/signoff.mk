@@ -3,7 +3,7 @@
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS :=
 
-.PHONY: check-clocks check-clocks-fault check-crosstalk-fault signoff
+.PHONY: check-clocks check-clocks-fault check-crosstalk-fault signoff signoff-all
 
 # Clock tree targets from the clock report of the final layout
 check-clocks: clock-report
@@ -26,16 +26,31 @@ check-crosstalk-fault:
 		|| { cat $(BUILD)/check_crosstalk_fault.log; echo "the crosstalk summary failed without the expected line"; exit 1; }
 	@echo "the crosstalk summary failed the bad report as expected"
 
-# Everything from the RTL to the GDS and views, release 1.0, the release 1.1
-# ECO on its layout, the release 1.2 DRC ECO on release 1.1's layout, the
-# release 2.0 compact derivative, its release 2.1 with clock gating and the
-# release 2.2 ECO on release 2.1's layout, the release 1.3 ECO on release
-# 1.2's layout and the releases 1.4 and 2.4 ECOs on the layouts of releases
-# 1.3 and 2.2, then
-# the sign-off command and the project's own checks of each; every step runs,
-# and the target fails if any fails
-signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-views deco-views \
-		drain-1-4-views drain-2-4-views
+# The releases to integrate, 1.5 and 2.5, from the RTL to the GDS and views,
+# with every layout that their ECOs stand on, then the sign-off command and
+# the project's own checks of each; every step runs, and the target fails if
+# any fails
+signoff: burst-1-5-views burst-2-5-views
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for step in "signoff run signoff/fcsa_chip_burst_1_5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory burst-1-5-checks" \
+		"signoff run signoff/fcsa_chip_burst_2_5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory burst-2-5-checks"; do \
+		echo "signoff: $$step"; \
+		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Every release: release 1.0, the release 1.1 ECO on its layout, the release
+# 1.2 DRC ECO on release 1.1's layout, the release 2.0 compact derivative, its
+# release 2.1 with clock gating and the release 2.2 ECO on release 2.1's
+# layout, the release 1.3 ECO on release 1.2's layout, the releases 1.4 and
+# 2.4 ECOs on the layouts of releases 1.3 and 2.2 and the releases 1.5 and 2.5
+# ECOs on theirs, then the sign-off command and the project's own checks of
+# each; every step runs, and the target fails if any fails
+signoff-all: final views eco-final eco-views drc-views compact-views lp-views ceco-views deco-views \
+		drain-1-4-views drain-2-4-views burst-1-5-views burst-2-5-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for step in "signoff run signoff/fcsa_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
@@ -61,7 +76,11 @@ signoff: final views eco-final eco-views drc-views compact-views lp-views ceco-v
 		"signoff run signoff/fcsa_chip_drain_1_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
 		"$(MAKE) --no-print-directory drain-1-4-checks" \
 		"signoff run signoff/fcsa_chip_drain_2_4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) --no-print-directory drain-2-4-checks"; do \
+		"$(MAKE) --no-print-directory drain-2-4-checks" \
+		"signoff run signoff/fcsa_chip_burst_1_5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory burst-1-5-checks" \
+		"signoff run signoff/fcsa_chip_burst_2_5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)" \
+		"$(MAKE) --no-print-directory burst-2-5-checks"; do \
 		echo "signoff: $$step"; \
 		if $$step; then echo "signoff: passed: $$step"; else echo "signoff: FAILED: $$step"; status=1; fi; \
 	done; \
