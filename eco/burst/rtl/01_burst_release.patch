@@ -18,9 +18,9 @@ diff -ru a/rtl/exchange_slot.sv b/rtl/exchange_slot.sv
    assign rsp_finish    = rsp_enable && !read;
    assign finish        = normal_finish || (live && abort) || ((state == OPEN) && timeout);
 -  assign release_slot  = (state == DONE) && !placement_busy && !transmit_busy && !cmd_held && !xfer_handed;
-+  // A burst of the slot that is still queued or offered to the transmitter holds the slot too, so
-+  // that no later exchange in the slot inherits it: the pending flag clears when the burst is done
-+  // or when its queue entry is dropped
++  // A burst of the slot that is still queued or offered also holds the slot, so that no later
++  // exchange in it inherits the burst. The pending flag clears when the burst is done or when its
++  // queue entry is dropped.
 +  assign release_slot  = (state == DONE) && !placement_busy && !transmit_busy && !cmd_held && !xfer_handed
 +                         && !xfer_pending_flag;
  
