@@ -190,6 +190,11 @@ them to a copy). Neither fix adds a register.
      - medium
      - Releases 1.4 and 2.4: the drain ends the data short only when the current copy of prefix also shows its granule incomplete. That end is the only decision that takes ready_q with the copies of settled or finished. The fetch that ready_q starts takes neither, and prefix only grows within an exchange, so a stale ready_q there delays a fetch and never ends the data. Releases 1.0 to 1.3 and 2.0 to 2.2 keep the fault.
      - drain_races (the completing frame swept across the age check and an ABORT swept across that frame's EOF, every record one of the allowed outcomes), ``make drain-1-4-bench-fault`` and ``make drain-2-4-bench-fault`` (the run fails on the RTL of releases 1.3 and 2.2 with the listed lines)
+   * - B9
+     - A write's burst that waits for the transmitter outlasts its exchange. The exchange table holds an offered burst until the transmitter takes it, which waits for the whole of a burst in progress (up to about 40 us for 4 KB), and the offer names only a slot, whose OX_ID, RX_ID, offset and length are read when the burst is taken. The slot's release waited only for a burst that had been taken, so the slot of an exchange finished by ABORT, a timeout or its FCP_RSP while its burst was offered could be released and taken by the next command. The transmitter then took the old offer as the new exchange's burst and sent one FCP_DATA frame with the new exchange's OX_ID, the old offset and length and the words of the reused window, which no FCP_XFER_RDY of that exchange had asked for, also when it was a read. An entry of the burst queue left by a finished exchange could likewise be served by the next exchange in its slot.
+     - high
+     - Releases 1.5 and 2.5: a slot is released only once it has no pending burst. The pending flag, which an accepted FCP_XFER_RDY sets, clears when the burst is done or when its queue entry reaches the head after its exchange has finished and is dropped. An offered burst of a finished exchange therefore leaves whole under its own OX_ID, and one not yet offered is dropped before the slot can be taken again. Releases 1.0 to 1.4 and 2.0 to 2.4 keep the fault.
+     - offer_reuse (a write's burst offered behind a 4 KB burst, its exchange finished by ABORT and by FCP_RSP, the next command a write and a read, and a queued entry of a finished exchange), ``make burst-1-5-bench-fault`` and ``make burst-2-5-bench-fault`` (the run fails on the RTL of releases 1.4 and 2.4 with the listed lines)
 
 B7 was found in run 024, by a copy of the testbench written while the cause
 of P9 was traced. Release 2.2 mends it by a functional ECO on release 2.1's
@@ -204,15 +209,9 @@ functional ECO on their final layouts (run 033), which also puts gate pairs
 on the receive lanes (the specification, *Lane spread*). The releases before
 them keep it.
 
-One more fault is suspected from reading the RTL and has not been reproduced
-in simulation. The exchange table offers a burst to the transmitter only while
-its exchange is open, but holds the offer until the transmitter takes it, and
-a slot's release waits only for a burst that has been taken. An offer that
-waits behind another slot's burst of up to 4 KB (about 35 us) could therefore
-outlast the finish, drain and release of its own exchange. If the slot is
-reused in that time, the stale burst would leave with the new exchange's
-OX_ID and window and the old offset and length. No release mends it, and no
-run of the testbench covers it.
+B9 was found after releases 1.4 and 2.4. Releases 1.5 and 2.5 mend it by one
+functional ECO on their final layouts (run 035). The releases before them
+keep it.
 
 Review of the compact derivative
 ================================

@@ -111,8 +111,8 @@ out or is aborted as its last frame lands now reports the data that landed,
 where release 1.3 could report valid length 0 with LENGTH_MISMATCH clear
 (design review, B8), and the receive lanes meet their spread taken over both
 edges. Function otherwise, pinout, pad places, die and clock trees are release
-1.3's. For the part with the 52% outline, integrate release 1.4. What differs
-from release 1.3 for you:
+1.3's. It was the release to integrate for the part with the 52% outline
+until release 1.5. What differs from release 1.3 for you:
 
 - Output records after a timeout or ABORT. The drain stops at the first
   granule that was incomplete when the exchange finished in every order of
@@ -130,6 +130,34 @@ from release 1.3 for you:
   release 1.3's.
 - Pads and pin list. Release 1.0's pin list holds, and
   ``make drain-1-4-check-pin-list`` checks release 1.4's pads against it.
+
+Release 1.5
+===========
+
+Release 1.5 is a functional ECO on release 1.4's layout. A write that
+finishes while its burst waits for the transmitter no longer lends the burst
+to the next exchange in its slot, where release 1.4 could send it as FCP_DATA
+of that exchange, also of a read (design review, B9). Function otherwise,
+pinout, pad places, die, clock trees and pin timing are release 1.4's. For
+the part with the 52% outline, integrate release 1.5. What differs from
+release 1.4 for you:
+
+- Slot use. A finished exchange's slot stays in use until the transmitter
+  has sent a burst of it that was offered, which can take up to about 40 us
+  after its record has been delivered, and the next command takes another
+  free slot (*fcsa_chip at its pins*, Output stream). Records still leave in
+  the order in which their commands were accepted.
+- The netlist. 163 gates of the eight slots' release and pending logic are
+  replaced by 253 new ones beside them, repair adds 119 buffers and
+  inverters, and no other cell moves or changes size. ``make burst-1-5-final``
+  and ``make burst-1-5-views`` write the hand-off files from release 1.5's
+  layout into ``build/fcsa_chip_burst_1_5/views/``. Its timing models and
+  SPEF replace release 1.4's.
+- Timing at the pins. The lanes keep release 1.4's figures (*Per-lane pin
+  timing* of release 1.5): a receive spread of 0.375 ns over both edges with
+  2.552 ns of setup and 1.502 ns of hold at the slow corner.
+- Pads and pin list. Release 1.0's pin list holds, and
+  ``make burst-1-5-check-pin-list`` checks release 1.5's pads against it.
 
 Release 2.0
 ===========
@@ -219,11 +247,8 @@ Release 2.4 is a functional ECO on release 2.2's layout with release 1.4's
 changes: a read that times out or is aborted as its last frame lands reports
 the data that landed (design review, B8), and the receive lanes meet their
 spread over both edges. Function otherwise, pinout, pad places, die and clock
-trees are release 2.2's. Integrate
-release 2.4 for the compact part. Release 2.3, the compact part laid out
-again with planned ref_clk leaves, is in progress, not signed off and built
-on release 2.2's RTL (the specification, *Clock plan of release 2.3*). What
-differs from release 2.2 for you:
+trees are release 2.2's. It was the release to integrate for the compact part
+until release 2.5. What differs from release 2.2 for you:
 
 - Output records after a timeout or ABORT, as for release 1.4.
 - Timing at the pins. A NAND4 and NOR4 pair and a NAND3 and NOR3 pair before
@@ -240,6 +265,32 @@ differs from release 2.2 for you:
   release 2.2's. Power on the workload is 35.68 mW.
 - Pads and pin list. Release 2.0's pin list holds, and
   ``make drain-2-4-check-pin-list`` checks release 2.4's pads against it.
+
+Release 2.5
+===========
+
+Release 2.5 is a functional ECO on release 2.4's layout with release 1.5's
+change: a write that finishes while its burst waits for the transmitter no
+longer lends the burst to the next exchange in its slot (design review, B9).
+Function otherwise, pinout, pad places, die and clock trees are release
+2.4's. Integrate release 2.5 for the compact part. Release 2.3, the compact
+part laid out again with planned ref_clk leaves, is in progress, not signed
+off and built on release 2.2's RTL (the specification, *Clock plan of release
+2.3*). What differs from release 2.4 for you:
+
+- Slot use, as for release 1.5.
+- The netlist. 172 gates of the eight slots' release and pending logic are
+  replaced by 251 new ones beside them, repair adds 204 buffers and
+  inverters, and no other cell moves or changes size. ``make burst-2-5-final``
+  and ``make burst-2-5-views`` write the hand-off files from release 2.5's
+  layout into ``build/fcsa_chip_burst_2_5/views/``. Its timing models and
+  SPEF replace release 2.4's.
+- Timing at the pins. The receive lanes keep release 2.4's figures: a spread
+  of 0.368 ns over both edges with 0.671 ns of setup and 3.156 ns of hold at
+  the slow corner. The transmit window keeps 2.601 and 3.960 ns, with a
+  spread of 0.705 ns against 0.8 ns (*Per-lane pin timing* of release 2.5).
+- Pads and pin list. Release 2.0's pin list holds, and
+  ``make burst-2-5-check-pin-list`` checks release 2.5's pads against it.
 
 The rest of these notes holds for every release, with release 1.0's figures.
 

@@ -22,9 +22,10 @@ patches of its functional ECOs. The releases behave alike except where the
 text names a release: the order of the sync reports and LR after a CORE_RESET
 (BB_Credit and R_RDY), ABORT or a timeout in the cycle that stores the FCP_RSP
 of a command other than a read (SPI against the core on a register), a
-CORE_RESET while emu_clk is stopped (Resets), and a timeout or ABORT as a
-read's last frame lands (Output stream). The release note lists which
-release carries which change.
+CORE_RESET while emu_clk is stopped (Resets), a timeout or ABORT as a read's
+last frame lands, and a write that finishes while its burst waits for the
+transmitter (Output stream). The release note lists which release carries
+which change.
 
 
 Ports
@@ -960,7 +961,7 @@ its last frame lands can break this rule. When the scoreboard finishes its
 pass over the granules that the frame completed after the exchange has
 finished, the drain can stop at the granule that it is waiting for as if it
 were incomplete. The record then has valid length 0 and LENGTH_MISMATCH clear
-(design review, B8). Releases 1.4 and 2.4 keep the rule.
+(design review, B8). Releases 1.4, 1.5, 2.4 and 2.5 keep the rule.
 
 The one exception is a target that sends more data than its FCP_RSP reports.
 Bytes that the drain sent before FCP_RSP shortened the expected length are
@@ -1028,12 +1029,22 @@ have RSP_VALID with either, because a read also waits for its data.
 An output record counts as delivered once its last byte has been taken at the
 pins and the emulator port's output is empty. The slot then becomes drained,
 and it is released to free once no frame of it is being received and the
-transmitter holds no FCP_CMND or burst of it, taken or in progress. A burst
-that has been offered to the transmitter is sent whole, even if its exchange
-finishes before the transmitter takes it. A burst not yet offered when its
-exchange finishes is never sent. Neither event shows at the pins, so for a
-finish between the FCP_XFER_RDY's EOF and the burst's SOF either outcome is
-allowed.
+chip holds no FCP_CMND or burst of it, queued, offered to the transmitter,
+taken or in progress. A burst that has been offered to the transmitter is
+sent whole, with its own exchange's OX_ID, even if its exchange finishes
+before the transmitter takes it. A burst not yet offered when its exchange
+finishes is never sent. Neither event shows at the pins, so for a finish
+between the FCP_XFER_RDY's EOF and the burst's SOF either outcome is allowed.
+An offer waits for the whole of a burst in progress, so its exchange's slot
+can stay in use for up to about 40 us after the record has been delivered,
+and the next command then takes another free slot.
+
+In releases 1.0 to 1.4 and 2.0 to 2.4 a write that finishes while its burst
+waits for the transmitter can break this rule. Its slot is released while
+the burst is still offered, and if the next command takes the slot, the burst
+leaves as FCP_DATA of the new exchange, with its OX_ID, the old
+offset and length and the words that the window then holds, also when the
+new exchange is a read (design review, B9). Releases 1.5 and 2.5 keep the rule.
 
 
 
@@ -1316,7 +1327,8 @@ transmitter reads a window only for an accepted FCP_XFER_RDY, which comes after
 FCP_CMND has been sent. The transmitter therefore never reads a word that
 staging has not yet written. Staging for a new exchange in a slot starts only
 after the slot is freed, which waits for the transmitter to finish every burst
-of the slot's previous exchange.
+of the slot's previous exchange. Releases 1.0 to 1.4 and 2.0 to 2.4 do not
+wait for a burst that has been offered and not yet taken (Output stream).
 
 The four users of the command memory
 ------------------------------------

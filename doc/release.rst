@@ -2,19 +2,171 @@
 fcsa_chip releases
 ==================
 
+Releases 1.5 and 2.5
+====================
+
+Releases 1.5 and 2.5 are one functional ECO on the final layouts of
+releases 1.4 and 2.4. A write that finishes while its burst waits for the
+transmitter no longer lends the burst to the next exchange in its slot
+(*Design review*, B9). They are the releases to integrate: release 1.5 for
+the part with the 52% outline and release 2.5 for the compact part. Apart
+from that change, the function, pinout, pad places, die and clock trees are
+those of releases 1.4 and 2.4, and the pin timing moves by 10 ps at most.
+Their RTL, scripts and databases are unchanged, so ``make`` still rebuilds
+them. The RTL and bench changes are
+patches in ``eco/burst/``, and the release template
+(``flow/fcsa_chip_eco/release_eco.mk``, with the settings in
+``flow/fcsa_chip_burst_eco/``) builds both ECOs on the base releases' final
+databases, followed by their own final stages. The sign-off configurations
+``signoff/fcsa_chip_burst_1_5.toml`` and ``signoff/fcsa_chip_burst_2_5.toml``
+hold the locked limits, the base release's die area (and power goal for
+release 2.5), a frozen table against its final layout and goals on cells and
+rerouted nets from the patch.
+
+Run 035 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
+the kit's extra DRC rules included, with every own check passing and the
+kit's stricter antenna deck clean by hand. ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that holds
+these notes, which builds every layout that the two releases stand on and
+signs off both, is run 036.
+
+What changed from releases 1.4 and 2.4, and why
+-----------------------------------------------
+
+- The slot release. The exchange table holds an offered burst until the
+  transmitter takes it, which waits for the whole of a burst in progress, and
+  the offer names only a slot. Releases 1.4 and 2.4 released a finished
+  exchange's slot while its burst was still offered, so the next command in
+  the slot could inherit it and send it as FCP_DATA of its own exchange. A
+  slot is now released only once it has no pending burst, and a queue entry
+  of a finished exchange is dropped at the head of the burst queue, which
+  clears the slot's pending flag. The bench's offer_reuse run fails on the RTL
+  of releases 1.4 and 2.4 with five lines and passes on releases 1.5 and 2.5
+  (*Testbench guide*, *Burst release run*).
+- The netlist. The change reaches the three state bits, the pending flag and
+  the control clock gate's enable of each of the eight slots. The patch
+  replaces 163 gates of release 1.4 with 253 and 172 gates of release 2.4 with
+  251. The new path from the burst queue's head to every slot's clock gate
+  enable left -0.56 ns (release 1.5) and -3.00 ns (release 2.5) before
+  repair, which added 119 and 204 buffers and inverters. No kept cell moves
+  or changes size, and no register or clock tree cell is added.
+- Slot use. A finished write's slot can stay in use for up to about 40 us
+  after its record, while its offered burst waits behind a burst in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Figure (slow corner unless named)
+     - Limit or goal
+     - Release 1.4
+     - Release 1.5
+     - Release 2.4
+     - Release 2.5
+   * - ECO cells added / removed / moved / resized
+     - 506 / 163 / 0 / 0 (1.5), 502 / 172 / 0 / 0 (2.5)
+     -
+     - 372 / 163 / 0 / 0
+     -
+     - 455 / 172 / 0 / 0
+   * - ECO nets rerouted
+     - 2076 (1.5), 2028 (2.5)
+     -
+     - 971
+     -
+     - 1098
+   * - Setup, func
+     - 0 ns
+     - +1.265 ns
+     - +1.265 ns
+     - +0.671 ns (the rx_data[2] lane)
+     - +0.671 ns (the rx_data[2] lane)
+   * - Hold, worst
+     - 0 ns
+     - +0.083 ns
+     - +0.083 ns
+     - +0.059 ns
+     - +0.058 ns
+   * - Receive lane spread, both edges
+     - 0.6 ns
+     - 0.375 ns
+     - 0.375 ns
+     - 0.368 ns
+     - 0.368 ns
+   * - Transmit lane spread, both edges
+     - 0.8 ns
+     - 0.550 ns
+     - 0.550 ns
+     - 0.696 ns
+     - 0.705 ns
+   * - ref_clk spread, func
+     - 0.7 ns
+     - 0.385 ns
+     - 0.385 ns
+     - 0.659 ns
+     - 0.674 ns
+   * - Setup with crosstalk, worst
+     - 0 ns
+     - +0.161 ns
+     - +0.256 ns
+     - +0.085 ns
+     - +0.076 ns
+   * - Power on the workload, chip
+     - 36.3 mW (compact part, goal)
+     - 37.669 mW
+     - 37.674 mW
+     - 35.684 mW
+     - 35.693 mW
+   * - Static IR drop, worst rail
+     - 3%
+     - 0.114%
+     - 0.114%
+     - 0.129%
+     - 0.129%
+   * - Coverage, lines / branches
+     - 90%
+     - 98.18 / 97.37%
+     - 98.18 / 97.37%
+     - 98.21 / 97.39%
+     - 98.21 / 97.39%
+   * - Mutants, all / control
+     - 85% / 70%
+     - 86.7 / 100%
+     - 86.7 / 100%
+     - 90.0 / 100%
+     - 90.0 / 100%
+
+Open and not run, releases 1.5 and 2.5
+--------------------------------------
+
+- offer_reuse runs in the project's bench targets and CI, not in the
+  sign-off command's bench, which holds twelve runs. It covers a waiting
+  burst of one 64-byte frame at offset 0, finished by ABORT or its FCP_RSP,
+  and one reuse of its slot. It does not cover a timeout or a link or core
+  reset against a waiting burst. Its rule that a burst still queued when its
+  exchange finishes is never sent rests on the chip offering one burst at a
+  time, which the pins do not show.
+- Release 2.5's setup slack with crosstalk is +0.076 ns (release 2.4:
+  +0.085 ns). Its ref_clk spread is 0.674 ns against 0.7 ns (release 2.4:
+  0.659 ns): the latest ref_clk pins are slot state registers behind their
+  control clock gates, beside which the new gates stand. The move was not
+  traced further.
+
 Releases 1.4 and 2.4
 ====================
 
 Releases 1.4 and 2.4 are one functional ECO on the final layouts of
 releases 1.3 and 2.2. A read that times out or is aborted as its last frame
 lands now gives a record that fits an order of events (*Design review*, B8),
-and the receive lanes meet their 0.6 ns spread taken over both edges. They are
-the releases to integrate: release 1.4 for the part with the 52% outline and
-release 2.4 for the compact part. Apart from those two changes, the function,
+and the receive lanes meet their 0.6 ns spread taken over both edges. They
+were the releases to integrate, release 1.4 for the part with the 52% outline
+and release 2.4 for the compact part, until releases 1.5 and 2.5. Apart from
+those two changes, the function,
 pinout, pad places, die and clock trees are those of releases 1.3 and 2.2.
 Their RTL, scripts and databases are unchanged, so ``make`` still rebuilds
-them. The RTL and bench changes are patches in ``eco/drain/``, and one
-template (``flow/fcsa_chip_drain_eco/``) builds both ECOs on the base
+them. The RTL and bench changes are patches in ``eco/drain/``, and the
+release template (``flow/fcsa_chip_eco/release_eco.mk``, with the settings
+in ``flow/fcsa_chip_drain_eco/``) builds both ECOs on the base
 releases' final databases, followed by their own final stages. The sign-off
 configurations ``signoff/fcsa_chip_drain_1_4.toml`` and
 ``signoff/fcsa_chip_drain_2_4.toml`` hold the locked limits, the base
@@ -25,8 +177,8 @@ Run 033 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
 the kit's extra DRC rules included, with every own check passing and the
 kit's stricter antenna deck clean by hand. Run 034 gave SIGNOFF PASS under the
 release bars on each, with its record check matching run 033's figures.
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout over the nine
-releases has not been run, so neither release has a release commit yet.
+Neither release has a release commit, since no ``make signoff`` from a clean
+checkout was run on them before releases 1.5 and 2.5 replaced them.
 
 What changed from releases 1.3 and 2.2, and why
 -----------------------------------------------
@@ -122,9 +274,9 @@ What changed from releases 1.3 and 2.2, and why
 Open and not run, releases 1.4 and 2.4
 --------------------------------------
 
-- No release commit: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout over the nine releases was not run. Runs 033 and 034 rest on one
-  build folder, in which the older releases rebuilt to their released DEFs.
+- No release commit: no ``make signoff`` from a clean checkout was run on
+  them. Runs 033 and 034 rest on one build folder, in which the older releases
+  rebuilt to their released DEFs.
 - drain_races runs in the project's bench targets and CI, not in the sign-off
   command's bench, which holds twelve runs. It covers slot 0, a 2 KB read with
   granule 0 missing and 128-byte granules, and not a wait at a later granule
@@ -134,9 +286,9 @@ Open and not run, releases 1.4 and 2.4
 - Release 2.4's margins are thinner than release 2.2's: setup with crosstalk
   +0.085 ns and 0.671 ns of receive setup margin. Release 2.2's clock margins
   stand (ref_clk spread 0.659 of 0.7 ns, divider 1.114 of 1.2 ns).
-- A burst offered to the transmitter but not yet taken may outlast its
-  exchange and the slot's release (*Design review*, *Faults found after the freeze*). It is
-  suspected from reading the RTL and not reproduced.
+- They keep B9 (*Design review*): a write's burst that waits for the
+  transmitter while its exchange finishes can leave as FCP_DATA of the next
+  exchange in its slot. Releases 1.5 and 2.5 mend it.
 
 Release 1.3
 ===========

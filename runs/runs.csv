@@ -35,3 +35,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033a,15d29fb,signoff,0.671,0.00,0.059,,0,1849181,release 2.4 recorded: release 2.2's layout with the drain ECO (4 gates) and two gate pairs on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.368 ns over both edges; 35.684 mW; cells added 154 of 176; nets rerouted 212 of 472; every own check passes; strict antenna deck clean
 033b,15d29fb,signoff,1.265,0.00,0.083,,0,1835034,release 1.4 recorded: release 1.3's layout with the drain ECO (42 gates) and a gate pair on each receive lane; SIGNOFF PASS with the kit's extra rules; receive spread 0.375 ns over both edges; cells added 85 of 168; nets rerouted 233 of 680; every own check passes; strict antenna deck clean
 034,5edafbb,signoff,1.265,0.00,0.083,,0,1835034,signoff run --release on releases 2.4 and 1.4 one at a time: SIGNOFF PASS under the release bars with the record check matching run 033 (18 of 18 figures each); release 2.4's figures as run 033a; no make signoff from a clean checkout
+035a,dd7a7a8,signoff,1.265,0.00,0.083,,0,1836814,release 1.5 recorded: release 1.4's layout with the slot release ECO (253 gates for 163) and 119 repair cells; SIGNOFF PASS with the kit's extra rules; offer_reuse fails on release 1.4's RTL with 5 lines and passes; cells added 372 of 506; nets rerouted 971 of 2076; 37.674 mW; every own check passes; strict antenna deck clean
+035b,dd7a7a8,signoff,0.671,0.00,0.058,,0,1851939,release 2.5 recorded: release 2.4's layout with the slot release ECO (251 gates for 172) and 204 repair cells; SIGNOFF PASS with the kit's extra rules; cells added 455 of 502; nets rerouted 1098 of 2028; 35.693 mW; setup with crosstalk +0.076 ns; ref_clk spread 0.674 ns; every own check passes; strict antenna deck clean

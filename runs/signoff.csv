@@ -15,6 +15,38 @@ fcsa_chip,setup_slack_ns,1.26507
 fcsa_chip,synth_cells,22409
 fcsa_chip,timed_endpoints,37976
 fcsa_chip,wire_length_um,2.36906e+06
+fcsa_chip_burst_1_5,bench_credit_return_ns,159.5
+fcsa_chip_burst_1_5,bench_cycles,76031
+fcsa_chip_burst_1_5,bench_line_rate_pct,100
+fcsa_chip_burst_1_5,cell_area_um2,664863
+fcsa_chip_burst_1_5,core_area_um2,3.5058e+06
+fcsa_chip_burst_1_5,die_area_um2,8.06245e+06
+fcsa_chip_burst_1_5,excepted_endpoints,5386
+fcsa_chip_burst_1_5,exceptions,11
+fcsa_chip_burst_1_5,hold_slack_ns,0.082606
+fcsa_chip_burst_1_5,max_delays_ns,29.412
+fcsa_chip_burst_1_5,period_ns,9.412
+fcsa_chip_burst_1_5,power_mw,37.6737
+fcsa_chip_burst_1_5,setup_slack_ns,1.26507
+fcsa_chip_burst_1_5,synth_cells,22504
+fcsa_chip_burst_1_5,timed_endpoints,37976
+fcsa_chip_burst_1_5,wire_length_um,2.42393e+06
+fcsa_chip_burst_2_5,bench_credit_return_ns,159.5
+fcsa_chip_burst_2_5,bench_cycles,76031
+fcsa_chip_burst_2_5,bench_line_rate_pct,100
+fcsa_chip_burst_2_5,cell_area_um2,679988
+fcsa_chip_burst_2_5,core_area_um2,2.58762e+06
+fcsa_chip_burst_2_5,die_area_um2,6.98615e+06
+fcsa_chip_burst_2_5,excepted_endpoints,5406
+fcsa_chip_burst_2_5,exceptions,11
+fcsa_chip_burst_2_5,hold_slack_ns,0.057582
+fcsa_chip_burst_2_5,max_delays_ns,29.412
+fcsa_chip_burst_2_5,period_ns,9.412
+fcsa_chip_burst_2_5,power_mw,35.693
+fcsa_chip_burst_2_5,setup_slack_ns,0.67099
+fcsa_chip_burst_2_5,synth_cells,21080
+fcsa_chip_burst_2_5,timed_endpoints,38108
+fcsa_chip_burst_2_5,wire_length_um,2.99032e+06
 fcsa_chip_compact,bench_credit_return_ns,159.5
 fcsa_chip_compact,bench_cycles,76031
 fcsa_chip_compact,bench_line_rate_pct,100
