@@ -134,7 +134,8 @@ until release 1.5. What differs from release 1.3 for you:
 Release 1.5
 ===========
 
-Release 1.5 is a functional ECO on release 1.4's layout. A write that
+Release 1.5, commit 7a0b078, signed off under the release bars by run 036,
+is a functional ECO on release 1.4's layout. A write that
 finishes while its burst waits for the transmitter no longer lends the burst
 to the next exchange in its slot, where release 1.4 could send it as FCP_DATA
 of that exchange, also of a read (design review, B9). Function otherwise,
@@ -269,7 +270,8 @@ until release 2.5. What differs from release 2.2 for you:
 Release 2.5
 ===========
 
-Release 2.5 is a functional ECO on release 2.4's layout with release 1.5's
+Release 2.5, commit 7a0b078, signed off under the release bars by run 036,
+is a functional ECO on release 2.4's layout with release 1.5's
 change: a write that finishes while its burst waits for the transmitter no
 longer lends the burst to the next exchange in its slot (design review, B9).
 Function otherwise, pinout, pad places, die and clock trees are release

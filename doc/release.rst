@@ -25,10 +25,18 @@ rerouted nets from the patch.
 
 Run 035 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
 the kit's extra DRC rules included, with every own check passing and the
-kit's stricter antenna deck clean by hand. ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that holds
-these notes, which builds every layout that the two releases stand on and
-signs off both, is run 036.
+kit's stricter antenna deck clean by hand.
+
+Releases 1.5 and 2.5 of fcsa_chip are commit 7a0b078. From a clean checkout
+of that commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every layout
+that the two releases stand on, from the RTL to the GDS, with the views of
+releases 1.5 and 2.5, and gave SIGNOFF PASS under the release bars on both,
+with every own check of both passing (run 036, 67 minutes). The final DEFs
+of releases 1.0 to 1.4, 2.1, 2.2 and 2.4 came out as released or recorded,
+and those of releases 1.5 and 2.5 as run 035 recorded them (6eb4852f3001,
+2eee98733291). This paragraph, the naming of the release commit in the
+README and the integration notes, and the run record of run 036 were added
+after the release commit and change no file that builds the chip.
 
 What changed from releases 1.4 and 2.4, and why
 -----------------------------------------------
@@ -139,6 +147,10 @@ What changed from releases 1.4 and 2.4, and why
 Open and not run, releases 1.5 and 2.5
 --------------------------------------
 
+- ``make signoff-all``, which signs the nine older releases off again, was
+  not run at commit 7a0b078. Releases 1.0 to 1.3 and 2.0 to 2.2 stand on
+  their release runs, and releases 1.4 and 2.4, which have no release commit,
+  on runs 033 and 034.
 - offer_reuse runs in the project's bench targets and CI, not in the
   sign-off command's bench, which holds twelve runs. It covers a waiting
   burst of one 64-byte frame at offset 0, finished by ABORT or its FCP_RSP,

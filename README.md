@@ -30,7 +30,7 @@ b3120cd), and runs its core at 106.25 MHz.
   that a read timed out or aborted as its last frame lands reports the data
   that landed, and puts gate pairs on the receive lanes, so that their spread
   over both edges meets 0.6 ns.
-- Release 1.5 (run 035): a functional ECO on release 1.4's layout that
+- Release 1.5 (commit 7a0b078, release run 036): a functional ECO on release 1.4's layout that
   mends B9 of the design review, so that a write's burst that waits for the
   transmitter while its exchange finishes is never sent for the next exchange
   in its slot. Integrate it for the 52% part.
@@ -47,7 +47,7 @@ b3120cd), and runs its core at 106.25 MHz.
 - Release 2.4 (runs 033 and 034 as release 1.4): release 1.4's ECO on
   release 2.2's layout, with a second gate pair on each receive lane. Its
   [routed layout](doc/images/drain_2_4_routed.png) is run 033's.
-- Release 2.5 (run 035 as release 1.5): release 1.5's ECO on release 2.4's layout.
+- Release 2.5 (commit 7a0b078, release run 036): release 1.5's ECO on release 2.4's layout.
   Integrate it for the compact part. Its
   [routed layout](doc/images/burst_2_5_routed.png) is run 035's.
 
@@ -115,10 +115,12 @@ note, and the records are in `runs/`.
 - Release 2.5's worst setup slack with crosstalk is +0.076 ns, against +0.233 ns
   in release 2.2, and its receive lanes keep 0.671 ns of setup margin at the slow
   corner, against 1.393 ns, since the lane cells delay the data.
-- Releases 1.5 and 2.5 stand on their record runs, SIGNOFF PASS with the kit's
-  extra DRC rules, and their own checks (run 035), on one build folder.
-  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which makes
-  their release commit, is run 036.
+- Releases 1.5 and 2.5 are signed off: from a clean checkout of commit
+  7a0b078, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the
+  release bars on both, with every own check passing (run 036). The kit's extra
+  DRC rules, which a release run leaves out, pass on both (run 035).
+  `make signoff-all`, which signs the nine older releases off again, was not
+  run at that commit.
 - Releases 1.0 to 1.4 and 2.0 to 2.4 keep B9 of the design review: a write that
   finishes while its burst waits for the transmitter can have the burst sent as
   FCP_DATA of the next exchange in its slot, also of a read. Releases 1.4 and
@@ -199,7 +201,8 @@ and 1.3 (`make drain-2-4-bench-fault`, `make drain-1-4-bench-fault`), which
 left CI with releases 1.5 and 2.5 and pass at commit dd7a7a8. The RTL of
 releases 2.5 and 1.5, whose checks CI runs, is theirs with the later patches.
 
-Outside CI you run `make signoff` (run 036), `make signoff-all` (163
+Outside CI you run `make signoff` (67 minutes in run 036 at commit 7a0b078,
+with `SIGNOFF_CORES=12` and `-j2`), `make signoff-all` (163
 minutes for seven releases in run 030 at commit 876491b, with
 `SIGNOFF_CORES=12`; it now builds and signs off eleven), the kit's extra DRC rules (51 to 67 minutes a
 configuration in runs 014, 018 and 027), `make bench-long` (about 29 minutes
