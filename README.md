@@ -185,8 +185,7 @@ runs offer_reuse and drain_races on release 2.5's RTL and the bad cases of
 offer_reuse on the RTL of releases 2.4 and 1.4, and the receive FIFO check on
 a bad FIFO (`scripts/ci.py`). It ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and calls it. The aim is 20 minutes. A dry run from a clean clone of commit
-dd7a7a8 passed its 45 steps in about 20 minutes, while a sign-off run shared
-the machine.
+d02ec4d passed its 45 steps in 19 minutes 46 seconds on an idle machine.
 
 `make signoff` builds releases 1.5 and 2.5 from a clean checkout to GDS and
 views, with every layout that their ECOs stand on (releases 1.0 to 1.4 and
