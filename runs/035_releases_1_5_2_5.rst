@@ -79,7 +79,7 @@ patch has 253 new gates and the sweep removes 163 old ones. On release 2.4's
 it has 251 and removes 172, and its 41st endpoint, a framer CRC register whose
 cone the endpoint proof could not close within its conflict limit, keeps its
 driver, which the reuse proof finds equal. Both ECO netlists are proven equal
-to their patched RTL, by eqcheck and by the register-by-register check.
+to their patched RTL, by the equivalence checker and by the register-by-register check.
 
 The new path from the burst queue's head through the slots' waiting flags to
 every slot's pending flag and clock gate enable left -0.56 ns on 19
