@@ -144,10 +144,11 @@ the part with the 52% outline, integrate release 1.5. What differs from
 release 1.4 for you:
 
 - Slot use. A finished exchange's slot stays in use until the transmitter
-  has sent a burst of it that was offered, which can take up to about 40 us
-  after its record has been delivered, and the next command takes another
-  free slot (*fcsa_chip at its pins*, Output stream). Records still leave in
-  the order in which their commands were accepted.
+  has sent a burst of it that was offered, or has taken every burst ahead of
+  one that was queued. With 4 KB bursts that can take up to about 80 us or
+  230 us after its record has been delivered, and the next command takes
+  another free slot (*fcsa_chip at its pins*, Output stream). Records still
+  leave in the order in which their commands were accepted.
 - The netlist. 163 gates of the eight slots' release and pending logic are
   replaced by 253 new ones beside them, repair adds 119 buffers and
   inverters, and no other cell moves or changes size. ``make burst-1-5-final``

@@ -1035,9 +1035,13 @@ sent whole, with its own exchange's OX_ID, even if its exchange finishes
 before the transmitter takes it. A burst not yet offered when its exchange
 finishes is never sent. Neither event shows at the pins, so for a finish
 between the FCP_XFER_RDY's EOF and the burst's SOF either outcome is allowed.
-An offer waits for the whole of a burst in progress, so its exchange's slot
-can stay in use for up to about 40 us after the record has been delivered,
-and the next command then takes another free slot.
+A burst of a finished exchange keeps the slot in use. An offered burst keeps
+it until the burst has been sent after the burst in progress. A queued burst
+keeps it until the transmitter has taken every burst ahead of it. With 4 KB
+bursts, the slot can stay in use for up to about 80 us after the record has
+been delivered when its burst was offered, and for up to about 230 us when it
+was queued behind the other seven slots' bursts. The next command then takes
+another free slot.
 
 In releases 1.0 to 1.4 and 2.0 to 2.4 a write that finishes while its burst
 waits for the transmitter can break this rule. Its slot is released while

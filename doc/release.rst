@@ -58,8 +58,9 @@ What changed from releases 1.4 and 2.4, and why
   enable left -0.56 ns (release 1.5) and -3.00 ns (release 2.5) before
   repair, which added 119 and 204 buffers and inverters. No kept cell moves
   or changes size, and no register or clock tree cell is added.
-- Slot use. A finished write's slot can stay in use for up to about 40 us
-  after its record, while its offered burst waits behind a burst in progress.
+- Slot use. A finished write's slot can stay in use for up to about 80 us
+  after its record while its offered burst waits and is sent, and for up to
+  about 230 us while a queued burst waits behind the other slots' bursts.
 
 .. list-table::
    :header-rows: 1
