@@ -11,7 +11,12 @@ file mkdir $stage_dir
 set_thread_count $layout_threads
 
 read_views
-read_db $build_dir/eco/$design_name.odb
+# The ECO stage's database, or that of a later stage which the release names
+if {[info exists ::env(FCSA_FINAL_START)]} {
+    read_db $::env(FCSA_FINAL_START)
+} else {
+    read_db $build_dir/eco/$design_name.odb
+}
 
 # Check the database once more
 check_placement -verbose

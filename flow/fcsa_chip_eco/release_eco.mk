@@ -122,14 +122,19 @@ $$(REL_$(1)_ECO_DB): $$(REL_$(1)_BUILD)/eco/inputs.sha256
 	@cat $$(REL_$(1)_BUILD)/eco/scenes.rpt
 
 # Final database, DEF, netlist and GDS, by the base release's final stage
-$$(REL_$(1)_BUILD)/final/inputs.sha256: $$(REL_$(1)_BUILD)/eco/inputs.sha256 FORCE
+# It starts from the ECO's database, or from that of a stage after the ECO,
+# which a release names in REL_<key>_FINAL_START, with the stamp of that
+# stage's inputs in REL_<key>_FINAL_AFTER.
+REL_$(1)_FINAL_START ?= $$(REL_$(1)_ECO_DB)
+REL_$(1)_FINAL_AFTER ?= $$(REL_$(1)_BUILD)/eco/inputs.sha256
+$$(REL_$(1)_BUILD)/final/inputs.sha256: $$(REL_$(1)_FINAL_AFTER) FORCE
 	$$(call write_stamp,$$< $$(SETUP) flow/fcsa_chip/finish.tcl flow/fcsa_chip/stream.py flow/fcsa_chip/fill.py \
 		$$(REL_$(1)_SETTINGS_FILES))
 
-$$(REL_$(1)_FINAL_GDS): $$(REL_$(1)_BUILD)/final/inputs.sha256 $$(REL_$(1)_ECO_DB)
+$$(REL_$(1)_FINAL_GDS): $$(REL_$(1)_BUILD)/final/inputs.sha256 $$(REL_$(1)_FINAL_START)
 	@echo "$(4)-$(2) final: DEF, netlist, GDS with seal ring and fill"
 	@mkdir -p $$(REL_$(1)_BUILD)/final
-	@$$(REL_$(1)_VARIABLES) $$(LAYOUT_TOOL) -threads 8 -exit flow/fcsa_chip/finish.tcl \
+	@$$(REL_$(1)_VARIABLES) FCSA_FINAL_START=$$(REL_$(1)_FINAL_START) $$(LAYOUT_TOOL) -threads 8 -exit flow/fcsa_chip/finish.tcl \
 		> $$(REL_$(1)_BUILD)/final/final.log 2>&1 || { tail -25 $$(REL_$(1)_BUILD)/final/final.log; exit 1; }
 	@grep '^finish:\|^route:\|^fill: small' $$(REL_$(1)_BUILD)/final/final.log
 
@@ -218,7 +223,7 @@ $(4)-$(2)-checks: $$(REL_$(1)_FINAL_GDS)
 	@status=0; \
 	for step in $(4)-$(2)-bench $(4)-$(2)-bench-fault $(4)-$(2)-frozen-list $(4)-$(2)-netlist-check \
 		$(4)-$(2)-netlist-check-fault $(4)-$(2)-equivalence $$(addprefix $(4)-$(2)-,$$(RELEASE_CHECK_TARGETS)) \
-		$(4)-$(2)-reset-paths $(4)-$(2)-xcheck; do \
+		$(4)-$(2)-reset-paths $(4)-$(2)-xcheck $$(REL_$(1)_EXTRA_CHECKS); do \
 		echo "$(4)-$(2)-checks: $$$$step"; \
 		if $$(MAKE) --no-print-directory $$$$step; then echo "$(4)-$(2)-checks: passed: $$$$step"; \
 		else echo "$(4)-$(2)-checks: FAILED: $$$$step"; status=1; fi; \
