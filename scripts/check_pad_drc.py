@@ -15,8 +15,8 @@
 # counted: the cut leaves slivers and cut devices at the window's edge, and
 # sign-off judges the top's shapes there.
 #
-# Two kinds of marker are left out, and printed, where they touch a bond
-# pad: Pad.fR (the exit length of metal from a bond pad, one category a
+# Two kinds of marker are left out, and printed, where they lie within 12 um
+# of a bond pad: Pad.fR (the exit length of metal from a bond pad, one category a
 # metal) and Pad.d1R (11.2 um from a pad opening to Activ), both recommended
 # rules. The kit's I/O cells have metal ports and Activ within a few um of
 # the edge where the kit's bond pad stands, so every bond pad placed as the
@@ -39,6 +39,7 @@ KIT_PAIRS = {
     "Pad.d1R": "the kit's bond pad against its own I/O cell",
 }
 BOND_PAD = "bondpad_70x70"
+BOND_PAD_REACH = 12.0  # um: both rules look 7 and 11.2 um out from the pad opening
 WINDOW_CELL = "pad_windows"
 
 
@@ -93,6 +94,8 @@ def main():
                         help="the main deck's back-end tables alone, without its front-end, off-grid and angle "
                              "tables and without the extra rules")
     args = parser.parse_args()
+    # KLayout's DRC takes a relative report path from the input's folder
+    args.work = os.path.abspath(args.work)
 
     kit = os.environ.get("PDK_ROOT")
     if not kit:
@@ -222,7 +225,7 @@ def main():
     bond_region = db.Region()
     for name, box in pads:
         if name == BOND_PAD:
-            bond_region.insert(box.to_itype(layout.dbu))
+            bond_region.insert(box.enlarged(BOND_PAD_REACH, BOND_PAD_REACH).to_itype(layout.dbu))
     counted = defaultdict(list)
     margin_only = defaultdict(int)
     kit_pairs = defaultdict(int)
