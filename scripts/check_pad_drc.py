@@ -117,7 +117,10 @@ def main():
     top = tops[0]
     pads = []
     chosen = re.compile(args.cells) if args.cells else None
+    bond_pads = []
     for inst in top.each_inst():
+        if inst.cell.name == BOND_PAD:
+            bond_pads.append(inst.dbbox())
         if PAD_RING_CELLS.match(inst.cell.name) and (chosen is None or chosen.match(inst.cell.name)):
             if inst.size() != 1:
                 return fail(f"an array of {inst.cell.name} in {args.gds}, which this check does not expect")
@@ -223,9 +226,8 @@ def main():
     for _, box in pads:
         pad_region.insert(box.to_itype(layout.dbu))
     bond_region = db.Region()
-    for name, box in pads:
-        if name == BOND_PAD:
-            bond_region.insert(box.enlarged(BOND_PAD_REACH, BOND_PAD_REACH).to_itype(layout.dbu))
+    for box in bond_pads:
+        bond_region.insert(box.enlarged(BOND_PAD_REACH, BOND_PAD_REACH).to_itype(layout.dbu))
     counted = defaultdict(list)
     margin_only = defaultdict(int)
     kit_pairs = defaultdict(int)
