@@ -134,7 +134,7 @@ until release 1.5. What differs from release 1.3 for you:
 Release 1.5
 ===========
 
-Release 1.5, commit 7a0b078, signed off under the release bars by run 036,
+Release 1.5, signed off under the release bars by run 037 at commit 7af7c77,
 is a functional ECO on release 1.4's layout. A write that
 finishes while its burst waits for the transmitter no longer lends the burst
 to the next exchange in its slot, where release 1.4 could send it as FCP_DATA
@@ -160,6 +160,9 @@ release 1.4 for you:
   2.552 ns of setup and 1.502 ns of hold at the slow corner.
 - Pads and pin list. Release 1.0's pin list holds, and
   ``make burst-1-5-check-pin-list`` checks release 1.5's pads against it.
+- Supply vias. The layout has no TopVia2 of the grid over the core supply
+  pads' own, which release 1.5 at commit 7a0b078 had (TV2.a, TV2.b); the
+  final DEF is 0ff111c858b8 (run 037).
 
 Release 2.0
 ===========
@@ -271,7 +274,7 @@ until release 2.5. What differs from release 2.2 for you:
 Release 2.5
 ===========
 
-Release 2.5, commit 7a0b078, signed off under the release bars by run 036,
+Release 2.5, signed off under the release bars by run 037 at commit 7af7c77,
 is a functional ECO on release 2.4's layout with release 1.5's
 change: a write that finishes while its burst waits for the transmitter no
 longer lends the burst to the next exchange in its slot (design review, B9).
@@ -294,6 +297,8 @@ off and built on release 2.2's RTL (the specification, *Clock plan of release
   spread of 0.705 ns against 0.8 ns (*Per-lane pin timing* of release 2.5).
 - Pads and pin list. Release 2.0's pin list holds, and
   ``make burst-2-5-check-pin-list`` checks release 2.5's pads against it.
+- Supply vias. As release 1.5: no TopVia2 of the grid over the core supply
+  pads' own; the final DEF is 6538e55fc7f6 (run 037).
 
 The rest of these notes holds for every release, with release 1.0's figures.
 

@@ -27,16 +27,17 @@ Run 035 recorded both releases (``signoff run ... --record``): SIGNOFF PASS,
 the kit's extra DRC rules included, with every own check passing and the
 kit's stricter antenna deck clean by hand.
 
-Releases 1.5 and 2.5 of fcsa_chip are commit 7a0b078. From a clean checkout
-of that commit, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every layout
-that the two releases stand on, from the RTL to the GDS, with the views of
-releases 1.5 and 2.5, and gave SIGNOFF PASS under the release bars on both,
-with every own check of both passing (run 036, 67 minutes). The final DEFs
-of releases 1.0 to 1.4, 2.1, 2.2 and 2.4 came out as released or recorded,
-and those of releases 1.5 and 2.5 as run 035 recorded them (6eb4852f3001,
-2eee98733291). This paragraph, the naming of the release commit in the
-README and the integration notes, and the run record of run 036 were added
-after the release commit and change no file that builds the chip.
+At commit 7a0b078 (run 036) the final GDS of both releases broke the kit's
+TopVia2 rules TV2.a and TV2.b on the four core supply pads, which the
+sign-off command, holding the kit's pads as black boxes, did not show. A
+supply vias stage between the ECO and the final stage now removes the grid's
+four arrays over the pads' own cuts (run 037). The final DEFs are 0ff111c858b8
+(release 1.5) and 6538e55fc7f6 (release 2.5), and differ from the ECO's only
+by those arrays. The sign-off command under the release bars gave SIGNOFF PASS
+on both at commit 7af7c77, and every own check passed, among them the new pad
+ring DRC (the kit's decks on windows around the pad ring cells) and its bad
+case on the base releases' GDS. ``make signoff`` was not run as one call from
+a clean checkout at that commit.
 
 What changed from releases 1.4 and 2.4, and why
 -----------------------------------------------
@@ -58,6 +59,11 @@ What changed from releases 1.4 and 2.4, and why
   enable left -0.56 ns (release 1.5) and -3.00 ns (release 2.5) before
   repair, which added 119 and 204 buffers and inverters. No kept cell moves
   or changes size, and no register or clock tree cell is added.
+- Supply vias. The grid had drawn a TopVia2 array of 7 x 33 cuts over each
+  core supply pad's vdd port, where the pad joins its TopMetal1 and TopMetal2
+  with cuts of its own, and the two sets overlapped (TV2.a, TV2.b). The
+  arrays are removed; the ring's links still meet each pad's TopMetal1 port
+  through the arrays beside the port. Static IR drop moves by 0.01 mV at most.
 - Slot use. A finished write's slot can stay in use for up to about 80 us
   after its record while its offered burst waits and is sent, and for up to
   about 230 us while a queued burst waits behind the other slots' bursts.

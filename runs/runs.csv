@@ -38,3 +38,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035a,dd7a7a8,signoff,1.265,0.00,0.083,,0,1836814,release 1.5 recorded: release 1.4's layout with the slot release ECO (253 gates for 163) and 119 repair cells; SIGNOFF PASS with the kit's extra rules; offer_reuse fails on release 1.4's RTL with 5 lines and passes; cells added 372 of 506; nets rerouted 971 of 2076; 37.674 mW; every own check passes; strict antenna deck clean
 035b,dd7a7a8,signoff,0.671,0.00,0.058,,0,1851939,release 2.5 recorded: release 2.4's layout with the slot release ECO (251 gates for 172) and 204 repair cells; SIGNOFF PASS with the kit's extra rules; cells added 455 of 502; nets rerouted 1098 of 2028; 35.693 mW; setup with crosstalk +0.076 ns; ref_clk spread 0.674 ns; every own check passes; strict antenna deck clean
 036,7a0b078,signoff,1.265,0.00,0.083,,0,1836814,make -j2 signoff SIGNOFF_FLAGS=--release from a clean checkout: every layout rebuilt to its released or recorded DEF; SIGNOFF PASS under the release bars on releases 1.5 and 2.5 with the record check (18 of 18 each) and every own check passing (15 of 15 each); 67 minutes; release 2.5's figures as run 035b
+037a,7af7c77,signoff,1.265,0.00,0.083,,0,1836814,release 1.5 with the supply vias stage: four TopVia2 arrays over the core supply pads' own removed; SIGNOFF PASS under the release bars; the pad ring DRC passes and its bad case fails release 1.4's GDS on TV2.a and TV2.b; final DEF 0ff111c858b8
+037b,7af7c77,signoff,0.671,0.00,0.058,,0,1851939,release 2.5 with the supply vias stage: four TopVia2 arrays over the core supply pads' own removed; SIGNOFF PASS under the release bars; the pad ring DRC passes and its bad case fails release 2.4's GDS on TV2.a and TV2.b; final DEF 6538e55fc7f6

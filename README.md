@@ -30,10 +30,11 @@ b3120cd), and runs its core at 106.25 MHz.
   that a read timed out or aborted as its last frame lands reports the data
   that landed, and puts gate pairs on the receive lanes, so that their spread
   over both edges meets 0.6 ns.
-- Release 1.5 (commit 7a0b078, release run 036): a functional ECO on release 1.4's layout that
+- Release 1.5 (sign-off run 037 at commit 7af7c77): a functional ECO on release 1.4's layout that
   mends B9 of the design review, so that a write's burst that waits for the
   transmitter while its exchange finishes is never sent for the next exchange
-  in its slot. Integrate it for the 52% part.
+  in its slot, and takes the grid's TopVia2 arrays off the core supply pads'
+  own, which broke the kit's TV2.a and TV2.b. Integrate it for the 52% part.
 - Release 2.0 (commit 1bbd6d4, release run 017): a cost-down derivative of
   release 1.1 with the same function, pinout and pad order on a smaller die.
 - Release 2.1 (commit 6f59674, release run 025): release 2.0 with its idle
@@ -47,7 +48,7 @@ b3120cd), and runs its core at 106.25 MHz.
 - Release 2.4 (runs 033 and 034 as release 1.4): release 1.4's ECO on
   release 2.2's layout, with a second gate pair on each receive lane. Its
   [routed layout](doc/images/drain_2_4_routed.png) is run 033's.
-- Release 2.5 (commit 7a0b078, release run 036): release 1.5's ECO on release 2.4's layout.
+- Release 2.5 (sign-off run 037 at commit 7af7c77): release 1.5's ECO and supply vias stage on release 2.4's layout.
   Integrate it for the compact part. Its
   [routed layout](doc/images/burst_2_5_routed.png) is run 035's.
 
@@ -78,10 +79,10 @@ note, and the records are in `runs/`.
 | Receive lane spread over rising and falling data (slow) | 0.6 ns | 0.375 ns, setup and hold margins 2.552 and 1.502 ns ([lane table](doc/lane_table_1_5.rst)) | 0.368 ns, margins 0.671 and 3.156 ns ([lane table](doc/lane_table_2_5.rst)) |
 | Transmit lane spread over rising and falling data (slow) | 0.8 ns | 0.550 ns, window margins 2.681 and 4.017 ns | 0.705 ns, window margins 2.601 and 3.960 ns |
 | Slack with crosstalk, every endpoint (layout tool's report) | 0 ns or more | setup +0.256 ns, hold +0.070 ns | setup +0.076 ns, hold +0.054 ns |
-| Static IR drop, each rail | 3% | 0.114% (1.37 mV) on vdd, 0.097% (1.16 mV) on vss | 0.129% (1.55 mV) on vdd, 0.098% (1.18 mV) on vss |
+| Static IR drop, each rail | 3% | 0.115% (1.38 mV) on vdd, 0.097% (1.16 mV) on vss (run 037) | 0.130% (1.56 mV) on vdd, 0.098% (1.18 mV) on vss (run 037) |
 | R_RDY latency (credit return), RTL | 300 ns | 178.8 ns at most, derived for every phase of rx_clk at its fastest with the transmitter idle (the interface description, *Credit return*); 159.5 ns measured by the bench's credit run | the same |
 | Line rate, both directions with the drain running | 100 | 100 | 100 |
-| DRC, LVS | clean | 0 markers, the kit's extra rules too; 26 of 26 | 0 markers, the kit's extra rules too; 26 of 26 |
+| DRC, LVS | clean | 0 markers (run 037); the kit's extra rules 0 in run 035, before the supply vias stage; the kit's decks on the pad ring windows (`burst-1-5-pad-drc`): 0; 26 of 26 | the same (`burst-2-5-pad-drc`); 26 of 26 |
 | Antennas, router violations | 0 | 0, 0; the kit's stricter deck by hand: 0 | 0, 0; the kit's stricter deck by hand: 0 |
 | Die area | 8,062,500 um2 at most (goal); 7,100,000 for the compact part | 8,062,453 um2 | 6,986,154 um2 |
 | Cells | about 29,000 (estimate) | 22,504 synthesized, 30,001 placed | 21,080 synthesized, 30,052 placed |
@@ -115,12 +116,22 @@ note, and the records are in `runs/`.
 - Release 2.5's worst setup slack with crosstalk is +0.076 ns, against +0.233 ns
   in release 2.2, and its receive lanes keep 0.671 ns of setup margin at the slow
   corner, against 1.393 ns, since the lane cells delay the data.
-- Releases 1.5 and 2.5 are signed off: from a clean checkout of commit
-  7a0b078, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the
-  release bars on both, with every own check passing (run 036). The kit's extra
-  DRC rules, which a release run leaves out, pass on both (run 035).
-  `make signoff-all`, which signs the nine older releases off again, was not
-  run at that commit.
+- Releases 1.5 and 2.5 are signed off: the sign-off command under the release
+  bars gave SIGNOFF PASS on both with the supply vias stage (run 037, commit
+  7af7c77), and every own check passed, the pad ring DRC and its bad case in
+  separate make calls. `make signoff` was not run as one call from a clean
+  checkout at that commit, and the kit's extra DRC rules on the whole die were
+  last run in run 035, before the supply vias stage; the pad ring DRC runs them
+  around the core supply pads. `make signoff-all` was not run.
+- The sign-off command's drc holds the kit's pads, bond pads and SRAMs as
+  black boxes, so it did not show the grid's TopVia2 arrays over the core
+  supply pads' own (TV2.a and TV2.b) on releases 1.5 and 2.5 at commit 7a0b078
+  (`signoff/pending`, row `pad-ring-drc`, 'tool:'). The own pad ring DRC
+  stands in for the pads; the SRAMs were probed once by hand (run 037).
+- Releases 1.0 to 1.4 and 2.0 to 2.4 keep the grid's arrays over the core
+  supply pads' own TopVia2: the kit's TopVia2 table gives 1,456 TV2.a and
+  2,000 TV2.b markers on each, and 3,056 and 6,608 on releases 1.0 and 1.1
+  (run 037). They are not for integration, and the grid stage is unchanged.
 - Releases 1.0 to 1.4 and 2.0 to 2.4 keep B9 of the design review: a write that
   finishes while its burst waits for the transmitter can have the burst sent as
   FCP_DATA of the next exchange in its slot, also of a read. Releases 1.4 and
@@ -200,7 +211,7 @@ and 1.3 (`make drain-2-4-bench-fault`, `make drain-1-4-bench-fault`), which
 left CI with releases 1.5 and 2.5 and pass at commit dd7a7a8. The RTL of
 releases 2.5 and 1.5, whose checks CI runs, is theirs with the later patches.
 
-Outside CI you run `make signoff` (67 minutes in run 036 at commit 7a0b078,
+Outside CI you run `make signoff` (67 minutes in run 036 at commit 7a0b078, before the pad ring DRC,
 with `SIGNOFF_CORES=12` and `-j2`), `make signoff-all` (163
 minutes for seven releases in run 030 at commit 876491b, with
 `SIGNOFF_CORES=12`; it now builds and signs off eleven), the kit's extra DRC rules (51 to 67 minutes a
